@@ -1,0 +1,36 @@
+{
+  "top": "ipg_top",
+  "files": [
+    "rtl/ipg_pkg.sv",
+    "rtl/ipg_clock_gate.sv",
+    "rtl/ipg_flit_ram.sv",
+    "rtl/ipg_table_ram.sv",
+    "rtl/ipg_rx.sv",
+    "rtl/ipg_route.sv",
+    "rtl/ipg_vcbuf.sv",
+    "rtl/ipg_out.sv",
+    "rtl/ipg_port.sv",
+    "rtl/ipg_reset.sv",
+    "rtl/ipg_tracker.sv",
+    "rtl/ipg_ahb.sv",
+    "rtl/ipg_top.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "ipg_tb",
+    "files": ["tb/macros/fakeregfile_64x64.sv", "tb/macros/fakeram7_256x34.sv", "tb/ipg_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ipg_model.py",
+  "macros": ["fakeregfile_64x64", "fakeram7_256x34"],
+  "platform": "asap7",
+  "flow": {"config": "flow/ipg_top/config.mk", "sdc": ["constraints/ipg_top_func.sdc"]},
+  "goal": {"figure": "setup_slack_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
