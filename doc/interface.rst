@@ -394,7 +394,7 @@ The link VC is ``{phase, index}``. With ``VCS_PER_PHASE`` of 4 every index
 is in use. With 2, a flit on index 2 or 3 is dropped.
 
 When ``rx_link_up`` rises, the port owes ``FLITS_PER_VC`` credits on every
-VC and returns them one per cycle, in an order that is not specified. After
+VC in use and returns them one per cycle, in an order that is not specified. After
 that, one credit falls due for every flit that the crossbar takes and for
 every flit that the port drops. Credits that fall due in the same cycle are
 returned in later cycles, and none is lost.
@@ -402,8 +402,9 @@ returned in later cycles, and none is lost.
 A flit is dropped, and counted in ``DROPS``, when it is a body or tail flit
 on a VC that has no open packet, or when its VC has no free slot. A VC has
 an open packet from a head that is not also a tail until the next tail. A
-head on a VC with an open packet starts a new packet. After reset no VC
-has an open packet.
+head on a VC with an open packet starts a new packet. A dropped flit does
+not change whether its VC has an open packet. After reset no VC has an
+open packet.
 
 Crossbar protocol
 -----------------
@@ -432,8 +433,9 @@ head. A head's latency from the ``rx_`` pins (cycle 0) to its first offer
 on ``xb_valid`` is 8 cycles when its VC is empty and the port is offering
 nothing else.
 
-``xb_link_up`` is low while the port is in reset or disabled, and
-``xb_valid`` is then low. The crossbar ends any packet left open by an
+``xb_link_up`` is low while the port is in reset or disabled.
+``xb_valid`` and ``rx_credit_valid`` are low in every cycle in which the
+link-up outputs are low. The crossbar ends any packet left open by an
 input whose ``xb_link_up`` falls.
 
 Reset
