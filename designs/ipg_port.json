@@ -6,29 +6,69 @@
     "rtl/ipg_flit_ram.sv",
     "rtl/ipg_table_ram.sv",
     "rtl/ipg_rx.sv",
+    "rtl/ipg_route_config.sv",
+    "rtl/ipg_route_lfsr.sv",
+    "rtl/ipg_route_path.sv",
+    "rtl/ipg_route_cost.sv",
+    "rtl/ipg_route_decide.sv",
     "rtl/ipg_route.sv",
     "rtl/ipg_vcbuf.sv",
     "rtl/ipg_out.sv",
     "rtl/ipg_port.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ipg_tb",
     "instance": "dut.u_port0",
-    "files": ["rtl/ipg_reset.sv", "rtl/ipg_tracker.sv", "rtl/ipg_ahb.sv", "rtl/ipg_top.sv",
-              "tb/macros/fakeregfile_64x64.sv", "tb/macros/fakeram7_256x34.sv", "tb/ipg_tb.sv"],
+    "files": [
+      "rtl/ipg_reset.sv",
+      "rtl/ipg_tracker.sv",
+      "rtl/ipg_ahb.sv",
+      "rtl/ipg_top.sv",
+      "tb/macros/fakeregfile_64x64.sv",
+      "tb/macros/fakeram7_256x34.sv",
+      "tb/ipg_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ipg_model.py",
-  "macros": ["fakeregfile_64x64", "fakeram7_256x34"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ipg_port/config.mk", "sdc": ["constraints/ipg_port_func.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ipg_port/config.mk",
+    "sdc": [
+      "constraints/ipg_port_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -6,6 +6,11 @@
     "rtl/ipg_flit_ram.sv",
     "rtl/ipg_table_ram.sv",
     "rtl/ipg_rx.sv",
+    "rtl/ipg_route_config.sv",
+    "rtl/ipg_route_lfsr.sv",
+    "rtl/ipg_route_path.sv",
+    "rtl/ipg_route_cost.sv",
+    "rtl/ipg_route_decide.sv",
     "rtl/ipg_route.sv",
     "rtl/ipg_vcbuf.sv",
     "rtl/ipg_out.sv",
@@ -16,21 +21,53 @@
     "rtl/ipg_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ipg_tb",
-    "files": ["tb/macros/fakeregfile_64x64.sv", "tb/macros/fakeram7_256x34.sv", "tb/ipg_tb.sv"],
+    "files": [
+      "tb/macros/fakeregfile_64x64.sv",
+      "tb/macros/fakeram7_256x34.sv",
+      "tb/ipg_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ipg_model.py",
-  "macros": ["fakeregfile_64x64", "fakeram7_256x34"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ipg_top/config.mk", "sdc": ["constraints/ipg_top_func.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ipg_top/config.mk",
+    "sdc": [
+      "constraints/ipg_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

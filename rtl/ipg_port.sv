@@ -1,0 +1,170 @@
+module ipg_port
+  import ipg_pkg::*;
+#(
+  parameter int VCS_PER_PHASE = 4,
+  localparam int VCS = 2 * VCS_PER_PHASE,
+  localparam int VC_W = (VCS_PER_PHASE == 4) ? 3 : 2,
+  localparam int PTR_W = (VCS_PER_PHASE == 4) ? 5 : 6
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic [7:0]            scan_in,
+  output logic [7:0]            scan_out,
+
+  input  logic                  rx_valid,
+  input  logic [2:0]            rx_vc,
+  input  logic [FLIT_W-1:0]     rx_flit,
+  output logic                  rx_credit_valid,
+  output logic [2:0]            rx_credit_vc,
+  output logic                  rx_link_up,
+
+  output logic                  xb_valid,
+  output logic [OUT_PORT_W-1:0] xb_port,
+  output logic [2:0]            xb_vc,
+  output logic [FLIT_W-1:0]     xb_flit,
+  output logic                  xb_link_up,
+  input  logic                  xb_ready,
+
+  input  logic [OCC_W-1:0]      occ_level,
+
+  input  logic                  cfg_valid,
+  input  logic                  cfg_write,
+  input  logic [CFG_ADDR_W-1:0] cfg_addr,
+  input  logic [CFG_DATA_W-1:0] cfg_wdata,
+  output logic                  cfg_rvalid,
+  output logic [CFG_DATA_W-1:0] cfg_rdata,
+  output logic                  cfg_busy
+);
+
+  // chains are stitched after synthesis
+  assign scan_out = '0;
+
+  // reset stage, datapath reset and link state
+  logic rst_q;
+  logic dp_rst;
+  logic enable;
+
+  always_ff @(posedge clk) begin
+    rst_q <= ~rst_n;
+    dp_rst <= rst_q | ~enable;
+    rx_link_up <= ~dp_rst;
+    xb_link_up <= ~dp_rst;
+  end
+
+  // receive register and delay line
+  logic                     rcv_valid;
+  logic [2:0]               rcv_vc;
+  logic [FLIT_W-1:0]        rcv_flit;
+  logic                     wr_valid;
+  logic [2:0]               wr_vc;
+  logic [FLIT_W-1:0]        wr_flit;
+
+  ipg_rx u_rx (
+    .clk       (clk),
+    .rst       (dp_rst),
+    .scan_en   (scan_en),
+    .rx_valid  (rx_valid),
+    .rx_vc     (rx_vc),
+    .rx_flit   (rx_flit),
+    .rcv_valid (rcv_valid),
+    .rcv_vc    (rcv_vc),
+    .rcv_flit  (rcv_flit),
+    .wr_valid  (wr_valid),
+    .wr_vc     (wr_vc),
+    .wr_flit   (wr_flit)
+  );
+
+  // route compute and configuration
+  logic                     rt_valid;
+  logic [OUT_PORT_W-1:0]    rt_port;
+  logic                     rt_phase;
+  logic [STATE_W-1:0]       rt_state;
+  logic [INTER_W-1:0]       rt_inter;
+  logic [15:0]              drops;
+
+  ipg_route u_route (
+    .clk        (clk),
+    .rst_cfg    (rst_q),
+    .rst        (dp_rst),
+    .scan_en    (scan_en),
+    .rcv_valid  (rcv_valid),
+    .rcv_vc     (rcv_vc),
+    .rcv_flit   (rcv_flit),
+    .occ_level  (occ_level),
+    .cfg_valid  (cfg_valid),
+    .cfg_write  (cfg_write),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .drops      (drops),
+    .rt_valid   (rt_valid),
+    .rt_port    (rt_port),
+    .rt_phase   (rt_phase),
+    .rt_state   (rt_state),
+    .rt_inter   (rt_inter),
+    .enable     (enable),
+    .cfg_rvalid (cfg_rvalid),
+    .cfg_rdata  (cfg_rdata),
+    .cfg_busy   (cfg_busy)
+  );
+
+  // flit buffer and credits
+  logic                     rd_en;
+  logic [VC_W-1:0]          rd_vc;
+  logic [PTR_W-1:0]         rd_ptr;
+  logic [FLIT_W-1:0]        rd_data;
+  logic                     free_valid;
+  logic [VC_W-1:0]          free_vc;
+  logic [VCS*(PTR_W+1)-1:0] write_ptr;
+  logic [VCS*(PTR_W+1)-1:0] free_ptr;
+
+  ipg_vcbuf #(
+    .VCS_PER_PHASE (VCS_PER_PHASE)
+  ) u_vcbuf (
+    .clk             (clk),
+    .rst             (dp_rst),
+    .link_up         (rx_link_up),
+    .wr_valid        (wr_valid),
+    .wr_vc           (wr_vc),
+    .wr_flit         (wr_flit),
+    .rt_valid        (rt_valid),
+    .rt_port         (rt_port),
+    .rt_phase        (rt_phase),
+    .rt_state        (rt_state),
+    .rt_inter        (rt_inter),
+    .rd_en           (rd_en),
+    .rd_vc           (rd_vc),
+    .rd_ptr          (rd_ptr),
+    .rd_data         (rd_data),
+    .free_valid      (free_valid),
+    .free_vc         (free_vc),
+    .write_ptr       (write_ptr),
+    .free_ptr        (free_ptr),
+    .drops           (drops),
+    .rx_credit_valid (rx_credit_valid),
+    .rx_credit_vc    (rx_credit_vc)
+  );
+
+  // crossbar requests
+  ipg_out #(
+    .VCS_PER_PHASE (VCS_PER_PHASE)
+  ) u_out (
+    .clk        (clk),
+    .rst        (dp_rst),
+    .scan_en    (scan_en),
+    .write_ptr  (write_ptr),
+    .free_ptr   (free_ptr),
+    .rd_en      (rd_en),
+    .rd_vc      (rd_vc),
+    .rd_ptr     (rd_ptr),
+    .rd_data    (rd_data),
+    .free_valid (free_valid),
+    .free_vc    (free_vc),
+    .xb_valid   (xb_valid),
+    .xb_port    (xb_port),
+    .xb_vc      (xb_vc),
+    .xb_flit    (xb_flit),
+    .xb_ready   (xb_ready)
+  );
+
+endmodule

@@ -1,0 +1,247 @@
+module ipg_vcbuf
+  import ipg_pkg::*;
+#(
+  parameter int VCS_PER_PHASE = 4,
+  localparam int VCS = 2 * VCS_PER_PHASE,
+  localparam int VC_W = (VCS_PER_PHASE == 4) ? 3 : 2,
+  localparam int PTR_W = (VCS_PER_PHASE == 4) ? 5 : 6
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     link_up,
+
+  input  logic                     wr_valid,
+  input  logic [2:0]               wr_vc,
+  input  logic [FLIT_W-1:0]        wr_flit,
+  input  logic                     rt_valid,
+  input  logic [OUT_PORT_W-1:0]    rt_port,
+  input  logic                     rt_phase,
+  input  logic [STATE_W-1:0]       rt_state,
+  input  logic [INTER_W-1:0]       rt_inter,
+
+  input  logic                     rd_en,
+  input  logic [VC_W-1:0]          rd_vc,
+  input  logic [PTR_W-1:0]         rd_ptr,
+  output logic [FLIT_W-1:0]        rd_data,
+
+  input  logic                     free_valid,
+  input  logic [VC_W-1:0]          free_vc,
+  output logic [VCS*(PTR_W+1)-1:0] write_ptr,
+  output logic [VCS*(PTR_W+1)-1:0] free_ptr,
+
+  output logic [15:0]              drops,
+  output logic                     rx_credit_valid,
+  output logic [2:0]               rx_credit_vc
+);
+
+  localparam int FLITS_PER_VC = 128 / VCS_PER_PHASE;
+  localparam int BANKS = 4;
+  localparam int OWED_W = PTR_W + 1;
+
+  // only two and four VCs a phase fill the 64-slot banks exactly
+  if (VCS_PER_PHASE != 2 && VCS_PER_PHASE != 4) begin : g_bad_vcs_per_phase
+    vcs_per_phase_must_be_2_or_4 u_check ();
+  end
+
+  logic [PTR_W:0] wp [VCS];
+  logic [PTR_W:0] hp [VCS];
+  logic           open_packet [VCS];
+  logic [OWED_W-1:0] owed [VCS];
+
+  // write side, cycle 5
+  logic           in_used;
+  logic [VC_W-1:0] in_vc;
+  logic           in_head;
+  logic           in_tail;
+  logic [PTR_W:0] in_count;
+  logic           in_full;
+  logic           store;
+  logic           drop;
+  logic [FLIT_W-1:0] store_flit;
+  logic [1:0]     store_bank;
+  logic [5:0]     store_address;
+  logic [1:0]     read_bank;
+  logic [5:0]     read_address;
+  logic [VC_W-1:0] credit_vc;
+  logic [2:0]     credit_link_vc;
+
+  // link VC {phase, index} to buffer VC
+  if (VCS_PER_PHASE == 4) begin : g_map4
+    assign in_used = 1'b1;
+    assign in_vc = wr_vc;
+    assign store_bank = in_vc[2:1];
+    assign store_address = {in_vc[0], wp[in_vc][4:0]};
+    assign read_bank = rd_vc[2:1];
+    assign read_address = {rd_vc[0], rd_ptr};
+    assign credit_link_vc = credit_vc;
+  end else begin : g_map2
+    assign in_used = ~wr_vc[1];
+    assign in_vc = {wr_vc[2], wr_vc[0]};
+    assign store_bank = in_vc;
+    assign store_address = wp[in_vc][5:0];
+    assign read_bank = rd_vc;
+    assign read_address = rd_ptr;
+    assign credit_link_vc = {credit_vc[1], 1'b0, credit_vc[0]};
+  end
+
+  assign in_head = wr_flit[FLIT_HEAD];
+  assign in_tail = wr_flit[FLIT_TAIL];
+  assign in_count = wp[in_vc] - hp[in_vc];
+  assign in_full = in_count[PTR_W];
+  assign store = wr_valid & in_used & (in_head | open_packet[in_vc]) & ~in_full;
+  assign drop = wr_valid & ~store;
+
+  // route fields into the head
+  always_comb begin
+    store_flit = wr_flit;
+    if (rt_valid) begin
+      store_flit[STATE_LSB +: STATE_W] = rt_state;
+      store_flit[INTER_LSB +: INTER_W] = rt_inter;
+      store_flit[OUT_PORT_LSB +: OUT_PORT_W] = rt_port;
+      store_flit[OUT_PHASE_BIT] = rt_phase;
+    end
+  end
+
+  // open packets
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VCS; v++) begin
+      if (rst) begin
+        open_packet[v] <= 1'b0;
+      end else if (wr_valid && in_used && in_vc == VC_W'(v)) begin
+        if (in_head) begin
+          open_packet[v] <= ~in_tail & ~in_full;
+        end else if (in_tail) begin
+          open_packet[v] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // slot pointers
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VCS; v++) begin
+      if (rst) begin
+        wp[v] <= '0;
+        hp[v] <= '0;
+      end else begin
+        if (store && in_vc == VC_W'(v)) begin
+          wp[v] <= wp[v] + 1'b1;
+        end
+        if (free_valid && free_vc == VC_W'(v)) begin
+          hp[v] <= hp[v] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      write_ptr[v*(PTR_W+1) +: PTR_W+1] = wp[v];
+      free_ptr[v*(PTR_W+1) +: PTR_W+1] = hp[v];
+    end
+  end
+
+  // drop counter
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drops <= '0;
+    end else if (drop && drops != 16'hffff) begin
+      drops <= drops + 1'b1;
+    end
+  end
+
+  // read side
+  logic [1:0]  read_bank_q;
+
+  // bank select registered beside the read address
+  always_ff @(posedge clk) begin
+    if (rd_en) begin
+      read_bank_q <= read_bank;
+    end
+  end
+
+  // flit macros, bits 63:0 and 127:64 of each bank
+  logic [FLIT_W-1:0] bank_data [BANKS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic read_enable;
+    logic write_enable;
+
+    assign read_enable = rd_en & (read_bank == b);
+    assign write_enable = store & (store_bank == b);
+
+    ipg_flit_ram u_low (
+      .clk           (clk),
+      .read_enable   (read_enable),
+      .read_address  (read_address),
+      .read_data     (bank_data[b][63:0]),
+      .write_enable  (write_enable),
+      .write_address (store_address),
+      .write_data    (store_flit[63:0])
+    );
+
+    ipg_flit_ram u_high (
+      .clk           (clk),
+      .read_enable   (read_enable),
+      .read_address  (read_address),
+      .read_data     (bank_data[b][127:64]),
+      .write_enable  (write_enable),
+      .write_address (store_address),
+      .write_data    (store_flit[127:64])
+    );
+  end
+
+  // bank mux
+  assign rd_data = bank_data[read_bank_q];
+
+  // credits owed, FLITS_PER_VC per VC when the link comes up
+  logic [VCS-1:0]  owed_any;
+  logic            credit_pick;
+  logic [VC_W-1:0] credit_last;
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      owed_any[v] = owed[v] != '0;
+    end
+  end
+
+  always_comb begin
+    credit_pick = 1'b0;
+    credit_vc = credit_last;
+    for (int i = 1; i <= VCS; i++) begin
+      if (!credit_pick && owed_any[credit_last + VC_W'(i)]) begin
+        credit_pick = 1'b1;
+        credit_vc = credit_last + VC_W'(i);
+      end
+    end
+    credit_pick = credit_pick & link_up;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VCS; v++) begin
+      if (rst) begin
+        owed[v] <= OWED_W'(FLITS_PER_VC);
+      end else begin
+        owed[v] <= owed[v]
+                   + OWED_W'(free_valid && free_vc == VC_W'(v))
+                   + OWED_W'(drop && in_used && in_vc == VC_W'(v) && owed[v] != {OWED_W{1'b1}})
+                   - OWED_W'(credit_pick && credit_vc == VC_W'(v));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_last <= '0;
+      rx_credit_valid <= 1'b0;
+      rx_credit_vc <= '0;
+    end else begin
+      if (credit_pick) begin
+        credit_last <= credit_vc;
+      end
+      rx_credit_valid <= credit_pick;
+      rx_credit_vc <= credit_link_vc;
+    end
+  end
+
+endmodule
