@@ -372,6 +372,10 @@ The tracker holds one counter for each switch output ``o`` and phase ``ph``,
 ``cr_return`` counts only credits of flits that were sent on the output.
 The credits that a neighbour returns when its link comes up are not
 reported on it.
+A reset of the group clears the counters while the neighbours keep
+running, so returns of flits sent before the reset can find a counter at 0
+and set ``UNDERFLOW``. Software clears ``UNDERFLOW`` after a reset of the
+group alone.
 
 The level of a counter is ``min(15, count / 8)``. ``occ_level[(2*o+ph)*4 +: 4]``
 is broadcast to every port. The path is four registers long: the ``cr_``
