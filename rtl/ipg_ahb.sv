@@ -30,13 +30,11 @@ module ipg_ahb
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [1:0] HTRANS_SEQ = 2'b11;
 
-  // registers held in the top
-  localparam logic [2:0] TOP_NONE = 3'd0;
-  localparam logic [2:0] TOP_ID = 3'd1;
-  localparam logic [2:0] TOP_TABLE_PORT = 3'd2;
-  localparam logic [2:0] TOP_TRACKER = 3'd3;
-  localparam logic [2:0] TOP_BUSY = 3'd4;
-  localparam logic [2:0] TOP_TABLE_LO = 3'd5;
+  // writable registers held in the top
+  localparam logic [1:0] TOP_NONE = 2'd0;
+  localparam logic [1:0] TOP_TABLE_PORT = 2'd1;
+  localparam logic [1:0] TOP_TRACKER = 2'd2;
+  localparam logic [1:0] TOP_TABLE_LO = 2'd3;
 
   // ports reached by a configuration request
   localparam logic [1:0] SCOPE_GLOBAL = 2'd0;
@@ -48,7 +46,7 @@ module ipg_ahb
   logic decode_error;
   logic decode_top;
   logic decode_port;
-  logic [2:0] decode_reg;
+  logic [1:0] decode_reg;
   logic [1:0] decode_scope;
   logic [CFG_ADDR_W-1:0] decode_cfg_addr;
 
@@ -57,10 +55,11 @@ module ipg_ahb
   logic data_error;
   logic data_top;
   logic data_port;
-  logic [2:0] data_reg;
+  logic [1:0] data_reg;
   logic [1:0] data_scope;
   logic [CFG_ADDR_W-1:0] data_cfg_addr;
   logic [2:0] data_index;
+  logic [1:0] data_word;
   logic data_high;
   logic data_end;
 
@@ -69,7 +68,7 @@ module ipg_ahb
   logic [2:0] table_port_next;
   logic [31:0] table_low;
   logic [31:0] top_rdata;
-  logic [2:0] top_read_reg;
+  logic [1:0] top_read_word;
 
   logic issue;
   logic issued;
@@ -117,10 +116,9 @@ module ipg_ahb
     end else if (ahb_haddr[11:4] == 8'h00) begin
       decode_top = 1'b1;
       case (ahb_haddr[3:2])
-        2'd0: decode_reg = TOP_ID;
         2'd1: decode_reg = TOP_TABLE_PORT;
         2'd2: decode_reg = TOP_TRACKER;
-        default: decode_reg = TOP_BUSY;
+        default: decode_reg = TOP_NONE;
       endcase
     end else if (ahb_haddr[11:5] == 7'b000_0010 && ahb_haddr[4:2] <= 3'd4) begin
       decode_port = 1'b1;
@@ -161,12 +159,14 @@ module ipg_ahb
     end
   end
 
+  // the payload follows every completed address phase, data_valid qualifies it
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (ahb_hready) begin
       data_reg <= decode_reg;
       data_scope <= decode_scope;
       data_cfg_addr <= decode_cfg_addr;
       data_index <= ahb_haddr[6:4];
+      data_word <= ahb_haddr[3:2];
       data_high <= ahb_haddr[2];
     end
   end
@@ -205,17 +205,17 @@ module ipg_ahb
     end
   end
 
-  // top register reads see a write that ends in the same cycle
+  // top register reads see a write that ends in the same cycle, and select
+  // on the word address alone because other transfers overwrite or ignore hrdata
   assign table_port_next = (top_write && data_reg == TOP_TABLE_PORT) ? ahb_hwdata[2:0] : table_port;
-  assign top_read_reg = accept ? decode_reg : data_reg;
+  assign top_read_word = ahb_hready ? ahb_haddr[3:2] : data_word;
 
   always_comb begin
-    case (top_read_reg)
-      TOP_ID: top_rdata = BLOCK_ID;
-      TOP_TABLE_PORT: top_rdata = {29'd0, table_port_next};
-      TOP_TRACKER: top_rdata = {31'd0, underflow & ~underflow_clear};
-      TOP_BUSY: top_rdata = {24'd0, busy_q};
-      default: top_rdata = '0;
+    case (top_read_word)
+      2'd0: top_rdata = BLOCK_ID;
+      2'd1: top_rdata = {29'd0, table_port_next};
+      2'd2: top_rdata = {31'd0, underflow & ~underflow_clear};
+      default: top_rdata = {24'd0, busy_q};
     endcase
   end
 
@@ -259,7 +259,8 @@ module ipg_ahb
     end
   end
 
-  assign rdata_enable = rst | (|cfg_rvalid);
+  // read data is captured only while a request is outstanding
+  assign rdata_enable = rst | issued;
 
   ipg_clock_gate u_rdata_gate (
     .clk(clk),
@@ -311,7 +312,7 @@ module ipg_ahb
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ahb_hrdata <= '0;
-    end else if (accept & decode_top & live) begin
+    end else if (ahb_hready) begin
       ahb_hrdata <= top_rdata;
     end else if (data_valid & ~ahb_hreadyout & data_top & live) begin
       ahb_hrdata <= top_rdata;

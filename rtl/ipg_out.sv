@@ -42,6 +42,7 @@ module ipg_out
   logic [ROUTE_W-1:0] route [VCS];
   logic             waiting [VCS];
   logic             deferred [VCS];
+  logic             retry_due [VCS];
   logic [RETRY_W-1:0] retry_timer;
   logic [VC_W-1:0]  arb_last;
 
@@ -104,7 +105,7 @@ module ipg_out
 
   // vc arbitration
   logic [VCS-1:0]   eligible;
-  logic [VCS-1:0]   holding;
+  logic [VCS-1:0]   active;
   logic [VCS-1:0]   candidates;
   logic [2:0]       queued;
   logic             space;
@@ -114,14 +115,18 @@ module ipg_out
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
       eligible[v] = rp[v] != wp[v] && !waiting[v] && !(out_present && out_yield && out_vc == VC_W'(v));
-      holding[v] = hp[v] != wp[v];
+      active[v] = hp[v] != wp[v] && !waiting[v] && !deferred[v];
     end
   end
 
-  // a VC refused by the crossbar steps back while another VC holds flits
+  // a VC refused by the crossbar steps back while another VC can send, and
+  // then retries with one flit at a time at the retry period
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      candidates[v] = eligible[v] && !(deferred[v] && (holding & ~(VCS'(1) << v)) != '0);
+      candidates[v] = eligible[v]
+                      && (!deferred[v]
+                          || (active & ~(VCS'(1) << v)) == '0
+                          || (retry_due[v] && rp[v] == hp[v]));
     end
   end
 
@@ -225,7 +230,6 @@ module ipg_out
 
   // next state without a take
   logic             n_out_load;
-  logic             n_out_from_skid;
   logic             n_out_present;
   logic             n_out_offer;
   logic             n_out_yield;
@@ -238,7 +242,6 @@ module ipg_out
 
   always_comb begin
     n_out_load = 1'b0;
-    n_out_from_skid = 1'b0;
     n_out_present = keep_out_n;
     n_out_offer = out_offer & keep_out_n;
     n_out_yield = out_yield | discard;
@@ -255,7 +258,6 @@ module ipg_out
     for (int i = 2; i >= 0; i--) begin
       if (keep_n[i] && dest_n[i] == 2'd0) begin
         n_out_load = 1'b1;
-        n_out_from_skid = i == 0;
         n_out_present = 1'b1;
         n_out_offer = ~conflict_kept[i];
         n_out_yield = 1'b0;
@@ -278,7 +280,6 @@ module ipg_out
 
   // next state with a take
   logic             t_out_load;
-  logic             t_out_from_skid;
   logic             t_out_present;
   logic             t_out_offer;
   logic [VC_W-1:0]  t_out_vc;
@@ -290,7 +291,6 @@ module ipg_out
 
   always_comb begin
     t_out_load = 1'b0;
-    t_out_from_skid = 1'b0;
     t_out_present = 1'b0;
     t_out_offer = 1'b0;
     t_out_vc = out_vc;
@@ -306,7 +306,6 @@ module ipg_out
     for (int i = 2; i >= 0; i--) begin
       if (keep_t[i] && dest_t[i] == 2'd0) begin
         t_out_load = 1'b1;
-        t_out_from_skid = i == 0;
         t_out_present = 1'b1;
         t_out_offer = ~conflict_taken[i];
         t_out_vc = cand_vc[i];
@@ -329,13 +328,11 @@ module ipg_out
   // late select on xb_ready
   logic             take;
   logic             out_load;
-  logic             out_from_skid;
   logic             skid_load [2];
   logic             skid_from_skid [2];
 
   assign take = out_offer & xb_ready;
   assign out_load = take ? t_out_load : n_out_load;
-  assign out_from_skid = take ? t_out_from_skid : n_out_from_skid;
   assign skid_load[0] = take ? t_skid_load[0] : n_skid_load[0];
   assign skid_load[1] = take ? t_skid_load[1] : n_skid_load[1];
   assign skid_from_skid[0] = take ? t_skid_from_skid[0] : n_skid_from_skid[0];
@@ -402,10 +399,18 @@ module ipg_out
     for (int v = 0; v < VCS; v++) begin
       if (rst) begin
         deferred[v] <= 1'b0;
-      end else if (discard_now && out_offer && out_vc == VC_W'(v)) begin
-        deferred[v] <= 1'b1;
-      end else if (retry_timer == '0) begin
-        deferred[v] <= 1'b0;
+        retry_due[v] <= 1'b0;
+      end else begin
+        if (discard_now && out_offer && out_vc == VC_W'(v)) begin
+          deferred[v] <= 1'b1;
+        end else if (take && out_vc == VC_W'(v)) begin
+          deferred[v] <= 1'b0;
+        end
+        if (rd_en && rd_vc == VC_W'(v)) begin
+          retry_due[v] <= 1'b0;
+        end else if (retry_timer == '0) begin
+          retry_due[v] <= 1'b1;
+        end
       end
     end
   end
@@ -450,12 +455,14 @@ module ipg_out
     );
   end
 
+  // the output register only ever loads from the first skid entry or the bank
+  // mux, so its data select stays off the xb_ready path
   always_ff @(posedge out_clk) begin
     if (rst) begin
       out_flit <= '0;
       out_route <= '0;
     end else begin
-      out_flit <= out_from_skid ? skid0_flit : rd_data;
+      out_flit <= skid_valid[0] ? skid0_flit : rd_data;
       out_route <= take ? t_out_route : n_out_route;
     end
   end

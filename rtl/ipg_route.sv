@@ -25,7 +25,8 @@ module ipg_route
   output logic                  cfg_busy
 );
 
-  localparam int ENTRIES = CLAIM_CYCLES - 1;
+  // claim window entries older than the head two cycles ahead
+  localparam int ENTRIES = CLAIM_CYCLES - 2;
 
   // broadcast input register
   logic [OCC_W-1:0] occ;
@@ -35,22 +36,22 @@ module ipg_route
   end
 
   // configuration
-  logic [INTER_W-1:0]  own;
-  logic [17:0]         size;
-  logic [17:0]         base;
-  logic [3:0]          min_weight;
-  logic [3:0]          val_weight;
-  logic [15:0]         bias;
-  logic                seed_write;
-  logic [31:0]         seed;
-  logic [31:0]         lfsr_state;
-  logic [INTER_W-1:0]  lfsr_draw;
-  logic                head_read;
-  logic                cfg_table_enable;
-  logic                cfg_table_write;
-  logic [DEST_W-1:0]   cfg_table_addr;
-  logic [TABLE_W-1:0]  cfg_table_wdata;
-  logic [TABLE_W-1:0]  table_word;
+  logic [INTER_W-1:0] own;
+  logic [17:0]        size;
+  logic [17:0]        base;
+  logic [3:0]         min_weight;
+  logic [3:0]         val_weight;
+  logic [15:0]        bias;
+  logic               seed_write;
+  logic [31:0]        seed;
+  logic [31:0]        lfsr_state;
+  logic [INTER_W-1:0] draw;
+  logic               head_read;
+  logic               cfg_table_enable;
+  logic               cfg_table_write;
+  logic [DEST_W-1:0]  cfg_table_addr;
+  logic [TABLE_W-1:0] cfg_table_wdata;
+  logic [TABLE_W-1:0] table_word;
 
   ipg_route_config u_config (
     .clk          (clk),
@@ -81,20 +82,22 @@ module ipg_route
     .table_rdata  (table_word)
   );
 
-  // stage 1: head in the receive register reads the table
-  logic                 new_head;
-  logic [STATE_W-1:0]   head_state;
-  logic [INTER_W-1:0]   head_inter;
+  // stage 1: the head in the receive register reads the table
+  logic               new_head;
+  logic [STATE_W-1:0] head_state;
+  logic [INTER_W-1:0] head_inter;
+  logic [LENGTH_W:0]  head_claim;
 
   assign head_read = rcv_valid & rcv_flit[FLIT_HEAD];
   assign head_state = rcv_flit[STATE_LSB +: STATE_W];
   assign head_inter = rcv_flit[INTER_LSB +: INTER_W];
+  assign head_claim = (LENGTH_W+1)'(rcv_flit[LENGTH_LSB +: LENGTH_W]) + 1'b1;
   assign new_head = head_read & (head_state == STATE_NEW);
 
   ipg_table_ram u_table (
     .clk    (clk),
     .enable (head_read | cfg_table_enable),
-    .write  (cfg_table_write & ~head_read),
+    .write  (cfg_table_enable & cfg_table_write),
     .addr   (head_read ? rcv_flit[DEST_LSB +: DEST_W] : cfg_table_addr),
     .wdata  (cfg_table_wdata),
     .rdata  (table_word)
@@ -106,19 +109,25 @@ module ipg_route
     .seed_write (seed_write),
     .seed       (seed),
     .advance    (new_head),
+    .size       (size),
     .state      (lfsr_state),
-    .draw       (lfsr_draw)
+    .draw       (draw)
   );
 
-  // intermediate draw, (r * size) >> 5 in each dimension
-  logic [INTER_W-1:0] draw;
+  // a new head heads for its drawn intermediate, a phase-0 head for its own
+  logic [INTER_W-1:0]    target;
+  logic [OUT_PORT_W-1:0] target_port;
+  logic [2:0]            target_differs;
 
-  // dimension 0 is x, which sits in the top bits of draw and size
-  for (genvar d = 0; d < 3; d++) begin : g_draw
-    logic [10:0] product;
-    assign product = 11'(lfsr_draw[(2-d)*COORD_W +: COORD_W]) * 11'(size[(2-d)*6 +: 6]);
-    assign draw[(2-d)*COORD_W +: COORD_W] = COORD_W'(product >> 5);
-  end
+  assign target = (head_state == STATE_NEW) ? draw : head_inter;
+
+  ipg_route_toward u_toward (
+    .own     (own),
+    .base    (base),
+    .target  (target),
+    .port    (target_port),
+    .differs (target_differs)
+  );
 
   // stage 2 registers
   logic                  s2_valid;
@@ -127,7 +136,10 @@ module ipg_route
   logic [TERM_W-1:0]     s2_term;
   logic [INTER_W-1:0]    s2_inter;
   logic [INTER_W-1:0]    s2_target;
-  logic [LENGTH_W-1:0]   s2_length;
+  logic [OUT_PORT_W-1:0] s2_target_port;
+  logic [2:0]            s2_target_differs;
+  logic [7:0]            s2_min_claim;
+  logic [7:0]            s2_val_claim;
 
   ipg_clock_gate u_s2_gate (
     .clk         (clk),
@@ -148,8 +160,11 @@ module ipg_route
     s2_state <= head_state;
     s2_term <= rcv_flit[TERM_LSB +: TERM_W];
     s2_inter <= head_inter;
-    s2_target <= new_head ? draw : head_inter;
-    s2_length <= rcv_flit[LENGTH_LSB +: LENGTH_W];
+    s2_target <= target;
+    s2_target_port <= target_port;
+    s2_target_differs <= target_differs;
+    s2_min_claim <= 8'(head_claim) * 8'(min_weight);
+    s2_val_claim <= 8'(head_claim) * 8'(val_weight);
   end
 
   // stage 2: routing steps on the table word
@@ -158,45 +173,104 @@ module ipg_route
   logic [STATE_W-1:0]    fixed_state;
   logic                  decide;
   logic [OUT_PORT_W-1:0] min_port;
-  logic [OUT_PORT_W-1:0] val_port;
   logic [1:0]            hops_min;
   logic [2:0]            hops_val;
 
   ipg_route_path u_path (
-    .own         (own),
-    .base        (base),
-    .word        (table_word),
-    .state       (s2_state),
-    .term        (s2_term),
-    .target      (s2_target),
-    .fixed_port  (fixed_port),
-    .fixed_phase (fixed_phase),
-    .fixed_state (fixed_state),
-    .decide      (decide),
-    .min_port    (min_port),
-    .val_port    (val_port),
-    .hops_min    (hops_min),
-    .hops_val    (hops_val)
+    .own            (own),
+    .word           (table_word),
+    .state          (s2_state),
+    .term           (s2_term),
+    .target         (s2_target),
+    .target_differs (s2_target_differs),
+    .target_port    (s2_target_port),
+    .fixed_port     (fixed_port),
+    .fixed_phase    (fixed_phase),
+    .fixed_state    (fixed_state),
+    .decide         (decide),
+    .min_port       (min_port),
+    .hops_min       (hops_min),
+    .hops_val       (hops_val)
   );
 
+  // hops x weight, picked from multiples of the weights once the hop counts are known
+  logic [5:0] min_multiple [4];
+  logic [6:0] val_multiple [7];
   logic [5:0] min_factor;
   logic [6:0] val_factor;
+  logic [9:0] min_claim_triple;
 
-  assign min_factor = 6'(hops_min) * 6'(min_weight);
-  assign val_factor = 7'(hops_val) * 7'(val_weight);
-
-  // claim window entries; stage 2 compares the heads 3 to 16 cycles older
-  logic [ENTRIES-2:0]    entry_valid;
-  logic [OUT_PORT_W-1:0] entry_port [ENTRIES-1];
-  logic [ENTRIES-2:0]    entry_phase;
-  logic [LENGTH_W-1:0]   entry_length [ENTRIES];
-  logic [ENTRIES-2:0]    min_match;
-  logic [ENTRIES-2:0]    val_match;
-
-  for (genvar k = 0; k < ENTRIES - 1; k++) begin : g_match
-    assign min_match[k] = entry_valid[k] & entry_phase[k] & (entry_port[k] == min_port);
-    assign val_match[k] = entry_valid[k] & ~entry_phase[k] & (entry_port[k] == val_port);
+  for (genvar k = 0; k < 4; k++) begin : g_min_multiple
+    assign min_multiple[k] = 6'(k) * 6'(min_weight);
   end
+
+  for (genvar k = 0; k < 7; k++) begin : g_val_multiple
+    assign val_multiple[k] = 7'(k) * 7'(val_weight);
+  end
+
+  assign min_factor = min_multiple[hops_min];
+  assign val_factor = val_multiple[hops_val];
+  assign min_claim_triple = 10'(s2_min_claim) + {1'b0, s2_min_claim, 1'b0};
+
+  // claim window: the route register holds the head 3 cycles older than stage 2, the history the older ones
+  logic                  rt_valiant;
+  logic [7:0]            rt_claim;
+  logic [9:0]            rt_claim_triple;
+  logic [ENTRIES-2:0]    history_valid;
+  logic [OUT_PORT_W-1:0] history_port [ENTRIES-1];
+  logic [ENTRIES-2:0]    history_phase;
+  logic [7:0]            history_claim [ENTRIES];
+  logic [9:0]            history_claim_triple [ENTRIES];
+  logic [ENTRIES-1:0]    window_valid;
+  logic [OUT_PORT_W-1:0] window_port [ENTRIES];
+  logic [ENTRIES-1:0]    window_phase;
+  logic [7:0]            window_claim [ENTRIES];
+
+  assign window_valid = {history_valid, rt_valid};
+  assign window_phase = {history_phase, rt_phase};
+  assign window_port[0] = rt_port;
+  assign window_claim[0] = rt_claim;
+
+  for (genvar k = 1; k < ENTRIES; k++) begin : g_window
+    assign window_port[k] = history_port[k-1];
+    assign window_claim[k] = history_claim[k-1];
+  end
+
+  // minimal candidate: matches only, summed in stage 3 once the hop count is known
+  logic [ENTRIES-1:0] min_match;
+  logic [ENTRIES-1:0] val_match;
+  logic [11:0]        val_rows [ENTRIES];
+  logic [11:0]        val_claims [3];
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_match
+    assign min_match[k] = window_valid[k] & window_phase[k] & (window_port[k] == min_port);
+    assign val_match[k] = window_valid[k] & ~window_phase[k] & (window_port[k] == s2_target_port);
+    assign val_rows[k] = val_match[k] ? 12'(window_claim[k]) : 12'd0;
+  end
+
+  // Valiant candidate: its port is known from stage 1, so its claims are reduced here to three rows
+  ipg_route_sum #(
+    .ROWS  (ENTRIES),
+    .KEEP  (3),
+    .WIDTH (12)
+  ) u_val_claims (
+    .rows    (val_rows),
+    .reduced (val_claims)
+  );
+
+  // both outcomes of the head now in stage 4, which is two cycles older
+  logic                  s4_valid;
+  logic                  s4_decide;
+  logic [OUT_PORT_W-1:0] s4_fixed_port;
+  logic                  s4_fixed_phase;
+  logic [OUT_PORT_W-1:0] s4_val_port;
+  logic                  older_min_fixed;
+  logic                  older_val_fixed;
+  logic                  older_val_valiant;
+
+  assign older_min_fixed = s4_valid & s4_fixed_phase & (s4_fixed_port == min_port);
+  assign older_val_fixed = s4_valid & ~s4_fixed_phase & (s4_fixed_port == s2_target_port);
+  assign older_val_valiant = s4_valid & s4_decide & (s4_val_port == s2_target_port);
 
   // stage 3 registers
   logic                  s3_valid;
@@ -209,11 +283,18 @@ module ipg_route
   logic [OUT_PORT_W-1:0] s3_val_port;
   logic [INTER_W-1:0]    s3_inter;
   logic [INTER_W-1:0]    s3_target;
-  logic [LENGTH_W-1:0]   s3_length;
+  logic [1:0]            s3_hops_min;
+  logic [2:0]            s3_hops_val;
   logic [5:0]            s3_min_factor;
   logic [6:0]            s3_val_factor;
-  logic [ENTRIES-2:0]    s3_min_match;
-  logic [ENTRIES-2:0]    s3_val_match;
+  logic [7:0]            s3_min_claim;
+  logic [9:0]            s3_min_claim_triple;
+  logic [7:0]            s3_val_claim;
+  logic [ENTRIES-1:0]    s3_min_match;
+  logic [11:0]           s3_val_claims [3];
+  logic                  s3_older_min_fixed;
+  logic                  s3_older_val_fixed;
+  logic                  s3_older_val_valiant;
 
   ipg_clock_gate u_s3_gate (
     .clk         (clk),
@@ -236,67 +317,87 @@ module ipg_route
     s3_fixed_phase <= fixed_phase;
     s3_fixed_state <= fixed_state;
     s3_min_port <= min_port;
-    s3_val_port <= val_port;
+    s3_val_port <= s2_target_port;
     s3_inter <= s2_inter;
     s3_target <= s2_target;
-    s3_length <= s2_length;
+    s3_hops_min <= hops_min;
+    s3_hops_val <= hops_val;
     s3_min_factor <= min_factor;
     s3_val_factor <= val_factor;
+    s3_min_claim <= s2_min_claim;
+    s3_min_claim_triple <= min_claim_triple;
+    s3_val_claim <= s2_val_claim;
     s3_min_match <= min_match;
-    s3_val_match <= val_match;
+    s3_val_claims[0] <= val_claims[0];
+    s3_val_claims[1] <= val_claims[1];
+    s3_val_claims[2] <= val_claims[2];
+    s3_older_min_fixed <= older_min_fixed;
+    s3_older_val_fixed <= older_val_fixed;
+    s3_older_val_valiant <= older_val_valiant;
   end
 
-  // stage 3: levels, claims and costs
-  logic                  s4_valid;
-  logic                  s4_decide;
-  logic [OUT_PORT_W-1:0] s4_fixed_port;
-  logic                  s4_fixed_phase;
+  // stage 3: levels, claims and costs in carry-save form
   logic [STATE_W-1:0]    s4_fixed_state;
-  logic [OUT_PORT_W-1:0] s4_val_port;
   logic [INTER_W-1:0]    s4_inter;
   logic [INTER_W-1:0]    s4_target;
-  logic [LENGTH_W-1:0]   s4_length;
-  logic [14:0]           min_cost;
-  logic [16:0]           val_cost;
+  logic [7:0]            s4_min_claim;
+  logic [9:0]            s4_min_claim_triple;
+  logic [7:0]            s4_val_claim;
+  logic [13:0]           min_cost [2];
+  logic [16:0]           val_cost [2];
+  logic [10:0]           min_level_cost;
+  logic [10:0]           val_level_cost;
   logic [9:0]            min_correction;
-  logic [10:0]           val_correction_min;
-  logic [10:0]           val_correction_val;
+  logic [10:0]           val_correction_fixed;
+  logic [10:0]           val_correction_valiant;
 
   ipg_route_cost #(
     .ENTRIES (ENTRIES)
   ) u_cost (
-    .occ                (occ),
-    .min_port           (s3_min_port),
-    .val_port           (s3_val_port),
-    .min_factor         (s3_min_factor),
-    .val_factor         (s3_val_factor),
-    .bias               (bias),
-    .min_match          (s3_min_match),
-    .val_match          (s3_val_match),
-    .latest_valid       (entry_valid[0]),
-    .latest_port        (entry_port[0]),
-    .latest_phase       (entry_phase[0]),
-    .entry_length       (entry_length),
-    .previous_valid     (s4_valid),
-    .previous_decide    (s4_decide),
-    .previous_port      (s4_fixed_port),
-    .previous_phase     (s4_fixed_phase),
-    .previous_val_port  (s4_val_port),
-    .previous_length    (s4_length),
-    .min_cost           (min_cost),
-    .val_cost           (val_cost),
-    .min_correction     (min_correction),
-    .val_correction_min (val_correction_min),
-    .val_correction_val (val_correction_val)
+    .occ                       (occ),
+    .min_port                  (s3_min_port),
+    .val_port                  (s3_val_port),
+    .hops_min                  (s3_hops_min),
+    .hops_val                  (s3_hops_val),
+    .min_factor                (s3_min_factor),
+    .val_factor                (s3_val_factor),
+    .bias                      (bias),
+    .min_match                 (s3_min_match),
+    .val_claims                (s3_val_claims),
+    .entry_claim               (history_claim),
+    .entry_claim_triple        (history_claim_triple),
+    .latest_valiant            (rt_valiant),
+    .latest_min_fixed          (s3_older_min_fixed),
+    .latest_val_fixed          (s3_older_val_fixed),
+    .latest_val_valiant        (s3_older_val_valiant),
+    .latest_claim              (rt_claim),
+    .latest_claim_triple       (rt_claim_triple),
+    .previous_valid            (s4_valid),
+    .previous_decide           (s4_decide),
+    .previous_port             (s4_fixed_port),
+    .previous_phase            (s4_fixed_phase),
+    .previous_val_port         (s4_val_port),
+    .previous_min_claim        (s4_min_claim),
+    .previous_min_claim_triple (s4_min_claim_triple),
+    .previous_val_claim        (s4_val_claim),
+    .min_cost                  (min_cost),
+    .val_cost                  (val_cost),
+    .min_level_cost            (min_level_cost),
+    .val_level_cost            (val_level_cost),
+    .min_correction            (min_correction),
+    .val_correction_fixed      (val_correction_fixed),
+    .val_correction_valiant    (val_correction_valiant)
   );
 
   // stage 4 registers
   logic        s4_clk;
-  logic [14:0] s4_min_cost;
-  logic [16:0] s4_val_cost;
+  logic [13:0] s4_min_cost [2];
+  logic [16:0] s4_val_cost [2];
+  logic [10:0] s4_min_level_cost;
+  logic [10:0] s4_val_level_cost;
   logic [9:0]  s4_min_correction;
-  logic [10:0] s4_val_correction_min;
-  logic [10:0] s4_val_correction_val;
+  logic [10:0] s4_val_correction_fixed;
+  logic [10:0] s4_val_correction_valiant;
 
   ipg_clock_gate u_s4_gate (
     .clk         (clk),
@@ -321,44 +422,58 @@ module ipg_route
     s4_val_port <= s3_val_port;
     s4_inter <= s3_inter;
     s4_target <= s3_target;
-    s4_length <= s3_length;
-    s4_min_cost <= min_cost;
-    s4_val_cost <= val_cost;
+    s4_min_claim <= s3_min_claim;
+    s4_min_claim_triple <= s3_min_claim_triple;
+    s4_val_claim <= s3_val_claim;
+    s4_min_cost[0] <= min_cost[0];
+    s4_min_cost[1] <= min_cost[1];
+    s4_val_cost[0] <= val_cost[0];
+    s4_val_cost[1] <= val_cost[1];
+    s4_min_level_cost <= min_level_cost;
+    s4_val_level_cost <= val_level_cost;
     s4_min_correction <= min_correction;
-    s4_val_correction_min <= val_correction_min;
-    s4_val_correction_val <= val_correction_val;
+    s4_val_correction_fixed <= val_correction_fixed;
+    s4_val_correction_valiant <= val_correction_valiant;
   end
 
-  // stage 4: decision, route registers and claim window
+  // stage 4: decision, route register and claim window
   ipg_route_decide #(
     .ENTRIES (ENTRIES)
   ) u_decide (
-    .clk                (clk),
-    .rst                (rst),
-    .scan_en            (scan_en),
-    .head_valid         (s4_valid),
-    .head_decide        (s4_decide),
-    .fixed_port         (s4_fixed_port),
-    .fixed_phase        (s4_fixed_phase),
-    .fixed_state        (s4_fixed_state),
-    .val_port           (s4_val_port),
-    .inter              (s4_inter),
-    .draw               (s4_target),
-    .length             (s4_length),
-    .min_cost           (s4_min_cost),
-    .val_cost           (s4_val_cost),
-    .min_correction     (s4_min_correction),
-    .val_correction_min (s4_val_correction_min),
-    .val_correction_val (s4_val_correction_val),
-    .rt_valid           (rt_valid),
-    .rt_port            (rt_port),
-    .rt_phase           (rt_phase),
-    .rt_state           (rt_state),
-    .rt_inter           (rt_inter),
-    .entry_valid        (entry_valid),
-    .entry_port         (entry_port),
-    .entry_phase        (entry_phase),
-    .entry_length       (entry_length)
+    .clk                    (clk),
+    .rst                    (rst),
+    .scan_en                (scan_en),
+    .head_valid             (s4_valid),
+    .head_decide            (s4_decide),
+    .fixed_port             (s4_fixed_port),
+    .fixed_phase            (s4_fixed_phase),
+    .fixed_state            (s4_fixed_state),
+    .val_port               (s4_val_port),
+    .inter                  (s4_inter),
+    .draw                   (s4_target),
+    .min_claim              (s4_min_claim),
+    .min_claim_triple       (s4_min_claim_triple),
+    .val_claim              (s4_val_claim),
+    .min_cost               (s4_min_cost),
+    .val_cost               (s4_val_cost),
+    .min_level_cost         (s4_min_level_cost),
+    .val_level_cost         (s4_val_level_cost),
+    .min_correction         (s4_min_correction),
+    .val_correction_fixed   (s4_val_correction_fixed),
+    .val_correction_valiant (s4_val_correction_valiant),
+    .rt_valid               (rt_valid),
+    .rt_port                (rt_port),
+    .rt_phase               (rt_phase),
+    .rt_state               (rt_state),
+    .rt_inter               (rt_inter),
+    .rt_valiant             (rt_valiant),
+    .rt_claim               (rt_claim),
+    .rt_claim_triple        (rt_claim_triple),
+    .history_valid          (history_valid),
+    .history_port           (history_port),
+    .history_phase          (history_phase),
+    .history_claim          (history_claim),
+    .history_claim_triple   (history_claim_triple)
   );
 
 endmodule

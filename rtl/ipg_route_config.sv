@@ -51,12 +51,19 @@ module ipg_route_config
     end
   end
 
-  // register access
+  // register access one cycle after the request register, which gives the seed look-ahead a cycle
   logic       register_access;
   logic       register_write;
   logic [4:0] register_index;
 
-  assign register_access = request & ~request_addr[8];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      register_access <= 1'b0;
+    end else begin
+      register_access <= request & ~request_addr[8];
+    end
+  end
+
   assign register_write = register_access & request_write;
   assign register_index = request_addr[4:0];
 

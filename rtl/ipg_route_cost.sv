@@ -1,32 +1,52 @@
 module ipg_route_cost
   import ipg_pkg::*;
 #(
-  parameter int ENTRIES = CLAIM_CYCLES - 1
+  parameter int ENTRIES = CLAIM_CYCLES - 2
 ) (
   input  logic [OCC_W-1:0]      occ,
   input  logic [OUT_PORT_W-1:0] min_port,
   input  logic [OUT_PORT_W-1:0] val_port,
+  input  logic [1:0]            hops_min,
+  input  logic [2:0]            hops_val,
   input  logic [5:0]            min_factor,
   input  logic [6:0]            val_factor,
   input  logic [15:0]           bias,
-  input  logic [ENTRIES-2:0]    min_match,
-  input  logic [ENTRIES-2:0]    val_match,
-  input  logic                  latest_valid,
-  input  logic [OUT_PORT_W-1:0] latest_port,
-  input  logic                  latest_phase,
-  input  logic [LENGTH_W-1:0]   entry_length [ENTRIES],
+  input  logic [ENTRIES-1:0]    min_match,
+  input  logic [11:0]           val_claims [3],
+  input  logic [7:0]            entry_claim [ENTRIES],
+  input  logic [9:0]            entry_claim_triple [ENTRIES],
+  input  logic                  latest_valiant,
+  input  logic                  latest_min_fixed,
+  input  logic                  latest_val_fixed,
+  input  logic                  latest_val_valiant,
+  input  logic [7:0]            latest_claim,
+  input  logic [9:0]            latest_claim_triple,
   input  logic                  previous_valid,
   input  logic                  previous_decide,
   input  logic [OUT_PORT_W-1:0] previous_port,
   input  logic                  previous_phase,
   input  logic [OUT_PORT_W-1:0] previous_val_port,
-  input  logic [LENGTH_W-1:0]   previous_length,
-  output logic [14:0]           min_cost,
-  output logic [16:0]           val_cost,
+  input  logic [7:0]            previous_min_claim,
+  input  logic [9:0]            previous_min_claim_triple,
+  input  logic [7:0]            previous_val_claim,
+  output logic [13:0]           min_cost [2],
+  output logic [16:0]           val_cost [2],
+  output logic [10:0]           min_level_cost,
+  output logic [10:0]           val_level_cost,
   output logic [9:0]            min_correction,
-  output logic [10:0]           val_correction_min,
-  output logic [10:0]           val_correction_val
+  output logic [10:0]           val_correction_fixed,
+  output logic [10:0]           val_correction_valiant
 );
+
+  // claims are kept weighted by their path weight, so only the hop count multiplies them here
+  function automatic logic [9:0] times_hops(input logic [1:0] hops, input logic [7:0] claim, input logic [9:0] claim_triple);
+    case (hops)
+      2'd1: times_hops = 10'(claim);
+      2'd2: times_hops = {1'b0, claim, 1'b0};
+      2'd3: times_hops = claim_triple;
+      default: times_hops = '0;
+    endcase
+  endfunction
 
   // occupancy levels, minimal path in phase 1 and Valiant path in phase 0
   logic [LEVEL_W-1:0] min_level;
@@ -35,49 +55,75 @@ module ipg_route_cost
   assign min_level = occ[{min_port, 1'b1} * LEVEL_W +: LEVEL_W];
   assign val_level = occ[{val_port, 1'b0} * LEVEL_W +: LEVEL_W];
 
-  // claims of heads 2 to 16 cycles older, where stage 2 has compared all but the latest
-  logic [ENTRIES-1:0] min_hit;
-  logic [ENTRIES-1:0] val_hit;
+  // level terms, a multiple of hops x weight picked by the level
+  logic [10:0] min_multiple [16];
+  logic [10:0] val_multiple [16];
 
-  assign min_hit[0] = latest_valid & latest_phase & (latest_port == min_port);
-  assign val_hit[0] = latest_valid & ~latest_phase & (latest_port == val_port);
-  assign min_hit[ENTRIES-1:1] = min_match;
-  assign val_hit[ENTRIES-1:1] = val_match;
-
-  logic [7:0] min_claim;
-  logic [7:0] val_claim;
-
-  always_comb begin
-    min_claim = '0;
-    val_claim = '0;
-    for (int k = 0; k < ENTRIES; k++) begin
-      min_claim = min_claim + (min_hit[k] ? 8'(entry_length[k]) + 8'd1 : 8'd0);
-      val_claim = val_claim + (val_hit[k] ? 8'(entry_length[k]) + 8'd1 : 8'd0);
-    end
+  for (genvar k = 0; k < 16; k++) begin : g_multiple
+    assign min_multiple[k] = 11'(min_factor) * 11'(k);
+    assign val_multiple[k] = 11'(val_factor) * 11'(k);
   end
 
-  // path costs
-  logic [8:0] min_load;
-  logic [8:0] val_load;
+  assign min_level_cost = min_multiple[min_level];
+  assign val_level_cost = val_multiple[val_level];
 
-  assign min_load = {2'b00, min_level, 3'b000} + 9'(min_claim);
-  assign val_load = {2'b00, val_level, 3'b000} + 9'(val_claim);
-  assign min_cost = 15'(min_factor) * 15'(min_load);
-  assign val_cost = 17'(val_factor) * 17'(val_load) + 17'(bias);
+  // minimal path: one row per claim window entry, the head two cycles older last
+  logic [13:0] min_rows [ENTRIES+1];
+  logic        latest_min;
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_min_row
+    assign min_rows[k] = min_match[k] ? 14'(times_hops(hops_min, entry_claim[k], entry_claim_triple[k])) : 14'd0;
+  end
+
+  assign latest_min = latest_min_fixed & ~latest_valiant;
+  assign min_rows[ENTRIES] = latest_min ? 14'(times_hops(hops_min, latest_claim, latest_claim_triple)) : 14'd0;
+
+  ipg_route_sum #(
+    .ROWS  (ENTRIES + 1),
+    .KEEP  (2),
+    .WIDTH (14)
+  ) u_min_sum (
+    .rows    (min_rows),
+    .reduced (min_cost)
+  );
+
+  // Valiant path: the claim rows from stage 2 and the head two cycles older, times the hops, plus the bias
+  logic        latest_val;
+  logic [16:0] val_rows [13];
+
+  assign latest_val = latest_valiant ? latest_val_valiant : latest_val_fixed;
+
+  for (genvar b = 0; b < 3; b++) begin : g_val_row
+    for (genvar r = 0; r < 3; r++) begin : g_claim
+      assign val_rows[4*b+r] = hops_val[b] ? 17'(val_claims[r]) << b : 17'd0;
+    end
+    assign val_rows[4*b+3] = (hops_val[b] & latest_val) ? 17'(latest_claim) << b : 17'd0;
+  end
+
+  assign val_rows[12] = 17'(bias);
+
+  ipg_route_sum #(
+    .ROWS  (13),
+    .KEEP  (2),
+    .WIDTH (17)
+  ) u_val_sum (
+    .rows    (val_rows),
+    .reduced (val_cost)
+  );
 
   // corrections for the head one cycle older, whose decision is still open
-  logic [4:0] previous_claim;
-  logic       min_after_min;
-  logic       val_after_min;
-  logic       val_after_val;
+  logic        min_after_fixed;
+  logic        val_after_fixed;
+  logic        val_after_valiant;
+  logic [10:0] previous_val_cost;
 
-  assign previous_claim = 5'(previous_length) + 5'd1;
-  assign min_after_min = previous_valid & previous_phase & (previous_port == min_port);
-  assign val_after_min = previous_valid & ~previous_phase & (previous_port == val_port);
-  assign val_after_val = previous_valid & previous_decide & (previous_val_port == val_port);
+  assign min_after_fixed = previous_valid & previous_phase & (previous_port == min_port);
+  assign val_after_fixed = previous_valid & ~previous_phase & (previous_port == val_port);
+  assign val_after_valiant = previous_valid & previous_decide & (previous_val_port == val_port);
+  assign previous_val_cost = 11'(hops_val) * 11'(previous_val_claim);
 
-  assign min_correction = min_after_min ? 10'(min_factor) * 10'(previous_claim) : 10'd0;
-  assign val_correction_min = val_after_min ? 11'(val_factor) * 11'(previous_claim) : 11'd0;
-  assign val_correction_val = val_after_val ? 11'(val_factor) * 11'(previous_claim) : 11'd0;
+  assign min_correction = min_after_fixed ? times_hops(hops_min, previous_min_claim, previous_min_claim_triple) : 10'd0;
+  assign val_correction_fixed = val_after_fixed ? previous_val_cost : 11'd0;
+  assign val_correction_valiant = val_after_valiant ? previous_val_cost : 11'd0;
 
 endmodule

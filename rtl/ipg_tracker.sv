@@ -28,61 +28,63 @@ module ipg_tracker
   logic [2*OUTPUTS-1:0] underflow_hit;
   logic [2*OUTPUTS-1:0][COUNT_W-1:0] counts;
 
-  // cr_ input register
+  // cr_ input register, events count only behind a link that is up
+  always_ff @(posedge clk) begin
+    send_q <= cr_send;
+    send_phase_q <= cr_send_phase;
+    return_q <= cr_return;
+    return_phase_q <= cr_return_phase;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      send_q <= '0;
-      send_phase_q <= '0;
-      return_q <= '0;
-      return_phase_q <= '0;
       link_q <= '0;
     end else begin
-      send_q <= cr_send;
-      send_phase_q <= cr_send_phase;
-      return_q <= cr_return;
-      return_phase_q <= cr_return_phase;
       link_q <= cr_link_up;
     end
   end
 
-  // counters, one clock gate per output
+  // counters, one clock gate each
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
-    logic count_clk;
+    logic [1:0] gate_enable;
 
-    // a down link clears its counters, so its gate stays open
-    assign count_enable[o] = rst | ~link_q[o] | send_q[o] | return_q[o];
-
-    ipg_clock_gate u_count_gate (
-      .clk(clk),
-      .enable(count_enable[o]),
-      .test_enable(scan_en),
-      .gated_clk(count_clk)
-    );
+    assign count_enable[o] = |gate_enable;
 
     for (genvar ph = 0; ph < 2; ph++) begin : g_phase
       logic [COUNT_W-1:0] count;
+      logic count_clk;
       logic up;
       logic down;
       logic full;
       logic empty;
       logic step;
 
-      assign up = send_q[o] & (send_phase_q[o] == 1'(ph));
-      assign down = return_q[o] & (return_phase_q[o] == 1'(ph));
+      assign up = link_q[o] & send_q[o] & (send_phase_q[o] == 1'(ph));
+      assign down = link_q[o] & return_q[o] & (return_phase_q[o] == 1'(ph));
       assign full = &count;
       assign empty = ~|count;
       assign step = (up & ~down & ~full) | (down & ~up & ~empty);
+
+      // the gate also opens to clear a counter whose link went down
+      assign gate_enable[ph] = rst | step | (~link_q[o] & ~empty);
+
+      ipg_clock_gate u_count_gate (
+        .clk(clk),
+        .enable(gate_enable[ph]),
+        .test_enable(scan_en),
+        .gated_clk(count_clk)
+      );
 
       // one adder for both directions, a step down adds all ones
       always_ff @(posedge count_clk) begin
         if (rst | ~link_q[o]) begin
           count <= '0;
-        end else if (step) begin
+        end else begin
           count <= count + {{(COUNT_W-1){down}}, 1'b1};
         end
       end
 
-      assign underflow_hit[2*o+ph] = link_q[o] & down & ~up & empty;
+      assign underflow_hit[2*o+ph] = down & ~up & empty;
       assign counts[2*o+ph] = count;
     end
   end
@@ -114,11 +116,10 @@ module ipg_tracker
       localparam int n = 2 * g * GROUP + i;
       logic [LEVEL_W-1:0] level;
 
-      // min(15, count / 8)
+      // min(15, count / 8), with no reset of its own because reset clears the
+      // counters and holds this gate open, so the zero levels load behind them
       always_ff @(posedge level_clk) begin
-        if (rst) begin
-          level <= '0;
-        end else if (counts[n][COUNT_W-1]) begin
+        if (counts[n][COUNT_W-1]) begin
           level <= '1;
         end else begin
           level <= counts[n][COUNT_W-2 -: LEVEL_W];

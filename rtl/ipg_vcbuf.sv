@@ -217,15 +217,28 @@ module ipg_vcbuf
     credit_pick = credit_pick & link_up;
   end
 
+  // the free from a take arrives late in the cycle, so both sums are formed
+  // ahead of it
+  logic [OWED_W-1:0] owed_base [VCS];
+  logic [OWED_W-1:0] owed_freed [VCS];
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      owed_base[v] = owed[v]
+                     + OWED_W'(drop && in_used && in_vc == VC_W'(v) && owed[v] != {OWED_W{1'b1}})
+                     - OWED_W'(credit_pick && credit_vc == VC_W'(v));
+      owed_freed[v] = owed_base[v] + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
       if (rst) begin
         owed[v] <= OWED_W'(FLITS_PER_VC);
+      end else if (free_valid && free_vc == VC_W'(v)) begin
+        owed[v] <= owed_freed[v];
       end else begin
-        owed[v] <= owed[v]
-                   + OWED_W'(free_valid && free_vc == VC_W'(v))
-                   + OWED_W'(drop && in_used && in_vc == VC_W'(v) && owed[v] != {OWED_W{1'b1}})
-                   - OWED_W'(credit_pick && credit_vc == VC_W'(v));
+        owed[v] <= owed_base[v];
       end
     end
   end
