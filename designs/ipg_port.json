@@ -8,7 +8,10 @@
     "rtl/ipg_rx.sv",
     "rtl/ipg_route_config.sv",
     "rtl/ipg_route_lfsr.sv",
+    "rtl/ipg_route_scale.sv",
+    "rtl/ipg_route_toward.sv",
     "rtl/ipg_route_path.sv",
+    "rtl/ipg_route_sum.sv",
     "rtl/ipg_route_cost.sv",
     "rtl/ipg_route_decide.sv",
     "rtl/ipg_route.sv",
