@@ -284,7 +284,7 @@ Routing uses the global registers ``OWN`` (own coordinates ``own_x``,
 ``own_y``, ``own_z``), ``SIZE`` (dimension sizes), ``BASE`` (first port of
 each dimension), ``WEIGHT`` and ``BIAS``. The port toward coordinate ``c``
 in dimension ``d`` is ``base_d + c`` when ``c < own_d`` and
-``base_d + c - 1`` when ``c > own_d``. The hop count between two switches
+``base_d + c - 1`` when ``c > own_d``. Port numbers are 6 bits and wrap modulo 64. The hop count between two switches
 is the number of dimensions in which their coordinates differ. Minimal
 routing takes the first dimension, in the order x, y, z, in which the
 coordinates differ.
@@ -398,15 +398,19 @@ The link VC is ``{phase, index}``. With ``VCS_PER_PHASE`` of 4 every index
 is in use. With 2, a flit on index 2 or 3 is dropped.
 
 When ``rx_link_up`` rises, the port owes ``FLITS_PER_VC`` credits on every
-VC in use and returns them one per cycle, in an order that is not specified. After
+VC in use and returns them one per cycle. After
 that, one credit falls due for every flit that the crossbar takes and for
 every flit that the port drops. Credits that fall due in the same cycle are
-returned in later cycles, and none is lost.
+returned in later cycles, and none is lost. Owed credits are returned round
+robin over the VCs, so a VC that owes a credit gets one returned within
+eight cycles.
 
 A flit is dropped, and counted in ``DROPS``, when it is a body or tail flit
 on a VC that has no open packet, or when its VC has no free slot. A VC has
 an open packet from a head that is not also a tail until the next tail. A
-head on a VC with an open packet starts a new packet. A dropped flit does
+head on a VC with an open packet starts a new packet, and the earlier
+packet then ends without a tail (this happens only when a MAC cuts a
+packet). A dropped flit does
 not change whether its VC has an open packet. After reset no VC has an
 open packet.
 
@@ -423,13 +427,16 @@ arrives.
   its VC, and in the next cycle the port may offer a flit of another VC.
   A blocked VC never holds back the others.
 - From the cycle in which a head is taken until the cycle in which its
-  tail is taken, the port offers no head of another input VC with the same
-  ``xb_port`` and ``xb_vc``. Packets on other output VCs may interleave.
+  tail is taken, or the next head of its input VC is taken, the port offers
+  no head of another input VC with the same ``xb_port`` and ``xb_vc``.
+  Packets on other output VCs may interleave.
 - While only one VC holds flits, a refusal costs no cycle: the refused
   flit is offered again in the next cycle, and the flits read behind it
   follow without a gap.
 - While any VC holds a flit that may be offered and ``xb_ready`` stays
-  high, the port takes one flit per cycle.
+  high, the port takes one flit per cycle. After a refusal that moves the
+  offer to another VC, this holds from the third cycle on, because the
+  flits of the refused VC that were read behind it are read again.
 
 ``xb_vc`` is ``{output phase, index}`` with the index of the input VC.
 ``xb_port`` and ``xb_vc`` of body and tail flits repeat those of their

@@ -1,0 +1,345 @@
+Models
+======
+
+The routing of a port and the occupancy tracker have a reference model in
+Python, which also writes the routing vectors of the testbench. The link and
+credit protocol and the port pipeline have Murphi models, checked with rumur.
+All of them are written from Interface and the Specification, not from the
+RTL.
+
+Reference model
+---------------
+
+``model/ipg_model.py`` models one port's routing and the tracker with the
+Python standard library only. It is cycle-accurate where Interface gives
+cycles.
+
+- ``Port.route`` routes one head in the three ordered steps of Interface,
+  section Routing. A new head advances the 32-bit Galois LFSR by 16 steps
+  and takes its draw from the new state, whether it is then decided or
+  ejected. The decision uses the levels and claims of the cost formula, and
+  a claim counts for the heads on the ``rx_`` pins 1 to 16 cycles later.
+  Every head received while the link is up makes a claim, ejected heads on
+  ``(term, 1)``.
+- ``Tracker`` holds the 128 counters with ``cr_link_up``, cancel,
+  saturation at 0 and 255, ``UNDERFLOW`` and ``level = min(15, count / 8)``.
+  ``Occupancy`` steps it once a cycle and gives a head in cycle t the levels
+  after the events of cycle t-1.
+- ``disable`` clears the claims and keeps the LFSR, which is read and
+  written as the ``SEED`` register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``python3 model/ipg_model.py check``
+     - Self check of the LFSR, tracker and routing steps
+   * - ``python3 model/ipg_model.py draws SEED N``
+     - The first N intermediate draws after a ``SEED`` write
+   * - ``python3 model/ipg_model.py replay tests/cases``
+     - Recomputes ``route_expect.mem`` from the other vector files and
+       fails on any difference
+   * - ``python3 model/gen_route_cases.py``
+     - Writes the routing vectors and prints the case counts
+
+The model leaves out the table port sharing with configuration accesses,
+drops, the buffers and every timing that Interface does not state.
+
+Routing vectors
+---------------
+
+``model/gen_route_cases.py`` writes five files in ``tests/cases``. Each
+begins with a ``//`` comment line, which ``$readmemh`` accepts in Verilator
+and Icarus, and holds one hexadecimal word a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Words
+     - Content
+   * - ``route_config.mem``
+     - 16 of 32 bits
+     - ``OWN``, ``SIZE``, ``BASE``, ``WEIGHT``, ``BIAS``, ``SEED``, then 0
+   * - ``route_table.mem``
+     - 256 of 34 bits
+     - Route table, the same for all ports
+   * - ``route_occ.mem``
+     - 128 of 8 bits
+     - Tracker counts, index ``2*o+ph``
+   * - ``route_heads.mem``
+     - 195 of 136 bits
+     - ``{5'b0, vc[2:0], flit[127:0]}``, single-flit heads
+   * - ``route_expect.mem``
+     - 195 of 144 bits
+     - ``{2'b0, xb_port[5:0], 5'b0, xb_vc[2:0], flit[127:0]}`` as the flit
+       leaves
+
+The switch is (3,2,1) in an 8x4x4 HyperX. Ports 0 to 50 are terminals, and
+the x, y and z links start at ports 51, 58 and 61. Table entries 0 to 127
+hold the 128 switches (index ``x + 8*y + 32*z``) with their minimal ports.
+Entries 128 to 255 are invalid, half of them with random contents below the
+valid bit. ``min_weight`` is 3, ``val_weight`` 2 and ``val_bias`` 48. The
+counts load x outputs in phase 1 most and z outputs least, and include 119,
+127, 128, 200 and 255 to test the level limit. The seed 0x5EED002E is the
+first from 0x5EED0001 whose draws hit the own switch three times.
+
+The heads are sent in file order on one port after the ``SEED`` write, each
+at least 17 cycles after the previous one, so that no claim is in force, with
+the tracker holding the counts and no ``cr_`` event. The expected flits
+assume ``VCS_PER_PHASE`` = 4. With 2, heads on indices 2 and 3 are dropped,
+but they still advance the LFSR.
+
+.. list-table:: Routing cases
+   :header-rows: 1
+
+   * - Case
+     - Heads
+   * - New, minimal
+     - 36
+   * - New, minimal on equal costs
+     - 4
+   * - New, Valiant
+     - 37
+   * - New, draw equals the own switch
+     - 3
+   * - New, at the own switch or an invalid entry (ejected)
+     - 6 + 6
+   * - Phase 0 at its intermediate, on to the destination
+     - 16
+   * - Phase 0 at its intermediate, at the own switch or an invalid entry
+       (ejected)
+     - 5 + 4
+   * - Phase 0 away from its intermediate
+     - 20
+   * - Phase 0 away from its intermediate, through its destination or with
+       an invalid entry
+     - 8 + 4
+   * - State 2, on to the destination
+     - 18
+   * - State 2, at the own switch or an invalid entry (ejected)
+     - 8 + 5
+   * - State 3, on to the destination
+     - 8
+   * - State 3, at the own switch or an invalid entry (ejected)
+     - 4 + 3
+
+Every VC carries 23 to 25 heads, and 49, 57 and 48 of the forwarded heads
+leave on x, y and z ports. Incoming ``out_port``, ``out_phase``, ``inter``
+of new and phase-1 heads, ``term`` and the payload are random, so a field
+that is not rewritten must come out unchanged. The table's minimal ports
+agree with ``BASE``, so the vectors cannot tell a port that uses the table
+for the Valiant first hop, or ``BASE`` for the minimal one.
+
+Protocol models
+---------------
+
+Both models are written in Murphi and run by ``model/murphi/run.sh``, which
+``make model`` calls outside CI. The script translates each model with rumur,
+compiles the verifier with ``-O2 -mcx16`` and runs it on two threads. It
+fails when a model does not build, reports an error or runs over five
+minutes. Idle fields (empty queue entries, free slots, empty pipeline
+registers) are undefined, so that they do not multiply the states. Each
+model runs at the smallest size at which requests collide: two VCs, two
+slots a VC, and packets of up to three flits in the link model and two in
+the pipeline model.
+
+Link and credit model
+~~~~~~~~~~~~~~~~~~~~~
+
+``link_credit.m`` models one port's link as messages. The MAC sends head,
+body, tail and single-flit packets on two VCs while it holds credits. Flits
+travel on a link of two places, and credits on a return path of two places.
+The port stores flits, drops body and tail flits on a VC with no open
+packet, owes a credit for every flit taken and dropped, and returns one
+credit a slot, round robin. The crossbar takes the front of any VC. The port
+can go down at any time (reset or ``CTRL.enable`` cleared), which empties
+the link, the return path and the port, and ends the crossbar's open
+packets. It comes up owing ``FLITS_PER_VC`` credits on every VC. The MAC
+clears its credits when it sees the link down and then resumes or forgets
+the packet that it was sending.
+
+A flit on a full VC, a credit while the link is down, a credit beyond the
+slots of a VC and a body or tail without its head at the crossbar are
+errors. The invariants are credit conservation while the link is up (MAC
+credits, flits on the link, stored flits, owed credits and credits on the
+way add up to the slots of each VC), no stored body or tail without its head
+before it or open at the crossbar, and an empty port while the link is down.
+A credit that is owed is returned within ``VCS - 1`` later return slots. The
+liveness property is that all credits can always come back to the MAC, which
+also excludes deadlock.
+
+The model leaves out the timing of the link, the routing and the output
+stage, which the pipeline model covers, and assumes that the MAC sees every
+down period, as Interface requires.
+
+Port pipeline model
+~~~~~~~~~~~~~~~~~~~
+
+``port_pipeline.m`` models one port cycle by cycle, one rule a cycle with
+the MAC's flit and ``xb_ready`` as inputs. VC 0 is ``{0, 0}`` and carries new
+heads, which are decided between output A in phase 1 and output B in
+phase 0. VC 1 is ``{1, 0}`` and carries phase-1 heads for output A. Both
+have index 0, so their packets to A in phase 1 share one output VC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - As modelled
+   * - Receive register and delay line
+     - Cycles 1 to 5, one register a cycle
+   * - Decision loop
+     - Stage 3 sums the claims of the heads decided before, stage 4 adds the
+       claim of the previous head's outcome and compares; claims last 3
+       cycles, with a Valiant bias of 1
+   * - VC slots
+     - Two a VC, written in cycle 5, freed only when taken
+   * - VC arbitration
+     - Round robin in cycle 5 and later, seeing the flit written in the same
+       cycle, with the no-interleave locks predicted for the cycle of the
+       offer
+   * - Read pipeline
+     - Read address register, macro output, skid storage of two flits, output
+       register, so the head leaves in cycle 8
+   * - Refusal
+     - Held in the output register while no other VC may offer, with the
+       reads behind it in the skid storage; otherwise discarded with the
+       reads of its VC behind it, and read again
+   * - No-interleave rule
+     - A lock for each output VC from the take of a head to the take of its
+       tail
+   * - Credits
+     - One return a cycle from a register, round robin
+   * - Crossbar
+     - Any ``xb_ready``; in half of the runs output B in phase 0 is never
+       ready
+
+The checks are:
+
+- ownership: a flit is offered and read only from a used slot, written only
+  into a free slot, and taken only from the front of its VC;
+- data and order: every VC's flits are taken in the order sent, with a
+  sequence number;
+- no interleave: no head is taken into an output VC that is open for
+  another input VC, and no head is taken while its own VC's packet is open;
+- the decision equals the one from the claims of the heads 1 to 3 cycles
+  before;
+- throughput: from the third cycle after the last refusal or discard, the
+  port offers a flit whenever a VC holds one that may be offered and that
+  arbitration saw three cycles before;
+- a refused flit that is alone is offered again in the next cycle, and the
+  flits behind it follow without a gap;
+- credits are conserved and the read pointers follow the reads in flight;
+- the phase-1 VC always drains, also while output B in phase 0 is blocked
+  (DR-9), and with no blocked output all credits come back (no deadlock).
+
+The model leaves out reset, drops, the bank mux, the LFSR draw and the
+levels, and has one phase-0 and one phase-1 VC instead of four each.
+
+Results
+~~~~~~~
+
+Runs of ``bash model/murphi/run.sh`` on this machine with two threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - State
+     - States
+     - Time
+     - Result
+   * - ``link_credit.m``
+     - 92 bits
+     - 62,328
+     - 1 s
+     - no error
+   * - ``port_pipeline.m``
+     - 222 bits
+     - 3,664,828
+     - 145 s
+     - no error
+   * - ``link_credit.m``, ``ABANDON`` true
+     - 92 bits
+     - 658
+     - 0 s
+     - head while the packet of its input VC is open at the crossbar
+   * - ``port_pipeline.m``, ``ABANDON`` true
+     - 222 bits
+     - 101,159
+     - 1 s
+     - head taken while the packet of its input VC is open
+
+The script requires the last two runs to fail with these messages, so that
+finding 1 stays visible until Interface settles it. Every other check was
+seen to fail once on a changed copy of a model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Check that failed
+   * - MAC keeps its credits across a short down period
+     - credits conserved
+   * - Fixed-priority credit return
+     - owed credit passed over
+   * - Open packets kept through a reset
+     - no orphan body stored
+   * - Refused flit never held
+     - refused flit not offered again
+   * - No reads while a flit is held
+     - gap behind a held flit
+   * - Refused flit always held (sticky request)
+     - deadlock
+   * - Arbitration always from VC 0 first
+     - phase-1 traffic drains (liveness)
+   * - Arbitration on the current locks
+     - cycle lost while a flit could be offered
+   * - Lock prediction with a tail's route from the route register only
+     - read of an undefined route
+   * - No stage-4 correction, or a claim window one cycle long
+     - decision differs from the claims
+   * - Read pointer not moved back on a discard
+     - read of a free slot
+   * - A slot freed before its flit is taken
+     - offer of a free slot
+
+Findings
+--------
+
+1. A head on a VC with an open packet starts a new packet (Interface, Link
+   protocol), but nothing ends the old packet. Its tail never comes, so the
+   no-interleave rule keeps its output VC closed to the other input VC with
+   the same index, and the crossbar sees a packet without a tail. In the
+   pipeline model a 2-flit head on VC 0 in cycle 0 (to A in phase 1) and a
+   single-flit head on VC 0 in cycle 1 are taken in cycles 8 and 9, and a
+   head on VC 1 to A in phase 1 then stays stored forever. Interface must say
+   how such a packet ends.
+2. A refusal that moves to another VC costs two cycles. With single-flit
+   heads on VC 0 in cycle 0 and VC 1 in cycle 1, both to A in phase 1, and
+   ``xb_ready`` low only in cycle 8, the port offers VC 0 in cycle 8, VC 1 in
+   cycle 9, nothing in cycle 10 and VC 0 again in cycle 11, because the
+   discarded flit is read again through the two-cycle read path. "While
+   ``xb_ready`` stays high the port takes one flit per cycle" therefore holds
+   from the third cycle after a refusal, and the models check it so.
+3. The flits that are written while a flit is held must still be read. With
+   single-flit heads on VC 0 in cycles 0 and 3 and ``xb_ready`` low in cycles
+   8 and 9, the second flit is offered in cycle 11 only if arbitration goes
+   on during the hold. The model reads on while fewer than two flits are
+   behind the held one, which bounds the skid storage at two flits.
+4. VC arbitration must predict the no-interleave locks for the cycle of the
+   offer from the flits in flight, and a tail in flight takes its route from
+   its head when the head is in flight too. With the current locks, a single
+   flit head on VC 0 in cycle 0 and a head and tail on VC 1 in cycles 1 and 2
+   (all to A in phase 1) with a refusal in cycle 8 lose a cycle.
+5. Interface leaves the order of credit returns free. A fixed priority lets a
+   VC that streams at one flit a cycle keep another VC's owed credit forever,
+   although none is lost. The models return credits round robin, and
+   Interface should bound the wait.
+6. Routing readings: a new head is not "in phase 0", so a new head at its
+   destination or with an invalid entry is ejected, and its LFSR draw is
+   still taken. A phase-0 intermediate coordinate at or beyond its dimension
+   size gives a port number that Interface does not define. The model takes
+   it modulo 64, and the vectors keep every intermediate inside the sizes.

@@ -1,0 +1,617 @@
+-- vc 0 is {phase 0, index 0} and carries new heads, decided between output a
+-- in phase 1 (minimal) and output b in phase 0 (valiant). vc 1 is
+-- {phase 1, index 0} and carries phase-1 heads for output a. both vcs have
+-- index 0, so packets on output a in phase 1 share one output vc.
+
+const
+  SLOTS: 2;
+  CLAIM_CYCLES: 3;
+  VAL_BIAS: 1;
+  SEQS: 2;
+
+  -- the mac may start a head on a vc whose packet is still open
+  ABANDON: false;
+
+  MAX_CLAIM: 2 * CLAIM_CYCLES;
+
+type
+  vc_t: 0..1;
+  slot_t: 0..SLOTS-1;
+  count_t: 0..SLOTS;
+  seq_t: 0..SEQS-1;
+  claim_t: 0..MAX_CLAIM;
+  kind_t: enum {HEAD, TAIL, SINGLE};
+  route_t: enum {A1, B0};
+
+  -- flit in the receive register and delay line, cycles 1 to 5
+  stage_t: record
+    valid: boolean;
+    vc: vc_t;
+    kind: kind_t;
+    seq: seq_t;
+    route: route_t;
+  end;
+
+  entry_t: record
+    used: boolean;
+    kind: kind_t;
+    seq: seq_t;
+    route: route_t;
+  end;
+
+  -- a read in flight: address register, macro output, skid storage or output register
+  read_t: record
+    valid: boolean;
+    vc: vc_t;
+    slot: slot_t;
+  end;
+
+  claim_entry_t: record
+    valid: boolean;
+    route: route_t;
+    amount: 1..2;
+  end;
+
+  lock_t: record
+    held: boolean;
+    owner: vc_t;
+  end;
+  locks_t: array [route_t] of lock_t;
+  routes_t: array [vc_t] of route_t;
+
+  queue_t: record
+    count: 0..3;
+    entry: array [0..2] of read_t;
+  end;
+
+  write_t: record
+    valid: boolean;
+    vc: vc_t;
+  end;
+
+var
+  -- the crossbar never takes output b in phase 0, for the whole run
+  blocked: boolean;
+
+  -- mac
+  mac_credit: array [vc_t] of count_t;
+  mac_open: array [vc_t] of boolean;
+  mac_seq: array [vc_t] of seq_t;
+
+  -- receive register and delay line, with the stage-3 costs of the head in cycle 4
+  line: array [1..5] of stage_t;
+  pre_min: claim_t;
+  pre_val: claim_t;
+
+  -- claims of the heads decided 1 to CLAIM_CYCLES cycles ago
+  claims: array [1..CLAIM_CYCLES] of claim_entry_t;
+
+  -- vc slots
+  buffer: array [vc_t] of array [slot_t] of entry_t;
+  front: array [vc_t] of slot_t;
+  stored: array [vc_t] of count_t;
+  read_pointer: array [vc_t] of slot_t;
+
+  -- output stage
+  address: read_t;
+  data: read_t;
+  skid: queue_t;
+  offer: read_t;
+  route_register: routes_t;
+  arbiter_next: vc_t;
+  lock: locks_t;
+
+  -- credits
+  owed: array [vc_t] of count_t;
+  credit_valid: boolean;
+  credit_vc: vc_t;
+  credit_next: vc_t;
+
+  -- checks
+  expect_seq: array [vc_t] of seq_t;
+  quiet: 0..3;
+  written: array [1..2] of write_t;
+  held_offer: read_t;
+  follow: read_t;
+
+function is_head(kind: kind_t): boolean;
+begin
+  return kind = HEAD | kind = SINGLE;
+end;
+
+function claim_sum(route: route_t; last: 1..CLAIM_CYCLES): claim_t;
+var sum: claim_t;
+begin
+  sum := 0;
+  for k: 1..CLAIM_CYCLES do
+    if k <= last & claims[k].valid then
+      if claims[k].route = route then sum := sum + claims[k].amount; end;
+    end;
+  end;
+  return sum;
+end;
+
+function offer_route(r: read_t): route_t;
+begin
+  if is_head(buffer[r.vc][r.slot].kind) then
+    return buffer[r.vc][r.slot].route;
+  end;
+  return route_register[r.vc];
+end;
+
+function locked_out(l: lock_t; v: vc_t): boolean;
+begin
+  return l.held & l.owner != v;
+end;
+
+procedure clear_stage(var s: stage_t);
+begin
+  undefine s;
+  s.valid := false;
+end;
+
+procedure clear_read(var r: read_t);
+begin
+  undefine r;
+  r.valid := false;
+end;
+
+procedure push(var q: queue_t; r: read_t);
+begin
+  if r.valid then
+    assert q.count < 3 "read queue overflow";
+    q.entry[q.count] := r;
+    q.count := q.count + 1;
+  end;
+end;
+
+-- the lock change that taking the flit of r will make; a tail takes the
+-- route of its head, which may still be ahead of it in flight
+procedure apply_lock(var l: locks_t; var routes: routes_t; r: read_t);
+var e: entry_t;
+begin
+  if r.valid then
+    e := buffer[r.vc][r.slot];
+    if e.kind = HEAD then
+      l[e.route].held := true;
+      l[e.route].owner := r.vc;
+      routes[r.vc] := e.route;
+    elsif e.kind = TAIL then
+      undefine l[routes[r.vc]];
+      l[routes[r.vc]].held := false;
+    end;
+  end;
+end;
+
+function count_vc(q: queue_t; v: vc_t): 0..3;
+var n: 0..3;
+begin
+  n := 0;
+  for i: 0..2 do
+    if i < q.count then
+      if q.entry[i].vc = v then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+function may_offer(v: vc_t): boolean;
+var e: entry_t;
+begin
+  if stored[v] = 0 then return false; end;
+  e := buffer[v][front[v]];
+  return !(is_head(e.kind) & locked_out(lock[e.route], v));
+end;
+
+ruleset block: boolean do startstate
+begin
+  blocked := block;
+  for v: vc_t do
+    mac_credit[v] := SLOTS;
+    mac_open[v] := false;
+    mac_seq[v] := 0;
+    for s: slot_t do
+      undefine buffer[v][s];
+      buffer[v][s].used := false;
+    end;
+    front[v] := 0;
+    stored[v] := 0;
+    read_pointer[v] := 0;
+    undefine route_register[v];
+    owed[v] := 0;
+    expect_seq[v] := 0;
+  end;
+  for k: 1..5 do clear_stage(line[k]); end;
+  undefine pre_min;
+  undefine pre_val;
+  for k: 1..CLAIM_CYCLES do
+    undefine claims[k];
+    claims[k].valid := false;
+  end;
+  clear_read(address);
+  clear_read(data);
+  undefine skid;
+  skid.count := 0;
+  clear_read(offer);
+  clear_read(held_offer);
+  clear_read(follow);
+  arbiter_next := 0;
+  for r: route_t do
+    undefine lock[r];
+    lock[r].held := false;
+  end;
+  credit_valid := false;
+  undefine credit_vc;
+  credit_next := 0;
+  quiet := 3;
+  for k: 1..2 do
+    undefine written[k];
+    written[k].valid := false;
+  end;
+end end;
+
+-- input 0 is an idle link, 1 to 3 a flit on vc 0 and 4 to 6 on vc 1
+ruleset input: 0..6; ready: boolean do
+  rule "cycle"
+    (input = 0 |
+     (mac_credit[(input - 1) / 3] > 0 &
+      ((input - 1) % 3 = 2 -> mac_open[(input - 1) / 3]) &
+      ((input - 1) % 3 != 2 -> (!mac_open[(input - 1) / 3] | ABANDON)))) &
+    (ready -> offer.valid) &
+    !(blocked & ready & offer.valid & offer_route(offer) = B0)
+  ==>
+  var
+    offered: boolean;
+    taken: boolean;
+    v: vc_t;
+    a: vc_t;
+    f: entry_t;
+    route: route_t;
+    others: boolean;
+    hold: boolean;
+    discard: boolean;
+    offer_was_valid: boolean;
+    queue: queue_t;
+    next_offer: read_t;
+    next_skid: queue_t;
+    next_data: read_t;
+    next_address: read_t;
+    predicted: locks_t;
+    predicted_routes: routes_t;
+    pick: vc_t;
+    found: boolean;
+    e: entry_t;
+    cost_min: claim_t;
+    cost_val: 0..MAX_CLAIM+VAL_BIAS;
+    decided: route_t;
+    recent: count_t;
+    candidate: vc_t;
+    behind: vc_t;
+    slot: slot_t;
+    taken_vc: vc_t;
+  begin
+
+    -- offer and take
+    offer_was_valid := offer.valid;
+    offered := false;
+    if offer.valid then
+      f := buffer[offer.vc][offer.slot];
+      assert f.used "offer of a free slot";
+      route := offer_route(offer);
+      offered := !(is_head(f.kind) & locked_out(lock[route], offer.vc));
+    end;
+    taken := offered & ready;
+
+    -- a refused flit that was alone is offered again
+    if held_offer.valid then
+      assert offered & offer.vc = held_offer.vc & offer.slot = held_offer.slot
+        "refused flit not offered again in the next cycle";
+    end;
+
+    -- one flit a cycle from the third cycle after a refusal or discard, while
+    -- a vc holds a flit that may be offered and that arbitration saw then
+    if quiet = 3 & !offered then
+      for w: vc_t do
+        recent := 0;
+        for k: 1..2 do
+          if written[k].valid & written[k].vc = w then recent := recent + 1; end;
+        end;
+        if stored[w] > recent then
+          e := buffer[w][front[w]];
+          assert is_head(e.kind) & locked_out(lock[e.route], w)
+            "cycle lost while a flit could be offered";
+        end;
+      end;
+    end;
+
+    -- the flits read behind a held flit follow it without a gap
+    if follow.valid & !offered then
+      behind := follow.vc;
+      recent := 0;
+      for k: 1..2 do
+        if written[k].valid & written[k].vc = behind then recent := recent + 1; end;
+      end;
+      assert stored[behind] <= recent | !may_offer(behind) "gap behind a held flit";
+    end;
+    clear_read(follow);
+    if taken & held_offer.valid then follow := offer; end;
+
+    if taken then
+      v := offer.vc;
+      taken_vc := v;
+      assert offer.slot = front[v] "flit taken out of order";
+      assert f.seq = expect_seq[v] "flit data or order wrong";
+      expect_seq[v] := (expect_seq[v] + 1) % SEQS;
+      if is_head(f.kind) then
+        assert !locked_out(lock[route], v) "head taken into an output vc open for another input vc";
+        assert forall r: route_t do !(lock[r].held & lock[r].owner = v) end
+          "head taken while the packet of its input vc is open";
+      end;
+      if f.kind = HEAD then
+        lock[route].held := true;
+        lock[route].owner := v;
+        route_register[v] := route;
+      elsif f.kind = TAIL then
+        undefine lock[route];
+        lock[route].held := false;
+      end;
+      buffer[v][offer.slot].used := false;
+      undefine buffer[v][offer.slot].kind;
+      undefine buffer[v][offer.slot].seq;
+      undefine buffer[v][offer.slot].route;
+      front[v] := (front[v] + 1) % SLOTS;
+      stored[v] := stored[v] - 1;
+    end;
+
+    -- a refused flit waits in the output register only while no other vc may offer
+    others := false;
+    if offer.valid & !taken then
+      for w: vc_t do
+        if w != offer.vc & may_offer(w) then others := true; end;
+      end;
+    end;
+    hold := offer.valid & offered & !taken & !others;
+    clear_read(held_offer);
+    if offer.valid & offered & !taken & !others then held_offer := offer; end;
+
+    -- flits already read, in order: skid storage, then the macro output
+    undefine queue;
+    queue.count := 0;
+    for i: 0..1 do
+      if i < skid.count then push(queue, skid.entry[i]); end;
+    end;
+    push(queue, data);
+    next_data := address;
+
+    undefine next_skid;
+    next_skid.count := 0;
+    clear_read(next_offer);
+    if hold then
+      -- the reads behind the held flit go to the skid storage
+      next_offer := offer;
+      for i: 0..2 do
+        if i < queue.count then push(next_skid, queue.entry[i]); end;
+      end;
+      assert next_skid.count <= 2 "skid storage overflow";
+    else
+      discard := offer.valid & !taken;
+      if discard then a := offer.vc; end;
+      for i: 0..2 do
+        if i < queue.count then
+          if discard & queue.entry[i].vc = a then
+            -- discarded with the refused flit
+          elsif !next_offer.valid then
+            next_offer := queue.entry[i];
+          else
+            push(next_skid, queue.entry[i]);
+          end;
+        end;
+      end;
+      assert next_skid.count <= 2 "skid storage overflow";
+      if discard then
+        if next_data.valid then
+          if next_data.vc = a then clear_read(next_data); end;
+        end;
+        read_pointer[a] := front[a];
+      end;
+    end;
+
+    -- write of the flit in cycle 5
+    if line[5].valid then
+      v := line[5].vc;
+      assert stored[v] < SLOTS "vc over its slots";
+      slot := (front[v] + stored[v]) % SLOTS;
+      assert !buffer[v][slot].used "write to a used slot";
+      buffer[v][slot].used := true;
+      buffer[v][slot].kind := line[5].kind;
+      buffer[v][slot].seq := line[5].seq;
+      if is_head(line[5].kind) then
+        buffer[v][slot].route := line[5].route;
+      end;
+      stored[v] := stored[v] + 1;
+    end;
+
+    -- vc arbitration, which also sees the flit written in this cycle; while a
+    -- flit is held, reads go on only until two flits are behind it, so the
+    -- skid storage cannot overflow
+    clear_read(next_address);
+    if !hold | next_skid.count + (next_data.valid ? 1 : 0) < 2 then
+      -- locks as they will be when this read is offered, if every flit ahead is taken
+      predicted := lock;
+      predicted_routes := route_register;
+      apply_lock(predicted, predicted_routes, next_offer);
+      for i: 0..1 do
+        if i < next_skid.count then apply_lock(predicted, predicted_routes, next_skid.entry[i]); end;
+      end;
+      apply_lock(predicted, predicted_routes, next_data);
+
+      found := false;
+      pick := arbiter_next;
+      for k: 0..1 do
+        candidate := (arbiter_next + k) % 2;
+        if !found then
+          recent := count_vc(next_skid, candidate);
+          if next_offer.valid then
+            if next_offer.vc = candidate then recent := recent + 1; end;
+          end;
+          if next_data.valid then
+            if next_data.vc = candidate then recent := recent + 1; end;
+          end;
+          if stored[candidate] > recent then
+            e := buffer[candidate][read_pointer[candidate]];
+            assert e.used "read of a free slot";
+            if !(is_head(e.kind) & locked_out(predicted[e.route], candidate)) then
+              found := true;
+              pick := candidate;
+            end;
+          end;
+        end;
+      end;
+      if found then
+        next_address.valid := true;
+        next_address.vc := pick;
+        next_address.slot := read_pointer[pick];
+        read_pointer[pick] := (read_pointer[pick] + 1) % SLOTS;
+        arbiter_next := (pick + 1) % 2;
+      end;
+    end;
+    offer := next_offer;
+    skid := next_skid;
+    data := next_data;
+    address := next_address;
+
+    written[2] := written[1];
+    written[1].valid := line[5].valid;
+    if line[5].valid then written[1].vc := line[5].vc; else undefine written[1].vc; end;
+
+    -- decision loop: stage-3 costs, corrected for the head decided in the last cycle
+    if line[4].valid & is_head(line[4].kind) then
+      if line[4].vc = 0 then
+        cost_min := pre_min;
+        cost_val := pre_val + VAL_BIAS;
+        if line[5].valid & is_head(line[5].kind) then
+          if line[5].route = A1 then
+            cost_min := cost_min + (line[5].kind = HEAD ? 2 : 1);
+          else
+            cost_val := cost_val + (line[5].kind = HEAD ? 2 : 1);
+          end;
+        end;
+        decided := (cost_val < cost_min ? B0 : A1);
+        assert decided = (claim_sum(B0, CLAIM_CYCLES) + VAL_BIAS < claim_sum(A1, CLAIM_CYCLES) ? B0 : A1)
+          "decision differs from the claims of the heads 1 to CLAIM_CYCLES cycles before";
+      else
+        decided := A1;
+      end;
+      line[4].route := decided;
+    end;
+
+    -- stage-3 costs for the head in cycle 3, without the head now in cycle 4
+    if line[3].valid & is_head(line[3].kind) & line[3].vc = 0 then
+      pre_min := claim_sum(A1, CLAIM_CYCLES - 1);
+      pre_val := claim_sum(B0, CLAIM_CYCLES - 1);
+    else
+      undefine pre_min;
+      undefine pre_val;
+    end;
+
+    -- claim update
+    for k := CLAIM_CYCLES to 2 by -1 do claims[k] := claims[k-1]; end;
+    if line[4].valid & is_head(line[4].kind) then
+      claims[1].valid := true;
+      claims[1].route := line[4].route;
+      claims[1].amount := (line[4].kind = HEAD ? 2 : 1);
+    else
+      undefine claims[1];
+      claims[1].valid := false;
+    end;
+
+    -- delay line and receive register
+    for k := 5 to 2 by -1 do line[k] := line[k-1]; end;
+    if input = 0 then
+      clear_stage(line[1]);
+    else
+      v := (input - 1) / 3;
+      line[1].valid := true;
+      line[1].vc := v;
+      line[1].kind := ((input - 1) % 3 = 0 ? SINGLE : ((input - 1) % 3 = 1 ? HEAD : TAIL));
+      line[1].seq := mac_seq[v];
+      undefine line[1].route;
+      mac_credit[v] := mac_credit[v] - 1;
+      mac_seq[v] := (mac_seq[v] + 1) % SEQS;
+      mac_open[v] := (line[1].kind = HEAD);
+    end;
+
+    -- credit return, one a cycle, round robin over the owed credits of earlier cycles
+    if credit_valid then
+      assert mac_credit[credit_vc] < SLOTS "credit beyond the slots of the vc";
+      mac_credit[credit_vc] := mac_credit[credit_vc] + 1;
+    end;
+    credit_valid := false;
+    undefine credit_vc;
+    for k: 0..1 do
+      if !credit_valid & owed[(credit_next + k) % 2] > 0 then
+        credit_valid := true;
+        credit_vc := (credit_next + k) % 2;
+      end;
+    end;
+    if credit_valid then
+      owed[credit_vc] := owed[credit_vc] - 1;
+      credit_next := (credit_vc + 1) % 2;
+    end;
+    if taken then
+      owed[taken_vc] := owed[taken_vc] + 1;
+    end;
+
+    if offer_was_valid & !taken then
+      quiet := 0;
+    elsif quiet < 3 then
+      quiet := quiet + 1;
+    end;
+  end;
+end;
+
+-- properties
+
+function in_line(v: vc_t): 0..5;
+var n: 0..5;
+begin
+  n := 0;
+  for k: 1..5 do
+    if line[k].valid then
+      if line[k].vc = v then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+function in_flight(v: vc_t): 0..5;
+var n: 0..5;
+begin
+  n := count_vc(skid, v);
+  if offer.valid then
+    if offer.vc = v then n := n + 1; end;
+  end;
+  if data.valid then
+    if data.vc = v then n := n + 1; end;
+  end;
+  if address.valid then
+    if address.vc = v then n := n + 1; end;
+  end;
+  return n;
+end;
+
+invariant "credits conserved"
+  forall v: vc_t do
+    mac_credit[v] + in_line(v) + stored[v] + owed[v] + (credit_valid & credit_vc = v ? 1 : 0) = SLOTS
+  end;
+
+invariant "read pointer follows the reads in flight"
+  forall v: vc_t do
+    in_flight(v) <= stored[v] & read_pointer[v] = (front[v] + in_flight(v)) % SLOTS
+  end;
+
+invariant "skid storage holds at most two flits"
+  skid.count <= 2;
+
+liveness "phase-1 traffic drains"
+  mac_credit[1] = SLOTS & (blocked | mac_credit[0] = SLOTS);

@@ -1,0 +1,72 @@
+#!/bin/sh
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+out=$root/build/model/murphi
+threads=2
+limit=300
+status=0
+
+command -v rumur >/dev/null 2>&1 || { echo "FAIL: rumur not found (apt-get install -y rumur)"; exit 1; }
+command -v cc >/dev/null 2>&1 || { echo "FAIL: no C compiler"; exit 1; }
+mkdir -p "$out"
+
+# run one model; expect is "pass" or the message of the error that it must report
+check() {
+    name=$1
+    source=$2
+    expect=$3
+    log=$out/$name.log
+
+    if ! rumur --quiet --threads $threads --pack-state off --set-capacity 268435456 \
+            --output "$out/$name.c" "$source" > "$out/$name.rumur.log" 2>&1; then
+        echo "FAIL: $name does not translate, see $out/$name.rumur.log"
+        status=1
+        return
+    fi
+    if ! cc -std=c11 -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread > "$out/$name.cc.log" 2>&1; then
+        echo "FAIL: $name does not compile, see $out/$name.cc.log"
+        status=1
+        return
+    fi
+
+    start=$(date +%s)
+    timeout $limit "$out/$name" > "$log" 2>&1
+    rc=$?
+    seconds=$(( $(date +%s) - start ))
+    states=$(grep -Eo '[0-9]+ states' "$log" | tail -n 1)
+
+    if [ $rc -eq 124 ]; then
+        echo "FAIL: $name ran over $limit s"
+        status=1
+    elif [ "$expect" = pass ]; then
+        if [ $rc -eq 0 ] && grep -q "No error found" "$log"; then
+            echo "PASS: $name, $states in $seconds s"
+        else
+            echo "FAIL: $name, see $log"
+            grep -m 1 -E "failed|deadlock|liveness|undefined" "$log"
+            status=1
+        fi
+    else
+        if [ $rc -ne 0 ] && grep -qF "$expect" "$log"; then
+            echo "PASS: $name reports \"$expect\" in $seconds s"
+        else
+            echo "FAIL: $name should report \"$expect\", see $log"
+            status=1
+        fi
+    fi
+}
+
+check link_credit "$here/link_credit.m" pass
+check port_pipeline "$here/port_pipeline.m" pass
+
+# a head on a vc with an open packet leaves that packet open at the crossbar
+sed 's/ABANDON: false;/ABANDON: true;/' "$here/link_credit.m" > "$out/link_credit_abandon.m"
+check link_credit_abandon "$out/link_credit_abandon.m" \
+    "head while the packet of its input vc is open at the crossbar"
+sed 's/ABANDON: false;/ABANDON: true;/' "$here/port_pipeline.m" > "$out/port_pipeline_abandon.m"
+check port_pipeline_abandon "$out/port_pipeline_abandon.m" \
+    "head taken while the packet of its input vc is open"
+
+exit $status
