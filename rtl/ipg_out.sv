@@ -8,6 +8,7 @@ module ipg_out
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     stop,
   input  logic                     scan_en,
 
   input  logic [VCS*(PTR_W+1)-1:0] write_ptr,
@@ -29,28 +30,34 @@ module ipg_out
   localparam int ROUTE_W = OUT_PORT_W + 1;
   localparam int PHASE_BIT = VC_W - 1;
   localparam int RETRY_W = 4;
+  localparam int SKIDS = 3;
+  localparam int LAND = SKIDS;
+  localparam int CANDS = SKIDS + 1;
 
   // only two and four VCs a phase fill the 64-slot banks exactly
   if (VCS_PER_PHASE != 2 && VCS_PER_PHASE != 4) begin : g_bad_vcs_per_phase
     vcs_per_phase_must_be_2_or_4 u_check ();
   end
 
-  logic [PTR_W:0]   wp [VCS];
-  logic [PTR_W:0]   hp [VCS];
-  logic [PTR_W:0]   rp [VCS];
-  logic             out_open [VCS];
-  logic [ROUTE_W-1:0] route [VCS];
-  logic             waiting [VCS];
-  logic             deferred [VCS];
-  logic             retry_due [VCS];
-  logic [RETRY_W-1:0] retry_timer;
-  logic [VC_W-1:0]  arb_last;
-
   // same index, other input phase
   function automatic logic [VC_W-1:0] partner(input logic [VC_W-1:0] vc);
     partner = vc ^ VC_W'(1 << PHASE_BIT);
   endfunction
 
+  // per-VC state
+  logic [PTR_W:0]     wp [VCS];
+  logic [PTR_W:0]     hp [VCS];
+  logic [PTR_W:0]     rp [VCS];
+  logic               out_open [VCS];
+  logic [ROUTE_W-1:0] route [VCS];
+  logic               waiting [VCS];
+  logic [ROUTE_W-1:0] blocked_route [VCS];
+  logic               deferred [VCS];
+  logic               retry_due [VCS];
+  logic [RETRY_W-1:0] retry_timer;
+  logic [VC_W-1:0]    arb_last;
+
+  // the write pointers include the flit written in this cycle
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
       wp[v] = write_ptr[v*(PTR_W+1) +: PTR_W+1];
@@ -58,110 +65,123 @@ module ipg_out
     end
   end
 
-  // read in flight, data at the bank mux this cycle
-  logic             fetch_valid;
-  logic [VC_W-1:0]  fetch_vc;
+  // reads in flight: address at the macros, data at the bank mux
+  logic               addr_valid;
+  logic [VC_W-1:0]    addr_vc;
+  logic               land_valid;
+  logic [VC_W-1:0]    land_vc;
 
   // output register
-  logic             out_present;
-  logic             out_offer;
-  logic             out_yield;
-  logic [VC_W-1:0]  out_vc;
+  logic               out_present;
+  logic               out_offer;
+  logic               out_yield;
+  logic [VC_W-1:0]    out_vc;
   logic [ROUTE_W-1:0] out_route;
-  logic [FLIT_W-1:0] out_flit;
-
-  // skid entries behind it
-  logic             skid_valid [2];
-  logic [VC_W-1:0]  skid_vc [2];
-  logic [FLIT_W-1:0] skid0_flit;
-  logic [FLIT_W-1:0] skid1_flit;
-
-  logic             out_head;
-  logic             out_tail;
+  logic [FLIT_W-1:0]  out_flit;
+  logic               out_head;
+  logic               out_tail;
 
   assign out_head = out_flit[FLIT_HEAD];
   assign out_tail = out_flit[FLIT_TAIL];
 
-  // candidates behind the output register, in order
-  logic             cand_valid [3];
-  logic [VC_W-1:0]  cand_vc [3];
-  logic             cand_head [3];
-  logic [ROUTE_W-1:0] cand_route [3];
+  // skid entries behind it, in order
+  logic               skid_valid [SKIDS];
+  logic [VC_W-1:0]    skid_vc [SKIDS];
+  logic [FLIT_W-1:0]  skid_flit [SKIDS];
+
+  // candidates for the queue: the skid entries, then the landing read
+  logic               cand_valid [CANDS];
+  logic [VC_W-1:0]    cand_vc [CANDS];
+  logic               cand_head [CANDS];
+  logic [ROUTE_W-1:0] cand_route [CANDS];
 
   always_comb begin
-    cand_valid[0] = skid_valid[0];
-    cand_vc[0] = skid_vc[0];
-    cand_head[0] = skid0_flit[FLIT_HEAD];
-    cand_route[0] = skid0_flit[OUT_PHASE_BIT +: ROUTE_W];
-    cand_valid[1] = skid_valid[1];
-    cand_vc[1] = skid_vc[1];
-    cand_head[1] = skid1_flit[FLIT_HEAD];
-    cand_route[1] = skid1_flit[OUT_PHASE_BIT +: ROUTE_W];
-    cand_valid[2] = fetch_valid;
-    cand_vc[2] = fetch_vc;
-    cand_head[2] = rd_data[FLIT_HEAD];
-    cand_route[2] = rd_data[OUT_PHASE_BIT +: ROUTE_W];
+    for (int i = 0; i < SKIDS; i++) begin
+      cand_valid[i] = skid_valid[i];
+      cand_vc[i] = skid_vc[i];
+      cand_head[i] = skid_flit[i][FLIT_HEAD];
+      cand_route[i] = skid_flit[i][OUT_PHASE_BIT +: ROUTE_W];
+    end
+    cand_valid[LAND] = land_valid;
+    cand_vc[LAND] = land_vc;
+    cand_head[LAND] = rd_data[FLIT_HEAD];
+    cand_route[LAND] = rd_data[OUT_PHASE_BIT +: ROUTE_W];
   end
 
   // vc arbitration
-  logic [VCS-1:0]   eligible;
-  logic [VCS-1:0]   active;
-  logic [VCS-1:0]   candidates;
-  logic [2:0]       queued;
-  logic             space;
-  logic             pick_any;
-  logic [VC_W-1:0]  pick_vc;
+  logic [VCS-1:0]     eligible;
+  logic [VCS-1:0]     active;
+  logic [VCS-1:0]     candidates;
+  logic [VCS-1:0]     upper;
+  logic [2:0]         queued;
+  logic               space;
+  logic               pick_any;
+  logic               pick_upper;
+  logic [VC_W-1:0]    pick_low;
+  logic [VC_W-1:0]    pick_high;
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      eligible[v] = rp[v] != wp[v] && !waiting[v] && !(out_present && out_yield && out_vc == VC_W'(v));
+      eligible[v] = rp[v] != wp[v]
+                    && !waiting[v]
+                    && !(out_present && out_yield && out_vc == VC_W'(v));
       active[v] = hp[v] != wp[v] && !waiting[v] && !deferred[v];
     end
   end
 
-  // a VC refused by the crossbar steps back while another VC can send, and
-  // then retries with one flit at a time at the retry period
+  // A VC refused by the crossbar steps back while another VC can send, and
+  // then retries one flit at a time once per retry period.
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
       candidates[v] = eligible[v]
                       && (!deferred[v]
                           || (active & ~(VCS'(1) << v)) == '0
                           || (retry_due[v] && rp[v] == hp[v]));
+      upper[v] = candidates[v] && VC_W'(v) > arb_last;
     end
   end
 
-  assign queued = 3'(out_present) + 3'(skid_valid[0]) + 3'(skid_valid[1]) + 3'(fetch_valid);
-  assign space = queued <= 3'd2;
-
+  // round robin, VCs above the last grant first
   always_comb begin
-    pick_any = 1'b0;
-    pick_vc = arb_last;
-    for (int i = 1; i <= VCS; i++) begin
-      if (!pick_any && candidates[arb_last + VC_W'(i)]) begin
-        pick_any = 1'b1;
-        pick_vc = arb_last + VC_W'(i);
+    pick_low = '0;
+    pick_high = '0;
+    for (int v = VCS - 1; v >= 0; v--) begin
+      if (candidates[v]) begin
+        pick_low = VC_W'(v);
+      end
+      if (upper[v]) begin
+        pick_high = VC_W'(v);
       end
     end
+    pick_any = candidates != '0;
+    pick_upper = upper != '0;
   end
 
+  always_comb begin
+    queued = 3'(out_present) + 3'(addr_valid) + 3'(land_valid);
+    for (int s = 0; s < SKIDS; s++) begin
+      queued = queued + 3'(skid_valid[s]);
+    end
+  end
+
+  assign space = queued <= 3'(SKIDS);
   assign rd_en = space & pick_any;
-  assign rd_vc = pick_vc;
-  assign rd_ptr = rp[pick_vc][PTR_W-1:0];
+  assign rd_vc = pick_upper ? pick_high : pick_low;
+  assign rd_ptr = rp[rd_vc][PTR_W-1:0];
 
   // refusal handling without a take
-  logic             rotate;
-  logic             other_work;
-  logic             discard;
-  logic             discard_now;
+  logic               rotate;
+  logic               other_work;
+  logic               discard;
 
   always_comb begin
-    other_work = 1'b0;
+    other_work = addr_valid && addr_vc != out_vc;
     for (int v = 0; v < VCS; v++) begin
       if (eligible[v] && out_vc != VC_W'(v)) begin
         other_work = 1'b1;
       end
     end
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < CANDS; i++) begin
       if (cand_valid[i] && cand_vc[i] != out_vc) begin
         other_work = 1'b1;
       end
@@ -172,7 +192,7 @@ module ipg_out
   assign discard = out_present & other_work;
 
   // route state after a take of the output register
-  logic             open_taken [VCS];
+  logic               open_taken [VCS];
   logic [ROUTE_W-1:0] route_taken [VCS];
 
   always_comb begin
@@ -189,13 +209,13 @@ module ipg_out
   end
 
   // a head may not join an output VC that the partner VC holds open
-  logic             conflict_kept [3];
-  logic             conflict_taken [3];
-  logic [ROUTE_W-1:0] body_route_kept [3];
-  logic [ROUTE_W-1:0] body_route_taken [3];
+  logic               conflict_kept [CANDS];
+  logic               conflict_taken [CANDS];
+  logic [ROUTE_W-1:0] body_route_kept [CANDS];
+  logic [ROUTE_W-1:0] body_route_taken [CANDS];
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < CANDS; i++) begin
       conflict_kept[i] = cand_head[i]
                          && out_open[partner(cand_vc[i])]
                          && route[partner(cand_vc[i])] == cand_route[i];
@@ -207,38 +227,61 @@ module ipg_out
     end
   end
 
+  // A landing head that conflicts, with no flit of the partner VC ahead of it,
+  // is dropped at once and read again when the partner's packet has ended.
+  // This costs one read instead of a turn in the output register.
+  logic               land_partner_ahead;
+  logic [2:0]         land_ahead;
+  logic               land_drop_n;
+  logic               land_drop_t;
+
+  always_comb begin
+    land_partner_ahead = out_present && out_vc == partner(land_vc);
+    land_ahead = 3'(out_present && out_vc == land_vc);
+    for (int s = 0; s < SKIDS; s++) begin
+      if (skid_valid[s] && skid_vc[s] == partner(land_vc)) begin
+        land_partner_ahead = 1'b1;
+      end
+      land_ahead = land_ahead + 3'(skid_valid[s] && skid_vc[s] == land_vc);
+    end
+    land_drop_n = land_valid && conflict_kept[LAND] && !land_partner_ahead
+                  && !(discard && land_vc == out_vc);
+    land_drop_t = land_valid && conflict_taken[LAND] && !land_partner_ahead;
+  end
+
   // queue compaction for both outcomes of xb_ready
-  logic             keep_out_n;
-  logic             keep_n [3];
-  logic             keep_t [3];
-  logic [1:0]       dest_n [3];
-  logic [1:0]       dest_t [3];
+  logic               keep_out_n;
+  logic               keep_n [CANDS];
+  logic               keep_t [CANDS];
+  logic [2:0]         dest_n [CANDS];
+  logic [2:0]         dest_t [CANDS];
 
   always_comb begin
     keep_out_n = out_present & ~rotate;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < CANDS; i++) begin
       keep_n[i] = cand_valid[i] && !(discard && cand_vc[i] == out_vc);
       keep_t[i] = cand_valid[i];
     end
-    dest_n[0] = 2'(keep_out_n);
-    dest_n[1] = dest_n[0] + 2'(keep_n[0]);
-    dest_n[2] = dest_n[1] + 2'(keep_n[1]);
-    dest_t[0] = 2'd0;
-    dest_t[1] = 2'(keep_t[0]);
-    dest_t[2] = dest_t[1] + 2'(keep_t[1]);
+    dest_n[0] = 3'(keep_out_n);
+    dest_t[0] = 3'd0;
+    for (int i = 1; i < CANDS; i++) begin
+      dest_n[i] = dest_n[i-1] + 3'(keep_n[i-1]);
+      dest_t[i] = dest_t[i-1] + 3'(keep_t[i-1]);
+    end
   end
 
-  // next state without a take
-  logic             n_out_load;
-  logic             n_out_present;
-  logic             n_out_offer;
-  logic             n_out_yield;
-  logic [VC_W-1:0]  n_out_vc;
+  // The output register takes the first skid entry or the landing read, and
+  // skid entry s takes a later skid entry or the landing read.
+  logic               n_out_load;
+  logic               n_out_present;
+  logic               n_out_offer;
+  logic               n_out_yield;
+  logic [VC_W-1:0]    n_out_vc;
   logic [ROUTE_W-1:0] n_out_route;
-  logic             n_skid_load [2];
-  logic             n_skid_from_skid [2];
-  logic             n_skid_valid [2];
-  logic [VC_W-1:0]  n_skid_vc [2];
+  logic               n_skid_load [SKIDS];
+  logic               n_skid_valid [SKIDS];
+  logic [VC_W-1:0]    n_skid_vc [SKIDS];
+  logic [CANDS-1:0]   n_skid_select [SKIDS];
 
   always_comb begin
     n_out_load = 1'b0;
@@ -247,47 +290,41 @@ module ipg_out
     n_out_yield = out_yield | discard;
     n_out_vc = out_vc;
     n_out_route = out_route;
-    n_skid_load[0] = 1'b0;
-    n_skid_load[1] = 1'b0;
-    n_skid_from_skid[0] = 1'b0;
-    n_skid_from_skid[1] = 1'b0;
-    n_skid_valid[0] = 1'b0;
-    n_skid_valid[1] = 1'b0;
-    n_skid_vc[0] = skid_vc[0];
-    n_skid_vc[1] = skid_vc[1];
-    for (int i = 2; i >= 0; i--) begin
-      if (keep_n[i] && dest_n[i] == 2'd0) begin
+    for (int s = 0; s < SKIDS; s++) begin
+      n_skid_load[s] = 1'b0;
+      n_skid_valid[s] = 1'b0;
+      n_skid_vc[s] = skid_vc[s];
+      n_skid_select[s] = '0;
+    end
+    for (int i = 0; i < CANDS; i++) begin
+      if ((i == 0 || i == LAND) && keep_n[i] && dest_n[i] == 3'd0) begin
         n_out_load = 1'b1;
-        n_out_present = 1'b1;
-        n_out_offer = ~conflict_kept[i];
+        n_out_present = i != LAND || !land_drop_n;
+        n_out_offer = !conflict_kept[i] && (i != LAND || !land_drop_n);
         n_out_yield = 1'b0;
         n_out_vc = cand_vc[i];
         n_out_route = body_route_kept[i];
       end
-      if (keep_n[i] && dest_n[i] == 2'd1) begin
-        n_skid_load[0] = i != 0;
-        n_skid_from_skid[0] = i == 1;
-        n_skid_valid[0] = 1'b1;
-        n_skid_vc[0] = cand_vc[i];
-      end
-      if (keep_n[i] && dest_n[i] == 2'd2) begin
-        n_skid_load[1] = i != 1;
-        n_skid_valid[1] = 1'b1;
-        n_skid_vc[1] = cand_vc[i];
+      for (int s = 0; s < SKIDS; s++) begin
+        if ((i >= s) && keep_n[i] && dest_n[i] == 3'(s + 1)) begin
+          n_skid_load[s] = i != s;
+          n_skid_select[s][i] = 1'b1;
+          n_skid_valid[s] = i != LAND || !land_drop_n;
+          n_skid_vc[s] = cand_vc[i];
+        end
       end
     end
   end
 
-  // next state with a take
-  logic             t_out_load;
-  logic             t_out_present;
-  logic             t_out_offer;
-  logic [VC_W-1:0]  t_out_vc;
+  logic               t_out_load;
+  logic               t_out_present;
+  logic               t_out_offer;
+  logic [VC_W-1:0]    t_out_vc;
   logic [ROUTE_W-1:0] t_out_route;
-  logic             t_skid_load [2];
-  logic             t_skid_from_skid [2];
-  logic             t_skid_valid [2];
-  logic [VC_W-1:0]  t_skid_vc [2];
+  logic               t_skid_load [SKIDS];
+  logic               t_skid_valid [SKIDS];
+  logic [VC_W-1:0]    t_skid_vc [SKIDS];
+  logic [CANDS-1:0]   t_skid_select [SKIDS];
 
   always_comb begin
     t_out_load = 1'b0;
@@ -295,91 +332,102 @@ module ipg_out
     t_out_offer = 1'b0;
     t_out_vc = out_vc;
     t_out_route = out_route;
-    t_skid_load[0] = 1'b0;
-    t_skid_load[1] = 1'b0;
-    t_skid_from_skid[0] = 1'b0;
-    t_skid_from_skid[1] = 1'b0;
-    t_skid_valid[0] = 1'b0;
-    t_skid_valid[1] = 1'b0;
-    t_skid_vc[0] = skid_vc[0];
-    t_skid_vc[1] = skid_vc[1];
-    for (int i = 2; i >= 0; i--) begin
-      if (keep_t[i] && dest_t[i] == 2'd0) begin
+    for (int s = 0; s < SKIDS; s++) begin
+      t_skid_load[s] = 1'b0;
+      t_skid_valid[s] = 1'b0;
+      t_skid_vc[s] = skid_vc[s];
+      t_skid_select[s] = '0;
+    end
+    for (int i = 0; i < CANDS; i++) begin
+      if ((i == 0 || i == LAND) && keep_t[i] && dest_t[i] == 3'd0) begin
         t_out_load = 1'b1;
-        t_out_present = 1'b1;
-        t_out_offer = ~conflict_taken[i];
+        t_out_present = i != LAND || !land_drop_t;
+        t_out_offer = !conflict_taken[i] && (i != LAND || !land_drop_t);
         t_out_vc = cand_vc[i];
         t_out_route = body_route_taken[i];
       end
-      if (keep_t[i] && dest_t[i] == 2'd1) begin
-        t_skid_load[0] = 1'b1;
-        t_skid_from_skid[0] = i == 1;
-        t_skid_valid[0] = 1'b1;
-        t_skid_vc[0] = cand_vc[i];
-      end
-      if (keep_t[i] && dest_t[i] == 2'd2) begin
-        t_skid_load[1] = 1'b1;
-        t_skid_valid[1] = 1'b1;
-        t_skid_vc[1] = cand_vc[i];
+      for (int s = 0; s < SKIDS; s++) begin
+        if ((i > s) && keep_t[i] && dest_t[i] == 3'(s + 1)) begin
+          t_skid_load[s] = 1'b1;
+          t_skid_select[s][i] = 1'b1;
+          t_skid_valid[s] = i != LAND || !land_drop_t;
+          t_skid_vc[s] = cand_vc[i];
+        end
       end
     end
   end
 
   // late select on xb_ready
-  logic             take;
-  logic             out_load;
-  logic             skid_load [2];
-  logic             skid_from_skid [2];
+  logic               take;
+  logic               discard_now;
+  logic               land_drop;
+  logic               out_load;
+  logic               skid_load [SKIDS];
+  logic [CANDS-1:0]   skid_select [SKIDS];
 
   assign take = out_offer & xb_ready;
-  assign out_load = take ? t_out_load : n_out_load;
-  assign skid_load[0] = take ? t_skid_load[0] : n_skid_load[0];
-  assign skid_load[1] = take ? t_skid_load[1] : n_skid_load[1];
-  assign skid_from_skid[0] = take ? t_skid_from_skid[0] : n_skid_from_skid[0];
-  assign skid_from_skid[1] = take ? t_skid_from_skid[1] : n_skid_from_skid[1];
   assign discard_now = ~take & discard;
+  assign land_drop = take ? land_drop_t : land_drop_n;
+  assign out_load = take ? t_out_load : n_out_load;
+
+  always_comb begin
+    for (int s = 0; s < SKIDS; s++) begin
+      skid_load[s] = take ? t_skid_load[s] : n_skid_load[s];
+      skid_select[s] = take ? t_skid_select[s] : n_skid_select[s];
+    end
+  end
 
   assign free_valid = take;
   assign free_vc = out_vc;
 
-  // control flops
+  // queue and read pipeline control
   always_ff @(posedge clk) begin
     if (rst) begin
       out_present <= 1'b0;
       out_offer <= 1'b0;
       out_yield <= 1'b0;
       out_vc <= '0;
-      skid_valid[0] <= 1'b0;
-      skid_valid[1] <= 1'b0;
-      skid_vc[0] <= '0;
-      skid_vc[1] <= '0;
-      fetch_valid <= 1'b0;
-      fetch_vc <= '0;
+      for (int s = 0; s < SKIDS; s++) begin
+        skid_valid[s] <= 1'b0;
+        skid_vc[s] <= '0;
+      end
+      addr_valid <= 1'b0;
+      addr_vc <= '0;
+      land_valid <= 1'b0;
+      land_vc <= '0;
       arb_last <= '0;
     end else begin
       out_present <= take ? t_out_present : n_out_present;
-      out_offer <= take ? t_out_offer : n_out_offer;
+      out_offer <= (take ? t_out_offer : n_out_offer) & ~stop;
       out_yield <= ~take & n_out_yield;
       out_vc <= take ? t_out_vc : n_out_vc;
-      skid_valid[0] <= take ? t_skid_valid[0] : n_skid_valid[0];
-      skid_valid[1] <= take ? t_skid_valid[1] : n_skid_valid[1];
-      skid_vc[0] <= take ? t_skid_vc[0] : n_skid_vc[0];
-      skid_vc[1] <= take ? t_skid_vc[1] : n_skid_vc[1];
-      fetch_valid <= rd_en && !(discard_now && rd_vc == out_vc);
-      fetch_vc <= rd_vc;
+      for (int s = 0; s < SKIDS; s++) begin
+        skid_valid[s] <= take ? t_skid_valid[s] : n_skid_valid[s];
+        skid_vc[s] <= take ? t_skid_vc[s] : n_skid_vc[s];
+      end
+      addr_valid <= rd_en
+                    && !(discard_now && rd_vc == out_vc)
+                    && !(land_drop && rd_vc == land_vc);
+      addr_vc <= rd_vc;
+      land_valid <= addr_valid
+                    && !(discard_now && addr_vc == out_vc)
+                    && !(land_drop && addr_vc == land_vc);
+      land_vc <= addr_vc;
       if (rd_en) begin
         arb_last <= rd_vc;
       end
     end
   end
 
-  // read pointers, rewound on a discard
+  // read pointers, rewound when reads are discarded
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
       if (rst) begin
         rp[v] <= '0;
       end else if (discard_now && out_vc == VC_W'(v)) begin
         rp[v] <= rotate ? hp[v] : hp[v] + 1'b1;
+      end else if (land_drop && land_vc == VC_W'(v)) begin
+        rp[v] <= hp[v] + (PTR_W+1)'(land_ahead);
       end else if (rd_en && rd_vc == VC_W'(v)) begin
         rp[v] <= rp[v] + 1'b1;
       end
@@ -415,29 +463,36 @@ module ipg_out
     end
   end
 
-  // per-VC route of the packet being sent
+  // route of the packet each VC is sending, and heads waiting for a partner
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
       if (rst) begin
         out_open[v] <= 1'b0;
         route[v] <= '0;
         waiting[v] <= 1'b0;
+        blocked_route[v] <= '0;
       end else begin
         if (take) begin
           out_open[v] <= open_taken[v];
           route[v] <= route_taken[v];
         end
-        waiting[v] <= (discard_now && rotate && !out_offer && out_vc == VC_W'(v))
-                      || (waiting[v]
-                          && out_open[partner(VC_W'(v))]
-                          && !(take && out_head && out_vc == partner(VC_W'(v))));
+        if (discard_now && rotate && !out_offer && out_vc == VC_W'(v)) begin
+          waiting[v] <= 1'b1;
+          blocked_route[v] <= out_route;
+        end else if (land_drop && land_vc == VC_W'(v)) begin
+          waiting[v] <= 1'b1;
+          blocked_route[v] <= cand_route[LAND];
+        end else begin
+          waiting[v] <= waiting[v]
+                        && out_open[partner(VC_W'(v))]
+                        && route[partner(VC_W'(v))] == blocked_route[v];
+        end
       end
     end
   end
 
   // wide registers behind clock gates, forced open by reset
   logic out_clk;
-  logic skid_clk [2];
 
   ipg_clock_gate u_out_gate (
     .clk         (clk),
@@ -446,33 +501,44 @@ module ipg_out
     .gated_clk   (out_clk)
   );
 
-  for (genvar s = 0; s < 2; s++) begin : g_skid_gate
-    ipg_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (skid_load[s] | rst),
-      .test_enable (scan_en),
-      .gated_clk   (skid_clk[s])
-    );
-  end
-
-  // the output register only ever loads from the first skid entry or the bank
+  // the output register loads only from the first skid entry or the bank
   // mux, so its data select stays off the xb_ready path
   always_ff @(posedge out_clk) begin
     if (rst) begin
       out_flit <= '0;
       out_route <= '0;
     end else begin
-      out_flit <= skid_valid[0] ? skid0_flit : rd_data;
+      out_flit <= skid_valid[0] ? skid_flit[0] : rd_data;
       out_route <= take ? t_out_route : n_out_route;
     end
   end
 
-  always_ff @(posedge skid_clk[0]) begin
-    skid0_flit <= skid_from_skid[0] ? skid1_flit : rd_data;
-  end
+  for (genvar s = 0; s < SKIDS; s++) begin : g_skid
+    logic              skid_clk;
+    logic [FLIT_W-1:0] flit;
+    logic [FLIT_W-1:0] flit_next;
 
-  always_ff @(posedge skid_clk[1]) begin
-    skid1_flit <= rd_data;
+    ipg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (skid_load[s] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_comb begin
+      flit_next = rd_data;
+      for (int i = s + 1; i < SKIDS; i++) begin
+        if (skid_select[s][i]) begin
+          flit_next = skid_flit[i];
+        end
+      end
+    end
+
+    always_ff @(posedge skid_clk) begin
+      flit <= flit_next;
+    end
+
+    assign skid_flit[s] = flit;
   end
 
   // crossbar request

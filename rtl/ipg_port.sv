@@ -43,13 +43,19 @@ module ipg_port
   // reset stage, datapath reset and link state
   logic rst_q;
   logic dp_rst;
+  logic dp_rst_next;
   logic enable;
 
+  assign dp_rst_next = rst_q | ~enable;
+
+  // The links follow dp_rst in the same cycle. The output stage and the
+  // credit return are stopped one cycle ahead, so that no offer or credit
+  // is shown while a link is down.
   always_ff @(posedge clk) begin
     rst_q <= ~rst_n;
-    dp_rst <= rst_q | ~enable;
-    rx_link_up <= ~dp_rst;
-    xb_link_up <= ~dp_rst;
+    dp_rst <= dp_rst_next;
+    rx_link_up <= ~dp_rst_next;
+    xb_link_up <= ~dp_rst_next;
   end
 
   // receive register and delay line
@@ -123,7 +129,7 @@ module ipg_port
   ) u_vcbuf (
     .clk             (clk),
     .rst             (dp_rst),
-    .link_up         (rx_link_up),
+    .stop            (dp_rst_next),
     .wr_valid        (wr_valid),
     .wr_vc           (wr_vc),
     .wr_flit         (wr_flit),
@@ -151,6 +157,7 @@ module ipg_port
   ) u_out (
     .clk        (clk),
     .rst        (dp_rst),
+    .stop       (dp_rst_next),
     .scan_en    (scan_en),
     .write_ptr  (write_ptr),
     .free_ptr   (free_ptr),

@@ -25,7 +25,7 @@ module ipg_route
   output logic                  cfg_busy
 );
 
-  // claim window entries older than the head two cycles ahead
+  // history depth of the claim window
   localparam int ENTRIES = CLAIM_CYCLES - 2;
 
   // broadcast input register
@@ -212,7 +212,7 @@ module ipg_route
   assign val_factor = val_multiple[hops_val];
   assign min_claim_triple = 10'(s2_min_claim) + {1'b0, s2_min_claim, 1'b0};
 
-  // claim window: the route register holds the head 3 cycles older than stage 2, the history the older ones
+  // claim window as seen from stage 2, the route register first
   logic                  rt_valiant;
   logic [7:0]            rt_claim;
   logic [9:0]            rt_claim_triple;
@@ -258,7 +258,7 @@ module ipg_route
     .reduced (val_claims)
   );
 
-  // both outcomes of the head now in stage 4, which is two cycles older
+  // both outcomes of the head two cycles older, now in stage 4
   logic                  s4_valid;
   logic                  s4_decide;
   logic [OUT_PORT_W-1:0] s4_fixed_port;

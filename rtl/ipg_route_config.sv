@@ -29,7 +29,27 @@ module ipg_route_config
   input  logic [TABLE_W-1:0]    table_rdata
 );
 
-  // request input registers
+  // input registers at the partition edge
+  logic                  edge_valid;
+  logic                  edge_write;
+  logic [CFG_ADDR_W-1:0] edge_addr;
+  logic [CFG_DATA_W-1:0] edge_wdata;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      edge_valid <= 1'b0;
+    end else begin
+      edge_valid <= cfg_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    edge_write <= cfg_write;
+    edge_addr <= cfg_addr;
+    edge_wdata <= cfg_wdata;
+  end
+
+  // request registers, held while a table access waits
   logic                  request;
   logic                  request_write;
   logic [CFG_ADDR_W-1:0] request_addr;
@@ -39,15 +59,15 @@ module ipg_route_config
     if (rst) begin
       request <= 1'b0;
     end else begin
-      request <= cfg_valid;
+      request <= edge_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cfg_valid) begin
-      request_write <= cfg_write;
-      request_addr <= cfg_addr;
-      request_wdata <= cfg_wdata;
+    if (edge_valid) begin
+      request_write <= edge_write;
+      request_addr <= edge_addr;
+      request_wdata <= edge_wdata;
     end
   end
 

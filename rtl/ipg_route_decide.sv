@@ -40,8 +40,8 @@ module ipg_route_decide
 );
 
   // both outcomes of the previous head are compared here, its decision only selects
-  // min - val - 1 is negative exactly when the head stays minimal; negation is inversion plus one,
-  // so four inverted rows and the -1 leave a constant of 3
+  // min - val - 1 is negative exactly when the head stays minimal. Each of the four subtracted
+  // rows is inverted and owes a one, so together with the -1 the constant row is 3.
   localparam int W = 18;
 
   logic [W-1:0] fixed_rows [9];

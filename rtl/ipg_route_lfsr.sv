@@ -18,7 +18,7 @@ module ipg_route_lfsr
     step = (value >> 1) ^ (value[0] ? TAPS : 32'h0);
   endfunction
 
-  // sixteen steps unrolled; the result is a fixed xor network
+  // sixteen steps unrolled into a fixed xor network
   function automatic logic [31:0] jump(input logic [31:0] value);
     jump = value;
     for (int count = 0; count < JUMP; count++) begin
@@ -54,8 +54,7 @@ module ipg_route_lfsr
     end
   end
 
-  // the next draw is scaled from both candidate states and picked late by the advance;
-  // the random coordinates are bits 4:0, 12:8 and 20:16
+  // the next draw is scaled from both candidate states and picked late by the advance
   logic [INTER_W-1:0] held_random;
   logic [INTER_W-1:0] advanced_random;
   logic [INTER_W-1:0] held_draw;

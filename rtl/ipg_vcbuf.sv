@@ -8,7 +8,7 @@ module ipg_vcbuf
 ) (
   input  logic                     clk,
   input  logic                     rst,
-  input  logic                     link_up,
+  input  logic                     stop,
 
   input  logic                     wr_valid,
   input  logic [2:0]               wr_vc,
@@ -53,7 +53,7 @@ module ipg_vcbuf
   logic [VC_W-1:0] in_vc;
   logic           in_head;
   logic           in_tail;
-  logic [PTR_W:0] in_count;
+  logic           full [VCS];
   logic           in_full;
   logic           store;
   logic           drop;
@@ -86,8 +86,7 @@ module ipg_vcbuf
 
   assign in_head = wr_flit[FLIT_HEAD];
   assign in_tail = wr_flit[FLIT_TAIL];
-  assign in_count = wp[in_vc] - hp[in_vc];
-  assign in_full = in_count[PTR_W];
+  assign in_full = full[in_vc];
   assign store = wr_valid & in_used & (in_head | open_packet[in_vc]) & ~in_full;
   assign drop = wr_valid & ~store;
 
@@ -102,7 +101,8 @@ module ipg_vcbuf
     end
   end
 
-  // open packets
+  // A head dropped on a full VC opens no packet, so the rest of its packet is
+  // dropped as well and no headless body reaches the crossbar.
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
       if (rst) begin
@@ -113,6 +113,27 @@ module ipg_vcbuf
         end else if (in_tail) begin
           open_packet[v] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // full flags, kept beside the pointers to shorten the write enable path
+  logic [PTR_W:0] count [VCS];
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      count[v] = wp[v] - hp[v];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VCS; v++) begin
+      if (rst) begin
+        full[v] <= 1'b0;
+      end else if (free_valid && free_vc == VC_W'(v)) begin
+        full[v] <= 1'b0;
+      end else if (store && in_vc == VC_W'(v) && count[v] == (PTR_W+1)'(FLITS_PER_VC - 1)) begin
+        full[v] <= 1'b1;
       end
     end
   end
@@ -134,9 +155,11 @@ module ipg_vcbuf
     end
   end
 
+  // the output stage sees a flit in the cycle of its write, so that it can
+  // present the read address in the next cycle
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      write_ptr[v*(PTR_W+1) +: PTR_W+1] = wp[v];
+      write_ptr[v*(PTR_W+1) +: PTR_W+1] = wp[v] + (PTR_W+1)'(store && in_vc == VC_W'(v));
       free_ptr[v*(PTR_W+1) +: PTR_W+1] = hp[v];
     end
   end
@@ -150,13 +173,26 @@ module ipg_vcbuf
     end
   end
 
-  // read side
-  logic [1:0]  read_bank_q;
+  // read address register at the macros, bank select beside it
+  logic [BANKS-1:0] read_enable_q;
+  logic [5:0]       read_address_q;
+  logic [BANKS-1:0] bank_select_q;
 
-  // bank select registered beside the read address
   always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (rst) begin
+        read_enable_q[b] <= 1'b0;
+      end else begin
+        read_enable_q[b] <= rd_en && read_bank == 2'(b);
+      end
+    end
     if (rd_en) begin
-      read_bank_q <= read_bank;
+      read_address_q <= read_address;
+    end
+    if (rst) begin
+      bank_select_q <= '0;
+    end else if (read_enable_q != '0) begin
+      bank_select_q <= read_enable_q;
     end
   end
 
@@ -164,16 +200,14 @@ module ipg_vcbuf
   logic [FLIT_W-1:0] bank_data [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic read_enable;
     logic write_enable;
 
-    assign read_enable = rd_en & (read_bank == b);
     assign write_enable = store & (store_bank == b);
 
     ipg_flit_ram u_low (
       .clk           (clk),
-      .read_enable   (read_enable),
-      .read_address  (read_address),
+      .read_enable   (read_enable_q[b]),
+      .read_address  (read_address_q),
       .read_data     (bank_data[b][63:0]),
       .write_enable  (write_enable),
       .write_address (store_address),
@@ -182,8 +216,8 @@ module ipg_vcbuf
 
     ipg_flit_ram u_high (
       .clk           (clk),
-      .read_enable   (read_enable),
-      .read_address  (read_address),
+      .read_enable   (read_enable_q[b]),
+      .read_address  (read_address_q),
       .read_data     (bank_data[b][127:64]),
       .write_enable  (write_enable),
       .write_address (store_address),
@@ -192,7 +226,14 @@ module ipg_vcbuf
   end
 
   // bank mux
-  assign rd_data = bank_data[read_bank_q];
+  always_comb begin
+    rd_data = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_select_q[b]) begin
+        rd_data = rd_data | bank_data[b];
+      end
+    end
+  end
 
   // credits owed, FLITS_PER_VC per VC when the link comes up
   logic [VCS-1:0]  owed_any;
@@ -214,11 +255,12 @@ module ipg_vcbuf
         credit_vc = credit_last + VC_W'(i);
       end
     end
-    credit_pick = credit_pick & link_up;
+    credit_pick = credit_pick & ~stop;
   end
 
-  // the free from a take arrives late in the cycle, so both sums are formed
-  // ahead of it
+  // The free from a take arrives late in the cycle, so both sums are formed
+  // ahead of it. A flit on an unused index was sent without a credit and
+  // earns none back.
   logic [OWED_W-1:0] owed_base [VCS];
   logic [OWED_W-1:0] owed_freed [VCS];
 
