@@ -398,9 +398,10 @@ The link VC is ``{phase, index}``. With ``VCS_PER_PHASE`` of 4 every index
 is in use. With 2, a flit on index 2 or 3 is dropped.
 
 When ``rx_link_up`` rises, the port owes ``FLITS_PER_VC`` credits on every
-VC in use and returns them one per cycle. After
+VC in use and returns them one per cycle, starting in the next cycle. After
 that, one credit falls due for every flit that the crossbar takes and for
-every flit that the port drops. Credits that fall due in the same cycle are
+every flit that the port drops, except a flit on an unused VC index, which
+was sent without a credit. Credits that fall due in the same cycle are
 returned in later cycles, and none is lost. Owed credits are returned round
 robin over the VCs, so a VC that owes a credit gets one returned within
 eight cycles.
@@ -408,10 +409,10 @@ eight cycles.
 A flit is dropped, and counted in ``DROPS``, when it is a body or tail flit
 on a VC that has no open packet, or when its VC has no free slot. A VC has
 an open packet from a head that is not also a tail until the next tail. A
-head on a VC with an open packet starts a new packet, and the earlier
-packet then ends without a tail (this happens only when a MAC cuts a
-packet). A dropped flit does
-not change whether its VC has an open packet. After reset no VC has an
+head on a VC with an open packet ends that packet without a tail (this
+happens only when a MAC cuts a packet). A head opens a packet only when it
+is stored, and a tail closes its VC's packet whether it is stored or
+dropped, so the body and tail flits behind a dropped head are dropped too. After reset no VC has an
 open packet.
 
 Crossbar protocol

@@ -173,6 +173,7 @@ module ipg_out
   logic               rotate;
   logic               other_work;
   logic               discard;
+  logic               keep_out_n;
 
   always_comb begin
     other_work = addr_valid && addr_vc != out_vc;
@@ -187,9 +188,6 @@ module ipg_out
       end
     end
   end
-
-  assign rotate = out_present & skid_valid[0] & (skid_vc[0] != out_vc);
-  assign discard = out_present & other_work;
 
   // route state after a take of the output register
   logic               open_taken [VCS];
@@ -227,40 +225,66 @@ module ipg_out
     end
   end
 
-  // A landing head that conflicts, with no flit of the partner VC ahead of it,
-  // is dropped at once and read again when the partner's packet has ended.
-  // This costs one read instead of a turn in the output register.
-  logic               land_partner_ahead;
-  logic [2:0]         land_ahead;
-  logic               land_drop_n;
-  logic               land_drop_t;
+  // a conflicting head behind is dropped below rather than rotated forward
+  assign rotate = out_present & skid_valid[0] & (skid_vc[0] != out_vc) & ~conflict_kept[0];
+  assign discard = out_present & other_work;
+  assign keep_out_n = out_present & ~rotate;
+
+  // A head in a skid entry that conflicts, with no flit of the partner VC
+  // ahead of it, is dropped with the flits of its VC behind it and read again
+  // when the partner's packet has ended. This costs one read instead of turns
+  // in the output register. The landing read is not checked here, to keep
+  // the flit macros' read data off this logic.
+  logic               partner_ahead_n [SKIDS];
+  logic               partner_ahead_t [SKIDS];
+  logic [2:0]         own_ahead [SKIDS];
+  logic               drop_n;
+  logic               drop_t;
+  logic [1:0]         drop_n_slot;
+  logic [1:0]         drop_t_slot;
 
   always_comb begin
-    land_partner_ahead = out_present && out_vc == partner(land_vc);
-    land_ahead = 3'(out_present && out_vc == land_vc);
     for (int s = 0; s < SKIDS; s++) begin
-      if (skid_valid[s] && skid_vc[s] == partner(land_vc)) begin
-        land_partner_ahead = 1'b1;
+      partner_ahead_t[s] = 1'b0;
+      own_ahead[s] = 3'(out_present && out_vc == skid_vc[s]);
+      for (int j = 0; j < s; j++) begin
+        if (skid_valid[j] && skid_vc[j] == partner(skid_vc[s])) begin
+          partner_ahead_t[s] = 1'b1;
+        end
+        own_ahead[s] = own_ahead[s] + 3'(skid_valid[j] && skid_vc[j] == skid_vc[s]);
       end
-      land_ahead = land_ahead + 3'(skid_valid[s] && skid_vc[s] == land_vc);
+      partner_ahead_n[s] = partner_ahead_t[s] || (out_present && out_vc == partner(skid_vc[s]));
     end
-    land_drop_n = land_valid && conflict_kept[LAND] && !land_partner_ahead
-                  && !(discard && land_vc == out_vc);
-    land_drop_t = land_valid && conflict_taken[LAND] && !land_partner_ahead;
+    drop_n = 1'b0;
+    drop_t = 1'b0;
+    drop_n_slot = '0;
+    drop_t_slot = '0;
+    for (int s = SKIDS - 1; s >= 0; s--) begin
+      if ((s > 0 || keep_out_n) && skid_valid[s] && conflict_kept[s] && !partner_ahead_n[s]
+          && !(discard && skid_vc[s] == out_vc)) begin
+        drop_n = 1'b1;
+        drop_n_slot = 2'(s);
+      end
+      if (s > 0 && skid_valid[s] && conflict_taken[s] && !partner_ahead_t[s]) begin
+        drop_t = 1'b1;
+        drop_t_slot = 2'(s);
+      end
+    end
   end
 
   // queue compaction for both outcomes of xb_ready
-  logic               keep_out_n;
   logic               keep_n [CANDS];
   logic               keep_t [CANDS];
   logic [2:0]         dest_n [CANDS];
   logic [2:0]         dest_t [CANDS];
 
   always_comb begin
-    keep_out_n = out_present & ~rotate;
     for (int i = 0; i < CANDS; i++) begin
-      keep_n[i] = cand_valid[i] && !(discard && cand_vc[i] == out_vc);
-      keep_t[i] = cand_valid[i];
+      keep_n[i] = cand_valid[i]
+                  && !(discard && cand_vc[i] == out_vc)
+                  && !(drop_n && cand_vc[i] == skid_vc[drop_n_slot] && i >= int'(drop_n_slot));
+      keep_t[i] = cand_valid[i]
+                  && !(drop_t && cand_vc[i] == skid_vc[drop_t_slot] && i >= int'(drop_t_slot));
     end
     dest_n[0] = 3'(keep_out_n);
     dest_t[0] = 3'd0;
@@ -299,8 +323,8 @@ module ipg_out
     for (int i = 0; i < CANDS; i++) begin
       if ((i == 0 || i == LAND) && keep_n[i] && dest_n[i] == 3'd0) begin
         n_out_load = 1'b1;
-        n_out_present = i != LAND || !land_drop_n;
-        n_out_offer = !conflict_kept[i] && (i != LAND || !land_drop_n);
+        n_out_present = 1'b1;
+        n_out_offer = !conflict_kept[i];
         n_out_yield = 1'b0;
         n_out_vc = cand_vc[i];
         n_out_route = body_route_kept[i];
@@ -309,7 +333,7 @@ module ipg_out
         if ((i >= s) && keep_n[i] && dest_n[i] == 3'(s + 1)) begin
           n_skid_load[s] = i != s;
           n_skid_select[s][i] = 1'b1;
-          n_skid_valid[s] = i != LAND || !land_drop_n;
+          n_skid_valid[s] = 1'b1;
           n_skid_vc[s] = cand_vc[i];
         end
       end
@@ -341,8 +365,8 @@ module ipg_out
     for (int i = 0; i < CANDS; i++) begin
       if ((i == 0 || i == LAND) && keep_t[i] && dest_t[i] == 3'd0) begin
         t_out_load = 1'b1;
-        t_out_present = i != LAND || !land_drop_t;
-        t_out_offer = !conflict_taken[i] && (i != LAND || !land_drop_t);
+        t_out_present = 1'b1;
+        t_out_offer = !conflict_taken[i];
         t_out_vc = cand_vc[i];
         t_out_route = body_route_taken[i];
       end
@@ -350,7 +374,7 @@ module ipg_out
         if ((i > s) && keep_t[i] && dest_t[i] == 3'(s + 1)) begin
           t_skid_load[s] = 1'b1;
           t_skid_select[s][i] = 1'b1;
-          t_skid_valid[s] = i != LAND || !land_drop_t;
+          t_skid_valid[s] = 1'b1;
           t_skid_vc[s] = cand_vc[i];
         end
       end
@@ -360,14 +384,20 @@ module ipg_out
   // late select on xb_ready
   logic               take;
   logic               discard_now;
-  logic               land_drop;
+  logic               drop;
+  logic [VC_W-1:0]    drop_vc;
+  logic [2:0]         drop_ahead;
+  logic [ROUTE_W-1:0] drop_route;
   logic               out_load;
   logic               skid_load [SKIDS];
   logic [CANDS-1:0]   skid_select [SKIDS];
 
   assign take = out_offer & xb_ready;
   assign discard_now = ~take & discard;
-  assign land_drop = take ? land_drop_t : land_drop_n;
+  assign drop = take ? drop_t : drop_n;
+  assign drop_vc = take ? skid_vc[drop_t_slot] : skid_vc[drop_n_slot];
+  assign drop_ahead = take ? own_ahead[drop_t_slot] : own_ahead[drop_n_slot];
+  assign drop_route = take ? cand_route[drop_t_slot] : cand_route[drop_n_slot];
   assign out_load = take ? t_out_load : n_out_load;
 
   always_comb begin
@@ -407,11 +437,11 @@ module ipg_out
       end
       addr_valid <= rd_en
                     && !(discard_now && rd_vc == out_vc)
-                    && !(land_drop && rd_vc == land_vc);
+                    && !(drop && rd_vc == drop_vc);
       addr_vc <= rd_vc;
       land_valid <= addr_valid
                     && !(discard_now && addr_vc == out_vc)
-                    && !(land_drop && addr_vc == land_vc);
+                    && !(drop && addr_vc == drop_vc);
       land_vc <= addr_vc;
       if (rd_en) begin
         arb_last <= rd_vc;
@@ -426,8 +456,8 @@ module ipg_out
         rp[v] <= '0;
       end else if (discard_now && out_vc == VC_W'(v)) begin
         rp[v] <= rotate ? hp[v] : hp[v] + 1'b1;
-      end else if (land_drop && land_vc == VC_W'(v)) begin
-        rp[v] <= hp[v] + (PTR_W+1)'(land_ahead);
+      end else if (drop && drop_vc == VC_W'(v)) begin
+        rp[v] <= hp[v] + (PTR_W+1)'(drop_ahead);
       end else if (rd_en && rd_vc == VC_W'(v)) begin
         rp[v] <= rp[v] + 1'b1;
       end
@@ -479,9 +509,9 @@ module ipg_out
         if (discard_now && rotate && !out_offer && out_vc == VC_W'(v)) begin
           waiting[v] <= 1'b1;
           blocked_route[v] <= out_route;
-        end else if (land_drop && land_vc == VC_W'(v)) begin
+        end else if (drop && drop_vc == VC_W'(v)) begin
           waiting[v] <= 1'b1;
-          blocked_route[v] <= cand_route[LAND];
+          blocked_route[v] <= drop_route;
         end else begin
           waiting[v] <= waiting[v]
                         && out_open[partner(VC_W'(v))]
