@@ -1,0 +1,69 @@
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan_en is held high for the whole shift, so the scan multiplexers are timed
+# on their scan inputs and every clock gate is forced open by its test enable
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads, as the top's port buffers and repeaters
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ocv
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM macros have a typical view only, so they get twice the derate
+set macros [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x34}]
+set_timing_derate -early 0.90 -cell_delay $macros
+set_timing_derate -late 1.10 -cell_delay $macros
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# The functional ports keep their functional budgets, because the logic around
+# the partition does not change with the mode.
+
+# mac links, north
+# top's 360 ps, plus 40 ps for the top's port buffer and the offset between
+# the two levels' clock arrivals
+set rx_in [get_ports {rx_valid rx_vc[*] rx_flit[*]}]
+set rx_out [get_ports {rx_credit_valid rx_credit_vc[*] rx_link_up}]
+set_input_delay {*}$outside -max 400 $rx_in
+set_input_delay {*}$outside -min 0 $rx_in
+set_output_delay {*}$outside -max 400 $rx_out
+set_output_delay {*}$outside -min 0 $rx_out
+
+# crossbar, south
+# top's 500 ps plus the same 40 ps
+set xb_in [get_ports xb_ready]
+set xb_out [get_ports {xb_valid xb_port[*] xb_vc[*] xb_flit[*] xb_link_up}]
+set_input_delay {*}$outside -max 540 $xb_in
+set_input_delay {*}$outside -min 0 $xb_in
+set_output_delay {*}$outside -max 540 $xb_out
+set_output_delay {*}$outside -min 0 $xb_out
+
+# occupancy broadcast and configuration bus, east
+# These cross up to 650 um of repeated top wiring between a top register and a
+# partition register. The top takes 750 ps of the 882 ps left after uncertainty.
+set top_in [get_ports {occ_level[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] rst_n}]
+set top_out [get_ports {cfg_rvalid cfg_rdata[*] cfg_busy}]
+set_input_delay {*}$outside -max 750 $top_in
+set_input_delay {*}$outside -min 0 $top_in
+set_output_delay {*}$outside -max 750 $top_out
+set_output_delay {*}$outside -min 0 $top_out
+
+# scan chains, west and east
+# top's 4000 ps plus the 40 ps port allowance. scan_en also crosses up to
+# 650 um of top wiring from the east edge, taken as the broadcast's 750 ps.
+set scan_in [get_ports {scan_in[*]}]
+set scan_out [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 4040 $scan_in
+set_input_delay {*}$outside -min 0 $scan_in
+set_output_delay {*}$outside -max 4040 $scan_out
+set_output_delay {*}$outside -min 0 $scan_out
+set_input_delay {*}$outside -max 4750 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -1,0 +1,3 @@
+source $::env(FLOW_LIB_DIR)/clock.tcl
+
+detach_macro_clocks

@@ -1,0 +1,82 @@
+source $::env(FLOW_LIB_DIR)/scan.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Macro corners go on the placement site in x, and in y on a multiple of
+# 2.16 um, where rows (0.27 um) and M4 tracks (0.048 um) meet, so the macros'
+# M4 pins lie on tracks.
+proc snap {value pitch} {
+  return [expr {round($value / $pitch) * $pitch}]
+}
+
+# flit macros
+# Two columns of four on the west side face each other across the datapath
+# channel. Each row holds the two halves of one bank, the low flit half in
+# the west column, with bank 0 at the north, next to the receive stage.
+set flit_macros [macros_of fakeregfile_64x64]
+if {[llength $flit_macros] != 8} {
+  error "floorplan: [llength $flit_macros] fakeregfile_64x64 macros, expected 8"
+}
+set flit_width 8.36
+set flit_height 28.0
+set flit_pitch [snap [expr {$flit_height + 0.08}] 2.16]
+set channel 18.0
+set column_height [expr {3 * $flit_pitch + $flit_height}]
+set column_y0 [snap [expr {($core_y0 + $core_y1 - $column_height) / 2}] 2.16]
+set west_x $core_x0
+set east_x [expr {$core_x0 + [snap [expr {$flit_width + $channel}] 0.054]}]
+
+foreach name $flit_macros {
+  if {![regexp {g_bank\\?\[(\d+)\\?\]\.u_(low|high)\.} $name -> bank half]} {
+    error "floorplan: no bank and half in the name $name"
+  }
+  set y [expr {$column_y0 + (3 - $bank) * $flit_pitch}]
+  if {$half eq "low"} {
+    place_macro -macro_name $name -location [list $west_x $y] -orientation MY
+  } else {
+    place_macro -macro_name $name -location [list $east_x $y] -orientation R0
+  }
+}
+
+# route table
+# On the east side in R0, with its pins facing west toward the route logic.
+# The strip between it and the east edge holds the occ_level and cfg_ input
+# registers, which must sit at the pins.
+set table_macros [macros_of fakeram7_256x34]
+if {[llength $table_macros] != 1} {
+  error "floorplan: [llength $table_macros] fakeram7_256x34 macros, expected 1"
+}
+set table_width 8.93
+set table_height 42.0
+set east_strip 12.0
+set table_x [expr {$core_x0 + [snap [expr {$core_x1 - $east_strip - $table_width - $core_x0}] 0.054]}]
+set table_y [snap [expr {($core_y0 + $core_y1 - $table_height) / 2}] 2.16]
+place_macro -macro_name [lindex $table_macros 0] -location [list $table_x $table_y] -orientation R0
+
+foreach name [concat $flit_macros $table_macros] {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  utl::info FLW 903 [format "%s at (%.3f %.3f) (%.3f %.3f) %s" $name \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [$inst getOrient]]
+}
+
+# scan flops
+scan_swap_flops scan_en

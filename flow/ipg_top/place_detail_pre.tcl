@@ -1,0 +1,2 @@
+source $::env(TOP_FLOW_DIR)/region.tcl
+join_top_region

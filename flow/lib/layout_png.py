@@ -1,0 +1,54 @@
+"""Draws a placed DEF with its LEFs into a small PNG: cells coloured by Vt, macros, pins and M5."""
+
+import argparse
+
+import klayout.db as db
+import klayout.lay as lay
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--png", required=True)
+    parser.add_argument("--width", type=int, default=480)
+    args = parser.parse_args()
+
+    options = db.LoadLayoutOptions()
+    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.macro_resolution_mode = 1
+    options.lefdef_config.produce_cell_outlines = True
+    options.lefdef_config.cell_outline_layer = "OUTLINE"
+
+    view = lay.LayoutView()
+    view.load_layout(args.def_file, options, "")
+    view.clear_layers()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    # implant layers give the cells' Vt, outlines the macros and the die
+    for source, colour, pattern in (
+        ("20/0", 0xb0b0d8, 1),
+        ("1/3", 0x3060c0, 0),
+        ("3/3", 0x40a040, 0),
+        ("5/3", 0xd04040, 0),
+        ("31/0", 0x202020, 1),
+        ("18/2", 0xe08000, 0),
+        ("16/2", 0xe08000, 0),
+    ):
+        props = lay.LayerPropertiesNode()
+        props.source = source
+        props.fill_color = colour
+        props.frame_color = colour
+        props.dither_pattern = pattern
+        view.insert_layer(view.end_layers(), props)
+    view.max_hier()
+    view.zoom_fit()
+    layout = view.cellview(0).layout()
+    box = layout.top_cell().dbbox()
+    height = max(1, round(args.width * box.height() / box.width()))
+    view.save_image(args.png, args.width, height)
+
+
+if __name__ == "__main__":
+    main()
