@@ -6,6 +6,7 @@ LEVELS := ipg_port ipg_top
 include flow/flow.mk
 include flow/ipg_top/top.mk
 include scripts/checks.mk
+include scripts/scan.mk
 
 .PHONY: all ci bench early model withdrawn ci-floorplan
 
