@@ -23,12 +23,12 @@ model:
 
 # early sign-off: constraints and taps, the partition at global placement and
 # the top on its synthesized netlist
-early: port-ci top-synth
+early: port-ci top-netlist
 	$(SIGNOFF) run signoff/ipg_port.toml --early $(PORT_RESULTS)/3_3_place_gp.odb --out build/signoff/ipg_port.early
 	$(SIGNOFF) run signoff/ipg_top.toml --early build/ipg_top/synth.v --out build/signoff/ipg_top.early
 
 # the withdrawn shape in no netlist, macro list or kit view
-withdrawn: port-synth top-synth
+withdrawn: port-synth top-netlist
 	python3 scripts/check_withdrawn.py $(KIT_DIR) flow/ipg_port/config.mk flow/ipg_top/config.mk \
 	  designs/ipg_port.json designs/ipg_top.json $(PORT_RESULTS)/1_2_yosys.v build/ipg_top/synth.v
 

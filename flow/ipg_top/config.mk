@@ -26,10 +26,17 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 # The placed partition's abstract and timing views, one Liberty file a corner.
 export PORT_VIEWS ?= $(PROJECT_DIR)/build/ipg_port/views
 ifeq ($(wildcard $(PORT_VIEWS)/ipg_port.lef),)
-$(error no partition abstract in $(PORT_VIEWS): build it with make port-abstract)
-endif
+# Without the views (continuous integration stops the partition at global
+# placement) synthesis takes ipg_port from its RTL as a black box. The
+# floorplan and later stages stop in top.mk until the views exist.
+PORT_SOURCES = $(filter-out $(addprefix $(PROJECT_DIR)/rtl/,$(TOP_SOURCES)),$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export VERILOG_FILES += $(PORT_SOURCES)
+export SYNTH_BLACKBOXES = ipg_port
+export ADDITIONAL_LIBS = $(foreach macro,fakeregfile_64x64 fakeram7_256x34,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+else
 export ADDITIONAL_LEFS = $(PORT_VIEWS)/ipg_port.lef
 export ADDITIONAL_LIBS = $(PORT_VIEWS)/ipg_port_slow.lib
+endif
 
 # corners
 export CORNERS = slow fast
@@ -54,7 +61,7 @@ export SYNTH_HIERARCHICAL = 0
 # 2.16 um margins, and the top region east of one more channel. The
 # floorplan script checks the partitions against this.
 TOP_REGION_WIDTH = 43.2
-PORT_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PORT_VIEWS)/ipg_port.lef)
+PORT_SIZE := $(shell test -f $(PORT_VIEWS)/ipg_port.lef && awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PORT_VIEWS)/ipg_port.lef)
 DIE_SIZE := $(shell echo $(PORT_SIZE) | awk -v region=$(TOP_REGION_WIDTH) \
   '{ pitch = int(($$1 + 10) / 0.432 + 1e-6) * 0.432; printf "%.3f %.3f", 2.16 + 8 * pitch + region, $$2 + 4.32 }')
 export DIE_AREA = 0 0 $(DIE_SIZE)

@@ -23,7 +23,15 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_OPENROAD = cd $(TOP_WORK) && $(TOP_ORFS) run \
 	RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(TOP_PROJECT)/flow/$(2)
 
-.PHONY: top-synth top-floorplan top-place top-cts
+.PHONY: top-netlist top-synth top-floorplan top-place top-cts
+# The synthesized netlist alone, which needs no partition views (the early
+# sign-off of continuous integration reads it).
+# Slang keeps the partition's parameters on a black-box instance, which the
+# timer's netlist reader does not accept, so they are taken off.
+top-netlist: kit
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	perl -0pe 's/\bipg_port\s*#\(.*?\)\s*(u_port\d)/ipg_port $$1/gs' $(TOP_RESULTS)/1_2_yosys.v > $(TOP_WORK)/synth.v
+
 top-synth: kit
 	$(TOP_ORFS) synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
@@ -31,6 +39,8 @@ top-synth: kit
 	$(call TOP_OPENROAD,report_synth,lib/stage_report.tcl) REPORT_STAGE=1_synth
 
 top-floorplan: top-synth
+	@test -f $(or $(PORT_VIEWS),$(FLOW_BUILD)/ipg_port/views)/ipg_port.lef || \
+	  { echo "top-floorplan: no partition abstract, build it with make port-abstract"; exit 1; }
 	$(TOP_ORFS) floorplan
 	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/floorplan.odb
 
