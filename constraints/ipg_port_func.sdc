@@ -45,12 +45,17 @@ set_output_delay {*}$outside -min 0 $xb_out
 
 # occupancy broadcast and configuration bus, east
 # These cross up to 650 um of repeated top wiring between a top register and a
-# partition register. The top takes 750 ps of the 882 ps left after uncertainty.
+# partition register. Inputs get 750 ps of the 882 ps left after uncertainty.
+# Their earliest arrival is the top register's clock-to-output and its port
+# buffer, at least 60 ps at the fast corner, which the top's flat timing holds.
+# Outputs get 700 ps, which leaves the partition the scan flop's QN, its
+# inverter and the port buffer; the far return path to the top is no longer
+# than the broadcast, which needs about 700 ps including its launch.
 set top_in [get_ports {occ_level[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] rst_n}]
 set top_out [get_ports {cfg_rvalid cfg_rdata[*] cfg_busy}]
 set_input_delay {*}$outside -max 750 $top_in
-set_input_delay {*}$outside -min 0 $top_in
-set_output_delay {*}$outside -max 750 $top_out
+set_input_delay {*}$outside -min 60 $top_in
+set_output_delay {*}$outside -max 700 $top_out
 set_output_delay {*}$outside -min 0 $top_out
 
 # scan, idle in this mode

@@ -6,6 +6,8 @@ source $::env(TOP_FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 
 # scan_en settles within a 10 ns shift cycle and never switches at speed, so the
-# flow gives it two functional cycles and keeps the hold check on the first edge
-set_multicycle_path -setup 2 -from [get_ports scan_en]
-set_multicycle_path -hold 1 -from [get_ports scan_en]
+# flow gives it four functional cycles and keeps the hold check on the first
+# edge. It crosses 650 um of channels to u_port0, and each partition spreads it
+# to all of its flops, which takes about 480 ps more.
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+set_multicycle_path -hold 3 -from [get_ports scan_en]

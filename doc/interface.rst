@@ -428,7 +428,7 @@ arrives.
   its VC, and in the next cycle the port may offer a flit of another VC.
   A blocked VC never holds back the others.
 - From the cycle in which a head is taken until the cycle in which its
-  tail is taken, or the next head of its input VC is taken, the port offers
+  tail is taken, or until its input VC offers its next head, the port offers
   no head of another input VC with the same ``xb_port`` and ``xb_vc``.
   Packets on other output VCs may interleave.
 - While only one VC holds flits, a refusal costs no cycle: the refused

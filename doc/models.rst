@@ -136,14 +136,27 @@ Protocol models
 ---------------
 
 Both models are written in Murphi and run by ``model/murphi/run.sh``, which
-``make model`` calls outside CI. The script translates each model with rumur,
-compiles the verifier with ``-O2 -mcx16`` and runs it on two threads. It
-fails when a model does not build, reports an error or runs over five
-minutes. Idle fields (empty queue entries, free slots, empty pipeline
-registers) are undefined, so that they do not multiply the states. Each
-model runs at the smallest size at which requests collide: two VCs, two
-slots a VC, and packets of up to three flits in the link model and two in
-the pipeline model.
+``make model`` calls outside CI. The script installs rumur with apt-get when
+it is missing, translates each model, compiles the verifier with ``-O2
+-mcx16`` and runs it on two threads. Each model runs twice, as written and
+with ``ABANDON`` true, in which the MAC may also cut a packet by sending a
+head on the same VC before the tail. The script expects all four runs to pass
+and exits non-zero when rumur cannot be installed, a model does not build, a
+run reports an error or a run takes more than five minutes.
+
+Idle fields (empty queue entries, free slots, empty pipeline registers, the
+route of a closed packet) are undefined, so that they do not multiply the
+states. Each model runs at the smallest size at which requests collide: two
+VCs, two slots a VC, and packets of up to three flits in the link model and
+two in the pipeline model.
+
+Deadlock is checked with a MAC that can stop in any state. A stopped MAC
+sends no new head and only ends its open packets, and the port no longer goes
+down. The port must then return every credit that it can, and the MAC
+starts again once it has. Both models check
+the no-interleave rule against a record of the open packets kept by the
+crossbar, apart from the port's own locks, so that a lock that is held too
+long or ends too early is found.
 
 Link and credit model
 ~~~~~~~~~~~~~~~~~~~~~
@@ -151,24 +164,47 @@ Link and credit model
 ``link_credit.m`` models one port's link as messages. The MAC sends head,
 body, tail and single-flit packets on two VCs while it holds credits. Flits
 travel on a link of two places, and credits on a return path of two places.
-The port stores flits, drops body and tail flits on a VC with no open
-packet, owes a credit for every flit taken and dropped, and returns one
-credit a slot, round robin. The crossbar takes the front of any VC. The port
-can go down at any time (reset or ``CTRL.enable`` cleared), which empties
-the link, the return path and the port, and ends the crossbar's open
-packets. It comes up owing ``FLITS_PER_VC`` credits on every VC. The MAC
-clears its credits when it sees the link down and then resumes or forgets
-the packet that it was sending.
+The port stores flits, drops body and tail flits on a VC with no open packet,
+owes a credit for every flit taken and dropped, and returns one credit a
+slot, round robin. Every packet goes to the same output VC, the worst case
+for the no-interleave rule. The port locks that output VC from the take of a
+head to the take of its tail or of the next head of the same input VC, and
+the crossbar takes the front of any VC that the lock allows. The port can go
+down at any time (reset or ``CTRL.enable`` cleared), which empties the link,
+the return path and the port, and ends the crossbar's open packets. It comes
+up owing ``FLITS_PER_VC`` credits on every VC. The MAC clears its credits
+when it sees the link down and then resumes or forgets the packet that it was
+sending.
 
-A flit on a full VC, a credit while the link is down, a credit beyond the
-slots of a VC and a body or tail without its head at the crossbar are
-errors. The invariants are credit conservation while the link is up (MAC
-credits, flits on the link, stored flits, owed credits and credits on the
-way add up to the slots of each VC), no stored body or tail without its head
-before it or open at the crossbar, and an empty port while the link is down.
-A credit that is owed is returned within ``VCS - 1`` later return slots. The
-liveness property is that all credits can always come back to the MAC, which
-also excludes deadlock.
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Kind
+   * - Flit on a full VC, credit while the link is down, credit beyond the
+       slots of a VC
+     - Error
+   * - Body or tail without its head at the crossbar
+     - Error
+   * - Head into the output VC while it is open for the other input VC
+     - Error
+   * - Head on an open packet that the MAC did not cut
+     - Error
+   * - MAC credits, flits on the link, stored flits, owed credits and
+       credits on the way add up to the slots of each VC while the link is up
+     - Invariant
+   * - No stored body or tail without its head before it or open at the
+       crossbar
+     - Invariant
+   * - Port empty while the link is down
+     - Invariant
+   * - An owed credit is returned within ``VCS - 1`` later return slots
+     - Error
+   * - All credits can come back to the MAC from every state, also after
+       the MAC stops
+     - Liveness
+   * - A stopped MAC with credits missing and no move left
+     - Deadlock
 
 The model leaves out the timing of the link, the routing and the output
 stage, which the pipeline model covers, and assumes that the MAC sees every
@@ -181,7 +217,8 @@ Port pipeline model
 the MAC's flit and ``xb_ready`` as inputs. VC 0 is ``{0, 0}`` and carries new
 heads, which are decided between output A in phase 1 and output B in
 phase 0. VC 1 is ``{1, 0}`` and carries phase-1 heads for output A. Both
-have index 0, so their packets to A in phase 1 share one output VC.
+have index 0, so their packets to A in phase 1 share one output VC. The run
+starts as the link comes up, with the port owing two credits on each VC.
 
 .. list-table::
    :header-rows: 1
@@ -192,8 +229,8 @@ have index 0, so their packets to A in phase 1 share one output VC.
      - Cycles 1 to 5, one register a cycle
    * - Decision loop
      - Stage 3 sums the claims of the heads decided before, stage 4 adds the
-       claim of the previous head's outcome and compares; claims last 3
-       cycles, with a Valiant bias of 1
+       claim of the previous head's outcome and compares. Claims last 3
+       cycles, with a Valiant bias of 1.
    * - VC slots
      - Two a VC, written in cycle 5, freed only when taken
    * - VC arbitration
@@ -205,16 +242,16 @@ have index 0, so their packets to A in phase 1 share one output VC.
        register, so the head leaves in cycle 8
    * - Refusal
      - Held in the output register while no other VC may offer, with the
-       reads behind it in the skid storage; otherwise discarded with the
-       reads of its VC behind it, and read again
-   * - No-interleave rule
-     - A lock for each output VC from the take of a head to the take of its
-       tail
+       reads behind it in the skid storage. Otherwise discarded with the
+       reads of its VC behind it, and read again.
+   * - No-interleave locks
+     - One for each output VC, from the take of a head to the take of its
+       tail or of the next head of its VC
    * - Credits
      - One return a cycle from a register, round robin
    * - Crossbar
-     - Any ``xb_ready``; in half of the runs output B in phase 0 is never
-       ready
+     - Any ``xb_ready``. In half of the runs output B in phase 0 is never
+       ready.
 
 The checks are:
 
@@ -222,18 +259,28 @@ The checks are:
   into a free slot, and taken only from the front of its VC;
 - data and order: every VC's flits are taken in the order sent, with a
   sequence number;
-- no interleave: no head is taken into an output VC that is open for
-  another input VC, and no head is taken while its own VC's packet is open;
+- no interleave, on the crossbar's record: no head is taken into an output VC
+  that is open for the other input VC, a tail goes to its head's output VC,
+  and without ``ABANDON`` no head is taken while its own VC's packet is open;
 - the decision equals the one from the claims of the heads 1 to 3 cycles
   before;
 - throughput: from the third cycle after the last refusal or discard, the
-  port offers a flit whenever a VC holds one that may be offered and that
-  arbitration saw three cycles before;
+  port offers a flit whenever a VC holds one that the crossbar's record
+  allows and that arbitration saw three cycles before;
 - a refused flit that is alone is offered again in the next cycle, and the
   flits behind it follow without a gap;
-- credits are conserved and the read pointers follow the reads in flight;
-- the phase-1 VC always drains, also while output B in phase 0 is blocked
-  (DR-9), and with no blocked output all credits come back (no deadlock).
+- credits are conserved, the read pointers follow the reads in flight, and an
+  owed credit is passed over at most once, which is the two-VC form of the
+  eight-cycle bound;
+- drain: in any state the MAC may stop, and then the crossbar takes every
+  flit it may. The phase-1 credits must be back within 32 cycles, and the
+  phase-0 credits as well unless output B is blocked (DR-9). 32 cycles is
+  the longest drain with cut packets, and 30 the longest without.
+
+The pipeline model has no liveness property, because rumur proves one only
+after the search, in a pass that takes longer than the search itself at this
+size. The MAC resumes as soon as the port has drained, so a stop leads back
+to states that the model reaches without one.
 
 The model leaves out reset, drops, the bank mux, the LFSR draw and the
 levels, and has one phase-0 and one phase-1 VC instead of four each.
@@ -241,7 +288,7 @@ levels, and has one phase-0 and one phase-1 VC instead of four each.
 Results
 ~~~~~~~
 
-Runs of ``bash model/murphi/run.sh`` on this machine with two threads:
+Runs of ``sh model/murphi/run.sh`` on this machine with two threads:
 
 .. list-table::
    :header-rows: 1
@@ -252,94 +299,162 @@ Runs of ``bash model/murphi/run.sh`` on this machine with two threads:
      - Time
      - Result
    * - ``link_credit.m``
-     - 92 bits
-     - 62,328
-     - 1 s
+     - 110 bits
+     - 103,584
+     - 2 s
      - no error
    * - ``port_pipeline.m``
-     - 222 bits
-     - 3,664,828
-     - 145 s
+     - 242 bits
+     - 2,122,524
+     - 28 s
      - no error
    * - ``link_credit.m``, ``ABANDON`` true
-     - 92 bits
-     - 658
-     - 0 s
-     - head while the packet of its input VC is open at the crossbar
+     - 110 bits
+     - 431,848
+     - 9 s
+     - no error
    * - ``port_pipeline.m``, ``ABANDON`` true
-     - 222 bits
-     - 101,159
-     - 1 s
-     - head taken while the packet of its input VC is open
+     - 242 bits
+     - 5,626,224
+     - 71 s
+     - phase-1 traffic drains (finding 1)
 
-The script requires the last two runs to fail with these messages, so that
-finding 1 stays visible until Interface settles it. Every other check was
-seen to fail once on a changed copy of a model:
+The last run fails, and so does the script. With output B always ready the
+same model passes with ``ABANDON`` true (5,760,300 states, 93 s).
+
+Every check was seen to fail on a changed copy of a model. The copies with
+cut packets were run with output B always ready, so that finding 1 does not
+hide their own failure.
 
 .. list-table::
    :header-rows: 1
 
-   * - Change
+   * - Model
+     - Change
      - Check that failed
-   * - MAC keeps its credits across a short down period
-     - credits conserved
-   * - Fixed-priority credit return
+   * - Link
+     - Fixed-priority credit return
      - owed credit passed over
-   * - Open packets kept through a reset
+   * - Link
+     - MAC keeps its credits across a short down period
+     - credits conserved
+   * - Link
+     - Open packets kept through a reset
      - no orphan body stored
-   * - Refused flit never held
+   * - Link
+     - A head does not open its VC's packet
+     - head while the packet of its input VC is open
+   * - Link, cut packets
+     - A head on an open packet is dropped
+     - no orphan body stored
+   * - Link, cut packets
+     - Lock ignores the next head of its VC
+     - deadlock, and the liveness property with deadlock detection off
+   * - Link, cut packets
+     - Lock ends when the next head arrives at the port
+     - head into an output VC open for another input VC
+   * - Pipeline
+     - Arbitration always from VC 0 first
+     - phase-1 traffic drains
+   * - Pipeline
+     - Refused flit always held (sticky request)
+     - phase-1 traffic drains
+   * - Pipeline
+     - Refused flit never held
      - refused flit not offered again
-   * - No reads while a flit is held
+   * - Pipeline
+     - No reads while a flit is held
      - gap behind a held flit
-   * - Refused flit always held (sticky request)
-     - deadlock
-   * - Arbitration always from VC 0 first
-     - phase-1 traffic drains (liveness)
-   * - Arbitration on the current locks
+   * - Pipeline
+     - Arbitration on the current locks
      - cycle lost while a flit could be offered
-   * - Lock prediction with a tail's route from the route register only
-     - read of an undefined route
-   * - No stage-4 correction, or a claim window one cycle long
+   * - Pipeline
+     - Lock prediction with a tail's route from the route register only
+     - read of an undefined value
+   * - Pipeline
+     - No stage-4 correction, or a claim window one cycle long
      - decision differs from the claims
-   * - Read pointer not moved back on a discard
+   * - Pipeline
+     - Read pointer not moved back on a discard
      - read of a free slot
-   * - A slot freed before its flit is taken
+   * - Pipeline
+     - A slot freed before its flit is taken
      - offer of a free slot
+   * - Pipeline
+     - Throughput required from the cycle after a refusal
+     - cycle lost while a flit could be offered
+   * - Pipeline
+     - Fixed-priority credit return
+     - owed credit passed over
+   * - Pipeline
+     - Credit returned but still counted as owed
+     - credits conserved
+   * - Pipeline
+     - Reads go on during a hold until three flits are behind the held one
+     - skid storage overflow
+   * - Pipeline, cut packets
+     - Check of heads on an open packet left on
+     - head taken while the packet of its input VC is open
+   * - Pipeline, cut packets
+     - Lock ignores the next head of its VC
+     - cycle lost while a flit could be offered, and phase-1 traffic drains
+       with the throughput and gap checks removed
+   * - Pipeline, cut packets
+     - Lock prediction ignores the next head
+     - cycle lost while a flit could be offered
+   * - Pipeline, cut packets
+     - Lock ends when the next head is written
+     - head taken into an output VC open for another input VC
+   * - Pipeline, cut packets
+     - Route register not loaded by a head that cuts a packet
+     - tail taken without its head or on another output VC
+
+The order checks (sequence number and front of the VC), the checks of slot
+writes and the bound of the read queue were not reached by any changed copy,
+because the read-pointer and ownership checks fail first.
 
 Findings
 --------
 
-1. A head on a VC with an open packet starts a new packet (Interface, Link
-   protocol), but nothing ends the old packet. Its tail never comes, so the
-   no-interleave rule keeps its output VC closed to the other input VC with
-   the same index, and the crossbar sees a packet without a tail. In the
-   pipeline model a 2-flit head on VC 0 in cycle 0 (to A in phase 1) and a
-   single-flit head on VC 0 in cycle 1 are taken in cycles 8 and 9, and a
-   head on VC 1 to A in phase 1 then stays stored forever. Interface must say
-   how such a packet ends.
+1. Interface, Link protocol and Crossbar protocol, now end a cut packet
+   without a tail and end its no-interleave lock when the next head of its
+   input VC is taken. Both models follow this, and cut packets no longer
+   leave an output VC locked while the next head can leave. The next head
+   can be routed to an output that is blocked, though, and the lock then
+   stays. In the pipeline model with output B in phase 0 blocked, a 2-flit
+   head on VC 0 in cycle 0 (to A in phase 1), a single-flit head on VC 1 in
+   cycle 1 (to A in phase 1) and a single-flit head on VC 0 in cycle 2, which
+   cuts the first packet and is decided Valiant (to B in phase 0), give this
+   trace. The first head is taken in cycle 8, the cut head is offered from
+   cycle 9 and refused, and the VC 1 flit is never offered. A phase-1 output
+   VC then waits for a phase-0 output, which is the dependency that DR-9
+   excludes, although only after a MAC has cut a packet. The same model
+   passes (11,233,036 states, 163 s) when the lock ends as the next head of
+   its VC is offered instead of taken. This is open in Interface.
 2. A refusal that moves to another VC costs two cycles. With single-flit
    heads on VC 0 in cycle 0 and VC 1 in cycle 1, both to A in phase 1, and
    ``xb_ready`` low only in cycle 8, the port offers VC 0 in cycle 8, VC 1 in
    cycle 9, nothing in cycle 10 and VC 0 again in cycle 11, because the
-   discarded flit is read again through the two-cycle read path. "While
-   ``xb_ready`` stays high the port takes one flit per cycle" therefore holds
-   from the third cycle after a refusal, and the models check it so.
+   discarded flit is read again through the two-cycle read path. Interface
+   now requires one flit a cycle from the third cycle after such a refusal,
+   and the pipeline model checks it so.
 3. The flits that are written while a flit is held must still be read. With
    single-flit heads on VC 0 in cycles 0 and 3 and ``xb_ready`` low in cycles
    8 and 9, the second flit is offered in cycle 11 only if arbitration goes
    on during the hold. The model reads on while fewer than two flits are
    behind the held one, which bounds the skid storage at two flits.
 4. VC arbitration must predict the no-interleave locks for the cycle of the
-   offer from the flits in flight, and a tail in flight takes its route from
-   its head when the head is in flight too. With the current locks, a single
-   flit head on VC 0 in cycle 0 and a head and tail on VC 1 in cycles 1 and 2
-   (all to A in phase 1) with a refusal in cycle 8 lose a cycle.
-5. Interface leaves the order of credit returns free. A fixed priority lets a
-   VC that streams at one flit a cycle keep another VC's owed credit forever,
-   although none is lost. The models return credits round robin, and
-   Interface should bound the wait.
-6. Routing readings: a new head is not "in phase 0", so a new head at its
-   destination or with an invalid entry is ejected, and its LFSR draw is
-   still taken. A phase-0 intermediate coordinate at or beyond its dimension
-   size gives a port number that Interface does not define. The model takes
-   it modulo 64, and the vectors keep every intermediate inside the sizes.
+   offer from the flits in flight, including a head that ends its VC's open
+   packet, and a tail in flight takes its route from its head when the head
+   is in flight too. With the current locks, a single-flit head on VC 0 in
+   cycle 0 and a head and tail on VC 1 in cycles 1 and 2 (all to A in
+   phase 1) with a refusal in cycle 8 lose a cycle.
+5. Interface now returns owed credits round robin, so that an owed credit
+   is returned within eight cycles. A fixed priority would let a VC that
+   streams at one flit a cycle keep another VC's owed credit forever. Both
+   models check the bound at their size.
+6. Routing: a new head is not in phase 0, so a new head at its destination
+   or with an invalid entry is ejected, and its LFSR draw is still taken.
+   Port numbers wrap modulo 64 (Interface, Routing), which the reference
+   model follows, and the vectors keep every intermediate coordinate inside
+   the dimension sizes.

@@ -32,6 +32,17 @@ PORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 PORT_OPENROAD = $(PORT_ORFS) run \
 	RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(FLOW_PROJECT)/flow/lib/$(2)
 
+# ORFS follows its inputs but not the hook scripts, so a stage is cleaned
+# when one of its scripts is newer than its first database.
+PORT_SCRIPT_DIR := $(FLOW_PROJECT)/flow/ipg_port
+FLOW_LIB := $(FLOW_PROJECT)/flow/lib
+PORT_FLOORPLAN_SCRIPTS = $(PORT_SCRIPT_DIR)/config.mk $(PORT_SCRIPT_DIR)/outline.tcl $(PORT_SCRIPT_DIR)/pins.tcl \
+	$(PORT_SCRIPT_DIR)/floorplan.tcl $(PORT_SCRIPT_DIR)/pdn.tcl $(PORT_SCRIPT_DIR)/flow.sdc $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl
+PORT_PLACE_SCRIPTS = $(PORT_SCRIPT_DIR)/place.tcl $(PORT_SCRIPT_DIR)/repair.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/asap7_rc.tcl
+PORT_CTS_SCRIPTS = $(PORT_SCRIPT_DIR)/cts_pre.tcl $(PORT_SCRIPT_DIR)/cts_post.tcl $(FLOW_LIB)/clock.tcl
+PORT_STALE = test ! -f $(PORT_RESULTS)/$(1) || test -z "$$(find $(2) -newer $(PORT_RESULTS)/$(1))" || \
+	$(PORT_ORFS) $(3)
+
 # a stage's summary, written once for each database
 PORT_SUMMARY = test $(PORT_LOGS)/summary_$(1).log -nt $(PORT_RESULTS)/$(1).odb || \
 	$(call PORT_OPENROAD,summary_$(1),stage_report.tcl) REPORT_STAGE=$(1)
@@ -43,14 +54,17 @@ port-synth: kit
 	cp -p $(PORT_RESULTS)/1_2_yosys.v $(PORT_WORK)/synth.v
 
 port-floorplan: port-synth
+	$(call PORT_STALE,2_1_floorplan.odb,$(PORT_FLOORPLAN_SCRIPTS),clean_floorplan)
 	$(PORT_ORFS) floorplan
 
 port-place: port-floorplan
+	$(call PORT_STALE,3_3_place_gp.odb,$(PORT_PLACE_SCRIPTS),clean_place)
 	$(PORT_ORFS) place
 	$(call PORT_SUMMARY,3_place)
 	cp -p $(PORT_RESULTS)/3_place.odb $(PORT_WORK)/placed.odb
 
 port-cts: port-place
+	$(call PORT_STALE,4_1_cts.odb,$(PORT_CTS_SCRIPTS),clean_cts)
 	$(PORT_ORFS) cts
 	$(call PORT_SUMMARY,4_cts)
 

@@ -26,20 +26,20 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "occ_*"
-input_ns = [0.0, 0.75]
+input_ns = [0.06, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.75]
-output_ns = [0.0, 0.75]
+input_ns = [0.06, 0.75]
+output_ns = [0.0, 0.70]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.75]
+input_ns = [0.06, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -59,7 +59,7 @@ export MIN_ROUTING_LAYER = M2
 export FOOTPRINT_TCL = $(PORT_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PORT_FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(PORT_FLOW_DIR)/pdn.tcl
 
 # placement

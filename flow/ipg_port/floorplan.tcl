@@ -33,9 +33,12 @@ set flit_macros [macros_of fakeregfile_64x64]
 if {[llength $flit_macros] != 8} {
   error "floorplan: [llength $flit_macros] fakeregfile_64x64 macros, expected 8"
 }
+# The banks are 2.24 um apart. Only M5 crosses a macro, and it runs north to
+# south, so those gaps are the column's only east-west routes between its
+# ends. The row halo of 1.08 um leaves no rows in them.
 set flit_width 8.36
 set flit_height 28.0
-set flit_pitch [snap [expr {$flit_height + 0.08}] 2.16]
+set flit_pitch [snap [expr {$flit_height + 2.16}] 2.16]
 set channel 18.0
 set column_height [expr {3 * $flit_pitch + $flit_height}]
 set column_y0 [snap [expr {($core_y0 + $core_y1 - $column_height) / 2}] 2.16]

@@ -1,6 +1,5 @@
-# The flow's own checks on a placed or floorplanned database. Failures are
-# lines starting with "ci_checks: fail". Tool messages that the verdict
-# script judges are printed between section markers.
+# Failures are lines starting with "ci_checks: fail". The tool messages that
+# ci_verdict.sh judges are printed between section markers.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(CHECK_STAGE)
 set failures 0

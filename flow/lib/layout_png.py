@@ -1,6 +1,7 @@
 """Draws a placed DEF with its LEFs into a small PNG: cells coloured by Vt, macros, pins and M5."""
 
 import argparse
+import os
 
 import klayout.db as db
 import klayout.lay as lay
@@ -15,7 +16,8 @@ def main():
     args = parser.parse_args()
 
     options = db.LoadLayoutOptions()
-    options.lefdef_config.lef_files = args.lef
+    # the reader takes LEF paths relative to the DEF's folder
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.macro_resolution_mode = 1
     options.lefdef_config.produce_cell_outlines = True
     options.lefdef_config.cell_outline_layer = "OUTLINE"

@@ -13,14 +13,17 @@ type
   kind_t: enum {HEAD, BODY, TAIL, SINGLE};
   packet_t: 0..1;
 
+  -- a head that the mac sent while its packet before was open is a cut
   flit_t: record
     kind: kind_t;
     vc: vc_t;
     packet: packet_t;
+    cut: boolean;
   end;
 
 var
-  -- mac
+  -- mac; while stopped it only ends its open packets and the port stays up
+  stopped: boolean;
   mac_credit: array [vc_t] of slots_t;
   mac_left: array [vc_t] of 0..2;
   mac_packet: array [vc_t] of packet_t;
@@ -37,6 +40,11 @@ var
   open: array [vc_t] of boolean;
   owed: array [vc_t] of slots_t;
   return_next: vc_t;
+
+  -- every packet goes to one output vc; the port locks it from a head to
+  -- the tail or the next head of the same input vc
+  lock_held: boolean;
+  lock_owner: vc_t;
 
   -- credit returns, port to mac
   returns: array [0..RETURN_DEPTH-1] of vc_t;
@@ -73,6 +81,12 @@ begin
   return n;
 end;
 
+function drained(): boolean;
+begin
+  return link_up & return_count = 0 & link_count = 0 &
+         forall v: vc_t do mac_credit[v] = SLOTS end;
+end;
+
 procedure clear_link();
 begin
   for i: 0..LINK_DEPTH-1 do undefine link[i]; end;
@@ -97,6 +111,13 @@ begin
     undefine crossbar_packet[v];
   end;
   return_next := 0;
+  lock_held := false;
+  undefine lock_owner;
+end;
+
+function is_head(kind: kind_t): boolean;
+begin
+  return kind = HEAD | kind = SINGLE;
 end;
 
 procedure mac_send(v: vc_t; kind: kind_t);
@@ -106,6 +127,11 @@ begin
   link[link_count].kind := kind;
   link[link_count].vc := v;
   link[link_count].packet := mac_packet[v];
+  if is_head(kind) then
+    link[link_count].cut := mac_left[v] > 0;
+  else
+    undefine link[link_count].cut;
+  end;
   link_count := link_count + 1;
 end;
 
@@ -117,6 +143,7 @@ begin
     mac_packet[v] := 0;
   end;
   mac_seen_down := true;
+  stopped := false;
   clear_link();
   clear_returns();
   clear_port();
@@ -141,7 +168,7 @@ ruleset v: vc_t do
 
   ruleset length: 1..3 do
     rule "mac sends head"
-      link_up & mac_credit[v] > 0 & link_count < LINK_DEPTH & (mac_left[v] = 0 | ABANDON)
+      link_up & mac_credit[v] > 0 & link_count < LINK_DEPTH & (mac_left[v] = 0 | ABANDON) & !stopped
     ==>
     begin
       mac_packet[v] := 1 - mac_packet[v];
@@ -215,7 +242,8 @@ end;
 
 ruleset v: vc_t do
   rule "crossbar takes"
-    link_up & stored_count[v] > 0
+    link_up & stored_count[v] > 0 &
+    !(is_head(stored[v][0].kind) & lock_held & lock_owner != v)
   ==>
   var f: flit_t;
   begin
@@ -228,8 +256,11 @@ ruleset v: vc_t do
     assert owed[v] < SLOTS "owed credits beyond the slots";
     owed[v] := owed[v] + 1;
 
-    if f.kind = HEAD | f.kind = SINGLE then
-      assert !crossbar_open[v] "head while the packet of its input vc is open at the crossbar";
+    -- crossbar: a head ends the packet that its input vc left open
+    if is_head(f.kind) then
+      assert !exists w: vc_t do w != v & crossbar_open[w] end
+        "head into an output vc open for another input vc";
+      assert !crossbar_open[v] | f.cut "head while the packet of its input vc is open at the crossbar";
       crossbar_open[v] := (f.kind = HEAD);
       crossbar_packet[v] := f.packet;
     else
@@ -237,6 +268,19 @@ ruleset v: vc_t do
       crossbar_open[v] := (f.kind = BODY);
     end;
     if !crossbar_open[v] then undefine crossbar_packet[v]; end;
+
+    -- port lock
+    if is_head(f.kind) & lock_held & lock_owner = v then
+      lock_held := false;
+      undefine lock_owner;
+    end;
+    if f.kind = HEAD then
+      lock_held := true;
+      lock_owner := v;
+    elsif f.kind = TAIL then
+      lock_held := false;
+      undefine lock_owner;
+    end;
   end;
 end;
 
@@ -271,7 +315,7 @@ end;
 
 -- reset or disable of the port in mid-traffic; the crossbar ends the open packets
 rule "port goes down"
-  link_up
+  link_up & !stopped
 ==>
 begin
   link_up := false;
@@ -287,6 +331,20 @@ rule "port comes up"
 begin
   link_up := true;
   for v: vc_t do owed[v] := SLOTS; end;
+end;
+
+rule "mac stops"
+  !stopped
+==>
+begin
+  stopped := true;
+end;
+
+rule "mac restarts"
+  stopped & drained()
+==>
+begin
+  stopped := false;
 end;
 
 -- properties
@@ -312,5 +370,4 @@ invariant "port empty while down"
                forall v: vc_t do stored_count[v] = 0 & owed[v] = 0 end);
 
 liveness "every credit returns to the mac"
-  link_up & return_count = 0 & link_count = 0 &
-  forall v: vc_t do mac_credit[v] = SLOTS end;
+  drained();

@@ -13,9 +13,11 @@ const
   ABANDON: false;
 
   MAX_CLAIM: 2 * CLAIM_CYCLES;
+  DRAIN_CYCLES: 32;
 
 type
   vc_t: 0..1;
+  input_t: 0..6;
   slot_t: 0..SLOTS-1;
   count_t: 0..SLOTS;
   seq_t: 0..SEQS-1;
@@ -73,7 +75,9 @@ var
   -- the crossbar never takes output b in phase 0, for the whole run
   blocked: boolean;
 
-  -- mac
+  -- mac; while stopped it only ends its open packets
+  stopped: boolean;
+  drain: 1..DRAIN_CYCLES;
   mac_credit: array [vc_t] of count_t;
   mac_open: array [vc_t] of boolean;
   mac_seq: array [vc_t] of seq_t;
@@ -106,6 +110,11 @@ var
   credit_valid: boolean;
   credit_vc: vc_t;
   credit_next: vc_t;
+  credit_wait: array [vc_t] of 0..1;
+
+  -- crossbar view of each input vc: its open packet and that packet's output vc
+  crossbar_open: array [vc_t] of boolean;
+  crossbar_route: array [vc_t] of route_t;
 
   -- checks
   expect_seq: array [vc_t] of seq_t;
@@ -144,6 +153,22 @@ begin
   return l.held & l.owner != v;
 end;
 
+-- the no-interleave rule as the crossbar sees it
+function closed_to(v: vc_t; route: route_t): boolean;
+begin
+  return exists w: vc_t do w != v & crossbar_open[w] & crossbar_route[w] = route end;
+end;
+
+procedure release(var l: locks_t; v: vc_t);
+begin
+  for r: route_t do
+    if l[r].held & l[r].owner = v then
+      undefine l[r];
+      l[r].held := false;
+    end;
+  end;
+end;
+
 procedure clear_stage(var s: stage_t);
 begin
   undefine s;
@@ -172,6 +197,7 @@ var e: entry_t;
 begin
   if r.valid then
     e := buffer[r.vc][r.slot];
+    if is_head(e.kind) then release(l, r.vc); end;
     if e.kind = HEAD then
       l[e.route].held := true;
       l[e.route].owner := r.vc;
@@ -203,11 +229,21 @@ begin
   return !(is_head(e.kind) & locked_out(lock[e.route], v));
 end;
 
+function contract_may_offer(v: vc_t): boolean;
+var e: entry_t;
+begin
+  if stored[v] = 0 then return false; end;
+  e := buffer[v][front[v]];
+  return !(is_head(e.kind) & closed_to(v, e.route));
+end;
+
 ruleset block: boolean do startstate
 begin
   blocked := block;
+  stopped := false;
+  undefine drain;
   for v: vc_t do
-    mac_credit[v] := SLOTS;
+    mac_credit[v] := 0;
     mac_open[v] := false;
     mac_seq[v] := 0;
     for s: slot_t do
@@ -218,7 +254,10 @@ begin
     stored[v] := 0;
     read_pointer[v] := 0;
     undefine route_register[v];
-    owed[v] := 0;
+    owed[v] := SLOTS;
+    credit_wait[v] := 0;
+    crossbar_open[v] := false;
+    undefine crossbar_route[v];
     expect_seq[v] := 0;
   end;
   for k: 1..5 do clear_stage(line[k]); end;
@@ -250,324 +289,398 @@ begin
   end;
 end end;
 
+procedure cycle(input: input_t; ready: boolean);
+var
+  offered: boolean;
+  taken: boolean;
+  v: vc_t;
+  a: vc_t;
+  f: entry_t;
+  route: route_t;
+  others: boolean;
+  hold: boolean;
+  discard: boolean;
+  offer_was_valid: boolean;
+  queue: queue_t;
+  next_offer: read_t;
+  next_skid: queue_t;
+  next_data: read_t;
+  next_address: read_t;
+  predicted: locks_t;
+  predicted_routes: routes_t;
+  pick: vc_t;
+  found: boolean;
+  e: entry_t;
+  cost_min: claim_t;
+  cost_val: 0..MAX_CLAIM+VAL_BIAS;
+  decided: route_t;
+  recent: count_t;
+  candidate: vc_t;
+  behind: vc_t;
+  slot: slot_t;
+  taken_vc: vc_t;
+begin
+
+  -- offer and take
+  offer_was_valid := offer.valid;
+  offered := false;
+  if offer.valid then
+    f := buffer[offer.vc][offer.slot];
+    assert f.used "offer of a free slot";
+    route := offer_route(offer);
+    offered := !(is_head(f.kind) & locked_out(lock[route], offer.vc));
+  end;
+  taken := offered & ready;
+
+  -- an offered head ends the packet that its input vc left open
+  if offered & is_head(f.kind) then
+    release(lock, offer.vc);
+    crossbar_open[offer.vc] := false;
+    undefine crossbar_route[offer.vc];
+  end;
+  -- a refused flit that was alone is offered again
+  if held_offer.valid then
+    assert offered & offer.vc = held_offer.vc & offer.slot = held_offer.slot
+      "refused flit not offered again in the next cycle";
+  end;
+
+  -- one flit a cycle from the third cycle after a refusal or discard, while
+  -- a vc holds a flit that may be offered and that arbitration saw then
+  if quiet = 3 & !offered then
+    for w: vc_t do
+      recent := 0;
+      for k: 1..2 do
+        if written[k].valid & written[k].vc = w then recent := recent + 1; end;
+      end;
+      if stored[w] > recent then
+        e := buffer[w][front[w]];
+        assert is_head(e.kind) & closed_to(w, e.route)
+          "cycle lost while a flit could be offered";
+      end;
+    end;
+  end;
+
+  -- the flits read behind a held flit follow it without a gap
+  if follow.valid & !offered then
+    behind := follow.vc;
+    recent := 0;
+    for k: 1..2 do
+      if written[k].valid & written[k].vc = behind then recent := recent + 1; end;
+    end;
+    assert stored[behind] <= recent | !contract_may_offer(behind) "gap behind a held flit";
+  end;
+  clear_read(follow);
+  if taken & held_offer.valid then follow := offer; end;
+
+  if taken then
+    v := offer.vc;
+    taken_vc := v;
+    assert offer.slot = front[v] "flit taken out of order";
+    assert f.seq = expect_seq[v] "flit data or order wrong";
+    expect_seq[v] := (expect_seq[v] + 1) % SEQS;
+
+    -- crossbar: a head ends the packet that its input vc left open
+    if is_head(f.kind) then
+      assert !closed_to(v, route) "head taken into an output vc open for another input vc";
+      assert ABANDON | !crossbar_open[v] "head taken while the packet of its input vc is open";
+      crossbar_open[v] := (f.kind = HEAD);
+      if f.kind = HEAD then crossbar_route[v] := route; else undefine crossbar_route[v]; end;
+    else
+      assert crossbar_open[v] & crossbar_route[v] = route "tail taken without its head or on another output vc";
+      crossbar_open[v] := false;
+      undefine crossbar_route[v];
+    end;
+
+    -- port locks; the route of a closed packet is never read again
+    if is_head(f.kind) then release(lock, v); end;
+    if f.kind = HEAD then
+      lock[route].held := true;
+      lock[route].owner := v;
+      route_register[v] := route;
+    else
+      if f.kind = TAIL then
+        undefine lock[route];
+        lock[route].held := false;
+      end;
+      undefine route_register[v];
+    end;
+    buffer[v][offer.slot].used := false;
+    undefine buffer[v][offer.slot].kind;
+    undefine buffer[v][offer.slot].seq;
+    undefine buffer[v][offer.slot].route;
+    front[v] := (front[v] + 1) % SLOTS;
+    stored[v] := stored[v] - 1;
+  end;
+
+  -- a refused flit waits in the output register only while no other vc may offer
+  others := false;
+  if offer.valid & !taken then
+    for w: vc_t do
+      if w != offer.vc & may_offer(w) then others := true; end;
+    end;
+  end;
+  hold := offer.valid & offered & !taken & !others;
+  clear_read(held_offer);
+  if offer.valid & offered & !taken & !others then held_offer := offer; end;
+
+  -- flits already read, in order: skid storage, then the macro output
+  undefine queue;
+  queue.count := 0;
+  for i: 0..1 do
+    if i < skid.count then push(queue, skid.entry[i]); end;
+  end;
+  push(queue, data);
+  next_data := address;
+
+  undefine next_skid;
+  next_skid.count := 0;
+  clear_read(next_offer);
+  if hold then
+    -- the reads behind the held flit go to the skid storage
+    next_offer := offer;
+    for i: 0..2 do
+      if i < queue.count then push(next_skid, queue.entry[i]); end;
+    end;
+    assert next_skid.count <= 2 "skid storage overflow";
+  else
+    discard := offer.valid & !taken;
+    if discard then a := offer.vc; end;
+    for i: 0..2 do
+      if i < queue.count then
+        if discard & queue.entry[i].vc = a then
+          -- discarded with the refused flit
+        elsif !next_offer.valid then
+          next_offer := queue.entry[i];
+        else
+          push(next_skid, queue.entry[i]);
+        end;
+      end;
+    end;
+    assert next_skid.count <= 2 "skid storage overflow";
+    if discard then
+      if next_data.valid then
+        if next_data.vc = a then clear_read(next_data); end;
+      end;
+      read_pointer[a] := front[a];
+    end;
+  end;
+
+  -- write of the flit in cycle 5
+  if line[5].valid then
+    v := line[5].vc;
+    assert stored[v] < SLOTS "vc over its slots";
+    slot := (front[v] + stored[v]) % SLOTS;
+    assert !buffer[v][slot].used "write to a used slot";
+    buffer[v][slot].used := true;
+    buffer[v][slot].kind := line[5].kind;
+    buffer[v][slot].seq := line[5].seq;
+    if is_head(line[5].kind) then
+      buffer[v][slot].route := line[5].route;
+    end;
+    stored[v] := stored[v] + 1;
+  end;
+
+  -- vc arbitration, which also sees the flit written in this cycle; while a
+  -- flit is held, reads go on only until two flits are behind it, so the
+  -- skid storage cannot overflow
+  clear_read(next_address);
+  if !hold | next_skid.count + (next_data.valid ? 1 : 0) < 2 then
+    -- locks as they will be when this read is offered, if every flit ahead is taken
+    predicted := lock;
+    predicted_routes := route_register;
+    apply_lock(predicted, predicted_routes, next_offer);
+    for i: 0..1 do
+      if i < next_skid.count then apply_lock(predicted, predicted_routes, next_skid.entry[i]); end;
+    end;
+    apply_lock(predicted, predicted_routes, next_data);
+
+    found := false;
+    pick := arbiter_next;
+    for k: 0..1 do
+      candidate := (arbiter_next + k) % 2;
+      if !found then
+        recent := count_vc(next_skid, candidate);
+        if next_offer.valid then
+          if next_offer.vc = candidate then recent := recent + 1; end;
+        end;
+        if next_data.valid then
+          if next_data.vc = candidate then recent := recent + 1; end;
+        end;
+        if stored[candidate] > recent then
+          e := buffer[candidate][read_pointer[candidate]];
+          assert e.used "read of a free slot";
+          if !(is_head(e.kind) & locked_out(predicted[e.route], candidate)) then
+            found := true;
+            pick := candidate;
+          end;
+        end;
+      end;
+    end;
+    if found then
+      next_address.valid := true;
+      next_address.vc := pick;
+      next_address.slot := read_pointer[pick];
+      read_pointer[pick] := (read_pointer[pick] + 1) % SLOTS;
+      arbiter_next := (pick + 1) % 2;
+    end;
+  end;
+  offer := next_offer;
+  skid := next_skid;
+  data := next_data;
+  address := next_address;
+
+  written[2] := written[1];
+  written[1].valid := line[5].valid;
+  if line[5].valid then written[1].vc := line[5].vc; else undefine written[1].vc; end;
+
+  -- decision loop: stage-3 costs, corrected for the head decided in the last cycle
+  if line[4].valid & is_head(line[4].kind) then
+    if line[4].vc = 0 then
+      cost_min := pre_min;
+      cost_val := pre_val + VAL_BIAS;
+      if line[5].valid & is_head(line[5].kind) then
+        if line[5].route = A1 then
+          cost_min := cost_min + (line[5].kind = HEAD ? 2 : 1);
+        else
+          cost_val := cost_val + (line[5].kind = HEAD ? 2 : 1);
+        end;
+      end;
+      decided := (cost_val < cost_min ? B0 : A1);
+      assert decided = (claim_sum(B0, CLAIM_CYCLES) + VAL_BIAS < claim_sum(A1, CLAIM_CYCLES) ? B0 : A1)
+        "decision differs from the claims of the heads 1 to CLAIM_CYCLES cycles before";
+    else
+      decided := A1;
+    end;
+    line[4].route := decided;
+  end;
+
+  -- stage-3 costs for the head in cycle 3, without the head now in cycle 4
+  if line[3].valid & is_head(line[3].kind) & line[3].vc = 0 then
+    pre_min := claim_sum(A1, CLAIM_CYCLES - 1);
+    pre_val := claim_sum(B0, CLAIM_CYCLES - 1);
+  else
+    undefine pre_min;
+    undefine pre_val;
+  end;
+
+  -- claim update
+  for k := CLAIM_CYCLES to 2 by -1 do claims[k] := claims[k-1]; end;
+  if line[4].valid & is_head(line[4].kind) then
+    claims[1].valid := true;
+    claims[1].route := line[4].route;
+    claims[1].amount := (line[4].kind = HEAD ? 2 : 1);
+  else
+    undefine claims[1];
+    claims[1].valid := false;
+  end;
+
+  -- delay line and receive register
+  for k := 5 to 2 by -1 do line[k] := line[k-1]; end;
+  if input = 0 then
+    clear_stage(line[1]);
+  else
+    v := (input - 1) / 3;
+    line[1].valid := true;
+    line[1].vc := v;
+    line[1].kind := ((input - 1) % 3 = 0 ? SINGLE : ((input - 1) % 3 = 1 ? HEAD : TAIL));
+    line[1].seq := mac_seq[v];
+    undefine line[1].route;
+    mac_credit[v] := mac_credit[v] - 1;
+    mac_seq[v] := (mac_seq[v] + 1) % SEQS;
+    mac_open[v] := (line[1].kind = HEAD);
+  end;
+
+  -- credit return, one a cycle, round robin over the owed credits of earlier cycles
+  if credit_valid then
+    assert mac_credit[credit_vc] < SLOTS "credit beyond the slots of the vc";
+    mac_credit[credit_vc] := mac_credit[credit_vc] + 1;
+  end;
+  credit_valid := false;
+  undefine credit_vc;
+  for k: 0..1 do
+    if !credit_valid & owed[(credit_next + k) % 2] > 0 then
+      credit_valid := true;
+      credit_vc := (credit_next + k) % 2;
+    end;
+  end;
+  if credit_valid then
+    owed[credit_vc] := owed[credit_vc] - 1;
+    credit_next := (credit_vc + 1) % 2;
+  end;
+
+  -- an owed credit is passed over at most once, so it leaves within two cycles
+  for w: vc_t do
+    if owed[w] = 0 | (credit_valid & credit_vc = w) then
+      credit_wait[w] := 0;
+    else
+      assert credit_wait[w] = 0 "owed credit passed over by the return arbiter";
+      credit_wait[w] := 1;
+    end;
+  end;
+  if taken then
+    owed[taken_vc] := owed[taken_vc] + 1;
+  end;
+
+  if offer_was_valid & !taken then
+    quiet := 0;
+  elsif quiet < 3 then
+    quiet := quiet + 1;
+  end;
+end;
+
 -- input 0 is an idle link, 1 to 3 a flit on vc 0 and 4 to 6 on vc 1
-ruleset input: 0..6; ready: boolean do
+ruleset input: input_t; ready: boolean do
   rule "cycle"
     (input = 0 |
      (mac_credit[(input - 1) / 3] > 0 &
       ((input - 1) % 3 = 2 -> mac_open[(input - 1) / 3]) &
       ((input - 1) % 3 != 2 -> (!mac_open[(input - 1) / 3] | ABANDON)))) &
+    !stopped &
     (ready -> offer.valid) &
     !(blocked & ready & offer.valid & offer_route(offer) = B0)
   ==>
-  var
-    offered: boolean;
-    taken: boolean;
-    v: vc_t;
-    a: vc_t;
-    f: entry_t;
-    route: route_t;
-    others: boolean;
-    hold: boolean;
-    discard: boolean;
-    offer_was_valid: boolean;
-    queue: queue_t;
-    next_offer: read_t;
-    next_skid: queue_t;
-    next_data: read_t;
-    next_address: read_t;
-    predicted: locks_t;
-    predicted_routes: routes_t;
-    pick: vc_t;
-    found: boolean;
-    e: entry_t;
-    cost_min: claim_t;
-    cost_val: 0..MAX_CLAIM+VAL_BIAS;
-    decided: route_t;
-    recent: count_t;
-    candidate: vc_t;
-    behind: vc_t;
-    slot: slot_t;
-    taken_vc: vc_t;
   begin
-
-    -- offer and take
-    offer_was_valid := offer.valid;
-    offered := false;
-    if offer.valid then
-      f := buffer[offer.vc][offer.slot];
-      assert f.used "offer of a free slot";
-      route := offer_route(offer);
-      offered := !(is_head(f.kind) & locked_out(lock[route], offer.vc));
-    end;
-    taken := offered & ready;
-
-    -- a refused flit that was alone is offered again
-    if held_offer.valid then
-      assert offered & offer.vc = held_offer.vc & offer.slot = held_offer.slot
-        "refused flit not offered again in the next cycle";
-    end;
-
-    -- one flit a cycle from the third cycle after a refusal or discard, while
-    -- a vc holds a flit that may be offered and that arbitration saw then
-    if quiet = 3 & !offered then
-      for w: vc_t do
-        recent := 0;
-        for k: 1..2 do
-          if written[k].valid & written[k].vc = w then recent := recent + 1; end;
-        end;
-        if stored[w] > recent then
-          e := buffer[w][front[w]];
-          assert is_head(e.kind) & locked_out(lock[e.route], w)
-            "cycle lost while a flit could be offered";
-        end;
-      end;
-    end;
-
-    -- the flits read behind a held flit follow it without a gap
-    if follow.valid & !offered then
-      behind := follow.vc;
-      recent := 0;
-      for k: 1..2 do
-        if written[k].valid & written[k].vc = behind then recent := recent + 1; end;
-      end;
-      assert stored[behind] <= recent | !may_offer(behind) "gap behind a held flit";
-    end;
-    clear_read(follow);
-    if taken & held_offer.valid then follow := offer; end;
-
-    if taken then
-      v := offer.vc;
-      taken_vc := v;
-      assert offer.slot = front[v] "flit taken out of order";
-      assert f.seq = expect_seq[v] "flit data or order wrong";
-      expect_seq[v] := (expect_seq[v] + 1) % SEQS;
-      if is_head(f.kind) then
-        assert !locked_out(lock[route], v) "head taken into an output vc open for another input vc";
-        assert forall r: route_t do !(lock[r].held & lock[r].owner = v) end
-          "head taken while the packet of its input vc is open";
-      end;
-      if f.kind = HEAD then
-        lock[route].held := true;
-        lock[route].owner := v;
-        route_register[v] := route;
-      elsif f.kind = TAIL then
-        undefine lock[route];
-        lock[route].held := false;
-      end;
-      buffer[v][offer.slot].used := false;
-      undefine buffer[v][offer.slot].kind;
-      undefine buffer[v][offer.slot].seq;
-      undefine buffer[v][offer.slot].route;
-      front[v] := (front[v] + 1) % SLOTS;
-      stored[v] := stored[v] - 1;
-    end;
-
-    -- a refused flit waits in the output register only while no other vc may offer
-    others := false;
-    if offer.valid & !taken then
-      for w: vc_t do
-        if w != offer.vc & may_offer(w) then others := true; end;
-      end;
-    end;
-    hold := offer.valid & offered & !taken & !others;
-    clear_read(held_offer);
-    if offer.valid & offered & !taken & !others then held_offer := offer; end;
-
-    -- flits already read, in order: skid storage, then the macro output
-    undefine queue;
-    queue.count := 0;
-    for i: 0..1 do
-      if i < skid.count then push(queue, skid.entry[i]); end;
-    end;
-    push(queue, data);
-    next_data := address;
-
-    undefine next_skid;
-    next_skid.count := 0;
-    clear_read(next_offer);
-    if hold then
-      -- the reads behind the held flit go to the skid storage
-      next_offer := offer;
-      for i: 0..2 do
-        if i < queue.count then push(next_skid, queue.entry[i]); end;
-      end;
-      assert next_skid.count <= 2 "skid storage overflow";
-    else
-      discard := offer.valid & !taken;
-      if discard then a := offer.vc; end;
-      for i: 0..2 do
-        if i < queue.count then
-          if discard & queue.entry[i].vc = a then
-            -- discarded with the refused flit
-          elsif !next_offer.valid then
-            next_offer := queue.entry[i];
-          else
-            push(next_skid, queue.entry[i]);
-          end;
-        end;
-      end;
-      assert next_skid.count <= 2 "skid storage overflow";
-      if discard then
-        if next_data.valid then
-          if next_data.vc = a then clear_read(next_data); end;
-        end;
-        read_pointer[a] := front[a];
-      end;
-    end;
-
-    -- write of the flit in cycle 5
-    if line[5].valid then
-      v := line[5].vc;
-      assert stored[v] < SLOTS "vc over its slots";
-      slot := (front[v] + stored[v]) % SLOTS;
-      assert !buffer[v][slot].used "write to a used slot";
-      buffer[v][slot].used := true;
-      buffer[v][slot].kind := line[5].kind;
-      buffer[v][slot].seq := line[5].seq;
-      if is_head(line[5].kind) then
-        buffer[v][slot].route := line[5].route;
-      end;
-      stored[v] := stored[v] + 1;
-    end;
-
-    -- vc arbitration, which also sees the flit written in this cycle; while a
-    -- flit is held, reads go on only until two flits are behind it, so the
-    -- skid storage cannot overflow
-    clear_read(next_address);
-    if !hold | next_skid.count + (next_data.valid ? 1 : 0) < 2 then
-      -- locks as they will be when this read is offered, if every flit ahead is taken
-      predicted := lock;
-      predicted_routes := route_register;
-      apply_lock(predicted, predicted_routes, next_offer);
-      for i: 0..1 do
-        if i < next_skid.count then apply_lock(predicted, predicted_routes, next_skid.entry[i]); end;
-      end;
-      apply_lock(predicted, predicted_routes, next_data);
-
-      found := false;
-      pick := arbiter_next;
-      for k: 0..1 do
-        candidate := (arbiter_next + k) % 2;
-        if !found then
-          recent := count_vc(next_skid, candidate);
-          if next_offer.valid then
-            if next_offer.vc = candidate then recent := recent + 1; end;
-          end;
-          if next_data.valid then
-            if next_data.vc = candidate then recent := recent + 1; end;
-          end;
-          if stored[candidate] > recent then
-            e := buffer[candidate][read_pointer[candidate]];
-            assert e.used "read of a free slot";
-            if !(is_head(e.kind) & locked_out(predicted[e.route], candidate)) then
-              found := true;
-              pick := candidate;
-            end;
-          end;
-        end;
-      end;
-      if found then
-        next_address.valid := true;
-        next_address.vc := pick;
-        next_address.slot := read_pointer[pick];
-        read_pointer[pick] := (read_pointer[pick] + 1) % SLOTS;
-        arbiter_next := (pick + 1) % 2;
-      end;
-    end;
-    offer := next_offer;
-    skid := next_skid;
-    data := next_data;
-    address := next_address;
-
-    written[2] := written[1];
-    written[1].valid := line[5].valid;
-    if line[5].valid then written[1].vc := line[5].vc; else undefine written[1].vc; end;
-
-    -- decision loop: stage-3 costs, corrected for the head decided in the last cycle
-    if line[4].valid & is_head(line[4].kind) then
-      if line[4].vc = 0 then
-        cost_min := pre_min;
-        cost_val := pre_val + VAL_BIAS;
-        if line[5].valid & is_head(line[5].kind) then
-          if line[5].route = A1 then
-            cost_min := cost_min + (line[5].kind = HEAD ? 2 : 1);
-          else
-            cost_val := cost_val + (line[5].kind = HEAD ? 2 : 1);
-          end;
-        end;
-        decided := (cost_val < cost_min ? B0 : A1);
-        assert decided = (claim_sum(B0, CLAIM_CYCLES) + VAL_BIAS < claim_sum(A1, CLAIM_CYCLES) ? B0 : A1)
-          "decision differs from the claims of the heads 1 to CLAIM_CYCLES cycles before";
-      else
-        decided := A1;
-      end;
-      line[4].route := decided;
-    end;
-
-    -- stage-3 costs for the head in cycle 3, without the head now in cycle 4
-    if line[3].valid & is_head(line[3].kind) & line[3].vc = 0 then
-      pre_min := claim_sum(A1, CLAIM_CYCLES - 1);
-      pre_val := claim_sum(B0, CLAIM_CYCLES - 1);
-    else
-      undefine pre_min;
-      undefine pre_val;
-    end;
-
-    -- claim update
-    for k := CLAIM_CYCLES to 2 by -1 do claims[k] := claims[k-1]; end;
-    if line[4].valid & is_head(line[4].kind) then
-      claims[1].valid := true;
-      claims[1].route := line[4].route;
-      claims[1].amount := (line[4].kind = HEAD ? 2 : 1);
-    else
-      undefine claims[1];
-      claims[1].valid := false;
-    end;
-
-    -- delay line and receive register
-    for k := 5 to 2 by -1 do line[k] := line[k-1]; end;
-    if input = 0 then
-      clear_stage(line[1]);
-    else
-      v := (input - 1) / 3;
-      line[1].valid := true;
-      line[1].vc := v;
-      line[1].kind := ((input - 1) % 3 = 0 ? SINGLE : ((input - 1) % 3 = 1 ? HEAD : TAIL));
-      line[1].seq := mac_seq[v];
-      undefine line[1].route;
-      mac_credit[v] := mac_credit[v] - 1;
-      mac_seq[v] := (mac_seq[v] + 1) % SEQS;
-      mac_open[v] := (line[1].kind = HEAD);
-    end;
-
-    -- credit return, one a cycle, round robin over the owed credits of earlier cycles
-    if credit_valid then
-      assert mac_credit[credit_vc] < SLOTS "credit beyond the slots of the vc";
-      mac_credit[credit_vc] := mac_credit[credit_vc] + 1;
-    end;
-    credit_valid := false;
-    undefine credit_vc;
-    for k: 0..1 do
-      if !credit_valid & owed[(credit_next + k) % 2] > 0 then
-        credit_valid := true;
-        credit_vc := (credit_next + k) % 2;
-      end;
-    end;
-    if credit_valid then
-      owed[credit_vc] := owed[credit_vc] - 1;
-      credit_next := (credit_vc + 1) % 2;
-    end;
-    if taken then
-      owed[taken_vc] := owed[taken_vc] + 1;
-    end;
-
-    if offer_was_valid & !taken then
-      quiet := 0;
-    elsif quiet < 3 then
-      quiet := quiet + 1;
-    end;
+    cycle(input, ready);
   end;
+end;
+
+-- the mac stops until the port has drained and only ends its open packets,
+-- and the crossbar takes every flit it may; the phase-1 credits must come
+-- home within DRAIN_CYCLES
+procedure drain_cycle();
+var input: input_t; ready: boolean;
+begin
+  input := 0;
+  if mac_open[0] & mac_credit[0] > 0 then
+    input := 3;
+  elsif mac_open[1] & mac_credit[1] > 0 then
+    input := 6;
+  end;
+  ready := offer.valid & !(blocked & offer_route(offer) = B0);
+  cycle(input, ready);
+  if mac_credit[1] = SLOTS & (blocked | mac_credit[0] = SLOTS) then
+    stopped := false;
+    undefine drain;
+  else
+    assert drain < DRAIN_CYCLES "phase-1 traffic drains";
+    drain := drain + 1;
+  end;
+end;
+
+rule "mac stops"
+  !stopped
+==>
+begin
+  stopped := true;
+  drain := 1;
+  drain_cycle();
+end;
+
+rule "drain"
+  stopped
+==>
+begin
+  drain_cycle();
 end;
 
 -- properties
@@ -613,5 +726,3 @@ invariant "read pointer follows the reads in flight"
 invariant "skid storage holds at most two flits"
   skid.count <= 2;
 
-liveness "phase-1 traffic drains"
-  mac_credit[1] = SLOTS & (blocked | mac_credit[0] = SLOTS);

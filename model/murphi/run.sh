@@ -8,15 +8,15 @@ threads=2
 limit=300
 status=0
 
-command -v rumur >/dev/null 2>&1 || { echo "FAIL: rumur not found (apt-get install -y rumur)"; exit 1; }
-command -v cc >/dev/null 2>&1 || { echo "FAIL: no C compiler"; exit 1; }
 mkdir -p "$out"
 
-# run one model; expect is "pass" or the message of the error that it must report
+command -v rumur >/dev/null 2>&1 || { apt-get update && apt-get install -y rumur; } > "$out/install.log" 2>&1
+command -v rumur >/dev/null 2>&1 || { echo "FAIL: rumur is missing and did not install, see $out/install.log"; exit 1; }
+command -v cc >/dev/null 2>&1 || { echo "FAIL: no C compiler"; exit 1; }
+
 check() {
     name=$1
     source=$2
-    expect=$3
     log=$out/$name.log
 
     if ! rumur --quiet --threads $threads --pack-state off --set-capacity 268435456 \
@@ -40,33 +40,22 @@ check() {
     if [ $rc -eq 124 ]; then
         echo "FAIL: $name ran over $limit s"
         status=1
-    elif [ "$expect" = pass ]; then
-        if [ $rc -eq 0 ] && grep -q "No error found" "$log"; then
-            echo "PASS: $name, $states in $seconds s"
-        else
-            echo "FAIL: $name, see $log"
-            grep -m 1 -E "failed|deadlock|liveness|undefined" "$log"
-            status=1
-        fi
+    elif [ $rc -eq 0 ] && grep -q "No error found" "$log"; then
+        echo "PASS: $name, $states in $seconds s"
     else
-        if [ $rc -ne 0 ] && grep -qF "$expect" "$log"; then
-            echo "PASS: $name reports \"$expect\" in $seconds s"
-        else
-            echo "FAIL: $name should report \"$expect\", see $log"
-            status=1
-        fi
+        echo "FAIL: $name, $states in $seconds s, see $log"
+        grep -m 1 -E "failed|deadlock|violated|undefined" "$log"
+        status=1
     fi
 }
 
-check link_credit "$here/link_credit.m" pass
-check port_pipeline "$here/port_pipeline.m" pass
+check link_credit "$here/link_credit.m"
+check port_pipeline "$here/port_pipeline.m"
 
-# a head on a vc with an open packet leaves that packet open at the crossbar
+# the mac may cut a packet with a head on the same vc
 sed 's/ABANDON: false;/ABANDON: true;/' "$here/link_credit.m" > "$out/link_credit_abandon.m"
-check link_credit_abandon "$out/link_credit_abandon.m" \
-    "head while the packet of its input vc is open at the crossbar"
+check link_credit_abandon "$out/link_credit_abandon.m"
 sed 's/ABANDON: false;/ABANDON: true;/' "$here/port_pipeline.m" > "$out/port_pipeline_abandon.m"
-check port_pipeline_abandon "$out/port_pipeline_abandon.m" \
-    "head taken while the packet of its input vc is open"
+check port_pipeline_abandon "$out/port_pipeline_abandon.m"
 
 exit $status
