@@ -20,7 +20,7 @@ are from the synthesis statistics, before scan, clock tree and repair.
      - 18,208
      - 2,985
 
-The value 4 comes nearer the planned 21,000 instances a partition and is kept.
-Both counts are below the plan, which the specification corrects from the
-placed count. A first synthesis of an earlier version of the RTL, with ``VCS_PER_PHASE`` of
-4, gave 14,400 cells and 2,529 flops.
+The value 4 comes nearer the planned 21,000 instances a partition and is
+kept. Both counts are below the plan, which the specification corrects from
+the placed count. A first synthesis of an earlier version of the RTL, with
+``VCS_PER_PHASE`` of 4, gave 14,400 cells and 2,529 flops.

@@ -1,0 +1,357 @@
+Runs
+====
+
+The partition ``ipg_port`` and the top ``ipg_top`` are built with
+OpenROAD-flow-scripts on the ASAP7 kit, through the flows in
+``flow/ipg_port`` and ``flow/ipg_top``. The table lists the runs of both
+levels up to partition run 8 and top run T1, and the early sign-off runs,
+failed and stopped runs included, in the order in which they were made. The
+later top placements and clock trees on views written from the partition's
+clock tree are not listed yet. The last column links the record of each
+run that decided something.
+
+Slack is given at the slow corner (SS, 0.63 V, 100 C) with the 5% OCV
+derates and the 27 ps setup uncertainty of the constraints, as reported by
+``flow/lib/stage_report.tcl``. Clocks are ideal up to placement and
+propagated from the clock tree on. Hold slack is given at the slow and fast
+corners. The RTL column gives the time of the copy of the RTL that the run
+read, because the RTL changed between runs. No run has reached detailed
+routing, so there is no DRC count yet.
+
+Every timing figure in the table is an estimate. The SRAM macros have a
+typical view only, which both corners use with a 10% derate. The top's runs
+also time each partition through an estimate abstract, made from the
+partition's outline, pin order and port budgets, in place of its views. The
+column "Timed with" gives the basis of each row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold slow / fast (ps)
+     - Overflow
+     - DRC
+     - Cells, cell area, utilization
+     - Timed with
+     - Record
+   * - ``ipg_port``
+     - port run 1
+     - 04:15
+     - synthesis
+     -
+     -
+     -
+     - not run
+     - not routed
+     - 14,400 cells, 1,877.7 um2
+     -
+     - `Partition outline`_
+   * - ``ipg_port``
+     - sizing, ``VCS_PER_PHASE`` 2 and 4
+     - not recorded
+     - synthesis
+     -
+     -
+     -
+     - not run
+     - not routed
+     - 16,370 and 18,208 cells
+     -
+     - `Sizing of VCS_PER_PHASE`_
+   * - ``ipg_port``
+     - port run 2
+     - 04:29
+     - placement, outline 58.806 x 134.46 um
+     - -13.8
+     - -193.4
+     - -9.8 / -9.6
+     - not run
+     - not routed
+     - 19,505 cells, 2,655.7 um2, 64.4%
+     - typical SRAM views
+     - `Partition outline`_
+   * - ``ipg_port``
+     - port run 3
+     - 04:42
+     - synthesis
+     -
+     -
+     -
+     - not run
+     - not routed
+     - 18,199 cells, 2,348.4 um2
+     -
+     - `Partition outline`_
+   * - ``ipg_port``
+     - port run 4
+     - 04:42
+     - placement, outline 66.312 x 134.46 um
+     - -9.8
+     - -16.7
+     - -6.2 / -12.2
+     - not run
+     - not routed
+     - 19,115 cells, 2,636.6 um2, 56.9%
+     - typical SRAM views
+     - `Partition outline`_
+   * - ``ipg_port``
+     - port run 5
+     - 04:42
+     - clock tree and repair (first attempt stopped)
+     - -66.9
+     - -5,498
+     - -17.3 / -19.7
+     - not run
+     - not routed
+     - 22,383 cells, 60.5%
+     - typical SRAM views
+     - `Partition clock tree`_
+   * - ``ipg_port``
+     - stopped run (not numbered)
+     - not recorded
+     - stopped in global placement, outline 66.312 x 134.46 um
+     -
+     -
+     -
+     - not run
+     - not routed
+     - 19,392 cells, 2,525.5 um2 (synthesis)
+     -
+     -
+   * - ``ipg_port``
+     - placement on the RTL of 05:16 (not numbered)
+     - 05:16
+     - placement, outline 69.552 x 134.46 um from the netlist
+     - -41.6
+     - -4,183
+     - -8.5 / -12.0
+     - not run
+     - not routed
+     - 21,239 cells, 2,922.9 um2, 57.4%
+     - typical SRAM views
+     - `xb_ready and the configuration edge`_
+   * - ``ipg_port``
+     - port run 6
+     - 05:23
+     - placement, outline 69.984 x 134.46 um from the netlist
+     - -83.1
+     - -15,747
+     - -9.3 / -11.4
+     - not run
+     - not routed
+     - 22,235 cells, 3,022.2 um2, 58.1%
+     - typical SRAM views
+     - `xb_ready and the configuration edge`_
+   * - ``ipg_port``
+     - port run 7
+     - 05:23
+     - clock tree and repair, global route failed (GRT-0116)
+     - -239.6
+     - -57,576
+     - -11.7 / -15.8
+     - 383 (M2 336, M4 47)
+     - not routed
+     - 26,306 cells, 3,401.0 um2, 62.2%
+     - typical SRAM views
+     - `Macro column corridors`_
+   * - ``ipg_port``
+     - port run 8, placement
+     - 05:23
+     - placement, banks 2.24 um apart
+     - -82.0
+     - -14,401
+     - -10.1 / -13.0
+     - not run
+     - not routed
+     - 22,250 cells, 3,018.6 um2, 58.1%
+     - typical SRAM views
+     - `Macro column corridors`_
+   * - ``ipg_port``
+     - port run 8, clock tree
+     - 05:23
+     - clock tree and repair, global route
+     - -237.7
+     - -55,885
+     - -35.4 / -26.2
+     - 0
+     - not routed
+     - 26,287 cells, 3,390.8 um2, 62.1%
+     - typical SRAM views
+     - `xb_ready and the configuration edge`_
+   * - ``ipg_port``
+     - early sign-off of port run 8
+     - 05:23
+     - ``signoff run --early`` on the placement: PARTIAL, 5 checks pass
+     -
+     -
+     -
+     -
+     - not routed
+     - 14,722 timed endpoints
+     - typical SRAM views
+     - `xb_ready and the configuration edge`_
+   * - ``ipg_top``
+     - top C1
+     - stub netlists
+     - ``sta`` and ``signoff run --early`` on stubs: FAIL (sdc), then PARTIAL
+       with port entries
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     -
+     - `Top placement`_
+   * - ``ipg_top``
+     - top C2
+     - first top netlist
+     - ``signoff run --early`` on the netlist: PARTIAL, 4 checks pass
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     -
+     - `Top placement`_
+   * - ``ipg_top``
+     - top P1
+     - not recorded
+     - failed in placement (``lsort -stable``)
+     -
+     -
+     -
+     - not run
+     - not routed
+     -
+     - estimate abstract
+     - `Top placement`_
+   * - ``ipg_top``
+     - top P2
+     - not recorded
+     - failed in global placement (EST-0104)
+     -
+     -
+     -
+     - not run
+     - not routed
+     -
+     - estimate abstract
+     - `Top placement`_
+   * - ``ipg_top``
+     - top P3
+     - not recorded
+     - failed in detailed placement (DPL-0036)
+     - -502.8
+     - -938,694
+     -
+     - not run
+     - not routed
+     -
+     - estimate abstract
+     - `Top placement`_
+   * - ``ipg_top``
+     - top P4
+     - not recorded
+     - stopped in detailed placement
+     - -2,148
+     - -2,396,048
+     -
+     - not run
+     - not routed
+     -
+     - estimate abstract
+     - `Top placement`_
+   * - ``ipg_top``
+     - top P5
+     - not recorded
+     - failed in global placement (GPL-0305)
+     -
+     -
+     -
+     - not run
+     - not routed
+     -
+     - estimate abstract
+     - `Top placement`_
+   * - ``ipg_top``
+     - top P6
+     - about 05:00
+     - placement (first attempt DPL-0036)
+     - -22.2
+     - -17,772
+     - +11.8 / +1.5
+     - not run
+     - not routed
+     - 21,453 cells, 2,724.1 um2, top region 34.0%
+     - estimate abstract
+     - `Top placement`_
+   * - ``ipg_top``
+     - top P7
+     - about 05:00
+     - placement
+     - +1.3
+     - 0
+     - +11.8 / +1.6
+     - not run
+     - not routed
+     - 21,453 cells, 2,724.1 um2, top region 34.0%
+     - estimate abstract
+     - `Top placement`_
+   * - ``ipg_top``
+     - early sign-off of P6 and P7 (C3)
+     - about 05:00
+     - ``signoff run --early``: PARTIAL, 5 checks pass (first FAIL on
+       identical estimate corners)
+     -
+     -
+     -
+     -
+     - not routed
+     - 23,342 timed endpoints
+     - estimate abstract
+     - `Top placement`_
+   * - ``ipg_top``
+     - top T1
+     - about 05:00
+     - clock tree and repair from P6 (first attempt DPL-0036)
+     - -100.7
+     - -68,624
+     - -119.5 / -114.4
+     - not run
+     - not routed
+     - 25,862 cells, 3,196.7 um2, top region 40.9%
+     - estimate abstract
+     - `Top clock tree`_
+   * - ``ipg_top``
+     - early sign-off of the CI netlist
+     - as of 06:22
+     - ``signoff run --early`` on the netlist with ``ipg_port`` as a black
+       box: PARTIAL, 4 checks pass
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     -
+     -
+
+The P3 and P4 figures are those of the setup repair that runs before
+detailed placement, which then failed, so they come from no stage report. The hold slack at
+SS and the utilization of port run 5 come from a stage report that was not
+kept.
+
+.. _Partition outline: port_outline.rst
+.. _Sizing of VCS_PER_PHASE: sizing.rst
+.. _Partition clock tree: port_clock_tree.rst
+.. _Macro column corridors: port_corridors.rst
+.. _xb_ready and the configuration edge: port_xb_ready.rst
+.. _Top placement: top_placement.rst
+.. _Top clock tree: top_clock_tree.rst
