@@ -561,6 +561,9 @@ completes them.
      - undefined
      - Table word i, bits ``[33:32]`` in ``[1:0]``
 
+Writes to read-only registers are ignored and get an OKAY response.
+``DROPS[p]`` is cleared while port p is disabled or in reset.
+
 A write to ``TABLE_LO[i]`` is held in the top. A write to ``TABLE_HI[i]``
 writes ``{hwdata[1:0], held word}`` to entry i of all eight tables and
 completes when every port has written it. A read of either half reads

@@ -1,0 +1,952 @@
+// test sequences of ipg_tb, included in its bench class
+
+  // Each port at full rate on all VCs with xb_ready high. The MACs send
+  // whole packets and the crossbar first holds off for 60 cycles, so that
+  // every port has a backlog on several VCs and is not left with only heads
+  // that wait for another VC's tail. The window starts once every MAC
+  // streams and ends well before any queue runs dry.
+  static task test_workload();
+    real start_ns;
+    real window_ns;
+    real gbps;
+    real gbps_min;
+    setup();
+    set_credit_random(30, 32);
+    feedback = 1'b1;
+    set_ready(READY_LOW);
+    work_check = 1'b1;
+    whole_packets = 1'b1;
+    for (int p = 0; p < port_count; p++)
+      fill_random(p, 2000, 16, 20);
+    mac_on = '{default: 1'b1};
+    tick(60);
+    set_ready(READY_HIGH);
+    tick(100);
+
+    window_open = 1'b1;
+    taken_window = '{default: 0};
+    start_ns = $realtime;
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    tick(1500);
+    window_open = 1'b0;
+    window_ns = $realtime - start_ns;
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+
+    gbps_min = 1.0e9;
+    for (int p = 0; p < port_count; p++) begin
+      gbps = taken_window[p] * 128.0 / window_ns;
+      note($sformatf("port %0d: %0d flits in %0.1f ns, %0.2f Gb/s", p, taken_window[p], window_ns, gbps));
+      if (gbps < gbps_min)
+        gbps_min = gbps;
+    end
+    $display("FIGURE port_gbps_min %0.2f", gbps_min);
+    if (gbps_min * period_ns < 127.99)
+      fail($sformatf("a port took fewer than one flit per cycle: %0.2f Gb/s", gbps_min));
+    final_checks();
+  endtask
+
+  // Isolated heads on empty VCs, all ports at once.
+  static task test_latency();
+    int deadline;
+    bit idle;
+    setup();
+    set_credit_random(20, 22);
+    set_ready(READY_HIGH);
+    work_check = 1'b1;
+    mac_on = '{default: 1'b1};
+    timed_heads = 1'b1;
+    for (int round = 0; round < 30; round++) begin
+      for (int p = 0; p < port_count; p++)
+        void'(push_packet(p, used_vc($urandom_range(2 * vcs_per_phase - 1)), 4, -1, 50));
+      deadline = cycle + 100;
+      do begin
+        tick();
+        idle = 1'b1;
+        for (int p = 0; p < port_count; p++)
+          if (!port_idle(p))
+            idle = 1'b0;
+      end while (!idle && cycle < deadline);
+      tick(3);
+    end
+    timed_heads = 1'b0;
+    $display("FIGURE head_latency_max_cycles %0d", latency_max);
+    if (latency_heads != 30 * PORTS)
+      fail($sformatf("%0d isolated heads measured, expected %0d", latency_heads, 30 * PORTS));
+    final_checks();
+  endtask
+
+  // Every VC filled through its credits with xb_ready low.
+  static task test_capacity();
+    int pushed;
+    int stored_min;
+    int stored_max;
+    int deadline;
+    bit quiet;
+    setup();
+    credit_quiet();
+    set_ready(READY_LOW);
+    for (int p = 0; p < port_count; p++) begin
+      accepted[p][0] = 0;
+      accepted[p][1] = 0;
+      for (int i = 0; i < 2 * vcs_per_phase; i++) begin
+        pushed = 0;
+        while (pushed < flits_per_vc + 4)
+          pushed += push_packet(p, used_vc(i), 8, -1, 20);
+      end
+    end
+    mac_on = '{default: 1'b1};
+    deadline = cycle + 800;
+    do begin
+      tick();
+      quiet = 1'b1;
+      for (int p = 0; p < port_count; p++)
+        if (last_send[p] > cycle - 30)
+          quiet = 1'b0;
+    end while (!quiet && cycle < deadline);
+
+    stored_min = 1000;
+    stored_max = 0;
+    for (int p = 0; p < port_count; p++)
+      for (int ph = 0; ph < 2; ph++) begin
+        if (accepted[p][ph] < stored_min)
+          stored_min = accepted[p][ph];
+        if (accepted[p][ph] > stored_max)
+          stored_max = accepted[p][ph];
+      end
+    for (int p = 0; p < port_count; p++)
+      for (int v = 0; v < vc_count; v++) begin
+        if (credit[p][v] != 0)
+          fail($sformatf("port %0d vc %0d: %0d credits left with xb_ready low", p, v, credit[p][v]));
+        if ((v % 4) < vcs_per_phase && tx_queue[p][v].size() == 0)
+          fail("bench: a VC ran out of flits before its credits");
+      end
+    $display("FIGURE phase_capacity_flits %0d", stored_min);
+    if (stored_min != 128 || stored_max != 128)
+      fail($sformatf("flits stored per phase range from %0d to %0d, expected 128", stored_min, stored_max));
+    for (int p = 0; p < port_count; p++)
+      check_model(port_reg(p, 8));
+    final_checks();
+  endtask
+
+  // Heads and expected words from the reference model's files.
+  static task test_route_vectors();
+    int handle;
+    bit used [256];
+    string names [5];
+    credit_step_t step;
+    int steps;
+    names = '{"tests/cases/route_config.mem", "tests/cases/route_table.mem", "tests/cases/route_occ.mem",
+              "tests/cases/route_heads.mem", "tests/cases/route_expect.mem"};
+    foreach (names[i]) begin
+      handle = $fopen(names[i], "r");
+      if (handle == 0) begin
+        fail($sformatf("missing %s", names[i]));
+        return;
+      end
+      $fclose(handle);
+    end
+    for (int k = 0; k < vector_limit; k++) begin
+      vector_heads[k] = '0;
+      vector_expect[k] = '0;
+    end
+    $readmemh("tests/cases/route_config.mem", vector_config);
+    $readmemh("tests/cases/route_table.mem", vector_table);
+    $readmemh("tests/cases/route_occ.mem", vector_occ);
+    $readmemh("tests/cases/route_heads.mem", vector_heads);
+    $readmemh("tests/cases/route_expect.mem", vector_expect);
+    vector_count = 0;
+    while (vector_count < 1024 && vector_heads[vector_count][HEAD_BIT])
+      vector_count++;
+    for (int k = 0; k < vector_limit; k++)
+      if ((k < vector_count) != (vector_expect[k][HEAD_BIT] == 1'b1))
+        fail($sformatf("route_expect.mem entry %0d does not pair with route_heads.mem", k));
+    note($sformatf("%0d route vectors", vector_count));
+    if (vector_count == 0) begin
+      fail("no route vectors");
+      return;
+    end
+
+    reset_dut();
+    tick(2);
+    bus_add(ADDR_OWN, 1'b1, vector_config[0], 1'b0, '0);
+    bus_add(ADDR_SIZE, 1'b1, vector_config[1], 1'b0, '0);
+    bus_add(ADDR_BASE, 1'b1, vector_config[2], 1'b0, '0);
+    bus_add(ADDR_WEIGHT, 1'b1, vector_config[3], 1'b0, '0);
+    bus_add(ADDR_BIAS, 1'b1, vector_config[4], 1'b0, '0);
+    for (int p = 0; p < port_count; p++)
+      bus_add(port_reg(p, 4), 1'b1, vector_config[5], 1'b0, '0);
+    bus_run();
+    for (int i = 0; i < table_depth; i++)
+      used[i] = 1'b0;
+    for (int k = 0; k < vector_count; k++)
+      used[vector_heads[k][125:118]] = 1'b1;
+    for (int i = 0; i < table_depth; i++)
+      if (used[i])
+        add_table_write(8'(i), vector_table[i]);
+    bus_run(8000);
+
+    // occupancy counters to their targets
+    steps = 0;
+    for (int o = 0; o < output_count; o++)
+      if (int'(vector_occ[2 * o]) + int'(vector_occ[2 * o + 1]) > steps)
+        steps = int'(vector_occ[2 * o]) + int'(vector_occ[2 * o + 1]);
+    for (int s = 0; s < steps; s++) begin
+      step = '0;
+      for (int o = 0; o < output_count; o++)
+        if (s < int'(vector_occ[2 * o]) + int'(vector_occ[2 * o + 1])) begin
+          step.send[o] = 1'b1;
+          step.send_phase[o] = (s >= int'(vector_occ[2 * o]));
+        end
+      credit_plan.push_back(step);
+    end
+    credit_mode = CREDIT_PLAN;
+    while (credit_plan.size() > 0)
+      tick();
+    tick(3);
+    for (int o = 0; o < output_count; o++)
+      for (int ph = 0; ph < 2; ph++)
+        if (count[o][ph] != int'(vector_occ[2 * o + ph]))
+          fail($sformatf("bench: counter %0d/%0d at %0d, target %0d", o, ph, count[o][ph], vector_occ[2 * o + ph]));
+
+    enable_ports(8'hFF);
+    wait_credits(8'hFF);
+    set_ready(READY_HIGH);
+    mac_on = '{default: 1'b1};
+    vector_mode = 1'b1;
+    for (int k = 0; k < vector_count; k++) begin
+      for (int p = 0; p < port_count; p++)
+        tx_queue[p][vector_heads[k][130:128]].push_back(vector_heads[k][127:0]);
+      tick(17);
+    end
+    wait_drain();
+    vector_mode = 1'b0;
+    for (int p = 0; p < port_count; p++)
+      if (vector_next[p] != vector_count)
+        fail($sformatf("port %0d received %0d of %0d route vectors", p, vector_next[p], vector_count));
+    final_checks();
+  endtask
+
+  static function void plan_counts(int low, int high);
+    int target [OUTPUTS][2];
+    int steps;
+    credit_step_t step;
+    steps = 0;
+    for (int o = 0; o < output_count; o++)
+      for (int ph = 0; ph < 2; ph++) begin
+        target[o][ph] = $urandom_range(high, low);
+        if (target[o][ph] > count[o][ph] && target[o][ph] - count[o][ph] > steps)
+          steps = target[o][ph] - count[o][ph];
+        if (target[o][ph] < count[o][ph] && count[o][ph] - target[o][ph] > steps)
+          steps = count[o][ph] - target[o][ph];
+      end
+    for (int s = 0; s < steps; s++) begin
+      step = '0;
+      for (int o = 0; o < output_count; o++) begin
+        if (s < target[o][1] - count[o][1]) begin
+          step.send[o] = 1'b1;
+          step.send_phase[o] = 1'b1;
+        end
+        if (s < count[o][1] - target[o][1]) begin
+          step.ret[o] = 1'b1;
+          step.return_phase[o] = 1'b1;
+        end
+        if (s < target[o][0] - count[o][0] && !step.send[o])
+          step.send[o] = 1'b1;
+        if (s < count[o][0] - target[o][0] && !step.ret[o])
+          step.ret[o] = 1'b1;
+      end
+      credit_plan.push_back(step);
+    end
+  endfunction
+
+  static task run_plan();
+    credit_mode = CREDIT_PLAN;
+    while (credit_plan.size() > 0)
+      tick();
+    tick(3);
+  endtask
+
+  // one counter through a list of events
+  static task plan_events(int o, int ph, int sends, int returns, int both = 0);
+    credit_step_t step;
+    for (int s = 0; s < sends + returns + both; s++) begin
+      step = '0;
+      step.send[o] = s < sends || s >= sends + returns;
+      step.ret[o] = s >= sends;
+      step.send_phase[o] = 1'(ph);
+      step.return_phase[o] = 1'(ph);
+      credit_plan.push_back(step);
+    end
+    run_plan();
+  endtask
+
+  static function logic [7:0] fresh_dest();
+    logic [7:0] dest;
+    dest = 8'($urandom);
+    while (table_known[dest])
+      dest = 8'($urandom);
+    return dest;
+  endfunction
+
+  static function logic [14:0] point_not_own();
+    logic [14:0] point;
+    point = random_point();
+    while (point == own_point(cfg_own))
+      point = random_point();
+    return point;
+  endfunction
+
+  // back-to-back decisions with claims, the DR-4 route states and a drawn
+  // intermediate equal to this switch
+  static task test_route_directed();
+    logic [7:0] dest_own;
+    logic [7:0] dest_invalid;
+    logic [7:0] dest_far;
+    logic [7:0] dests [3];
+    logic [14:0] remote;
+    logic [14:0] own;
+    logic [33:0] word;
+    logic [127:0] flit;
+    setup(8'hFF, 16, 2, 0);
+    credit_quiet();
+    set_ready(READY_HIGH);
+    work_check = 1'b1;
+    mac_on = '{default: 1'b1};
+
+    // claims only, then claims over random levels
+    for (int p = 0; p < port_count; p++)
+      for (int k = 0; k < 60; k++)
+        void'(push_packet(p, used_vc($urandom_range(2 * vcs_per_phase - 1)), 4, 0, 60));
+    wait_drain();
+    plan_counts(0, 90);
+    run_plan();
+    for (int p = 0; p < port_count; p++)
+      for (int k = 0; k < 60; k++)
+        void'(push_packet(p, used_vc($urandom_range(2 * vcs_per_phase - 1)), 4, 0, 60));
+    wait_drain();
+
+    // each route state at, before and after its destination
+    own = own_point(cfg_own);
+    remote = point_not_own();
+    dest_own = fresh_dest();
+    add_table_write(dest_own, table_word(own, 1'b1));
+    bus_run();
+    dest_invalid = fresh_dest();
+    word = table_word(remote, 1'b1);
+    word[33] = 1'b0;
+    add_table_write(dest_invalid, word);
+    bus_run();
+    dest_far = fresh_dest();
+    add_table_write(dest_far, table_word(remote, 1'b1));
+    bus_run();
+    dests = '{dest_own, dest_invalid, dest_far};
+    for (int p = 0; p < port_count; p++)
+      for (int d = 0; d < 3; d++)
+        for (int state = 0; state < 4; state++)
+          for (int at_own = 0; at_own < 2; at_own++) begin
+            flit = make_head(dests[d], 6'($urandom), 2'(state), at_own ? own : point_not_own(),
+                             $urandom_range(3, 1), payload(p, 0));
+            tx_queue[p][used_vc(p % (2 * vcs_per_phase))].push_back(flit);
+            for (int k = 1; k <= int'(flit[94:91]); k++)
+              tx_queue[p][used_vc(p % (2 * vcs_per_phase))].push_back(
+                  {(k == int'(flit[94:91])), 1'b0, 42'({$urandom, $urandom}), payload(p, 0)});
+          end
+    wait_drain();
+
+    // a drawn intermediate equal to this switch goes minimal although
+    // Valiant would cost less
+    bus_add(ADDR_OWN, 1'b1, 32'h0, 1'b0, '0);
+    bus_add(ADDR_SIZE, 1'b1, 32'h0001_0101, 1'b0, '0);
+    bus_add(ADDR_WEIGHT, 1'b1, 32'h0000_000F, 1'b0, '0);
+    bus_add(ADDR_BIAS, 1'b1, 32'h0, 1'b0, '0);
+    bus_run();
+    dest_far = fresh_dest();
+    add_table_write(dest_far, {1'b1, 5'd3, 5'd2, 5'd1, 6'd40, 6'd41, 6'd42});
+    bus_run();
+    plan_counts(40, 100);
+    run_plan();
+    decided_valiant = 0;
+    for (int p = 0; p < port_count; p++)
+      for (int k = 0; k < 30; k++)
+        void'(push_packet(p, used_vc($urandom_range(2 * vcs_per_phase - 1)), 3, 0, 60, int'(dest_far)));
+    wait_drain();
+    if (decided_valiant != 0)
+      fail("bench: Valiant decision with the intermediate fixed at this switch");
+    write32(ADDR_SIZE, 32'h0002_0202);
+    for (int p = 0; p < port_count; p++)
+      for (int k = 0; k < 30; k++)
+        void'(push_packet(p, used_vc($urandom_range(2 * vcs_per_phase - 1)), 3, 0, 60, int'(dest_far)));
+    wait_drain();
+    note($sformatf("%0d Valiant decisions with sizes of 2", decided_valiant));
+    final_checks();
+  endtask
+
+  // xb_ready with single-cycle drops, then one VC at three cycles in four
+  static task test_ready();
+    int packets;
+    packets = 8;
+    setup();
+    set_credit_random(25, 27);
+    feedback = 1'b1;
+    work_check = 1'b1;
+    drop_pct = 20;
+    set_ready(READY_DROPS);
+    for (int p = 0; p < port_count; p++)
+      fill_random(p, 700, 8, 30);
+    mac_on = '{default: 1'b1};
+    wait_drain();
+
+    // One VC a port with xb_ready in three cycles of four, then in every
+    // other cycle. The sampling checks that every ready cycle takes a flit
+    // while the VC holds one.
+    for (int period = 4; period >= 2; period -= 2) begin
+      ready_period = period;
+      set_ready(READY_PATTERN);
+      for (int p = 0; p < port_count; p++)
+        for (int k = 0; k < packets; k++)
+          void'(push_packet(p, used_vc(p % (2 * vcs_per_phase)), 16, -1, 0));
+      wait_drain();
+    end
+
+    set_ready(READY_RANDOM);
+    for (int p = 0; p < port_count; p++)
+      fill_random(p, 300, 8, 30);
+    wait_drain();
+    final_checks();
+  endtask
+
+  // DR-1, DR-9 and packets of two VCs on one output VC
+  static task test_blocking();
+    int deadline;
+    int first;
+    int second;
+    int third;
+    logic [7:0] dest;
+    logic [14:0] inter;
+    bit busy;
+    setup();
+    credit_quiet();
+
+    // 32 single-flit packets on one VC behind xb_ready low for 40 cycles
+    set_ready(READY_LOW);
+    for (int p = 0; p < port_count; p++)
+      for (int k = 0; k < 32; k++)
+        void'(push_packet(p, used_vc(p % (2 * vcs_per_phase)), 1, -1, 100));
+    mac_on = '{default: 1'b1};
+    tick(40);
+    for (int p = 0; p < port_count; p++)
+      if (tx_queue[p][used_vc(p % (2 * vcs_per_phase))].size() != 0)
+        fail($sformatf("port %0d: 32 packets not sent while xb_ready was low", p));
+    set_ready(READY_HIGH);
+    wait_drain();
+
+    // phase-0 output VC refused while phase-1 traffic flows
+    first = used_vc(1);
+    second = used_vc(vcs_per_phase);
+    third = used_vc(2 * vcs_per_phase - 1);
+    for (int p = 0; p < port_count; p++) begin
+      refuse_vc[p] = {1'b0, 2'(first % 4)};
+      for (int k = 0; k < 4; k++)
+        void'(push_packet(p, first, 6, 1, 0));
+      for (int k = 0; k < 20; k++) begin
+        void'(push_packet(p, second, 6, 2, 20));
+        void'(push_packet(p, third, 6, 3, 20));
+      end
+    end
+    // state 1 with the intermediate at this switch would leave in phase 1
+    for (int p = 0; p < port_count; p++)
+      foreach (tx_queue[p][first][k])
+        if (tx_queue[p][first][k][HEAD_BIT])
+          tx_queue[p][first][k][109:95] = point_not_own();
+    set_ready(READY_REFUSE);
+    deadline = cycle + 900;
+    do begin
+      tick();
+      busy = 1'b0;
+      for (int p = 0; p < port_count; p++)
+        if (tx_queue[p][second].size() > 0 || tx_queue[p][third].size() > 0 ||
+            expect_queue[p][second].size() > 0 || expect_queue[p][third].size() > 0)
+          busy = 1'b1;
+    end while (busy && cycle < deadline);
+    if (busy)
+      fail("phase-1 traffic held behind a refused phase-0 output VC");
+    for (int p = 0; p < port_count; p++)
+      if (expect_queue[p][first].size() == 0)
+        fail($sformatf("port %0d: refused phase-0 flits were taken", p));
+    set_ready(READY_HIGH);
+    wait_drain();
+
+    // two input VCs of one index on one output VC, some packets cut by a
+    // head before their tail
+    set_ready(READY_RANDOM);
+    dest = dest_pool[0];
+    foreach (dest_pool[i])
+      if (table_model[0][dest_pool[i]][33] && table_model[0][dest_pool[i]][32:18] != own_point(cfg_own))
+        dest = dest_pool[i];
+    inter = point_not_own();
+    for (int p = 0; p < port_count; p++)
+      for (int k = 0; k < 10; k++) begin
+        if (push_packet(p, used_vc(0), 8, 2, 0, int'(dest)) > 1 && k % 2 == 0 && k < 9)
+          void'(tx_queue[p][used_vc(0)].pop_back());
+        void'(push_packet(p, used_vc(vcs_per_phase), 8, 3, 0, int'(dest)));
+        void'(push_packet(p, used_vc(1), 8, 1, 0));
+        void'(push_packet(p, used_vc(vcs_per_phase + 1), 8, 1, 0));
+      end
+    for (int p = 0; p < port_count; p++)
+      for (int v = 0; v < vc_count; v++)
+        foreach (tx_queue[p][v][k])
+          if (tx_queue[p][v][k][HEAD_BIT] && tx_queue[p][v][k][111:110] == 2'd1)
+            tx_queue[p][v][k][109:95] = inter;
+    wait_drain();
+    final_checks();
+  endtask
+
+  // table writes and reads over AHB while single-flit heads arrive every cycle
+  static task test_table_load();
+    logic [7:0] target;
+    logic [33:0] word;
+    int last_gap;
+    int done;
+    int reader;
+    setup(8'hFF, 12);
+    target = fresh_dest();
+    add_table_write(target, random_table_word());
+    bus_run();
+    set_credit_random(20, 22);
+    feedback = 1'b1;
+    set_ready(READY_HIGH);
+    work_check = 1'b1;
+    for (int p = 0; p < port_count; p++)
+      for (int k = 0; k < 1400; k++)
+        void'(push_packet(p, used_vc($urandom_range(2 * vcs_per_phase - 1)), 1, -1, 100,
+                          ($urandom_range(99) < 40) ? int'(target) : -1));
+    mac_on = '{default: 1'b1};
+    tick(60);
+
+    // write, each port at its own gap
+    last_gap = 0;
+    for (int p = 0; p < port_count; p++) begin
+      mac_gap[p] = cycle + 40 + 3 * p;
+      last_gap = mac_gap[p];
+    end
+    word = random_table_word();
+    while (word == table_model[0][target])
+      word = random_table_word();
+    add_table_write(target, word);
+    bus_run();
+    if (bus_done[0].done != bus_done[0].accepted + 1)
+      fail($sformatf("TABLE_LO write took %0d wait states", bus_done[0].done - bus_done[0].accepted - 1));
+    done = bus_done[1].done;
+    note($sformatf("table write done in cycle %0d, last gap in cycle %0d", done, last_gap));
+    if (done <= last_gap || done > last_gap + 12)
+      fail($sformatf("table write done in cycle %0d, the last port's gap was in cycle %0d", done, last_gap));
+    for (int p = 0; p < port_count; p++)
+      if (table_switch[p] != mac_gap[p])
+        fail($sformatf("bench: port %0d had a gap in cycle %0d before its planned gap", p, table_switch[p]));
+
+    // read, at the gap of the port read
+    reader = $urandom_range(PORTS - 1);
+    write32(ADDR_TABLE_PORT, 32'(reader));
+    mac_gap[reader] = cycle + 30;
+    bus_add(13'(13'h1000 + 8 * target), 1'b0, '0, 1'b0, '0);
+    bus_list[0].check_table = 1'b1;
+    bus_run();
+    note($sformatf("table read done in cycle %0d, gap in cycle %0d", bus_done[0].done, mac_gap[reader]));
+    if (bus_done[0].done <= mac_gap[reader] || bus_done[0].done > mac_gap[reader] + 12)
+      fail($sformatf("table read done in cycle %0d, the port's gap was in cycle %0d", bus_done[0].done,
+                     mac_gap[reader]));
+
+    // write with one common gap
+    for (int p = 0; p < port_count; p++)
+      mac_gap[p] = cycle + 35;
+    last_gap = mac_gap[0];
+    add_table_write(target, random_table_word());
+    bus_run();
+    if (bus_done[1].done <= last_gap || bus_done[1].done > last_gap + 12)
+      fail($sformatf("table write done in cycle %0d, the gap was in cycle %0d", bus_done[1].done, last_gap));
+    wait_drain();
+    final_checks();
+  endtask
+
+  static function void clear_links();
+    for (int p = 0; p < port_count; p++)
+      for (int v = 0; v < vc_count; v++)
+        tx_queue[p][v].delete();
+  endfunction
+
+  // resets from a random start, in mid-traffic, with accesses right after
+  static task test_reset();
+    int released;
+    int start;
+    int victim;
+    logic [31:0] value;
+    logic [31:0] seen;
+    logic [7:0] dest;
+    logic [33:0] word;
+    bit matched;
+
+    // random start
+    mac_junk = '{default: 1'b1};
+    credit_mode = CREDIT_JUNK;
+    set_ready(READY_RANDOM);
+    bus_junk = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      reset_in = 1'($urandom);
+      tick();
+    end
+    reset_in = 1'b0;
+    reset_model();
+    tick(RESET_CYCLES);
+    reset_in = 1'b1;
+    bus_junk = 1'b0;
+    mac_junk = '{default: 1'b0};
+    credit_mode = CREDIT_QUIET;
+    tick(40);
+    if (rx_link_up != 0 || xb_link_up != 0)
+      fail("a link is up before its port is enabled");
+    configure_topology(16);
+    enable_ports(8'hFF);
+    wait_credits(8'hFF);
+    for (int p = 0; p < port_count; p++)
+      fill_random(p, 150, 6, 30);
+    mac_on = '{default: 1'b1};
+    wait_drain();
+    for (int p = 0; p < port_count; p++)
+      check_model(port_reg(p, 8));
+    check_model(ADDR_TRACKER);
+
+    // reset in mid-packet with credits at the MAC, then an access in each
+    // of the first four cycles
+    for (int k = 0; k < 4; k++) begin
+      if (k > 0) begin
+        restore_topology();
+        enable_ports(8'hFF);
+      end
+      set_ready(READY_RANDOM);
+      for (int p = 0; p < port_count; p++)
+        fill_random(p, 300, 8, 10);
+      tick(50 + k);
+
+      // a write while rst_n is low has no effect
+      start = cycle;
+      reset_in = 1'b0;
+      reset_model();
+      bus_add(ADDR_OWN, 1'b1, 32'h0001_0203, 1'b0, '0);
+      bus_run();
+      tick(RESET_CYCLES - (cycle - start));
+      reset_in = 1'b1;
+      released = cycle;
+      tick(k);
+      value = $urandom;
+      dest = dest_pool[k];
+      word = {1'b1, 33'({$urandom, $urandom})};
+      bus_add(ADDR_BIAS, 1'b1, value, 1'b0, '0);
+      add_table_write(dest, word);
+      bus_add(ADDR_BIAS, 1'b0, '0, 1'b1, value & 32'hFFFF);
+      bus_add(13'(13'h1000 + 8 * dest), 1'b0, '0, 1'b1, word[31:0]);
+      bus_add(13'(13'h1004 + 8 * dest), 1'b0, '0, 1'b1, {30'b0, word[33:32]});
+      bus_add(ADDR_WEIGHT, 1'b0, '0, 1'b1, 32'h0101);
+      bus_add(ADDR_OWN, 1'b0, '0, 1'b1, 32'h0);
+      bus_add(ADDR_ID, 1'b0, '0, 1'b1, ID_VALUE);
+      bus_run();
+      if (bus_done[0].accepted != released + k)
+        fail($sformatf("address phase in cycle %0d, %0d after the reset, planned %0d", bus_done[0].accepted,
+                       bus_done[0].accepted - released, k));
+      note($sformatf("first access %0d cycles after reset done in cycle %0d", k, bus_done[0].done - released));
+      clear_links();
+    end
+
+    // mid-packet reset: leftover body flits are dropped and their credits
+    // come back, and the MAC sends as soon as it holds a credit
+    configure_topology(16);
+    enable_ports(8'hFF);
+    wait_credits(8'hFF);
+    set_ready(READY_RANDOM);
+    for (int p = 0; p < port_count; p++)
+      fill_random(p, 300, 12, 0);
+    tick(90);
+    reset_in = 1'b0;
+    reset_model();
+    tick(RESET_CYCLES);
+    reset_in = 1'b1;
+    tick(3);
+    for (int p = 0; p < port_count; p++) begin
+      for (int k = 0; k < 3; k++)
+        tx_queue[p][used_vc(p % (2 * vcs_per_phase))].push_front({2'b00, 42'($urandom), payload(p, 9)});
+      tx_queue[p][used_vc(p % (2 * vcs_per_phase))].push_front({2'b10, 42'($urandom), payload(p, 9)});
+    end
+    configure_topology(16);
+    enable_ports(8'hFF);
+    tick(20);
+    for (int p = 0; p < port_count; p++)
+      if (first_flit[p] != first_credit[p] + 1 || first_credit[p] != link_rose[p] + 1)
+        fail($sformatf("port %0d: link up in cycle %0d, first credit in cycle %0d, first flit in cycle %0d", p,
+                       link_rose[p], first_credit[p], first_flit[p]));
+    wait_drain();
+    wait_credits_full(8'hFF);
+    for (int p = 0; p < port_count; p++) begin
+      if (drops_model[p] < 3)
+        fail($sformatf("bench: port %0d dropped only %0d flits", p, drops_model[p]));
+      check_model(port_reg(p, 8));
+    end
+    check_credits_full(8'hFF);
+
+    // every credit of a VC usable after the drops
+    set_ready(READY_LOW);
+    for (int p = 0; p < port_count; p++) begin
+      accepted[p][0] = 0;
+      accepted[p][1] = 0;
+      for (int i = 0; i < 2 * vcs_per_phase; i++)
+        for (int k = 0; k < flits_per_vc; k++)
+          void'(push_packet(p, used_vc(i), 1, 2, 100));
+    end
+    tick(300);
+    for (int p = 0; p < port_count; p++)
+      if (accepted[p][0] != 128 || accepted[p][1] != 128)
+        fail($sformatf("port %0d stored %0d and %0d flits after drops", p, accepted[p][0], accepted[p][1]));
+
+    // a MAC that sends without a credit to a full VC loses the flit, and
+    // the port returns a credit for it
+    for (int p = 0; p < port_count; p++) begin
+      void'(push_packet(p, used_vc(p % (2 * vcs_per_phase)), 1, 2, 100));
+      credit[p][used_vc(p % (2 * vcs_per_phase))]++;
+      borrowed[p][used_vc(p % (2 * vcs_per_phase))]++;
+    end
+    tick(30);
+    for (int p = 0; p < port_count; p++)
+      check_model(port_reg(p, 8));
+    set_ready(READY_HIGH);
+    wait_drain();
+
+    // one port disabled in mid-traffic while the others go on
+    victim = $urandom_range(PORTS - 1);
+    set_ready(READY_DROPS);
+    drop_pct = 10;
+    set_credit_random(20, 22);
+    for (int p = 0; p < port_count; p++)
+      fill_random(p, 400, 8, 10);
+    tick(80);
+    write32(port_reg(victim, 0), 32'd0);
+    tick(20);
+    if (rx_link_up[victim] || xb_link_up[victim])
+      fail($sformatf("port %0d links up after CTRL.enable was cleared", victim));
+    if (rx_link_up != (8'hFF & ~(8'd1 << victim)))
+      fail("another port's link fell");
+    // heads sent in the last cycles before the link fell may be lost
+    read32(port_reg(victim, 4), seen);
+    if (seen != lfsr[victim]) begin
+      matched = 1'b0;
+      for (int k = 0; k < 4; k++)
+        if (lfsr_cycle[victim][k] >= link_fell[victim] - 4 && seen == lfsr_before[victim][k])
+          matched = 1'b1;
+      if (!matched)
+        fail($sformatf("SEED reads %08h after CTRL.enable was cleared, model %08h", seen, lfsr[victim]));
+      note("a head sent as the link fell was not received");
+    end
+    lfsr[victim] = seen;
+    read32(port_reg(victim, 8), seen);
+    note($sformatf("DROPS reads %0d after CTRL.enable was cleared, model %0d", seen, drops_model[victim]));
+    drops_model[victim] = int'(seen);
+    write32(port_reg(victim, 0), 32'd1);
+    tick(20);
+    if (first_flit[victim] != first_credit[victim] + 1 || first_credit[victim] != link_rose[victim] + 1)
+      fail($sformatf("port %0d: link up in cycle %0d, first credit in cycle %0d, first flit in cycle %0d", victim,
+                     link_rose[victim], first_credit[victim], first_flit[victim]));
+    wait_drain();
+    final_checks();
+  endtask
+
+  // the tracker against a model of every input of the switch
+  static task test_tracker();
+    logic [7:0] probe;
+    logic [33:0] word;
+    int o;
+    setup(8'hFF, 16, 2, 6);
+    set_credit_random(35, 35);
+    feedback = 1'b1;
+    set_ready(READY_HIGH);
+    mac_on = '{default: 1'b1};
+    for (int round = 0; round < 5; round++) begin
+      link_target = '1;
+      for (int k = 0; k < vc_count; k++)
+        link_target[$urandom_range(OUTPUTS - 1)] = 1'b0;
+      for (int p = 0; p < port_count; p++)
+        fill_random(p, 120, 4, 50);
+      tick(140);
+    end
+    link_target = '1;
+    wait_drain();
+
+    // clean counters, then one counter through saturation and underflow
+    credit_quiet();
+    link_target = '0;
+    tick(3);
+    link_target = '1;
+    tick(3);
+    probe = fresh_dest();
+    word = table_word(point_not_own(), 1'b1);
+    add_table_write(probe, word);
+    bus_add(ADDR_WEIGHT, 1'b1, 32'h0101, 1'b0, '0);
+    bus_add(ADDR_BIAS, 1'b1, 32'd1, 1'b0, '0);
+    bus_run();
+    o = int'(table_port(cfg_own, word));
+    note($sformatf("probe output %0d", o));
+
+    plan_events(o, 1, 260, 0);
+    plan_events(o, 1, 0, 0, 1);
+    plan_events(o, 1, 0, 248);
+    probe_heads(probe);
+    plan_events(o, 1, 0, 7);
+    plan_events(o, 1, 0, 0, 1);
+    probe_heads(probe);
+    check32(ADDR_TRACKER, 32'd0);
+    plan_events(o, 1, 0, 1);
+    check32(ADDR_TRACKER, 32'd1);
+    write32(ADDR_TRACKER, 32'd1);
+    check32(ADDR_TRACKER, 32'd0);
+    plan_events(o, 1, 16, 0);
+    plan_events(o, 0, 9, 0);
+    probe_heads(probe);
+
+    // a link that is down holds both counters at 0
+    link_target[o] = 1'b0;
+    plan_events(o, 1, 30, 3);
+    plan_events(o, 0, 30, 3);
+    probe_heads(probe);
+    link_target[o] = 1'b1;
+    plan_events(o, 1, 8, 0);
+    probe_heads(probe);
+    plan_events(o, 1, 0, 9);
+    check32(ADDR_TRACKER, 32'd1);
+    write32(ADDR_TRACKER, 32'd1);
+    final_checks();
+  endtask
+
+  // new heads to one destination, no claim in force
+  static task probe_heads(logic [7:0] dest);
+    for (int k = 0; k < 6; k++) begin
+      for (int p = 0; p < port_count; p++)
+        tx_queue[p][used_vc(k % (2 * vcs_per_phase))].push_back(
+            make_head(dest, 6'($urandom), 2'd0, random_point(), 1, payload(p, k)));
+      tick(17);
+    end
+  endtask
+
+  // register map, responses and ports held down until enabled
+  static task test_registers();
+    logic [31:0] value;
+    logic [7:0] dest;
+    logic [33:0] word;
+    logic [12:0] unmapped [10];
+    reset_dut();
+
+    // nothing accepted before configuration
+    mac_junk = '{default: 1'b1};
+    check32(ADDR_ID, ID_VALUE);
+    check32(ADDR_TABLE_PORT, 32'd0);
+    check32(ADDR_TRACKER, 32'd0);
+    check32(ADDR_BUSY, 32'd0);
+    check32(ADDR_OWN, 32'd0);
+    check32(ADDR_SIZE, 32'd0);
+    check32(ADDR_BASE, 32'd0);
+    check32(ADDR_WEIGHT, 32'h0101);
+    check32(ADDR_BIAS, 32'd0);
+    for (int p = 0; p < port_count; p++) begin
+      check32(port_reg(p, 0), 32'd0);
+      check32(port_reg(p, 4), 32'd1);
+      check32(port_reg(p, 8), 32'd0);
+    end
+
+    // writable bits
+    bus_add(ADDR_OWN, 1'b1, '1, 1'b0, '0);
+    bus_add(ADDR_OWN, 1'b0, '0, 1'b1, 32'h001F_1F1F);
+    bus_add(ADDR_SIZE, 1'b1, '1, 1'b0, '0);
+    bus_add(ADDR_SIZE, 1'b0, '0, 1'b1, 32'h003F_3F3F);
+    bus_add(ADDR_BASE, 1'b1, '1, 1'b0, '0);
+    bus_add(ADDR_BASE, 1'b0, '0, 1'b1, 32'h003F_3F3F);
+    bus_add(ADDR_WEIGHT, 1'b1, '1, 1'b0, '0);
+    bus_add(ADDR_WEIGHT, 1'b0, '0, 1'b1, 32'h0000_0F0F);
+    bus_add(ADDR_BIAS, 1'b1, '1, 1'b0, '0);
+    bus_add(ADDR_BIAS, 1'b0, '0, 1'b1, 32'h0000_FFFF);
+    bus_add(ADDR_TABLE_PORT, 1'b1, '1, 1'b0, '0);
+    bus_add(ADDR_TABLE_PORT, 1'b0, '0, 1'b1, 32'd7);
+    bus_add(ADDR_TRACKER, 1'b1, '1, 1'b0, '0);
+    bus_add(ADDR_TRACKER, 1'b0, '0, 1'b1, 32'd0);
+    bus_run();
+    for (int p = 0; p < port_count; p++) begin
+      value = $urandom;
+      bus_add(port_reg(p, 4), 1'b1, value, 1'b0, '0);
+      bus_add(port_reg(p, 4), 1'b0, '0, 1'b1, value == 0 ? 32'd1 : value);
+    end
+    bus_add(port_reg(3, 4), 1'b1, 32'd0, 1'b0, '0);
+    bus_add(port_reg(3, 4), 1'b0, '0, 1'b1, 32'd1);
+    bus_run();
+
+    // pipelined write and read of one register
+    bus_add(ADDR_BIAS, 1'b1, 32'h1234, 1'b0, '0);
+    bus_add(ADDR_BIAS, 1'b0, '0, 1'b1, 32'h1234);
+    bus_add(ADDR_BIAS, 1'b1, 32'h8765, 1'b0, '0);
+    bus_add(ADDR_BIAS, 1'b0, '0, 1'b1, 32'h8765);
+    bus_add(port_reg(5, 4), 1'b1, 32'h5555_AAAA, 1'b0, '0);
+    bus_add(port_reg(5, 4), 1'b0, '0, 1'b1, 32'h5555_AAAA);
+    bus_run();
+
+    // ERROR responses leave every register as it was
+    unmapped = '{13'h010, 13'h03C, 13'h054, 13'h07C, 13'h08C, 13'h0FC, 13'h100, 13'h800, 13'h1800, 13'h1FFC};
+    foreach (unmapped[i]) begin
+      bus_add(unmapped[i], 1'b1, '1, 1'b0, '0, 3'd2, 1'b1);
+      bus_add(unmapped[i], 1'b0, '0, 1'b0, '0, 3'd2, 1'b1);
+    end
+    bus_add(ADDR_BIAS, 1'b1, 32'h1, 1'b0, '0, 3'd0, 1'b1);
+    bus_add(ADDR_BIAS, 1'b1, 32'h2, 1'b0, '0, 3'd1, 1'b1);
+    bus_add(ADDR_BIAS, 1'b1, 32'h3, 1'b0, '0, 3'd3, 1'b1);
+    bus_add(ADDR_BIAS + 13'd1, 1'b1, 32'h4, 1'b0, '0, 3'd2, 1'b1);
+    bus_add(ADDR_BIAS + 13'd2, 1'b1, 32'h5, 1'b0, '0, 3'd2, 1'b1);
+    bus_add(ADDR_BIAS + 13'd2, 1'b1, 32'h6, 1'b0, '0, 3'd1, 1'b1);
+    bus_add(ADDR_ID, 1'b0, '0, 1'b0, '0, 3'd0, 1'b1);
+    bus_add(13'h1001, 1'b0, '0, 1'b0, '0, 3'd2, 1'b1);
+    bus_add(ADDR_BIAS, 1'b1, 32'h7, 1'b0, '0, 3'd2, 1'b0, HTRANS_IDLE);
+    bus_add(ADDR_BIAS, 1'b1, 32'h8, 1'b0, '0, 3'd2, 1'b0, HTRANS_BUSY);
+    bus_add(ADDR_BIAS, 1'b1, 32'h9, 1'b0, '0, 3'd2, 1'b0, HTRANS_NONSEQ, 1'b0);
+    bus_add(ADDR_BIAS, 1'b0, '0, 1'b1, 32'h8765);
+    bus_add(ADDR_ID, 1'b0, '0, 1'b1, ID_VALUE);
+    bus_run();
+
+    // table window: the low half is held until the high half
+    dest = 8'($urandom);
+    word = {2'b11, $urandom};
+    add_table_write(dest, word);
+    bus_run();
+    bus_add(13'(13'h1000 + 8 * dest), 1'b1, ~word[31:0], 1'b0, '0);
+    for (int p = 0; p < port_count; p++) begin
+      bus_add(ADDR_TABLE_PORT, 1'b1, 32'(p), 1'b0, '0);
+      bus_add(13'(13'h1000 + 8 * dest), 1'b0, '0, 1'b1, word[31:0]);
+      bus_add(13'(13'h1004 + 8 * dest), 1'b0, '0, 1'b1, 32'd3);
+    end
+    bus_add(13'(13'h1004 + 8 * dest), 1'b1, 32'hFFFF_FFFE, 1'b0, '0);
+    bus_add(13'(13'h1000 + 8 * dest), 1'b0, '0, 1'b1, ~word[31:0]);
+    bus_add(13'(13'h1004 + 8 * dest), 1'b0, '0, 1'b1, 32'd2);
+    bus_run();
+    if (rx_link_up != 0 || xb_link_up != 0 || xb_valid != 0 || rx_credit_valid != 0)
+      fail("a disabled port is active");
+    mac_junk = '{default: 1'b0};
+    tick(3);
+    for (int p = 0; p < port_count; p++)
+      check32(port_reg(p, 8), 32'd0);
+
+    // ports come up one by one after configuration
+    configure_topology(16);
+    for (int p = 0; p < port_count; p++) begin
+      enable_ports(8'(1 << p));
+      check32(port_reg(p, 0), 32'd1);
+      tick(6);
+      if (rx_link_up != 8'((2 << p) - 1) || xb_link_up != 8'((2 << p) - 1))
+        fail($sformatf("links %02h %02h after enabling port %0d", rx_link_up, xb_link_up, p));
+    end
+    wait_credits(8'hFF);
+    for (int p = 0; p < port_count; p++)
+      fill_random(p, 100, 4, 30);
+    mac_on = '{default: 1'b1};
+    wait_drain();
+    final_checks();
+  endtask
