@@ -42,16 +42,30 @@
       "rtl/ipg_top.sv",
       "tb/macros/fakeregfile_64x64.sv",
       "tb/macros/fakeram7_256x34.sv",
+      "tb/ipg_tb_pkg.sv",
       "tb/ipg_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=capacity",
+      "+test=route_vectors",
+      "+test=route_directed +seed=2",
+      "+test=ready +seed=3",
+      "+test=blocking +seed=4",
+      "+test=table_load +seed=5",
+      "+test=reset +seed=6",
+      "+test=tracker +seed=7",
+      "+test=registers +seed=8"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ipg_model.py",
