@@ -8,7 +8,7 @@ include flow/ipg_top/top.mk
 include scripts/checks.mk
 include scripts/scan.mk
 
-.PHONY: all ci bench early model withdrawn ci-floorplan
+.PHONY: all ci bench early model withdrawn ci-place ci-floorplan
 
 all: port-place top-place
 
@@ -21,10 +21,15 @@ bench:
 model:
 	bash model/murphi/run.sh
 
-# early sign-off: constraints and taps, the partition at global placement and
-# the top on its synthesized netlist
-early: port-ci top-netlist
-	$(SIGNOFF) run signoff/ipg_port.toml --early $(PORT_RESULTS)/3_3_place_gp.odb --out build/signoff/ipg_port.early
+# the partition on from global placement to detailed placement, where the
+# keep-outs can be judged
+ci-place: port-ci
+	$(MAKE) port-place
+
+# early sign-off: constraints and taps, the placed partition and the top on
+# its synthesized netlist
+early: ci-place top-netlist
+	$(SIGNOFF) run signoff/ipg_port.toml --early $(PORT_RESULTS)/3_place.odb --out build/signoff/ipg_port.early
 	$(SIGNOFF) run signoff/ipg_top.toml --early build/ipg_top/synth.v --out build/signoff/ipg_top.early
 
 # the withdrawn shape in no netlist, macro list or kit view
@@ -32,8 +37,8 @@ withdrawn: port-synth top-netlist
 	python3 scripts/check_withdrawn.py $(KIT_DIR) flow/ipg_port/config.mk flow/ipg_top/config.mk \
 	  designs/ipg_port.json designs/ipg_top.json $(PORT_RESULTS)/1_2_yosys.v build/ipg_top/synth.v
 
-# floorplan and scan targets of the partition at global placement
-ci-floorplan: port-ci
-	$(MAKE) check-floorplan PORT_CHECK_STAGE=place PORT_CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb
+# floorplan and scan targets of the placed partition
+ci-floorplan: ci-place
+	$(MAKE) check-floorplan PORT_CHECK_STAGE=place PORT_CHECK_DB=$(PORT_RESULTS)/3_place.odb
 
-ci: bench port-ci early withdrawn ci-floorplan
+ci: bench port-ci ci-place early withdrawn ci-floorplan
