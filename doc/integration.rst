@@ -7,9 +7,10 @@ one synchronous reset, eight MAC links on the north edge, eight crossbar
 ports on the south edge, and the credit events and AHB-Lite slave on the east
 edge. Ports, formats, protocols and registers are defined in Interface.
 
-This note was written before the first synthesis. The views below have not
-been built yet, and every outline, power and timing figure marked as an
-estimate will be replaced by the figures of the first placed and routed run.
+No view of the block has been built yet. The partition has been taken
+through its clock tree and a global route, and the top through placement on
+an estimate abstract of the partition (Runs). The outline and timing figures
+below come from those runs and are estimates until routed views exist.
 
 Views
 -----
@@ -33,22 +34,43 @@ Views
    * - SDC
      - One for each mode, ``func`` (909 ps) and ``shift`` (10 ns)
 
-The Makefile builds every view from a checkout of the repository. The
-macros have a typical view only. Their delays in the block's timing model are
-derated by 10%, and the timing of paths through them is an estimate.
+The views are to be built by the Makefile from a checkout of the repository.
+So far it has targets up to the partition's GDS and abstract
+(``make port-final``, ``make port-abstract``), neither of which has been run
+yet. The macros have a typical view only. Their delays in the block's timing
+model are derated by 10%, and the timing of paths through them is an
+estimate.
 
 Outline and pins
 ----------------
 
-The block is a long rectangle of about 717 x 138.5 um (estimate), with the
-eight partitions in one row and the top's own logic at the east end. The
-``rx_`` pins of port ``p`` are on the north edge over partition ``u_port<p>``,
-and its ``xb_`` pins on the south edge below it, so each link enters and
-leaves within the width of its partition, about 74.5 um (estimate). The
-``cr_``, ``ahb_``, ``rst_n``, ``scan_en`` and ``scan_out`` pins are on the
-east edge, ``scan_in`` on the west edge, and ``clk`` on the north edge between
-``u_port3`` and ``u_port4``. The block uses every layer from M1 to M9, with
-M8 and M9 for its power straps, so the chip routes nothing over it.
+The block is a long rectangle with the eight partitions in one row and the
+top's own logic at the east end. Its width follows the partition's, which is
+derived from the synthesized netlist in every run until the RTL is frozen.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Partition width
+     - Block
+     - Basis
+   * - 66.312 um
+     - 653.616 x 138.78 um
+     - top placement P7, estimate abstract
+   * - 69.984 um
+     - 684.72 x 138.78 um
+     - top placement on views of the partition's clock tree
+   * - 71.712 um (current RTL)
+     - 698.544 x 138.78 um
+     - derived, not yet placed
+
+The ``rx_`` pins of port ``p`` are on the north edge over partition
+``u_port<p>``, and its ``xb_`` pins on the south edge below it, so each link
+enters and leaves within the width of its partition. The ``cr_``, ``ahb_``,
+``rst_n``, ``scan_en`` and ``scan_out`` pins are on the east edge,
+``scan_in`` on the west edge, and ``clk`` on the north edge in the channel
+between ``u_port3`` and ``u_port4``. The block uses every layer from M1 to
+M9, with M8 and M9 for its power straps, so the chip routes nothing over it.
 
 Clock and reset
 ---------------
@@ -168,7 +190,11 @@ and the port ignores ``rx_valid`` then. The crossbar must end any packet left
 open by an input whose ``xb_link_up`` falls, and ``xb_valid`` is low while
 ``xb_link_up`` is low. Requests are not sticky, so the crossbar may see a
 different VC offered in the cycle after a refusal. A port never interleaves
-two packets on one output VC.
+two packets on one output VC. When a MAC cuts a packet by sending a new head
+on the same VC, the crossbar sees what the port stored of the cut packet
+without a tail, followed by the next head of that input VC (Interface, Link
+protocol). Owed credits return to the MAC round robin, each within eight
+cycles.
 
 Scan
 ----
@@ -176,11 +202,11 @@ Scan
 The block has eight scan chains, from ``scan_in[7:0]`` on the west edge to
 ``scan_out[7:0]`` on the east edge. Chain ``i`` passes chain ``i`` of each
 partition from ``u_port0`` to ``u_port7`` and then the top's own segment
-``i``. Each chain holds about 2,900 flops (estimate), so one load takes about
-29 us at the shift clock of 100 MHz. The scan ports have 4 ns input and
-output budgets in shift mode. ``scan_en`` is a static net and must be held
-low in functional mode. The SRAM macros are not in the chains and have no
-built-in self test.
+``i``. Each chain holds 3,536 to 3,545 flops as stitched in the top's shift
+check, so one load takes about 35 us at the shift clock of 100 MHz. The scan
+ports have 4 ns input and output budgets in shift mode. ``scan_en`` is a
+static net and must be held low in functional mode. The SRAM macros are not
+in the chains and have no built-in self test.
 
 Power
 -----
@@ -204,5 +230,5 @@ partition and 2.5% at the top.
      - 83.2
 
 The power of the standard cells will come from the activity of the
-testbench's sustained workload on the routed design, which has not been run
-yet.
+testbench's sustained workload on the routed design. Neither that analysis
+nor the IR analysis has been run yet.

@@ -56,9 +56,10 @@ Read path
 ---------
 
 A flit is read from one bank pair a cycle. The read address and the bank
-select are registered together. In the next cycle the macro pair drives its
-data through a 4:1 mux of 128 bits into the output register, which offers the
-flit to the crossbar.
+select are registered together at the macros in cycle 6. In cycle 7 the
+macro pair drives its data through a 4:1 mux of 128 bits into the output
+register, which offers the flit to the crossbar, or into one of the three
+skid entries behind it.
 
 .. list-table:: Read path budget at SS
    :header-rows: 1
@@ -78,6 +79,10 @@ flit to the crossbar.
    * - Total with clock skew (estimate)
      - about 400 of 909
 
+At SS the bank mux paths of port run 8 have a slack of +120.7 ps after
+placement and of +20.8 ps after the clock tree. These are estimates, because
+the macro has a typical view only and the partition has not been routed.
+
 Latency
 -------
 
@@ -86,13 +91,18 @@ pipeline stage. A head flit on the ``rx_`` pins in cycle 0 is written to its
 slot in cycle 5, its read address is registered in cycle 6, the macro data
 pass the bank mux into the output register in cycle 7, and ``xb_valid`` rises
 in cycle 8. The head latency stays at 8 cycles, the bound for a head that
-meets no contention.
+meets no contention, and the testbench's latency run measures 8 cycles on
+the RTL.
 
 Status
 ------
 
-The capacity of 128 flits per phase per port and the head latency are shown
-by the testbench, and the absence of the withdrawn shape by a check of every
-netlist and macro list. None of these has been run yet. The read path figures
-other than the macro's 218 ps are estimates until placed timing, and the
-macro's own figure comes from a typical-only model.
+The testbench's capacity run fills every VC through its credits with
+``xb_ready`` low and measures 128 flits per phase at every port. The run
+still fails, on a check that the port does not idle while it may offer a
+flit (F3 in Design review), which is not a capacity check. The latency run
+measures a head latency of 8 cycles and passes. The withdrawn-shape check
+(``make withdrawn``) reads the installed kit, the flow configurations and
+design descriptions of both levels, the partition's synthesized netlist and
+the top's netlist, and passes. The read path timing rests on the macro's
+typical-only model, so every figure of it is an estimate.

@@ -15,8 +15,11 @@ Ports, flit and table formats, the routing rule, the cost formula, the link
 and crossbar protocols, reset behaviour and the register map are defined in
 Interface, and are not repeated here. This specification gives the structure
 that implements them, the floorplan, clocking and power, and the budgets that
-the implementation is checked against. Figures marked as estimates were set
-before the first synthesis and placement, which will replace them.
+the implementation is checked against. Sizes, outlines and timing are given
+with the synthesis or placement run that measured them, as recorded in Runs.
+Every timing figure is an estimate, because the SRAM macros have a typical
+view only and the top has so far been placed on an estimate abstract of the
+partition. Figures marked as estimates have no run behind them yet.
 
 Function
 --------
@@ -29,7 +32,7 @@ through a randomly drawn intermediate switch, by comparing the hop-weighted
 occupancy of the first hop of each path. Every flit is then stored in the
 buffer of its link VC, and the output stage offers it to the crossbar with its
 output port and output VC. A credit returns to the MAC for every flit that
-leaves the buffer or is dropped.
+leaves the buffer or is dropped on a VC in use.
 
 The top counts, for each of the 64 switch outputs and both phases, the flits
 sent on that output by any of the switch's 64 inputs and not yet returned. It
@@ -38,27 +41,63 @@ configures the block over AHB-Lite: own coordinates, dimension sizes, port
 bases, weights and bias for all ports, an LFSR seed per port, and the route
 table, which is written to all eight ports at once.
 
-.. list-table:: Sizes (planning estimates, to be corrected by the first synthesis)
+Size
+----
+
+The requirements planned 21,000 instances a partition, 18,000 in the top and
+186,000 for the block. Synthesis and placement give the counts below, for
+``VCS_PER_PHASE`` of 4. They are standard cells. Macros are not counted, and
+neither are the tap cells that placement adds (about 2,400 a partition, and
+9,710 in the top in top P7).
+
+.. list-table:: Instances, planned and measured
    :header-rows: 1
 
-   * - Level
-     - Instances
-     - Macros
-   * - ``ipg_port``
+   * - Level and stage
+     - Plan
+     - Measured
+     - Run
+   * - ``ipg_port``, synthesis
      - 21,000
-     - 8 ``fakeregfile_64x64``, 1 ``fakeram7_256x34``
-   * - ``ipg_top``, own logic
+     - about 20,000 cells, 3,246 flops
+     - port runs 6 to 8
+   * - ``ipg_port``, synthesis of the current RTL
+     -
+     - 21,012 cells, 3,256 flops
+     - CI placement (``make ci-place``)
+   * - ``ipg_port``, placement
+     -
+     - 22,250
+     - port run 8
+   * - ``ipg_port``, clock tree and repair
+     -
+     - 26,287
+     - port run 8
+   * - ``ipg_top``, own logic, synthesis
      - 18,000
-     - none
+     - about 13,000 cells, 2,370 flops, 145 clock gates
+     - top synthesis for CI
+   * - ``ipg_top``, own logic, placement
+     -
+     - 21,453, of which 9,379 buffers and 5,684 channel repeaters
+     - top P7 (estimate abstract)
    * - Whole block, placed
-     - 186,000 (8 x 21,000 + 18,000)
-     - 64 + 8 = 72
+     - 186,000
+     - about 232,000 (8 x 26,300 + 21,500), derived
+     - port run 8, top P7
 
-The parameter ``VCS_PER_PHASE`` (2 or 4) moves the partition size most. It is
-set after the first synthesis to the value that comes nearer to 21,000
-instances. Throughput does not depend on it. If the partition is still far
-from 21,000, the planned size is corrected and the design is neither padded
-nor cut.
+A partition holds 8 ``fakeregfile_64x64`` and 1 ``fakeram7_256x34``, and the
+block 64 + 8 = 72.
+
+``VCS_PER_PHASE`` (2 or 4) moves the partition size most. The sizing
+syntheses gave 16,370 cells with 2 and 18,208 with 4 (Sizing of
+VCS_PER_PHASE), so 4 is kept as the value nearer 21,000. Throughput does not
+depend on it. After synthesis the partition is now close to 21,000, but
+timing repair, the clock tree and the hold buffers (1,414 in port run 8) take
+it to about 26,300 placed cells. The planned size is corrected to that
+figure, and the block to about 232,000 placed cells before the top's clock
+tree, which is not settled yet.
+The design is neither padded nor cut to reach a size.
 
 Port pipeline
 -------------
@@ -102,18 +141,19 @@ VC empty and the output stage idle.
        line. The head is written to its slot with its route fields. VC
        arbitration sees the new flit.
    * - 6
-     - ``ipg_out``
-     - Read address and bank select in their registers.
+     - ``ipg_vcbuf``
+     - Read address and bank select in their registers at the macros.
    * - 7
      - ``ipg_vcbuf``, ``ipg_out``
-     - Macro read data, bank mux, output register loaded at the end of the
-       cycle.
+     - Macro read data, bank mux, output register (or a skid entry) loaded
+       at the end of the cycle.
    * - 8
      - ``ipg_out``
      - ``xb_valid`` with the head.
 
 The head latency is therefore 8 cycles, which is exactly the bound of the
-requirements, so no stage can be added to this path. Every flit, head or not,
+requirements, so no stage can be added to this path. The testbench's latency
+run measures 8 cycles on the RTL. Every flit, head or not,
 passes the same delay line and is written in its cycle 5, so the flits of a
 VC are stored in arrival order and each head is written together with its
 route (design review DR-1). A VC can therefore hold as many queued packets as
@@ -134,8 +174,9 @@ Routing. The order matters because the steps overlap.
 1. A head in phase 0 that has reached its intermediate switch changes to
    phase 1.
 2. A head that is not in phase 0 and has reached its destination, or whose
-   table entry is invalid, is ejected on its terminal port. A head in phase 0 is never ejected, so a Valiant packet
-   that passes its destination on the way to its intermediate goes on.
+   table entry is invalid, is ejected on its terminal port. A head in
+   phase 0 is never ejected, so a Valiant packet that passes its destination
+   on the way to its intermediate goes on.
 3. Any other head is routed by its state: minimally toward the destination in
    phase 1, minimally toward the intermediate in phase 0, or, for a new head,
    by the decision below.
@@ -151,8 +192,11 @@ y, z, in which the coordinates differ. Toward the destination the port comes
 from the table word. Toward an intermediate it is computed from the
 dimension's port base.
 
-For a new head the intermediate is drawn from the port's LFSR, which advances
-16 steps for every new head at the table read in cycle 1. A drawn intermediate
+For a new head the intermediate is drawn from the port's 32-bit LFSR, which
+advances 16 steps for every head in state 0 at the table read in cycle 1, and
+the draw is taken from the state after those steps (Interface, section
+Intermediate draw). The LFSR keeps the states one and two advances ahead in
+registers, so the draw for a head comes from a register. A drawn intermediate
 can equal this switch in every dimension. The Valiant path then has no first
 port, so the head is forced to the minimal route in phase 1 and no comparison
 is made (second review R2-3). The forced decision enters the decision loop
@@ -180,11 +224,11 @@ cycle 3.
 The claim corrects the level for heads that this port has routed but whose
 flits the broadcast cannot show yet. It is the sum of ``length + 1`` over the
 heads that were on the ``rx_`` pins 1 to 16 cycles earlier and were routed to
-the candidate's output and phase. Every head makes a claim, including heads
-that are ejected, routed by their state, or dropped later. The heads 2 to 16
-cycles older are held in a claim window, which stage 3 sums for both
-candidates. The head one cycle older is being decided in the same cycle, so
-its claim enters as a correction.
+the candidate's output and phase. Every head received while the link is up
+makes a claim, including heads that are ejected, routed by their state, or
+not stored. The heads 2 to 16 cycles older are held in a claim window, which
+stage 3 sums for both candidates. The head one cycle older is being decided
+in the same cycle, so its claim enters as a correction.
 
 Decision loop
 ~~~~~~~~~~~~~
@@ -247,16 +291,18 @@ third VC of a phase would fit in neither 64-slot bank (DR-11).
 The architecture was first sized on the two-clock 1R1W ``fakeregfile_128x64``,
 two per phase, one for each flit half. The memory release used for tape-out
 withdraws that shape for yield, and it appears in no netlist or macro list of
-either level. The rebank replaces each 128-word macro by two 64-word banks,
-which keeps the capacity at 128 flits per phase and doubles the flit macros
-from four to eight a port. The read path gains a 4:1 bank mux in place of the
-phase select, and the mux shares the read cycle with the macro, so the head
-latency stays at 8 cycles.
+either level (``make withdrawn``). The rebank replaces each 128-word macro by
+two 64-word banks, which keeps the capacity at 128 flits per phase and
+doubles the flit macros from four to eight a port. The read path gains a
+4:1 bank mux in place of the phase select, and the mux shares the read cycle
+with the macro, so the head latency stays at 8 cycles.
 
-A flit is read from one bank pair a cycle. The read address and the bank
-select are registered together in cycle 6. In cycle 7 the selected pair's
-data pass the 4:1 mux of 128 bits into the output register. The other banks
-have their read enable low and hold their outputs.
+A flit is read from one bank pair a cycle. The output stage sees a flit in
+the cycle of its write (cycle 5) and presents its read address, which is
+registered at the macros together with the bank select in cycle 6. In cycle
+7 the selected pair's data pass the 4:1 mux of 128 bits into the output
+register or a skid entry. The other banks have their read enable low and hold
+their outputs.
 
 Drops and credits
 ~~~~~~~~~~~~~~~~~
@@ -264,17 +310,28 @@ Drops and credits
 Drops are decided at the write in cycle 5. A flit is dropped, and counted in
 ``DROPS``, when it is a body or tail flit on a VC with no open packet, when
 its VC has no free slot, or when it uses an unused index with two VCs a
-phase. After reset no VC has an open packet, so the body flits of a packet
-cut by a reset are dropped and cannot block the VC (DR-8). A MAC that keeps
-to its credits never finds a VC full, so a drop for lack of a slot only
-follows a MAC error.
+phase. A head opens its VC's packet only when it is stored, and a tail closes
+the packet whether it is stored or dropped, so the body and tail flits behind
+a dropped head are dropped too. After reset no VC has an open packet, so the
+body flits of a packet cut by a reset are dropped and cannot block the VC
+(DR-8). A MAC that keeps to its credits never finds a VC full, so a drop for
+lack of a slot only follows a MAC error.
+
+A MAC can also cut a packet by sending a head on a VC whose packet is still
+open. That head ends the open packet without a tail and starts its own. The
+protocol models found that an open packet with no tail would otherwise hold
+its output VC for good (M-1).
 
 When the link comes up the port owes ``FLITS_PER_VC`` credits on every VC.
 After that one credit falls due for every flit that the crossbar takes and
-for every flit that is dropped (R2-5). Credits are returned at most one per
-cycle from a register. Credits that fall due together are kept in per-VC
-counts and returned in later cycles, so none is lost. A slot is freed, and
-its credit falls due, only when the crossbar takes the flit.
+for every flit that is dropped (R2-5), except a flit on an unused index,
+which was sent without a credit. Credits are returned at most one per cycle
+from a register. Credits that fall due together are kept in per-VC counts
+and returned in later cycles, so none is lost. The return is round robin
+over the VCs that owe a credit, so an owed credit is returned within eight
+cycles. With a fixed priority, a VC streaming one flit a cycle would hold
+back another VC's credit for good (M-2). A slot is freed, and its credit
+falls due, only when the crossbar takes the flit.
 
 Crossbar requests
 -----------------
@@ -291,16 +348,20 @@ it. That joins the channel dependencies of the two phases and can deadlock
 Valiant routing.
 
 VC arbitration is round robin over the VCs that hold a flit that may be
-offered. Because a read takes two cycles from the read address register to
+offered. Whether a head may be offered is judged on the no-interleave locks
+as they will stand in the cycle of the offer, from the flits already in
+flight. Because a read takes two cycles from the read address register to
 the output register, the port reads ahead of the grant: it issues reads on
-the assumption that each offered flit will be taken, and up to two flits are
-in flight behind the one offered.
+the assumption that each offered flit will be taken. Behind the output
+register are three skid entries. A read is issued only while at most three
+flits are held in the output register, the skid entries and the two read
+stages together, so the skid entries never overflow.
 
 ``xb_ready`` is used in the cycle in which it arrives and is never registered
 (DR-2). A register on it would leave the output stage unable to tell whether
 its flit was taken. It would then lose or repeat flits, or run at one flit
 every two cycles (70 Gb/s). ``xb_ready`` drives only the last select of the
-output register, the read pointers and the skid storage, with both outcomes
+output register, the read pointers and the skid entries, with both outcomes
 prepared earlier in the cycle.
 
 On a refusal the port does one of two things.
@@ -311,20 +372,28 @@ On a refusal the port does one of two things.
   again later.
 - If no other VC may offer, the refused flit stays in the output register and
   is offered again in the next cycle. The flits already read behind it go to
-  the skid storage and follow it without a gap (R2-4).
+  the skid entries and follow it without a gap (R2-4). Reads go on during the
+  hold, so flits written meanwhile follow without a gap too.
 
 Before R2-4 every refused flit cost two idle cycles for the re-read, so a
 single VC facing a crossbar that refused every other offer fell to one flit
-in four cycles, 35 Gb/s. With the skid storage a refusal costs only the
-refused cycle.
+in four cycles, 35 Gb/s. With the skid entries a refusal costs only the
+refused cycle. A refusal that moves the offer to another VC costs up to two
+cycles, because the refused VC's flits are read again. One flit a cycle is
+therefore required from the third cycle after such a refusal (M-3).
 
 Two packets must not interleave on one output VC (R2-1). Input VCs
 ``{0, i}`` and ``{1, i}`` both map to output VC index ``i``, so two of them
 can be routed to the same ``xb_port`` and ``xb_vc``. From the cycle in which
-a head is taken to the cycle in which its tail is taken, the port offers no
-head of another input VC with the same ``xb_port`` and ``xb_vc``. A per-VC
-route register holds the route of the packet being sent, loaded as its head
-leaves, and gives ``xb_port`` and ``xb_vc`` of its body and tail flits.
+a head is taken until its tail is taken, or until its input VC offers its
+next head, the port offers no head of another input VC with the same
+``xb_port`` and ``xb_vc``. The lock ends at the offer of the next head, not
+at its take. When it ended at the take, a cut packet whose next head was
+refused by a blocked phase-0 output kept a phase-1 output VC locked, which is
+the dependency between phases that DR-9 excludes (M-1). A per-VC route
+register holds the route of the packet being sent, loaded as its head leaves,
+and gives ``xb_port`` and ``xb_vc`` of its body and tail flits. A tail still
+in flight takes its route from its head when the head is in flight too.
 
 Occupancy tracker
 -----------------
@@ -346,11 +415,13 @@ The level path is four registers long: the ``cr_`` input register, the
 counter, the broadcast register and each port's ``occ_level`` input register.
 The tracker and broadcast registers are behind clock gates that open on any
 event or on reset. The broadcast leaves a register in the top region and
-reaches the east edge of every partition. To ``u_port0`` this is up to about
-650 um of repeated wire. If that path misses at the far partitions, a
-register stage in the channel between ``u_port3`` and ``u_port4`` serves the
-west half, and Interface must then give those four ports one cycle of extra
-age.
+reaches the east edge of every partition. To ``u_port0`` this is about
+650 um of wire with one repeater in each channel. In top P7 it arrives about
+701 ps after the clock, 48.5 ps inside its 750 ps budget (estimate, with the
+platform's average wire RC). Should routed timing miss at the far
+partitions, a register stage in the channel between ``u_port3`` and
+``u_port4`` would serve the west half, and Interface would then have to give
+those four ports one cycle of extra age.
 
 Configuration
 -------------
@@ -487,13 +558,29 @@ Clocks and test
 There is one clock, ``clk``. The macros' read and write clocks and the AHB
 interface run on it. The functional mode runs at 909 ps and the scan shift
 mode at 10 ns (100 MHz). The clock enters the top at the north edge between
-``u_port3`` and ``u_port4``, and the top's tree reaches each partition's
-``clk`` pin on its east edge and the top region.
+``u_port3`` and ``u_port4``. It reaches each partition's ``clk`` pin, near
+mid-height of the partition's east edge, and the top region.
+
+The top's clock is planned as a trunk of BUFx12 buffers, one in each
+channel at the height of the partitions' clock pins, with a BUFx4 tap
+beside each partition's pin and a tap at the west edge of the top region
+for the top's own tree. The taps are delayed until every partition's
+registers (its pin plus its own insertion delay, from its timing view) and
+the top's registers see the clock within about 12 ps at SS. The stock tree
+builder cannot do this. In top T1 it left 141 ps between the clock pins of
+``u_port0`` and ``u_port1`` and missed by 100.7 ps in setup and 119.5 ps in
+hold (Top clock tree). The trunk has not been through a recorded run yet.
+
+Inside a partition the macros' clock pins hang on the leaf buffers of the
+register tree, so the macros are clocked with the registers around them. In
+port run 5 the registers' mean clock arrival was 289 ps at SS and 162 ps at
+FF (Partition clock tree).
 
 Clock gates are the wrapper ``ipg_clock_gate`` around ``ICGx1_ASAP7_75t_R``,
 with the test enable on ``scan_en``. They sit on the wide registers: the
-receive register and delay line, the output register, the tracker counters
-and the broadcast register.
+receive register and delay line, the output register and skid entries, the
+tracker counters and the broadcast register. A partition has 13 and the top
+145 (synthesis).
 
 Every flop is a scan flop (``SDFH``) with a synchronous reset only, so the
 design is fully scanned. A partition has eight chains, from ``scan_in[i]`` on
@@ -505,17 +592,23 @@ buffered static net, never registered, and low in functional mode (DR-10).
 A register on it would shift with the chains. The macros are not in the
 chains and have no built-in self test.
 
-.. list-table:: Scan chains (estimates)
+.. list-table:: Scan chains, as stitched for the top's shift check
    :header-rows: 1
 
    * - Item
      - Value
    * - Flops per partition
-     - about 2,600, so about 325 per chain
+     - 3,246, so 405 or 406 per chain
    * - Flops in the top's own logic
-     - about 2,400, so about 300 per segment
+     - 2,370, so 296 or 297 per segment
    * - Top chain
-     - about 2,900 flops, one load in about 29 us at 100 MHz
+     - 3,536 to 3,545 flops, one load in about 35 us at 100 MHz
+   * - Whole block
+     - 28,338 scan flops
+
+The shift checks (``make scan-shift`` and ``make scan-shift-top``) shift every
+chain in simulation and pass on the partition's database and on the top's
+placement with the partition's clock tree database (3,801 shift cycles).
 
 Floorplan
 ---------
@@ -529,8 +622,9 @@ flit macros form two columns of four on the west side, facing each other
 across a datapath channel. The west column is mirrored (MY) and the east
 column is in R0, so that the macros' pins, all on one edge, face the channel.
 Each row holds one bank, with bits 63:0 in the west column and bits 127:64 in
-the east. The bank mux, the output register and the skid storage sit in rows
-along the south edge, above the ``xb_`` pins.
+the east, and bank 0 at the north next to the receive stage. The bank mux,
+the output register and the skid entries sit in rows along the south edge,
+above the ``xb_`` pins.
 
 Route compute, the broadcast input register and the configuration logic sit
 on the east side, next to the ``occ_`` and ``cfg_`` pins. The table macro is
@@ -538,7 +632,15 @@ placed there in R0 with its pins facing west toward the route logic. A strip
 of about 12 um between it and the east edge holds the ``occ_level`` and
 ``cfg_`` input registers, which must sit at the pins.
 
-.. list-table:: Partition outline
+The height of a partition is set by the flit macro column and its width by
+the cell area at 56% utilization. The width is derived in every run from the
+synthesized netlist by ``flow/ipg_port/outline.tcl``, which prints the
+derivation in the floorplan log, so the outline follows the RTL until it is
+frozen. Utilization counts standard cells, scan flops at the size of their
+``SDFH`` cells, taps and macros over the core area. The die width is rounded
+up to a multiple of 0.432 um, where the sites and the M3 and M5 tracks meet.
+
+.. list-table:: Partition outline, current RTL
    :header-rows: 1
 
    * - Item
@@ -547,41 +649,48 @@ of about 12 um between it and the east edge holds the ``occ_level`` and
    * - Flit macro
      - 8.36 x 28.0 um
      - LEF
-   * - Macro column, four macros at 28.08 um pitch
-     - 112.2 um
+   * - Bank pitch, gap between banks
+     - 30.24 um, 2.24 um
+     - port run 8
+   * - Macro column (3 x 30.24 + 28 um)
+     - 118.72 um
      - derived
    * - Rows north and south of the column
-     - about 10.6 um each
-     - estimate
-   * - Core height
-     - 133.4 um
+     - 14.66 um in all, 6.56 um north and 8.10 um south
+     - port run 8
+   * - Core height, 494 rows
+     - 133.38 um
      - derived
    * - Datapath channel
      - 18 um
-     - estimate, set by global route
-   * - Macro block width (8.36 + 18 + 8.36)
-     - 34.7 um
-     - derived
-   * - Standard cell area (21,000 x 0.155 um2)
-     - about 3,260 um2
-     - estimate
-   * - Macro area (8 x 234.1 + 375.1 um2)
-     - 2,248 um2
+     - global route of port run 8
+   * - Cells, scan flops, taps
+     - 2,705.9, 237.4 and 70.0 um2
+     - CI placement
+   * - Macros (8 x 234.1 + 375.1 um2)
+     - 2,247.7 um2
      - LEF
-   * - Core area at 56% utilization
-     - about 9,830 um2
+   * - Core area at 56% utilization (5,261.0 um2 / 0.56)
+     - 9,394.6 um2
      - derived
-   * - Core width (9,830 / 133.4)
-     - 73.7 um
+   * - Core width (9,394.6 um2 / 133.38 um)
+     - 70.43 um
      - derived
-   * - Partition outline with 0.54 um margins
-     - about 74.5 x 134.5 um
-     - estimate
+   * - Partition outline, core inset 0.54 um
+     - 71.712 x 134.46 um
+     - CI placement
 
-Utilization counts macros and standard cells over the core area. The average
-cell of 0.155 um2 is an estimate for logic dominated by flops and wide muxes.
-The first synthesis gives the real area, and the outline is then redrawn at
-56%.
+The outline was 58.806 um wide from the first synthesis and 69.984 um in port
+runs 6 to 8 (Partition outline). Placement keeps utilization near 56% (58.1%
+in port run 8), and the clock tree and repair raise it to about 62%.
+
+The banks stand 2.24 um apart. Only M5, which runs north to south, crosses a
+macro, so with abutting banks the nets between the datapath channel and the
+route logic east of the columns had no way across. The first global route
+(port run 7) overflowed in 383 gcells over the east column. The gaps give
+each column three east-west corridors, and the row halo of 1.08 um above and
+below each macro leaves no rows in them. The pitch of 30.24 um is a multiple
+of 2.16 um, so the macros' M4 pins stay on tracks (Macro column corridors).
 
 The channel width follows from its wire count. Over the macros only M5 is free
 for signals, because the macros block M1 to M4. Across the boundary above the
@@ -590,8 +699,8 @@ the three northern banks toward the bank mux (384), and the read and write
 addresses and enables (about 20), about 530 wires in all. The channel's
 vertical tracks on M3 and M5 (36 and 48 nm pitch) number about 875 in 18 um,
 so the wires take about 60% of them, leaving room for the straps and for the
-hold buffers of the macro inputs (50 ps hold in the macro model). The width
-is confirmed by a global route with no overflow (DR-13).
+hold buffers of the macro inputs (50 ps hold in the macro model). The global
+route of port run 8 has no overflow, with M3 at 59.3% usage (DR-13).
 
 .. list-table:: Partition pins
    :header-rows: 1
@@ -619,33 +728,52 @@ is confirmed by a global route with no overflow (DR-13).
 
 The 604 east pins need one M4 track in about five along the 133 um edge. The
 ``scan_in`` pins sit north and south of the macro column, which lines the
-west edge.
+west edge. Every pin is FIXED, so the flow's pin placement step leaves it
+where the floorplan put it.
 
 Top
 ~~~
 
 The die is a long rectangle with the eight partitions in one row from west to
-east, all in R0, with channels of 10 um between them. The top's own logic
-sits in a region east of ``u_port7``, beside the ``cr_`` and ``ahb_`` pins.
-The partitions reach the north and south die edges with a margin of about
-2 um, and the top's ``rx_`` and ``xb_`` pins stand over the matching
-partition pins, so those interfaces cross the top in a few micrometres. The
-``clk`` pin is on the north edge in the channel between ``u_port3`` and
-``u_port4``, and ``scan_in`` is on the west edge.
+east, all in R0, with channels of 10 um between them at most. The top's own
+logic sits in a region east of ``u_port7``, beside the ``cr_`` and ``ahb_``
+pins, where a placement region holds it. The partitions reach the north and
+south die edges with a margin of 2.16 um, and the top's ``rx_`` and ``xb_``
+pins stand over the matching partition pins, so those interfaces cross the
+top in a few micrometres. The ``clk`` pin is on the north edge in the channel
+between ``u_port3`` and ``u_port4``, and ``scan_in`` is on the west edge.
+Every top pin is FIRM.
 
-.. list-table:: Top outline (estimates)
+The top's outline is derived from the partition's LEF. The partition pitch
+is the partition width plus at most 10 um, rounded down to 0.432 um.
+
+.. list-table:: Top outline, top P7 (estimate abstract)
    :header-rows: 1
 
    * - Item
+     - Rule
      - Value
-   * - Partitions, 8 x 74.5 um
-     - 596 um
-   * - Channels, 7 x 10 um, and 10 um to the top region
-     - 80 um
-   * - Top region (18,000 x 0.155 um2 at 56% over 133 um)
-     - about 37 um
-   * - Die, with 2 um margins
-     - about 717 x 138.5 um
+   * - Partition
+     - from its LEF
+     - 66.312 x 134.46 um
+   * - Partition pitch
+     - width plus at most 10 um
+     - 76.032 um
+   * - Channels
+     - pitch less width
+     - 9.72 um
+   * - Top region
+     - east of ``u_port7`` and one more channel
+     - 43.2 um wide
+   * - Die
+     - 2.16 + 8 x pitch + 43.2 by 134.46 + 2 x 2.16 um
+     - 653.616 x 138.78 um
+
+The die follows the partition. With the partition of port runs 6 to 8
+(69.984 um) the top was placed at 684.72 x 138.78 um with 9.936 um channels,
+and the current partition (71.712 um) gives 698.544 x 138.78 um by the same
+rule (derived, not yet placed). In top P7 the top region holds 14,515 cells
+in 1,994.4 um2, 34.0% of its rows.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -666,13 +794,13 @@ partition pins, so those interfaces cross the top in a few micrometres. The
      - ``scan_in``
      - 8
 
-The broadcast and the ``cfg_`` buses leave registers in the top region and run
-west over the partitions on M6 and M7. Each drops in the channel east of its
-partition to the partition's east-edge pins on M4, with repeaters in the
-channels. The 512 broadcast wires and the configuration buses use less than
-half of the roughly 2,090 M6 tracks over a partition's height. A channel holds
-the drop buffers of its partition and the repeaters of the wires passing
-through, about 1,100 cells in 1,340 um2 (estimate).
+The broadcast, the ``cfg_`` buses and the partitions' reset leave registers in
+the top region and run west over the partitions on M6 and M7. Each net gets
+one BUFx4 repeater in every channel it crosses, beside the partition pin
+there, and drops to the partition's east-edge pins on M4. The 512 broadcast
+wires and the configuration buses use less than half of the roughly 2,090 M6
+tracks over a partition's height (estimate). Top P7 placed 5,684 repeaters
+on 847 nets, and the channels hold 838.4 um2 of cells, 8.6% of their rows.
 
 Layers and power
 ----------------
@@ -685,10 +813,12 @@ Layers and power
      - Power
    * - ``ipg_port``
      - M1 to M5
-     - M1 and M2 rails, M5 straps, which are the supply pins
+     - M1 and M2 rails, M5 straps 0.12 um wide at 5.4 um, which are the
+       supply pins
    * - ``ipg_top``
      - M1 to M7
-     - M8 and M9 straps, joined to the partitions' M5 straps by via stacks
+     - M8 and M9 straps 1.6 um wide at 10.8 um, joined to the partitions'
+       M5 straps by via stacks
 
 The chip feeds each rail from bumps on a 50 um grid. The IR analysis models
 each bump as source points on the M9 straps under its pad, not as one point.
@@ -699,10 +829,11 @@ of all eight partitions and its own logic from the bumps, while a partition's
 grid carries only its own current over a few micrometres to the via stacks.
 
 Macro power is 1.2 mW per ``fakeregfile_64x64`` and 0.8 mW per
-``fakeram7_256x34``. A partition's macros draw 10.4 mW, about 1.0 W/mm2 over
-its 0.010 mm2, and the block's 72 macros draw 83.2 mW. The logic's power comes
-from the activity of the testbench's sustained workload, which has not been
-run yet.
+``fakeram7_256x34``. A partition's macros draw 10.4 mW, about 1.1 W/mm2 over
+its 0.0096 mm2, and the block's 72 macros draw 83.2 mW. The logic's power will
+come from the activity of the testbench's sustained workload on the routed
+design. No power or IR analysis has been run yet. The power grids of the
+placed partition (CI placement) and of top P6 are connected on both rails.
 
 Timing budgets
 --------------
@@ -710,8 +841,9 @@ Timing budgets
 Setup is checked at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF. Clock
 uncertainty is 27 ps for setup and 8 ps for hold, so 882 ps of the 909 ps
 cycle are usable. The SRAM macros have a typical view only, and their delays
-are derated by 10% instead of 5%. Every figure in this section except the
-port budgets and the macro's 218 ps is an estimate until placed timing.
+are derated by 10% instead of 5%. The placed figures in this section come
+from port run 8 and top P7 and are estimates, for that reason and because
+neither level has been routed.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -719,14 +851,15 @@ Port budgets
 The top's budgets are those of the requirements. Every partition input is
 registered at the partition edge and every partition output leaves a register
 with no logic after it, except ``scan_en`` (static) and ``xb_ready`` (below).
-The partition's budget for an interface that crosses the top to a die pin is
-the top's budget plus 40 ps for the top's port buffer and the offset between
-the clock arrivals of the two levels. The ``occ_``, ``cfg_`` and ``rst_n``
-connections run between a top register and a partition register across up
-to about 650 um of repeated wire. The top's part of that path, about 645 ps
-at SS with OCV to ``u_port0``, is given 750 ps of the 882 ps.
+Every delay counts from the mean clock arrival at the registers of its own
+level. The partition's budget for an interface that crosses the top to a die
+pin is the top's budget plus 40 ps for the top's port buffer and the offset
+between the clock arrivals of the two levels. The ``occ_``, ``cfg_`` and
+``rst_n`` connections run between a top register and a partition register
+across up to about 650 um of repeated wire, which takes about 701 ps to
+``u_port0`` in top P7. The top is given 750 ps of the 882 ps on the way in.
 
-.. list-table:: Port budgets, ps
+.. list-table:: Partition port budgets, functional mode, ps
    :header-rows: 1
 
    * - Partition ports
@@ -757,68 +890,102 @@ at SS with OCV to ``u_port0``, is given 750 ps of the 882 ps.
    * - ``occ_level``, ``cfg_`` inputs, ``rst_n``
      - in
      - top register
-     - 750
+     - 750, earliest 60
      - 132
    * - ``cfg_rvalid``, ``cfg_rdata``, ``cfg_busy``
      - out
      - top register
-     - 750
-     - 132
+     - 700
+     - 182
+   * - ``scan_in``, ``scan_out``
+     - both
+     - 410
+     - 450
+     - 432
 
-The top's other budgets are ``cr_`` inputs 450 ps, ``ahb_`` inputs and
-outputs 410 ps and ``rst_n`` 410 ps, all registered in the top region at the
-east pins. The 132 ps left for the ``occ_`` and ``cfg_`` inputs is why their
+The ``occ_``, ``cfg_`` and ``rst_n`` inputs arrive no earlier than 60 ps
+after the clock, which is the top register's clock-to-output and its port
+buffer at FF, and which the top's flat timing must hold. With an earliest
+arrival of 0 ps, hold repair in port run 8 left ``cfg_valid`` 35.4 ps short
+at its edge register, because the window between the earliest and latest
+arrival was narrower than the spread of the clock tree with OCV. The ``cfg_``
+outputs get 700 ps instead of 750 ps, which leaves the partition 182 ps for
+the clock-to-output, the inverter behind the scan flop's QN output and the
+port buffer. The return path to the top is no longer than the broadcast. No
+run has been made with these two changes yet (xb_ready and the configuration
+edge).
+
+In shift mode the scan ports have 4,040 ps and ``scan_en`` 4,750 ps, the
+top's 4,000 ps plus the port allowance or the 750 ps of top wiring. The
+top's other budgets are ``cr_`` inputs 450 ps, ``ahb_`` inputs and outputs
+410 ps and ``rst_n`` 410 ps, all registered in the top region at the east
+pins. The 132 ps left for the ``occ_`` and ``cfg_`` inputs is why their
 input registers sit in the strip at the east edge.
+
+Placed timing
+~~~~~~~~~~~~~
+
+The worst setup slack of each path group of the partition, at SS, is given
+below (xb_ready and the configuration edge). Placement is timed with ideal
+clocks, and the clock tree column includes the tree and its repair.
+
+.. list-table:: Partition setup slack by path group, port run 8, ps
+   :header-rows: 1
+
+   * - Group
+     - Placement
+     - Clock tree
+   * - ``xb_ready`` to ``ipg_out``
+     - -82.0
+     - -188.4
+   * - Decision loop
+     - -2.3
+     - -24.7
+   * - Table read
+     - -1.7
+     - -68.2
+   * - Bank mux
+     - +120.7
+     - +20.8
+   * - ``cfg_rdata`` outputs (750 ps budget)
+     - -40.3
+     - -75.8
+   * - ``cfg_valid`` to its edge register
+     - +49.5
+     - +42.3
+   * - ``occ_level`` to its edge registers
+     - +73.3
+     - +3.7
+
+At the top, every path class of top P7 meets at SS with ideal clocks and the
+estimate abstract, the least margin being 1.3 ps on the ``xb_`` outputs and
+48.5 ps on the broadcast to ``u_port0`` (Top placement).
 
 Decision loop
 ~~~~~~~~~~~~~
 
-.. list-table:: Decision loop, SS (estimate)
-   :header-rows: 1
-
-   * - Step
-     - ps
-   * - Clock to output of the cost and correction registers
-     - 60
-   * - Select of the correction by the previous decision
-     - 40
-   * - 17-bit addition and compare (carry-save, then one compare)
-     - 280
-   * - Fan-out of the decision to the claim window and the next select
-     - 60
-   * - Setup
-     - 30
-   * - Uncertainty
-     - 27
-   * - Total, of 909
-     - about 500
-
-The loop must close in one cycle, so it gets no multicycle path. Its margin
-of about 400 ps is spent if logic that stage 3 can compute moves into it.
+The loop runs from the registered costs and corrections through the select
+of the correction, the addition and compare in carry-save form, to the
+decision register and the claim window. The plan estimated about 500 ps for
+it. In placement it takes the whole cycle (-2.3 ps in port run 8), and after
+the clock tree it misses by 24.7 ps. It must close in one cycle, so it gets
+no multicycle path. No fix has been run yet.
 
 xb_ready paths
 ~~~~~~~~~~~~~~
 
-``xb_ready`` arrives 500 ps into the cycle at the die pin, which leaves about
-380 ps after the uncertainty, or 342 ps within the partition's budget. It
-reaches the output register's last select, the read pointers and the skid
-storage, about 150 loads.
-
-.. list-table:: xb_ready to the output register, SS (estimate)
-   :header-rows: 1
-
-   * - Step
-     - ps
-   * - Left at the partition pin
-     - 342
-   * - Buffer tree to about 150 loads
-     - 80
-   * - Last 2:1 select
-     - 35
-   * - Setup
-     - 30
-   * - Margin
-     - about 200
+``xb_ready`` arrives 500 ps into the cycle at the die pin, which leaves
+342 ps within the partition's budget (909 - 27 - 540). The plan estimated
+about 200 ps of margin for a buffer tree and the last select of the output
+register. Port run 8 misses by 82.0 ps in placement and by 188.4 ps after
+the clock tree. The enables of the output stage's clock gates were computed
+from ``xb_ready`` in the cycle of use, through 29 cells, and a gate samples
+its enable against its own clock pin, which the tree reaches about 180 ps
+before the registers, with 52 to 66 ps of setup. The output stage is
+therefore being changed so that its clock gates are enabled from registered
+state only, and its next state is computed for both values of ``xb_ready``,
+which selects between them in front of the registers. That RTL has not been
+through a recorded run yet.
 
 Bank mux
 ~~~~~~~~
@@ -849,19 +1016,50 @@ Bank mux
      - estimate
 
 The mux select is registered beside the read address, so only the data pass
-the mux after the macro. The path leaves about 500 ps, which is why the mux
-can share the read cycle and the rebank adds no stage.
+the mux after the macro. In port run 8 the bank mux group has +120.7 ps in
+placement and +20.8 ps after the clock tree, so the mux shares the read cycle
+and the rebank adds no stage.
 
 Verification
 ------------
 
 The self-checking testbench is written from Interface and this specification
-against the project's reference model, by an engineer other than the RTL's
-author. Its sustained workload run measures the throughput and gives the
-activity for power. The specification's limits that the testbench reports are
-a port throughput of at least 140.8 Gb/s, a head latency of at most 8 cycles,
-and a capacity of exactly 128 flits per phase per port. The runs that cover
-each design review finding are listed in Design review. A scan shift
-simulation through every chain and a four-state simulation, in which no
-control output is unknown after reset, complete the checks of this
-specification. None of these has been run yet.
+against the project's reference model, independently of the RTL. It has
+eleven runs, which the design descriptions of both levels list with their
+seeds, and the runs that cover each design review finding are named in
+Design review. The
+testbench reports the specification's limits as below, on the RTL.
+
+.. list-table:: Limits measured by the testbench
+   :header-rows: 1
+
+   * - Limit
+     - Run
+     - Measured
+     - Result
+   * - Head latency at most 8 cycles
+     - ``latency``
+     - 8 cycles
+     - passes
+   * - Capacity exactly 128 flits per phase per port
+     - ``capacity``
+     - 128 flits
+     - fails (F3)
+   * - Port throughput at least 140.8 Gb/s
+     - ``workload``
+     - 136.78 Gb/s on the slowest port
+     - fails (F2)
+
+Eight of the eleven runs fail, and all only on the checks that a port never
+idles while a VC holds a flit that may be offered. Under F2, round robin
+picks a VC whose head waits on another VC's packet to the same output VC.
+Under F3, such a head is offered 5 cycles after that packet's tail is taken.
+Under F4, a VC refused earlier is read again with up to three idle cycles
+once it is the only VC with flits. These misses, listed in Design review,
+stand in the sign-off's pending list. The capacity run's count of 128 flits
+is met, and the run fails on an F3 check only.
+
+The four-state simulation (``make xreset``), in which no control output is
+unknown after reset, passes on the RTL. The scan shift checks pass as given
+under Clocks and test. The Murphi models of the link and the port pipeline
+pass (Models).
