@@ -315,12 +315,14 @@ Runs of ``sh model/murphi/run.sh`` on this machine with two threads:
      - no error
    * - ``port_pipeline.m``, ``ABANDON`` true
      - 242 bits
-     - 5,626,224
-     - 71 s
-     - phase-1 traffic drains (finding 1)
+     - 11,233,036
+     - 166 s
+     - no error
 
-The last run fails, and so does the script. With output B always ready the
-same model passes with ``ABANDON`` true (5,760,300 states, 93 s).
+The table is from one run of ``model/murphi/run.sh`` on two threads, with the
+lock ending when the input VC offers its next head (finding 1). Before that
+rule, the last run failed on "phase-1 traffic drains" (5,626,224 states,
+71 s).
 
 Every check was seen to fail on a changed copy of a model. The copies with
 cut packets were run with output B always ready, so that finding 1 does not
@@ -429,8 +431,8 @@ Findings
    cycle 9 and refused, and the VC 1 flit is never offered. A phase-1 output
    VC then waits for a phase-0 output, which is the dependency that DR-9
    excludes, although only after a MAC has cut a packet. The same model
-   passes (11,233,036 states, 163 s) when the lock ends as the next head of
-   its VC is offered instead of taken. This is open in Interface.
+   passes (11,233,036 states) when the lock ends as the next head of its VC
+   is offered instead of taken, and Interface now states that rule.
 2. A refusal that moves to another VC costs two cycles. With single-flit
    heads on VC 0 in cycle 0 and VC 1 in cycle 1, both to A in phase 1, and
    ``xb_ready`` low only in cycle 8, the port offers VC 0 in cycle 8, VC 1 in
