@@ -12,7 +12,8 @@ module ipg_out
   input  logic                     scan_en,
 
   input  logic [VCS*(PTR_W+1)-1:0] write_ptr,
-  input  logic [VCS*(PTR_W+1)-1:0] free_ptr,
+  input  logic [VCS-1:0]           write_vc,
+  output logic [VCS*(PTR_W+1)-1:0] free_ptr,
   output logic                     rd_en,
   output logic [VC_W-1:0]          rd_vc,
   output logic [PTR_W-1:0]         rd_ptr,
@@ -33,6 +34,13 @@ module ipg_out
   localparam int SKIDS = 3;
   localparam int LAND = SKIDS;
   localparam int CANDS = SKIDS + 1;
+  localparam int SLOT_W = 2;
+
+  // outcomes of a cycle, selected late by discard and then by xb_ready
+  localparam int TAKEN = 0;
+  localparam int KEPT = 1;
+  localparam int DISCARDED = 2;
+  localparam int OUTCOMES = 3;
 
   // only two and four VCs a phase fill the 64-slot banks exactly
   if (VCS_PER_PHASE != 2 && VCS_PER_PHASE != 4) begin : g_bad_vcs_per_phase
@@ -46,22 +54,36 @@ module ipg_out
 
   // per-VC state
   logic [PTR_W:0]     wp [VCS];
+  logic [PTR_W:0]     hp_q [VCS];
   logic [PTR_W:0]     hp [VCS];
   logic [PTR_W:0]     rp [VCS];
   logic               out_open [VCS];
   logic [ROUTE_W-1:0] route [VCS];
   logic               waiting [VCS];
+  logic [ROUTE_W-1:0] blocked_route_q [VCS];
   logic [ROUTE_W-1:0] blocked_route [VCS];
   logic               deferred [VCS];
   logic               retry_due [VCS];
   logic [RETRY_W-1:0] retry_timer;
   logic [VC_W-1:0]    arb_last;
 
-  // the write pointers include the flit written in this cycle
+  // The head pointers count the takes. A take is registered first and added
+  // in the next cycle, which keeps xb_ready off the head pointer adders. The
+  // compares for arbitration are formed for both values of the head pointer.
+  logic               freed [VCS];
+  logic [PTR_W:0]     hp_next [VCS];
+  logic               holding [VCS];
+  logic               at_head [VCS];
+
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
       wp[v] = write_ptr[v*(PTR_W+1) +: PTR_W+1];
-      hp[v] = free_ptr[v*(PTR_W+1) +: PTR_W+1];
+      freed[v] = free_valid && free_vc == VC_W'(v);
+      hp_next[v] = hp_q[v] + 1'b1;
+      hp[v] = freed[v] ? hp_next[v] : hp_q[v];
+      holding[v] = freed[v] ? hp_next[v] != wp[v] : hp_q[v] != wp[v];
+      at_head[v] = freed[v] ? rp[v] == hp_next[v] : rp[v] == hp_q[v];
+      free_ptr[v*(PTR_W+1) +: PTR_W+1] = hp[v];
     end
   end
 
@@ -84,28 +106,50 @@ module ipg_out
   assign out_head = out_flit[FLIT_HEAD];
   assign out_tail = out_flit[FLIT_TAIL];
 
-  // skid entries behind it, in order
+  // Skid positions behind the output register, in order. Each names the slot
+  // that holds its flit, so a flit is written once, from the bank mux, and
+  // never moves between slots.
   logic               skid_valid [SKIDS];
   logic [VC_W-1:0]    skid_vc [SKIDS];
-  logic [FLIT_W-1:0]  skid_flit [SKIDS];
+  logic [SLOT_W-1:0]  skid_slot [SKIDS];
+  logic [FLIT_W-1:0]  slot_flit [SKIDS];
 
-  // candidates for the queue: the skid entries, then the landing read
-  logic               cand_valid [CANDS];
-  logic [VC_W-1:0]    cand_vc [CANDS];
-  logic               cand_head [CANDS];
-  logic [ROUTE_W-1:0] cand_route [CANDS];
+  // free slot for the landing read
+  logic [SKIDS-1:0]   slot_used;
+  logic [SLOT_W-1:0]  land_slot;
 
   always_comb begin
-    for (int i = 0; i < SKIDS; i++) begin
-      cand_valid[i] = skid_valid[i];
-      cand_vc[i] = skid_vc[i];
-      cand_head[i] = skid_flit[i][FLIT_HEAD];
-      cand_route[i] = skid_flit[i][OUT_PHASE_BIT +: ROUTE_W];
+    for (int k = 0; k < SKIDS; k++) begin
+      slot_used[k] = 1'b0;
+      for (int p = 0; p < SKIDS; p++) begin
+        if (skid_valid[p] && skid_slot[p] == SLOT_W'(k)) begin
+          slot_used[k] = 1'b1;
+        end
+      end
+    end
+    land_slot = '0;
+    for (int k = SKIDS - 1; k >= 0; k--) begin
+      if (!slot_used[k]) begin
+        land_slot = SLOT_W'(k);
+      end
+    end
+  end
+
+  // candidates for the queue: the skid positions, then the landing read
+  logic               cand_valid [CANDS];
+  logic [VC_W-1:0]    cand_vc [CANDS];
+  logic               cand_head [SKIDS];
+  logic [ROUTE_W-1:0] cand_route [SKIDS];
+
+  always_comb begin
+    for (int p = 0; p < SKIDS; p++) begin
+      cand_valid[p] = skid_valid[p];
+      cand_vc[p] = skid_vc[p];
+      cand_head[p] = slot_flit[skid_slot[p]][FLIT_HEAD];
+      cand_route[p] = slot_flit[skid_slot[p]][OUT_PHASE_BIT +: ROUTE_W];
     end
     cand_valid[LAND] = land_valid;
     cand_vc[LAND] = land_vc;
-    cand_head[LAND] = rd_data[FLIT_HEAD];
-    cand_route[LAND] = rd_data[OUT_PHASE_BIT +: ROUTE_W];
   end
 
   // vc arbitration
@@ -120,12 +164,14 @@ module ipg_out
   logic [VC_W-1:0]    pick_low;
   logic [VC_W-1:0]    pick_high;
 
+  // A flit stored in this cycle is counted without adding it to the write
+  // pointer, since a read pointer never passes the write pointer.
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      eligible[v] = rp[v] != wp[v]
+      eligible[v] = (rp[v] != wp[v] || write_vc[v])
                     && !waiting[v]
                     && !(out_present && out_yield && out_vc == VC_W'(v));
-      active[v] = hp[v] != wp[v] && !waiting[v] && !deferred[v];
+      active[v] = (holding[v] || write_vc[v]) && !waiting[v] && !deferred[v];
     end
   end
 
@@ -136,7 +182,7 @@ module ipg_out
       candidates[v] = eligible[v]
                       && (!deferred[v]
                           || (active & ~(VCS'(1) << v)) == '0
-                          || (retry_due[v] && rp[v] == hp[v]));
+                          || (retry_due[v] && at_head[v]));
       upper[v] = candidates[v] && VC_W'(v) > arb_last;
     end
   end
@@ -170,10 +216,8 @@ module ipg_out
   assign rd_ptr = rp[rd_vc][PTR_W-1:0];
 
   // refusal handling without a take
-  logic               rotate;
   logic               other_work;
   logic               discard;
-  logic               keep_out_n;
 
   always_comb begin
     other_work = addr_valid && addr_vc != out_vc;
@@ -188,6 +232,8 @@ module ipg_out
       end
     end
   end
+
+  assign discard = out_present & other_work;
 
   // route state after a take of the output register
   logic               open_taken [VCS];
@@ -207,208 +253,344 @@ module ipg_out
   end
 
   // a head may not join an output VC that the partner VC holds open
-  logic               conflict_kept [CANDS];
-  logic               conflict_taken [CANDS];
-  logic [ROUTE_W-1:0] body_route_kept [CANDS];
-  logic [ROUTE_W-1:0] body_route_taken [CANDS];
+  logic               conflict_kept [SKIDS];
+  logic               conflict_taken [SKIDS];
+  logic [ROUTE_W-1:0] body_route_kept [SKIDS];
+  logic [ROUTE_W-1:0] body_route_taken [SKIDS];
 
   always_comb begin
-    for (int i = 0; i < CANDS; i++) begin
-      conflict_kept[i] = cand_head[i]
-                         && out_open[partner(cand_vc[i])]
-                         && route[partner(cand_vc[i])] == cand_route[i];
-      conflict_taken[i] = cand_head[i]
-                          && open_taken[partner(cand_vc[i])]
-                          && route_taken[partner(cand_vc[i])] == cand_route[i];
-      body_route_kept[i] = cand_head[i] ? cand_route[i] : route[cand_vc[i]];
-      body_route_taken[i] = cand_head[i] ? cand_route[i] : route_taken[cand_vc[i]];
+    for (int p = 0; p < SKIDS; p++) begin
+      conflict_kept[p] = cand_head[p]
+                         && out_open[partner(cand_vc[p])]
+                         && route[partner(cand_vc[p])] == cand_route[p];
+      conflict_taken[p] = cand_head[p]
+                          && open_taken[partner(cand_vc[p])]
+                          && route_taken[partner(cand_vc[p])] == cand_route[p];
+      body_route_kept[p] = cand_head[p] ? cand_route[p] : route[cand_vc[p]];
+      body_route_taken[p] = cand_head[p] ? cand_route[p] : route_taken[cand_vc[p]];
     end
   end
 
-  // a conflicting head behind is dropped below rather than rotated forward
-  assign rotate = out_present & skid_valid[0] & (skid_vc[0] != out_vc) & ~conflict_kept[0];
-  assign discard = out_present & other_work;
-  assign keep_out_n = out_present & ~rotate;
+  // The landing read's own bits decide only the offer and route of the
+  // output register, as the last step before it. Everything else about the
+  // landing read comes from registers, to keep the macro read path short.
+  logic               land_head;
+  logic [ROUTE_W-1:0] land_route;
+  logic               land_conflict_kept;
+  logic               land_conflict_taken;
+  logic [ROUTE_W-1:0] land_body_route_kept;
+  logic [ROUTE_W-1:0] land_body_route_taken;
 
-  // A head in a skid entry that conflicts, with no flit of the partner VC
+  assign land_head = rd_data[FLIT_HEAD];
+  assign land_route = rd_data[OUT_PHASE_BIT +: ROUTE_W];
+  assign land_conflict_kept = land_head
+                              && out_open[partner(land_vc)]
+                              && route[partner(land_vc)] == land_route;
+  assign land_conflict_taken = land_head
+                               && open_taken[partner(land_vc)]
+                               && route_taken[partner(land_vc)] == land_route;
+  assign land_body_route_kept = land_head ? land_route : route[land_vc];
+  assign land_body_route_taken = land_head ? land_route : route_taken[land_vc];
+
+  // a conflicting head behind is dropped below rather than rotated forward
+  logic               rotate;
+  logic               keep_out;
+
+  assign rotate = out_present & skid_valid[0] & (skid_vc[0] != out_vc) & ~conflict_kept[0];
+  assign keep_out = out_present & ~rotate;
+
+  // A head in a skid position that conflicts, with no flit of the partner VC
   // ahead of it, is dropped with the flits of its VC behind it and read again
   // when the partner's packet has ended. This costs one read instead of turns
-  // in the output register. The landing read is not checked here, to keep
-  // the flit macros' read data off this logic.
-  logic               partner_ahead_n [SKIDS];
-  logic               partner_ahead_t [SKIDS];
+  // in the output register.
+  logic               partner_ahead_kept [SKIDS];
+  logic               partner_ahead_taken [SKIDS];
   logic [2:0]         own_ahead [SKIDS];
-  logic               drop_n;
-  logic               drop_t;
-  logic [1:0]         drop_n_slot;
-  logic [1:0]         drop_t_slot;
 
   always_comb begin
     for (int s = 0; s < SKIDS; s++) begin
-      partner_ahead_t[s] = 1'b0;
+      partner_ahead_taken[s] = 1'b0;
       own_ahead[s] = 3'(out_present && out_vc == skid_vc[s]);
       for (int j = 0; j < s; j++) begin
         if (skid_valid[j] && skid_vc[j] == partner(skid_vc[s])) begin
-          partner_ahead_t[s] = 1'b1;
+          partner_ahead_taken[s] = 1'b1;
         end
         own_ahead[s] = own_ahead[s] + 3'(skid_valid[j] && skid_vc[j] == skid_vc[s]);
       end
-      partner_ahead_n[s] = partner_ahead_t[s] || (out_present && out_vc == partner(skid_vc[s]));
-    end
-    drop_n = 1'b0;
-    drop_t = 1'b0;
-    drop_n_slot = '0;
-    drop_t_slot = '0;
-    for (int s = SKIDS - 1; s >= 0; s--) begin
-      if ((s > 0 || keep_out_n) && skid_valid[s] && conflict_kept[s] && !partner_ahead_n[s]
-          && !(discard && skid_vc[s] == out_vc)) begin
-        drop_n = 1'b1;
-        drop_n_slot = 2'(s);
-      end
-      if (s > 0 && skid_valid[s] && conflict_taken[s] && !partner_ahead_t[s]) begin
-        drop_t = 1'b1;
-        drop_t_slot = 2'(s);
-      end
+      partner_ahead_kept[s] = partner_ahead_taken[s] || (out_present && out_vc == partner(skid_vc[s]));
     end
   end
 
-  // queue compaction for both outcomes of xb_ready
-  logic               keep_n [CANDS];
-  logic               keep_t [CANDS];
-  logic [2:0]         dest_n [CANDS];
-  logic [2:0]         dest_t [CANDS];
+  // VC matches between queue entries, from registers
+  logic               same_vc [CANDS][SKIDS];
+  logic               read_same_vc [SKIDS];
+  logic               addr_same_vc [SKIDS];
 
   always_comb begin
-    for (int i = 0; i < CANDS; i++) begin
-      keep_n[i] = cand_valid[i]
-                  && !(discard && cand_vc[i] == out_vc)
-                  && !(drop_n && cand_vc[i] == skid_vc[drop_n_slot] && i >= int'(drop_n_slot));
-      keep_t[i] = cand_valid[i]
-                  && !(drop_t && cand_vc[i] == skid_vc[drop_t_slot] && i >= int'(drop_t_slot));
-    end
-    dest_n[0] = 3'(keep_out_n);
-    dest_t[0] = 3'd0;
-    for (int i = 1; i < CANDS; i++) begin
-      dest_n[i] = dest_n[i-1] + 3'(keep_n[i-1]);
-      dest_t[i] = dest_t[i-1] + 3'(keep_t[i-1]);
-    end
-  end
-
-  // The output register takes the first skid entry or the landing read, and
-  // skid entry s takes a later skid entry or the landing read.
-  logic               n_out_load;
-  logic               n_out_present;
-  logic               n_out_offer;
-  logic               n_out_yield;
-  logic [VC_W-1:0]    n_out_vc;
-  logic [ROUTE_W-1:0] n_out_route;
-  logic               n_skid_load [SKIDS];
-  logic               n_skid_valid [SKIDS];
-  logic [VC_W-1:0]    n_skid_vc [SKIDS];
-  logic [CANDS-1:0]   n_skid_select [SKIDS];
-
-  always_comb begin
-    n_out_load = 1'b0;
-    n_out_present = keep_out_n;
-    n_out_offer = out_offer & keep_out_n;
-    n_out_yield = out_yield | discard;
-    n_out_vc = out_vc;
-    n_out_route = out_route;
     for (int s = 0; s < SKIDS; s++) begin
-      n_skid_load[s] = 1'b0;
-      n_skid_valid[s] = 1'b0;
-      n_skid_vc[s] = skid_vc[s];
-      n_skid_select[s] = '0;
+      for (int i = 0; i < CANDS; i++) begin
+        same_vc[i][s] = cand_vc[i] == skid_vc[s];
+      end
+      read_same_vc[s] = rd_vc == skid_vc[s];
+      addr_same_vc[s] = addr_vc == skid_vc[s];
     end
-    for (int i = 0; i < CANDS; i++) begin
-      if ((i == 0 || i == LAND) && keep_n[i] && dest_n[i] == 3'd0) begin
-        n_out_load = 1'b1;
-        n_out_present = 1'b1;
-        n_out_offer = !conflict_kept[i];
-        n_out_yield = 1'b0;
-        n_out_vc = cand_vc[i];
-        n_out_route = body_route_kept[i];
+  end
+
+  // next state for each outcome
+  logic               drop_at [OUTCOMES][SKIDS];
+  logic               drop [OUTCOMES];
+  logic               drop_of [OUTCOMES][VCS];
+  logic               drop_read [OUTCOMES];
+  logic               drop_addr [OUTCOMES];
+  logic [2:0]         drop_ahead [OUTCOMES];
+  logic [ROUTE_W-1:0] drop_route [OUTCOMES];
+  logic               rotate_block [OUTCOMES];
+  logic               keep [OUTCOMES][CANDS];
+  logic [2:0]         dest [OUTCOMES][CANDS];
+  logic               next_out_load [OUTCOMES];
+  logic               next_out_land [OUTCOMES];
+  logic               next_out_present [OUTCOMES];
+  logic               next_out_offer [OUTCOMES];
+  logic               next_out_yield [OUTCOMES];
+  logic [VC_W-1:0]    next_out_vc [OUTCOMES];
+  logic [ROUTE_W-1:0] next_out_route [OUTCOMES];
+  logic               next_skid_valid [OUTCOMES][SKIDS];
+  logic [VC_W-1:0]    next_skid_vc [OUTCOMES][SKIDS];
+  logic [SLOT_W-1:0]  next_skid_slot [OUTCOMES][SKIDS];
+  logic               next_addr_valid [OUTCOMES];
+  logic               next_land_valid [OUTCOMES];
+  logic [PTR_W:0]     next_rp [OUTCOMES][VCS];
+  logic               next_deferred [OUTCOMES][VCS];
+  logic               next_out_open [OUTCOMES][VCS];
+  logic [ROUTE_W-1:0] next_route [OUTCOMES][VCS];
+  logic               next_waiting [OUTCOMES][VCS];
+
+  always_comb begin
+    for (int c = 0; c < OUTCOMES; c++) begin
+      // drop of the first conflicting head in a skid position, one-hot
+      drop[c] = 1'b0;
+      for (int s = 0; s < SKIDS; s++) begin
+        if (c == TAKEN) begin
+          drop_at[c][s] = s > 0 && skid_valid[s] && conflict_taken[s] && !partner_ahead_taken[s];
+        end else begin
+          drop_at[c][s] = (s > 0 || keep_out) && skid_valid[s] && conflict_kept[s] && !partner_ahead_kept[s]
+                          && !(c == DISCARDED && skid_vc[s] == out_vc);
+        end
+        drop_at[c][s] = drop_at[c][s] && !drop[c];
+        drop[c] = drop[c] || drop_at[c][s];
+      end
+      for (int v = 0; v < VCS; v++) begin
+        drop_of[c][v] = 1'b0;
+        for (int s = 0; s < SKIDS; s++) begin
+          drop_of[c][v] = drop_of[c][v] || (drop_at[c][s] && skid_vc[s] == VC_W'(v));
+        end
+      end
+      drop_read[c] = 1'b0;
+      drop_addr[c] = 1'b0;
+      drop_ahead[c] = '0;
+      drop_route[c] = '0;
+      for (int s = 0; s < SKIDS; s++) begin
+        drop_read[c] = drop_read[c] || (drop_at[c][s] && read_same_vc[s]);
+        drop_addr[c] = drop_addr[c] || (drop_at[c][s] && addr_same_vc[s]);
+        drop_ahead[c] = drop_ahead[c] | ({3{drop_at[c][s]}} & own_ahead[s]);
+        drop_route[c] = drop_route[c] | ({ROUTE_W{drop_at[c][s]}} & cand_route[s]);
+      end
+      rotate_block[c] = c == DISCARDED && rotate && !out_offer;
+
+      // queue compaction
+      for (int i = 0; i < CANDS; i++) begin
+        keep[c][i] = cand_valid[i] && !(c == DISCARDED && cand_vc[i] == out_vc);
+        for (int s = 0; s < SKIDS; s++) begin
+          if (s <= i && drop_at[c][s] && same_vc[i][s]) begin
+            keep[c][i] = 1'b0;
+          end
+        end
+      end
+      dest[c][0] = (c == TAKEN) ? 3'd0 : 3'(keep_out);
+      for (int i = 1; i < CANDS; i++) begin
+        dest[c][i] = dest[c][i-1] + 3'(keep[c][i-1]);
+      end
+
+      // The output register takes the first skid position or the landing
+      // read, and skid position s takes a later position or the landing read.
+      next_out_load[c] = 1'b0;
+      next_out_land[c] = 1'b0;
+      next_out_present[c] = (c == TAKEN) ? 1'b0 : keep_out;
+      next_out_offer[c] = (c == TAKEN) ? 1'b0 : out_offer & keep_out;
+      next_out_yield[c] = (c == TAKEN) ? 1'b0 : out_yield | (c == DISCARDED);
+      next_out_vc[c] = out_vc;
+      next_out_route[c] = out_route;
+      if (keep[c][0] && dest[c][0] == 3'd0) begin
+        next_out_load[c] = 1'b1;
+        next_out_present[c] = 1'b1;
+        next_out_offer[c] = (c == TAKEN) ? !conflict_taken[0] : !conflict_kept[0];
+        next_out_yield[c] = 1'b0;
+        next_out_vc[c] = cand_vc[0];
+        next_out_route[c] = (c == TAKEN) ? body_route_taken[0] : body_route_kept[0];
+      end
+      if (keep[c][LAND] && dest[c][LAND] == 3'd0) begin
+        next_out_load[c] = 1'b1;
+        next_out_land[c] = 1'b1;
+        next_out_present[c] = 1'b1;
+        next_out_yield[c] = 1'b0;
+        next_out_vc[c] = cand_vc[LAND];
       end
       for (int s = 0; s < SKIDS; s++) begin
-        if ((i >= s) && keep_n[i] && dest_n[i] == 3'(s + 1)) begin
-          n_skid_load[s] = i != s;
-          n_skid_select[s][i] = 1'b1;
-          n_skid_valid[s] = 1'b1;
-          n_skid_vc[s] = cand_vc[i];
+        next_skid_valid[c][s] = 1'b0;
+        next_skid_vc[c][s] = skid_vc[s];
+        next_skid_slot[c][s] = skid_slot[s];
+        for (int i = s; i < CANDS; i++) begin
+          if ((c != TAKEN || i > s) && keep[c][i] && dest[c][i] == 3'(s + 1)) begin
+            next_skid_valid[c][s] = 1'b1;
+            next_skid_vc[c][s] = cand_vc[i];
+            next_skid_slot[c][s] = (i == LAND) ? land_slot : skid_slot[i];
+          end
+        end
+      end
+
+      // reads in flight of a refused or dropped VC are discarded
+      next_addr_valid[c] = rd_en
+                           && !(c == DISCARDED && rd_vc == out_vc)
+                           && !drop_read[c];
+      next_land_valid[c] = addr_valid
+                           && !(c == DISCARDED && addr_vc == out_vc)
+                           && !drop_addr[c];
+
+      // per-VC pointers and route state
+      for (int v = 0; v < VCS; v++) begin
+        if (c == DISCARDED && out_vc == VC_W'(v)) begin
+          next_rp[c][v] = rotate ? hp[v] : hp[v] + 1'b1;
+        end else if (drop_of[c][v]) begin
+          next_rp[c][v] = hp[v] + (PTR_W+1)'(drop_ahead[c]);
+        end else if (rd_en && rd_vc == VC_W'(v)) begin
+          next_rp[c][v] = rp[v] + 1'b1;
+        end else begin
+          next_rp[c][v] = rp[v];
+        end
+
+        if (c == DISCARDED && out_offer && out_vc == VC_W'(v)) begin
+          next_deferred[c][v] = 1'b1;
+        end else if (c == TAKEN && out_vc == VC_W'(v)) begin
+          next_deferred[c][v] = 1'b0;
+        end else begin
+          next_deferred[c][v] = deferred[v];
+        end
+
+        next_out_open[c][v] = (c == TAKEN) ? open_taken[v] : out_open[v];
+        next_route[c][v] = (c == TAKEN) ? route_taken[v] : route[v];
+
+        if ((rotate_block[c] && out_vc == VC_W'(v)) || drop_of[c][v]) begin
+          next_waiting[c][v] = 1'b1;
+        end else begin
+          next_waiting[c][v] = waiting[v]
+                               && out_open[partner(VC_W'(v))]
+                               && route[partner(VC_W'(v))] == blocked_route[v];
         end
       end
     end
   end
 
-  logic               t_out_load;
-  logic               t_out_present;
-  logic               t_out_offer;
-  logic [VC_W-1:0]    t_out_vc;
-  logic [ROUTE_W-1:0] t_out_route;
-  logic               t_skid_load [SKIDS];
-  logic               t_skid_valid [SKIDS];
-  logic [VC_W-1:0]    t_skid_vc [SKIDS];
-  logic [CANDS-1:0]   t_skid_select [SKIDS];
+  // The landing read's offer and route join each outcome last.
+  logic               outcome_offer [OUTCOMES];
+  logic [ROUTE_W-1:0] outcome_route [OUTCOMES];
 
   always_comb begin
-    t_out_load = 1'b0;
-    t_out_present = 1'b0;
-    t_out_offer = 1'b0;
-    t_out_vc = out_vc;
-    t_out_route = out_route;
-    for (int s = 0; s < SKIDS; s++) begin
-      t_skid_load[s] = 1'b0;
-      t_skid_valid[s] = 1'b0;
-      t_skid_vc[s] = skid_vc[s];
-      t_skid_select[s] = '0;
-    end
-    for (int i = 0; i < CANDS; i++) begin
-      if ((i == 0 || i == LAND) && keep_t[i] && dest_t[i] == 3'd0) begin
-        t_out_load = 1'b1;
-        t_out_present = 1'b1;
-        t_out_offer = !conflict_taken[i];
-        t_out_vc = cand_vc[i];
-        t_out_route = body_route_taken[i];
-      end
-      for (int s = 0; s < SKIDS; s++) begin
-        if ((i > s) && keep_t[i] && dest_t[i] == 3'(s + 1)) begin
-          t_skid_load[s] = 1'b1;
-          t_skid_select[s][i] = 1'b1;
-          t_skid_valid[s] = 1'b1;
-          t_skid_vc[s] = cand_vc[i];
-        end
+    for (int c = 0; c < OUTCOMES; c++) begin
+      outcome_offer[c] = next_out_offer[c];
+      outcome_route[c] = next_out_route[c];
+      if (next_out_land[c]) begin
+        outcome_offer[c] = (c == TAKEN) ? !land_conflict_taken : !land_conflict_kept;
+        outcome_route[c] = (c == TAKEN) ? land_body_route_taken : land_body_route_kept;
       end
     end
   end
 
-  // late select on xb_ready
-  logic               take;
-  logic               discard_now;
-  logic               drop;
-  logic [VC_W-1:0]    drop_vc;
-  logic [2:0]         drop_ahead;
-  logic [ROUTE_W-1:0] drop_route;
-  logic               out_load;
-  logic               skid_load [SKIDS];
-  logic [CANDS-1:0]   skid_select [SKIDS];
+  // Next state with xb_ready low (refused or nothing offered) and high
+  // (taken when offered). xb_ready arrives late in the cycle, so it only
+  // drives the last 2:1 select in front of each register.
+  logic               low_out_load;
+  logic               low_out_present;
+  logic               low_out_offer;
+  logic               low_out_yield;
+  logic [VC_W-1:0]    low_out_vc;
+  logic [ROUTE_W-1:0] low_out_route;
+  logic               low_skid_valid [SKIDS];
+  logic [VC_W-1:0]    low_skid_vc [SKIDS];
+  logic [SLOT_W-1:0]  low_skid_slot [SKIDS];
+  logic               low_addr_valid;
+  logic               low_land_valid;
+  logic [PTR_W:0]     low_rp [VCS];
+  logic               low_deferred [VCS];
+  logic               low_out_open [VCS];
+  logic [ROUTE_W-1:0] low_route [VCS];
+  logic               low_waiting [VCS];
 
-  assign take = out_offer & xb_ready;
-  assign discard_now = ~take & discard;
-  assign drop = take ? drop_t : drop_n;
-  assign drop_vc = take ? skid_vc[drop_t_slot] : skid_vc[drop_n_slot];
-  assign drop_ahead = take ? own_ahead[drop_t_slot] : own_ahead[drop_n_slot];
-  assign drop_route = take ? cand_route[drop_t_slot] : cand_route[drop_n_slot];
-  assign out_load = take ? t_out_load : n_out_load;
+  logic               high_out_load;
+  logic               high_out_present;
+  logic               high_out_offer;
+  logic               high_out_yield;
+  logic [VC_W-1:0]    high_out_vc;
+  logic [ROUTE_W-1:0] high_out_route;
+  logic               high_skid_valid [SKIDS];
+  logic [VC_W-1:0]    high_skid_vc [SKIDS];
+  logic [SLOT_W-1:0]  high_skid_slot [SKIDS];
+  logic               high_addr_valid;
+  logic               high_land_valid;
+  logic [PTR_W:0]     high_rp [VCS];
+  logic               high_deferred [VCS];
+  logic               high_out_open [VCS];
+  logic [ROUTE_W-1:0] high_route [VCS];
+  logic               high_waiting [VCS];
+
+  logic               low_outcome;
+  logic               high_outcome;
 
   always_comb begin
+    low_outcome = discard;
+    high_outcome = out_offer;
+
+    low_out_load = low_outcome ? next_out_load[DISCARDED] : next_out_load[KEPT];
+    low_out_present = low_outcome ? next_out_present[DISCARDED] : next_out_present[KEPT];
+    low_out_offer = (low_outcome ? outcome_offer[DISCARDED] : outcome_offer[KEPT]) & ~stop;
+    low_out_yield = low_outcome ? next_out_yield[DISCARDED] : next_out_yield[KEPT];
+    low_out_vc = low_outcome ? next_out_vc[DISCARDED] : next_out_vc[KEPT];
+    low_out_route = low_outcome ? outcome_route[DISCARDED] : outcome_route[KEPT];
+    low_addr_valid = low_outcome ? next_addr_valid[DISCARDED] : next_addr_valid[KEPT];
+    low_land_valid = low_outcome ? next_land_valid[DISCARDED] : next_land_valid[KEPT];
     for (int s = 0; s < SKIDS; s++) begin
-      skid_load[s] = take ? t_skid_load[s] : n_skid_load[s];
-      skid_select[s] = take ? t_skid_select[s] : n_skid_select[s];
+      low_skid_valid[s] = low_outcome ? next_skid_valid[DISCARDED][s] : next_skid_valid[KEPT][s];
+      low_skid_vc[s] = low_outcome ? next_skid_vc[DISCARDED][s] : next_skid_vc[KEPT][s];
+      low_skid_slot[s] = low_outcome ? next_skid_slot[DISCARDED][s] : next_skid_slot[KEPT][s];
+    end
+    for (int v = 0; v < VCS; v++) begin
+      low_rp[v] = low_outcome ? next_rp[DISCARDED][v] : next_rp[KEPT][v];
+      low_deferred[v] = low_outcome ? next_deferred[DISCARDED][v] : next_deferred[KEPT][v];
+      low_out_open[v] = low_outcome ? next_out_open[DISCARDED][v] : next_out_open[KEPT][v];
+      low_route[v] = low_outcome ? next_route[DISCARDED][v] : next_route[KEPT][v];
+      low_waiting[v] = low_outcome ? next_waiting[DISCARDED][v] : next_waiting[KEPT][v];
+    end
+
+    high_out_load = high_outcome ? next_out_load[TAKEN] : low_out_load;
+    high_out_present = high_outcome ? next_out_present[TAKEN] : low_out_present;
+    high_out_offer = high_outcome ? outcome_offer[TAKEN] & ~stop : low_out_offer;
+    high_out_yield = high_outcome ? next_out_yield[TAKEN] : low_out_yield;
+    high_out_vc = high_outcome ? next_out_vc[TAKEN] : low_out_vc;
+    high_out_route = high_outcome ? outcome_route[TAKEN] : low_out_route;
+    high_addr_valid = high_outcome ? next_addr_valid[TAKEN] : low_addr_valid;
+    high_land_valid = high_outcome ? next_land_valid[TAKEN] : low_land_valid;
+    for (int s = 0; s < SKIDS; s++) begin
+      high_skid_valid[s] = high_outcome ? next_skid_valid[TAKEN][s] : low_skid_valid[s];
+      high_skid_vc[s] = high_outcome ? next_skid_vc[TAKEN][s] : low_skid_vc[s];
+      high_skid_slot[s] = high_outcome ? next_skid_slot[TAKEN][s] : low_skid_slot[s];
+    end
+    for (int v = 0; v < VCS; v++) begin
+      high_rp[v] = high_outcome ? next_rp[TAKEN][v] : low_rp[v];
+      high_deferred[v] = high_outcome ? next_deferred[TAKEN][v] : low_deferred[v];
+      high_out_open[v] = high_outcome ? next_out_open[TAKEN][v] : low_out_open[v];
+      high_route[v] = high_outcome ? next_route[TAKEN][v] : low_route[v];
+      high_waiting[v] = high_outcome ? next_waiting[TAKEN][v] : low_waiting[v];
     end
   end
-
-  assign free_valid = take;
-  assign free_vc = out_vc;
 
   // queue and read pipeline control
   always_ff @(posedge clk) begin
@@ -420,6 +602,7 @@ module ipg_out
       for (int s = 0; s < SKIDS; s++) begin
         skid_valid[s] <= 1'b0;
         skid_vc[s] <= '0;
+        skid_slot[s] <= '0;
       end
       addr_valid <= 1'b0;
       addr_vc <= '0;
@@ -427,21 +610,18 @@ module ipg_out
       land_vc <= '0;
       arb_last <= '0;
     end else begin
-      out_present <= take ? t_out_present : n_out_present;
-      out_offer <= (take ? t_out_offer : n_out_offer) & ~stop;
-      out_yield <= ~take & n_out_yield;
-      out_vc <= take ? t_out_vc : n_out_vc;
+      out_present <= xb_ready ? high_out_present : low_out_present;
+      out_offer <= xb_ready ? high_out_offer : low_out_offer;
+      out_yield <= xb_ready ? high_out_yield : low_out_yield;
+      out_vc <= xb_ready ? high_out_vc : low_out_vc;
       for (int s = 0; s < SKIDS; s++) begin
-        skid_valid[s] <= take ? t_skid_valid[s] : n_skid_valid[s];
-        skid_vc[s] <= take ? t_skid_vc[s] : n_skid_vc[s];
+        skid_valid[s] <= xb_ready ? high_skid_valid[s] : low_skid_valid[s];
+        skid_vc[s] <= xb_ready ? high_skid_vc[s] : low_skid_vc[s];
+        skid_slot[s] <= xb_ready ? high_skid_slot[s] : low_skid_slot[s];
       end
-      addr_valid <= rd_en
-                    && !(discard_now && rd_vc == out_vc)
-                    && !(drop && rd_vc == drop_vc);
+      addr_valid <= xb_ready ? high_addr_valid : low_addr_valid;
       addr_vc <= rd_vc;
-      land_valid <= addr_valid
-                    && !(discard_now && addr_vc == out_vc)
-                    && !(drop && addr_vc == drop_vc);
+      land_valid <= xb_ready ? high_land_valid : low_land_valid;
       land_vc <= addr_vc;
       if (rd_en) begin
         arb_last <= rd_vc;
@@ -449,18 +629,28 @@ module ipg_out
     end
   end
 
-  // read pointers, rewound when reads are discarded
+  // read and head pointers, read pointers rewound when reads are discarded
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
       if (rst) begin
         rp[v] <= '0;
-      end else if (discard_now && out_vc == VC_W'(v)) begin
-        rp[v] <= rotate ? hp[v] : hp[v] + 1'b1;
-      end else if (drop && drop_vc == VC_W'(v)) begin
-        rp[v] <= hp[v] + (PTR_W+1)'(drop_ahead);
-      end else if (rd_en && rd_vc == VC_W'(v)) begin
-        rp[v] <= rp[v] + 1'b1;
+        hp_q[v] <= '0;
+      end else begin
+        rp[v] <= xb_ready ? high_rp[v] : low_rp[v];
+        hp_q[v] <= hp[v];
       end
+    end
+  end
+
+  // The buffer frees the slot and owes the credit one cycle after the take,
+  // as the head pointers count it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_valid <= 1'b0;
+      free_vc <= '0;
+    end else begin
+      free_valid <= xb_ready & out_offer;
+      free_vc <= out_vc;
     end
   end
 
@@ -479,11 +669,7 @@ module ipg_out
         deferred[v] <= 1'b0;
         retry_due[v] <= 1'b0;
       end else begin
-        if (discard_now && out_offer && out_vc == VC_W'(v)) begin
-          deferred[v] <= 1'b1;
-        end else if (take && out_vc == VC_W'(v)) begin
-          deferred[v] <= 1'b0;
-        end
+        deferred[v] <= xb_ready ? high_deferred[v] : low_deferred[v];
         if (rd_en && rd_vc == VC_W'(v)) begin
           retry_due[v] <= 1'b0;
         end else if (retry_timer == '0) begin
@@ -500,75 +686,120 @@ module ipg_out
         out_open[v] <= 1'b0;
         route[v] <= '0;
         waiting[v] <= 1'b0;
-        blocked_route[v] <= '0;
       end else begin
-        if (take) begin
-          out_open[v] <= open_taken[v];
-          route[v] <= route_taken[v];
-        end
-        if (discard_now && rotate && !out_offer && out_vc == VC_W'(v)) begin
-          waiting[v] <= 1'b1;
-          blocked_route[v] <= out_route;
-        end else if (drop && drop_vc == VC_W'(v)) begin
-          waiting[v] <= 1'b1;
-          blocked_route[v] <= drop_route;
-        end else begin
-          waiting[v] <= waiting[v]
-                        && out_open[partner(VC_W'(v))]
-                        && route[partner(VC_W'(v))] == blocked_route[v];
-        end
+        out_open[v] <= xb_ready ? high_out_open[v] : low_out_open[v];
+        route[v] <= xb_ready ? high_route[v] : low_route[v];
+        waiting[v] <= xb_ready ? high_waiting[v] : low_waiting[v];
       end
     end
   end
 
-  // wide registers behind clock gates, forced open by reset
-  logic out_clk;
+  // A head that starts to wait leaves its route in an event register, which
+  // the blocked route takes in the next cycle. A rotated head and a dropped
+  // head of another VC can start to wait in the same cycle.
+  logic               rotate_event;
+  logic [VC_W-1:0]    rotate_event_vc;
+  logic [ROUTE_W-1:0] rotate_event_route;
+  logic               drop_event;
+  logic [VC_W-1:0]    drop_event_vc;
+  logic [ROUTE_W-1:0] drop_event_route;
+  logic [VC_W-1:0]    drop_vc [OUTCOMES];
+
+  always_comb begin
+    for (int c = 0; c < OUTCOMES; c++) begin
+      drop_vc[c] = '0;
+      for (int s = 0; s < SKIDS; s++) begin
+        drop_vc[c] = drop_vc[c] | ({VC_W{drop_at[c][s]}} & skid_vc[s]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rotate_event <= 1'b0;
+      drop_event <= 1'b0;
+    end else begin
+      rotate_event <= discard & rotate & ~out_offer;
+      drop_event <= xb_ready ? (out_offer ? drop[TAKEN] : (discard ? drop[DISCARDED] : drop[KEPT]))
+                             : (discard ? drop[DISCARDED] : drop[KEPT]);
+    end
+    rotate_event_vc <= out_vc;
+    rotate_event_route <= out_route;
+    drop_event_vc <= xb_ready ? (out_offer ? drop_vc[TAKEN] : (discard ? drop_vc[DISCARDED] : drop_vc[KEPT]))
+                              : (discard ? drop_vc[DISCARDED] : drop_vc[KEPT]);
+    drop_event_route <= xb_ready ? (out_offer ? drop_route[TAKEN] : (discard ? drop_route[DISCARDED] : drop_route[KEPT]))
+                                 : (discard ? drop_route[DISCARDED] : drop_route[KEPT]);
+  end
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      if (rotate_event && rotate_event_vc == VC_W'(v)) begin
+        blocked_route[v] = rotate_event_route;
+      end else if (drop_event && drop_event_vc == VC_W'(v)) begin
+        blocked_route[v] = drop_event_route;
+      end else begin
+        blocked_route[v] = blocked_route_q[v];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VCS; v++) begin
+      if (rst) begin
+        blocked_route_q[v] <= '0;
+      end else begin
+        blocked_route_q[v] <= blocked_route[v];
+      end
+    end
+  end
+
+  // Wide registers behind clock gates, forced open by reset. The gate of the
+  // output register opens whenever a flit could move into it, from registers
+  // alone, because a clock gate's enable must settle well ahead of its early
+  // clock and xb_ready arrives too late for it.
+  logic              out_clk;
+  logic [FLIT_W-1:0] out_source;
+  logic [FLIT_W-1:0] low_out_flit;
+  logic [FLIT_W-1:0] high_out_flit;
 
   ipg_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load | rst),
+    .enable      (skid_valid[0] | land_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
-  // the output register loads only from the first skid entry or the bank
-  // mux, so its data select stays off the xb_ready path
+  assign out_source = skid_valid[0] ? slot_flit[skid_slot[0]] : rd_data;
+  assign low_out_flit = low_out_load ? out_source : out_flit;
+  assign high_out_flit = high_out_load ? out_source : out_flit;
+
   always_ff @(posedge out_clk) begin
     if (rst) begin
       out_flit <= '0;
       out_route <= '0;
     end else begin
-      out_flit <= skid_valid[0] ? skid_flit[0] : rd_data;
-      out_route <= take ? t_out_route : n_out_route;
+      out_flit <= xb_ready ? high_out_flit : low_out_flit;
+      out_route <= xb_ready ? high_out_route : low_out_route;
     end
   end
 
-  for (genvar s = 0; s < SKIDS; s++) begin : g_skid
-    logic              skid_clk;
+  // skid slots, written only by the landing read
+  for (genvar k = 0; k < SKIDS; k++) begin : g_slot
+    logic              slot_clk;
     logic [FLIT_W-1:0] flit;
-    logic [FLIT_W-1:0] flit_next;
 
     ipg_clock_gate u_gate (
       .clk         (clk),
-      .enable      (skid_load[s] | rst),
+      .enable      ((land_valid && land_slot == SLOT_W'(k)) | rst),
       .test_enable (scan_en),
-      .gated_clk   (skid_clk)
+      .gated_clk   (slot_clk)
     );
 
-    always_comb begin
-      flit_next = rd_data;
-      for (int i = s + 1; i < SKIDS; i++) begin
-        if (skid_select[s][i]) begin
-          flit_next = skid_flit[i];
-        end
-      end
+    always_ff @(posedge slot_clk) begin
+      flit <= rd_data;
     end
 
-    always_ff @(posedge skid_clk) begin
-      flit <= flit_next;
-    end
-
-    assign skid_flit[s] = flit;
+    assign slot_flit[k] = flit;
   end
 
   // crossbar request

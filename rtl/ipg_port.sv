@@ -122,6 +122,7 @@ module ipg_port
   logic                     free_valid;
   logic [VC_W-1:0]          free_vc;
   logic [VCS*(PTR_W+1)-1:0] write_ptr;
+  logic [VCS-1:0]           write_vc;
   logic [VCS*(PTR_W+1)-1:0] free_ptr;
 
   ipg_vcbuf #(
@@ -144,8 +145,9 @@ module ipg_port
     .rd_data         (rd_data),
     .free_valid      (free_valid),
     .free_vc         (free_vc),
-    .write_ptr       (write_ptr),
     .free_ptr        (free_ptr),
+    .write_ptr       (write_ptr),
+    .write_vc        (write_vc),
     .drops           (drops),
     .rx_credit_valid (rx_credit_valid),
     .rx_credit_vc    (rx_credit_vc)
@@ -160,6 +162,7 @@ module ipg_port
     .stop       (dp_rst_next),
     .scan_en    (scan_en),
     .write_ptr  (write_ptr),
+    .write_vc   (write_vc),
     .free_ptr   (free_ptr),
     .rd_en      (rd_en),
     .rd_vc      (rd_vc),

@@ -25,8 +25,9 @@ module ipg_route
   output logic                  cfg_busy
 );
 
-  // history depth of the claim window
+  // history depth of the claim window, width of the signed cost compare
   localparam int ENTRIES = CLAIM_CYCLES - 2;
+  localparam int SUM_W = 18;
 
   // broadcast input register
   logic [OCC_W-1:0] occ;
@@ -208,8 +209,49 @@ module ipg_route
     assign val_multiple[k] = 7'(k) * 7'(val_weight);
   end
 
-  assign min_factor = min_multiple[hops_min];
-  assign val_factor = val_multiple[hops_val];
+  // The Valiant hop count is the known hops to the intermediate plus the
+  // dimensions in which the table word differs from it, so the multiples are
+  // shifted by the first count ahead of the table read and picked by the
+  // second. This keeps the hop count adders off the table read path.
+  logic [1:0]            target_hops;
+  logic [2:0]            leg_differs;
+  logic [2:0]            dest_differs;
+  logic [3:0]            leg_count;
+  logic [3:0]            dest_count;
+  logic [6:0]            val_shifted [4];
+
+  assign target_hops = 2'(s2_target_differs[0]) + 2'(s2_target_differs[1]) + 2'(s2_target_differs[2]);
+
+  for (genvar d = 0; d < 3; d++) begin : g_leg
+    assign leg_differs[d] = s2_target[(2-d)*COORD_W +: COORD_W]
+                            != table_word[TABLE_COORD_LSB + (2-d)*COORD_W +: COORD_W];
+    assign dest_differs[d] = own[(2-d)*COORD_W +: COORD_W]
+                             != table_word[TABLE_COORD_LSB + (2-d)*COORD_W +: COORD_W];
+  end
+
+  // one-hot counts of differing dimensions
+  function automatic logic [3:0] count_of(input logic [2:0] bits);
+    count_of[0] = bits == 3'b000;
+    count_of[1] = bits == 3'b001 || bits == 3'b010 || bits == 3'b100;
+    count_of[2] = bits == 3'b011 || bits == 3'b101 || bits == 3'b110;
+    count_of[3] = bits == 3'b111;
+  endfunction
+
+  assign leg_count = count_of(leg_differs);
+  assign dest_count = count_of(dest_differs);
+
+  for (genvar b = 0; b < 4; b++) begin : g_val_shifted
+    assign val_shifted[b] = val_multiple[3'(target_hops) + 3'(b)];
+  end
+
+  always_comb begin
+    min_factor = '0;
+    val_factor = '0;
+    for (int b = 0; b < 4; b++) begin
+      min_factor = min_factor | ({6{dest_count[b]}} & min_multiple[b]);
+      val_factor = val_factor | ({7{leg_count[b]}} & val_shifted[b]);
+    end
+  end
   assign min_claim_triple = 10'(s2_min_claim) + {1'b0, s2_min_claim, 1'b0};
 
   // claim window as seen from stage 2, the route register first
@@ -258,6 +300,17 @@ module ipg_route
     .reduced (val_claims)
   );
 
+  // one-hot halves of both ports for the level look-up in stage 3
+  logic [7:0] min_port_high;
+  logic [7:0] min_port_low;
+  logic [7:0] val_port_high;
+  logic [7:0] val_port_low;
+
+  assign min_port_high = 8'd1 << min_port[5:3];
+  assign min_port_low = 8'd1 << min_port[2:0];
+  assign val_port_high = 8'd1 << s2_target_port[5:3];
+  assign val_port_low = 8'd1 << s2_target_port[2:0];
+
   // both outcomes of the head two cycles older, now in stage 4
   logic                  s4_valid;
   logic                  s4_decide;
@@ -281,6 +334,10 @@ module ipg_route
   logic [STATE_W-1:0]    s3_fixed_state;
   logic [OUT_PORT_W-1:0] s3_min_port;
   logic [OUT_PORT_W-1:0] s3_val_port;
+  logic [7:0]            s3_min_port_high;
+  logic [7:0]            s3_min_port_low;
+  logic [7:0]            s3_val_port_high;
+  logic [7:0]            s3_val_port_low;
   logic [INTER_W-1:0]    s3_inter;
   logic [INTER_W-1:0]    s3_target;
   logic [1:0]            s3_hops_min;
@@ -318,6 +375,10 @@ module ipg_route
     s3_fixed_state <= fixed_state;
     s3_min_port <= min_port;
     s3_val_port <= s2_target_port;
+    s3_min_port_high <= min_port_high;
+    s3_min_port_low <= min_port_low;
+    s3_val_port_high <= val_port_high;
+    s3_val_port_low <= val_port_low;
     s3_inter <= s2_inter;
     s3_target <= s2_target;
     s3_hops_min <= hops_min;
@@ -345,18 +406,21 @@ module ipg_route
   logic [7:0]            s4_val_claim;
   logic [13:0]           min_cost [2];
   logic [16:0]           val_cost [2];
-  logic [10:0]           min_level_cost;
-  logic [10:0]           val_level_cost;
-  logic [9:0]            min_correction;
-  logic [10:0]           val_correction_fixed;
-  logic [10:0]           val_correction_valiant;
+  logic [SUM_W-1:0]      level_row;
+  logic [SUM_W-1:0]      correction_fixed;
+  logic [SUM_W-1:0]      correction_valiant;
 
   ipg_route_cost #(
-    .ENTRIES (ENTRIES)
+    .ENTRIES (ENTRIES),
+    .SUM_W   (SUM_W)
   ) u_cost (
     .occ                       (occ),
     .min_port                  (s3_min_port),
     .val_port                  (s3_val_port),
+    .min_port_high             (s3_min_port_high),
+    .min_port_low              (s3_min_port_low),
+    .val_port_high             (s3_val_port_high),
+    .val_port_low              (s3_val_port_low),
     .hops_min                  (s3_hops_min),
     .hops_val                  (s3_hops_val),
     .min_factor                (s3_min_factor),
@@ -382,22 +446,18 @@ module ipg_route
     .previous_val_claim        (s4_val_claim),
     .min_cost                  (min_cost),
     .val_cost                  (val_cost),
-    .min_level_cost            (min_level_cost),
-    .val_level_cost            (val_level_cost),
-    .min_correction            (min_correction),
-    .val_correction_fixed      (val_correction_fixed),
-    .val_correction_valiant    (val_correction_valiant)
+    .level_row                 (level_row),
+    .correction_fixed          (correction_fixed),
+    .correction_valiant        (correction_valiant)
   );
 
   // stage 4 registers
   logic        s4_clk;
   logic [13:0] s4_min_cost [2];
   logic [16:0] s4_val_cost [2];
-  logic [10:0] s4_min_level_cost;
-  logic [10:0] s4_val_level_cost;
-  logic [9:0]  s4_min_correction;
-  logic [10:0] s4_val_correction_fixed;
-  logic [10:0] s4_val_correction_valiant;
+  logic [SUM_W-1:0] s4_level_row;
+  logic [SUM_W-1:0] s4_correction_fixed;
+  logic [SUM_W-1:0] s4_correction_valiant;
 
   ipg_clock_gate u_s4_gate (
     .clk         (clk),
@@ -429,16 +489,15 @@ module ipg_route
     s4_min_cost[1] <= min_cost[1];
     s4_val_cost[0] <= val_cost[0];
     s4_val_cost[1] <= val_cost[1];
-    s4_min_level_cost <= min_level_cost;
-    s4_val_level_cost <= val_level_cost;
-    s4_min_correction <= min_correction;
-    s4_val_correction_fixed <= val_correction_fixed;
-    s4_val_correction_valiant <= val_correction_valiant;
+    s4_level_row <= level_row;
+    s4_correction_fixed <= correction_fixed;
+    s4_correction_valiant <= correction_valiant;
   end
 
   // stage 4: decision, route register and claim window
   ipg_route_decide #(
-    .ENTRIES (ENTRIES)
+    .ENTRIES (ENTRIES),
+    .SUM_W   (SUM_W)
   ) u_decide (
     .clk                    (clk),
     .rst                    (rst),
@@ -456,11 +515,9 @@ module ipg_route
     .val_claim              (s4_val_claim),
     .min_cost               (s4_min_cost),
     .val_cost               (s4_val_cost),
-    .min_level_cost         (s4_min_level_cost),
-    .val_level_cost         (s4_val_level_cost),
-    .min_correction         (s4_min_correction),
-    .val_correction_fixed   (s4_val_correction_fixed),
-    .val_correction_valiant (s4_val_correction_valiant),
+    .level_row              (s4_level_row),
+    .correction_fixed       (s4_correction_fixed),
+    .correction_valiant     (s4_correction_valiant),
     .rt_valid               (rt_valid),
     .rt_port                (rt_port),
     .rt_phase               (rt_phase),

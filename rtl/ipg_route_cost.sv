@@ -1,11 +1,16 @@
 module ipg_route_cost
   import ipg_pkg::*;
 #(
-  parameter int ENTRIES = CLAIM_CYCLES - 2
+  parameter int ENTRIES = CLAIM_CYCLES - 2,
+  parameter int SUM_W = 18
 ) (
   input  logic [OCC_W-1:0]      occ,
   input  logic [OUT_PORT_W-1:0] min_port,
   input  logic [OUT_PORT_W-1:0] val_port,
+  input  logic [7:0]            min_port_high,
+  input  logic [7:0]            min_port_low,
+  input  logic [7:0]            val_port_high,
+  input  logic [7:0]            val_port_low,
   input  logic [1:0]            hops_min,
   input  logic [2:0]            hops_val,
   input  logic [5:0]            min_factor,
@@ -31,11 +36,9 @@ module ipg_route_cost
   input  logic [7:0]            previous_val_claim,
   output logic [13:0]           min_cost [2],
   output logic [16:0]           val_cost [2],
-  output logic [10:0]           min_level_cost,
-  output logic [10:0]           val_level_cost,
-  output logic [9:0]            min_correction,
-  output logic [10:0]           val_correction_fixed,
-  output logic [10:0]           val_correction_valiant
+  output logic [SUM_W-1:0]      level_row,
+  output logic [SUM_W-1:0]      correction_fixed,
+  output logic [SUM_W-1:0]      correction_valiant
 );
 
   // claims are kept weighted by their path weight, so only the hop count multiplies them here
@@ -48,12 +51,30 @@ module ipg_route_cost
     endcase
   endfunction
 
-  // occupancy levels, minimal path in phase 1 and Valiant path in phase 0
+  // Occupancy levels, minimal path in phase 1 and Valiant path in phase 0.
+  // The ports come as one-hot halves from stage 2, so each select bit drives
+  // 32 gates instead of a 64-way select tree.
+  logic [LEVEL_W-1:0] min_group [8];
+  logic [LEVEL_W-1:0] val_group [8];
   logic [LEVEL_W-1:0] min_level;
   logic [LEVEL_W-1:0] val_level;
 
-  assign min_level = occ[{min_port, 1'b1} * LEVEL_W +: LEVEL_W];
-  assign val_level = occ[{val_port, 1'b0} * LEVEL_W +: LEVEL_W];
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      min_group[g] = '0;
+      val_group[g] = '0;
+      for (int l = 0; l < 8; l++) begin
+        min_group[g] = min_group[g] | ({LEVEL_W{min_port_low[l]}} & occ[(2*(8*g+l)+1)*LEVEL_W +: LEVEL_W]);
+        val_group[g] = val_group[g] | ({LEVEL_W{val_port_low[l]}} & occ[2*(8*g+l)*LEVEL_W +: LEVEL_W]);
+      end
+    end
+    min_level = '0;
+    val_level = '0;
+    for (int g = 0; g < 8; g++) begin
+      min_level = min_level | ({LEVEL_W{min_port_high[g]}} & min_group[g]);
+      val_level = val_level | ({LEVEL_W{val_port_high[g]}} & val_group[g]);
+    end
+  end
 
   // level terms, a multiple of hops x weight picked by the level
   logic [10:0] min_multiple [16];
@@ -64,8 +85,19 @@ module ipg_route_cost
     assign val_multiple[k] = 11'(val_factor) * 11'(k);
   end
 
+  logic [10:0] min_level_cost;
+  logic [10:0] val_level_cost;
+
   assign min_level_cost = min_multiple[min_level];
   assign val_level_cost = val_multiple[val_level];
+
+  // Both level terms leave as one row, 8 x (min - val). Its three low bits
+  // carry the constant 1 of the compare (two inverted Valiant rows owe 2,
+  // and the strict compare takes 1 off).
+  logic [SUM_W-4:0] level_difference;
+
+  assign level_difference = (SUM_W-3)'(min_level_cost) - (SUM_W-3)'(val_level_cost);
+  assign level_row = {level_difference, 3'b001};
 
   // minimal path: one row per claim window entry, the head two cycles older last
   logic [13:0] min_rows [ENTRIES+1];
@@ -122,8 +154,15 @@ module ipg_route_cost
   assign val_after_valiant = previous_valid & previous_decide & (previous_val_port == val_port);
   assign previous_val_cost = 11'(hops_val) * 11'(previous_val_claim);
 
+  // each outcome of the previous head leaves as one signed row
+  logic [9:0]  min_correction;
+  logic [10:0] val_correction_fixed;
+  logic [10:0] val_correction_valiant;
+
   assign min_correction = min_after_fixed ? times_hops(hops_min, previous_min_claim, previous_min_claim_triple) : 10'd0;
   assign val_correction_fixed = val_after_fixed ? previous_val_cost : 11'd0;
   assign val_correction_valiant = val_after_valiant ? previous_val_cost : 11'd0;
+  assign correction_fixed = SUM_W'(min_correction) - SUM_W'(val_correction_fixed);
+  assign correction_valiant = SUM_W'(0) - SUM_W'(val_correction_valiant);
 
 endmodule

@@ -1,7 +1,8 @@
 module ipg_route_decide
   import ipg_pkg::*;
 #(
-  parameter int ENTRIES = CLAIM_CYCLES - 2
+  parameter int ENTRIES = CLAIM_CYCLES - 2,
+  parameter int SUM_W = 18
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -19,11 +20,9 @@ module ipg_route_decide
   input  logic [7:0]            val_claim,
   input  logic [13:0]           min_cost [2],
   input  logic [16:0]           val_cost [2],
-  input  logic [10:0]           min_level_cost,
-  input  logic [10:0]           val_level_cost,
-  input  logic [9:0]            min_correction,
-  input  logic [10:0]           val_correction_fixed,
-  input  logic [10:0]           val_correction_valiant,
+  input  logic [SUM_W-1:0]      level_row,
+  input  logic [SUM_W-1:0]      correction_fixed,
+  input  logic [SUM_W-1:0]      correction_valiant,
   output logic                  rt_valid,
   output logic [OUT_PORT_W-1:0] rt_port,
   output logic                  rt_phase,
@@ -39,40 +38,35 @@ module ipg_route_decide
   output logic [9:0]            history_claim_triple [ENTRIES]
 );
 
-  // both outcomes of the previous head are compared here, its decision only selects
-  // min - val - 1 is negative exactly when the head stays minimal. Each of the four subtracted
-  // rows is inverted and owes a one, so together with the -1 the constant row is 3.
-  localparam int W = 18;
+  // Both outcomes of the previous head are compared here, and its decision
+  // only selects. min - val - 1 is negative exactly when the head stays
+  // minimal. The two inverted Valiant rows owe 2, and the level row carries
+  // the constant.
+  localparam int W = SUM_W;
 
-  logic [W-1:0] fixed_rows [9];
-  logic [W-1:0] valiant_rows [9];
+  logic [W-1:0] fixed_rows [6];
+  logic [W-1:0] valiant_rows [6];
   logic [W-1:0] fixed_reduced [2];
   logic [W-1:0] valiant_reduced [2];
-  logic [W-1:0] after_fixed;
-  logic [W-1:0] after_valiant;
   logic         valiant_after_fixed;
   logic         valiant_after_valiant;
   logic         valiant;
 
   assign fixed_rows[0] = W'(min_cost[0]);
   assign fixed_rows[1] = W'(min_cost[1]);
-  assign fixed_rows[2] = W'({min_level_cost, 3'b000});
-  assign fixed_rows[3] = ~W'(val_cost[0]);
-  assign fixed_rows[4] = ~W'(val_cost[1]);
-  assign fixed_rows[5] = ~W'({val_level_cost, 3'b000});
-  assign fixed_rows[6] = W'(3);
-  assign fixed_rows[7] = W'(min_correction);
-  assign fixed_rows[8] = ~W'(val_correction_fixed);
+  assign fixed_rows[2] = ~W'(val_cost[0]);
+  assign fixed_rows[3] = ~W'(val_cost[1]);
+  assign fixed_rows[4] = level_row;
+  assign fixed_rows[5] = correction_fixed;
 
-  for (genvar r = 0; r < 7; r++) begin : g_common
+  for (genvar r = 0; r < 5; r++) begin : g_common
     assign valiant_rows[r] = fixed_rows[r];
   end
 
-  assign valiant_rows[7] = '0;
-  assign valiant_rows[8] = ~W'(val_correction_valiant);
+  assign valiant_rows[5] = correction_valiant;
 
   ipg_route_sum #(
-    .ROWS  (9),
+    .ROWS  (6),
     .KEEP  (2),
     .WIDTH (W)
   ) u_fixed (
@@ -81,7 +75,7 @@ module ipg_route_decide
   );
 
   ipg_route_sum #(
-    .ROWS  (9),
+    .ROWS  (6),
     .KEEP  (2),
     .WIDTH (W)
   ) u_valiant (
@@ -89,10 +83,23 @@ module ipg_route_decide
     .reduced (valiant_reduced)
   );
 
-  assign after_fixed = fixed_reduced[0] + fixed_reduced[1];
-  assign after_valiant = valiant_reduced[0] + valiant_reduced[1];
-  assign valiant_after_fixed = ~after_fixed[W-1];
-  assign valiant_after_valiant = ~after_valiant[W-1];
+  // sign of a two-row sum, with a parallel prefix carry into the top bit
+  function automatic logic sign_of(input logic [W-1:0] a, input logic [W-1:0] b);
+    logic [W-2:0] generate_bits;
+    logic [W-2:0] propagate_bits;
+    generate_bits = a[W-2:0] & b[W-2:0];
+    propagate_bits = a[W-2:0] ^ b[W-2:0];
+    for (int distance = 1; distance < W - 1; distance = 2 * distance) begin
+      for (int i = W - 2; i >= distance; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-distance];
+      end
+    end
+    sign_of = a[W-1] ^ b[W-1] ^ generate_bits[W-2];
+  endfunction
+
+  assign valiant_after_fixed = ~sign_of(fixed_reduced[0], fixed_reduced[1]);
+  assign valiant_after_valiant = ~sign_of(valiant_reduced[0], valiant_reduced[1]);
   assign valiant = head_decide & (rt_valiant ? valiant_after_valiant : valiant_after_fixed);
 
   // route register, loaded only by a head

@@ -26,8 +26,9 @@ module ipg_vcbuf
 
   input  logic                     free_valid,
   input  logic [VC_W-1:0]          free_vc,
+  input  logic [VCS*(PTR_W+1)-1:0] free_ptr,
   output logic [VCS*(PTR_W+1)-1:0] write_ptr,
-  output logic [VCS*(PTR_W+1)-1:0] free_ptr,
+  output logic [VCS-1:0]           write_vc,
 
   output logic [15:0]              drops,
   output logic                     rx_credit_valid,
@@ -54,7 +55,9 @@ module ipg_vcbuf
   logic           in_head;
   logic           in_tail;
   logic           full [VCS];
-  logic           in_full;
+  logic           full_q [VCS];
+  logic           freed [VCS];
+  logic           stored [VCS];
   logic           store;
   logic           drop;
   logic [FLIT_W-1:0] store_flit;
@@ -86,8 +89,19 @@ module ipg_vcbuf
 
   assign in_head = wr_flit[FLIT_HEAD];
   assign in_tail = wr_flit[FLIT_TAIL];
-  assign in_full = full[in_vc];
-  assign store = wr_valid & in_used & (in_head | open_packet[in_vc]) & ~in_full;
+
+  // The slot of a take is freed one cycle after it, so a VC that was full
+  // counts its freed slot from the registered take.
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      hp[v] = free_ptr[v*(PTR_W+1) +: PTR_W+1];
+      freed[v] = free_valid && free_vc == VC_W'(v);
+      full[v] = full_q[v] && !freed[v];
+      stored[v] = wr_valid && in_used && in_vc == VC_W'(v) && (in_head || open_packet[v]) && !full[v];
+    end
+  end
+
+  assign store = wr_valid & in_used & (in_head | open_packet[in_vc]) & ~full[in_vc];
   assign drop = wr_valid & ~store;
 
   // route fields into the head
@@ -109,7 +123,7 @@ module ipg_vcbuf
         open_packet[v] <= 1'b0;
       end else if (wr_valid && in_used && in_vc == VC_W'(v)) begin
         if (in_head) begin
-          open_packet[v] <= ~in_tail & ~in_full;
+          open_packet[v] <= ~in_tail & ~full[v];
         end else if (in_tail) begin
           open_packet[v] <= 1'b0;
         end
@@ -129,28 +143,20 @@ module ipg_vcbuf
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
       if (rst) begin
-        full[v] <= 1'b0;
-      end else if (free_valid && free_vc == VC_W'(v)) begin
-        full[v] <= 1'b0;
-      end else if (store && in_vc == VC_W'(v) && count[v] == (PTR_W+1)'(FLITS_PER_VC - 1)) begin
-        full[v] <= 1'b1;
+        full_q[v] <= 1'b0;
+      end else begin
+        full_q[v] <= full[v] || (stored[v] && count[v] == (PTR_W+1)'(FLITS_PER_VC - 1));
       end
     end
   end
 
-  // slot pointers
+  // write pointers
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
       if (rst) begin
         wp[v] <= '0;
-        hp[v] <= '0;
-      end else begin
-        if (store && in_vc == VC_W'(v)) begin
-          wp[v] <= wp[v] + 1'b1;
-        end
-        if (free_valid && free_vc == VC_W'(v)) begin
-          hp[v] <= hp[v] + 1'b1;
-        end
+      end else if (stored[v]) begin
+        wp[v] <= wp[v] + 1'b1;
       end
     end
   end
@@ -159,8 +165,8 @@ module ipg_vcbuf
   // present the read address in the next cycle
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      write_ptr[v*(PTR_W+1) +: PTR_W+1] = wp[v] + (PTR_W+1)'(store && in_vc == VC_W'(v));
-      free_ptr[v*(PTR_W+1) +: PTR_W+1] = hp[v];
+      write_ptr[v*(PTR_W+1) +: PTR_W+1] = wp[v];
+      write_vc[v] = stored[v];
     end
   end
 
@@ -258,29 +264,18 @@ module ipg_vcbuf
     credit_pick = credit_pick & ~stop;
   end
 
-  // The free from a take arrives late in the cycle, so both sums are formed
-  // ahead of it. A flit on an unused index was sent without a credit and
+  // The credit of a take falls due with its registered free, one cycle
+  // after the take. A flit on an unused index was sent without a credit and
   // earns none back.
-  logic [OWED_W-1:0] owed_base [VCS];
-  logic [OWED_W-1:0] owed_freed [VCS];
-
-  always_comb begin
-    for (int v = 0; v < VCS; v++) begin
-      owed_base[v] = owed[v]
-                     + OWED_W'(drop && in_used && in_vc == VC_W'(v) && owed[v] != {OWED_W{1'b1}})
-                     - OWED_W'(credit_pick && credit_vc == VC_W'(v));
-      owed_freed[v] = owed_base[v] + 1'b1;
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
       if (rst) begin
         owed[v] <= OWED_W'(FLITS_PER_VC);
-      end else if (free_valid && free_vc == VC_W'(v)) begin
-        owed[v] <= owed_freed[v];
       end else begin
-        owed[v] <= owed_base[v];
+        owed[v] <= owed[v]
+                   + OWED_W'(freed[v])
+                   + OWED_W'(drop && in_used && in_vc == VC_W'(v) && owed[v] != {OWED_W{1'b1}})
+                   - OWED_W'(credit_pick && credit_vc == VC_W'(v));
       end
     end
   end
