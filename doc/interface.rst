@@ -430,7 +430,9 @@ arrives.
 - From the cycle in which a head is taken until the cycle in which its
   tail is taken, or until its input VC offers its next head, the port offers
   no head of another input VC with the same ``xb_port`` and ``xb_vc``.
-  Packets on other output VCs may interleave.
+  Packets on other output VCs may interleave. A head that waited for such
+  a packet is read again once the lock ends, so it is offered at the latest
+  in the fifth cycle after the lock ends.
 - While only one VC holds flits, a refusal costs no cycle: the refused
   flit is offered again in the next cycle, and the flits read behind it
   follow without a gap.

@@ -11,6 +11,7 @@ module ipg_tb;
 
   // a flit sent this many cycles ago may be offered
   localparam int SETTLE = 9;
+  localparam int LOCK_REREAD = 5;
 
   // A VC owing credits gets one within eight cycles of round robin. The
   // margin covers a dropped flit, whose credit falls due at its write in
@@ -618,7 +619,8 @@ module ipg_tb;
       holder = owner[p][front.port][front.vc];
       if (holder >= 0 && holder != v)
         return 1'b0;
-      return owner_release[p][front.port][front.vc] + 3 <= cycle;
+      // a head that waited on a lock is read again after it ends, and is offered by the fifth cycle
+      return owner_release[p][front.port][front.vc] + LOCK_REREAD <= cycle;
     endfunction
 
     static function void explain_offer(int p, logic [127:0] flit, logic [5:0] port, logic [2:0] vc);
