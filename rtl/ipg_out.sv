@@ -13,6 +13,9 @@ module ipg_out
 
   input  logic [VCS*(PTR_W+1)-1:0] write_ptr,
   input  logic [VCS-1:0]           write_vc,
+  input  logic                     write_head,
+  input  logic                     write_tail,
+  input  logic [OUT_PORT_W:0]      write_route,
   output logic [VCS*(PTR_W+1)-1:0] free_ptr,
   output logic                     rd_en,
   output logic [VC_W-1:0]          rd_vc,
@@ -72,7 +75,6 @@ module ipg_out
   // compares for arbitration are formed for both values of the head pointer.
   logic               freed [VCS];
   logic [PTR_W:0]     hp_next [VCS];
-  logic               holding [VCS];
   logic               at_head [VCS];
 
   always_comb begin
@@ -81,7 +83,6 @@ module ipg_out
       freed[v] = free_valid && free_vc == VC_W'(v);
       hp_next[v] = hp_q[v] + 1'b1;
       hp[v] = freed[v] ? hp_next[v] : hp_q[v];
-      holding[v] = freed[v] ? hp_next[v] != wp[v] : hp_q[v] != wp[v];
       at_head[v] = freed[v] ? rp[v] == hp_next[v] : rp[v] == hp_q[v];
       free_ptr[v*(PTR_W+1) +: PTR_W+1] = hp[v];
     end
@@ -152,6 +153,169 @@ module ipg_out
     cand_vc[LAND] = land_vc;
   end
 
+  // Head, tail and route of every stored flit, kept beside the macros so
+  // that the arbitration can skip a VC whose front head would be blocked.
+  localparam int SLOTS = 1 << PTR_W;
+
+  logic               slot_head [VCS][SLOTS];
+  logic               slot_tail [VCS][SLOTS];
+  logic [ROUTE_W-1:0] slot_route [VCS][SLOTS];
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VCS; v++) begin
+      if (write_vc[v]) begin
+        slot_head[v][wp[v][PTR_W-1:0]] <= write_head;
+        slot_tail[v][wp[v][PTR_W-1:0]] <= write_tail;
+        slot_route[v][wp[v][PTR_W-1:0]] <= write_route;
+      end
+    end
+  end
+
+  // front flit of each VC, or the flit written in this cycle to an empty VC
+  logic               front_head [VCS];
+  logic               front_tail [VCS];
+  logic [ROUTE_W-1:0] front_route [VCS];
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      if (rp[v] != wp[v]) begin
+        front_head[v] = slot_head[v][rp[v][PTR_W-1:0]];
+        front_tail[v] = slot_tail[v][rp[v][PTR_W-1:0]];
+        front_route[v] = slot_route[v][rp[v][PTR_W-1:0]];
+      end else begin
+        front_head[v] = write_vc[v] & write_head;
+        front_tail[v] = write_vc[v] & write_tail;
+        front_route[v] = write_route;
+      end
+    end
+  end
+
+  // Lock of each VC once the flits it has in the queue are taken, from the
+  // route state and the flits in the output register, skids and reads in
+  // flight, in queue order.
+  logic               addr_is_head;
+  logic               addr_is_tail;
+  logic [ROUTE_W-1:0] addr_flit_route;
+  logic               land_is_head;
+  logic               land_is_tail;
+  logic [ROUTE_W-1:0] land_flit_route;
+  logic               lock_open [VCS];
+  logic [ROUTE_W-1:0] lock_route [VCS];
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      lock_open[v] = out_open[v];
+      lock_route[v] = route[v];
+      if (out_present && out_vc == VC_W'(v)) begin
+        if (out_head) begin
+          lock_open[v] = ~out_tail;
+          lock_route[v] = out_route;
+        end else if (out_tail) begin
+          lock_open[v] = 1'b0;
+        end
+      end
+      for (int s = 0; s < SKIDS; s++) begin
+        if (skid_valid[s] && skid_vc[s] == VC_W'(v)) begin
+          if (slot_flit[skid_slot[s]][FLIT_HEAD]) begin
+            lock_open[v] = ~slot_flit[skid_slot[s]][FLIT_TAIL];
+            lock_route[v] = slot_flit[skid_slot[s]][OUT_PHASE_BIT +: ROUTE_W];
+          end else if (slot_flit[skid_slot[s]][FLIT_TAIL]) begin
+            lock_open[v] = 1'b0;
+          end
+        end
+      end
+      if (land_valid && land_vc == VC_W'(v)) begin
+        if (land_is_head) begin
+          lock_open[v] = ~land_is_tail;
+          lock_route[v] = land_flit_route;
+        end else if (land_is_tail) begin
+          lock_open[v] = 1'b0;
+        end
+      end
+      if (addr_valid && addr_vc == VC_W'(v)) begin
+        if (addr_is_head) begin
+          lock_open[v] = ~addr_is_tail;
+          lock_route[v] = addr_flit_route;
+        end else if (addr_is_tail) begin
+          lock_open[v] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // lock once this cycle's read is taken as well
+  logic               read_lock_open [VCS];
+  logic [ROUTE_W-1:0] read_lock_route [VCS];
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      read_lock_open[v] = lock_open[v];
+      read_lock_route[v] = lock_route[v];
+      if (rd_en && rd_vc == VC_W'(v)) begin
+        if (front_head[v]) begin
+          read_lock_open[v] = ~front_tail[v];
+          read_lock_route[v] = front_route[v];
+        end else if (front_tail[v]) begin
+          read_lock_open[v] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // The blocked mask is registered with the read pointer it was formed for
+  // and applies only while that pointer stands, so a VC is not masked in the
+  // cycle after its read or a rewind. A head written to an empty VC is
+  // checked in its write cycle against the registered locks.
+  logic               hit_q [VCS];
+  logic [PTR_W:0]     hit_ptr_q [VCS];
+  logic               lock_open_q [VCS];
+  logic [ROUTE_W-1:0] lock_route_q [VCS];
+  logic [VCS-1:0]     blocked;
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VCS; v++) begin
+      if (rst) begin
+        hit_q[v] <= 1'b0;
+        hit_ptr_q[v] <= '0;
+        lock_open_q[v] <= 1'b0;
+        lock_route_q[v] <= '0;
+      end else begin
+        lock_open_q[v] <= read_lock_open[v];
+        lock_route_q[v] <= read_lock_route[v];
+        hit_q[v] <= front_head[v]
+                    && read_lock_open[partner(VC_W'(v))]
+                    && read_lock_route[partner(VC_W'(v))] == front_route[v];
+        hit_ptr_q[v] <= rp[v];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      blocked[v] = (hit_q[v] && hit_ptr_q[v] == rp[v])
+                   || (rp[v] == wp[v] && write_vc[v] && write_head
+                       && lock_open_q[partner(VC_W'(v))]
+                       && lock_route_q[partner(VC_W'(v))] == write_route);
+    end
+  end
+
+  // head and tail bits of the reads in flight
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      addr_is_head <= 1'b0;
+      addr_is_tail <= 1'b0;
+      land_is_head <= 1'b0;
+      land_is_tail <= 1'b0;
+    end else begin
+      addr_is_head <= front_head[rd_vc];
+      addr_is_tail <= front_tail[rd_vc];
+      land_is_head <= addr_is_head;
+      land_is_tail <= addr_is_tail;
+    end
+    addr_flit_route <= front_route[rd_vc];
+    land_flit_route <= addr_flit_route;
+  end
+
   // vc arbitration
   logic [VCS-1:0]     eligible;
   logic [VCS-1:0]     active;
@@ -170,8 +334,9 @@ module ipg_out
     for (int v = 0; v < VCS; v++) begin
       eligible[v] = (rp[v] != wp[v] || write_vc[v])
                     && !waiting[v]
+                    && !blocked[v]
                     && !(out_present && out_yield && out_vc == VC_W'(v));
-      active[v] = (holding[v] || write_vc[v]) && !waiting[v] && !deferred[v];
+      active[v] = eligible[v] && !deferred[v];
     end
   end
 
@@ -483,8 +648,8 @@ module ipg_out
           next_waiting[c][v] = 1'b1;
         end else begin
           next_waiting[c][v] = waiting[v]
-                               && out_open[partner(VC_W'(v))]
-                               && route[partner(VC_W'(v))] == blocked_route[v];
+                               && lock_open_q[partner(VC_W'(v))]
+                               && lock_route_q[partner(VC_W'(v))] == blocked_route[v];
         end
       end
     end

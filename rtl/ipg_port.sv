@@ -123,6 +123,9 @@ module ipg_port
   logic [VC_W-1:0]          free_vc;
   logic [VCS*(PTR_W+1)-1:0] write_ptr;
   logic [VCS-1:0]           write_vc;
+  logic                     write_head;
+  logic                     write_tail;
+  logic [OUT_PORT_W:0]      write_route;
   logic [VCS*(PTR_W+1)-1:0] free_ptr;
 
   ipg_vcbuf #(
@@ -148,6 +151,9 @@ module ipg_port
     .free_ptr        (free_ptr),
     .write_ptr       (write_ptr),
     .write_vc        (write_vc),
+    .write_head      (write_head),
+    .write_tail      (write_tail),
+    .write_route     (write_route),
     .drops           (drops),
     .rx_credit_valid (rx_credit_valid),
     .rx_credit_vc    (rx_credit_vc)
@@ -163,6 +169,9 @@ module ipg_port
     .scan_en    (scan_en),
     .write_ptr  (write_ptr),
     .write_vc   (write_vc),
+    .write_head (write_head),
+    .write_tail (write_tail),
+    .write_route (write_route),
     .free_ptr   (free_ptr),
     .rd_en      (rd_en),
     .rd_vc      (rd_vc),

@@ -29,6 +29,9 @@ module ipg_vcbuf
   input  logic [VCS*(PTR_W+1)-1:0] free_ptr,
   output logic [VCS*(PTR_W+1)-1:0] write_ptr,
   output logic [VCS-1:0]           write_vc,
+  output logic                     write_head,
+  output logic                     write_tail,
+  output logic [OUT_PORT_W:0]      write_route,
 
   output logic [15:0]              drops,
   output logic                     rx_credit_valid,
@@ -169,6 +172,10 @@ module ipg_vcbuf
       write_vc[v] = stored[v];
     end
   end
+
+  assign write_head = in_head;
+  assign write_tail = in_tail;
+  assign write_route = store_flit[OUT_PHASE_BIT +: OUT_PORT_W + 1];
 
   // drop counter
   always_ff @(posedge clk) begin
