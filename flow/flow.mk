@@ -21,19 +21,26 @@ $(KIT_DIR).withdrawn: $(FLOW_PROJECT)/scripts/make_kit.sh
 # DFFHQx4 has no scan twin.
 ASAP7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Fill is FILLER cells of each Vt, since the filler placer matches the
+# implant beside each gap. The platform's list also has decaps, whose metal
+# can break spacing to wires routed before them.
+PORT_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
 PORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/ipg_port/config.mk \
 	WORK_HOME=$(PORT_WORK) \
 	PLATFORM_DIR=$(KIT_DIR) \
 	NUM_CORES=$(FLOW_CORES) \
 	'DONT_USE_CELLS=$(ASAP7_DONT_USE)' \
+	'FILL_CELLS=$(PORT_FILL_CELLS)' \
 	$(PORT_ARGS)
 
 PORT_OPENROAD = $(PORT_ORFS) run \
 	RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(FLOW_PROJECT)/flow/lib/$(2)
 
 # ORFS follows its inputs but not the hook scripts, so a stage is cleaned
-# when one of its scripts is newer than its first database.
+# when one of its scripts is newer than its first database. The later
+# stages follow their databases, so each restarts from the one before.
 PORT_SCRIPT_DIR := $(FLOW_PROJECT)/flow/ipg_port
 FLOW_LIB := $(FLOW_PROJECT)/flow/lib
 PORT_FLOORPLAN_SCRIPTS = $(PORT_SCRIPT_DIR)/config.mk $(PORT_SCRIPT_DIR)/outline.tcl $(PORT_SCRIPT_DIR)/pins.tcl \
@@ -46,6 +53,12 @@ PORT_STALE = test ! -f $(PORT_RESULTS)/$(1) || test -z "$$(find $(2) -newer $(PO
 # a stage's summary, written once for each database
 PORT_SUMMARY = test $(PORT_LOGS)/summary_$(1).log -nt $(PORT_RESULTS)/$(1).odb || \
 	$(call PORT_OPENROAD,summary_$(1),stage_report.tcl) REPORT_STAGE=$(1)
+
+# clock arrivals of a stage, one corner a session, once for each database
+PORT_CLOCK = for corner in slow fast; do \
+	  test $(PORT_LOGS)/clock_$(1)_$$corner.log -nt $(PORT_RESULTS)/$(1).odb || \
+	  $(call PORT_OPENROAD,clock_$(1)_$$corner,clock_skew.tcl) CORNERS=$$corner CLOCK_STAGE=$(1) || exit 1; \
+	done
 
 .PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-final port-abstract
 port-synth: kit
@@ -67,20 +80,56 @@ port-cts: port-place
 	$(call PORT_STALE,4_1_cts.odb,$(PORT_CTS_SCRIPTS),clean_cts)
 	$(PORT_ORFS) cts
 	$(call PORT_SUMMARY,4_cts)
+	$(call PORT_CLOCK,4_cts)
 
 port-grt: port-cts
 	$(PORT_ORFS) grt
+	$(call PORT_SUMMARY,5_1_grt)
 
-port-route: port-cts
+port-route: port-grt
 	$(PORT_ORFS) route
 
 port-final: port-route
 	$(PORT_ORFS) finish
+	$(call PORT_SUMMARY,6_final)
+	$(call PORT_CLOCK,6_final)
 	cp -p $(PORT_RESULTS)/6_final.odb $(PORT_WORK)/final.odb
 	cp -p $(PORT_RESULTS)/6_final.gds $(PORT_WORK)/final.gds
 
+# clock arrivals of any stage that has a tree, such as 4_cts or 6_final
+.PHONY: port-clock
+port-clock:
+	$(call PORT_CLOCK,$(or $(CLOCK_STAGE),6_final))
+
+# views for the top
+# Each Liberty view is written in a session with its one corner loaded.
+# Until the partition is routed, make port-views VIEW_STAGE=4_cts writes
+# provisional ones from the clock tree database.
+PORT_VIEWS_DIR = $(PORT_WORK)/views
+VIEW_STAGE ?= 6_final
+PORT_VIEW = $(call PORT_OPENROAD,views_$(1)_$(2),views.tcl) CORNERS=$(2) VIEW_STAGE=$(1) VIEW_DIR=$(PORT_VIEWS_DIR)
+PORT_WRITE_VIEWS = mkdir -p $(PORT_VIEWS_DIR) && \
+	$(call PORT_VIEW,$(1),slow) VIEW_LEF=1 && \
+	$(call PORT_VIEW,$(1),fast) VIEW_LEF=0 && \
+	$(call PORT_VIEW,$(1),typical) VIEW_LEF=0 && \
+	if test -f $(PORT_RESULTS)/$(1).gds; then cp -p $(PORT_RESULTS)/$(1).gds $(PORT_VIEWS_DIR)/ipg_port.gds; \
+	else rm -f $(PORT_VIEWS_DIR)/ipg_port.gds; fi && \
+	echo $(1) > $(PORT_VIEWS_DIR)/stage
+
+.PHONY: port-views
+port-views: kit
+	$(call PORT_WRITE_VIEWS,$(VIEW_STAGE))
+
 port-abstract: port-final
-	$(PORT_ORFS) generate_abstract
+	$(call PORT_WRITE_VIEWS,6_final)
+
+# a small picture of the routed partition
+PORT_PYTHON = $(or $(PYTHON_EXE),python3)
+
+.PHONY: port-picture
+port-picture: port-final
+	$(PORT_PYTHON) $(FLOW_LIB)/layout_png.py --gds $(PORT_RESULTS)/6_final.gds \
+	  --png $(FLOW_BUILD)/flow/ipg_port_route.png --width 360
 
 # Any stock target of the partition's flow, such as port-orfs-do-cts to run
 # the clock tree stage again from the placed database.

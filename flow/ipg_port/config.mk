@@ -10,14 +10,18 @@ export PLATFORM = asap7
 export PLATFORM_DIR ?= $(PROJECT_DIR)/build/kit/asap7
 
 # sources, one module a file, without the top's own modules
-# The package goes first, since slang reads the files as one unit.
+# The package goes first, since slang reads the files as one unit. A run
+# can take a frozen copy of the RTL (PORT_RTL_DIR), so that edits made
+# while it runs do not start it again from synthesis.
+PORT_RTL_DIR ?= $(PROJECT_DIR)/rtl
 TOP_ONLY_SOURCES = ipg_top.sv ipg_tracker.sv ipg_ahb.sv ipg_reset.sv
-PORT_SOURCES = $(filter-out $(addprefix $(PROJECT_DIR)/rtl/,ipg_pkg.sv $(TOP_ONLY_SOURCES)),$(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export VERILOG_FILES = $(PROJECT_DIR)/rtl/ipg_pkg.sv $(PORT_SOURCES)
+PORT_SOURCES = $(filter-out $(addprefix $(PORT_RTL_DIR)/,ipg_pkg.sv $(TOP_ONLY_SOURCES)),$(wildcard $(PORT_RTL_DIR)/*.sv))
+export VERILOG_FILES = $(PORT_RTL_DIR)/ipg_pkg.sv $(PORT_SOURCES)
 export SYNTH_HDL_FRONTEND = slang
 
 # constraints
 export PORT_FUNC_SDC ?= $(PROJECT_DIR)/constraints/ipg_port_func.sdc
+export PORT_VIEWS_SDC ?= $(PROJECT_DIR)/constraints/ipg_port_views.sdc
 export SDC_FLOW_FILE = $(PORT_FLOW_DIR)/flow.sdc
 export SDC_FILE = $(SDC_FLOW_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 909
@@ -33,6 +37,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_LIB_DIR)/asap7_rc.tcl
 
 # synthesis
@@ -74,6 +79,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(PORT_FLOW_DIR)/grt_pre.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1

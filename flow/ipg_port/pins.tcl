@@ -12,7 +12,11 @@ set north [port_bits {rx_flit[*] rx_valid rx_vc[*] rx_credit_valid rx_credit_vc[
 place_edge_pins north M3 $north 1.0 [expr {$width - 1.0}]
 
 # crossbar, south
-set south [port_bits {xb_flit[*] xb_valid xb_port[*] xb_vc[*] xb_link_up xb_ready}]
+# xb_ready selects the next output register of every flit bit without a
+# register of its own, so it comes in at the middle of the flit pins.
+set flit [port_bits {xb_flit[*]}]
+set south [concat [lrange $flit 0 63] [port_bits xb_ready] [lrange $flit 64 end] \
+  [port_bits {xb_valid xb_port[*] xb_vc[*] xb_link_up}]]
 place_edge_pins south M3 $south 1.0 [expr {$width - 1.0}]
 
 # broadcast, configuration, clock, reset and scan outputs, east

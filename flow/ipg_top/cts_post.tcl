@@ -1,7 +1,47 @@
+source $::env(TOP_FLOW_DIR)/clock_trunk.tcl
+
+# propagated clocks for the balance
+# The clock goes back from the top's tap to the clk pin.
+set period [get_property [get_clocks clk] period]
+delete_clock [all_clocks]
+create_clock -name clk -period $period [get_ports clk]
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+source /opt/signoff/sdc.tcl
+estimate_parasitics -placement
+
+# trunk balance
+# A partition's registers see the clock at its pin plus its own insertion
+# delay. The taps that come early, and the top's tree if it is early, get
+# buffers in front of them until all reach the latest, at the slow corner.
+set arrivals [clock_arrivals slow]
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+dict for {name arrival} $arrivals {
+  utl::info FLW 943 [format "clock at the registers of %s before balance: %.1f ps" $name $arrival]
+}
+set insertion [partition_insertion slow]
+set pins [lmap iterm [[[ord::get_db_block] findNet clk_top] getITerms] {
+  expr {[$iterm isInputSignal] ? [$iterm getName] : [continue]}
+}]
+set added [delay_clock $pins [pin_location clkbuf_tap_top/Y] $target {mean_clock_arrival clk slow} top]
+
+# The partitions follow the top where its last stage overshot the target.
+set target [expr {max($target, [mean_clock_arrival clk slow])}]
+dict for {name arrival} [dict remove $arrivals top] {
+  incr added [delay_clock [list $name/clk] [pin_location $name/clk] [expr {$target - $insertion}] \
+    [list clock_pin_arrival $name/clk slow] $name]
+}
+foreach corner {slow fast} {
+  dict for {name arrival} [clock_arrivals $corner] {
+    utl::info FLW 944 [format "clock at the registers of %s, %s: %.1f ps" $name $corner $arrival]
+  }
+}
+utl::info FLW 945 "Balanced the trunk with $added buffers."
+
 # constraints with the built tree
 # Port budgets now count from the registers' mean clock arrival, so the SDC
 # is read again before the timing repair that the stage skipped.
-set ::clock_tree_built 1
+delete_clock [all_clocks]
 read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
 

@@ -82,7 +82,7 @@ proc place_over_partition {pattern edge} {
       west { set location [list [um [$die xMin]] $y]; set size [list $length $width] }
     }
     place_pin -pin_name [$bterm getName] -layer $layer -location $location \
-      -pin_size $size -force_to_die_boundary -placed_status
+      -pin_size $size -force_to_die_boundary
     incr count
   }
   return $count
@@ -103,7 +103,7 @@ utl::info FLW 923 "Placed $placed pins over the partitions' pins."
 set clock_x [expr {[um [[[$block findInst u_port3] getBBox] xMax]] + ($pitch - $port_width) / 2}]
 set clock_x [expr {0.012 + round(($clock_x - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] \
-  -pin_size {0.024 0.2} -force_to_die_boundary -placed_status
+  -pin_size {0.024 0.2} -force_to_die_boundary
 
 # credit events, bus slave, reset and scan, east
 # The five credit inputs of each switch output are kept together, in output
@@ -124,9 +124,10 @@ set east [concat \
   [port_bits {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]]
 place_edge_pins east M4 $east 2.0 [expr {$die_height - 2.0}]
 
-# every port must be placed here, because the flow's pin placer is skipped
+# every port must be placed here and FIRM, because the flow's pin placer
+# moves the others (it took clk to the east edge, beside its loads)
 foreach bterm [$block getBTerms] {
-  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+  if {[$bterm getFirstPinPlacementStatus] ni {FIRM FIXED}} {
     error "floorplan: port [$bterm getName] is not placed"
   }
 }

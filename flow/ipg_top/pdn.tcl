@@ -24,7 +24,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
 # Their M5 straps are their supply pins, joined to the M8 mesh by via stacks
-# through M6 and M7.
+# through M6 and M7. Over the partitions M6 is the only horizontal layer for
+# the broadcast and the configuration bus, and a stack as tall as the M8
+# strap closed its tracks for the strap's whole width (a third of the height
+# with both supplies), so the stacks are held to four rows of cuts.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ipg_port \
   -orient R0 -halo {0.432 0.54 0.432 0.54}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 4 -max_columns 4

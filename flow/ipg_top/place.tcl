@@ -28,9 +28,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   set band [lsort -integer -index 1 [lsort -integer -index 2 $band]]
 
-  set net [[$last_port findITerm "scan_out\[$chain\]"] getNet]
-  if {$net eq "NULL"} {
+  # The netlist joins u_port7/scan_out straight to the port. The partition
+  # pin gets a net of its own, so that no internal net keeps the port's name
+  # once the port moves to the end of the chain.
+  set port_net [[$last_port findITerm "scan_out\[$chain\]"] getNet]
+  if {$port_net eq "NULL"} {
     error "scan: u_port7/scan_out\[$chain\] has no net"
+  }
+  set net [odb::dbNet_create $block "u_port7_scan_out_$chain"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
   }
   foreach flop $band {
     set inst [lindex $flop 0]
@@ -120,8 +128,9 @@ foreach net [$block getNets] {
     continue
   }
   lassign $driver driver_index driver_iterm
-  if {$driver_index < 0 && [dict size $port_pins] && ![llength $other_loads]} {
-    # from the top, west through every channel from u_port7 to the last partition
+  if {$driver_index < 0 && [dict size $port_pins]} {
+    # from the top, west through every channel from u_port7 to the last
+    # partition, while the top's own loads stay on the driver
     set west [tcl::mathfunc::min {*}[dict keys $port_pins]]
     set loads {}
     for {set index $west} {$index < 8} {incr index} {

@@ -23,7 +23,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_OPENROAD = cd $(TOP_WORK) && $(TOP_ORFS) run \
 	RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(TOP_PROJECT)/flow/$(2)
 
-.PHONY: top-netlist top-synth top-floorplan top-place top-cts
+.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt
 # The synthesized netlist alone, which needs no partition views (the early
 # sign-off of continuous integration reads it).
 # Slang keeps the partition's parameters on a black-box instance, which the
@@ -55,6 +55,13 @@ top-cts: top-place
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/cts.odb
 	$(call TOP_OPENROAD,report_cts,lib/stage_report.tcl) REPORT_STAGE=4_cts
 	$(call TOP_OPENROAD,regions_cts,ipg_top/region_report.tcl) REPORT_STAGE=4_cts
+	$(call TOP_OPENROAD,clocks_cts,ipg_top/clock_report.tcl) REPORT_STAGE=4_cts
+
+top-grt: top-cts
+	$(TOP_ORFS) grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/grt.odb
+	$(call TOP_OPENROAD,report_grt,lib/stage_report.tcl) REPORT_STAGE=5_1_grt
+	$(call TOP_OPENROAD,clocks_grt,ipg_top/clock_report.tcl) REPORT_STAGE=5_1_grt
 
 # Any stock target of the top's flow, such as top-orfs-do-3_3_place_gp.
 top-orfs-%: kit

@@ -1,6 +1,6 @@
 # The tree builder gives macros a tree of their own, clocked well before
 # the registers. Their clock pins are taken off the clock before the tree
-# is built, and joined to the nearest leaf of the register tree after.
+# is built, and hung on the register tree after.
 proc detach_macro_clocks {} {
   set ::detached_macro_clocks {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -23,14 +23,29 @@ proc detach_macro_clocks {} {
   utl::info FLW 911 "Took [llength $::detached_macro_clocks] macro clock pins off the clock."
 }
 
-proc attach_macro_clocks {} {
+# A macro clock pin (25 fF) is as large as fifty register clock pins, so on
+# a leaf net it would delay that leaf's registers. Each macro gets a buffer
+# of its own instead, driven from the net the given number of levels above
+# the nearest leaf buffer.
+proc attach_macro_clocks {buffer_master {levels 1}} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  if {$master eq "NULL"} {
+    error "attach_macro_clocks: no cell $buffer_master"
+  }
+  set pins_of [dict create]
   foreach entry $::detached_macro_clocks {
     lassign $entry inst_name pin_name root_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    lassign [$iterm getAvgXY] found x y
+    dict lappend pins_of $inst_name $pin_name
+    dict set root_of $inst_name $root_name
+  }
+
+  set index 0
+  dict for {inst_name pin_names} $pins_of {
+    set inst [$block findInst $inst_name]
+    lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found x y
     set best ""
-    foreach leaf [clock_leaf_buffers [$block findNet $root_name]] {
+    foreach leaf [clock_leaf_buffers [$block findNet [dict get $root_of $inst_name]]] {
       set box [$leaf getBBox]
       set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
       if {$best eq "" || $distance < $best_distance} {
@@ -39,11 +54,32 @@ proc attach_macro_clocks {} {
       }
     }
     if {$best eq ""} {
-      error "attach_macro_clocks: no leaf buffer under $root_name for $inst_name/$pin_name"
+      error "attach_macro_clocks: no leaf buffer for $inst_name"
     }
-    set net [[$best findITerm Y] getNet]
-    $iterm connect $net
-    utl::info FLW 912 "$inst_name/$pin_name on [$net getName] from [$best getName]."
+    set feed [[$best findITerm A] getNet]
+    for {set level 1} {$level < $levels} {incr level} {
+      set driver [$feed getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
+
+    set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
+    set net [odb::dbNet_create $block "clknet_macro_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach pin_name $pin_names {
+      [$inst findITerm $pin_name] connect $net
+    }
+    # next to the pins, on the macro's halo; detailed placement legalizes it
+    set box [$inst getBBox]
+    set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 2000 : [$box xMax] + 1000}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 912 "$inst_name [join $pin_names {, }] on [$net getName], fed from [$feed getName] ahead of [$best getName]."
+    incr index
   }
 }
 
@@ -82,4 +118,162 @@ proc clock_leaf_buffers {root} {
 proc is_register_clock {iterm} {
   set master [[[$iterm getInst] getMaster] getName]
   return [expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(S?DFF|SDF)} $master]}]
+}
+
+# The tree builder leaves dummy loads, buffers with no output net.
+proc lappend_net {list_name iterm} {
+  upvar $list_name nets
+  if {[$iterm getNet] ne "NULL"} {
+    lappend nets [$iterm getNet]
+  }
+}
+
+# registers below a net, through buffers and inverters
+proc clock_registers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register_clock $iterm]} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend_net nets [$inst findITerm Y]
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_clock_arrival_of {insts} {
+  set sum 0.0
+  foreach inst $insts {
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $insts]}]
+}
+
+# The tree builder starts the clock gates from a tree of their own, and
+# their registers come out early against the free ones. Each gate whose
+# registers are early by more than half a buffer gets buffers in front of
+# its clock pin, one at a time, until its registers meet the free mean.
+# Arrivals are the late ones of the slow corner, and step is the expected
+# delay of one buffer there. Offsets (gate name pattern, ps) aim a gate's
+# registers later than the free mean, for useful skew.
+proc balance_clock_gates {root_name buffer_master {offsets {}} {step 20.0}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set gates {}
+  set free {}
+  set nets [list [$block findNet $root_name]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend gates $inst
+      } elseif {[is_register_clock $iterm]} {
+        lappend free $inst
+      } elseif {[regexp {^(BUF|INV)} $name]} {
+        lappend_net nets [$inst findITerm Y]
+      }
+    }
+  }
+  if {![llength $free] || ![llength $gates]} {
+    error "balance_clock_gates: [llength $free] free registers and [llength $gates] clock gates under $root_name"
+  }
+
+  estimate_parasitics -placement
+  set target [mean_clock_arrival_of $free]
+  set added 0
+  foreach gate $gates {
+    set registers [clock_registers_below [[$gate findITerm GCLK] getNet]]
+    if {![llength $registers]} {
+      continue
+    }
+    set before [mean_clock_arrival_of $registers]
+    set mean $before
+    set count 0
+    set want $target
+    foreach {pattern offset} $offsets {
+      if {[string match $pattern [$gate getName]]} {
+        set want [expr {$target + $offset}]
+      }
+    }
+    while {$want - $mean > $step / 2.0} {
+      set pin [$gate findITerm CLK]
+      lassign [$pin getAvgXY] found x y
+      set buffer [odb::dbInst_create $block $master "clkbuf_gate_$added"]
+      set net [odb::dbNet_create $block "clknet_gate_$added"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$pin getNet]
+      $pin disconnect
+      $pin connect $net
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr {$x - 600}] $y
+      $buffer setPlacementStatus PLACED
+      incr added
+      incr count
+      estimate_parasitics -placement
+      set after [mean_clock_arrival_of $registers]
+      set step [expr {$after - $mean}]
+      set mean $after
+      if {$step <= 0.0} {
+        error "balance_clock_gates: a buffer ahead of [$gate getName] did not delay its registers"
+      }
+    }
+    utl::info FLW 913 [format "%s: %d registers from %.1f to %.1f ps against %.1f ps, %d buffers." \
+      [$gate getName] [llength $registers] $before $mean $want $count]
+  }
+  utl::info FLW 914 "Added $added buffers ahead of clock gates."
+}
+
+# Useful skew for a register that launches paths longer than the cycle:
+# its clock pin is fed, through a buffer of its own, from the net one level
+# above its leaf, so it is clocked about half a level early. It stays within
+# a port path's window, which clock_skew.tcl checks.
+proc advance_register_clocks {patterns buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set index 0
+  foreach pattern $patterns {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set pin [$inst findITerm CLK]
+      set driver [[$pin getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "advance_register_clocks: [$inst getName] is not on a leaf buffer"
+      }
+      set feed [[[$driver getInst] findITerm A] getNet]
+      set buffer [odb::dbInst_create $block $master "clkbuf_early_$index"]
+      set net [odb::dbNet_create $block "clknet_early_$index"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $pin disconnect
+      $pin connect $net
+      lassign [$pin getAvgXY] ok x y
+      $buffer setLocation [expr {$x - 600}] $y
+      $buffer setPlacementStatus PLACED
+      utl::info FLW 918 "[$inst getName] clocked through [$buffer getName] from [$feed getName]."
+      incr index
+      incr found
+    }
+    if {!$found} {
+      error "advance_register_clocks: no register matches $pattern"
+    }
+  }
 }

@@ -19,12 +19,12 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER} || [string match {TAPCELL*} $name]} {
-    dict incr counts taps
-    set tap_area [expr {$tap_area + $area}]
+  if {[$master getType] eq "CORE_SPACER" || [string match {FILLER*} $name] || [string match {DECAP*} $name]} {
     continue
   }
-  if {[string match {FILLER*} $name] || [string match {DECAP*} $name]} {
+  if {[$master getType] in {CORE_WELLTAP ENDCAP} || [string match {TAPCELL*} $name]} {
+    dict incr counts taps
+    set tap_area [expr {$tap_area + $area}]
     continue
   }
   dict incr counts cells
@@ -72,7 +72,16 @@ foreach master_name {fakeregfile_128x64} {
 
 # timing
 if {[$core dx] > 0 && [llength [get_cells -quiet *]]} {
-  if {![string match 1_* $stage]} {
+  # Extracted parasitics are read for each corner, since one read serves
+  # only the first.
+  set spef $::env(RESULTS_DIR)/$stage.spef
+  if {[file exists $spef]} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } elseif {[string match 5_* $stage]} {
+    estimate_parasitics -global_routing
+  } elseif {![string match 1_* $stage]} {
     estimate_parasitics -placement
   }
   foreach corner {slow fast} {
