@@ -355,3 +355,74 @@ kept.
 .. _xb_ready and the configuration edge: port_xb_ready.rst
 .. _Top placement: top_placement.rst
 .. _Top clock tree: top_clock_tree.rst
+
+Later runs
+----------
+
+These runs are recorded here in brief. Their records in the style of the
+others are not written yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold slow / fast (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - port run 9
+     - uncommitted, 06:38
+     - final, extracted
+     - -66.4
+     - -7,361
+     - +13.9 / +5.3
+     - 0
+     - 0 router violations
+     - 72.576 x 134.46 um
+   * - port run 11
+     - 7b0ab84
+     - placement
+     - -2.8
+     - -2.8
+     - -8.3 / -8.9
+     - not run
+     - not routed
+     - 98.50 x 134.46 um, 56.4%
+   * - top P12
+     - views of port run 9
+     - placement (estimate)
+     - +15.4
+     - 0
+     - +16.9 / -25.3
+     - not run
+     - not routed
+     - top region 33.9%
+   * - top T6
+     - views of port run 9
+     - own clock trunk and repair (estimate)
+     - -7.0
+     - -35.7
+     - +15.6 / +10.0
+     - not run
+     - not routed
+     - top region 39.6%
+   * - top G4
+     - views of port run 9
+     - global route (estimate)
+     -
+     -
+     -
+     - 3,488 (M6 3,413)
+     - not routed
+     -
+
+Port run 9 had its clock on M2 and M3 in routing, which widened the spread at
+the port registers to -10.6 / +35.0 ps of the mean at SS. Port run 11 is the
+first with the side store of slot type bits and routes in the output stage,
+which raised the placed count to 36,095 cells. The top's global route
+overflows where M6, the only horizontal layer over the partitions, carries
+the broadcast and the configuration returns over u_port5 to u_port7.
