@@ -38,6 +38,7 @@ module ipg_out
   localparam int LAND = SKIDS;
   localparam int CANDS = SKIDS + 1;
   localparam int SLOT_W = 2;
+  localparam int FORCED_REFUSALS = 7;
 
   // outcomes of a cycle, selected late by discard and then by xb_ready
   localparam int TAKEN = 0;
@@ -97,7 +98,7 @@ module ipg_out
   // output register
   logic               out_present;
   logic               out_offer;
-  logic               out_yield;
+  logic [2:0]         out_refused;
   logic [VC_W-1:0]    out_vc;
   logic [ROUTE_W-1:0] out_route;
   logic [FLIT_W-1:0]  out_flit;
@@ -272,24 +273,6 @@ module ipg_out
   logic [ROUTE_W-1:0] lock_route_q [VCS];
   logic [VCS-1:0]     blocked;
 
-  always_ff @(posedge clk) begin
-    for (int v = 0; v < VCS; v++) begin
-      if (rst) begin
-        hit_q[v] <= 1'b0;
-        hit_ptr_q[v] <= '0;
-        lock_open_q[v] <= 1'b0;
-        lock_route_q[v] <= '0;
-      end else begin
-        lock_open_q[v] <= read_lock_open[v];
-        lock_route_q[v] <= read_lock_route[v];
-        hit_q[v] <= front_head[v]
-                    && read_lock_open[partner(VC_W'(v))]
-                    && read_lock_route[partner(VC_W'(v))] == front_route[v];
-        hit_ptr_q[v] <= rp[v];
-      end
-    end
-  end
-
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
       blocked[v] = (hit_q[v] && hit_ptr_q[v] == rp[v])
@@ -334,8 +317,7 @@ module ipg_out
     for (int v = 0; v < VCS; v++) begin
       eligible[v] = (rp[v] != wp[v] || write_vc[v])
                     && !waiting[v]
-                    && !blocked[v]
-                    && !(out_present && out_yield && out_vc == VC_W'(v));
+                    && !blocked[v];
       active[v] = eligible[v] && !deferred[v];
     end
   end
@@ -398,7 +380,37 @@ module ipg_out
     end
   end
 
-  assign discard = out_present & other_work;
+  // Flits of other VCs that could follow a refused flit out, and whether
+  // more are waiting to be read. A partner flit covers only while the
+  // refused VC has no packet open, since a rotation keeps that lock.
+  logic               covers [VCS];
+  logic [2:0]         other_queued;
+  logic               other_cover;
+  logic               other_more;
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      covers[v] = out_vc != VC_W'(v) && !(partner(out_vc) == VC_W'(v) && out_open[out_vc]);
+    end
+    other_queued = 3'(addr_valid && covers[addr_vc]) + 3'(rd_en && covers[rd_vc]);
+    for (int i = 0; i < CANDS; i++) begin
+      other_queued = other_queued + 3'(cand_valid[i] && covers[cand_vc[i]]);
+    end
+    other_more = 1'b0;
+    for (int v = 0; v < VCS; v++) begin
+      if (eligible[v] && covers[v]) begin
+        other_more = 1'b1;
+      end
+    end
+  end
+
+  // A refused flit is offered again with the reads behind it kept. Its VC
+  // gives way from the second refusal on once three flits of others are
+  // queued, which cover the cycles until its own flits are read again, and
+  // is forced to give way after eight refusals in a row.
+  assign other_cover = other_queued >= 3'd3;
+  assign discard = out_present & other_work
+                   & (~out_offer | (out_refused != 3'd0 & other_cover) | out_refused >= 3'(FORCED_REFUSALS));
 
   // route state after a take of the output register
   logic               open_taken [VCS];
@@ -460,9 +472,93 @@ module ipg_out
   // a conflicting head behind is dropped below rather than rotated forward
   logic               rotate;
   logic               keep_out;
+  logic               keep_out_of [OUTCOMES];
 
-  assign rotate = out_present & skid_valid[0] & (skid_vc[0] != out_vc) & ~conflict_kept[0];
+  assign rotate = out_present & skid_valid[0] & (skid_vc[0] != out_vc) & ~conflict_kept[0]
+                  & (~out_offer | other_cover | ~other_more);
   assign keep_out = out_present & ~rotate;
+
+  // the output register rotates only with a discard
+  always_comb begin
+    for (int c = 0; c < OUTCOMES; c++) begin
+      keep_out_of[c] = (c == DISCARDED) ? keep_out : out_present;
+    end
+  end
+
+  // A discard leaves the refused VC with no flit behind the output
+  // register, so its lock falls back to the route state and a flit kept
+  // there. A rotated body or tail leaves its packet open, and a partner head
+  // read next must see that. The discard is registered and applied behind
+  // the registers, which keeps xb_ready off the lock compares.
+  logic               discard_lock_open;
+  logic [ROUTE_W-1:0] discard_lock_route;
+  logic [VC_W-1:0]    discard_partner;
+  logic               discard_hit;
+  logic               hit_kept_q [VCS];
+  logic               lock_open_kept_q [VCS];
+  logic [ROUTE_W-1:0] lock_route_kept_q [VCS];
+  logic               discarded_q;
+  logic [VC_W-1:0]    discard_vc_q;
+  logic               discard_lock_open_q;
+  logic [ROUTE_W-1:0] discard_lock_route_q;
+  logic               discard_hit_q;
+
+  always_comb begin
+    discard_lock_open = out_open[out_vc];
+    discard_lock_route = route[out_vc];
+    if (keep_out && out_head) begin
+      discard_lock_open = ~out_tail;
+      discard_lock_route = out_route;
+    end else if (keep_out && out_tail) begin
+      discard_lock_open = 1'b0;
+    end
+    discard_partner = partner(out_vc);
+    discard_hit = front_head[discard_partner]
+                  && discard_lock_open
+                  && discard_lock_route == front_route[discard_partner];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VCS; v++) begin
+      if (rst) begin
+        hit_kept_q[v] <= 1'b0;
+        hit_ptr_q[v] <= '0;
+        lock_open_kept_q[v] <= 1'b0;
+        lock_route_kept_q[v] <= '0;
+      end else begin
+        lock_open_kept_q[v] <= read_lock_open[v];
+        lock_route_kept_q[v] <= read_lock_route[v];
+        hit_kept_q[v] <= front_head[v]
+                         && read_lock_open[partner(VC_W'(v))]
+                         && read_lock_route[partner(VC_W'(v))] == front_route[v];
+        hit_ptr_q[v] <= rp[v];
+      end
+    end
+    if (rst) begin
+      discarded_q <= 1'b0;
+    end else begin
+      discarded_q <= xb_ready ? discard & ~out_offer : discard;
+    end
+    discard_vc_q <= out_vc;
+    discard_lock_open_q <= discard_lock_open;
+    discard_lock_route_q <= discard_lock_route;
+    discard_hit_q <= discard_hit;
+  end
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      hit_q[v] = hit_kept_q[v];
+      lock_open_q[v] = lock_open_kept_q[v];
+      lock_route_q[v] = lock_route_kept_q[v];
+      if (discarded_q && discard_vc_q == partner(VC_W'(v))) begin
+        hit_q[v] = discard_hit_q;
+      end
+      if (discarded_q && discard_vc_q == VC_W'(v)) begin
+        lock_open_q[v] = discard_lock_open_q;
+        lock_route_q[v] = discard_lock_route_q;
+      end
+    end
+  end
 
   // A head in a skid position that conflicts, with no flit of the partner VC
   // ahead of it, is dropped with the flits of its VC behind it and read again
@@ -516,7 +612,7 @@ module ipg_out
   logic               next_out_land [OUTCOMES];
   logic               next_out_present [OUTCOMES];
   logic               next_out_offer [OUTCOMES];
-  logic               next_out_yield [OUTCOMES];
+  logic [2:0]         next_out_refused [OUTCOMES];
   logic [VC_W-1:0]    next_out_vc [OUTCOMES];
   logic [ROUTE_W-1:0] next_out_route [OUTCOMES];
   logic               next_skid_valid [OUTCOMES][SKIDS];
@@ -538,7 +634,7 @@ module ipg_out
         if (c == TAKEN) begin
           drop_at[c][s] = s > 0 && skid_valid[s] && conflict_taken[s] && !partner_ahead_taken[s];
         end else begin
-          drop_at[c][s] = (s > 0 || keep_out) && skid_valid[s] && conflict_kept[s] && !partner_ahead_kept[s]
+          drop_at[c][s] = (s > 0 || keep_out_of[c]) && skid_valid[s] && conflict_kept[s] && !partner_ahead_kept[s]
                           && !(c == DISCARDED && skid_vc[s] == out_vc);
         end
         drop_at[c][s] = drop_at[c][s] && !drop[c];
@@ -571,7 +667,7 @@ module ipg_out
           end
         end
       end
-      dest[c][0] = (c == TAKEN) ? 3'd0 : 3'(keep_out);
+      dest[c][0] = (c == TAKEN) ? 3'd0 : 3'(keep_out_of[c]);
       for (int i = 1; i < CANDS; i++) begin
         dest[c][i] = dest[c][i-1] + 3'(keep[c][i-1]);
       end
@@ -580,16 +676,16 @@ module ipg_out
       // read, and skid position s takes a later position or the landing read.
       next_out_load[c] = 1'b0;
       next_out_land[c] = 1'b0;
-      next_out_present[c] = (c == TAKEN) ? 1'b0 : keep_out;
-      next_out_offer[c] = (c == TAKEN) ? 1'b0 : out_offer & keep_out;
-      next_out_yield[c] = (c == TAKEN) ? 1'b0 : out_yield | (c == DISCARDED);
+      next_out_present[c] = (c == TAKEN) ? 1'b0 : keep_out_of[c];
+      next_out_offer[c] = (c == TAKEN) ? 1'b0 : out_offer & keep_out_of[c];
+      next_out_refused[c] = (c == TAKEN) ? 3'd0 : out_refused + 3'(out_offer && out_refused != 3'd7);
       next_out_vc[c] = out_vc;
       next_out_route[c] = out_route;
       if (keep[c][0] && dest[c][0] == 3'd0) begin
         next_out_load[c] = 1'b1;
         next_out_present[c] = 1'b1;
         next_out_offer[c] = (c == TAKEN) ? !conflict_taken[0] : !conflict_kept[0];
-        next_out_yield[c] = 1'b0;
+        next_out_refused[c] = 3'd0;
         next_out_vc[c] = cand_vc[0];
         next_out_route[c] = (c == TAKEN) ? body_route_taken[0] : body_route_kept[0];
       end
@@ -597,7 +693,7 @@ module ipg_out
         next_out_load[c] = 1'b1;
         next_out_land[c] = 1'b1;
         next_out_present[c] = 1'b1;
-        next_out_yield[c] = 1'b0;
+        next_out_refused[c] = 3'd0;
         next_out_vc[c] = cand_vc[LAND];
       end
       for (int s = 0; s < SKIDS; s++) begin
@@ -633,7 +729,7 @@ module ipg_out
           next_rp[c][v] = rp[v];
         end
 
-        if (c == DISCARDED && out_offer && out_vc == VC_W'(v)) begin
+        if (c != TAKEN && out_offer && out_vc == VC_W'(v)) begin
           next_deferred[c][v] = 1'b1;
         end else if (c == TAKEN && out_vc == VC_W'(v)) begin
           next_deferred[c][v] = 1'b0;
@@ -676,7 +772,7 @@ module ipg_out
   logic               low_out_load;
   logic               low_out_present;
   logic               low_out_offer;
-  logic               low_out_yield;
+  logic [2:0]         low_out_refused;
   logic [VC_W-1:0]    low_out_vc;
   logic [ROUTE_W-1:0] low_out_route;
   logic               low_skid_valid [SKIDS];
@@ -693,7 +789,7 @@ module ipg_out
   logic               high_out_load;
   logic               high_out_present;
   logic               high_out_offer;
-  logic               high_out_yield;
+  logic [2:0]         high_out_refused;
   logic [VC_W-1:0]    high_out_vc;
   logic [ROUTE_W-1:0] high_out_route;
   logic               high_skid_valid [SKIDS];
@@ -717,7 +813,7 @@ module ipg_out
     low_out_load = low_outcome ? next_out_load[DISCARDED] : next_out_load[KEPT];
     low_out_present = low_outcome ? next_out_present[DISCARDED] : next_out_present[KEPT];
     low_out_offer = (low_outcome ? outcome_offer[DISCARDED] : outcome_offer[KEPT]) & ~stop;
-    low_out_yield = low_outcome ? next_out_yield[DISCARDED] : next_out_yield[KEPT];
+    low_out_refused = low_outcome ? next_out_refused[DISCARDED] : next_out_refused[KEPT];
     low_out_vc = low_outcome ? next_out_vc[DISCARDED] : next_out_vc[KEPT];
     low_out_route = low_outcome ? outcome_route[DISCARDED] : outcome_route[KEPT];
     low_addr_valid = low_outcome ? next_addr_valid[DISCARDED] : next_addr_valid[KEPT];
@@ -738,7 +834,7 @@ module ipg_out
     high_out_load = high_outcome ? next_out_load[TAKEN] : low_out_load;
     high_out_present = high_outcome ? next_out_present[TAKEN] : low_out_present;
     high_out_offer = high_outcome ? outcome_offer[TAKEN] & ~stop : low_out_offer;
-    high_out_yield = high_outcome ? next_out_yield[TAKEN] : low_out_yield;
+    high_out_refused = high_outcome ? next_out_refused[TAKEN] : low_out_refused;
     high_out_vc = high_outcome ? next_out_vc[TAKEN] : low_out_vc;
     high_out_route = high_outcome ? outcome_route[TAKEN] : low_out_route;
     high_addr_valid = high_outcome ? next_addr_valid[TAKEN] : low_addr_valid;
@@ -762,7 +858,7 @@ module ipg_out
     if (rst) begin
       out_present <= 1'b0;
       out_offer <= 1'b0;
-      out_yield <= 1'b0;
+      out_refused <= 3'd0;
       out_vc <= '0;
       for (int s = 0; s < SKIDS; s++) begin
         skid_valid[s] <= 1'b0;
@@ -777,7 +873,7 @@ module ipg_out
     end else begin
       out_present <= xb_ready ? high_out_present : low_out_present;
       out_offer <= xb_ready ? high_out_offer : low_out_offer;
-      out_yield <= xb_ready ? high_out_yield : low_out_yield;
+      out_refused <= xb_ready ? high_out_refused : low_out_refused;
       out_vc <= xb_ready ? high_out_vc : low_out_vc;
       for (int s = 0; s < SKIDS; s++) begin
         skid_valid[s] <= xb_ready ? high_skid_valid[s] : low_skid_valid[s];
