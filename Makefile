@@ -7,6 +7,8 @@ include flow/flow.mk
 include flow/ipg_top/top.mk
 include scripts/checks.mk
 include scripts/scan.mk
+include scripts/signoff.mk
+include scripts/measure.mk
 
 .PHONY: all ci bench early model withdrawn ci-place ci-floorplan
 
@@ -33,9 +35,12 @@ early: ci-place top-netlist
 	$(SIGNOFF) run signoff/ipg_top.toml --early build/ipg_top/synth.v --out build/signoff/ipg_top.early
 
 # the withdrawn shape in no netlist, macro list or kit view
+WITHDRAWN_NETLISTS ?=
+
 withdrawn: port-synth top-netlist
 	python3 scripts/check_withdrawn.py $(KIT_DIR) flow/ipg_port/config.mk flow/ipg_top/config.mk \
-	  designs/ipg_port.json designs/ipg_top.json $(PORT_RESULTS)/1_2_yosys.v build/ipg_top/synth.v
+	  designs/ipg_port.json designs/ipg_top.json $(PORT_RESULTS)/1_2_yosys.v build/ipg_top/synth.v \
+	  $(WITHDRAWN_NETLISTS)
 
 # floorplan and scan targets of the placed partition
 ci-floorplan: ci-place

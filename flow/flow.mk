@@ -38,17 +38,42 @@ PORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 PORT_OPENROAD = $(PORT_ORFS) run \
 	RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(FLOW_PROJECT)/flow/lib/$(2)
 
-# ORFS follows its inputs but not the hook scripts, so a stage is cleaned
-# when one of its scripts is newer than its first database. The later
-# stages follow their databases, so each restarts from the one before.
+# stage stamps
+# A fresh checkout dates every file anew while build/ stays, so a stage is
+# redone when the sha256 of its inputs differs from its stamp, and then every
+# later stage with it. Kept stages are dated forward past their inputs, so
+# that the flow's own date checks redo nothing.
 PORT_SCRIPT_DIR := $(FLOW_PROJECT)/flow/ipg_port
 FLOW_LIB := $(FLOW_PROJECT)/flow/lib
-PORT_FLOORPLAN_SCRIPTS = $(PORT_SCRIPT_DIR)/config.mk $(PORT_SCRIPT_DIR)/outline.tcl $(PORT_SCRIPT_DIR)/pins.tcl \
-	$(PORT_SCRIPT_DIR)/floorplan.tcl $(PORT_SCRIPT_DIR)/pdn.tcl $(PORT_SCRIPT_DIR)/flow.sdc $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl
-PORT_PLACE_SCRIPTS = $(PORT_SCRIPT_DIR)/place.tcl $(PORT_SCRIPT_DIR)/repair.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/asap7_rc.tcl
-PORT_CTS_SCRIPTS = $(PORT_SCRIPT_DIR)/cts_pre.tcl $(PORT_SCRIPT_DIR)/cts_post.tcl $(FLOW_LIB)/clock.tcl
-PORT_STALE = test ! -f $(PORT_RESULTS)/$(1) || test -z "$$(find $(2) -newer $(PORT_RESULTS)/$(1))" || \
-	$(PORT_ORFS) $(3)
+PORT_STAMPS = $(PORT_WORK)/stamps
+
+PORT_SYNTH_INPUTS = $(PORT_SCRIPT_DIR)/config.mk $(KIT_DIR).withdrawn
+PORT_FLOORPLAN_INPUTS = $(addprefix $(PORT_SCRIPT_DIR)/,outline.tcl pins.tcl floorplan.tcl pdn.tcl) \
+	$(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl
+PORT_PLACE_INPUTS = $(PORT_SCRIPT_DIR)/place.tcl $(PORT_SCRIPT_DIR)/repair.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/asap7_rc.tcl
+PORT_CTS_INPUTS = $(PORT_SCRIPT_DIR)/cts_pre.tcl $(PORT_SCRIPT_DIR)/cts_post.tcl $(FLOW_LIB)/clock.tcl
+
+# name|database|clean targets|results|settings|inputs
+# The RTL and the constraints are the flow's own variables, read into rtl.
+PORT_STAGES = \
+	--stage 'synth|1_synth|clean_synth|1_*|DONT_USE_CELLS=$(ASAP7_DONT_USE) $(PORT_ARGS)|'"$$rtl"' $(PORT_SYNTH_INPUTS)' \
+	--stage 'floorplan|2_floorplan|clean_floorplan|2_*||$(PORT_FLOORPLAN_INPUTS)' \
+	--stage 'place|3_place|clean_place|3_*||$(PORT_PLACE_INPUTS)' \
+	--stage 'cts|4_cts|clean_cts|4_*||$(PORT_CTS_INPUTS)' \
+	--stage 'grt|5_1_grt|clean_route|5_1_*||' \
+	--stage 'route|5_route|clean_route|5_2_* 5_3_* 5_route.*|FILL_CELLS=$(PORT_FILL_CELLS)|' \
+	--stage 'final|6_final|clean_finish|6_*||'
+
+PORT_STAMP = python3 $(FLOW_LIB)/stamp.py --root $(FLOW_PROJECT) --results $(PORT_RESULTS) --pending $(PORT_STAMPS)
+
+PORT_CHECK_STAMPS = rtl="$$($(PORT_ORFS) --eval 'flow-inputs: ; @echo $$(VERILOG_FILES) $$(SDC_FILE) $$(PORT_FUNC_SDC)' flow-inputs)" && \
+	test -n "$$rtl" && \
+	$(PORT_STAMP) check $(PORT_STAGES) --cleans $(PORT_STAMPS)/cleans \
+	  --dates $(PORT_WORK)/results $(PORT_WORK)/logs $(PORT_WORK)/objects && \
+	cleans="$$(cat $(PORT_STAMPS)/cleans)" && \
+	if test -n "$$cleans"; then $(PORT_ORFS) $$cleans; fi
+
+PORT_WRITE_STAMP = $(PORT_STAMP) write $(PORT_STAGES) $(addprefix --only ,$(1))
 
 # a stage's summary, written once for each database
 PORT_SUMMARY = test $(PORT_LOGS)/summary_$(1).log -nt $(PORT_RESULTS)/$(1).odb || \
@@ -62,35 +87,40 @@ PORT_CLOCK = for corner in slow fast; do \
 
 .PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-final port-abstract
 port-synth: kit
+	$(PORT_CHECK_STAMPS)
 	$(PORT_ORFS) synth
+	$(call PORT_WRITE_STAMP,synth)
 	$(call PORT_SUMMARY,1_synth)
 	cp -p $(PORT_RESULTS)/1_2_yosys.v $(PORT_WORK)/synth.v
 
 port-floorplan: port-synth
-	$(call PORT_STALE,2_1_floorplan.odb,$(PORT_FLOORPLAN_SCRIPTS),clean_floorplan)
 	$(PORT_ORFS) floorplan
+	$(call PORT_WRITE_STAMP,floorplan)
 
 port-place: port-floorplan
-	$(call PORT_STALE,3_3_place_gp.odb,$(PORT_PLACE_SCRIPTS),clean_place)
 	$(PORT_ORFS) place
+	$(call PORT_WRITE_STAMP,place)
 	$(call PORT_SUMMARY,3_place)
 	cp -p $(PORT_RESULTS)/3_place.odb $(PORT_WORK)/placed.odb
 
 port-cts: port-place
-	$(call PORT_STALE,4_1_cts.odb,$(PORT_CTS_SCRIPTS),clean_cts)
 	$(PORT_ORFS) cts
+	$(call PORT_WRITE_STAMP,cts)
 	$(call PORT_SUMMARY,4_cts)
 	$(call PORT_CLOCK,4_cts)
 
 port-grt: port-cts
 	$(PORT_ORFS) grt
+	$(call PORT_WRITE_STAMP,grt)
 	$(call PORT_SUMMARY,5_1_grt)
 
 port-route: port-grt
 	$(PORT_ORFS) route
+	$(call PORT_WRITE_STAMP,route)
 
 port-final: port-route
 	$(PORT_ORFS) finish
+	$(call PORT_WRITE_STAMP,final)
 	$(call PORT_SUMMARY,6_final)
 	$(call PORT_CLOCK,6_final)
 	cp -p $(PORT_RESULTS)/6_final.odb $(PORT_WORK)/final.odb
@@ -123,6 +153,45 @@ port-views: kit
 port-abstract: port-final
 	$(call PORT_WRITE_VIEWS,6_final)
 
+# hand-off
+# Each level's final layout as the chip takes it: GDS, abstract, Liberty
+# and SPEF of each corner, the netlists without and with supply pins, and
+# the functional SDC resolved on the layout. The partition's abstract and
+# Liberty are the views the top was built on.
+HANDOFF_DIR = $(FLOW_BUILD)/handoff
+HANDOFF_CORNERS = slow fast typical
+PORT_HANDOFF = $(HANDOFF_DIR)/ipg_port
+TOP_HANDOFF = $(HANDOFF_DIR)/ipg_top
+
+.PHONY: port-handoff top-handoff
+port-handoff: port-abstract
+	rm -rf $(PORT_HANDOFF) && mkdir -p $(PORT_HANDOFF)
+	$(call PORT_OPENROAD,handoff,handoff.tcl) HANDOFF_DIR=$(PORT_HANDOFF) \
+	  'HANDOFF_CORNERS=$(HANDOFF_CORNERS)' HANDOFF_SDC=$(FLOW_PROJECT)/constraints/ipg_port_func.sdc
+	grep -qx 6_final $(PORT_VIEWS_DIR)/stage
+	cp $(PORT_VIEWS_DIR)/ipg_port.lef $(foreach corner,$(HANDOFF_CORNERS),$(PORT_VIEWS_DIR)/ipg_port_$(corner).lib) $(PORT_HANDOFF)/
+	cp $(PORT_RESULTS)/6_final.gds $(PORT_HANDOFF)/ipg_port.gds
+
+# The top's Liberty views are written from its functional SDC cut down to
+# the clock and the derates, as the partition's views SDC is.
+TOP_HANDOFF_SDC = $(FLOW_PROJECT)/constraints/ipg_top_func.sdc
+TOP_HANDOFF_VIEWS_SDC = $(TOP_WORK)/handoff_views.sdc
+TOP_HANDOFF_PORT_VIEWS = $(or $(PORT_VIEWS),$(PORT_VIEWS_DIR))
+
+top-handoff: top-final
+	rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)
+	$(call TOP_OPENROAD,handoff,lib/handoff.tcl) HANDOFF_DIR=$(TOP_HANDOFF) \
+	  'HANDOFF_CORNERS=$(HANDOFF_CORNERS)' HANDOFF_SDC=$(TOP_HANDOFF_SDC)
+	awk '/^source .*sdc.tcl/ { exit } /set_driving_cell|set_clock_uncertainty|set_case_analysis|set_load/ { next } \
+	  { print } END { print "set_propagated_clock [all_clocks]" }' $(TOP_HANDOFF_SDC) > $(TOP_HANDOFF_VIEWS_SDC)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call TOP_OPENROAD,handoff_$$corner,lib/handoff_view.tcl) CORNERS=$$corner \
+	    HANDOFF_DIR=$(TOP_HANDOFF) HANDOFF_VIEWS_SDC=$(TOP_HANDOFF_VIEWS_SDC) \
+	    HANDOFF_LEF=$$(test $$corner = slow && echo 1 || echo 0) \
+	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_HANDOFF_PORT_VIEWS)/ipg_port_typical.lib' || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/ipg_top.gds
+
 # a small picture of the routed partition
 PORT_PYTHON = $(or $(PYTHON_EXE),python3)
 
@@ -142,6 +211,8 @@ port-orfs-%: kit
 # unconnected supply.
 .PHONY: port-ci
 port-ci: kit
+	$(PORT_CHECK_STAMPS)
 	$(PORT_ORFS) synth floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call PORT_WRITE_STAMP,synth floorplan place)
 	$(call PORT_OPENROAD,ci_checks,ci_checks.tcl) CHECK_STAGE=3_3_place_gp
 	sh $(FLOW_PROJECT)/flow/lib/ci_verdict.sh $(PORT_LOGS)/ci_checks.log

@@ -26,15 +26,7 @@ proc need_env {name} {
   return $::env($name)
 }
 
-proc read_text {path} {
-  if {![file readable $path]} {
-    stop "cannot read $path"
-  }
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  return $text
-}
+source [file join [file dirname [info script]] spec_text.tcl]
 
 # a figure from the specification, found by a pattern with one group
 proc spec_figure {pattern what} {

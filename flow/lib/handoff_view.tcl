@@ -1,0 +1,24 @@
+# A level's timing view of one corner, and with HANDOFF_LEF its abstract.
+# One corner is loaded, because with several every view takes the slow
+# corner's clock-to-output.
+source $::env(SCRIPTS_DIR)/load.tcl
+if {[llength $::env(CORNERS)] != 1} {
+  error "handoff: load exactly one corner (CORNERS=$::env(CORNERS))"
+}
+set corner $::env(CORNERS)
+set design $::env(DESIGN_NAME)
+set out $::env(HANDOFF_DIR)
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_sdc $::env(HANDOFF_VIEWS_SDC)
+read_spef $out/${design}_$corner.spef
+
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+utl::info FLW 933 "Wrote $out/${design}_$corner.lib."
+
+if {$::env(HANDOFF_LEF)} {
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  utl::info FLW 934 "Wrote $out/$design.lef."
+}
