@@ -63,7 +63,8 @@
       "+test=table_load +seed=5",
       "+test=reset +seed=6",
       "+test=tracker +seed=7",
-      "+test=registers +seed=8"
+      "+test=registers +seed=8",
+      "+test=give_way +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,8 +52,12 @@ module ipg_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  // single slave, so the bus ready is its own
-  assign ahb_hready = ahb_hreadyout;
+  // A second slave, selected while ahb_hsel is low, holds its data phases
+  // for a few wait states, and the bus ready is its own in those phases.
+  bit other_data;
+  int other_wait;
+
+  assign ahb_hready = other_data ? (other_wait == 0) : ahb_hreadyout;
 
   ipg_top dut (
     .clk(clk),
@@ -219,9 +223,12 @@ module ipg_tb;
   int borrowed [PORTS][8];
   ready_mode_t ready_mode [PORTS];
   int drop_pct;
+  int ready_pct;
   int ready_period;
   logic [2:0] refuse_vc [PORTS];
   bit ready_prev [PORTS][3];
+  int refused_prev [PORTS];
+  int offer_moved [PORTS];
   bit xb_up_prev [PORTS];
   bit work_check;
   int taken [PORTS];
@@ -647,7 +654,9 @@ module ipg_tb;
       logic [2:0] vc;
       expect_t front;
       int holder;
+      int offered;
       for (int p = 0; p < port_count; p++) begin
+        offered = -1;
         up = xb_link_up[p];
         flit = xb_flit[p * 128 +: 128];
         port = xb_port[p * 6 +: 6];
@@ -671,6 +680,7 @@ module ipg_tb;
           if (found < 0)
             explain_offer(p, flit, port, vc);
           else begin
+            offered = found;
             front = expect_queue[p][found][0];
             holder = owner[p][port][vc];
             if (front.head) begin
@@ -719,6 +729,13 @@ module ipg_tb;
           end
         end
 
+        // An offer that moved to another VC after a refusal may be followed
+        // by an idle cycle in its second cycle, also when the refused VC is
+        // left as the only one with flits.
+        if (offered >= 0 && refused_prev[p] >= 0 && offered != refused_prev[p])
+          offer_moved[p] = cycle;
+        refused_prev[p] = (offered >= 0 && !xb_ready[p]) ? offered : -1;
+
         // a refusal costs no cycle while one VC holds flits
         if (up && xb_ready[p] && !xb_valid[p]) begin
           busy = 0;
@@ -728,7 +745,7 @@ module ipg_tb;
               busy++;
               only = v;
             end
-          if (busy == 1 && offerable(p, only))
+          if (busy == 1 && offerable(p, only) && cycle > offer_moved[p] + 1)
             fail($sformatf("port %0d idle with xb_ready high while only vc %0d holds flits", p, only));
           else if (work_check && ready_prev[p][0] && ready_prev[p][1])
             for (int v = 0; v < vc_count; v++)
@@ -793,21 +810,22 @@ module ipg_tb;
       if (!ahb_data_phase && (!ahb_hreadyout || ahb_hresp))
         fail("wait state or ERROR without a transfer in its data phase");
       ahb_error_first = ahb_hresp && !ahb_hreadyout;
-      if (ahb_hreadyout)
+      if (ahb_hready)
         ahb_data_phase = ahb_hsel && ahb_htrans[1];
     endfunction
 
     // MAC models
-    static function void drive_links();
+    static function void drive_links(output logic [7:0] valid, output logic [23:0] vc,
+                                     output logic [1023:0] flit);
       int pick;
       int start;
       int v;
       for (int p = 0; p < port_count; p++) begin
-        link_valid[p] = 1'b0;
-        link_vc[p * 3 +: 3] = 3'($urandom);
-        link_flit[p * 128 +: 128] = {$urandom, $urandom, $urandom, $urandom};
+        valid[p] = 1'b0;
+        vc[p * 3 +: 3] = 3'($urandom);
+        flit[p * 128 +: 128] = {$urandom, $urandom, $urandom, $urandom};
         if (mac_junk[p]) begin
-          link_valid[p] = 1'($urandom);
+          valid[p] = 1'($urandom);
           continue;
         end
         if (!mac_on[p] || !rx_link_up[p] || cycle == mac_gap[p] || $urandom_range(99) >= mac_rate[p])
@@ -821,10 +839,10 @@ module ipg_tb;
             pick = v;
         end
         if (pick >= 0) begin
-          link_valid[p] = 1'b1;
-          link_vc[p * 3 +: 3] = 3'(pick);
-          link_flit[p * 128 +: 128] = tx_queue[p][pick].pop_front();
-          mac_packet[p] = link_flit[p * 128 + TAIL_BIT] ? -1 : pick;
+          valid[p] = 1'b1;
+          vc[p * 3 +: 3] = 3'(pick);
+          flit[p * 128 +: 128] = tx_queue[p][pick].pop_front();
+          mac_packet[p] = flit[p * 128 + TAIL_BIT] ? -1 : pick;
           credit[p][pick]--;
           last_send[p] = cycle;
         end
@@ -832,40 +850,42 @@ module ipg_tb;
     endfunction
 
     // crossbar ready
-    static function void drive_crossbar();
+    static function void drive_crossbar(output logic [7:0] ready);
       for (int p = 0; p < port_count; p++)
         case (ready_mode[p])
-          READY_LOW: crossbar_ready[p] = 1'b0;
-          READY_HIGH: crossbar_ready[p] = 1'b1;
-          READY_DROPS: crossbar_ready[p] = !ready_prev[p][0] || $urandom_range(99) >= drop_pct;
-          READY_PATTERN: crossbar_ready[p] = (cycle % ready_period) != 0;
-          READY_REFUSE: crossbar_ready[p] = !(xb_valid[p] && xb_vc[p * 3 +: 3] == refuse_vc[p]);
-          default: crossbar_ready[p] = 1'($urandom);
+          READY_LOW: ready[p] = 1'b0;
+          READY_HIGH: ready[p] = 1'b1;
+          READY_DROPS: ready[p] = !ready_prev[p][0] || $urandom_range(99) >= drop_pct;
+          READY_PATTERN: ready[p] = (cycle % ready_period) != 0;
+          READY_REFUSE: ready[p] = !(xb_valid[p] && xb_vc[p * 3 +: 3] == refuse_vc[p]);
+          default: ready[p] = (ready_pct == 50) ? 1'($urandom) : ($urandom_range(99) < ready_pct);
         endcase
     endfunction
 
     // the other inputs of the switch and the downstream credits
-    static function void drive_credits();
+    static function void drive_credits(output logic [63:0] link, output logic [63:0] send,
+                                       output logic [63:0] send_phase, output logic [63:0] ret,
+                                       output logic [63:0] return_phase);
       credit_step_t step;
       int ph;
-      credit_link = link_target;
-      credit_send = '0;
-      credit_return = '0;
-      credit_send_phase = {$urandom, $urandom};
-      credit_return_phase = {$urandom, $urandom};
+      link = link_target;
+      send = '0;
+      ret = '0;
+      send_phase = {$urandom, $urandom};
+      return_phase = {$urandom, $urandom};
       case (credit_mode)
         CREDIT_JUNK: begin
-          credit_send = {$urandom, $urandom};
-          credit_return = {$urandom, $urandom};
-          credit_link = {$urandom, $urandom};
+          send = {$urandom, $urandom};
+          ret = {$urandom, $urandom};
+          link = {$urandom, $urandom};
         end
         CREDIT_PLAN:
           if (credit_plan.size() > 0) begin
             step = credit_plan.pop_front();
-            credit_send = step.send;
-            credit_send_phase = step.send_phase;
-            credit_return = step.ret;
-            credit_return_phase = step.return_phase;
+            send = step.send;
+            send_phase = step.send_phase;
+            ret = step.ret;
+            return_phase = step.return_phase;
           end
         CREDIT_RANDOM:
           for (int o = 0; o < output_count; o++) begin
@@ -873,22 +893,22 @@ module ipg_tb;
               outstanding[o][0] = 0;
               outstanding[o][1] = 0;
               pending_send[o].delete();
-              credit_send[o] = 1'($urandom);
-              credit_return[o] = 1'($urandom);
+              send[o] = 1'($urandom);
+              ret[o] = 1'($urandom);
               continue;
             end
             if (pending_send[o].size() > 0) begin
               ph = int'(pending_send[o].pop_front());
               if (outstanding[o][ph] < 200) begin
-                credit_send[o] = 1'b1;
-                credit_send_phase[o] = 1'(ph);
+                send[o] = 1'b1;
+                send_phase[o] = 1'(ph);
                 outstanding[o][ph]++;
               end
             end else if ($urandom_range(99) < send_pct) begin
               ph = $urandom_range(1);
               if (outstanding[o][ph] < cap[o]) begin
-                credit_send[o] = 1'b1;
-                credit_send_phase[o] = 1'(ph);
+                send[o] = 1'b1;
+                send_phase[o] = 1'(ph);
                 outstanding[o][ph]++;
               end
             end
@@ -897,8 +917,8 @@ module ipg_tb;
               if (outstanding[o][ph] == 0)
                 ph = 1 - ph;
               if (outstanding[o][ph] > 0) begin
-                credit_return[o] = 1'b1;
-                credit_return_phase[o] = 1'(ph);
+                ret[o] = 1'b1;
+                return_phase[o] = 1'(ph);
                 outstanding[o][ph]--;
               end
             end
@@ -1152,17 +1172,18 @@ module ipg_tb;
       return table_word(random_point(), 1'b1);
     endfunction
 
-    // topology with sizes 2 to 5 and ports after eight terminals
-    static task configure_topology(int dests, int weight_max = 3, int bias_max = 12);
+    // topology with sizes 2 to 5 and ports after eight terminals, or a wide
+    // one with sizes 1 to 32 and each dimension's ports anywhere, wrapping
+    static task configure_topology(int dests, int weight_max = 3, int bias_max = 12, bit wide = 1'b0);
       logic [5:0] sizes [3];
       logic [4:0] own [3];
       logic [5:0] base [3];
       int next_port;
       next_port = 8;
       for (int d = 0; d < 3; d++) begin
-        sizes[d] = 6'($urandom_range(5, 2));
+        sizes[d] = wide ? 6'($urandom_range(32, 1)) : 6'($urandom_range(5, 2));
         own[d] = 5'($urandom_range(int'(sizes[d]) - 1));
-        base[d] = 6'(next_port);
+        base[d] = wide ? 6'($urandom) : 6'(next_port);
         next_port += int'(sizes[d]) - 1;
       end
       topology[0] = {11'b0, own[2], 3'b0, own[1], 3'b0, own[0]};
@@ -1429,10 +1450,10 @@ module ipg_tb;
     end
   end
 
-  // The models leave their values in variables and only this block drives
-  // the design's inputs. The simulator does not see a write from inside a
-  // class method as an event, so a latch or clock gate fed from an input
-  // written there would keep its old value.
+  // The models return their values through output arguments and only this
+  // block drives the design's inputs. The simulator sees a write from inside
+  // a class method neither as an event nor as a dependency, so a latch fed
+  // from there keeps its old value and a copy below may run before the call.
   logic reset_in;
   logic [7:0] link_valid;
   logic [23:0] link_vc;
@@ -1447,9 +1468,9 @@ module ipg_tb;
   bit bus_junk_seen;
 
   always @(posedge drive) begin
-    bench::drive_links();
-    bench::drive_crossbar();
-    bench::drive_credits();
+    bench::drive_links(link_valid, link_vc, link_flit);
+    bench::drive_crossbar(crossbar_ready);
+    bench::drive_credits(credit_link, credit_send, credit_send_phase, credit_return, credit_return_phase);
     rst_n = reset_in;
     rx_valid = link_valid;
     rx_vc = link_vc;
@@ -1502,7 +1523,7 @@ module ipg_tb;
           ahb_hwdata = bus_list[data].wdata;
         @(posedge strobe);
         finished = -1;
-        if (ahb_hreadyout) begin
+        if (ahb_hready) begin
           if (data >= 0) begin
             bus_list[data].rdata = ahb_hrdata;
             bus_list[data].resp = ahb_hresp;
@@ -1521,8 +1542,14 @@ module ipg_tb;
           bench::bus_complete(bus_list[finished]);
           bus_done.push_back(bus_list[finished]);
         end
-        if (data >= 0 && bus_list[data].accepted == cycle - 1)
+        if (data >= 0 && bus_list[data].accepted == cycle - 1) begin
+          other_data = !bus_list[data].sel;
+          other_wait = other_data ? $urandom_range(3) : 0;
           bench::bus_address(bus_list[data]);
+        end else if (data < 0)
+          other_data = 1'b0;
+        else if (other_wait > 0)
+          other_wait--;
         if (cycle - start > bus_limit) begin
           bench::fail($sformatf("AHB transfer to %04h not completed in %0d cycles", bus_list[data].addr, bus_limit));
           break;
@@ -1541,6 +1568,8 @@ module ipg_tb;
     serial = 0;
     reset_in = 1'b0;
     bus_junk = 1'b0;
+    other_data = 1'b0;
+    other_wait = 0;
     flits_per_vc = 0;
     vcs_per_phase = 4;
     rst_n = 1'b0;
@@ -1580,6 +1609,7 @@ module ipg_tb;
     ejected = 0;
     routed_by_state = 0;
     drop_pct = 0;
+    ready_pct = 50;
     ready_period = 4;
     ahb_data_phase = 1'b0;
     ahb_error_first = 1'b0;
@@ -1599,6 +1629,8 @@ module ipg_tb;
       xb_up_prev[p] = 1'b0;
       ready_mode[p] = READY_HIGH;
       refuse_vc[p] = '0;
+      refused_prev[p] = -1;
+      offer_moved[p] = -100;
       taken[p] = 0;
       taken_window[p] = 0;
       accepted[p][0] = 0;
@@ -1659,6 +1691,7 @@ module ipg_tb;
       "reset": bench::test_reset();
       "tracker": bench::test_tracker();
       "registers": bench::test_registers();
+      "give_way": bench::test_give_way();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
 

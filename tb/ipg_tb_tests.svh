@@ -307,6 +307,11 @@
     logic [14:0] own;
     logic [33:0] word;
     logic [127:0] flit;
+    logic [7:0] dest;
+    logic [7:0] sweep [64];
+    bit claims_only;
+    int biases [4];
+    biases = '{40, 300, 40, 30000};
     setup(8'hFF, 16, 2, 0);
     credit_quiet();
     set_ready(READY_HIGH);
@@ -378,6 +383,64 @@
         void'(push_packet(p, used_vc($urandom_range(2 * vcs_per_phase - 1)), 3, 0, 60, int'(dest_far)));
     wait_drain();
     note($sformatf("%0d Valiant decisions with sizes of 2", decided_valiant));
+    decided_minimal = 0;
+    decided_valiant = 0;
+
+    // Every output as the minimal port, at random levels that move while the
+    // heads arrive. Each of 64 table entries differs from this switch in x
+    // alone and names one output. Heads come in pairs to one entry, so that
+    // the second sees the claim of the first. The last two plans hold every
+    // level at 0 and weigh the claims of long packets against the bias alone.
+    bus_add(ADDR_OWN, 1'b1, 32'h0, 1'b0, '0);
+    bus_add(ADDR_SIZE, 1'b1, 32'h0001_0120, 1'b0, '0);
+    bus_run();
+    for (int o = 0; o < output_count; o++) begin
+      sweep[o] = fresh_dest();
+      add_table_write(sweep[o], {1'b1, 5'($urandom_range(31, 1)), 10'd0, 6'(o), 12'($urandom)});
+      bus_run();
+    end
+    for (int plan = 0; plan < 6; plan++) begin
+      claims_only = plan >= 4;
+      bus_add(ADDR_BASE, 1'b1, {10'b0, 6'($urandom), 2'b0, 6'($urandom), 2'b0, 6'($urandom)}, 1'b0, '0);
+      bus_add(ADDR_WEIGHT, 1'b1, {20'b0, 4'($urandom_range(15, 1)), 4'b0,
+                                  claims_only ? 4'd15 : 4'($urandom_range(15, 1))}, 1'b0, '0);
+      bus_add(ADDR_BIAS, 1'b1, 32'($urandom_range(255)), 1'b0, '0);
+      bus_run();
+      plan_counts(0, claims_only ? 7 : 127);
+      run_plan();
+      if (!claims_only)
+        set_credit_random(35, 35);
+      for (int p = 0; p < port_count; p++)
+        for (int k = 0; k < output_count; k++)
+          void'(push_packet(p, used_vc($urandom_range(2 * vcs_per_phase - 1)), claims_only ? 16 : 6, 0,
+                            claims_only ? 0 : 30, int'(sweep[(k / 2 + 8 * p + 32 * plan) % 64])));
+      wait_drain();
+      credit_quiet();
+    end
+    note($sformatf("output sweep: %0d minimal and %0d Valiant decisions", decided_minimal, decided_valiant));
+
+    // Wide topologies with heavy weights, long packets interleaved on every
+    // VC and levels up to 15, then a burst of new heads to one destination.
+    // Claims of one head then reach 240 and pile up on one output, and cost
+    // terms carry into their top bits.
+    for (int round = 0; round < 8; round++) begin
+      configure_topology(16, 15, biases[round % 4], 1'b1);
+      note($sformatf("wide topology: own %06h size %06h base %06h weight %04h bias %0d", cfg_own, cfg_size,
+                     cfg_base, cfg_weight, cfg_bias));
+      plan_counts(0, 130);
+      run_plan();
+      dest = dest_pool[0];
+      foreach (dest_pool[i])
+        if (table_model[0][dest_pool[i]][33] && table_model[0][dest_pool[i]][32:18] != own_point(cfg_own))
+          dest = dest_pool[i];
+      for (int p = 0; p < port_count; p++) begin
+        fill_random(p, 120, 16, 10);
+        for (int k = 0; k < 12; k++)
+          void'(push_packet(p, used_vc(k % (2 * vcs_per_phase)), 16, 0, 0, int'(dest)));
+      end
+      wait_drain();
+    end
+    note($sformatf("wide topologies: %0d minimal and %0d Valiant decisions", decided_minimal, decided_valiant));
     final_checks();
   endtask
 
@@ -412,7 +475,94 @@
     for (int p = 0; p < port_count; p++)
       fill_random(p, 300, 8, 30);
     wait_drain();
+
+    // long backlogs on every VC with xb_ready high in a quarter, then in
+    // three quarters, of the cycles
+    for (int k = 0; k < 2; k++) begin
+      ready_pct = (k == 0) ? 25 : 75;
+      for (int p = 0; p < port_count; p++)
+        fill_random(p, 300, 8, 20);
+      wait_drain();
+    end
+    ready_pct = 50;
     final_checks();
+  endtask
+
+  // A VC refused for a number of cycles in a row, then a few flits of
+  // another VC that the crossbar takes. Once they are gone the refused VC is
+  // the only one with flits, and from the third cycle after the offer moved
+  // every cycle with xb_ready high takes or offers a flit.
+  static task test_give_way();
+    int refused;
+    int other;
+    setup();
+    credit_quiet();
+    work_check = 1'b1;
+    mac_on = '{default: 1'b1};
+    refused = used_vc(1);
+    other = used_vc(vcs_per_phase);
+    for (int p = 0; p < port_count; p++)
+      refuse_vc[p] = {1'b0, 2'(refused % 4)};
+    for (int round = 0; round < 8; round++) begin
+      set_ready(READY_REFUSE);
+      for (int p = 0; p < port_count; p++) begin
+        void'(push_packet(p, refused, 4, 1, 0));
+        foreach (tx_queue[p][refused][k])
+          if (tx_queue[p][refused][k][HEAD_BIT])
+            tx_queue[p][refused][k][109:95] = point_not_own();
+      end
+      tick((round % 2 == 0) ? 30 : $urandom_range(12, 2));
+      for (int p = 0; p < port_count; p++)
+        for (int k = 0; k <= round % 4; k++)
+          void'(push_packet(p, other, 1, 2, 100));
+      tick(40);
+      set_ready(READY_HIGH);
+      wait_drain();
+    end
+
+    // partners on one output VC with xb_ready high in 30% of the cycles, so
+    // that VCs are refused many times in a row
+    partner_traffic(3, 30);
+    final_checks();
+  endtask
+
+  // Every VC onto the same two output ports, so that partners meet on each
+  // output VC while the crossbar refuses at random. Only packets to the
+  // minimal port are cut, because partners that both leave a packet open on
+  // the output VC that the other one's next head needs wait on each other
+  // for good.
+  static task partner_traffic(int rounds, int pct);
+    logic [7:0] dest;
+    logic [14:0] inter;
+    int v;
+    bit minimal;
+    dest = dest_pool[0];
+    foreach (dest_pool[i])
+      if (table_model[0][dest_pool[i]][33] && table_model[0][dest_pool[i]][32:18] != own_point(cfg_own))
+        dest = dest_pool[i];
+    inter = point_not_own();
+    ready_pct = pct;
+    drop_pct = 30;
+    for (int round = 0; round < rounds; round++) begin
+      set_ready(round % 3 == 1 ? READY_DROPS : READY_RANDOM);
+      for (int p = 0; p < port_count; p++) begin
+        for (int k = 0; k < 40; k++) begin
+          v = used_vc($urandom_range(2 * vcs_per_phase - 1));
+          minimal = $urandom_range(1);
+          if (push_packet(p, v, 8, minimal ? 2 : 1, 0, int'(dest)) > 1 && minimal && $urandom_range(99) < 15)
+            void'(tx_queue[p][v].pop_back());
+        end
+        for (int i = 0; i < 2 * vcs_per_phase; i++)
+          void'(push_packet(p, used_vc(i), 1, 2, 100, int'(dest)));
+      end
+      for (int p = 0; p < port_count; p++)
+        for (int w = 0; w < vc_count; w++)
+          foreach (tx_queue[p][w][k])
+            if (tx_queue[p][w][k][HEAD_BIT] && tx_queue[p][w][k][111:110] == 2'd1)
+              tx_queue[p][w][k][109:95] = inter;
+      wait_drain();
+    end
+    ready_pct = 50;
   endtask
 
   // DR-1, DR-9 and packets of two VCs on one output VC
@@ -477,27 +627,33 @@
     wait_drain();
 
     // two input VCs of one index on one output VC, some packets cut by a
-    // head before their tail
+    // head before their tail, for every index
     set_ready(READY_RANDOM);
     dest = dest_pool[0];
     foreach (dest_pool[i])
       if (table_model[0][dest_pool[i]][33] && table_model[0][dest_pool[i]][32:18] != own_point(cfg_own))
         dest = dest_pool[i];
     inter = point_not_own();
-    for (int p = 0; p < port_count; p++)
-      for (int k = 0; k < 10; k++) begin
-        if (push_packet(p, used_vc(0), 8, 2, 0, int'(dest)) > 1 && k % 2 == 0 && k < 9)
-          void'(tx_queue[p][used_vc(0)].pop_back());
-        void'(push_packet(p, used_vc(vcs_per_phase), 8, 3, 0, int'(dest)));
-        void'(push_packet(p, used_vc(1), 8, 1, 0));
-        void'(push_packet(p, used_vc(vcs_per_phase + 1), 8, 1, 0));
-      end
-    for (int p = 0; p < port_count; p++)
-      for (int v = 0; v < vc_count; v++)
-        foreach (tx_queue[p][v][k])
-          if (tx_queue[p][v][k][HEAD_BIT] && tx_queue[p][v][k][111:110] == 2'd1)
-            tx_queue[p][v][k][109:95] = inter;
-    wait_drain();
+    for (int pair = 0; pair < vcs_per_phase; pair += 2) begin
+      first = used_vc(pair + vcs_per_phase * (pair / 2 % 2));
+      second = used_vc(pair + vcs_per_phase * (1 - pair / 2 % 2));
+      for (int p = 0; p < port_count; p++)
+        for (int k = 0; k < 10; k++) begin
+          if (push_packet(p, first, 8, 2, 0, int'(dest)) > 1 && k % 2 == 0 && k < 9)
+            void'(tx_queue[p][first].pop_back());
+          void'(push_packet(p, second, 8, 3, 0, int'(dest)));
+          void'(push_packet(p, used_vc(pair + 1), 8, 1, 0));
+          void'(push_packet(p, used_vc(vcs_per_phase + pair + 1), 8, 1, 0));
+        end
+      for (int p = 0; p < port_count; p++)
+        for (int v = 0; v < vc_count; v++)
+          foreach (tx_queue[p][v][k])
+            if (tx_queue[p][v][k][HEAD_BIT] && tx_queue[p][v][k][111:110] == 2'd1)
+              tx_queue[p][v][k][109:95] = inter;
+      wait_drain();
+    end
+
+    partner_traffic(3, 50);
     final_checks();
   endtask
 
@@ -687,6 +843,7 @@
     for (int p = 0; p < port_count; p++) begin
       if (drops_model[p] < 3)
         fail($sformatf("bench: port %0d dropped only %0d flits", p, drops_model[p]));
+      write32(port_reg(p, 8), $urandom);
       check_model(port_reg(p, 8));
     end
     check_credits_full(8'hFF);
@@ -753,6 +910,42 @@
       fail($sformatf("port %0d: link up in cycle %0d, first credit in cycle %0d, first flit in cycle %0d", victim,
                      link_rose[victim], first_credit[victim], first_flit[victim]));
     wait_drain();
+
+    // Every port disabled while packets are taken in part, then enabled
+    // again. Each VC in turn then sends alone to output 0 in phase 0, and
+    // must not wait on a packet that its partner left open before.
+    credit_quiet();
+    for (int round = 0; round < 3; round++) begin
+      set_ready(READY_RANDOM);
+      for (int p = 0; p < port_count; p++)
+        fill_random(p, 200, 8, 0);
+      tick(40 + 7 * round);
+      for (int p = 0; p < port_count; p++)
+        bus_add(port_reg(p, 0), 1'b1, 32'd0, 1'b0, '0);
+      bus_run();
+      tick(4);
+      clear_links();
+      for (int p = 0; p < port_count; p++)
+        drops_model[p] = 0;
+      restore_topology();
+      bus_add(ADDR_OWN, 1'b1, topology[0] | 32'h1, 1'b0, '0);
+      bus_add(ADDR_BASE, 1'b1, topology[2] & ~32'h3F, 1'b0, '0);
+      bus_run();
+      set_ready(READY_HIGH);
+      enable_ports(8'hFF);
+      wait_credits_full(8'hFF);
+      for (int v = 0; v < vc_count; v++)
+        if ((v % 4) < vcs_per_phase) begin
+          for (int p = 0; p < port_count; p++) begin
+            void'(push_packet(p, v, 3, 1, 0));
+            foreach (tx_queue[p][v][k])
+              if (tx_queue[p][v][k][HEAD_BIT])
+                tx_queue[p][v][k][109:95] = {5'd0, own_point(cfg_own)[9:0]};
+          end
+          wait_drain();
+        end
+    end
+    restore_topology();
     final_checks();
   endtask
 
@@ -912,6 +1105,37 @@
     bus_add(ADDR_ID, 1'b0, '0, 1'b1, ID_VALUE);
     bus_run();
 
+    // writes to read-only registers
+    bus_add(ADDR_ID, 1'b1, '0, 1'b0, '0);
+    bus_add(ADDR_BUSY, 1'b1, '1, 1'b0, '0);
+    for (int p = 0; p < port_count; p++)
+      bus_add(port_reg(p, 8), 1'b1, $urandom, 1'b0, '0);
+    bus_add(ADDR_ID, 1'b0, '0, 1'b1, ID_VALUE);
+    bus_add(ADDR_BUSY, 1'b0, '0, 1'b1, 32'd0);
+    for (int p = 0; p < port_count; p++)
+      bus_add(port_reg(p, 8), 1'b0, '0, 1'b1, 32'd0);
+    bus_run();
+
+    // transfers to another slave, with its wait states, between own ones
+    for (int k = 0; k < 20; k++) begin
+      value = $urandom;
+      bus_add(13'(value) & 13'h1FFC, value[31], $urandom, 1'b0, '0, 3'd2, 1'b0, HTRANS_NONSEQ, 1'b0);
+      case (k % 5)
+        0: begin
+          bus_add(ADDR_BIAS, 1'b1, value, 1'b0, '0);
+          bus_add(ADDR_BIAS, 1'b0, '0, 1'b1, value & 32'hFFFF);
+        end
+        1: bus_add(ADDR_ID, 1'b0, '0, 1'b1, ID_VALUE);
+        2: begin
+          bus_add(ADDR_TABLE_PORT, 1'b1, value, 1'b0, '0);
+          bus_add(ADDR_TABLE_PORT, 1'b0, '0, 1'b1, value & 32'd7);
+        end
+        3: bus_add(ADDR_BIAS + 13'd2, 1'b1, value, 1'b0, '0, 3'd2, 1'b1);
+        default: bus_add(port_reg(k % 8, 0), 1'b0, '0, 1'b1, 32'd0);
+      endcase
+    end
+    bus_run();
+
     // table window: the low half is held until the high half
     dest = 8'($urandom);
     word = {2'b11, $urandom};
@@ -948,5 +1172,17 @@
       fill_random(p, 100, 4, 30);
     mac_on = '{default: 1'b1};
     wait_drain();
+
+    // body and tail flits on VCs without an open packet are dropped
+    for (int p = 0; p < port_count; p++)
+      for (int k = 0; k < 6; k++)
+        tx_queue[p][used_vc($urandom_range(2 * vcs_per_phase - 1))].push_back(
+            {k % 2 == 1, 1'b0, 42'({$urandom, $urandom}), payload(p, 7)});
+    wait_drain();
+    for (int p = 0; p < port_count; p++) begin
+      if (drops_model[p] != 6)
+        fail($sformatf("bench: port %0d dropped %0d flits, planned 6", p, drops_model[p]));
+      check_model(port_reg(p, 8));
+    end
     final_checks();
   endtask
