@@ -440,6 +440,11 @@ arrives.
   high, the port takes one flit per cycle. After a refusal that moves the
   offer to another VC, this holds from the third cycle on, because the
   flits of the refused VC that were read behind it are read again.
+- A refused flit is offered again in the next cycle, with the flits read
+  behind it kept. The offer moves to another VC from the second refusal in
+  a row on, and only while at least three flits of other VCs are queued to
+  cover the re-read, or after eight refusals in a row, so that a blocked VC
+  never holds back the others for long.
 
 ``xb_vc`` is ``{output phase, index}`` with the index of the input VC.
 ``xb_port`` and ``xb_vc`` of body and tail flits repeat those of their

@@ -98,9 +98,8 @@ Status
 ------
 
 The testbench's capacity run fills every VC through its credits with
-``xb_ready`` low and measures 128 flits per phase at every port. The run
-still fails, on a check that the port does not idle while it may offer a
-flit (F3 in Design review), which is not a capacity check. The latency run
+``xb_ready`` low and measures 128 flits per phase at every port, and
+passes. The latency run
 measures a head latency of 8 cycles and passes. The withdrawn-shape check
 (``make withdrawn``) reads the installed kit, the flow configurations and
 design descriptions of both levels, the partition's synthesized netlist and

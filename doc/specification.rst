@@ -813,7 +813,7 @@ Layers and power
      - Power
    * - ``ipg_port``
      - M1 to M5
-     - M1 and M2 rails, M5 straps 0.12 um wide at 5.4 um, which are the
+     - M1 and M2 rails, M5 straps 0.12 um wide at 2.16 um, which are the
        supply pins
    * - ``ipg_top``
      - M1 to M7
@@ -1025,10 +1025,10 @@ Verification
 
 The self-checking testbench is written from Interface and this specification
 against the project's reference model, independently of the RTL. It has
-eleven runs, which the design descriptions of both levels list with their
+twelve runs, which the design descriptions of both levels list with their
 seeds, and the runs that cover each design review finding are named in
-Design review. The
-testbench reports the specification's limits as below, on the RTL.
+Design review. The testbench measures the specification's limits as below,
+on the RTL of commit bbec11d at both levels.
 
 .. list-table:: Limits measured by the testbench
    :header-rows: 1
@@ -1044,20 +1044,22 @@ testbench reports the specification's limits as below, on the RTL.
    * - Capacity exactly 128 flits per phase per port
      - ``capacity``
      - 128 flits
-     - fails (F3)
+     - passes
    * - Port throughput at least 140.8 Gb/s
      - ``workload``
-     - 136.78 Gb/s on the slowest port
-     - fails (F2)
+     - 140.81 Gb/s on the slowest port
+     - passes
 
-Eight of the eleven runs fail, and all only on the checks that a port never
-idles while a VC holds a flit that may be offered. Under F2, round robin
-picks a VC whose head waits on another VC's packet to the same output VC.
-Under F3, such a head is offered 5 cycles after that packet's tail is taken.
-Under F4, a VC refused earlier is read again with up to three idle cycles
-once it is the only VC with flits. These misses, listed in Design review,
-stand in the sign-off's pending list. The capacity run's count of 128 flits
-is met, and the run fails on an F3 check only.
+Eleven of the twelve runs pass. The ``give_way`` run fails on the check that
+a port never idles with ``xb_ready`` high while a VC holds a flit that may be
+offered. After eight refusals in a row the offer moves to a VC with a single
+flit, and the port idles for two cycles while the refused VC is read again.
+The miss stands in the sign-off's pending list. Other seeds of the
+``blocking`` and ``workload`` runs fail as well, and a deadlock of the
+no-interleave rule between partner VCs with cut packets is open. Both are
+described in Design review, together with the coverage (100% of lines and
+branches at both levels) and the mutant results, in which the port catches
+24 of 30 mutants against a bar of 26.
 
 The four-state simulation (``make xreset``), in which no control output is
 unknown after reset, passes on the RTL. The scan shift checks pass as given
