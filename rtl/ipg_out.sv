@@ -40,11 +40,12 @@ module ipg_out
   localparam int SLOT_W = 2;
   localparam int FORCED_REFUSALS = 7;
 
-  // outcomes of a cycle, selected late by discard and then by xb_ready
+  // outcomes of a cycle, selected late by discard and rotate, then by xb_ready
   localparam int TAKEN = 0;
   localparam int KEPT = 1;
   localparam int DISCARDED = 2;
-  localparam int OUTCOMES = 3;
+  localparam int ROTATED = 3;
+  localparam int OUTCOMES = 4;
 
   // only two and four VCs a phase fill the 64-slot banks exactly
   if (VCS_PER_PHASE != 2 && VCS_PER_PHASE != 4) begin : g_bad_vcs_per_phase
@@ -245,6 +246,8 @@ module ipg_out
   end
 
   // lock once this cycle's read is taken as well
+  logic [VCS-1:0]     grant;
+  logic [VCS-1:0]     read_grant;
   logic               read_lock_open [VCS];
   logic [ROUTE_W-1:0] read_lock_route [VCS];
 
@@ -252,7 +255,7 @@ module ipg_out
     for (int v = 0; v < VCS; v++) begin
       read_lock_open[v] = lock_open[v];
       read_lock_route[v] = lock_route[v];
-      if (rd_en && rd_vc == VC_W'(v)) begin
+      if (read_grant[v]) begin
         if (front_head[v]) begin
           read_lock_open[v] = ~front_tail[v];
           read_lock_route[v] = front_route[v];
@@ -303,13 +306,10 @@ module ipg_out
   logic [VCS-1:0]     eligible;
   logic [VCS-1:0]     active;
   logic [VCS-1:0]     candidates;
-  logic [VCS-1:0]     upper;
   logic [2:0]         queued;
   logic               space;
   logic               pick_any;
-  logic               pick_upper;
-  logic [VC_W-1:0]    pick_low;
-  logic [VC_W-1:0]    pick_high;
+  logic [VCS-1:0]     ahead [VCS];
 
   // A flit stored in this cycle is counted without adding it to the write
   // pointer, since a read pointer never passes the write pointer.
@@ -330,24 +330,29 @@ module ipg_out
                       && (!deferred[v]
                           || (active & ~(VCS'(1) << v)) == '0
                           || (retry_due[v] && at_head[v]));
-      upper[v] = candidates[v] && VC_W'(v) > arb_last;
     end
   end
 
-  // round robin, VCs above the last grant first
+  // place of a VC in the round robin, after the last grant
+  function automatic logic [VC_W-1:0] order(input logic [VC_W-1:0] vc, input logic [VC_W-1:0] last);
+    order = vc - last - 1'b1;
+  endfunction
+
+  // Round robin from the VC after the last grant, as a one-hot grant. The
+  // order masks come from arb_last alone, so the grant is two gates behind
+  // the candidates and each VC's read needs no decode of rd_vc.
   always_comb begin
-    pick_low = '0;
-    pick_high = '0;
-    for (int v = VCS - 1; v >= 0; v--) begin
-      if (candidates[v]) begin
-        pick_low = VC_W'(v);
+    for (int v = 0; v < VCS; v++) begin
+      for (int u = 0; u < VCS; u++) begin
+        ahead[v][u] = order(VC_W'(u), arb_last) < order(VC_W'(v), arb_last);
       end
-      if (upper[v]) begin
-        pick_high = VC_W'(v);
-      end
+      grant[v] = candidates[v] && (candidates & ahead[v]) == '0;
     end
     pick_any = candidates != '0;
-    pick_upper = upper != '0;
+    rd_vc = '0;
+    for (int v = 0; v < VCS; v++) begin
+      rd_vc = rd_vc | ({VC_W{grant[v]}} & VC_W'(v));
+    end
   end
 
   always_comb begin
@@ -359,7 +364,7 @@ module ipg_out
 
   assign space = queued <= 3'(SKIDS);
   assign rd_en = space & pick_any;
-  assign rd_vc = pick_upper ? pick_high : pick_low;
+  assign read_grant = {VCS{space}} & grant;
   assign rd_ptr = rp[rd_vc][PTR_W-1:0];
 
   // refusal handling without a take
@@ -383,8 +388,9 @@ module ipg_out
   // Flits of other VCs that could follow a refused flit out, and whether
   // more are waiting to be read. A partner flit covers only while the
   // refused VC has no packet open, since a rotation keeps that lock.
-  logic               covers [VCS];
+  logic [VCS-1:0]     covers;
   logic [2:0]         other_queued;
+  logic               read_covers;
   logic               other_cover;
   logic               other_more;
 
@@ -392,10 +398,11 @@ module ipg_out
     for (int v = 0; v < VCS; v++) begin
       covers[v] = out_vc != VC_W'(v) && !(partner(out_vc) == VC_W'(v) && out_open[out_vc]);
     end
-    other_queued = 3'(addr_valid && covers[addr_vc]) + 3'(rd_en && covers[rd_vc]);
+    other_queued = 3'(addr_valid && covers[addr_vc]);
     for (int i = 0; i < CANDS; i++) begin
       other_queued = other_queued + 3'(cand_valid[i] && covers[cand_vc[i]]);
     end
+    read_covers = (read_grant & covers) != '0;
     other_more = 1'b0;
     for (int v = 0; v < VCS; v++) begin
       if (eligible[v] && covers[v]) begin
@@ -407,10 +414,13 @@ module ipg_out
   // A refused flit is offered again with the reads behind it kept. Its VC
   // gives way from the second refusal on once three flits of others are
   // queued, which cover the cycles until its own flits are read again, and
-  // is forced to give way after eight refusals in a row.
-  assign other_cover = other_queued >= 3'd3;
-  assign discard = out_present & other_work
-                   & (~out_offer | (out_refused != 3'd0 & other_cover) | out_refused >= 3'(FORCED_REFUSALS));
+  // is forced to give way after eight refusals in a row. This cycle's read
+  // joins the count last, since it is known only after the arbitration. A
+  // covering flit is other work as well.
+  assign other_cover = other_queued >= 3'd3 || (other_queued == 3'd2 && read_covers);
+  assign discard = out_present
+                   & ((other_work & (~out_offer | out_refused >= 3'(FORCED_REFUSALS)))
+                      | (out_refused != 3'd0 & other_cover));
 
   // route state after a take of the output register
   logic               open_taken [VCS];
@@ -471,91 +481,86 @@ module ipg_out
 
   // a conflicting head behind is dropped below rather than rotated forward
   logic               rotate;
-  logic               keep_out;
   logic               keep_out_of [OUTCOMES];
 
   assign rotate = out_present & skid_valid[0] & (skid_vc[0] != out_vc) & ~conflict_kept[0]
                   & (~out_offer | other_cover | ~other_more);
-  assign keep_out = out_present & ~rotate;
 
   // the output register rotates only with a discard
   always_comb begin
     for (int c = 0; c < OUTCOMES; c++) begin
-      keep_out_of[c] = (c == DISCARDED) ? keep_out : out_present;
+      keep_out_of[c] = (c == ROTATED) ? 1'b0 : out_present;
     end
   end
 
   // A discard leaves the refused VC with no flit behind the output
   // register, so its lock falls back to the route state and a flit kept
   // there. A rotated body or tail leaves its packet open, and a partner head
-  // read next must see that. The discard is registered and applied behind
-  // the registers, which keeps xb_ready off the lock compares.
+  // read next must see that. The lock and hit after a discard are formed
+  // for both rotate values from registers, and discard, rotate and xb_ready
+  // only select them in front of the lock registers.
+  logic               stay_lock_open;
+  logic [ROUTE_W-1:0] stay_lock_route;
+  logic               stay_hit;
+  logic               rotate_hit;
+  logic [VC_W-1:0]    discard_partner;
   logic               discard_lock_open;
   logic [ROUTE_W-1:0] discard_lock_route;
-  logic [VC_W-1:0]    discard_partner;
   logic               discard_hit;
-  logic               hit_kept_q [VCS];
-  logic               lock_open_kept_q [VCS];
-  logic [ROUTE_W-1:0] lock_route_kept_q [VCS];
-  logic               discarded_q;
-  logic [VC_W-1:0]    discard_vc_q;
-  logic               discard_lock_open_q;
-  logic [ROUTE_W-1:0] discard_lock_route_q;
-  logic               discard_hit_q;
+  logic               discard_now;
+  logic [VCS-1:0]     discard_own;
+  logic [VCS-1:0]     discard_other;
 
   always_comb begin
-    discard_lock_open = out_open[out_vc];
-    discard_lock_route = route[out_vc];
-    if (keep_out && out_head) begin
-      discard_lock_open = ~out_tail;
-      discard_lock_route = out_route;
-    end else if (keep_out && out_tail) begin
-      discard_lock_open = 1'b0;
+    stay_lock_open = out_open[out_vc];
+    stay_lock_route = route[out_vc];
+    if (out_head) begin
+      stay_lock_open = ~out_tail;
+      stay_lock_route = out_route;
+    end else if (out_tail) begin
+      stay_lock_open = 1'b0;
     end
     discard_partner = partner(out_vc);
-    discard_hit = front_head[discard_partner]
-                  && discard_lock_open
-                  && discard_lock_route == front_route[discard_partner];
+    stay_hit = front_head[discard_partner]
+               && stay_lock_open
+               && stay_lock_route == front_route[discard_partner];
+    rotate_hit = front_head[discard_partner]
+                 && out_open[out_vc]
+                 && route[out_vc] == front_route[discard_partner];
+
+    discard_lock_open = rotate ? out_open[out_vc] : stay_lock_open;
+    discard_lock_route = rotate ? route[out_vc] : stay_lock_route;
+    discard_hit = rotate ? rotate_hit : stay_hit;
+    discard_now = xb_ready ? discard & ~out_offer : discard;
+    for (int v = 0; v < VCS; v++) begin
+      discard_own[v] = discard_now && out_vc == VC_W'(v);
+      discard_other[v] = discard_now && discard_partner == VC_W'(v);
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
       if (rst) begin
-        hit_kept_q[v] <= 1'b0;
+        hit_q[v] <= 1'b0;
         hit_ptr_q[v] <= '0;
-        lock_open_kept_q[v] <= 1'b0;
-        lock_route_kept_q[v] <= '0;
+        lock_open_q[v] <= 1'b0;
+        lock_route_q[v] <= '0;
       end else begin
-        lock_open_kept_q[v] <= read_lock_open[v];
-        lock_route_kept_q[v] <= read_lock_route[v];
-        hit_kept_q[v] <= front_head[v]
-                         && read_lock_open[partner(VC_W'(v))]
-                         && read_lock_route[partner(VC_W'(v))] == front_route[v];
+        if (discard_own[v]) begin
+          lock_open_q[v] <= discard_lock_open;
+          lock_route_q[v] <= discard_lock_route;
+        end else begin
+          lock_open_q[v] <= read_lock_open[v];
+          lock_route_q[v] <= read_lock_route[v];
+        end
+        if (discard_other[v]) begin
+          hit_q[v] <= discard_hit;
+        end else begin
+          hit_q[v] <= front_head[v]
+                      && read_lock_open[partner(VC_W'(v))]
+                      && read_lock_route[partner(VC_W'(v))] == front_route[v];
+        end
         hit_ptr_q[v] <= rp[v];
-      end
-    end
-    if (rst) begin
-      discarded_q <= 1'b0;
-    end else begin
-      discarded_q <= xb_ready ? discard & ~out_offer : discard;
-    end
-    discard_vc_q <= out_vc;
-    discard_lock_open_q <= discard_lock_open;
-    discard_lock_route_q <= discard_lock_route;
-    discard_hit_q <= discard_hit;
-  end
-
-  always_comb begin
-    for (int v = 0; v < VCS; v++) begin
-      hit_q[v] = hit_kept_q[v];
-      lock_open_q[v] = lock_open_kept_q[v];
-      lock_route_q[v] = lock_route_kept_q[v];
-      if (discarded_q && discard_vc_q == partner(VC_W'(v))) begin
-        hit_q[v] = discard_hit_q;
-      end
-      if (discarded_q && discard_vc_q == VC_W'(v)) begin
-        lock_open_q[v] = discard_lock_open_q;
-        lock_route_q[v] = discard_lock_route_q;
       end
     end
   end
@@ -592,7 +597,7 @@ module ipg_out
       for (int i = 0; i < CANDS; i++) begin
         same_vc[i][s] = cand_vc[i] == skid_vc[s];
       end
-      read_same_vc[s] = rd_vc == skid_vc[s];
+      read_same_vc[s] = grant[skid_vc[s]];
       addr_same_vc[s] = addr_vc == skid_vc[s];
     end
   end
@@ -635,7 +640,7 @@ module ipg_out
           drop_at[c][s] = s > 0 && skid_valid[s] && conflict_taken[s] && !partner_ahead_taken[s];
         end else begin
           drop_at[c][s] = (s > 0 || keep_out_of[c]) && skid_valid[s] && conflict_kept[s] && !partner_ahead_kept[s]
-                          && !(c == DISCARDED && skid_vc[s] == out_vc);
+                          && !(c >= DISCARDED && skid_vc[s] == out_vc);
         end
         drop_at[c][s] = drop_at[c][s] && !drop[c];
         drop[c] = drop[c] || drop_at[c][s];
@@ -656,11 +661,11 @@ module ipg_out
         drop_ahead[c] = drop_ahead[c] | ({3{drop_at[c][s]}} & own_ahead[s]);
         drop_route[c] = drop_route[c] | ({ROUTE_W{drop_at[c][s]}} & cand_route[s]);
       end
-      rotate_block[c] = c == DISCARDED && rotate && !out_offer;
+      rotate_block[c] = c == ROTATED && !out_offer;
 
       // queue compaction
       for (int i = 0; i < CANDS; i++) begin
-        keep[c][i] = cand_valid[i] && !(c == DISCARDED && cand_vc[i] == out_vc);
+        keep[c][i] = cand_valid[i] && !(c >= DISCARDED && cand_vc[i] == out_vc);
         for (int s = 0; s < SKIDS; s++) begin
           if (s <= i && drop_at[c][s] && same_vc[i][s]) begin
             keep[c][i] = 1'b0;
@@ -711,19 +716,19 @@ module ipg_out
 
       // reads in flight of a refused or dropped VC are discarded
       next_addr_valid[c] = rd_en
-                           && !(c == DISCARDED && rd_vc == out_vc)
+                           && !(c >= DISCARDED && grant[out_vc])
                            && !drop_read[c];
       next_land_valid[c] = addr_valid
-                           && !(c == DISCARDED && addr_vc == out_vc)
+                           && !(c >= DISCARDED && addr_vc == out_vc)
                            && !drop_addr[c];
 
       // per-VC pointers and route state
       for (int v = 0; v < VCS; v++) begin
-        if (c == DISCARDED && out_vc == VC_W'(v)) begin
-          next_rp[c][v] = rotate ? hp[v] : hp[v] + 1'b1;
+        if (c >= DISCARDED && out_vc == VC_W'(v)) begin
+          next_rp[c][v] = (c == ROTATED) ? hp[v] : hp[v] + 1'b1;
         end else if (drop_of[c][v]) begin
           next_rp[c][v] = hp[v] + (PTR_W+1)'(drop_ahead[c]);
-        end else if (rd_en && rd_vc == VC_W'(v)) begin
+        end else if (read_grant[v]) begin
           next_rp[c][v] = rp[v] + 1'b1;
         end else begin
           next_rp[c][v] = rp[v];
@@ -803,32 +808,32 @@ module ipg_out
   logic [ROUTE_W-1:0] high_route [VCS];
   logic               high_waiting [VCS];
 
-  logic               low_outcome;
+  logic [1:0]         low_outcome;
   logic               high_outcome;
 
   always_comb begin
-    low_outcome = discard;
+    low_outcome = discard ? (rotate ? 2'(ROTATED) : 2'(DISCARDED)) : 2'(KEPT);
     high_outcome = out_offer;
 
-    low_out_load = low_outcome ? next_out_load[DISCARDED] : next_out_load[KEPT];
-    low_out_present = low_outcome ? next_out_present[DISCARDED] : next_out_present[KEPT];
-    low_out_offer = (low_outcome ? outcome_offer[DISCARDED] : outcome_offer[KEPT]) & ~stop;
-    low_out_refused = low_outcome ? next_out_refused[DISCARDED] : next_out_refused[KEPT];
-    low_out_vc = low_outcome ? next_out_vc[DISCARDED] : next_out_vc[KEPT];
-    low_out_route = low_outcome ? outcome_route[DISCARDED] : outcome_route[KEPT];
-    low_addr_valid = low_outcome ? next_addr_valid[DISCARDED] : next_addr_valid[KEPT];
-    low_land_valid = low_outcome ? next_land_valid[DISCARDED] : next_land_valid[KEPT];
+    low_out_load = next_out_load[low_outcome];
+    low_out_present = next_out_present[low_outcome];
+    low_out_offer = outcome_offer[low_outcome] & ~stop;
+    low_out_refused = next_out_refused[low_outcome];
+    low_out_vc = next_out_vc[low_outcome];
+    low_out_route = outcome_route[low_outcome];
+    low_addr_valid = next_addr_valid[low_outcome];
+    low_land_valid = next_land_valid[low_outcome];
     for (int s = 0; s < SKIDS; s++) begin
-      low_skid_valid[s] = low_outcome ? next_skid_valid[DISCARDED][s] : next_skid_valid[KEPT][s];
-      low_skid_vc[s] = low_outcome ? next_skid_vc[DISCARDED][s] : next_skid_vc[KEPT][s];
-      low_skid_slot[s] = low_outcome ? next_skid_slot[DISCARDED][s] : next_skid_slot[KEPT][s];
+      low_skid_valid[s] = next_skid_valid[low_outcome][s];
+      low_skid_vc[s] = next_skid_vc[low_outcome][s];
+      low_skid_slot[s] = next_skid_slot[low_outcome][s];
     end
     for (int v = 0; v < VCS; v++) begin
-      low_rp[v] = low_outcome ? next_rp[DISCARDED][v] : next_rp[KEPT][v];
-      low_deferred[v] = low_outcome ? next_deferred[DISCARDED][v] : next_deferred[KEPT][v];
-      low_out_open[v] = low_outcome ? next_out_open[DISCARDED][v] : next_out_open[KEPT][v];
-      low_route[v] = low_outcome ? next_route[DISCARDED][v] : next_route[KEPT][v];
-      low_waiting[v] = low_outcome ? next_waiting[DISCARDED][v] : next_waiting[KEPT][v];
+      low_rp[v] = next_rp[low_outcome][v];
+      low_deferred[v] = next_deferred[low_outcome][v];
+      low_out_open[v] = next_out_open[low_outcome][v];
+      low_route[v] = next_route[low_outcome][v];
+      low_waiting[v] = next_waiting[low_outcome][v];
     end
 
     high_out_load = high_outcome ? next_out_load[TAKEN] : low_out_load;
@@ -931,7 +936,7 @@ module ipg_out
         retry_due[v] <= 1'b0;
       end else begin
         deferred[v] <= xb_ready ? high_deferred[v] : low_deferred[v];
-        if (rd_en && rd_vc == VC_W'(v)) begin
+        if (read_grant[v]) begin
           retry_due[v] <= 1'b0;
         end else if (retry_timer == '0) begin
           retry_due[v] <= 1'b1;
@@ -981,15 +986,13 @@ module ipg_out
       drop_event <= 1'b0;
     end else begin
       rotate_event <= discard & rotate & ~out_offer;
-      drop_event <= xb_ready ? (out_offer ? drop[TAKEN] : (discard ? drop[DISCARDED] : drop[KEPT]))
-                             : (discard ? drop[DISCARDED] : drop[KEPT]);
+      drop_event <= xb_ready ? (out_offer ? drop[TAKEN] : drop[low_outcome]) : drop[low_outcome];
     end
     rotate_event_vc <= out_vc;
     rotate_event_route <= out_route;
-    drop_event_vc <= xb_ready ? (out_offer ? drop_vc[TAKEN] : (discard ? drop_vc[DISCARDED] : drop_vc[KEPT]))
-                              : (discard ? drop_vc[DISCARDED] : drop_vc[KEPT]);
-    drop_event_route <= xb_ready ? (out_offer ? drop_route[TAKEN] : (discard ? drop_route[DISCARDED] : drop_route[KEPT]))
-                                 : (discard ? drop_route[DISCARDED] : drop_route[KEPT]);
+    drop_event_vc <= xb_ready ? (out_offer ? drop_vc[TAKEN] : drop_vc[low_outcome]) : drop_vc[low_outcome];
+    drop_event_route <= xb_ready ? (out_offer ? drop_route[TAKEN] : drop_route[low_outcome])
+                                 : drop_route[low_outcome];
   end
 
   always_comb begin
