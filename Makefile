@@ -14,10 +14,10 @@ include scripts/measure.mk
 
 all: port-place top-place
 
-# lock, design description and testbench of both levels
+# lock, design description, testbench and coverage of both levels
 bench:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage --out build/signoff/$$level.bench || exit 1; \
 	done
 
 model:

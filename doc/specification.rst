@@ -1065,3 +1065,15 @@ The four-state simulation (``make xreset``), in which no control output is
 unknown after reset, passes on the RTL. The scan shift checks pass as given
 under Clocks and test. The Murphi models of the link and the port pipeline
 pass (Models).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 01a2fe3, whose output stage places the partition
+at +0.4 ps at SS. From that commit on, a change to ``rtl/`` needs a reason
+from a report, a review finding or a failing test, given in its commit. Two
+such reasons stand open at the freeze: the ``give_way`` miss (F4) and the
+partner-lock deadlock (R2-7) of Design review. Coverage runs in continuous
+integration from the freeze on. Until ``give_way`` passes, the coverage
+check stops on that run and is listed as open, and the mutants are run
+outside continuous integration.
