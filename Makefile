@@ -4,6 +4,7 @@ SIGNOFF ?= signoff
 LEVELS := ipg_port ipg_top
 
 include flow/flow.mk
+include flow/ipg_port/eco.mk
 include flow/ipg_top/top.mk
 include scripts/checks.mk
 include scripts/scan.mk

@@ -1,10 +1,13 @@
 include = "signoff/ipg_port.limits.toml"
 design = "designs/ipg_port.json"
 
+[vars]
+work = "build/ipg_port"
+
 [files]
-synth = "build/ipg_port/synth.v"
-odb = "build/ipg_port/final.odb"
-gds = "build/ipg_port/final.gds"
+synth = "$work/synth.v"
+odb = "$work/final.odb"
+gds = "$work/final.gds"
 
 [[timing.port]]
 name = "clk"

@@ -78,10 +78,15 @@ export POST_CTS_TCL = $(PORT_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Repair before routing aims 20 ps beyond the clock, since global-route
+# parasitics read 15.6 ps better than extraction on the routed block (port
+# run 11: -17.9 against -33.5 ps).
+export SETUP_SLACK_MARGIN = 20
 
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(PORT_FLOW_DIR)/grt_pre.tcl
+# The stock 30 congestion iterations left 66 gcells over (run 10), 100
+# left none.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 
 # reports
 export SKIP_REPORT_METRICS = 1

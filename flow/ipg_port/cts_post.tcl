@@ -6,13 +6,41 @@ global_connect
 set_propagated_clock [all_clocks]
 
 # useful skew
+# The head written in cycle 5 (rt_valid, behind the decision gate) starts
+# 265 of the 279 paths that missed by more than 5 ps after the tree in port
+# run 14, through the output stage's arbitration to the output register.
+# That gate is not delayed to the free mean, which took it 24 ps late,
+# since the decision loop that ends behind it had 40 ps to spare.
 # The output stage's grant register (free_valid) starts the longest paths,
 # into the output register's route and the read pointers, which sit behind
 # the output clock gate or on the free branch. The grant is clocked about
 # half a level early and the output gate's registers about one buffer late,
 # both within the port registers' window.
-balance_clock_gates clk BUFx2_ASAP7_75t_L {u_out.u_out_gate.u_icg 20}
+balance_clock_gates clk BUFx2_ASAP7_75t_L {u_out.u_out_gate.u_icg 20 u_route.u_decide.u_gate.u_icg -20}
 advance_register_clocks {u_out.free_valid*} BUFx2_ASAP7_75t_L
+
+# scan outputs
+# Each chain ends on a flop whose output also feeds logic, and the chains
+# are stitched after the stock port buffering, so every scan_out port gets
+# a buffer of its own here (insert_buffer crashes on these nets).
+set block [ord::get_db_block]
+set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set chain_net [$bterm getNet]
+  set index [regsub -all {\D} [$bterm getName] ""]
+  set buffer [odb::dbInst_create $block $scan_buffer "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $port_net
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
 global_connect
 detailed_placement
 
@@ -23,9 +51,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW_FILE)
 estimate_parasitics -placement
 
-# timing repair
-# Setup repair is bounded, since paths that only the RTL can fix would keep
-# it going for a long time.
+# design and timing repair
+# Slew is repaired with a 10% margin, because 30 pins ended 2% over the
+# 320 ps limit in port run 11. Setup repair is bounded, since paths that
+# only the RTL can fix would keep it going for a long time.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing_helper -setup -max_iterations 1000
 repair_timing_helper -hold
 global_connect

@@ -37,6 +37,14 @@ set core_width [expr {$total / $utilization / $core_height}]
 # M3 and M5 tracks (0.036 and 0.048 um) meet, so that copies placed on that
 # grid at the top keep the partition's pins on the top's tracks.
 set width [expr {ceil(($core_width + 2 * $margin) / 0.432 - 1e-6) * 0.432}]
+
+# frozen outline
+# Once the top is built on the partition's abstract, PORT_DIE_WIDTH holds
+# the width, and the derived one is only reported.
+if {[info exists ::env(PORT_DIE_WIDTH)] && $::env(PORT_DIE_WIDTH) ne ""} {
+  utl::info FLW 906 [format "Derived die width %.3f um, frozen at %s um." $width $::env(PORT_DIE_WIDTH)]
+  set width $::env(PORT_DIE_WIDTH)
+}
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 
