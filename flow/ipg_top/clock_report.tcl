@@ -5,7 +5,12 @@ source $::env(TOP_FLOW_DIR)/clock_trunk.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
-if {[string match 5_* $stage]} {
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} elseif {[string match 5_* $stage]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -85,6 +85,10 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_detail_pre.tcl
 
+# Repair keeps the channel repeaters. Buffer removal took hundreds of them
+# out after the tree and left one buffer driving three channels of wire.
+export SKIP_BUFFER_REMOVAL = 1
+
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
@@ -95,6 +99,11 @@ export SETUP_SLACK_MARGIN = 0
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
+
+# final
+# The partition's GDS is merged in. Its SRAM macros have empty layouts.
+export ADDITIONAL_GDS = $(PORT_VIEWS)/ipg_port.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # reports
 export SKIP_REPORT_METRICS = 1

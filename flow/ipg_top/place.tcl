@@ -99,9 +99,40 @@ proc pin_y {iterm} {
   return [expr {$y / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# return lanes
+# The returns of every partition leave it in one band of about 8 um at the
+# top of its east edge. East of its own channel, each partition's returns
+# keep to a lane of their own among the broadcast wires, because in the one
+# band the returns of seven partitions took long detours over u_port7.
+set band {}
+set inputs {}
+foreach iterm [[lindex $ports 0] getITerms] {
+  set name [[$iterm getMTerm] getName]
+  if {[regexp {^cfg_(rvalid|rdata|busy)} $name]} {
+    lappend band [pin_y $iterm]
+  } elseif {[regexp {^cfg_} $name]} {
+    lappend inputs [pin_y $iterm]
+  }
+}
+set band_low [tcl::mathfunc::min {*}$band]
+set band_high [tcl::mathfunc::max {*}$band]
+set lane_bottom [expr {[[[lindex $ports 0] getBBox] yMin] / double($dbu) + 3.0}]
+set lane_height [expr {([tcl::mathfunc::min {*}$inputs] - 1.0 - $lane_bottom) / 7.0}]
+set lane_stretch [expr {$lane_height / ($band_high - $band_low + 0.5)}]
+set ::return_lanes [list $band_low $lane_bottom $lane_height $lane_stretch]
+utl::info FLW 935 [format "Return lanes of %.2f um from y = %.2f um, the band of %.2f um stretched %.2f times." \
+  $lane_height $lane_bottom [expr {$band_high - $band_low}] $lane_stretch]
+
+# y (um) in the lane of u_port<index> for a return pin at y
+proc lane_y {index y} {
+  lassign $::return_lanes band_low bottom height stretch
+  return [expr {$bottom + $index * $height + ($y - $band_low) * $stretch}]
+}
+
 estimate_parasitics -placement
 set repeated 0
 set repeaters 0
+set laned 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} {
     continue
@@ -145,15 +176,18 @@ foreach net [$block getNets] {
   } elseif {$driver_index >= 0 && ![dict size $port_pins] && [llength $other_loads]} {
     # from a partition, east through every channel up to the top's logic
     set y [pin_y $driver_iterm]
+    set in_lane [regexp {^cfg_(rvalid|rdata|busy)} [[$driver_iterm getMTerm] getName]]
     set loads $other_loads
     for {set index 7} {$index >= $driver_index} {incr index -1} {
-      set loads [list [channel_repeater $net $index $y $loads]]
+      set repeater_y [expr {$in_lane && $index > $driver_index ? [lane_y $driver_index $y] : $y}]
+      set loads [list [channel_repeater $net $index $repeater_y $loads]]
       incr repeaters
     }
     incr repeated
+    incr laned [expr {$in_lane && $driver_index < 7}]
   }
 }
-utl::info FLW 932 "Inserted $repeaters channel repeaters on $repeated nets."
+utl::info FLW 932 "Inserted $repeaters channel repeaters on $repeated nets, $laned of them configuration returns in lanes."
 
 # setup repair
 estimate_parasitics -placement

@@ -4,3 +4,8 @@ source $::env(FLOW_LIB_DIR)/asap7_rc.tcl
 # analysis. These are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Up to global route, signal wires are estimated as M6. The nets that set the
+# top's timing are the broadcast, configuration and return nets, which run on
+# M6 and M7 at about 12 mohm/um, against the platform's average of 32.
+set_wire_rc -signal -layer M6

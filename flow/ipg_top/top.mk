@@ -5,17 +5,20 @@ endif
 
 TOP_WORK := $(FLOW_BUILD)/ipg_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/ipg_top/base
+TOP_LOGS := $(TOP_WORK)/logs/asap7/ipg_top/base
 TOP_CORES ?= 4
 
 # top flow
 # The partition's views come from build/ipg_port/views unless PORT_VIEWS
 # names other ones.
+TOP_VIEWS = $(or $(PORT_VIEWS),$(FLOW_BUILD)/ipg_port/views)
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_PROJECT)/flow/ipg_top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	PLATFORM_DIR=$(KIT_DIR) \
 	NUM_CORES=$(TOP_CORES) \
 	'DONT_USE_CELLS=$(ASAP7_DONT_USE)' \
+	'FILL_CELLS=$(PORT_FILL_CELLS)' \
 	ADDER_MAP_FILE= \
 	$(if $(PORT_VIEWS),PORT_VIEWS=$(PORT_VIEWS)) \
 	$(TOP_ARGS)
@@ -23,7 +26,33 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_OPENROAD = cd $(TOP_WORK) && $(TOP_ORFS) run \
 	RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(TOP_PROJECT)/flow/$(2)
 
-.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt
+# ORFS follows its inputs but not the hook scripts or the partition's views,
+# so a stage is cleaned when one of them is newer than its first database.
+# The later stages follow their databases and restart from the one before.
+TOP_SCRIPT_DIR := $(TOP_PROJECT)/flow/ipg_top
+TOP_FLOORPLAN_INPUTS = $(TOP_SCRIPT_DIR)/config.mk $(TOP_SCRIPT_DIR)/floorplan.tcl $(TOP_SCRIPT_DIR)/pdn.tcl \
+	$(TOP_SCRIPT_DIR)/scan_swap.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/scan.tcl \
+	$(TOP_VIEWS)/ipg_port.lef $(wildcard $(TOP_VIEWS)/ipg_port_*.lib)
+TOP_PLACE_INPUTS = $(TOP_SCRIPT_DIR)/place_pre.tcl $(TOP_SCRIPT_DIR)/place.tcl \
+	$(TOP_SCRIPT_DIR)/place_detail_pre.tcl $(TOP_SCRIPT_DIR)/region.tcl $(TOP_SCRIPT_DIR)/rc.tcl
+TOP_CTS_INPUTS = $(TOP_SCRIPT_DIR)/cts_pre.tcl $(TOP_SCRIPT_DIR)/cts_post.tcl $(TOP_SCRIPT_DIR)/clock_trunk.tcl
+TOP_GRT_INPUTS = $(TOP_SCRIPT_DIR)/grt_pre.tcl
+TOP_STALE = test ! -f $(TOP_RESULTS)/$(1) || test -z "$$(find $(2) -newer $(TOP_RESULTS)/$(1))" || \
+	$(TOP_ORFS) $(3)
+
+# a stage's reports, written once for each database
+# The run target pipes the session through tee, which hides its exit status,
+# so a report whose log holds an error is set aside and fails.
+TOP_REPORT = test $(TOP_LOGS)/$(1)_$(2).log -nt $(TOP_RESULTS)/$(2).odb || \
+	{ $(call TOP_OPENROAD,$(1)_$(2),$(3)) REPORT_STAGE=$(2); \
+	  ! grep -q '^Error' $(TOP_LOGS)/$(1)_$(2).log || \
+	  { mv $(TOP_LOGS)/$(1)_$(2).log $(TOP_LOGS)/$(1)_$(2).failed.log; \
+	    echo "$(1) report of $(2) failed, see $(TOP_LOGS)/$(1)_$(2).failed.log"; exit 1; }; }
+TOP_REPORTS = $(call TOP_REPORT,report,$(1),lib/stage_report.tcl) && \
+	$(call TOP_REPORT,regions,$(1),ipg_top/region_report.tcl)
+TOP_CLOCKS = $(call TOP_REPORT,clocks,$(1),ipg_top/clock_report.tcl)
+
+.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final
 # The synthesized netlist alone, which needs no partition views (the early
 # sign-off of continuous integration reads it).
 # Slang keeps the partition's parameters on a black-box instance, which the
@@ -34,34 +63,62 @@ top-netlist: kit
 
 top-synth: kit
 	$(TOP_ORFS) synth
-	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
-	cp $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/synth.odb
-	$(call TOP_OPENROAD,report_synth,lib/stage_report.tcl) REPORT_STAGE=1_synth
+	cp -p $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
+	cp -p $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/synth.odb
+	$(call TOP_REPORT,report,1_synth,lib/stage_report.tcl)
 
 top-floorplan: top-synth
-	@test -f $(or $(PORT_VIEWS),$(FLOW_BUILD)/ipg_port/views)/ipg_port.lef || \
-	  { echo "top-floorplan: no partition abstract, build it with make port-abstract"; exit 1; }
+	@test -f $(TOP_VIEWS)/ipg_port.lef || \
+	  { echo "top-floorplan: no partition abstract in $(TOP_VIEWS), build it with make port-abstract"; exit 1; }
+	$(call TOP_STALE,2_1_floorplan.odb,$(TOP_FLOORPLAN_INPUTS),clean_floorplan)
 	$(TOP_ORFS) floorplan
-	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/floorplan.odb
+	cp -p $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/floorplan.odb
 
 top-place: top-floorplan
+	$(call TOP_STALE,3_3_place_gp.odb,$(TOP_PLACE_INPUTS),clean_place)
 	$(TOP_ORFS) place
-	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
-	$(call TOP_OPENROAD,report_place,lib/stage_report.tcl) REPORT_STAGE=3_place
-	$(call TOP_OPENROAD,regions_place,ipg_top/region_report.tcl) REPORT_STAGE=3_place
+	cp -p $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
+	$(call TOP_REPORTS,3_place)
 
 top-cts: top-place
+	$(call TOP_STALE,4_1_cts.odb,$(TOP_CTS_INPUTS),clean_cts)
 	$(TOP_ORFS) cts
-	cp $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/cts.odb
-	$(call TOP_OPENROAD,report_cts,lib/stage_report.tcl) REPORT_STAGE=4_cts
-	$(call TOP_OPENROAD,regions_cts,ipg_top/region_report.tcl) REPORT_STAGE=4_cts
-	$(call TOP_OPENROAD,clocks_cts,ipg_top/clock_report.tcl) REPORT_STAGE=4_cts
+	cp -p $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/cts.odb
+	$(call TOP_REPORTS,4_cts)
+	$(call TOP_CLOCKS,4_cts)
 
+# Global route writes its database only without overflow. A failed route
+# leaves 5_1_grt-failed.odb and its congestion report for the picture.
 top-grt: top-cts
+	$(call TOP_STALE,5_1_grt.odb,$(TOP_GRT_INPUTS),clean_route)
 	$(TOP_ORFS) grt
-	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/grt.odb
-	$(call TOP_OPENROAD,report_grt,lib/stage_report.tcl) REPORT_STAGE=5_1_grt
-	$(call TOP_OPENROAD,clocks_grt,ipg_top/clock_report.tcl) REPORT_STAGE=5_1_grt
+	cp -p $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/grt.odb
+	$(call TOP_REPORTS,5_1_grt)
+	$(call TOP_CLOCKS,5_1_grt)
+
+# Detailed route and fill cells. The router's violations are counted from
+# its last report.
+TOP_DRC = $(TOP_WORK)/reports/asap7/ipg_top/base/5_route_drc.rpt
+top-route: top-grt
+	$(TOP_ORFS) route
+	cp -p $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/route.odb
+	$(call TOP_REPORTS,5_route)
+	@test -f $(TOP_DRC) || { echo "top-route: no $(TOP_DRC)"; exit 1; }
+	@echo "top-route: $$(grep -c '^violation type' $(TOP_DRC) || true) violations in $(TOP_DRC)"
+
+# Extraction and the stock final report with its IR analysis, the reports on
+# the extracted parasitics of each corner, then the GDS merged with the
+# partition's. Views written before the partition is routed have no GDS, and
+# the merge then stops the target after the reports.
+top-final: top-route
+	$(TOP_ORFS) $(TOP_LOGS)/6_report.log $(TOP_RESULTS)/6_final.sdc
+	cp -p $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
+	$(call TOP_REPORTS,6_final)
+	$(call TOP_CLOCKS,6_final)
+	@test -f $(TOP_VIEWS)/ipg_port.gds || \
+	  { echo "top-final: no partition GDS in $(TOP_VIEWS), so no merged GDS"; exit 1; }
+	$(TOP_ORFS) $(TOP_RESULTS)/6_final.gds
+	cp -p $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 
 # Any stock target of the top's flow, such as top-orfs-do-3_3_place_gp.
 top-orfs-%: kit

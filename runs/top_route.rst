@@ -1,0 +1,135 @@
+Top global route on the wider partition
+=======================================
+
+Top runs N1 to N3 placed ``ipg_top`` on the views of port run 11, whose
+partition is 98.50 um wide, and took N3 through detailed routing. The die is
+912.816 x 138.78 um, with 9.936 um channels and a 43.2 um top region. All
+timing figures are estimates, since the macros have a typical view only.
+
+M6 capacity
+-----------
+
+Global route G4, on the views of port run 9, overflowed 3,488 times, 3,413 of
+them on M6, the only horizontal layer over the partitions. The wires were not
+too many. Over ``u_port7`` 819 nets cross the middle of a partition (512
+broadcast, 45 to 51 ``cfg_`` forward, 36 returns of each partition to the
+west and 4 others), against about 2,100 M6 tracks over its 134.46 um.
+
+The global router counted only 3 M6 tracks per 0.57 um gcell over every
+partition, 708 over a partition's height. It treats M6 as a transition layer,
+because the M6 end of the default V6 via (0.054 um) exceeds 0.8 of the M6
+pitch (0.064 um), and then halves M6 wherever the layer below is blocked,
+which the partition's abstract does for all of M5. Demand passes 708 from
+``u_port5`` eastward, where G4 overflowed (294 on ``u_port5``, 689 on
+``u_port6``, 2,447 on ``u_port7``).
+
+No signal via lands on M5 over a partition, so the halving models nothing
+there, and ``grt_pre.tcl`` gives M6 an adjustment of -0.9, which doubles its
+count and keeps the 5% that M7 keeps. In the channels and the top region M6
+is then counted at twice its tracks. On the same database, stock settings
+left 16,476 M6 overflow after three passes, and the adjustment none. The
+guides of N3 exceed the real M6 tracks in about 1% of tiles (at most 17
+wires against about 8.8 tracks), and the detailed router took the M6 shorts
+from 847 to 2 by its second pass.
+
+Return lanes and repeaters
+--------------------------
+
+All seven partitions' configuration returns first shared one 8 um band,
+where they detoured up to 2.8 times their length, and ``u_port0``'s returns
+missed setup by 75 ps (N2). Each partition's returns now have a lane of
+their own, about 15.9 um high, east of its channel, among the broadcast
+wires. The routed length over the pin box fell from 1.31 to 1.13, and the
+return paths went from -75.0 to -2.4 ps. Repair after the tree had removed
+859 channel repeaters in N1 (-72 ps), so ``SKIP_BUFFER_REMOVAL`` is set.
+Signal wires are estimated as M6 up to global route.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold SS / FF (ps)
+     - Overflow
+     - Cells
+     - Top region
+   * - G4
+     - global route (old views)
+     -
+     -
+     -
+     - 3,488 (M6 3,413)
+     -
+     -
+   * - N1
+     - placement
+     - -13.4
+     - -367.6
+     - +16.7 / -26.4
+     -
+     - 21,514
+     - 33.9%
+   * - N1
+     - clock tree
+     - -72.0
+     - -6,227.6
+     - +18.3 / +9.4
+     -
+     - 24,816
+     -
+   * - N2
+     - placement
+     - +50.6
+     - 0
+     - +16.6 / -25.0
+     -
+     - 21,501
+     - 33.9%
+   * - N2
+     - global route
+     - -75.0
+     - -212.4
+     - +20.2 / +10.1
+     - 0 (M6 25.0%)
+     - 25,128
+     - 40.2%
+   * - N3
+     - placement
+     - +39.3
+     - 0
+     - +16.6 / -25.7
+     -
+     - 21,501
+     - 33.9%
+   * - N3
+     - clock tree
+     - -16.9
+     - -134.3
+     - +21.0 / +9.8
+     -
+     - 25,062
+     - 40.0%
+   * - N3
+     - global route
+     - -22.0
+     - -85.6
+     - +22.9 / +10.0
+     - 0 (M6 25.6%)
+     - 25,205
+     - 40.2%
+
+At N3's global route the partitions' registers are +0.6 to +28.0 ps from the
+top registers' mean of 647.0 ps at SS (``u_port3`` the widest) and +10.2 to
++18.2 ps at FF, and all 2,370 top registers are within 30 ps of their mean.
+The remaining setup misses are ``xb_ready`` into every partition, up to
+-22.0 ps, where the input buffer takes about 19 ps of the top's 40 ps and
+OCV acts on 700 ps of clock, ``u_port0/occ_level[484]`` at -12.0 ps and two
+returns at about -2 ps. The ``xb_ready`` miss needs the partition's budget
+or its arc to change. The detailed route of N3 had 8,121 violations after
+its first pass and 768 after its second, mostly cut spacing on V3 and V4
+and end-of-line keep-out on M2.
