@@ -392,6 +392,51 @@ others are not written yet.
      - not run
      - not routed
      - 98.50 x 134.46 um, 56.4%
+   * - port run 11
+     - 7b0ab84
+     - global route
+     - -19.6
+     -
+     - met
+     - 0
+     - not routed
+     - 39,711 cells
+   * - port run 11
+     - 7b0ab84
+     - final, extracted
+     - -33.5
+     - -72.5
+     - +18.2 / +3.5
+     - 0
+     - 0 router violations; signoff drc pass
+     - 39,711 cells, 59.5%
+   * - port run 11, ECO round 1
+     - 7b0ab84
+     - ECO, extracted (not adopted)
+     - -18.4
+     - -86.8
+     - -15.9 (worst)
+     - 
+     - not counted
+     - 688 cells changed
+   * - port run 13
+     - 349b3f2
+     - global route (stopped, GRT-0232)
+     - -148.9 (repair)
+     - 
+     - 
+     - 1 gcell after repair
+     - not routed
+     - 98.93 x 134.46 um
+   * - port run 14
+     - 01a2fe3
+     - placement
+     - +0.4
+     - 0
+     - -9.5 / -9.4
+     - not run
+     - not routed
+     - 99.79 x 134.46 um, 56.9%
    * - top P12
      - views of port run 9
      - placement (estimate)
@@ -419,10 +464,33 @@ others are not written yet.
      - 3,488 (M6 3,413)
      - not routed
      -
+   * - top N3
+     - views of port run 11
+     - placement (estimate)
+     - +39.3
+     - 0
+     - +16.6 / -25.7
+     - not run
+     - not routed
+     - top region 33.9%
+   * - top N3
+     - views of port run 11
+     - global route (estimate)
+     - -22.0
+     - -85.6
+     - +22.9 / +10.0
+     - 0
+     - not routed
+     - top region 40.2%
 
 Port run 9 had its clock on M2 and M3 in routing, which widened the spread at
 the port registers to -10.6 / +35.0 ps of the mean at SS. Port run 11 is the
 first with the side store of slot type bits and routes in the output stage,
 which raised the placed count to 36,095 cells. The top's global route
-overflows where M6, the only horizontal layer over the partitions, carries
-the broadcast and the configuration returns over u_port5 to u_port7.
+overflowed in G4 where M6, the only horizontal layer over the partitions,
+carries the broadcast and the configuration returns over u_port5 to u_port7,
+and routes without overflow since N3 (`Top global route`_). Port runs 11, 13
+and 14 are recorded in `Partition routing`_.
+
+.. _Top global route: top_route.rst
+.. _Partition routing: port_route.rst

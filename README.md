@@ -10,40 +10,46 @@ crossbar with output port and VC. The block is implemented on ASAP7 at 909 ps
 top `ipg_top` with the occupancy tracker, the AHB-Lite slave and the reset
 pipeline. The withdrawn `fakeregfile_128x64` is used nowhere.
 
-![Partition ipg_port after placement, port run 8: the two columns of flit macros on the west with the datapath channel between them, the route table macro on the east](runs/ipg_port_placed.png)
+![Partition ipg_port after detailed routing, port run 11: the two columns of flit macros on the west with the datapath channel between them, the route table macro on the east](runs/ipg_port_routed.png)
 
-The block is not signed off: no whole `signoff run` has been made yet at
-either level, and the items below that miss their target are open. The table
-gives each target against the latest measured figure and the run that
-measured it (runs/runs.rst and the records beside it). Figures that rest on
-the partition's views, or on the macros' typical-only timing, are estimates.
+The block is not signed off. The first whole `signoff run` of the partition
+(port run 11) fails on the items listed below, and the top has not reached
+its final stage. The table gives each target against the latest measured
+figure and the run that measured it (runs/runs.rst and the records beside
+it). Figures that rest on the partition's views, or on the macros'
+typical-only timing, are estimates. The RTL is frozen at commit 01a2fe3
+(doc/specification.rst, RTL freeze).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition setup at SS, placed (5% OCV, 27 ps uncertainty, scan flops, clock gates) | within about 45 ps of 909 ps | WNS -2.8 ps, TNS -2.8 ps; hold -8.3 ps SS, -8.9 ps FF before the tree | port run 11, 7b0ab84 |
-| Partition setup at SS, routed and extracted | slack >= 0 | WNS -66.4 ps (output-stage grant paths); hold +13.9 ps SS, +5.3 ps FF; 0 router violations | port run 9, uncommitted RTL of 06:38 between e15cd84 and 475d761 (output stage before the side store) |
-| Top setup at SS, placed on the routed partition's views | within about 45 ps | WNS +15.4 ps, TNS 0 (estimate) | top P12, views of port run 9 |
-| Top after its own clock trunk and repair | slack >= 0 | WNS -7.0 ps on xb_ready, hold +15.6 / +10.0 ps (estimate) | top T6, views of port run 9 |
-| Top global route | no overflow | 3,488 overflow, mostly M6 over u_port5 to u_port7 | top G4 |
-| Port throughput, sustained workload | 140.8 Gb/s | 140.81 Gb/s | bench `+test=workload`, 7b0ab84 |
-| Head latency without contention | at most 8 cycles | 8 cycles | bench `+test=latency`, 7b0ab84 |
-| Capacity per phase per port | 128 flits | 128 flits | bench `+test=capacity`, 7b0ab84 |
-| Bench runs passing | all | 9 of 11 (`ready` and `reset` open, signoff/pending) | signoff bench, 7b0ab84 |
+| Partition setup at SS, placed (5% OCV, 27 ps uncertainty, scan flops, clock gates) | within about 45 ps of 909 ps | WNS +0.4 ps, TNS 0 | port run 14, 01a2fe3 |
+| Partition setup at SS, routed and extracted | slack >= 0 | WNS -33.5 ps, TNS -72.5 ps (8 endpoints, read pointer to lock compare); hold +18.2 ps SS, +3.5 ps FF; 0 router violations | port run 11, 7b0ab84 (RTL before the refusal fix) |
+| Top setup at SS, placed on the routed partition's views | within about 45 ps | WNS +39.3 ps, TNS 0 (estimate) | top N3, views of port run 11, fadad40 |
+| Top after clock trunk and global route | slack >= 0, no overflow | WNS -22.0 ps (xb_ready into the partitions), hold +22.9 / +10.0 ps, overflow 0 (estimate) | top N3, fadad40 |
+| Port throughput, sustained workload | 140.8 Gb/s | 140.81 Gb/s | bench `+test=workload`, 01a2fe3 |
+| Head latency without contention | at most 8 cycles | 8 cycles | bench `+test=latency`, 01a2fe3 |
+| Capacity per phase per port | 128 flits | 128 flits | bench `+test=capacity`, 01a2fe3 |
+| Bench runs passing | all | 11 of 12 (`give_way` open, F4) | signoff bench, both levels, 01a2fe3 |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels with the eleven passing runs; the official check stops on `give_way` (open) | scratch coverage run, bbec11d |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 16 (pass), partition 24 (fail) and 16 | scratch mutant run, bbec11d |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.80% VDD, 0.75% VSS with M5 straps at 5.4 um (fail); straps now at 2.16 um, not yet measured; top not run | port run 11 sign-off |
+| DRC, LVS, routing, equivalence of the partition | signoff | pass | port run 11 sign-off |
+| Partition clock skew at port registers | within 45.45 ps (signoff) and 30 ps (own target) | 62.3 ps at 2 of 1,038 port registers, side-store flops behind a weak gate (fail) | port run 11 sign-off |
 | Withdrawn `fakeregfile_128x64` | in no netlist or macro list | none found | `make withdrawn`, CI |
-| SLVT share of cells | at most 32% each level | partition 8.0%, top 16.7% | port run 11; top P7 |
-| Partition starting utilization | 56% | 56.4% at placement | port run 11 |
-| Channels between partitions | at most 10 um | 9.936 um | top P12 |
-| Partition clock skew at port registers | within 30 ps of the mean | -10.6 / +35.0 ps at SS | port run 9 |
-| Static IR drop | 0.5% partition, 2.5% top | not run | |
-| DRC, LVS, power, equivalence, gate-level simulation | signoff | not run | |
-| Placed instances, whole block | about 186,000 planned | 36,095 cells in a partition after placement (port run 11); block total not yet placed | port run 11 |
+| SLVT share of cells | at most 32% each level | partition 8.4%, top 18.7% | port run 11 final; top N3 global route |
+| Partition starting utilization | 56% | 56.9% at placement | port run 14 |
+| Channels between partitions | at most 10 um | 9.936 um | top N3 |
+| Placed instances, whole block | about 186,000 planned | 339,202 cells (8 x 39,711 + 21,514), 72 macros, derived | port run 11, top placement of 15:39 |
 
-The output stage's fix for the no-interleave stalls (a side store of every
-slot's type bits and route, 2,304 flops a port) raised the partition from
-about 22,000 to 36,000 placed cells and widened it from 71.7 to 98.5 um.
-Routing of that version and the top on its views have not been run.
+The output stage's side store of every slot's type bits and route (2,304
+flops a port), which fixed the no-interleave stalls, raised the partition
+from about 22,000 to 40,000 placed cells and widened it to 98.5 um, so the
+block comes out near 340,000 instances against the planned 186,000.
+
+Open items stand in `signoff/pending` with their figures. Beyond them, the
+partner-lock deadlock (Design review, R2-7) is open in the interface.
 
 ## Use
 
@@ -57,6 +63,11 @@ Routing of that version and the top on its views have not been run.
 | `make scan-shift`, `make scan-shift-top` | Shift through every scan chain of a level |
 | `make check-floorplan`, `make check-vt` | Floorplan and scan targets; SLVT share |
 | `make port-route`, `make port-final`, `make port-abstract` | The partition to GDS and its views for the top |
+| `make top-route`, `make top-final` | The top to GDS, merged with the partition's |
+| `make port-eco` | A timing ECO round on the routed partition |
+| `make port-handoff`, `make top-handoff` | The hand-off views of each level: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC |
+| `make signoff` | Everything from a clean checkout, then the whole sign-off of both levels and the project's own checks, with one summary |
+| `make flat-timing`, `make ir-split`, `make instances`, `make utilization` | Flat timing across the hierarchy, the IR split between levels, the instance count and utilization |
 
 `build/` holds every generated file. It may be a link to a cache folder.
 
