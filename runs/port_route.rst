@@ -127,3 +127,25 @@ then buffers the select of the 128-bit output multiplexer through six
 repeaters (about 180 ps). Global routing met no overflow at first, but the
 repair that followed left one gcell of horizontal overflow above bank 0
 (GRT-0232), and the run stopped. The output stage's paths are being restructured in the RTL.
+
+Run 14
+------
+
+Run 14 read the frozen RTL (commit 01a2fe3), with the M5 straps at 2.16 um
+and repair 20 ps beyond the clock. It placed at +0.4 ps and 56.9%
+utilization on an outline of 99.79 x 134.46 um. After the tree it read
+-36.9 ps, 265 of the 279 paths beyond 5 ps starting at ``rt_valid`` behind
+the decision gate, which the gate balance had delayed 24 ps to the free
+mean. The tree was built again with that gate left where the tree put it,
+every ``scan_out`` port on a buffer of its own and slew repaired with a 10%
+margin. The decision loop then had 20.8 ps left, but the worst path read
+-48.9 ps, since the free mean and with it the other gates moved by 20 ps
+between the two trees.
+
+Global routing then ran more than 500 congestion iterations in 40 minutes,
+taking non-default rules off clock nets on the way, without reaching zero
+overflow, and the run was stopped. Run 11, with the straps at 5.4 um,
+needed 100. The denser straps take M5 tracks that the partition's vertical
+signals need, so the grid is to be settled between the IR drop and M5
+capacity (for example straps over the macro columns only), and no
+partition of the frozen RTL has been routed yet.

@@ -133,3 +133,36 @@ returns at about -2 ps. The ``xb_ready`` miss needs the partition's budget
 or its arc to change. The detailed route of N3 had 8,121 violations after
 its first pass and 768 after its second, mostly cut spacing on V3 and V4
 and end-of-line keep-out on M2.
+
+Final stage
+-----------
+
+N3 routed with no router violation after its fifth pass, and ``make
+top-final`` filled, extracted, reported and merged the partition's GDS (port
+run 11) into the top's. Extraction at SS reads -200.0 ps of setup, against
+-22.0 ps at global route, and hold reads +15.9 ps at SS and -8.5 ps at FF:
+
+::
+
+  Startpoint: u_tracker.g_group[0].g_level[3].level[1]
+  Endpoint: u_port0 (occ_level[13])
+     2   33.7   91.4   57.6  863.7 v occ_level__13___channel74683/Y (BUFx4_ASAP7_75t_L)
+     2   32.6   87.1  131.8  995.4 v occ_level__13___channel64682/Y (BUFx4_ASAP7_75t_SL)
+     ...
+     1    1.1   21.5  101.2 1657.4 v occ_level__13___channel04676/Y (BUFx4_ASAP7_75t_L)
+                                 -200.0   slack (VIOLATED)
+
+The occupancy broadcast to ``u_port0``, at the far west, crosses eight
+channel repeaters, each a BUFx4 that drives about 33 fF of M6 over a
+partition and takes 100 to 130 ps. Global route estimated these wires well
+below their extracted load, so its repair left them at BUFx4. Two fixes are
+open: a repair on the extracted parasitics that sizes the repeaters up (an
+ECO round of the top), and, if that is not enough, the register stage
+between ``u_port3`` and ``u_port4`` that the plan allows for the west half,
+which the specification would then state as one cycle of extra age. Neither
+was run.
+
+At the final stage the partitions' registers spread over 26.5 ps at SS
+(657.2 to 683.7 ps against the top registers' mean of 662.3 ps) and 49.6 ps
+at FF (400.8 to 450.4 ps against 421.6 ps), and all 2,370 top registers are
+within 30 ps of their mean at both corners.
