@@ -813,7 +813,7 @@ Layers and power
      - Power
    * - ``ipg_port``
      - M1 to M5
-     - M1 and M2 rails, M5 straps 0.12 um wide at 2.16 um, which are the
+     - M1 and M2 rails, M5 straps 0.12 um wide at 5.4 um, which are the
        supply pins
    * - ``ipg_top``
      - M1 to M7

@@ -103,9 +103,11 @@ partition's 0.5%. The macros' Liberty gives 1.345 pJ on each edge of both
 ``rclk`` and ``wclk``, which at 1.1 GHz is about 5.9 mW a flit macro on top
 of the 1.2 mW of the power settings. The M5 straps were 5.4 um apart, so a
 flit macro 8.36 um wide met one or two straps of each net on its M4 bars.
-The straps are now 2.16 um apart (three or four on each macro), and signals
-used only 15.5% of M5 in run 11's global route. No IR run has been made on
-the denser grid yet.
+Straps 2.16 um apart (three or four on each macro) were tried in runs 13
+and 14, since signals used only 15.5% of M5 in run 11's global route, but
+run 14's global route did not converge with them (below), so the flow is
+back at 5.4 um and the IR miss stands open. No IR run was made on the
+denser grid.
 
 Run 13
 ------
@@ -147,5 +149,5 @@ taking non-default rules off clock nets on the way, without reaching zero
 overflow, and the run was stopped. Run 11, with the straps at 5.4 um,
 needed 100. The denser straps take M5 tracks that the partition's vertical
 signals need, so the grid is to be settled between the IR drop and M5
-capacity (for example straps over the macro columns only), and no
-partition of the frozen RTL has been routed yet.
+capacity (for example straps over the macro columns only). The flow is
+back at 5.4 um, and no partition of the frozen RTL has been routed yet.

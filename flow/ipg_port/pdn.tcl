@@ -6,13 +6,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # Rails on M1 and M2 under every row, straps on M5, which are the block's
-# supply pins. The straps are 2.16 um apart, so that each 8.36 um flit
-# macro meets at least three of each net: at 5.4 um one strap fed a macro's
-# M4 bars, which dropped 0.80% (port run 11). Signals use 15% of M5.
+# supply pins. The straps are 5.4 um apart. At 2.16 um global routing did
+# not converge (port run 14), and at 5.4 um a flit macro meets one or two
+# straps of each net on its M4 bars, which dropped 0.80% (port run 11).
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
