@@ -84,3 +84,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave needs only HTRANS[1] to tell a transfer (NONSEQ or SEQ) from IDLE or BUSY, and the block answers SEQ as NONSEQ"
