@@ -799,8 +799,16 @@ the top region and run west over the partitions on M6 and M7. Each net gets
 one BUFx4 repeater in every channel it crosses, beside the partition pin
 there, and drops to the partition's east-edge pins on M4. The 512 broadcast
 wires and the configuration buses use less than half of the roughly 2,090 M6
-tracks over a partition's height (estimate). Top P7 placed 5,684 repeaters
-on 847 nets, and the channels hold 838.4 um2 of cells, 8.6% of their rows.
+tracks over a partition's height (819 nets over ``u_port7``). The global
+router counts M6 over a partition at half its tracks, because the abstract
+blocks M5 below it, so the top's flow gives M6 its tracks back there (Top
+global route). Each partition's configuration returns run in a lane of
+their own east of its channel. Top P7 placed 5,684 repeaters on 847 nets,
+and the channels hold 838.4 um2 of cells, 8.6% of their rows. After routing,
+a BUFx4 repeater drives about 33 fF of M6 over a partition in 100 to 130 ps,
+so the broadcast to ``u_port0`` misses by 200 ps at SS (top N3). Larger
+repeaters, or the register stage between ``u_port3`` and ``u_port4`` with
+one cycle of extra age for the west half, are the open remedies.
 
 Layers and power
 ----------------
