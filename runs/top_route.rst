@@ -166,3 +166,38 @@ At the final stage the partitions' registers spread over 26.5 ps at SS
 (657.2 to 683.7 ps against the top registers' mean of 662.3 ps) and 49.6 ps
 at FF (400.8 to 450.4 ps against 421.6 ps), and all 2,370 top registers are
 within 30 ps of their mean at both corners.
+
+Sign-off and flat timing
+------------------------
+
+The whole ``signoff run`` of the top on N3 (views and GDS of port run 11)
+passes equivalence, LVS, routing, clocks, placement, grid, crossings, the
+SDC checks and the RTL comparison, and fails on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - setup at SS
+     - -200.0 ps, 329 endpoints, occupancy broadcast to ``u_port0``
+   * - hold at FF
+     - -8.6 ps, 2 endpoints, ``ahb_hready`` to ``u_ahb.data_word``
+   * - slew
+     - 35 pins up to 452.8 ps at SS, on ``cfg_rdata`` channel repeaters
+   * - static IR drop
+     - 7.72% on VDD at ``u_port0``, 9.84% on VSS at ``u_port5``, against 2.5%
+   * - ``give_way`` and the coverage and mutant runs that stop on it
+     - F4, as on the RTL
+
+``make flat-timing`` read the top's and the partition's final netlists with
+each partition copy's SPEF, one mode and corner a session. It agrees with
+the top's setup miss (-211.0 ps at SS, 1,158 endpoints) and shows more at
+FF: hold -34.4 ps over 790 endpoints, ``ahb_hready`` into the AHB slave and
+``rx_flit`` into the partitions' receive registers (-30.1 ps into
+``u_port7``), which the top's own sign-off times against the partition's
+Liberty view and reads as met. Flat, the partitions' registers are clocked
+27 to 51 ps before the top's registers, and spread over 121 ps at SS inside
+a partition, where the views give the top one insertion delay a partition.
+The top's trunk was balanced to that single figure, so it is to be balanced
+again on the flat arrivals.

@@ -12,9 +12,10 @@ pipeline. The withdrawn `fakeregfile_128x64` is used nowhere.
 
 ![Partition ipg_port after detailed routing, port run 11: the two columns of flit macros on the west with the datapath channel between them, the route table macro on the east](runs/ipg_port_routed.png)
 
-The block is not signed off. The first whole `signoff run` of the partition
-(port run 11) fails on the items listed below, and the top has not reached
-its final stage. The table gives each target against the latest measured
+The block is not signed off. The first whole `signoff run` of each level
+(port run 11 and top N3, on the partition's RTL before the refusal fix) fails
+on the items listed below and in `signoff/pending`, and the frozen RTL has
+been placed but not yet routed. The table gives each target against the latest measured
 figure and the run that measured it (runs/runs.rst and the records beside
 it). Figures that rest on the partition's views, or on the macros'
 typical-only timing, are estimates. The RTL is frozen at commit 01a2fe3
@@ -27,7 +28,10 @@ typical-only timing, are estimates. The RTL is frozen at commit 01a2fe3
 | Partition setup at SS, placed (5% OCV, 27 ps uncertainty, scan flops, clock gates) | within about 45 ps of 909 ps | WNS +0.4 ps, TNS 0 | port run 14, 01a2fe3 |
 | Partition setup at SS, routed and extracted | slack >= 0 | WNS -33.5 ps, TNS -72.5 ps (8 endpoints, read pointer to lock compare); hold +18.2 ps SS, +3.5 ps FF; 0 router violations | port run 11, 7b0ab84 (RTL before the refusal fix) |
 | Top setup at SS, placed on the routed partition's views | within about 45 ps | WNS +39.3 ps, TNS 0 (estimate) | top N3, views of port run 11, fadad40 |
-| Top after clock trunk and global route | slack >= 0, no overflow | WNS -22.0 ps (xb_ready into the partitions), hold +22.9 / +10.0 ps, overflow 0 (estimate) | top N3, fadad40 |
+| Top after clock trunk and global route | no overflow | overflow 0, WNS -22.0 ps (estimate) | top N3, fadad40 |
+| Top setup and hold, routed and extracted (signoff) | slack >= 0 | setup -200.0 ps at SS, 329 endpoints (occupancy broadcast to `u_port0` through eight BUFx4 channel repeaters); hold -8.6 ps at FF (`ahb_hready`, 2 endpoints); 0 router violations | top N3 sign-off, views of port run 11, fadad40 |
+| Top clock balance against the partitions | within 30 ps | partitions' registers 657.2 to 683.7 ps at SS against a top mean of 662.3 ps; signoff clocks pass | top N3 final |
+| Scan shift through every chain, final netlists | every chain | partition: 8 chains, 1,946 shift cycles, pass | `make scan-shift` on port run 11 final |
 | Port throughput, sustained workload | 140.8 Gb/s | 140.81 Gb/s | bench `+test=workload`, 01a2fe3 |
 | Head latency without contention | at most 8 cycles | 8 cycles | bench `+test=latency`, 01a2fe3 |
 | Capacity per phase per port | 128 flits | 128 flits | bench `+test=capacity`, 01a2fe3 |
@@ -36,6 +40,7 @@ typical-only timing, are estimates. The RTL is frozen at commit 01a2fe3
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 16 (pass), partition 24 (fail) and 16 | scratch mutant run, bbec11d |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.80% VDD, 0.75% VSS with M5 straps at 5.4 um (fail); straps now at 2.16 um, not yet measured; top not run | port run 11 sign-off |
 | DRC, LVS, routing, equivalence of the partition | signoff | pass | port run 11 sign-off |
+| LVS, routing, equivalence, clocks of the top | signoff | pass | top N3 sign-off |
 | Partition clock skew at port registers | within 45.45 ps (signoff) and 30 ps (own target) | 62.3 ps at 2 of 1,038 port registers, side-store flops behind a weak gate (fail) | port run 11 sign-off |
 | Withdrawn `fakeregfile_128x64` | in no netlist or macro list | none found | `make withdrawn`, CI |
 | SLVT share of cells | at most 32% each level | partition 8.4%, top 18.7% | port run 11 final; top N3 global route |
