@@ -38,7 +38,8 @@ typical-only timing, are estimates. The RTL is frozen at commit 01a2fe3
 | Bench runs passing | all | 11 of 12 (`give_way` open, F4) | signoff bench, both levels, 01a2fe3 |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels with the eleven passing runs; the official check stops on `give_way` (open) | scratch coverage run, bbec11d |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 16 (pass), partition 24 (fail) and 16 | scratch mutant run, bbec11d |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.80% VDD, 0.75% VSS with M5 straps at 5.4 um (fail); straps now at 2.16 um, not yet measured; top not run | port run 11 sign-off |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.80% VDD, 0.75% VSS (fail; straps at 2.16 um did not route in port run 14); top 7.72% VDD, 9.84% VSS (fail) | port run 11 and top N3 sign-off |
+| Flat timing across the hierarchy | slack >= 0 | setup -211.0 ps at SS; hold -34.4 ps at FF over 790 endpoints (`ahb_hready`, `rx_flit` into the partitions); partitions' registers 27 to 51 ps before the top's | `make flat-timing` on port run 11 and top N3 |
 | DRC, LVS, routing, equivalence of the partition | signoff | pass | port run 11 sign-off |
 | LVS, routing, equivalence, clocks of the top | signoff | pass | top N3 sign-off |
 | Partition clock skew at port registers | within 45.45 ps (signoff) and 30 ps (own target) | 62.3 ps at 2 of 1,038 port registers, side-store flops behind a weak gate (fail) | port run 11 sign-off |
