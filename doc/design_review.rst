@@ -95,9 +95,10 @@ in the pending list.
        the grant, and a slot is freed only on a grant.
      - ``+test=ready``, random single-cycle drops of ``xb_ready``: passes.
        ``+test=workload`` at one flit a cycle: passes, 140.81 Gb/s on the
-       slowest port. Placed timing of the ``xb_ready`` paths in port
-       run 8: fails, -82.0 ps after placement and -188.4 ps after the clock
-       tree.
+       slowest port. Timing of the ``xb_ready`` paths: +0.4 ps placed in
+       port run 14 (frozen RTL); -1.7 ps routed and extracted in port run 11;
+       at the top, -22.0 ps into every partition at global route (top N3):
+       fails.
    * - DR-3
      - The tracker added only this group's grants but subtracted returns
        from all 64 inputs, so an output holding 96 flits of other groups
@@ -172,9 +173,10 @@ in the pending list.
      - The floorplan and scan check (``make check-floorplan``), in which
        ``scan_en`` reaches every SE and TE pin through buffers only: passes
        on the placed partition in CI. The scan shift check (``make
-       scan-shift``): passes on the partition database. The shift of all
-       eight top chains (``make scan-shift-top``): passes on the top's
-       placement.
+       scan-shift``): passes on the routed partition of port run 11 (8
+       chains, 1,946 cycles). The shift of all eight top chains (``make
+       scan-shift-top``): passes on the routed top N3 with the partition
+       netlist in all eight places (6,289 cycles).
    * - DR-11
      - ``VCS_PER_PHASE`` of 3 gives 42-flit VCs, 126 flits a phase, and a VC
        that fits in no 64-slot bank.
@@ -188,8 +190,10 @@ in the pending list.
      - medium
      - Bumps modelled as source points over each pad on the M9 straps. The
        3% limit shared as 0.5% in a partition and 2.5% at the top.
-     - ``signoff`` IR check at both levels, with the partitions' power at the
-       top: not yet run, as it needs the routed design.
+     - ``signoff`` IR check at both levels: fails. Port run 11 drops 0.80%
+       on VDD and 0.75% on VSS at a flit macro, the top N3 7.72% on VDD and
+       9.84% on VSS. The macros' Liberty adds about 5.9 mW of clock-pin power
+       a flit macro to the 1.2 mW planned. Open.
    * - DR-13
      - Four 28 um macros in a 120 um partition left 8 um for halos and both
        stages, and about 530 wires had to cross a channel with only M5 free
@@ -199,7 +203,9 @@ in the pending list.
        of 18 um checked by a global route. Banks spaced 2.24 um apart for
        east-west corridors after the first route overflowed.
      - Partition global route of port run 8, with rows north and south of
-       the column: passes, no overflow (Macro column corridors).
+       the column: passes, no overflow (Macro column corridors). Port run 11
+       routed with no overflow and no router violation, and the sign-off's
+       routing and DRC checks pass on it.
 
 .. list-table:: Cases found later
    :header-rows: 1

@@ -31,7 +31,7 @@ typical-only timing, are estimates. The RTL is frozen at commit 01a2fe3
 | Top after clock trunk and global route | no overflow | overflow 0, WNS -22.0 ps (estimate) | top N3, fadad40 |
 | Top setup and hold, routed and extracted (signoff) | slack >= 0 | setup -200.0 ps at SS, 329 endpoints (occupancy broadcast to `u_port0` through eight BUFx4 channel repeaters); hold -8.6 ps at FF (`ahb_hready`, 2 endpoints); 0 router violations | top N3 sign-off, views of port run 11, fadad40 |
 | Top clock balance against the partitions | within 30 ps | partitions' registers 657.2 to 683.7 ps at SS against a top mean of 662.3 ps; signoff clocks pass | top N3 final |
-| Scan shift through every chain, final netlists | every chain | partition: 8 chains, 1,946 shift cycles, pass | `make scan-shift` on port run 11 final |
+| Scan shift through every chain, final netlists | every chain | partition: 8 chains, 1,946 shift cycles, pass; top with the partition netlist in all eight places: 8 chains, 6,289 shift cycles, pass | `make scan-shift`, `make scan-shift-top` on port run 11 and top N3 final |
 | Port throughput, sustained workload | 140.8 Gb/s | 140.81 Gb/s | bench `+test=workload`, 01a2fe3 |
 | Head latency without contention | at most 8 cycles | 8 cycles | bench `+test=latency`, 01a2fe3 |
 | Capacity per phase per port | 128 flits | 128 flits | bench `+test=capacity`, 01a2fe3 |
