@@ -201,3 +201,9 @@ Liberty view and reads as met. Flat, the partitions' registers are clocked
 a partition, where the views give the top one insertion delay a partition.
 The top's trunk was balanced to that single figure, so it is to be balanced
 again on the flat arrivals.
+
+The sign-off's DRC, which took 58 minutes, found 443 M6 shapes over the
+640 nm vertical width limit (M6.W.2) and 68 V7 cuts without the M7
+enclosure on two opposite sides (V7.M7.EN.1), all in the top region's
+supply grid near x = 875 to 881 um. The partitions and the signal wiring
+are clean.
