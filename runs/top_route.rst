@@ -204,6 +204,6 @@ again on the flat arrivals.
 
 The sign-off's DRC, which took 58 minutes, found 443 M6 shapes over the
 640 nm vertical width limit (M6.W.2) and 68 V7 cuts without the M7
-enclosure on two opposite sides (V7.M7.EN.1), all in the top region's
-supply grid near x = 875 to 881 um. The partitions and the signal wiring
-are clean.
+enclosure on two opposite sides (V7.M7.EN.1). The markers that the report
+names lie at x = 875 to 881 um, in the top region, where the supply grid's
+M6 and M7 straps meet; where the others lie was not read.

@@ -42,7 +42,7 @@ typical-only timing, are estimates. The RTL is frozen at commit 01a2fe3
 | Flat timing across the hierarchy | slack >= 0 | setup -211.0 ps at SS; hold -34.4 ps at FF over 790 endpoints (`ahb_hready`, `rx_flit` into the partitions); partitions' registers 27 to 51 ps before the top's | `make flat-timing` on port run 11 and top N3 |
 | DRC, LVS, routing, equivalence of the partition | signoff | pass | port run 11 sign-off |
 | LVS, routing, equivalence, clocks of the top | signoff | pass | top N3 sign-off |
-| DRC of the top | signoff | 443 M6.W.2 and 68 V7.M7.EN.1 markers in the top region's supply grid (fail) | top N3 sign-off |
+| DRC of the top | signoff | 443 M6.W.2 and 68 V7.M7.EN.1 markers, the first named in the top region (fail) | top N3 sign-off |
 | Partition clock skew at port registers | within 45.45 ps (signoff) and 30 ps (own target) | 62.3 ps at 2 of 1,038 port registers, side-store flops behind a weak gate (fail) | port run 11 sign-off |
 | Withdrawn `fakeregfile_128x64` | in no netlist or macro list | none found | `make withdrawn`, CI |
 | SLVT share of cells | at most 32% each level | partition 8.4%, top 18.7% | port run 11 final; top N3 global route |
