@@ -369,6 +369,9 @@ module ipg_out
 
   // refusal handling without a take
   logic               other_work;
+  logic               exchange;
+  logic               hold;
+  logic               shed;
   logic               discard;
 
   always_comb begin
@@ -418,7 +421,7 @@ module ipg_out
   // joins the count last, since it is known only after the arbitration. A
   // covering flit is other work as well.
   assign other_cover = other_queued >= 3'd3 || (other_queued == 3'd2 && read_covers);
-  assign discard = out_present
+  assign discard = out_present & ~exchange & ~hold
                    & ((other_work & (~out_offer | out_refused >= 3'(FORCED_REFUSALS)))
                       | (out_refused != 3'd0 & other_cover));
 
@@ -455,6 +458,35 @@ module ipg_out
                           && route_taken[partner(cand_vc[p])] == cand_route[p];
       body_route_kept[p] = cand_head[p] ? cand_route[p] : route[cand_vc[p]];
       body_route_taken[p] = cand_head[p] ? cand_route[p] : route_taken[cand_vc[p]];
+    end
+  end
+
+  // After eight refusals in a row with fewer than three flits of others
+  // queued, the refused flit trades places with the first skid position
+  // instead of being discarded. Its VC keeps the reads behind it and follows
+  // the other flit without a re-read. The trade is decided from registers
+  // alone, since it also opens the clock gate of that skid slot.
+  assign exchange = out_present & out_offer & (out_refused >= 3'(FORCED_REFUSALS))
+                    & skid_valid[0] & (skid_vc[0] != out_vc) & ~conflict_kept[0]
+                    & (other_queued < 3'd3);
+
+  // A refused flit that stays after eight refusals, with no flit of another
+  // VC first in the skid positions, keeps the reads behind it, so that they
+  // follow without a gap if it is taken next. With the queue full only the
+  // youngest flit of its VC is dropped and read again, which makes room for
+  // a read of another VC while the flits that would follow a take stay
+  // queued.
+  logic               shed_addr;
+  logic               shed_cand [CANDS];
+  logic               younger;
+
+  always_comb begin
+    shed_addr = addr_valid && addr_vc == out_vc;
+    shed_cand[LAND] = !shed_addr && land_valid && land_vc == out_vc;
+    younger = shed_addr || shed_cand[LAND];
+    for (int p = SKIDS - 1; p >= 0; p--) begin
+      shed_cand[p] = !younger && skid_valid[p] && skid_vc[p] == out_vc;
+      younger = younger || shed_cand[p];
     end
   end
 
@@ -538,6 +570,43 @@ module ipg_out
     end
   end
 
+  // lock of the refused VC without its shed flit, with no read in the cycle
+  logic               shed_lock_open;
+  logic [ROUTE_W-1:0] shed_lock_route;
+  logic               shed_now;
+
+  always_comb begin
+    shed_lock_open = stay_lock_open;
+    shed_lock_route = stay_lock_route;
+    for (int p = 0; p < SKIDS; p++) begin
+      if (skid_valid[p] && skid_vc[p] == out_vc && !shed_cand[p]) begin
+        if (cand_head[p]) begin
+          shed_lock_open = ~slot_flit[skid_slot[p]][FLIT_TAIL];
+          shed_lock_route = cand_route[p];
+        end else if (slot_flit[skid_slot[p]][FLIT_TAIL]) begin
+          shed_lock_open = 1'b0;
+        end
+      end
+    end
+    if (land_valid && land_vc == out_vc && !shed_cand[LAND]) begin
+      if (land_is_head) begin
+        shed_lock_open = ~land_is_tail;
+        shed_lock_route = land_flit_route;
+      end else if (land_is_tail) begin
+        shed_lock_open = 1'b0;
+      end
+    end
+    if (addr_valid && addr_vc == out_vc && !shed_addr) begin
+      if (addr_is_head) begin
+        shed_lock_open = ~addr_is_tail;
+        shed_lock_route = addr_flit_route;
+      end else if (addr_is_tail) begin
+        shed_lock_open = 1'b0;
+      end
+    end
+    shed_now = shed & ~xb_ready;
+  end
+
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
       if (rst) begin
@@ -549,12 +618,19 @@ module ipg_out
         if (discard_own[v]) begin
           lock_open_q[v] <= discard_lock_open;
           lock_route_q[v] <= discard_lock_route;
+        end else if (shed_now && out_vc == VC_W'(v)) begin
+          lock_open_q[v] <= shed_lock_open;
+          lock_route_q[v] <= shed_lock_route;
         end else begin
           lock_open_q[v] <= read_lock_open[v];
           lock_route_q[v] <= read_lock_route[v];
         end
         if (discard_other[v]) begin
           hit_q[v] <= discard_hit;
+        end else if (shed_now && discard_partner == VC_W'(v)) begin
+          hit_q[v] <= front_head[v]
+                      && shed_lock_open
+                      && shed_lock_route == front_route[v];
         end else begin
           hit_q[v] <= front_head[v]
                       && read_lock_open[partner(VC_W'(v))]
@@ -586,6 +662,22 @@ module ipg_out
       partner_ahead_kept[s] = partner_ahead_taken[s] || (out_present && out_vc == partner(skid_vc[s]));
     end
   end
+
+  // a conflicting head dropped from the queue takes precedence over a shed
+  logic               kept_drop;
+
+  always_comb begin
+    kept_drop = 1'b0;
+    for (int p = 0; p < SKIDS; p++) begin
+      if ((p > 0 || out_present) && skid_valid[p] && conflict_kept[p] && !partner_ahead_kept[p]) begin
+        kept_drop = 1'b1;
+      end
+    end
+  end
+
+  assign hold = out_present & out_offer & (out_refused >= 3'(FORCED_REFUSALS))
+                & (~skid_valid[0] | skid_vc[0] == out_vc) & ~kept_drop;
+  assign shed = hold & ~space;
 
   // VC matches between queue entries, from registers
   logic               same_vc [CANDS][SKIDS];
@@ -665,7 +757,8 @@ module ipg_out
 
       // queue compaction
       for (int i = 0; i < CANDS; i++) begin
-        keep[c][i] = cand_valid[i] && !(c >= DISCARDED && cand_vc[i] == out_vc);
+        keep[c][i] = cand_valid[i] && !(c >= DISCARDED && cand_vc[i] == out_vc)
+                     && !(c == KEPT && shed && shed_cand[i]);
         for (int s = 0; s < SKIDS; s++) begin
           if (s <= i && drop_at[c][s] && same_vc[i][s]) begin
             keep[c][i] = 1'b0;
@@ -694,6 +787,12 @@ module ipg_out
         next_out_vc[c] = cand_vc[0];
         next_out_route[c] = (c == TAKEN) ? body_route_taken[0] : body_route_kept[0];
       end
+      if (c == KEPT && exchange) begin
+        next_out_load[c] = 1'b1;
+        next_out_refused[c] = 3'd0;
+        next_out_vc[c] = cand_vc[0];
+        next_out_route[c] = body_route_kept[0];
+      end
       if (keep[c][LAND] && dest[c][LAND] == 3'd0) begin
         next_out_load[c] = 1'b1;
         next_out_land[c] = 1'b1;
@@ -713,6 +812,9 @@ module ipg_out
           end
         end
       end
+      if (c == KEPT && exchange) begin
+        next_skid_vc[c][0] = out_vc;
+      end
 
       // reads in flight of a refused or dropped VC are discarded
       next_addr_valid[c] = rd_en
@@ -720,6 +822,7 @@ module ipg_out
                            && !drop_read[c];
       next_land_valid[c] = addr_valid
                            && !(c >= DISCARDED && addr_vc == out_vc)
+                           && !(c == KEPT && shed && shed_addr)
                            && !drop_addr[c];
 
       // per-VC pointers and route state
@@ -728,6 +831,8 @@ module ipg_out
           next_rp[c][v] = (c == ROTATED) ? hp[v] : hp[v] + 1'b1;
         end else if (drop_of[c][v]) begin
           next_rp[c][v] = hp[v] + (PTR_W+1)'(drop_ahead[c]);
+        end else if (c == KEPT && shed && out_vc == VC_W'(v)) begin
+          next_rp[c][v] = rp[v] - 1'b1;
         end else if (read_grant[v]) begin
           next_rp[c][v] = rp[v] + 1'b1;
         end else begin
@@ -1047,20 +1152,26 @@ module ipg_out
     end
   end
 
-  // skid slots, written only by the landing read
+  // Skid slots, written by the landing read and by a trade. A trade writes
+  // the slot of the first skid position, which the landing read never takes,
+  // and writes it whether or not xb_ready takes the output register, since
+  // that position moves on either way.
   for (genvar k = 0; k < SKIDS; k++) begin : g_slot
     logic              slot_clk;
+    logic              traded;
     logic [FLIT_W-1:0] flit;
+
+    assign traded = exchange && skid_slot[0] == SLOT_W'(k);
 
     ipg_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((land_valid && land_slot == SLOT_W'(k)) | rst),
+      .enable      ((land_valid && land_slot == SLOT_W'(k)) | traded | rst),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      flit <= rd_data;
+      flit <= traded ? out_flit : rd_data;
     end
 
     assign slot_flit[k] = flit;
