@@ -83,3 +83,17 @@ foreach name [concat $flit_macros $table_macros] {
 
 # scan flops
 scan_swap_flops scan_en
+
+# pin corners of the south bank
+# Below the south bank the read data of both columns meets the xb_flit
+# registers at the south pins. Global routing overflowed at the foot of the
+# east column's pin edge (port run 15, 14 gcells on M2 to M4), so placement
+# fills the rows below each column's pin corner to half.
+set south_rows_top [expr {$column_y0 - 1.08}]
+foreach {x0 x1} [list [expr {$west_x + $flit_width - 4.32}] [expr {$west_x + $flit_width + 2.16}] \
+                      [expr {$east_x - 2.16}] [expr {$east_x + 4.32}]] {
+  set corner [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($south_rows_top * $dbu)}]]
+  $corner setMaxDensity 50
+  utl::info FLW 907 [format "Partial blockage of 50%% at (%.3f %.3f) (%.3f %.3f)." $x0 $core_y0 $x1 $south_rows_top]
+}
