@@ -94,7 +94,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+# Sign-off read hold 18 ps worse at FF than the flow's own report did on
+# ahb_hready (top N3). A margin of 35 ps took the post-route repair 1,500
+# buffers and put a 155 ps hold buffer on the ahb_ inputs' setup path.
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # global route

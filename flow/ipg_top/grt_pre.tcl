@@ -13,3 +13,25 @@ set_global_routing_layer_adjustment M7 0.05
 # halving back and keeps the 5% of M7. M6 in the channels and the top region
 # then counts twice its tracks.
 set_global_routing_layer_adjustment M6 -0.9
+
+# margins
+# The rows below and above the partitions, and the tracks between them and
+# the partitions, are open on M2 to M4. The router took 454 channel nets
+# along them on M2 (top N3), where a span costs about 90 ps against 20 on
+# M6, so no horizontal wire runs there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set first [[$block findInst u_port0] getBBox]
+set last [[$block findInst u_port7] getBBox]
+set margin_x1 [expr {([$last xMax] + round(0.432 * $dbu)) / double($dbu)}]
+# The adjustment acts on whole gcells, so the boxes reach one gcell (0.57 um)
+# over the partitions, where M2 and M4 are blocked anyway.
+set over [expr {round(1.14 * $dbu)}]
+foreach {y0 y1} [list [$core yMin] [expr {[$first yMin] + $over}] [expr {[$first yMax] - $over}] [$core yMax]] {
+  set box [list [expr {[$core xMin] / double($dbu)}] [expr {$y0 / double($dbu)}] $margin_x1 [expr {$y1 / double($dbu)}]]
+  foreach layer {M2 M4} {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
+  }
+  utl::info FLW 936 [format "No horizontal routing in the margin (%.3f %.3f) (%.3f %.3f)." {*}$box]
+}

@@ -18,8 +18,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The default cut arrays break the deck's spacing above M6: V6 and V7 cuts
-# need a 0.078 um pitch, and V8 cuts 0.114 um.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# need a 0.078 um pitch, and V8 cuts 0.114 um. A stack as tall as the M8
+# strap leaves M6 and M7 pads 1.6 um high, over M6's 0.64 um width limit
+# (M6.W.2) and without M7 enclosure at the ends (V7.M7.EN.1), so the stacks
+# are held to six rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6 -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
@@ -30,4 +33,4 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # with both supplies), so the stacks are held to four rows of cuts.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ipg_port \
   -orient R0 -halo {0.432 0.54 0.432 0.54}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 4 -max_columns 4
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 6 -max_columns 4

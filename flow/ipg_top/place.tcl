@@ -85,10 +85,11 @@ proc on_east_edge {iterm} {
 }
 
 # A repeater in the channel east of u_port<index> at height y (um), driving
-# the given pins. Returns its input pin.
+# the given pins. Returns its input pin. Extracted, a channel's span of M6
+# with its neighbours is about 33 fF, which a BUFx4 drove in 100 to 130 ps.
 proc channel_repeater {net index y loads} {
   set name "[regsub -all {[^A-Za-z0-9_]} [$net getName] _]_channel$index"
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
     -load_pins [lmap iterm $loads {get_pins [$iterm getName]}] \
     -location [list [channel_x $index] $y] -buffer_name $name]
   return [[sta::sta_to_db_inst $buffer] findITerm A]
