@@ -274,14 +274,34 @@ module ipg_out
   logic [PTR_W:0]     hit_ptr_q [VCS];
   logic               lock_open_q [VCS];
   logic [ROUTE_W-1:0] lock_route_q [VCS];
+  logic               fix_q;
+  logic [VC_W-1:0]    fix_vc_q;
+  logic               fix_open_q;
+  logic [ROUTE_W-1:0] fix_route_q;
+  logic               fix_hit_q;
+  logic               held_hit [VCS];
+  logic               held_lock_open [VCS];
+  logic [ROUTE_W-1:0] held_lock_route [VCS];
   logic [VCS-1:0]     blocked;
+
+  // A discard or shed replaces the lock of the refused VC and the hit of its
+  // partner. That correction is registered apart and applied here, behind
+  // the registers, to keep discard off the lock and hit registers of every
+  // VC. The write-side signals compared with the result arrive later.
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      held_lock_open[v] = (fix_q && fix_vc_q == VC_W'(v)) ? fix_open_q : lock_open_q[v];
+      held_lock_route[v] = (fix_q && fix_vc_q == VC_W'(v)) ? fix_route_q : lock_route_q[v];
+      held_hit[v] = (fix_q && partner(fix_vc_q) == VC_W'(v)) ? fix_hit_q : hit_q[v];
+    end
+  end
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      blocked[v] = (hit_q[v] && hit_ptr_q[v] == rp[v])
+      blocked[v] = (held_hit[v] && hit_ptr_q[v] == rp[v])
                    || (rp[v] == wp[v] && write_vc[v] && write_head
-                       && lock_open_q[partner(VC_W'(v))]
-                       && lock_route_q[partner(VC_W'(v))] == write_route);
+                       && held_lock_open[partner(VC_W'(v))]
+                       && held_lock_route[partner(VC_W'(v))] == write_route);
     end
   end
 
@@ -305,7 +325,6 @@ module ipg_out
   // vc arbitration
   logic [VCS-1:0]     eligible;
   logic [VCS-1:0]     active;
-  logic [VCS-1:0]     candidates;
   logic [2:0]         queued;
   logic               space;
   logic               pick_any;
@@ -323,14 +342,16 @@ module ipg_out
   end
 
   // A VC refused by the crossbar steps back while another VC can send, and
-  // then retries one flit at a time once per retry period.
+  // then retries one flit at a time once per retry period. With no VC
+  // active every eligible VC is a candidate.
+  logic               active_none;
+  logic [VCS-1:0]     retry_candidates;
+
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      candidates[v] = eligible[v]
-                      && (!deferred[v]
-                          || (active & ~(VCS'(1) << v)) == '0
-                          || (retry_due[v] && at_head[v]));
+      retry_candidates[v] = eligible[v] && (!deferred[v] || (retry_due[v] && at_head[v]));
     end
+    active_none = active == '0;
   end
 
   // place of a VC in the round robin, after the last grant
@@ -340,15 +361,22 @@ module ipg_out
 
   // Round robin from the VC after the last grant, as a one-hot grant. The
   // order masks come from arb_last alone, so the grant is two gates behind
-  // the candidates and each VC's read needs no decode of rd_vc.
+  // the candidates and each VC's read needs no decode of rd_vc. The grant is
+  // formed for both candidate sets and selected by active_none, which keeps
+  // the test for an active VC off the path to the discard.
+  logic [VCS-1:0]     grant_eligible;
+  logic [VCS-1:0]     grant_retry;
+
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
       for (int u = 0; u < VCS; u++) begin
         ahead[v][u] = order(VC_W'(u), arb_last) < order(VC_W'(v), arb_last);
       end
-      grant[v] = candidates[v] && (candidates & ahead[v]) == '0;
+      grant_eligible[v] = eligible[v] && (eligible & ahead[v]) == '0;
+      grant_retry[v] = retry_candidates[v] && (retry_candidates & ahead[v]) == '0;
     end
-    pick_any = candidates != '0;
+    grant = active_none ? grant_eligible : grant_retry;
+    pick_any = eligible != '0;
     rd_vc = '0;
     for (int v = 0; v < VCS; v++) begin
       rd_vc = rd_vc | ({VC_W{grant[v]}} & VC_W'(v));
@@ -405,7 +433,8 @@ module ipg_out
     for (int i = 0; i < CANDS; i++) begin
       other_queued = other_queued + 3'(cand_valid[i] && covers[cand_vc[i]]);
     end
-    read_covers = (read_grant & covers) != '0;
+    read_covers = space && (active_none ? (grant_eligible & covers) != '0
+                                        : (grant_retry & covers) != '0);
     other_more = 1'b0;
     for (int v = 0; v < VCS; v++) begin
       if (eligible[v] && covers[v]) begin
@@ -420,10 +449,18 @@ module ipg_out
   // is forced to give way after eight refusals in a row. This cycle's read
   // joins the count last, since it is known only after the arbitration. A
   // covering flit is other work as well.
+  // The discard terms are gated by registers alone, so that the work found
+  // this cycle and this cycle's read join them last.
+  logic               discard_work;
+  logic               discard_cover;
+
   assign other_cover = other_queued >= 3'd3 || (other_queued == 3'd2 && read_covers);
-  assign discard = out_present & ~exchange & ~hold
-                   & ((other_work & (~out_offer | out_refused >= 3'(FORCED_REFUSALS)))
-                      | (out_refused != 3'd0 & other_cover));
+  assign discard_work = out_present & ~exchange & ~hold
+                        & (~out_offer | out_refused >= 3'(FORCED_REFUSALS));
+  assign discard_cover = out_present & ~exchange & ~hold & (out_refused != 3'd0);
+  assign discard = (discard_work & other_work)
+                   | (discard_cover & other_queued >= 3'd3)
+                   | (discard_cover & other_queued == 3'd2 & read_covers);
 
   // route state after a take of the output register
   logic               open_taken [VCS];
@@ -539,9 +576,6 @@ module ipg_out
   logic               discard_lock_open;
   logic [ROUTE_W-1:0] discard_lock_route;
   logic               discard_hit;
-  logic               discard_now;
-  logic [VCS-1:0]     discard_own;
-  logic [VCS-1:0]     discard_other;
 
   always_comb begin
     stay_lock_open = out_open[out_vc];
@@ -563,17 +597,11 @@ module ipg_out
     discard_lock_open = rotate ? out_open[out_vc] : stay_lock_open;
     discard_lock_route = rotate ? route[out_vc] : stay_lock_route;
     discard_hit = rotate ? rotate_hit : stay_hit;
-    discard_now = xb_ready ? discard & ~out_offer : discard;
-    for (int v = 0; v < VCS; v++) begin
-      discard_own[v] = discard_now && out_vc == VC_W'(v);
-      discard_other[v] = discard_now && discard_partner == VC_W'(v);
-    end
   end
 
   // lock of the refused VC without its shed flit, with no read in the cycle
   logic               shed_lock_open;
   logic [ROUTE_W-1:0] shed_lock_route;
-  logic               shed_now;
 
   always_comb begin
     shed_lock_open = stay_lock_open;
@@ -604,8 +632,15 @@ module ipg_out
         shed_lock_open = 1'b0;
       end
     end
-    shed_now = shed & ~xb_ready;
   end
+
+  // A take leaves no discard of an offered flit and no shed. The two never
+  // meet, since a shed needs the refused flit held.
+  logic               shed_hit;
+
+  assign shed_hit = front_head[discard_partner]
+                    && shed_lock_open
+                    && shed_lock_route == front_route[discard_partner];
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
@@ -615,30 +650,23 @@ module ipg_out
         lock_open_q[v] <= 1'b0;
         lock_route_q[v] <= '0;
       end else begin
-        if (discard_own[v]) begin
-          lock_open_q[v] <= discard_lock_open;
-          lock_route_q[v] <= discard_lock_route;
-        end else if (shed_now && out_vc == VC_W'(v)) begin
-          lock_open_q[v] <= shed_lock_open;
-          lock_route_q[v] <= shed_lock_route;
-        end else begin
-          lock_open_q[v] <= read_lock_open[v];
-          lock_route_q[v] <= read_lock_route[v];
-        end
-        if (discard_other[v]) begin
-          hit_q[v] <= discard_hit;
-        end else if (shed_now && discard_partner == VC_W'(v)) begin
-          hit_q[v] <= front_head[v]
-                      && shed_lock_open
-                      && shed_lock_route == front_route[v];
-        end else begin
-          hit_q[v] <= front_head[v]
-                      && read_lock_open[partner(VC_W'(v))]
-                      && read_lock_route[partner(VC_W'(v))] == front_route[v];
-        end
+        lock_open_q[v] <= read_lock_open[v];
+        lock_route_q[v] <= read_lock_route[v];
+        hit_q[v] <= front_head[v]
+                    && read_lock_open[partner(VC_W'(v))]
+                    && read_lock_route[partner(VC_W'(v))] == front_route[v];
         hit_ptr_q[v] <= rp[v];
       end
     end
+    if (rst) begin
+      fix_q <= 1'b0;
+    end else begin
+      fix_q <= xb_ready ? discard & ~out_offer : discard | shed;
+    end
+    fix_vc_q <= out_vc;
+    fix_open_q <= discard ? discard_lock_open : shed_lock_open;
+    fix_route_q <= discard ? discard_lock_route : shed_lock_route;
+    fix_hit_q <= discard ? discard_hit : shed_hit;
   end
 
   // A head in a skid position that conflicts, with no flit of the partner VC
@@ -717,7 +745,8 @@ module ipg_out
   logic [SLOT_W-1:0]  next_skid_slot [OUTCOMES][SKIDS];
   logic               next_addr_valid [OUTCOMES];
   logic               next_land_valid [OUTCOMES];
-  logic [PTR_W:0]     next_rp [OUTCOMES][VCS];
+  logic               rewind [OUTCOMES][VCS];
+  logic [PTR_W:0]     rewind_rp [OUTCOMES][VCS];
   logic               next_deferred [OUTCOMES][VCS];
   logic               next_out_open [OUTCOMES][VCS];
   logic [ROUTE_W-1:0] next_route [OUTCOMES][VCS];
@@ -825,18 +854,19 @@ module ipg_out
                            && !(c == KEPT && shed && shed_addr)
                            && !drop_addr[c];
 
-      // per-VC pointers and route state
+      // Per-VC rewinds and route state. The read pointer steps for this
+      // cycle's read only after the outcome has picked any rewind.
       for (int v = 0; v < VCS; v++) begin
+        rewind[c][v] = 1'b1;
         if (c >= DISCARDED && out_vc == VC_W'(v)) begin
-          next_rp[c][v] = (c == ROTATED) ? hp[v] : hp[v] + 1'b1;
+          rewind_rp[c][v] = (c == ROTATED) ? hp[v] : hp[v] + 1'b1;
         end else if (drop_of[c][v]) begin
-          next_rp[c][v] = hp[v] + (PTR_W+1)'(drop_ahead[c]);
+          rewind_rp[c][v] = hp[v] + (PTR_W+1)'(drop_ahead[c]);
         end else if (c == KEPT && shed && out_vc == VC_W'(v)) begin
-          next_rp[c][v] = rp[v] - 1'b1;
-        end else if (read_grant[v]) begin
-          next_rp[c][v] = rp[v] + 1'b1;
+          rewind_rp[c][v] = rp[v] - 1'b1;
         end else begin
-          next_rp[c][v] = rp[v];
+          rewind[c][v] = 1'b0;
+          rewind_rp[c][v] = rp[v];
         end
 
         if (c != TAKEN && out_offer && out_vc == VC_W'(v)) begin
@@ -854,8 +884,8 @@ module ipg_out
           next_waiting[c][v] = 1'b1;
         end else begin
           next_waiting[c][v] = waiting[v]
-                               && lock_open_q[partner(VC_W'(v))]
-                               && lock_route_q[partner(VC_W'(v))] == blocked_route[v];
+                               && held_lock_open[partner(VC_W'(v))]
+                               && held_lock_route[partner(VC_W'(v))] == blocked_route[v];
         end
       end
     end
@@ -890,6 +920,9 @@ module ipg_out
   logic [SLOT_W-1:0]  low_skid_slot [SKIDS];
   logic               low_addr_valid;
   logic               low_land_valid;
+  logic               low_rewind [VCS];
+  logic [PTR_W:0]     low_rewind_rp [VCS];
+  logic [PTR_W:0]     stepped_rp [VCS];
   logic [PTR_W:0]     low_rp [VCS];
   logic               low_deferred [VCS];
   logic               low_out_open [VCS];
@@ -934,7 +967,10 @@ module ipg_out
       low_skid_slot[s] = next_skid_slot[low_outcome][s];
     end
     for (int v = 0; v < VCS; v++) begin
-      low_rp[v] = next_rp[low_outcome][v];
+      low_rewind[v] = rewind[low_outcome][v];
+      low_rewind_rp[v] = rewind_rp[low_outcome][v];
+      stepped_rp[v] = read_grant[v] ? rp[v] + 1'b1 : rp[v];
+      low_rp[v] = low_rewind[v] ? low_rewind_rp[v] : stepped_rp[v];
       low_deferred[v] = next_deferred[low_outcome][v];
       low_out_open[v] = next_out_open[low_outcome][v];
       low_route[v] = next_route[low_outcome][v];
@@ -955,7 +991,8 @@ module ipg_out
       high_skid_slot[s] = high_outcome ? next_skid_slot[TAKEN][s] : low_skid_slot[s];
     end
     for (int v = 0; v < VCS; v++) begin
-      high_rp[v] = high_outcome ? next_rp[TAKEN][v] : low_rp[v];
+      high_rp[v] = !high_outcome ? low_rp[v]
+                   : rewind[TAKEN][v] ? rewind_rp[TAKEN][v] : stepped_rp[v];
       high_deferred[v] = high_outcome ? next_deferred[TAKEN][v] : low_deferred[v];
       high_out_open[v] = high_outcome ? next_out_open[TAKEN][v] : low_out_open[v];
       high_route[v] = high_outcome ? next_route[TAKEN][v] : low_route[v];
