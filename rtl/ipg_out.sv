@@ -399,6 +399,7 @@ module ipg_out
   logic               other_work;
   logic               exchange;
   logic               hold;
+  logic               raise;
   logic               shed;
   logic               discard;
 
@@ -455,9 +456,9 @@ module ipg_out
   logic               discard_cover;
 
   assign other_cover = other_queued >= 3'd3 || (other_queued == 3'd2 && read_covers);
-  assign discard_work = out_present & ~exchange & ~hold
+  assign discard_work = out_present & ~exchange & ~hold & ~raise
                         & (~out_offer | out_refused >= 3'(FORCED_REFUSALS));
-  assign discard_cover = out_present & ~exchange & ~hold & (out_refused != 3'd0);
+  assign discard_cover = out_present & ~exchange & ~hold & ~raise & (out_refused != 3'd0);
   assign discard = (discard_work & other_work)
                    | (discard_cover & other_queued >= 3'd3)
                    | (discard_cover & other_queued == 3'd2 & read_covers);
@@ -705,7 +706,6 @@ module ipg_out
 
   assign hold = out_present & out_offer & (out_refused >= 3'(FORCED_REFUSALS))
                 & (~skid_valid[0] | skid_vc[0] == out_vc) & ~kept_drop;
-  assign shed = hold & ~space;
 
   // VC matches between queue entries, from registers
   logic               same_vc [CANDS][SKIDS];
@@ -721,6 +721,74 @@ module ipg_out
       addr_same_vc[s] = addr_vc == skid_vc[s];
     end
   end
+
+  // After eight refusals with no flit to trade in the first skid position,
+  // the first flit behind it that could be traded, in a skid position or
+  // landing, moves up to the first skid position. Only the skid pointers
+  // move, so the order within every VC stands, and the trade takes that
+  // flit in the next cycle. A flit can be traded when its VC is another,
+  // has no flit ahead of it, and a head of it would not wait for its partner.
+  logic               land_conflict_q;
+  logic               land_behind;
+  logic [CANDS-1:0]   tradeable;
+  logic [CANDS-1:0]   raise_at;
+  logic [SKIDS-1:0]   raise_past;
+  logic [VC_W-1:0]    raise_vc;
+  logic [SLOT_W-1:0]  raise_slot;
+
+  always_comb begin
+    land_conflict_q = land_is_head
+                      && out_open[partner(land_vc)]
+                      && route[partner(land_vc)] == land_flit_route;
+    for (int p = 0; p < SKIDS; p++) begin
+      tradeable[p] = skid_valid[p] && skid_vc[p] != out_vc && !conflict_kept[p];
+      for (int j = 0; j < p; j++) begin
+        if (skid_valid[j] && same_vc[p][j]) begin
+          tradeable[p] = 1'b0;
+        end
+      end
+    end
+    land_behind = 1'b0;
+    for (int j = 0; j < SKIDS; j++) begin
+      land_behind = land_behind || (skid_valid[j] && same_vc[LAND][j]);
+    end
+    tradeable[LAND] = skid_valid[0] && land_valid && land_vc != out_vc && !land_behind && !land_conflict_q;
+
+    raise_at[0] = 1'b0;
+    for (int i = 1; i < CANDS; i++) begin
+      raise_at[i] = tradeable[i];
+      for (int j = 0; j < i; j++) begin
+        if (tradeable[j]) begin
+          raise_at[i] = 1'b0;
+        end
+      end
+    end
+
+    raise_past[0] = 1'b0;
+    for (int s = 1; s < SKIDS; s++) begin
+      raise_past[s] = 1'b0;
+      for (int i = s; i < CANDS; i++) begin
+        raise_past[s] = raise_past[s] || raise_at[i];
+      end
+    end
+
+    raise_vc = '0;
+    raise_slot = raise_at[LAND] ? land_slot : '0;
+    for (int i = 1; i < CANDS; i++) begin
+      raise_vc = raise_vc | ({VC_W{raise_at[i]}} & cand_vc[i]);
+    end
+    for (int p = 1; p < SKIDS; p++) begin
+      raise_slot = raise_slot | ({SLOT_W{raise_at[p]}} & skid_slot[p]);
+    end
+  end
+
+  // A shed that drops a skid flit of the refused VC comes first, since the
+  // room it makes lets flits of others cover a later move. A shed of a read
+  // in flight would only read the same flit again.
+  assign raise = out_present & out_offer & (out_refused >= 3'(FORCED_REFUSALS))
+                 & (raise_at != '0) & ~kept_drop
+                 & ~(hold & ~space & ~shed_addr & ~shed_cand[LAND]);
+  assign shed = hold & ~raise & ~space;
 
   // next state for each outcome
   logic               drop_at [OUTCOMES][SKIDS];
@@ -843,6 +911,16 @@ module ipg_out
       end
       if (c == KEPT && exchange) begin
         next_skid_vc[c][0] = out_vc;
+      end
+      if (c == KEPT && raise) begin
+        next_skid_vc[c][0] = raise_vc;
+        next_skid_slot[c][0] = raise_slot;
+        for (int s = 1; s < SKIDS; s++) begin
+          if (raise_past[s]) begin
+            next_skid_vc[c][s] = skid_vc[s-1];
+            next_skid_slot[c][s] = skid_slot[s-1];
+          end
+        end
       end
 
       // reads in flight of a refused or dropped VC are discarded

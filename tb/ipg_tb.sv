@@ -12,6 +12,7 @@ module ipg_tb;
   // a flit sent this many cycles ago may be offered
   localparam int SETTLE = 9;
   localparam int LOCK_REREAD = 5;
+  localparam int GIVE_WAY_SLACK = 4;
 
   // A VC owing credits gets one within eight cycles of round robin. The
   // margin covers a dropped flit, whose credit falls due at its write in
@@ -229,6 +230,8 @@ module ipg_tb;
   bit ready_prev [PORTS][3];
   int refused_prev [PORTS];
   int offer_moved [PORTS];
+  int refusal_run [PORTS];
+  int held_back [PORTS];
   bit xb_up_prev [PORTS];
   bit work_check;
   int taken [PORTS];
@@ -734,6 +737,24 @@ module ipg_tb;
         // left as the only one with flits.
         if (offered >= 0 && refused_prev[p] >= 0 && offered != refused_prev[p])
           offer_moved[p] = cycle;
+
+        // After eight refusals in a row the offer moves to a VC with a flit
+        // to offer. The slack covers the read of that flit.
+        if (offered >= 0 && !xb_ready[p]) begin
+          int waiting_vc;
+          refusal_run[p] = (refused_prev[p] == offered) ? refusal_run[p] + 1 : 1;
+          waiting_vc = -1;
+          for (int v = 0; v < vc_count; v++)
+            if (v != offered && offerable(p, v))
+              waiting_vc = v;
+          held_back[p] = (refusal_run[p] > 8 && waiting_vc >= 0) ? held_back[p] + 1 : 0;
+          if (held_back[p] == GIVE_WAY_SLACK + 1)
+            fail($sformatf("port %0d: vc %0d refused %0d times in a row while vc %0d holds a flit to offer",
+                           p, offered, refusal_run[p], waiting_vc));
+        end else begin
+          refusal_run[p] = 0;
+          held_back[p] = 0;
+        end
         refused_prev[p] = (offered >= 0 && !xb_ready[p]) ? offered : -1;
 
         // a refusal costs no cycle while one VC holds flits
@@ -1631,6 +1652,8 @@ module ipg_tb;
       refuse_vc[p] = '0;
       refused_prev[p] = -1;
       offer_moved[p] = -100;
+      refusal_run[p] = 0;
+      held_back[p] = 0;
       taken[p] = 0;
       taken_window[p] = 0;
       accepted[p][0] = 0;

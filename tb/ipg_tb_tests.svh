@@ -543,6 +543,7 @@
     inter = point_not_own();
     ready_pct = pct;
     drop_pct = 30;
+    work_check = 1'b1;
     for (int round = 0; round < rounds; round++) begin
       set_ready(round % 3 == 1 ? READY_DROPS : READY_RANDOM);
       for (int p = 0; p < port_count; p++) begin
@@ -653,7 +654,7 @@
       wait_drain();
     end
 
-    partner_traffic(3, 50);
+    partner_traffic(6, 50);
     final_checks();
   endtask
 
