@@ -13,6 +13,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# A macro's current reaches the straps along its M4 bars, at 5 ohm/um, from
+# the middle of the macro, so a pair of straps runs over the middle of each
+# flit column, 26.352 um apart as the columns are. The same pitch puts one
+# pair over the route table and one over the logic between.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 26.352 -offset 4.024
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
