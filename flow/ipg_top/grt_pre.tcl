@@ -21,17 +21,29 @@ set_global_routing_layer_adjustment M6 -0.9
 # M6, so no horizontal wire runs there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
+set die [$block getDieArea]
 set first [[$block findInst u_port0] getBBox]
 set last [[$block findInst u_port7] getBBox]
 set margin_x1 [expr {([$last xMax] + round(0.432 * $dbu)) / double($dbu)}]
-# The adjustment acts on whole gcells, so the boxes reach one gcell (0.57 um)
-# over the partitions, where M2 and M4 are blocked anyway.
+# The adjustment acts on whole gcells, so the boxes reach from the die's
+# edge to one gcell (0.57 um) over the partitions, where M2 and M4 are
+# blocked anyway.
 set over [expr {round(1.14 * $dbu)}]
-foreach {y0 y1} [list [$core yMin] [expr {[$first yMin] + $over}] [expr {[$first yMax] - $over}] [$core yMax]] {
-  set box [list [expr {[$core xMin] / double($dbu)}] [expr {$y0 / double($dbu)}] $margin_x1 [expr {$y1 / double($dbu)}]]
+foreach {y0 y1} [list [$die yMin] [expr {[$first yMin] + $over}] [expr {[$first yMax] - $over}] [$die yMax]] {
+  set box [list [expr {[$die xMin] / double($dbu)}] [expr {$y0 / double($dbu)}] $margin_x1 [expr {$y1 / double($dbu)}]]
   foreach layer {M2 M4} {
     set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
   }
   utl::info FLW 936 [format "No horizontal routing in the margin (%.3f %.3f) (%.3f %.3f)." {*}$box]
+}
+
+# Below and above the core the adjustment did not hold (top N4: 160 nets
+# along M2 and M4 at y = 0 to 0.57 um), so M2 and M4 are obstructed there.
+# No cell or signal pin lies in these strips.
+set core [$block getCoreArea]
+set tech [ord::get_db_tech]
+foreach {y0 y1} [list [$die yMin] [$core yMin] [$core yMax] [$die yMax]] {
+  foreach layer {M2 M4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] $y0 [$die xMax] $y1
+  }
 }
