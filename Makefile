@@ -11,15 +11,18 @@ include scripts/scan.mk
 include scripts/signoff.mk
 include scripts/measure.mk
 
-.PHONY: all ci bench early model withdrawn ci-place ci-floorplan
+.PHONY: all ci bench early model withdrawn ci-place ci-floorplan $(addprefix bench-,$(LEVELS))
 
 all: port-place top-place
 
-# lock, design description, testbench and coverage of both levels
+# lock, design description, testbench, coverage and mutants of both levels,
+# the two levels side by side
+BENCH_CHECKS = lock,design,bench,coverage,mutants
 bench:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage --out build/signoff/$$level.bench || exit 1; \
-	done
+	$(MAKE) --no-print-directory -j 2 $(addprefix bench-,$(LEVELS))
+
+$(addprefix bench-,$(LEVELS)): bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_CHECKS) --out build/signoff/$*.bench
 
 model:
 	bash model/murphi/run.sh

@@ -10,20 +10,48 @@ covers each case, with its result as last run. Testbench runs are named
 ``+test=NAME``. They run on the RTL at both levels, with the seeds that the
 design descriptions list, and give the same results at both.
 
-The testbench results were taken at commit bbec11d, whose RTL is that of
-commit 349b3f2, by the design and bench checks of the sign-off at both
-levels. Eleven of the twelve runs pass. The ``give_way`` run (seed 9) fails
-with 45 errors, the first of which is
+The testbench results were taken at commit 3b57d2a by the design and bench
+checks of the sign-off at both levels, and all twelve runs pass. On the
+frozen RTL of commit 01a2fe3 the ``give_way`` run (seed 9) failed with 45
+errors, the first of which was
 
 .. code-block:: text
 
    BENCH ERROR cycle 700: port 0 idle with xb_ready high while only vc 1 holds flits
 
-In cycle 697 VC 1 of port 0 is refused for the eighth time in a row, and the offer
-moves to VC 4 although too few flits cover the re-read of VC 1. VC 4's only
-flit is taken, and the port idles in cycles 699 and 700. This is the third
-kind of idle-cycle miss below (F4), which is left only where the offer moves
-after eight refusals. The run stands in the sign-off's pending list.
+In cycle 697 VC 1 of port 0 was refused for the eighth time in a row, and
+the offer moved to VC 4 although too few flits covered the re-read of VC 1.
+VC 4's only flit was taken, and the port idled in cycles 699 and 700 while
+VC 1 was read again. This was the third kind of idle-cycle miss below (F4),
+which was left only where the offer moves after eight refusals. At commit
+3b57d2a the refused flit trades places with the VC 4 flit in the first skid
+entry and keeps the reads behind it, so VC 1 follows VC 4 without a re-read
+(Specification, Crossbar requests).
+
+.. list-table:: Port 0 in ``give_way``, seed 9
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Frozen RTL (01a2fe3)
+     - Commit 3b57d2a
+   * - 697
+     - Eighth refusal of VC 1, with a VC 4 flit in the first skid entry.
+       VC 1's flit and its reads are discarded.
+     - Eighth refusal of VC 1. Its flit and the VC 4 flit in the first skid
+       entry trade places.
+   * - 698
+     - VC 4 taken
+     - VC 4 taken
+   * - 699
+     - Idle with ``xb_ready`` high, VC 1 read again
+     - VC 1 offered
+   * - 700
+     - Idle with ``xb_ready`` high, bench error
+     -
+   * - 701
+     - VC 1 offered
+     -
 
 .. list-table:: Idle-cycle misses of the testbench
    :header-rows: 1
@@ -52,18 +80,24 @@ after eight refusals. The run stands in the sign-off's pending list.
      - A VC refused earlier is read again with idle cycles when it becomes
        the only VC with flits.
      - The offer moves to another VC only while three flits of other VCs
-       cover the re-read, or after eight refusals in a row (349b3f2).
-     - ``blocking`` and ``reset``: pass. ``give_way``: fails after eight
-       refusals. Open.
+       cover the re-read, or after eight refusals in a row (349b3f2). After
+       eight refusals the refused flit trades places with a flit of another
+       VC in the first skid entry, or stays with the reads behind it kept
+       (3b57d2a).
+     - ``give_way``, a VC refused many times in a row and then alone with
+       flits: passes. ``blocking`` and ``reset``: pass. Closed.
 
-Other seeds show two known weaknesses, which also occur on the RTL before
-commit 349b3f2. With seeds 1 to 12, ``blocking`` fails on 8 seeds. In each,
-a refused VC gives way to a VC with one or two flits, and the port then
-idles for two cycles while only the refused VC holds flits, which is the F4
-kind. ``workload`` fails on seed 12, where after 40 cycles of ``xb_ready``
-low a head reaches the output register while its partner's lock blocks it.
-None of the failing seeds is among the sign-off's runs, so neither case is
-in the pending list.
+Seeds 1 to 12 of ``give_way``, ``ready``, ``blocking`` and ``workload``
+were run as well. Of these 48 runs, 27 fail on the frozen RTL and 2 at
+commit 3b57d2a, ``give_way`` with seeds 1 and 3. In both, a head of the
+partner VC that the no-interleave lock holds back sits in the output
+register in front of flits that may be offered. The frozen RTL fails both
+seeds too. At commit c069adb, seeds 1 to 24 of ``give_way`` were run: seeds
+4, 11, 15 and 16 fail, each with an idle cycle while ``xb_ready`` is high
+(seed 16, cycle 1921: port 4 idle while only vc 1 holds flits, after vc 5
+was refused 17 times in a row and two of its flits were taken). The cause
+has not been found. None of these seeds is among the sign-off's runs, so
+the cases are listed here and not in the pending list.
 
 .. list-table:: Findings of the plan review
    :header-rows: 1
@@ -309,9 +343,8 @@ in the pending list.
      - medium
      - Owed credits are returned round robin, each within eight cycles.
      - Both Murphi models check the bound: pass. Every testbench run checks
-       it, with a margin for the pipeline. The eleven passing runs report
-       no credit error, and the errors that ``give_way`` prints are all
-       idle-cycle errors.
+       it, with a margin for the pipeline. No run reports a credit
+       error.
    * - M-3
      - Single-flit heads on two VCs to one output and ``xb_ready`` low in
        cycle 8 only. The refused VC is read again, so the port idles in
@@ -320,41 +353,99 @@ in the pending list.
      - One flit a cycle is required from the third cycle after a refusal
        that moves the offer to another VC.
      - The Murphi pipeline model: passes. The testbench's idle-cycle
-       checks in every run: pass in eleven runs. ``+test=give_way``, a VC
-       refused many times in a row and then alone with flits: fails (F4).
+       checks in every run: pass. ``+test=give_way``, a VC refused many
+       times in a row and then alone with flits: passes (F4).
 
 Coverage and mutants
 --------------------
 
-The coverage and mutant checks of the sign-off need every run to pass, so
-they were run at commit bbec11d on a scratch configuration with the eleven
-passing runs, without ``give_way``. No line or branch is excluded.
+The coverage and mutant checks of the sign-off need every run to pass. At
+commits 3b57d2a and c069adb all twelve runs pass, and both checks run on
+them. No line or branch is excluded. The mutant draw follows the RTL, so
+each commit's draw has its own numbers.
 
-.. list-table:: Coverage and mutants caught
+.. list-table:: Coverage and mutants caught, all twelve runs
    :header-rows: 1
 
-   * - Level
+   * - Level, commit
      - Lines
      - Branches
      - Mutants, all modules
      - Mutants, control logic
-   * - ``ipg_top``
-     - 1,074 of 1,074 (100%)
-     - 449 of 449 (100%)
+   * - ``ipg_top``, 3b57d2a
+     - 1,119 of 1,125 (99.5%)
+     - 471 of 475 (99.2%)
      - 29 of 30, bar 26: passes
-     - 16 of 20, bar 14: passes
-   * - ``ipg_port``
-     - 891 of 891 (100%)
-     - 378 of 378 (100%)
+     - 14 of 20, bar 14: passes
+   * - ``ipg_port``, 3b57d2a
+     - 936 of 942 (99.4%)
+     - 400 of 404 (99.0%)
      - 24 of 30, bar 26: fails
      - 16 of 20, bar 14: passes
+   * - ``ipg_top``, c069adb
+     - 1,156 of 1,162 (99.5%)
+     - 496 of 500 (99.2%)
+     - 29 of 30, bar 26: passes
+     - 16 of 20, bar 14: passes
+   * - ``ipg_port``, c069adb
+     - 973 of 979 (99.4%)
+     - 425 of 429 (99.1%)
+     - 25 of 30, bar 26: fails
+     - 17 of 20, bar 14: passes
 
-Five of the port's survivors change only which VC is offered or when a
-re-read happens. Interface fixes neither, so no check of the testbench can
-catch them. Four others cannot be seen at the ports. The mutant numbers are
-those of each level's own draw.
+The lines and branches left uncovered at both levels are the lock update of
+a shed (``rtl/ipg_out.sv``, lines 628 to 632 at c069adb), which no run
+reaches: no refused VC's queue was full after eight refusals with no flit
+to move up. At c069adb the port's survivors are 21 (a ``drop_at`` bit stuck
+at 0 in ``drop_vc``), 24 (the datapath reset of ``skid_valid`` stuck at 0),
+25 (``slot_used`` misses a skid entry), 30 (a bit of the reset value of
+``route`` inverted) and 34 (a bit of the skid index inverted in
+``kept_drop``). Mutant 24 cannot be seen at the ports: the reset clears the
+output register, the first skid entry moves into it by the second reset
+cycle whatever ``xb_ready`` does, and the shortest datapath reset is eight
+cycles (``rst_n`` and ``CTRL.enable`` written 0 then 1 alike). A block in
+``reset`` that held ``xb_ready`` low through both kinds of reset with every
+skid entry full was run on the mutant, caught nothing and was not kept.
+Mutant 34 matched the unmutated RTL over 24 seeds of ``give_way``, and a
+directed test with a held-back head in the first skid entry at the eighth
+refusal is still missing. Tests for 21, 25 and 30 are missing as well.
 
-.. list-table:: Surviving mutants
+The partner traffic of ``blocking`` and ``give_way`` now has the check that
+a port takes one flit a cycle while any VC holds a flit that may be
+offered, and ``blocking`` runs six rounds of it instead of three. A scratch
+run of the mutant check without ``give_way`` gives the figures below, before
+and after that change. The mutant numbers are those of each level's own
+draw.
+
+.. list-table:: Mutants caught without ``give_way``, scratch runs
+   :header-rows: 1
+
+   * - Level
+     - All modules, before
+     - All modules, after
+     - Control logic, before
+     - Control logic, after
+   * - ``ipg_top``
+     - 29 of 30
+     - 29 of 30
+     - 16 of 20
+     - 16 of 20
+   * - ``ipg_port``
+     - 24 of 30
+     - 26 of 30, bar 26
+     - 16 of 20
+     - 17 of 20, bar 14
+
+The added check catches three of the port's mutants in ``blocking``, each
+with the error "port N idle with xb_ready high while vc M holds a flit to
+offer". Mutant 18 (a ``next_deferred`` clear inverted) fails in cycle 1978,
+mutant 17 (``out_vc[2]`` inverted in ``covers``) in cycle 3221 and mutant 103
+(``partner_ahead_taken[0]`` inverted) in cycle 2910. Mutants 17 and 103 had
+been listed as changing only which VC is offered, which was wrong. The
+reasons given below for the port's survivors come from reading the RTL, and
+no test stands behind them.
+
+.. list-table:: Surviving mutants, scratch run after the change
    :header-rows: 1
    :widths: 10 8 40 42
 
@@ -363,47 +454,40 @@ those of each level's own draw.
      - Change
      - Reason it survives
    * - ``ipg_port``
-     - 17
-     - ``out_vc[2]`` inverted in ``covers``, the partner term
-     - Changes only which VC is offered or when a re-read happens.
-   * - ``ipg_port``
-     - 18
-     - Condition of a ``next_deferred`` clear inverted
-     - Caught by ``give_way``, which is left out until it passes.
-   * - ``ipg_port``
      - 20
      - A ``drop_at`` bit stuck at 0 in ``drop_vc``
-     - Changes only which VC is offered or when a re-read happens.
+     - The wrong ``drop_vc`` bit only releases a waiting head one cycle
+       early, and the registered blocked mask then holds it back.
    * - ``ipg_port``
      - 23
      - Reset term of ``skid_valid`` stuck at 0
-     - Redundant under a reset of several cycles, so not visible at the
-       ports.
+     - During reset the skid entries drain within three cycles, and the
+       shortest reset that a port sees is eight cycles, both with ``rst_n``
+       and with ``CTRL.enable`` toggled.
    * - ``ipg_port``
      - 24
      - ``slot_used`` misses skid entry 2 in slot 1
-     - Changes only which VC is offered or when a re-read happens.
+     - A read is issued only while at most three entries are queued, so a
+       landing read never finds all three skid entries full.
    * - ``ipg_port``
      - 29
      - A bit of the reset value of ``route`` inverted
-     - The reset value is never read, so not visible at the ports.
+     - ``route`` is written before it is read, so its reset value never
+       reaches the ports.
    * - ``ipg_port``
      - 97
      - Reset term of ``discard_own`` inverted in ``lock_open_q``
-     - Not visible at the ports.
+     - This ``lock_open_q`` bit only gates partner checks of VC 1 that the
+       conflict check at the offer covers as well, so only the timing of
+       reads changes.
    * - ``ipg_port``
      - 100
      - ``blocked_route_q`` loaded inverted
-     - Changes only which VC is offered or when a re-read happens.
+     - As for mutant 20.
    * - ``ipg_port``
      - 102
      - ``read_address_q`` loads in every cycle
-     - The extra loads fall in cycles in which the RAM is not read, so not
-       visible at the ports.
-   * - ``ipg_port``
-     - 103
-     - ``partner_ahead_taken[0]`` inverted
-     - Changes only which VC is offered or when a re-read happens.
+     - The extra loads fall in cycles in which the RAM is not read.
    * - ``ipg_top``
      - 22
      - A ``next_deferred`` bit stuck at 1 in the output stage
@@ -429,6 +513,21 @@ Two tests that would catch more are missing. The first needs a bound in
 Interface on the re-offer of a head whose partner VC holds a lock. The
 second is the saturation of ``DROPS`` at ``0xFFFF``, which needs 65,535
 drops, too many for the testbench's run time.
+
+Probes outside the testbench's runs show the weaknesses below. They are not
+runs of the testbench, and neither failing probe has been run at commit
+3b57d2a.
+
+- A stricter idle check, which allows no idle cycle after a refusal that
+  leaves the offer on its VC, fails on the frozen RTL in ``ready`` in cycle
+  3668. The port idled for three cycles after taking a flit that had been
+  refused about 25 times.
+- ``blocking`` with six rounds of partner traffic at a ready rate of 30%
+  instead of 50% fails on the frozen RTL in cycle 3272, with "port 1 idle
+  with xb_ready high while vc 2 holds a flit to offer".
+- With the shed of a hold, when the refused VC is the only one with flits
+  and the queue is full, a flit can be dropped and read again in every
+  other refused cycle. This costs read power only.
 
 Under the coverage build, Verilator split the testbench's drive block, so
 ``rx_flit`` was copied before the model had written it. The models now

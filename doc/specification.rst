@@ -366,21 +366,67 @@ prepared earlier in the cycle.
 
 On a refusal the port does one of two things.
 
-- If another VC holds a flit that may be offered, the refused flit and the
+- The refused flit stays in the output register and is offered again in the
+  next cycle. The flits already read behind it go to the skid entries and
+  follow it without a gap (R2-4). Reads go on during the hold, so flits
+  written meanwhile follow without a gap too. This is the outcome of a first
+  refusal, and of every refusal while no other VC may offer.
+- From the second refusal in a row on, the VC gives way once at least three
+  flits of other VCs are queued in the read stages and the skid entries,
+  because they cover the cycles of the re-read. The refused flit and the
   reads behind it from the same VC are discarded, the VC's read pointer goes
-  back to the refused flit, and arbitration moves on. The refused flit is read
-  again later.
-- If no other VC may offer, the refused flit stays in the output register and
-  is offered again in the next cycle. The flits already read behind it go to
-  the skid entries and follow it without a gap (R2-4). Reads go on during the
-  hold, so flits written meanwhile follow without a gap too.
+  back to the refused flit, and arbitration moves on. A flit of another VC in
+  the first skid entry moves into the output register, unless it is a head
+  that the no-interleave lock holds back. The refused flit is read again
+  later.
+
+After eight refusals in a row the VC must give way without that cover, so
+that a blocked VC does not hold back the others for long. A discard without
+cover would leave the port idle while the refused VC is read again, so the
+forced move depends on the first skid entry.
+
+- Trade. If the first skid entry holds a flit of another VC that the
+  no-interleave lock does not hold back, and fewer than three flits of other
+  VCs are queued, the two flits change places. The other flit moves into the
+  output register and the refused flit is written into that skid entry. The
+  refused VC keeps its reads and its read pointer, and its flits follow the
+  other flit without a re-read.
+- Hold. If the first skid entry is empty or holds a flit of the refused VC,
+  the refused flit stays and the reads behind it are kept instead of
+  discarded, so they follow without a gap if the flit is taken next. This
+  does not apply while a head that the lock holds back is being dropped from
+  the skid entries.
+- Move up. If the first skid entry holds a flit of the refused VC and a flit
+  of another VC that may be offered lies behind it, in a later skid entry or
+  in the landing read, with no flit of its own VC ahead of it, that flit
+  moves up to the first skid entry. Only the skid entries' VC and slot
+  pointers rotate, so every VC keeps its order and no flit is written. The
+  trade follows in the next cycle. The move is decided from registers and
+  applied while ``xb_ready`` is low.
+- Shed. If the queue is full during a hold and no flit can move up, only the
+  youngest flit of the refused VC is dropped and read again later. This
+  makes room for a read of another VC, which can then reach the first skid
+  entry and be traded. The refused VC's lock and its partner's lock hit are
+  set as they stand without the dropped flit.
+
+In the other cases, for example with a held-back head first in the skid
+entries, the refused flit and its reads are discarded as above while any
+other VC has a flit to offer or in flight. The trade
+writes the skid entry's register and so opens its clock gate. It is
+therefore decided from registered state only, and the entry is written
+whether or not ``xb_ready`` takes the flit in that cycle, since the entry
+moves on either way (xb_ready paths).
 
 Before R2-4 every refused flit cost two idle cycles for the re-read, so a
 single VC facing a crossbar that refused every other offer fell to one flit
 in four cycles, 35 Gb/s. With the skid entries a refusal costs only the
 refused cycle. A refusal that moves the offer to another VC costs up to two
 cycles, because the refused VC's flits are read again. One flit a cycle is
-therefore required from the third cycle after such a refusal (M-3).
+therefore required from the third cycle after such a refusal (M-3). A trade
+costs no cycle, because nothing is read again. Before the trade was added,
+the forced move discarded the refused VC's reads even when the other VC had
+a single flit queued, and the port idled for two cycles while the refused
+VC, by then the only one with flits, was read again (F4).
 
 Two packets must not interleave on one output VC (R2-1). Input VCs
 ``{0, i}`` and ``{1, i}`` both map to output VC index ``i``, so two of them
@@ -796,7 +842,7 @@ in 1,994.4 um2, 34.0% of its rows.
 
 The broadcast, the ``cfg_`` buses and the partitions' reset leave registers in
 the top region and run west over the partitions on M6 and M7. Each net gets
-one BUFx4 repeater in every channel it crosses, beside the partition pin
+one BUFx12f repeater in every channel it crosses, beside the partition pin
 there, and drops to the partition's east-edge pins on M4. The 512 broadcast
 wires and the configuration buses use less than half of the roughly 2,090 M6
 tracks over a partition's height (819 nets over ``u_port7``). The global
@@ -805,10 +851,14 @@ blocks M5 below it, so the top's flow gives M6 its tracks back there (Top
 global route). Each partition's configuration returns run in a lane of
 their own east of its channel. Top P7 placed 5,684 repeaters on 847 nets,
 and the channels hold 838.4 um2 of cells, 8.6% of their rows. After routing,
-a BUFx4 repeater drives about 33 fF of M6 over a partition in 100 to 130 ps,
-so the broadcast to ``u_port0`` misses by 200 ps at SS (top N3). Larger
-repeaters, or the register stage between ``u_port3`` and ``u_port4`` with
-one cycle of extra age for the west half, are the open remedies.
+the broadcast to ``u_port0`` missed by 200 ps at SS in top N3. Global
+routing had sent 454 of the channel nets along M2 in the rows and halo
+strips below and above the partitions, where a span between two channels
+takes about 90 ps, against about 20 ps on M6. The top's global route gives
+M2 and M4 no capacity in those strips, and the repeaters are BUFx12f in
+place of BUFx4 (Top global route). The register stage between ``u_port3``
+and ``u_port4``, with one cycle of extra age for the west half, stays in
+reserve.
 
 Layers and power
 ----------------
@@ -821,12 +871,12 @@ Layers and power
      - Power
    * - ``ipg_port``
      - M1 to M5
-     - M1 and M2 rails, M5 straps 0.12 um wide at 5.4 um, which are the
-       supply pins
+     - M1 and M2 rails, M5 straps 0.12 um wide at 5.4 um and a pair over the
+       middle of each flit column at 26.352 um, which are the supply pins
    * - ``ipg_top``
      - M1 to M7
      - M8 and M9 straps 1.6 um wide at 10.8 um, joined to the partitions'
-       M5 straps by via stacks
+       M5 straps by via stacks of six rows of cuts
 
 The chip feeds each rail from bumps on a 50 um grid. The IR analysis models
 each bump as source points on the M9 straps under its pad, not as one point.
@@ -1036,7 +1086,7 @@ against the project's reference model, independently of the RTL. It has
 twelve runs, which the design descriptions of both levels list with their
 seeds, and the runs that cover each design review finding are named in
 Design review. The testbench measures the specification's limits as below,
-on the RTL of commit bbec11d at both levels.
+on the RTL of commit c069adb at both levels.
 
 .. list-table:: Limits measured by the testbench
    :header-rows: 1
@@ -1058,16 +1108,24 @@ on the RTL of commit bbec11d at both levels.
      - 140.81 Gb/s on the slowest port
      - passes
 
-Eleven of the twelve runs pass. The ``give_way`` run fails on the check that
-a port never idles with ``xb_ready`` high while a VC holds a flit that may be
-offered. After eight refusals in a row the offer moves to a VC with a single
-flit, and the port idles for two cycles while the refused VC is read again.
-The miss stands in the sign-off's pending list. Other seeds of the
-``blocking`` and ``workload`` runs fail as well, and a deadlock of the
-no-interleave rule between partner VCs with cut packets is open. Both are
-described in Design review, together with the coverage (100% of lines and
-branches at both levels) and the mutant results, in which the port catches
-24 of 30 mutants against a bar of 26.
+All twelve runs pass at both levels at commit c069adb. The ``give_way`` run
+failed on the frozen RTL on the check that a port never idles with
+``xb_ready`` high while a VC holds a flit that may be offered (F4). It passes
+with the trade after eight refusals described under Crossbar requests. The
+bench also checks that the offer moves within four cycles once a VC has
+been refused eight times in a row while another VC holds a flit that may be
+offered, and that the partner traffic of ``blocking`` and ``give_way`` takes
+one flit a cycle while any VC holds a flit that may be offered.
+
+Seeds 1 to 12 of the ``give_way``, ``ready``, ``blocking`` and ``workload``
+runs were run as well. Of these 48 runs, 27 fail on the frozen RTL and 2 at
+commit 3b57d2a, both of them ``give_way`` (seeds 1 and 3). In each, a head
+of the partner VC that the no-interleave lock holds back sits in the output
+register in front of flits that may be offered. The frozen RTL fails both
+seeds too. Neither is among the sign-off's runs. A deadlock of the
+no-interleave rule between partner VCs with cut packets is open as well
+(R2-7). The two cases are described in Design review, together with the
+coverage, the mutant results and the weaknesses found by probes.
 
 The four-state simulation (``make xreset``), in which no control output is
 unknown after reset, passes on the RTL. The scan shift checks pass as given
@@ -1080,8 +1138,34 @@ RTL freeze
 The RTL is frozen at commit 01a2fe3, whose output stage places the partition
 at +0.4 ps at SS. From that commit on, a change to ``rtl/`` needs a reason
 from a report, a review finding or a failing test, given in its commit. Two
-such reasons stand open at the freeze: the ``give_way`` miss (F4) and the
-partner-lock deadlock (R2-7) of Design review. Coverage runs in continuous
-integration from the freeze on. Until ``give_way`` passes, the coverage
-check stops on that run and is listed as open, and the mutants are run
-outside continuous integration.
+such reasons stood open at the freeze, the ``give_way`` miss (F4) and the
+partner-lock deadlock (R2-7) of Design review.
+
+Three changes followed the freeze, all in ``ipg_out``, each with its reason.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 3b57d2a
+     - Trade, hold and shed of a flit refused eight times in a row
+     - The ``give_way`` run failed (F4)
+   * - 31737e0
+     - Discard, lock and read-pointer corrections behind the registers, with
+       the same behaviour (lockstep comparison with 3b57d2a)
+     - Port run 16 placed 3b57d2a at -22.0 ps at SS
+   * - c069adb
+     - Move up of a tradeable flit behind the refused VC's own
+     - The bench's eight-refusal check failed in ``give_way``, ``workload``
+       and ``ready`` (a VC refused 36 times in a row while another held a
+       flit to offer)
+
+Round-robin arbitration, the read-ahead and the cover rule of three flits
+are unchanged, and ``xb_ready`` still drives only the last selects. The
+partner-lock deadlock (R2-7) stays open.
+
+Coverage runs in continuous integration from the freeze on. Now that
+``give_way`` passes, the coverage check and the mutant check of the
+sign-off run on all twelve runs.
