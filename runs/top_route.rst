@@ -207,3 +207,107 @@ The sign-off's DRC, which took 58 minutes, found 443 M6 shapes over the
 enclosure on two opposite sides (V7.M7.EN.1). The markers that the report
 names lie at x = 875 to 881 um, in the top region, where the supply grid's
 M6 and M7 straps meet; where the others lie was not read.
+
+Channel nets on M2
+------------------
+
+After N3's sign-off, the channel nets of N3's global route were read layer
+by layer. 454 of the 5,804 nets that leave a channel repeater had more than
+40 um of guides on M2 to M4. The broadcast and the returns dropped from the
+repeater's row to the rows and the halo strip below the partitions
+(y = 0.57 to 2.28 um), ran along M2 to the next channel and climbed back:
+
+::
+
+  net4426 global route wire length: 166.44um
+    Layer M2   : 111.72um
+    Layer M3   :  52.44um
+    Layer M6   :   1.14um
+
+A span of M2 between two channels took about 90 ps with a 275 ps slew at
+its end, against about 20 ps on M6, so the BUFx4 repeaters were not the
+cause. Replacing every channel repeater by a BUFx12f on N3's extracted
+parasitics, with ideal clocks, moved the worst setup slack from -73.1 to
++59.2 ps, and a BUFx8 only to -63.7 ps.
+
+Top N4 was built on the clock-tree views of port run 15 (frozen RTL) with
+BUFx12f repeaters, a hold margin of 20 ps and six-row supply stacks. Its
+first global route still sent 508 nets along the strips and read -179.8 ps.
+``grt_pre.tcl`` then gave M2 and M4 no capacity in the strips below and
+above the partitions. The adjustment acts only on gcells inside its box:
+with the box from the core's edge to the partition's, the gcell row that
+straddles the partition's edge stayed open (363 nets, -144.1 ps), and with
+the box reaching one gcell over the partitions, the row at the die's edge
+below the core stayed open (160 nets along M2 and M4 at y = 0 to 0.57 um,
+-7.9 ps). M2 and M4 are now obstructed between the die's and the core's
+edges, where no cell or signal pin lies. A hold margin of 35 ps was tried on
+the way and dropped: the repair after global route inserted 1,500 buffers
+and put a 155 ps hold buffer on the ``ahb_haddr`` setup path (-92.4 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold SS / FF (ps)
+     - Overflow
+     - Cells
+     - Channel nets with over 40 um on M2 and M4
+   * - N4
+     - placement
+     - +49.0
+     - 0
+     - +15.1 / -14.6
+     -
+     - 21,508
+     -
+   * - N4
+     - clock tree
+     - +0.4
+     - 0
+     - +27.3 / +14.9
+     -
+     - 27,657
+     -
+   * - N4
+     - global route, margins open
+     - -179.8
+     - -4,129.1
+     - +15.6 / +14.2
+     - 0
+     - 33,007
+     - not counted
+   * - N4
+     - global route, die-edge row open
+     - -7.9
+     - -12.5
+     - +15.9 / +14.4
+     - 0
+     - 28,476
+     - 160
+   * - N4
+     - global route, strips obstructed
+     - +0.2
+     - 0
+     - +16.0 / +14.4
+     - 0 (M6 26.6%)
+     - 28,452
+     - 69
+
+The first N4 global route above ran with the hold margin of 35 ps; the
+later ones with 20 ps.
+
+N4's detailed route went from 15,802 violations after its first pass to
+1,333, 74 and then 68, where it stayed for 15 iterations on stubborn tiles,
+and was stopped. All 68 lie at the north edge (y = 138.2 to 138.6 um):
+shorts of ``rx_flit`` and ``rx_credit_valid`` pins with VSS on M3, and an
+M4 short with the new obstruction. The top's signal pins on the north and
+south edges are M3 shapes that reach into the strip between the die's and
+the core's edges, and their vias to M2 and M4 lie there, so the obstruction
+took their access. It has been taken out of ``grt_pre.tcl`` again, which
+leaves the flow at the global route of -7.9 ps with 160 nets along the
+die's edge rows. Keeping those nets off M2 and M4 without closing the pins'
+access (obstructions between the pins only, or over the partitions' width
+only) is open, and so are N4's final stage and sign-off.

@@ -36,14 +36,3 @@ foreach {y0 y1} [list [$die yMin] [expr {[$first yMin] + $over}] [expr {[$first 
   }
   utl::info FLW 936 [format "No horizontal routing in the margin (%.3f %.3f) (%.3f %.3f)." {*}$box]
 }
-
-# Below and above the core the adjustment did not hold (top N4: 160 nets
-# along M2 and M4 at y = 0 to 0.57 um), so M2 and M4 are obstructed there.
-# No cell or signal pin lies in these strips.
-set core [$block getCoreArea]
-set tech [ord::get_db_tech]
-foreach {y0 y1} [list [$die yMin] [$core yMin] [$core yMax] [$die yMax]] {
-  foreach layer {M2 M4} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] $y0 [$die xMax] $y1
-  }
-}
