@@ -151,3 +151,108 @@ needed 100. The denser straps take M5 tracks that the partition's vertical
 signals need, so the grid is to be settled between the IR drop and M5
 capacity (for example straps over the macro columns only). The flow is
 back at 5.4 um, and no partition of the frozen RTL has been routed yet.
+
+Run 15
+------
+
+Run 15 read the frozen RTL with the M5 straps back at 5.4 um. It placed at
+-0.7 ps and 59.7% after the tree, on the outline of run 14, and read
+-12.2 ps after the tree, the worst paths still ending at ``xb_flit`` from
+``rt_valid``. Global routing stopped after two rounds of congestion
+iterations with 14 gcells over capacity by one track (GRT-0116):
+
+::
+
+  M2   273307  112973  41.34%  1 / 0 / 5
+  M3   381544  211338  55.39%  0 / 1 / 2
+  M4   296764   46845  15.79%  1 / 0 / 7
+
+All 14 lie at the foot of the east flit column's pin edge, at x = 26.8 to
+29.6 um and y = 1.7 to 10.3 um, where the read data of the south bank
+meets the ``xb_flit`` registers at the south pins. Global placement now
+fills the rows below each column's pin corner to half (floorplan.tcl), and
+the blockages are taken off before detailed placement, which treats every
+blockage as a hard one. The tree's views of run 15 are those on which top
+N4 was built.
+
+Run 16
+------
+
+Run 16 read commit 3b57d2a, the first change after the freeze (give_way,
+F4), with the die width held at 99.792 um so that the top's views keep their
+outline. It placed at -22.0 ps, every worst path from ``rt_valid`` through
+the eligibility compare and the discard into ``xb_flit``, ``rp`` and
+``lock_route_q``, and read -60.2 ps after the tree, with ``xb_ready`` to
+``lock_route_q`` at -37.4 ps. It was stopped, and the output stage's
+corrections moved behind the registers (31737e0, the same behaviour by a
+lockstep comparison), which placed at +0.5 ps on its own. A second start of
+run 16 on the grid with the middle straps placed at -7.1 ps and read -57.3
+ps after the tree; it was stopped as well.
+
+Run 18
+------
+
+Run 18 read commit c069adb (the move up after eight refusals on top of
+31737e0), on the grid with a pair of M5 straps over the middle of each flit
+column and the half-density corners below the south bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold SS / FF (ps)
+     - Overflow
+   * - placement (38,754 cells, 57.7%)
+     - +1.4
+     - 0
+     - -10.1 / -11.6
+     -
+   * - clock tree (41,899 cells, 60.5%)
+     - +15.2
+     - 0
+     - +26.5 / +6.0
+     -
+   * - global route
+     - -14.4
+     - -14.4
+     - +9.6 / +5.1
+     - 0 after 20 iterations
+
+Global routing converged with no overflow, where run 15 had 14 gcells over
+at the east column's pin corner. At global route one endpoint misses,
+``u_out.fix_hit_q`` (-14.4 ps).
+
+Detailed routing of run 18 ended with no router violations. The stock final
+report read -1.6 ps at SS on extracted parasitics, one endpoint
+(``rp[4][3]`` into ``u_out.fix_hit_q``), and hold +14.3 ps at SS and +2.4
+ps at FF. A whole ``signoff run`` of the routed partition passed lock,
+placement, size, structure, grid, design, crossings, bench, macros, equiv,
+coverage, parasitics, corners, lvs, routing, drc, exceptions, constrained,
+sdc and power. It failed on:
+
+- setup at SS, -1.558 ps on that one endpoint;
+- slew, 70 pins up to 0.402 ns against 0.32 ns, all behind one placement
+  buffer (a BUFx10 driving 85 loads);
+- static IR drop, 0.525% on VDD and 0.567% on VSS at the macros' clock
+  buffer ``clkbuf_macro_1`` (0.80% and 0.75% in run 11), against 0.5%;
+- mutants, 25 of 30 against a bar of 26;
+- gatesim, rtl and clocks only on pending rows of run 11 that no longer
+  failed, which were then removed.
+
+Scan shift (``make scan-shift``) passed on the final netlist: 8 chains,
+1,948 shift cycles.
+
+ECO round eco1 (``make port-eco``) read the routed database and ran
+``repair_design`` with a 10% slew and capacitance margin before setup and
+hold repair, which the round before did not (flow/lib/eco.tcl). It left
+42,333 cells, setup +10.4 ps and TNS 0, hold +15.7 ps at SS and +2.2 ps at
+FF in the flow's final report, 5 buffers on the 4 nets over the slew limit,
+194 cells resized, and 0 violations in the round's routing check. The
+round's final report had read the clock-tree SDC until ``5_route.sdc`` of
+the round was taken from its ``6_1_fill.sdc`` (flow/ipg_port/eco.mk). The
+whole ``signoff run`` of eco1 was started and did not finish: the machine
+was replaced and the build folder lost with it, so run 18 and eco1 are
+being rebuilt from the committed files as run 19, with the die width
+frozen at 99.792 um in the flow's configuration.

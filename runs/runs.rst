@@ -437,6 +437,87 @@ others are not written yet.
      - not run
      - not routed
      - 99.79 x 134.46 um, 56.9%
+   * - port run 15
+     - 01a2fe3
+     - clock tree
+     - -12.2
+     - -345.9
+     - +23.8 / +10.0
+     - not run
+     - not routed
+     - 40,982 cells, 59.7%
+   * - port run 15
+     - 01a2fe3
+     - global route (stopped, GRT-0116)
+     -
+     -
+     -
+     - 14 gcells (M2 5, M3 2, M4 7)
+     - not routed
+     - 99.79 x 134.46 um
+   * - port run 16
+     - 3b57d2a
+     - placement
+     - -22.0
+     -
+     - -8.9 / -11.7
+     - not run
+     - not routed
+     - 39,441 cells, 58.1%
+   * - port run 16
+     - 3b57d2a
+     - clock tree (stopped)
+     - -60.2
+     -
+     - +20.9 / +10.0
+     - not run
+     - not routed
+     -
+   * - port run 18
+     - c069adb
+     - placement
+     - +1.4
+     - 0
+     - -10.1 / -11.6
+     - not run
+     - not routed
+     - 38,754 cells, 57.7%
+   * - port run 18
+     - c069adb
+     - clock tree
+     - +15.2
+     -
+     - +26.5 / +6.0
+     - not run
+     - not routed
+     -
+   * - port run 18
+     - c069adb
+     - global route
+     - -14.4
+     - -14.4
+     - +9.6 / +5.1
+     - 0
+     - not routed
+     -
+   * - port run 18
+     - c069adb
+     - final, extracted (signoff setup -1.558)
+     - -1.6
+     - -1.6
+     - +14.3 / +2.4
+     - 0
+     - 0 router violations; signoff drc passes
+     -
+   * - port run 18, eco1
+     - c069adb
+     - final after the ECO round (its signoff not finished)
+     - +10.4
+     - 0
+     - +15.7 / +2.2
+     - 0
+     - 0 in the round's check
+     - 42,333 cells
    * - top P12
      - views of port run 9
      - placement (estimate)
@@ -482,6 +563,24 @@ others are not written yet.
      - 0
      - not routed
      - top region 40.2%
+   * - top N4
+     - clock-tree views of port run 15
+     - clock tree (estimate)
+     - +0.4
+     - 0
+     - +27.3 / +14.9
+     - not run
+     - not routed
+     - 27,657 cells
+   * - top N4
+     - clock-tree views of port run 15
+     - global route (estimate), M2 and M4 obstructed at the die's edges
+     - +0.2
+     - 0
+     - +16.0 / +14.4
+     - 0
+     - not routed
+     - 28,452 cells
 
 Port run 9 had its clock on M2 and M3 in routing, which widened the spread at
 the port registers to -10.6 / +35.0 ps of the mean at SS. Port run 11 is the
@@ -490,7 +589,8 @@ which raised the placed count to 36,095 cells. The top's global route
 overflowed in G4 where M6, the only horizontal layer over the partitions,
 carries the broadcast and the configuration returns over u_port5 to u_port7,
 and routes without overflow since N3 (`Top global route`_). Port runs 11, 13
-and 14 are recorded in `Partition routing`_.
+to 16 and 18 are recorded in `Partition routing`_. Port run 17 read commit
+31737e0 and was stopped during placement once c069adb was ready.
 
 .. _Top global route: top_route.rst
 .. _Partition routing: port_route.rst

@@ -239,8 +239,8 @@ with the box from the core's edge to the partition's, the gcell row that
 straddles the partition's edge stayed open (363 nets, -144.1 ps), and with
 the box reaching one gcell over the partitions, the row at the die's edge
 below the core stayed open (160 nets along M2 and M4 at y = 0 to 0.57 um,
--7.9 ps). M2 and M4 are now obstructed between the die's and the core's
-edges, where no cell or signal pin lies. A hold margin of 35 ps was tried on
+-7.9 ps). M2 and M4 were then obstructed between the die's and the core's
+edges, where no cell lies (but see the detailed route below). A hold margin of 35 ps was tried on
 the way and dropped: the repair after global route inserted 1,500 buffers
 and put a 155 ps hold buffer on the ``ahb_haddr`` setup path (-92.4 ps).
 

@@ -12,6 +12,7 @@ port-eco: kit
 	cp -p $(PORT_WORK)/results/asap7/ipg_port/$(ECO_FROM)/clock_period.txt $(PORT_ECO_RESULTS)/
 	$(call PORT_OPENROAD,eco_$(ECO_TO),eco.tcl) FLOW_VARIANT=$(ECO_FROM) \
 	  ECO_RESULTS_DIR=$(PORT_ECO_RESULTS) ECO_ROUND=$(ECO_TO)
+	cp -p $(PORT_ECO_RESULTS)/6_1_fill.sdc $(PORT_ECO_RESULTS)/5_route.sdc
 	$(PORT_ORFS) FLOW_VARIANT=$(ECO_TO) do-6_final.sdc do-6_report do-gds
 	$(PORT_ORFS) FLOW_VARIANT=$(ECO_TO) RUN_LOG_NAME_STEM=summary_6_final \
 	  RUN_SCRIPT=$(FLOW_LIB)/stage_report.tcl REPORT_STAGE=6_final run

@@ -33,8 +33,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repairs
-# Setup first and hold after it. Slew and capacitance are left alone: the
-# routed block meets them.
+# Slew and capacitance first, since port run 18 left a placement buffer
+# driving 85 loads at 0.40 ns against 0.32, then setup and hold after it.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 200 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 puts "eco repaired"
