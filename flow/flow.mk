@@ -80,10 +80,19 @@ PORT_SUMMARY = test $(PORT_LOGS)/summary_$(1).log -nt $(PORT_RESULTS)/$(1).odb |
 	$(call PORT_OPENROAD,summary_$(1),stage_report.tcl) REPORT_STAGE=$(1)
 
 # clock arrivals of a stage, one corner a session, once for each database
+# The second argument names a variant other than base.
+PORT_VARIANT_DIR = $(PORT_WORK)/$(1)/asap7/ipg_port/$(or $(2),base)
 PORT_CLOCK = for corner in slow fast; do \
-	  test $(PORT_LOGS)/clock_$(1)_$$corner.log -nt $(PORT_RESULTS)/$(1).odb || \
-	  $(call PORT_OPENROAD,clock_$(1)_$$corner,clock_skew.tcl) CORNERS=$$corner CLOCK_STAGE=$(1) || exit 1; \
+	  test $(call PORT_VARIANT_DIR,logs,$(2))/clock_$(1)_$$corner.log -nt $(call PORT_VARIANT_DIR,results,$(2))/$(1).odb || \
+	  $(call PORT_OPENROAD,clock_$(1)_$$corner,clock_skew.tcl) CORNERS=$$corner CLOCK_STAGE=$(1) \
+	    $(if $(2),FLOW_VARIANT=$(2)) || exit 1; \
 	done
+
+# the signed-off database
+# It is that of the last scripted ECO round (flow/ipg_port/eco.mk), which
+# is run again whenever the routed database is newer than its result.
+PORT_FINAL_VARIANT ?= eco1
+PORT_FINAL_RESULTS = $(call PORT_VARIANT_DIR,results,$(PORT_FINAL_VARIANT))
 
 .PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-final port-abstract
 port-synth: kit
@@ -123,8 +132,11 @@ port-final: port-route
 	$(call PORT_WRITE_STAMP,final)
 	$(call PORT_SUMMARY,6_final)
 	$(call PORT_CLOCK,6_final)
-	cp -p $(PORT_RESULTS)/6_final.odb $(PORT_WORK)/final.odb
-	cp -p $(PORT_RESULTS)/6_final.gds $(PORT_WORK)/final.gds
+	test $(PORT_FINAL_VARIANT) = base || test $(PORT_FINAL_RESULTS)/6_final.odb -nt $(PORT_RESULTS)/6_final.odb || \
+	  $(MAKE) --no-print-directory port-eco ECO_FROM=base ECO_TO=$(PORT_FINAL_VARIANT)
+	$(call PORT_CLOCK,6_final,$(PORT_FINAL_VARIANT))
+	cp -p $(PORT_FINAL_RESULTS)/6_final.odb $(PORT_WORK)/final.odb
+	cp -p $(PORT_FINAL_RESULTS)/6_final.gds $(PORT_WORK)/final.gds
 
 # clock arrivals of any stage that has a tree, such as 4_cts or 6_final
 .PHONY: port-clock
@@ -137,21 +149,24 @@ port-clock:
 # provisional ones from the clock tree database.
 PORT_VIEWS_DIR = $(PORT_WORK)/views
 VIEW_STAGE ?= 6_final
-PORT_VIEW = $(call PORT_OPENROAD,views_$(1)_$(2),views.tcl) CORNERS=$(2) VIEW_STAGE=$(1) VIEW_DIR=$(PORT_VIEWS_DIR)
+# The second argument names a variant other than base.
+PORT_VIEW = $(call PORT_OPENROAD,views_$(1)_$(2),views.tcl) CORNERS=$(2) VIEW_STAGE=$(1) VIEW_DIR=$(PORT_VIEWS_DIR) \
+	$(if $(3),FLOW_VARIANT=$(3))
 PORT_WRITE_VIEWS = mkdir -p $(PORT_VIEWS_DIR) && \
-	$(call PORT_VIEW,$(1),slow) VIEW_LEF=1 && \
-	$(call PORT_VIEW,$(1),fast) VIEW_LEF=0 && \
-	$(call PORT_VIEW,$(1),typical) VIEW_LEF=0 && \
-	if test -f $(PORT_RESULTS)/$(1).gds; then cp -p $(PORT_RESULTS)/$(1).gds $(PORT_VIEWS_DIR)/ipg_port.gds; \
+	$(call PORT_VIEW,$(1),slow,$(2)) VIEW_LEF=1 && \
+	$(call PORT_VIEW,$(1),fast,$(2)) VIEW_LEF=0 && \
+	$(call PORT_VIEW,$(1),typical,$(2)) VIEW_LEF=0 && \
+	if test -f $(call PORT_VARIANT_DIR,results,$(2))/$(1).gds; then \
+	  cp -p $(call PORT_VARIANT_DIR,results,$(2))/$(1).gds $(PORT_VIEWS_DIR)/ipg_port.gds; \
 	else rm -f $(PORT_VIEWS_DIR)/ipg_port.gds; fi && \
-	echo $(1) > $(PORT_VIEWS_DIR)/stage
+	echo $(1) $(or $(2),base) > $(PORT_VIEWS_DIR)/stage
 
 .PHONY: port-views
 port-views: kit
 	$(call PORT_WRITE_VIEWS,$(VIEW_STAGE))
 
 port-abstract: port-final
-	$(call PORT_WRITE_VIEWS,6_final)
+	$(call PORT_WRITE_VIEWS,6_final,$(PORT_FINAL_VARIANT))
 
 # hand-off
 # Each level's final layout as the chip takes it: GDS, abstract, Liberty
@@ -166,11 +181,11 @@ TOP_HANDOFF = $(HANDOFF_DIR)/ipg_top
 .PHONY: port-handoff top-handoff
 port-handoff: port-abstract
 	rm -rf $(PORT_HANDOFF) && mkdir -p $(PORT_HANDOFF)
-	$(call PORT_OPENROAD,handoff,handoff.tcl) HANDOFF_DIR=$(PORT_HANDOFF) \
+	$(call PORT_OPENROAD,handoff,handoff.tcl) HANDOFF_DIR=$(PORT_HANDOFF) FLOW_VARIANT=$(PORT_FINAL_VARIANT) \
 	  'HANDOFF_CORNERS=$(HANDOFF_CORNERS)' HANDOFF_SDC=$(FLOW_PROJECT)/constraints/ipg_port_func.sdc
-	grep -qx 6_final $(PORT_VIEWS_DIR)/stage
+	grep -qx '6_final $(PORT_FINAL_VARIANT)' $(PORT_VIEWS_DIR)/stage
 	cp $(PORT_VIEWS_DIR)/ipg_port.lef $(foreach corner,$(HANDOFF_CORNERS),$(PORT_VIEWS_DIR)/ipg_port_$(corner).lib) $(PORT_HANDOFF)/
-	cp $(PORT_RESULTS)/6_final.gds $(PORT_HANDOFF)/ipg_port.gds
+	cp $(PORT_FINAL_RESULTS)/6_final.gds $(PORT_HANDOFF)/ipg_port.gds
 
 # The top's Liberty views are written from its functional SDC cut down to
 # the clock and the derates, as the partition's views SDC is.
@@ -197,7 +212,7 @@ PORT_PYTHON = $(or $(PYTHON_EXE),python3)
 
 .PHONY: port-picture
 port-picture: port-final
-	$(PORT_PYTHON) $(FLOW_LIB)/layout_png.py --gds $(PORT_RESULTS)/6_final.gds \
+	$(PORT_PYTHON) $(FLOW_LIB)/layout_png.py --gds $(PORT_FINAL_RESULTS)/6_final.gds \
 	  --png $(FLOW_BUILD)/flow/ipg_port_route.png --width 360
 
 # Any stock target of the partition's flow, such as port-orfs-do-cts to run

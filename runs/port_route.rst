@@ -254,5 +254,23 @@ round's final report had read the clock-tree SDC until ``5_route.sdc`` of
 the round was taken from its ``6_1_fill.sdc`` (flow/ipg_port/eco.mk). The
 whole ``signoff run`` of eco1 was started and did not finish: the machine
 was replaced and the build folder lost with it, so run 18 and eco1 are
-being rebuilt from the committed files as run 19, with the die width
-frozen at 99.792 um in the flow's configuration.
+being rebuilt from the committed files.
+
+Runs 19 and 20
+--------------
+
+Run 19 rebuilt run 18 with the die width frozen at 99.792 um in the flow's
+configuration, so that it need not be given on the command line. The
+floorplan check of continuous integration then failed on the frozen
+outline:
+
+::
+
+  [INFO FLW-0906] Derived die width 101.520 um, frozen at 99.792 um.
+  check_floorplan: FAIL utilization 57.1% at the floorplan (target 56% +- 1.0)
+
+The width had been frozen at top N4, for the RTL of the freeze, and the
+output stage's later changes added cells that the frozen outline no longer
+held at the starting utilization of 56%. Since the top is rebuilt in any
+case, run 19 was stopped at global route and run 20 takes the derived
+width of 101.520 um.

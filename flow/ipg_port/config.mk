@@ -58,9 +58,6 @@ export SYNTH_HIERARCHICAL = 0
 # width is derived from the synthesized area before the floorplan is made.
 export PORT_DIE_HEIGHT = 134.46
 export PORT_UTILIZATION = 56
-# The top is built on the partition's abstract at this width (top N4 on),
-# so the outline stays frozen; outline.tcl still reports the derived width.
-export PORT_DIE_WIDTH ?= 99.792
 export PRE_FLOORPLAN_TCL = $(PORT_FLOW_DIR)/outline.tcl
 export MAX_ROUTING_LAYER = M5
 export MIN_ROUTING_LAYER = M2

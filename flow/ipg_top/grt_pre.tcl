@@ -27,12 +27,16 @@ set last [[$block findInst u_port7] getBBox]
 set margin_x1 [expr {([$last xMax] + round(0.432 * $dbu)) / double($dbu)}]
 # The adjustment acts on whole gcells, so the boxes reach from the die's
 # edge to one gcell (0.57 um) over the partitions, where M2 and M4 are
-# blocked anyway.
+# blocked anyway. The router takes a region's edge gcells out of its
+# reduction and instead removes the tracks that the box covers there times
+# one minus the reduction, so a second pass at 0.0 closes the row at the
+# die's edge down to one track (top N4 had 160 nets along it).
 set over [expr {round(1.14 * $dbu)}]
 foreach {y0 y1} [list [$die yMin] [expr {[$first yMin] + $over}] [expr {[$first yMax] - $over}] [$die yMax]] {
   set box [list [expr {[$die xMin] / double($dbu)}] [expr {$y0 / double($dbu)}] $margin_x1 [expr {$y1 / double($dbu)}]]
   foreach layer {M2 M4} {
     set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
+    set_global_routing_region_adjustment $box -layer $layer -adjustment 0.0
   }
   utl::info FLW 936 [format "No horizontal routing in the margin (%.3f %.3f) (%.3f %.3f)." {*}$box]
 }

@@ -16,7 +16,7 @@ The block is not signed off. The partition of the current RTL (port run 18,
 commit c069adb) has been routed and taken through a whole `signoff run`
 before its scripted ECO round; what it still fails is listed below and in
 `signoff/pending`. Its databases were lost with a replaced machine and are
-being rebuilt from the committed files (port run 19). The top has been placed, clocked and globally routed on
+being rebuilt from the committed files (port run 20). The top has been placed, clocked and globally routed on
 the partition's clock-tree views of the frozen RTL (top N4), but its
 detailed route did not converge and it has no final stage on the current
 partition; its last whole sign-off is of top N3 on port run 11. The table
