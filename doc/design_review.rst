@@ -92,11 +92,38 @@ were run as well. Of these 48 runs, 27 fail on the frozen RTL and 2 at
 commit 3b57d2a, ``give_way`` with seeds 1 and 3. In both, a head of the
 partner VC that the no-interleave lock holds back sits in the output
 register in front of flits that may be offered. The frozen RTL fails both
-seeds too. At commit c069adb, seeds 1 to 24 of ``give_way`` were run: seeds
-4, 11, 15 and 16 fail, each with an idle cycle while ``xb_ready`` is high
-(seed 16, cycle 1921: port 4 idle while only vc 1 holds flits, after vc 5
-was refused 17 times in a row and two of its flits were taken). The cause
-has not been found. None of these seeds is among the sign-off's runs, so
+seeds too.
+
+At commit c069adb, ``give_way`` fails with seeds 4, 11, 15, 16, 29, 40, 45,
+48, 55, 56 and 63 of seeds 1 to 64, ``blocking`` with seed 6 and
+``workload`` with seeds 7 and 12 of seeds 1 to 12. Each is an idle cycle
+while ``xb_ready`` is high and another VC holds a flit that may be offered,
+against the crossbar protocol (Interface, Crossbar protocol). Each port
+goes on a cycle later, so no flit is lost or reordered. Traces of the
+``give_way`` seeds 4, 11, 15 and 16 show two causes in the output stage:
+
+- After a discard with rotation, the refused VC's read pointer is rewound,
+  and the VC is not masked in the cycle after the rewind. Its head is read
+  again although the partner's open packet on the same route holds it
+  back, and reaches the output register with nothing to offer (seeds 4, 11
+  and 15; port 3 of seed 4 at cycles 2750 to 2756).
+- At the eighth refusal of a tail, a partner head that the tail's own
+  packet holds back, first in the skid entries, counts as other work, so
+  the refused VC's reads are discarded every cycle until the tail is taken
+  and its next flit then comes late (seeds 15 and 16; port 4 of seed 16 at
+  cycles 1902 to 1921). The specification's rule for this case (Output
+  stage, refusals) prescribes the discard, so the rule is at fault as
+  well.
+
+A two-part change to the output stage, a one-cycle mask after such a
+rotation and the held-back partner head left out of other work, passed the
+twelve sign-off runs and ``give_way`` seeds 1 to 24 in a scratch copy, but
+left ``give_way`` seeds 27, 40, 48, 55 and 63 and ``workload`` seeds 7 and
+12 failing. Seeds 40 and 48 show a third cause: a shed at the eighth
+refusal drops the refused VC's youngest skid flit, a tail on whose flight a
+partner head had been read, and that head then stands in front of the tail.
+The change is not applied, since it does not remove the idle cycles, and
+the items stay open. None of these seeds is among the sign-off's runs, so
 the cases are listed here and not in the pending list.
 
 .. list-table:: Findings of the plan review
