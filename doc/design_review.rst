@@ -433,9 +433,37 @@ cycle whatever ``xb_ready`` does, and the shortest datapath reset is eight
 cycles (``rst_n`` and ``CTRL.enable`` written 0 then 1 alike). A block in
 ``reset`` that held ``xb_ready`` low through both kinds of reset with every
 skid entry full was run on the mutant, caught nothing and was not kept.
-Mutant 34 matched the unmutated RTL over 24 seeds of ``give_way``, and a
-directed test with a held-back head in the first skid entry at the eighth
-refusal is still missing. Tests for 21, 25 and 30 are missing as well.
+Mutant 34 matched the unmutated RTL over 24 seeds of ``give_way``.
+
+The other four survivors were then run against a per-cycle record of every
+port's outputs (``xb_*`` and ``rx_credit_*``), with a bench built on the
+mutated netlists of the mutant check. None of them changed an output:
+
+- Mutant 25 matters only when a read lands with all three skid entries
+  full. A read is issued that way only with the output register empty and
+  a skid entry waiting, which does not occur, because the first flit kept
+  in a cycle always loads the output register. A probe counted no such
+  cycle over 42 runs.
+- Mutant 30 changes only the reset value of one VC's route register, which
+  is read only after a head of that VC has been taken, and that take
+  writes it.
+- Mutants 21 and 34 showed no difference at the ports in about 1,320 runs
+  each: seeds 1 to 24 of ``give_way``, ``blocking``, ``ready``,
+  ``workload`` and ``reset``, 381 seeds of a random partner-conflict
+  sequence and 301 of a directed sequence that puts a held-back head first
+  in the skid entries (13 to 36 times a run, but never at seven or more
+  refusals in a row). For 21 the registered lock mask holds back the head
+  whatever VC records the route, and for 34 the head is dropped in its
+  first cycle in the skid entries.
+
+These are arguments and runs, not proofs, so the port's mutant bar (26 of
+30) stays open with 25 caught. The random partner-conflict sequence also
+failed the bench's eight-refusal check on the unmutated RTL in about a
+third of its seeds (seed 3: port 5, vc 4 refused 13 times in a row while
+vc 0 holds a flit to offer, where vc 0's head is held off by a lock that
+vc 4's refused head would take). This looks like the partner-lock case of
+R2-7 but was not traced further, and the sequence was not added to the
+bench.
 
 The partner traffic of ``blocking`` and ``give_way`` now has the check that
 a port takes one flit a cycle while any VC holds a flit that may be
