@@ -311,3 +311,48 @@ leaves the flow at the global route of -7.9 ps with 160 nets along the
 die's edge rows. Keeping those nets off M2 and M4 without closing the pins'
 access (obstructions between the pins only, or over the partitions' width
 only) is open, and so are N4's final stage and sign-off.
+
+Top N5
+------
+
+Top N5 was built on the clock-tree views of port run 20 (the derived width
+of 101.52 um, so a die of 937.01 x 138.78 um). Reading the router's source
+showed why the row at the die's edge stayed open in N4. A region
+adjustment gives the gcells on the box's edges a reduction of their
+covered tracks times one minus the adjustment, so at 1.0 it takes nothing
+from them. ``grt_pre.tcl`` now applies each margin box twice, at 1.0 and at
+0.0, and the second pass leaves the edge gcells one track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold SS / FF (ps)
+     - Overflow
+     - Cells
+   * - placement
+     - +43.1
+     - 0
+     - +14.8 / -18.8
+     -
+     - 21,501
+   * - clock tree
+     - +0.9
+     - 0
+     - +29.2 / +16.9
+     -
+     - 27,516
+   * - global route
+     - -1.0
+     - -1.0
+     - +25.1 / +20.0
+     - 0
+     - 28,329
+
+At global route, 16 nets have more than 10 um of M2 and M4 guides outside
+the partitions' rows, 874 um in all (counted with a scratch script on the
+guides), where N4 had 160 nets along the die's edge row, and the worst
+slack is -1.0 ps where N4 read -7.9 ps. No obstruction is drawn, so the
+north and south pins keep their access.

@@ -22,6 +22,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 remove_fillers
 
+# slew and capacitance
+# Port run 18 left a placement buffer driving 85 loads at 0.40 ns against
+# 0.32. This repair runs on placement parasitics ahead of the global route,
+# because on the incremental global route it stopped with GRT-0183 (heap
+# underflow on one of its new nets, port run 20).
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
 # Repairs run on global-route parasitics, from fresh guides, because
 # neither the extracted parasitics (EST-0104) nor the incremental router on
 # the detailed wires (RSZ-0074) can serve the resizer. The margin covers
@@ -32,10 +40,7 @@ puts "eco global route"
 report_worst_slack -max
 report_worst_slack -min
 
-# repairs
-# Slew and capacitance first, since port run 18 left a placement buffer
-# driving 85 loads at 0.40 ns against 0.32, then setup and hold after it.
-repair_design -slew_margin 10 -cap_margin 10
+# setup, then hold
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 200 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 puts "eco repaired"
