@@ -274,3 +274,58 @@ output stage's later changes added cells that the frozen outline no longer
 held at the starting utilization of 56%. Since the top is rebuilt in any
 case, run 19 was stopped at global route and run 20 takes the derived
 width of 101.520 um.
+
+Run 20 read commit c069adb at the derived width, on the flow of commit
+143c859 and later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold SS / FF (ps)
+     - Cells, utilization
+   * - placement
+     - -0.8
+     - -0.8
+     - -9.4 / -11.6
+     - 38,786, 56.7%
+   * - clock tree
+     - +5.1
+     - 0
+     - +26.3 / +8.2
+     - 41,979, 59.5%
+   * - global route (overflow 0)
+     - -44.4
+     - -72.3
+     - +19.6 / +8.8
+     - 42,500, 59.8%
+   * - final, extracted (0 router violations)
+     - -26.5
+     - -26.5
+     - +17.8 / +5.1
+     - 42,500
+   * - ECO round, 20 and 10 ps margins
+     - -5.3
+     - -5.3
+     - +22.3 / -3.8
+     - 42,521
+
+At global route the worst path runs from ``rp[3][1]`` to ``u_out.fix_hit_q``
+(-44.4 ps), with the launching flop clocked 46.5 ps after the capturing one
+and one 90 ps wire between two repair buffers. The first ECO round stopped
+twice. Its slew repair on the incremental global route met GRT-0183 (heap
+underflow) on one of its own new nets, and now runs on placement
+parasitics before the global route, where it found nothing to repair.
+Routing only the 1,957 touched nets then stopped with DRT-1231, no access
+point on the scan pin of a flop whose net was not touched:
+
+::
+
+  [ERROR DRT-1231] Pin u_out.slot_route\[1\]\[543\]$_DFFE_PP_/SI does not have access point
+
+The round now takes every signal wire off and routes the block again along
+fresh guides. Its repair reached +13.2 ps of setup and +10.0 ps of hold on
+the global-route estimate, and the routed result read -5.3 and -3.8 ps, so
+the round's margins were raised to 40 and 25 ps.

@@ -356,3 +356,9 @@ the partitions' rows, 874 um in all (counted with a scratch script on the
 guides), where N4 had 160 nets along the die's edge row, and the worst
 slack is -1.0 ps where N4 read -7.9 ps. No obstruction is drawn, so the
 north and south pins keep their access.
+
+N5's detailed route converged in 1 h 11 min on six threads, from 14,956
+violations after its first pass to 1,006, 512, 6, 1, 1 and 0, with the
+north and south pins reached. The report on the routed database, still on
+global-route parasitics and the clock-tree views, reads -1.0 ps of setup
+and +25.1 / +20.0 ps of hold.

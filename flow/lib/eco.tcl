@@ -1,11 +1,16 @@
-# Timing ECO on a routed block: repair from extracted parasitics at each
-# corner, legalise only the new and resized cells, and route the changed
-# nets again. Writes the next variant's 6_1_fill.odb, from which the stock
-# final report and GDS steps run.
+# Timing ECO on a routed block: repair on global-route parasitics, legalise
+# only the new and resized cells, and route the block again. Writes the
+# next variant's 6_1_fill.odb, from which the stock final report and GDS
+# steps run.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set eco_results $::env(ECO_RESULTS_DIR)
 set eco_round $::env(ECO_ROUND)
+# Routing the block again lost 18.5 ps of setup and 13.8 ps of hold against
+# the global-route estimate that the repair sees (port run 20, from +13.2
+# and +10.0 to -5.3 and -3.8 ps). Margins of 40 and 25 ps were worse: the
+# hold buffers took the setup repair to -4.9 ps before routing, so the
+# round keeps 20 and 10 ps.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 20}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 
@@ -93,16 +98,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-foreach {name net} $touched {
+utl::info FLW 931 "ECO round $eco_round: [llength $moved] new or resized cells, $shifted moved, [dict size $touched] nets touched."
+
+# Every signal wire is taken off and the block routed again along fresh
+# guides. Routing only the touched nets stopped with DRT-1231 on the scan
+# pin of a flop beside them, whose net was not touched (port run 20).
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-utl::info FLW 931 "ECO round $eco_round: [llength $moved] new or resized cells, $shifted moved, [dict size $touched] nets routed again."
-
-# The detailed router keeps every wire that stands and routes the nets
-# whose wires were taken off, along new guides.
+utl::info FLW 932 "ECO round $eco_round: wires of $destroyed nets taken off."
 global_connect
 global_route -congestion_iterations 100
 detailed_route -output_drc $eco_results/eco_${eco_round}_drc.rpt -verbose 1
