@@ -329,3 +329,48 @@ The round now takes every signal wire off and routes the block again along
 fresh guides. Its repair reached +13.2 ps of setup and +10.0 ps of hold on
 the global-route estimate, and the routed result read -5.3 and -3.8 ps, so
 the round's margins were raised to 40 and 25 ps.
+
+The ECO round of run 20 left 32 pins over the slew limit, up to 0.425 ns
+against 0.32 ns, all on one net: a BUFx3 placement buffer driving 32
+loads, which neither the placement estimate nor the global-route estimate
+showed. A second round eco2 was run by hand from eco1, with a hold margin
+of 18 ps and a step that read the block's own extraction and swapped the
+buffer driving those pins for a stronger one. It changed 3,087 cells and,
+routed again in whole, read -43.3 ps of setup and +10.3 ps of hold. Routing
+the whole block again moves the slack by tens of picoseconds either way,
+so eco2 was set aside, the flow keeps the single round of eco1, and the
+next round is to route only the touched nets, with the nets of a pin
+without access point taken off as well.
+
+The sign-off of run 20 with eco1 put the static IR drop at 0.688% on VDD
+and 0.626% on VSS, at (25.2, 125.0) um. The voltage map showed the drop
+rising from 1.5 mV to 4.8 mV along the last 2.5 um of the M1 and M2 rails
+between the last M5 strap at x = 22.6 um and the east flit column's halo,
+where the rails end and are fed from one side only. The macros' clock
+buffers and a receive stage's clock buffer sit at those ends beside the
+macros' pins, at each of the four banks.
+
+Run 21 added a pair of M5 straps 1 um clear of each column's pin-side
+halo (flow/ipg_port/pdn.tcl) and was otherwise run 20. Its sign-off IR
+check on the routed database before any ECO round passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - VDD drop
+     - VSS drop
+     - Worst place
+   * - 20, eco1
+     - 0.688%
+     - 0.626%
+     - rail ends beside the east column's pins
+   * - 21, before its ECO round
+     - 0.385%
+     - 0.385%
+     - a clock buffer at (36.9, 106.7) um
+
+Run 21 read -7.6 ps at global route, where run 20 read -44.4 ps, and
+routed with no violations. It was stopped before its ECO round, so its
+timing after the round, its whole sign-off and a top built on it have not
+been run. The committed flow builds run 21's grid.

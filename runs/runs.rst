@@ -518,6 +518,69 @@ others are not written yet.
      - 0
      - 0 in the round's check
      - 42,333 cells
+   * - port run 19
+     - c069adb, width 99.792 um
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 57.1% at the floorplan, over target
+   * - port run 20
+     - c069adb
+     - placement
+     - -0.8
+     - -0.8
+     - -9.4 / -11.6
+     - not run
+     - not routed
+     - 38,786 cells, 56.7%
+   * - port run 20
+     - c069adb
+     - clock tree
+     - +5.1
+     - 0
+     - +26.3 / +8.2
+     - not run
+     - not routed
+     - 41,979 cells, 59.5%
+   * - port run 20
+     - c069adb
+     - global route
+     - -44.4
+     - -72.3
+     - +19.6 / +8.8
+     - 0
+     - not routed
+     - 42,500 cells, 59.8%
+   * - port run 20
+     - c069adb
+     - final, extracted
+     - -26.5
+     - -26.5
+     - +17.8 / +5.1
+     - 0
+     - 0 router violations
+     - 101.52 x 134.46 um
+   * - port run 20, eco1
+     - c069adb
+     - signoff after the ECO round
+     - -5.3
+     - -5.3
+     - +22.3 / -3.8
+     - 0
+     - signoff drc passes
+     - 42,521 cells
+   * - port run 21
+     - c069adb, straps at the pin-side rail ends
+     - global route (IR trial, stopped after final)
+     - -7.6
+     - -23.3
+     - +24.0 / +9.4
+     - 0
+     - 0 router violations
+     - 42,366 cells
    * - top P12
      - views of port run 9
      - placement (estimate)
@@ -581,6 +644,42 @@ others are not written yet.
      - 0
      - not routed
      - 28,452 cells
+   * - top N5
+     - clock-tree views of port run 20
+     - placement (estimate)
+     - +43.1
+     - 0
+     - +14.8 / -18.8
+     - not run
+     - not routed
+     - 21,501 cells
+   * - top N5
+     - clock-tree views of port run 20
+     - clock tree (estimate)
+     - +0.9
+     - 0
+     - +29.2 / +16.9
+     - not run
+     - not routed
+     - 27,516 cells
+   * - top N5
+     - clock-tree views of port run 20
+     - global route (estimate)
+     - -1.0
+     - -1.0
+     - +25.1 / +20.0
+     - 0
+     - not routed
+     - 28,329 cells
+   * - top N5
+     - views of port run 20 eco1
+     - signoff
+     - -223.9
+     - 
+     - -25.3 at FF
+     - 0
+     - 0 router violations; signoff drc passes
+     - 937.01 x 138.78 um
 
 Port run 9 had its clock on M2 and M3 in routing, which widened the spread at
 the port registers to -10.6 / +35.0 ps of the mean at SS. Port run 11 is the

@@ -362,3 +362,46 @@ violations after its first pass to 1,006, 512, 6, 1, 1 and 0, with the
 north and south pins reached. The report on the routed database, still on
 global-route parasitics and the clock-tree views, reads -1.0 ps of setup
 and +25.1 / +20.0 ps of hold.
+
+N5's final stage merged the GDS of port run 20 (its ECO round eco1), whose
+abstract has the same pins and outline as the clock-tree abstract that N5
+was built on. A ``signoff run`` of every check but drc, on the views of
+eco1, passed 23 checks, among them routing, lvs, equiv, clocks, power,
+gatesim of both netlists and structure, and failed on these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top N5
+     - Top N3
+   * - setup at SS
+     - -223.9 ps, 31 endpoints, ``u_port0/cfg_rdata`` to ``u_ahb.rdata_q``
+     - -200.0 ps, 329 endpoints, occupancy broadcast to ``u_port0``
+   * - hold at FF
+     - -25.3 ps, 240 endpoints, ``rx_flit`` and ``xb_ready`` into the
+       partitions
+     - -8.6 ps, 2 endpoints
+   * - slew
+     - 87 pins up to 0.469 ns at SS, ``cfg_rdata`` and ``cfg_rvalid``
+       channel repeaters
+     - 35 pins up to 0.453 ns
+   * - static IR drop
+     - 5.42% on VDD, 6.83% on VSS, against 2.5%
+     - 7.72% and 9.84%
+
+The broadcast paths that set N3's figure now meet, so the BUFx12f channel
+repeaters and the closed margins did what the detour analysis predicted.
+What is left is the configuration return from the far end of the row: the
+``cfg_rdata`` and ``cfg_rvalid`` repeaters were not among those made
+BUFx12f and miss the slew limit, and their chain sets the setup miss. The
+hold misses are on the inputs that go straight into the partitions, whose
+clock the top balanced against the clock-tree views (the routed
+partition's registers are clocked later), as the closing notes of the
+sign-off tool warn. Neither has been repaired yet. The top's DRC was run
+on its own (below).
+
+The top's DRC, run as a check of its own in 35 minutes, passed: the deck
+ran on 264 of the die's 1,316 windows, which the tool draws, and the M6
+width and V7 enclosure markers of N3 did not return with the six-row via
+stacks.

@@ -35,7 +35,8 @@ def read_drops(path, level):
     check = report.get("checks", {}).get("ir")
     if check is None or "ir" in report.get("not_run", []):
         raise Stop(f"{level}: {path} has no ir check")
-    if check.get("status") not in ("pass", "fail"):
+    # open is a fail under a pending row, with its figures
+    if check.get("status") not in ("pass", "fail", "open"):
         raise Stop(f"{level}: the ir check ended {check.get('status')}, so it gave no figure")
     drops = {}
     for item in check.get("items", []):

@@ -19,6 +19,32 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # flit column, 26.352 um apart as the columns are. The same pitch puts one
 # pair over the route table and one over the logic between.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 26.352 -offset 4.024
+
+# rail ends at the columns' pin edges
+# The rails between a column's pin edge and the next strap end at the halo
+# and are fed from one side, and the macros' clock buffers sit at their
+# ends (0.69% at clkbuf_macro_1, port run 20). A pair of straps 1 um clear
+# of each pin-side halo feeds those ends (0.39% in port run 21).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set west_edge ""
+set east_edge ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  if {$west_edge eq "" || $x1 < $west_edge} { set west_edge $x1 }
+  if {$east_edge eq "" || $x0 > $east_edge} { set east_edge $x0 }
+}
+utl::info FLW 940 "Pin edges of the flit columns at $west_edge and $east_edge um."
+foreach start [list [expr {$west_edge + 1.08 + 1.0}] [expr {$east_edge - 1.08 - 1.0 - 0.312}]] {
+  set start [expr {round(($start - $core_x0) / 0.024) * 0.024}]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.0 -offset $start -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
