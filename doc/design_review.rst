@@ -156,10 +156,11 @@ the cases are listed here and not in the pending list.
        the grant, and a slot is freed only on a grant.
      - ``+test=ready``, random single-cycle drops of ``xb_ready``: passes.
        ``+test=workload`` at one flit a cycle: passes, 140.81 Gb/s on the
-       slowest port. Timing of the ``xb_ready`` paths: +0.4 ps placed in
-       port run 14 (frozen RTL); -1.7 ps routed and extracted in port run 11;
-       at the top, -22.0 ps into every partition at global route (top N3):
-       fails.
+       slowest port. Timing of the ``xb_ready`` paths: +8.6 ps in the
+       partition at global route of port run 20; in the top's sign-off (top
+       N5) setup into the partitions meets, and hold from ``xb_ready`` misses
+       by up to 25.3 ps at FF, because the top was clocked against the
+       partition's clock-tree views: fails.
    * - DR-3
      - The tracker added only this group's grants but subtracted returns
        from all 64 inputs, so an output holding 96 flits of other groups
@@ -234,10 +235,10 @@ the cases are listed here and not in the pending list.
      - The floorplan and scan check (``make check-floorplan``), in which
        ``scan_en`` reaches every SE and TE pin through buffers only: passes
        on the placed partition in CI. The scan shift check (``make
-       scan-shift``): passes on the routed partition of port run 11 (8
-       chains, 1,946 cycles). The shift of all eight top chains (``make
-       scan-shift-top``): passes on the routed top N3 with the partition
-       netlist in all eight places (6,289 cycles).
+       scan-shift``): passes on the routed partition of port run 20 after
+       its ECO round (8 chains, 1,948 cycles). The shift of all eight top
+       chains (``make scan-shift-top``): passes on the routed top N5 with
+       the partition netlist in all eight places (6,297 cycles).
    * - DR-11
      - ``VCS_PER_PHASE`` of 3 gives 42-flit VCs, 126 flits a phase, and a VC
        that fits in no 64-slot bank.
@@ -251,10 +252,12 @@ the cases are listed here and not in the pending list.
      - medium
      - Bumps modelled as source points over each pad on the M9 straps. The
        3% limit shared as 0.5% in a partition and 2.5% at the top.
-     - ``signoff`` IR check at both levels: fails. Port run 11 drops 0.80%
-       on VDD and 0.75% on VSS at a flit macro, the top N3 7.72% on VDD and
-       9.84% on VSS. The macros' Liberty adds about 5.9 mW of clock-pin power
-       a flit macro to the 1.2 mW planned. Open.
+     - ``signoff`` IR check at both levels: fails. Port run 20 drops 0.688%
+       on VDD and 0.626% on VSS at rail ends beside the flit macros' pins,
+       and the grid of port run 21, with straps at those ends, 0.385% on
+       both (its IR check only). The top N5 drops 5.42% on VDD and 6.83% on
+       VSS (7.72% and 9.84% in N3). The macros' Liberty adds about 5.9 mW of
+       clock-pin power a flit macro to the 1.2 mW planned. Open.
    * - DR-13
      - Four 28 um macros in a 120 um partition left 8 um for halos and both
        stages, and about 530 wires had to cross a channel with only M5 free
@@ -264,9 +267,9 @@ the cases are listed here and not in the pending list.
        of 18 um checked by a global route. Banks spaced 2.24 um apart for
        east-west corridors after the first route overflowed.
      - Partition global route of port run 8, with rows north and south of
-       the column: passes, no overflow (Macro column corridors). Port run 11
+       the column: passes, no overflow (Macro column corridors). Port run 20
        routed with no overflow and no router violation, and the sign-off's
-       routing and DRC checks pass on it.
+       routing and DRC checks pass on it after its ECO round.
 
 .. list-table:: Cases found later
    :header-rows: 1

@@ -60,9 +60,12 @@ derived from the synthesized netlist in every run until the RTL is frozen.
    * - 69.984 um
      - 684.72 x 138.78 um
      - top placement on views of the partition's clock tree
-   * - 71.712 um (current RTL)
+   * - 71.712 um (an earlier RTL)
      - 698.544 x 138.78 um
-     - derived, not yet placed
+     - derived, not placed
+   * - 101.52 um (current RTL, port run 20)
+     - 937.01 x 138.78 um
+     - top N5, routed
 
 The ``rx_`` pins of port ``p`` are on the north edge over partition
 ``u_port<p>``, and its ``xb_`` pins on the south edge below it, so each link

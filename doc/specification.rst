@@ -711,20 +711,20 @@ up to a multiple of 0.432 um, where the sites and the M3 and M5 tracks meet.
      - 18 um
      - global route of port run 8
    * - Cells, scan flops, taps
-     - 2,705.9, 237.4 and 70.0 um2
-     - CI placement
+     - 4,752.8, 418.7 and 70.0 um2
+     - port run 20
    * - Macros (8 x 234.1 + 375.1 um2)
      - 2,247.7 um2
      - LEF
-   * - Core area at 56% utilization (5,261.0 um2 / 0.56)
-     - 9,394.6 um2
+   * - Core area at 56% utilization (7,489.2 um2 / 0.56)
+     - 13,373.6 um2
      - derived
-   * - Core width (9,394.6 um2 / 133.38 um)
-     - 70.43 um
+   * - Core width (13,373.6 um2 / 133.38 um)
+     - 100.27 um
      - derived
    * - Partition outline, core inset 0.54 um
-     - 71.712 x 134.46 um
-     - CI placement
+     - 101.52 x 134.46 um
+     - port run 20
 
 The outline was 58.806 um wide from the first synthesis and 69.984 um in port
 runs 6 to 8 (Partition outline). Placement keeps utilization near 56% (58.1%
@@ -817,8 +817,8 @@ is the partition width plus at most 10 um, rounded down to 0.432 um.
 
 The die follows the partition. With the partition of port runs 6 to 8
 (69.984 um) the top was placed at 684.72 x 138.78 um with 9.936 um channels,
-and the current partition (71.712 um) gives 698.544 x 138.78 um by the same
-rule (derived, not yet placed). In top P7 the top region holds 14,515 cells
+and the partition of the current RTL (101.52 um, port run 20) gives
+937.01 x 138.78 um by the same rule, on which top N5 was routed. In top P7 the top region holds 14,515 cells
 in 1,994.4 um2, 34.0% of its rows.
 
 .. list-table:: Top pins

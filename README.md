@@ -12,6 +12,8 @@ pipeline. The withdrawn `fakeregfile_128x64` is used nowhere.
 
 ![Partition ipg_port after detailed routing, port run 20 (c069adb) and its ECO round: the two columns of flit macros on the west with the datapath channel between them, the route table macro on the east](runs/ipg_port_routed.png)
 
+![Top ipg_top after detailed routing, top N5: eight partitions in one row with 9.936 um channels, the top region at the east end](runs/ipg_top_routed.png)
+
 The block is not signed off. Both levels of the current RTL (commit
 c069adb) have been rebuilt from the committed files, routed with no router
 violations, streamed and taken through `signoff run`: the partition as port
