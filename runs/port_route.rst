@@ -371,6 +371,13 @@ check on the routed database before any ECO round passed:
      - a clock buffer at (36.9, 106.7) um
 
 Run 21 read -7.6 ps at global route, where run 20 read -44.4 ps, and
-routed with no violations. It was stopped before its ECO round, so its
-timing after the round, its whole sign-off and a top built on it have not
-been run. The committed flow builds run 21's grid.
+routed with no violations. Its ECO round, the flow's single round of
+commit a7f494d, repaired 103 cells to +7.7 ps of setup and +10.0 ps of hold
+on the global-route estimate, and after routing the whole block again read
+-73.5 ps of setup and -52.9 ps of hold, with one router violation left. It
+was stopped there, so run 21 has no whole sign-off and no top has been
+built on it. With eco2 of run 20 this makes three rounds in which routing
+the whole block again moved the slack by 18 to 80 ps, so the round is to
+route only the touched nets again, with the nets at a pin without access
+point (DRT-1231) taken off and routed as well. The committed flow builds
+run 21's grid.

@@ -581,6 +581,15 @@ others are not written yet.
      - 0
      - 0 router violations
      - 42,366 cells
+   * - port run 21, eco1
+     - c069adb, straps at the pin-side rail ends
+     - ECO round, flow's report (stopped)
+     - -73.5
+     - -192.4
+     - -52.9 at FF
+     - 0
+     - 1 router violation
+     -
    * - top P12
      - views of port run 9
      - placement (estimate)

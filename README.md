@@ -49,7 +49,7 @@ freeze).
 | Bench runs passing | all | 12 of 12 at both levels, and on both netlists of each level (gatesim); `give_way`, `blocking` and `workload` seeds outside the sign-off's runs fail with idle cycles (Design review) | signoff bench and gatesim, port run 20 (RTL c069adb, flow a7f494d) and top N5 (views of port run 20 eco1, flow a7f494d) |
 | Coverage, lines and branches | 90% | partition 99.4% and 99.1%, top 99.5% and 99.2% (the shed's lock update is not reached) | signoff coverage, both levels, c069adb |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 16 (pass), partition 25 (fail) and 17 | signoff mutants, both levels, c069adb (in CI) |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.688% VDD, 0.626% VSS at rail ends beside the east flit column's pins (fail); top 5.42% VDD, 6.83% VSS (fail) | port run 20 (RTL c069adb, flow a7f494d) eco1 and top N5 (views of port run 20 eco1, flow a7f494d) sign-off |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.688% VDD, 0.626% VSS at rail ends beside the east flit column's pins (fail; 0.385% with the straps that port run 21 added there, its IR check only); top 5.42% VDD, 6.83% VSS (fail) | port run 20 (RTL c069adb, flow a7f494d) eco1 and top N5 (views of port run 20 eco1, flow a7f494d) sign-off |
 | IR split between the levels | 0.5%, 2.5% and 3% in all | 7.46% in all on VSS (fail) | `make ir-split` on the same sign-offs |
 | Flat timing across the hierarchy | slack >= 0 | setup -232.0 ps at SS (`cfg_rdata` from `u_port0`), hold -20.7 ps at FF over 223 endpoints (fail); shift mode setup passes | `make flat-timing` on the same sign-offs |
 | DRC, LVS, routing, equivalence of the partition | signoff | pass | port run 20 (RTL c069adb, flow a7f494d) eco1 sign-off |
