@@ -125,14 +125,16 @@ top-final: top-route
 	cp -p $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp -p $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 
-# timing ECO on the routed top, as on the partition (flow/lib/eco.tcl)
+# timing ECO on the routed top, as on the partition (flow/lib/eco.tcl), with
+# the clock balance of the top's trunk ahead of it (eco_clock.tcl)
 .PHONY: top-eco
 top-eco: kit
 	mkdir -p $(TOP_FINAL_RESULTS) $(TOP_WORK)/logs/asap7/ipg_top/$(TOP_FINAL_VARIANT) \
 	  $(TOP_WORK)/reports/asap7/ipg_top/$(TOP_FINAL_VARIANT)
 	cp -p $(TOP_RESULTS)/clock_period.txt $(TOP_FINAL_RESULTS)/
 	$(call TOP_OPENROAD,eco_$(TOP_FINAL_VARIANT),lib/eco.tcl) FLOW_VARIANT=base \
-	  ECO_RESULTS_DIR=$(TOP_FINAL_RESULTS) ECO_ROUND=$(TOP_FINAL_VARIANT)
+	  ECO_RESULTS_DIR=$(TOP_FINAL_RESULTS) ECO_ROUND=$(TOP_FINAL_VARIANT) \
+	  ECO_CLOCK_TCL=$(TOP_SCRIPT_DIR)/eco_clock.tcl
 	cp -p $(TOP_FINAL_RESULTS)/6_1_fill.sdc $(TOP_FINAL_RESULTS)/5_route.sdc
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-6_final.sdc do-6_report do-gds
 

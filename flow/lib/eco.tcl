@@ -16,6 +16,9 @@ set eco_results $::env(ECO_RESULTS_DIR)
 set eco_round $::env(ECO_ROUND)
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 3.0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3.0}]
+# The margins are in ps, the user's unit, as find_timing_paths takes its
+# -slack_max. Rounds before port run 22 and top N8 converted them to seconds
+# first, so that they selected only paths below zero.
 # SLVT share of all cells, below the limit of 32%
 set slvt_cap 30.0
 
@@ -127,6 +130,14 @@ proc path_instances {path_end} {
   return $found
 }
 
+# clock balance
+# A level may give a script of its own that moves its clock cells before the
+# data paths are touched (the top's, flow/ipg_top/eco_clock.tcl).
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+  eco_report "after the clock balance"
+}
+
 # slew and capacitance
 # Port run 21 had a NAND2x1 of RVT driving nine loads at 0.43 ns against
 # 0.32 ns, which only the extraction showed.
@@ -157,7 +168,7 @@ utl::info FLW 931 "ECO round $eco_round: $slew_swaps drivers of slew violations 
 # makes its cells one flavour faster.
 for {set pass 1} {$pass <= 6} {incr pass} {
   set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-    -slack_max [sta::time_ui_sta [expr {$setup_margin}]]]
+    -slack_max $setup_margin]
   if {![llength $ends] || [slvt_share] > $slvt_cap} {
     break
   }
@@ -181,7 +192,7 @@ eco_report "after setup swaps"
 # that this takes onto a path below the setup margin goes back.
 for {set pass 1} {$pass <= 4} {incr pass} {
   set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-    -slack_max [sta::time_ui_sta [expr {$hold_margin}]]]
+    -slack_max $hold_margin]
   set count 0
   foreach path_end $ends {
     foreach inst [path_instances $path_end] {
@@ -198,7 +209,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 for {set pass 1} {$pass <= 6} {incr pass} {
   set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max [sta::time_ui_sta [expr {$hold_margin}]]]
+    -slack_max $hold_margin]
   if {![llength $ends]} {
     break
   }
@@ -215,7 +226,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   }
   set undone 0
   foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max [sta::time_ui_sta [expr {$setup_margin}]]] {
+    -slack_max $setup_margin] {
     foreach inst [path_instances $path_end] {
       if {[dict exists $slowed [$inst getName]]} {
         $inst swapMaster [dict get $slowed [$inst getName]]

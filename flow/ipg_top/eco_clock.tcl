@@ -1,0 +1,134 @@
+# Clock balance of the routed top by threshold-voltage swaps of its clock
+# buffers, sourced by the ECO round (flow/lib/eco.tcl) once the extraction
+# and the constraints are read.
+#
+# The trunk was balanced at the clock tree stage on placement parasitics.
+# Extracted, the east half of the trunk and the top's own tree came out
+# faster than estimated, and the west partitions' registers were clocked up
+# to 58.8 ps (SS) and 44.9 ps (FF) after the top's (top N7). A cell of
+# another Vt has the same footprint and pins, so the wires and their
+# extraction stay as they are.
+#
+# Groups of clock cells, each one move away from the next flavour: the
+# top's tap and its delay buffers, each trunk buffer but the root and the
+# hub (which feed everything alike), and each partition's tap with its delay
+# buffers. A move makes the next cell of a group one flavour slower or
+# faster. Each pass tries every move on the timer and keeps the one that
+# raises the worst slack of setup and hold together the most (total
+# negative slack breaks ties), until no move helps or the worst slack
+# clears both margins.
+source $::env(TOP_FLOW_DIR)/clock_trunk.tcl
+
+set clock_block [ord::get_db_block]
+proc clock_group {names} {
+  set insts {}
+  foreach name $names {
+    set inst [$::clock_block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_clock: no clock cell $name"
+    }
+    lappend insts $inst
+  }
+  return $insts
+}
+proc clock_delay_cells {tag} {
+  set names {}
+  foreach inst [$::clock_block getInsts] {
+    if {[string match clkbuf_delay_${tag}_* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+set clock_groups [dict create]
+dict set clock_groups top [clock_group [concat clkbuf_tap_top [clock_delay_cells top]]]
+foreach index {0 1 2 4 5 6 7} {
+  dict set clock_groups trunk_$index [clock_group clkbuf_trunk_$index]
+}
+for {set index 0} {$index < 8} {incr index} {
+  dict set clock_groups u_port$index [clock_group [concat clkbuf_tap_$index [clock_delay_cells u_port$index]]]
+}
+
+# worst slack of setup and hold together, and the sum of both TNS, in ps
+# (sta::worst_slack and sta::total_negative_slack answer in the user's units)
+proc clock_score {} {
+  set hold [sta::worst_slack -min]
+  set setup [sta::worst_slack -max]
+  set tns [expr {[sta::total_negative_slack -min] + [sta::total_negative_slack -max]}]
+  return [list [expr {min($hold, $setup)}] $tns $hold $setup]
+}
+
+# The next cell of a group one flavour slower (step -1) or faster (step 1).
+# Returns the cell and its master before the move, or {} if none can move.
+proc clock_move {insts step} {
+  foreach inst $insts {
+    lassign [eco_flavour [[$inst getMaster] getName]] stem flavour
+    set index [expr {[lsearch -exact $::flavours $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $::flavours]} {
+      continue
+    }
+    set master [$::db findMaster $stem[lindex $::flavours $index]]
+    if {$master eq "NULL"} {
+      continue
+    }
+    set before [$inst getMaster]
+    $inst swapMaster $master
+    return [list $inst $before]
+  }
+  return {}
+}
+
+proc clock_balance_report {tag} {
+  foreach corner {slow fast} {
+    set arrivals [clock_arrivals $corner]
+    set top [dict get $arrivals top]
+    set line [format "clock balance %s, %s: top registers %.1f ps;" $tag $corner $top]
+    dict for {name arrival} [dict remove $arrivals top] {
+      append line [format " %s %+.1f" $name [expr {$arrival - $top}]]
+    }
+    puts $line
+  }
+}
+
+set clock_target [expr {max($setup_margin, $hold_margin)}]
+set clock_moves 0
+clock_balance_report before
+lassign [clock_score] best best_tns hold setup
+utl::info FLW 950 [format "Clock balance: worst hold %.1f ps, worst setup %.1f ps, TNS %.1f ps." $hold $setup $best_tns]
+for {set pass 1} {$pass <= 24 && $best < $clock_target} {incr pass} {
+  set choice {}
+  dict for {group insts} $clock_groups {
+    foreach step {-1 1} {
+      set moved [clock_move $insts $step]
+      if {![llength $moved]} {
+        continue
+      }
+      lassign [clock_score] score tns
+      lassign $moved inst before
+      $inst swapMaster $before
+      if {$score > $best + 0.1 || ($score > $best - 0.1 && $tns > $best_tns + 0.1)} {
+        set best $score
+        set best_tns $tns
+        set choice [list $group $step]
+      }
+    }
+  }
+  if {![llength $choice]} {
+    break
+  }
+  lassign $choice group step
+  lassign [clock_move [dict get $clock_groups $group] $step] inst before
+  incr clock_moves
+  utl::info FLW 951 [format "Clock balance, pass %d: %s %s to %s, worst slack %.1f ps, TNS %.1f ps." $pass $group \
+    [$inst getName] [[$inst getMaster] getName] $best $best_tns]
+  # The port budgets count from the register nearest the mean arrival,
+  # which the constraints pick as they are read.
+  read_sdc [expr {[info exists ::env(SDC_FLOW_FILE)] ? $::env(SDC_FLOW_FILE) : $::env(SDC_FILE)}]
+  set_propagated_clock [all_clocks]
+  lassign [clock_score] best best_tns
+}
+lassign [clock_score] best best_tns hold setup
+utl::info FLW 952 [format "Clock balance: %d clock cells of another Vt, worst hold %.1f ps, worst setup %.1f ps, TNS %.1f ps." \
+  $clock_moves $hold $setup $best_tns]
+clock_balance_report after
