@@ -417,7 +417,11 @@ only threshold voltages. A cell of another Vt has the same footprint and
 pins, so no cell moves and no wire changes, and the round needs a new GDS
 only. It swaps the drivers of slew violations to SLVT, makes every cell on
 the worst path of each endpoint within 3 ps of setup one flavour faster,
-and undoes a swap on any path within 3 ps of hold.
+and undoes a swap on any path within 3 ps of hold. (That was the intent.
+The round converted its margins to seconds before find_timing_paths, which
+converts -slack_max from ps itself, so in run 21's round eco1 both margins
+were in effect 0 ps: it took only paths below zero. This was found on the
+top in its round eco2 of N7 and is mended since commit 73f2c10.)
 
 Its first run extracted the block in the same session before writing the
 database, which took the router's patches off every wire: sign-off then

@@ -735,6 +735,15 @@ others are not written yet.
      - 0
      - 0 router violations
      - 937.01 x 138.78 um
+   * - top N7, eco2
+     - final views of port run 21 eco1
+     - signoff
+     - +7.3
+     - 0
+     - +3.0 at FF (+17.3 at TT, +29.3 at SS)
+     - 0
+     - 0 router violations; clock balance by four trunk Vt swaps
+     - 937.01 x 138.78 um
 
 Port run 9 had its clock on M2 and M3 in routing, which widened the spread at
 the port registers to -10.6 / +35.0 ps of the mean at SS. Port run 11 is the

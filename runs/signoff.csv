@@ -26,10 +26,10 @@ ipg_top,core_area_um2,128877
 ipg_top,die_area_um2,130038
 ipg_top,excepted_endpoints,0
 ipg_top,exceptions,2
-ipg_top,hold_slack_ns,-0.017694
+ipg_top,hold_slack_ns,0.002966
 ipg_top,period_ns,0.909
-ipg_top,power_mw,649.735
-ipg_top,setup_slack_ns,0.005546
+ipg_top,power_mw,649.741
+ipg_top,setup_slack_ns,0.007334
 ipg_top,synth_cells,12997
 ipg_top,timed_endpoints,23342
 ipg_top,wire_length_um,722337

@@ -532,3 +532,118 @@ The first run failed slack, electrical and record on pending rows of N5
 that nothing failed under any more. With those rows taken off, a second
 whole run (with --record) read SIGNOFF OPEN: 26 checks pass, and hold, IR
 drop and the partition's level stay open.
+
+Clock balance on the routed top, N7 eco2
+----------------------------------------
+
+The extracted arrivals of N7 against those of its clock tree stage show
+where the balance went: the west half of the trunk and the partitions' own
+chains came out within 10 ps of the estimate, while the east half of the
+trunk and the top's own tree came out faster (SS, from the clock reports of
+4_cts and 6_final):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point on the trunk, SS
+     - 4_cts, placement estimate
+     - 6_final, extracted
+   * - ``clkbuf_trunk_3`` (hub)
+     - 89.7 ps
+     - 75.7 ps
+   * - ``clkbuf_trunk_0`` (west end)
+     - 277.8 ps
+     - 286.4 ps
+   * - ``clkbuf_trunk_7`` (east end)
+     - 345.0 ps
+     - 305.8 ps
+   * - ``clkbuf_tap_top``
+     - 374.3 ps
+     - 334.1 ps
+   * - top registers, mean
+     - 626.9 ps
+     - 576.0 ps
+   * - ``u_port0`` registers
+     - 626.9 ps
+     - 634.8 ps
+
+The global route estimate (5_1_grt) was no better: it put ``u_port0``
+39.3 ps before the top's registers, where the extraction puts it 58.8 ps
+after. The balance can therefore only be judged on the extraction. A
+probe on N7's routed database (the flow's timing, slow and fast corners)
+measured what a change of threshold voltage in the clock cells does:
+the east trunk and the top's tap made RVT moved the top's registers by
++65.0 ps at SS and +27.2 ps at FF and met hold at both corners, with
+setup -2.8 ps on ``xb_ready`` into ``u_port3``; the top's whole tree made
+RVT moved them +64.2 and +20.3 ps, with setup -30.5 ps; the west
+partitions' taps and delay chains made SLVT moved ``u_port3`` by -46.2 ps
+at SS and only -12.0 ps at FF. A chain of cells shifts the slow corner
+three to four times as much as the fast one, so the wire-heavy path to
+``u_port0``, late by 44.9 ps at FF, cannot be pulled in at FF without
+putting it early at SS.
+
+The ECO round of the top now starts with a clock balance
+(flow/ipg_top/eco_clock.tcl): groups of clock cells (the top's tap and its
+delay buffers, each trunk buffer but the root and the hub, each
+partition's tap with its delay chain) each offer a move of their next cell
+one flavour slower or faster, every move is timed on the extraction, and
+the best is kept, pass by pass. On N7 it made four moves:
+
+.. code-block:: text
+
+   Clock balance: worst hold -20.0 ps, worst setup 5.5 ps, TNS -3973.5 ps.
+   pass 1: clkbuf_trunk_4 to BUFx12_ASAP7_75t_R, worst slack -13.2 ps, TNS -1783.5 ps.
+   pass 2: clkbuf_trunk_6 to BUFx12_ASAP7_75t_R, worst slack  -7.6 ps, TNS -467.8 ps.
+   pass 3: clkbuf_trunk_5 to BUFx12_ASAP7_75t_R, worst slack  -1.9 ps, TNS -22.3 ps.
+   pass 4: clkbuf_trunk_0 to BUFx12_ASAP7_75t_SL, worst slack  0.2 ps, TNS 0.0 ps.
+   registers against the top's, SS: u_port0 +6.8, u_port3 -3.2, u_port6 +17.3 ps
+   registers against the top's, FF: u_port0 +23.2, u_port3 -12.2, u_port7 +15.2 ps
+
+The round's data passes then made five cells on two setup paths faster
+and 38 cells on hold paths slower, and ended at setup +7.3 ps and hold
++2.5 ps in the flow's timing. These passes had taken only paths below
+zero in every earlier round: the margins were converted to seconds before
+find_timing_paths, which converts its -slack_max itself, so a 3 ps margin
+became 3e-24 ps. The margins are now passed in ps, and round eco2 of N7 is
+the first with them.
+
+IR drop at the partitions
+-------------------------
+
+The top's IR check (top N7, the sign-off's ir/VDD.current.csv and
+ir/VSS.current.csv, with the tool's resistances: M5 0.463 ohm a square,
+V5 11.8 ohm and V6, V7 8.2 ohm a cut) draws each partition's current at one
+node in the middle of each of its M5 supply straps (y = 69.39 um), about
+4.6 mA a strap. From there it runs along the 0.12 um strap (3.86 ohm/um) to
+the nearest M5-to-M8 stack, which has one column of six cuts on each via
+level (about 4.7 ohm):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net, strap
+     - Nearest stacks
+     - Current on the M5 piece, drop
+     - Stack, drop
+     - Worst drop read
+   * - VDD, ``u_port3``, x = 380.76 um
+     - 1.15 um above (70.54 um), 9.65 um below
+     - 3.78 mA over 1.15 um, 16.8 mV
+     - 3.38 mA, about 16 mV
+     - 35.1 mV, 5.01%
+   * - VSS, ``u_port7``, x = 826.39 um
+     - 2.05 um below (67.34 um), 8.75 um above
+     - 3.46 mA over 2.05 um, 27.4 mV
+     - 3.10 mA, about 15 mV
+     - 44.2 mV, 6.31%
+
+The M8 and M9 mesh adds only about 2 mV. Stacks exist at every crossing
+of a partition strap with an M8 strap (325 of each net over ``u_port3``), so
+the grid is complete. The limit of 2.5% is 17.5 mV, which the stack alone
+nearly takes: even a stack right at the middle node would carry all of
+the strap's 4.6 mA, about 22 mV, and leave about 24 mV (3.4%) on VDD. Under this model the drop falls only with
+less current a strap or more cuts a stack, that is, more or wider M5
+straps in the partition (its pins), which takes a new partition run. The
+partition's own check, which spreads the current over its cells, reads
+0.39% on the same straps. Neither change has been made; the rows stay
+open.
