@@ -159,10 +159,12 @@ the cases are listed here and not in the pending list.
        slowest port. Timing of the ``xb_ready`` paths: the partition's
        sign-off of port run 21 eco1 passes at every corner (setup +2.0 ps,
        hold +4.0 ps, worst paths elsewhere); in the top's sign-off (top N7
-       eco1) setup into the partitions meets, and hold from ``xb_ready``
-       and the other inputs into ``u_port0`` misses by up to 17.7 ps at FF,
-       because the routed trunk clocks the west partitions later than the
-       top's registers: fails.
+       eco2, on the partition's views) setup and hold pass at every corner
+       (+7.3 ps and +3.0 ps), once the ECO round has balanced the routed
+       trunk; round eco1 had missed hold into ``u_port0`` by 17.7 ps at FF.
+       Flat timing across both levels reads -6.6 ps of setup from
+       ``xb_ready[3]`` into ``u_port3`` at SS: fails in the project's own
+       check.
    * - DR-3
      - The tracker added only this group's grants but subtracted returns
        from all 64 inputs, so an output holding 96 flits of other groups
@@ -257,9 +259,11 @@ the cases are listed here and not in the pending list.
      - ``signoff`` IR check at both levels. The partition passes in port
        run 21 eco1 (0.39% on VDD, 0.38% on VSS), with straps at the rail
        ends beside the flit macros' pins, where port run 20 dropped 0.688%.
-       The top fails: top N7 eco1 drops 5.01% on VDD and 6.31% on VSS (5.42%
+       The top fails: top N7 eco2 drops 5.01% on VDD and 6.31% on VSS (5.42%
        and 6.83% in N5), where the check draws each partition's 80.2 mW at
-       the middle of its M5 straps. The macros' Liberty adds about 5.9 mW of
+       the middle of its M5 straps, through 1 to 2 um of strap and a six-cut
+       stack to M8, which no grid of the top alone can bring under 2.5%
+       (runs/top_route.rst, IR drop at the partitions). The macros' Liberty adds about 5.9 mW of
        clock-pin power a flit macro to the 1.2 mW planned. Open.
    * - DR-13
      - Four 28 um macros in a 120 um partition left 8 um for halos and both

@@ -2,52 +2,68 @@ SIGNOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SIGNOFF_WORK := $(SIGNOFF_ROOT)/build/signoff
 SIGNOFF_LOGS := $(SIGNOFF_WORK)/make
 
-# steps of make signoff, each as target:builds needed:build made
-# A step whose builds have failed is not run, and counts as failed.
+# steps of make signoff, each as target:builds needed:build made:steps before
+# A step starts once the steps before it have ended, so the partition's
+# checks run while the top is built, and up to SIGNOFF_JOBS steps run side
+# by side. A step whose builds have failed is not run, and counts as failed.
+# Flat timing and the IR split read both levels' sign-off outputs.
+SIGNOFF_JOBS ?= 4
 SIGNOFF_STEPS = \
-	kit::kit \
-	port-handoff:kit:port \
-	top-handoff:kit,port:top \
-	signoff-run-ipg_port:port: \
-	signoff-run-ipg_top:port,top: \
-	signoff-scan-shift:port: \
-	signoff-scan-shift-top:port,top: \
-	xreset:: \
-	signoff-floorplan:port: \
-	signoff-floorplan-top:top: \
-	signoff-vt:port,top: \
-	signoff-withdrawn:port,top: \
-	flat-timing:port,top: \
-	ir-split:port,top: \
-	instances:port,top: \
-	utilization:port,top:
+	kit::kit: \
+	port-handoff:kit:port:kit \
+	top-handoff:kit,port:top:port-handoff \
+	signoff-run-ipg_port:port::port-handoff \
+	signoff-run-ipg_top:port,top::top-handoff \
+	signoff-scan-shift:port::port-handoff \
+	signoff-scan-shift-top:port,top::top-handoff \
+	xreset::: \
+	signoff-floorplan:port::port-handoff \
+	signoff-floorplan-top:top::top-handoff \
+	signoff-vt:port,top::top-handoff \
+	signoff-withdrawn:port,top::top-handoff \
+	flat-timing:port,top::signoff-run-ipg_port,signoff-run-ipg_top \
+	ir-split:port,top::signoff-run-ipg_port,signoff-run-ipg_top \
+	instances:port,top::top-handoff \
+	utilization:port,top::top-handoff
+# field N of an entry, empty fields kept
+signoff_field = $(patsubst -%,%,$(word $(2),$(subst :, -,-$(1))))
+SIGNOFF_NAMES = $(foreach entry,$(SIGNOFF_STEPS),$(call signoff_field,$(entry),1))
+comma := ,
+
+# One step: runs it unless a build that it needs has failed, and writes its
+# verdict to verdict.STEP. A failed build leaves build-failed.LEVEL.
+define signoff_step
+.PHONY: signoff-step-$(1)
+signoff-step-$(1): $(addprefix signoff-step-,$(subst $(comma), ,$(4)))
+	@log=$(SIGNOFF_LOGS)/$(1).log; blocked=""; \
+	for level in $(subst $(comma), ,$(2)); do \
+	  test ! -f $(SIGNOFF_LOGS)/build-failed.$$$$level || blocked="$$$$blocked $$$$level"; \
+	done; \
+	start=$$$$(date +%s); \
+	if test -n "$$$$blocked"; then \
+	  echo "not run: the build of$$$$blocked failed" > $$$$log; verdict="NOT RUN"; \
+	elif $(MAKE) -j1 --no-print-directory $(1) > $$$$log 2>&1; then \
+	  verdict=$$$$(grep -o '^SIGNOFF [A-Z]*' $$$$log | tail -1 | cut -d' ' -f2); verdict=$$$${verdict:-PASS}; \
+	else \
+	  verdict=$$$$(grep -o '^SIGNOFF [A-Z]*' $$$$log | tail -1 | cut -d' ' -f2); verdict=$$$${verdict:-FAIL}; \
+	  test "$$$$verdict" = PASS -o "$$$$verdict" = OPEN && verdict=FAIL; \
+	fi; \
+	case $$$$verdict in PASS|OPEN) ;; *) test -z "$(3)" || touch $(SIGNOFF_LOGS)/build-failed.$(3);; esac; \
+	printf '%s\t%s\t%s\t%s\n' "$(1)" "$$$$verdict" "$$$$(( $$$$(date +%s) - start ))" "$$$$log" > $(SIGNOFF_LOGS)/verdict.$(1); \
+	echo "signoff: $(1) $$$$verdict"
+endef
+$(foreach entry,$(SIGNOFF_STEPS),$(eval $(call signoff_step,$(call signoff_field,$(entry),1),$(call signoff_field,$(entry),2),$(call signoff_field,$(entry),3),$(call signoff_field,$(entry),4))))
 
 .PHONY: signoff
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@failed_builds=""; \
-	for entry in $(SIGNOFF_STEPS); do \
-	  step=$${entry%%:*}; needs=$${entry#*:}; build=$${needs#*:}; needs=$${needs%%:*}; \
-	  log=$(SIGNOFF_LOGS)/$$step.log; \
-	  blocked=""; \
-	  for level in $${needs//,/ }; do \
-	    case " $$failed_builds " in *" $$level "*) blocked="$$blocked $$level";; esac; \
-	  done; \
-	  start=$$(date +%s); \
-	  if test -n "$$blocked"; then \
-	    echo "not run: the build of$$blocked failed" > $$log; verdict="NOT RUN"; \
-	  elif $(MAKE) --no-print-directory $$step > $$log 2>&1; then \
-	    verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$log | tail -1 | cut -d' ' -f2); verdict=$${verdict:-PASS}; \
-	  else \
-	    verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$log | tail -1 | cut -d' ' -f2); verdict=$${verdict:-FAIL}; \
-	    test "$$verdict" = PASS -o "$$verdict" = OPEN && verdict=FAIL; \
-	  fi; \
-	  case $$verdict in PASS|OPEN) ;; *) test -n "$$build" && failed_builds="$$failed_builds $$build";; esac; \
-	  printf '%s\t%s\t%s\t%s\n' "$$step" "$$verdict" "$$(( $$(date +%s) - start ))" "$$log" >> $(SIGNOFF_LOGS)/verdicts; \
-	  echo "signoff: $$step $$verdict"; \
-	done
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(addprefix signoff-step-,$(SIGNOFF_NAMES)) || true
 	@echo
-	@status=0; awk -F'\t' 'BEGIN { printf "%-24s %-8s %8s  %s\n", "step", "verdict", "seconds", "log" } \
+	@status=0; for step in $(SIGNOFF_NAMES); do \
+	  if test -f $(SIGNOFF_LOGS)/verdict.$$step; then cat $(SIGNOFF_LOGS)/verdict.$$step; \
+	  else printf '%s\tFAIL\t0\tno verdict\n' $$step; fi; \
+	done > $(SIGNOFF_LOGS)/verdicts; \
+	awk -F'\t' 'BEGIN { printf "%-24s %-8s %8s  %s\n", "step", "verdict", "seconds", "log" } \
 	  { printf "%-24s %-8s %8s  %s\n", $$1, $$2, $$3, $$4; if ($$2 != "PASS" && $$2 != "OPEN") failed++ } \
 	  END { if (failed) { printf "\nsignoff: %d of %d steps failed\n", failed, NR; exit 1 } \
 	        printf "\nsignoff: all %d steps passed or are open\n", NR }' \

@@ -6,7 +6,7 @@ endif
 TOP_WORK := $(FLOW_BUILD)/ipg_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/ipg_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/ipg_top/base
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 
 # top flow
 # The partition's views come from build/ipg_port/views unless PORT_VIEWS
