@@ -86,7 +86,7 @@ partner-lock deadlock (Design review, R2-7) is open in the interface.
 | `make top-route`, `make top-final` | The top to GDS with its ECO round, merged with the partition's |
 | `make port-eco`, `make top-eco` | The scripted ECO round (threshold-voltage swaps) on the routed partition or top |
 | `make port-handoff`, `make top-handoff` | The hand-off views of each level: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC |
-| `make signoff` | Everything from a clean checkout, then the whole sign-off of both levels and the project's own checks, with one summary |
+| `make signoff` | Everything from a clean checkout, then the whole sign-off of both levels and the project's own checks, with one summary; each step starts once the steps it needs have ended, up to `SIGNOFF_JOBS` (4) at once, so the partition's checks run while the top is built |
 | `make port-picture`, `make top-picture` | The small layout pictures of runs/ |
 | `make flat-timing`, `make ir-split`, `make instances`, `make utilization` | Flat timing across the hierarchy, the IR split between levels, the instance count and utilization |
 
