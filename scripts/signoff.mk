@@ -6,14 +6,17 @@ SIGNOFF_LOGS := $(SIGNOFF_WORK)/make
 # A step starts once the steps before it have ended, so the partition's
 # checks run while the top is built, and up to SIGNOFF_JOBS steps run side
 # by side. A step whose builds have failed is not run, and counts as failed.
-# Flat timing and the IR split read both levels' sign-off outputs.
+# The top's sign-off reads the partition's (its power, and its level), and
+# flat timing and the IR split read both levels' sign-off outputs. Started
+# beside the partition's, the top's sign-off counted each partition at 0 mW
+# and failed its record (make signoff at 7207e5e).
 SIGNOFF_JOBS ?= 4
 SIGNOFF_STEPS = \
 	kit::kit: \
 	port-handoff:kit:port:kit \
 	top-handoff:kit,port:top:port-handoff \
 	signoff-run-ipg_port:port::port-handoff \
-	signoff-run-ipg_top:port,top::top-handoff \
+	signoff-run-ipg_top:port,top::top-handoff,signoff-run-ipg_port \
 	signoff-scan-shift:port::port-handoff \
 	signoff-scan-shift-top:port,top::top-handoff \
 	xreset::: \
