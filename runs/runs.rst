@@ -609,6 +609,15 @@ others are not written yet.
      - 0
      - signoff drc, routing and lvs pass
      - 42,366 cells
+   * - port run 22, eco1
+     - c069adb, make signoff in a clean clone at 73f2c10 (`make signoff from a clean clone`_)
+     - signoff after the Vt-swap ECO round with 3 ps margins (15 cells)
+     - +3.7
+     - 0
+     - +19.6 / +4.0
+     - 0
+     - signoff drc, routing and lvs pass; before the round equal to run 21
+     - 42,366 cells
    * - top P12
      - views of port run 9
      - placement (estimate)
@@ -744,6 +753,15 @@ others are not written yet.
      - 0
      - 0 router violations; clock balance by four trunk Vt swaps
      - 937.01 x 138.78 um
+   * - top N8, eco1
+     - final views of port run 22 eco1 (byte for byte those of run 21 eco1), make signoff in a clean clone
+     - signoff
+     - +7.3
+     - 0
+     - +3.0 at FF
+     - 0
+     - final database byte for byte that of N7 eco2
+     - 937.01 x 138.78 um
 
 Port run 9 had its clock on M2 and M3 in routing, which widened the spread at
 the port registers to -10.6 / +35.0 ps of the mean at SS. Port run 11 is the
@@ -756,4 +774,5 @@ to 16 and 18 are recorded in `Partition routing`_. Port run 17 read commit
 31737e0 and was stopped during placement once c069adb was ready.
 
 .. _Top global route: top_route.rst
+.. _make signoff from a clean clone: make_signoff.rst
 .. _Partition routing: port_route.rst

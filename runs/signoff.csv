@@ -11,8 +11,8 @@ ipg_port,excepted_endpoints,0
 ipg_port,exceptions,2
 ipg_port,hold_slack_ns,0.004045
 ipg_port,period_ns,0.909
-ipg_port,power_mw,80.1705
-ipg_port,setup_slack_ns,0.002016
+ipg_port,power_mw,80.1714
+ipg_port,setup_slack_ns,0.00371
 ipg_port,synth_cells,37810
 ipg_port,timed_endpoints,24710
 ipg_port,wire_length_um,242755

@@ -1,0 +1,155 @@
+make signoff from a clean clone
+===============================
+
+``make signoff`` was run in a fresh clone of main at commit 73f2c10, with
+an empty build folder, as ``make signoff TOP_CORES=8`` (the partition at its
+default of 8 threads). Its steps then ran one after another.
+
+Builds
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Seconds
+     - What it built
+   * - ``kit``
+     - PASS
+     - 7
+     - the changed ASAP7 platform under build/kit
+   * - ``port-handoff``
+     - PASS
+     - 4,788
+     - port run 22: synthesis to GDS, the ECO round eco1, the views and the
+       hand-off
+   * - ``top-handoff``
+     - PASS
+     - 5,199
+     - top N8 on port run 22's views: synthesis to GDS, the ECO round eco1
+       with the clock balance, the hand-off
+
+Port run 22 is run 21's flow with the ECO round's margins in ps. Its
+database before the round equals run 21's (-6.51 ps of setup and +4.04 ps
+of hold at global route and after routing alike, the same summaries). Its
+round swapped 15 cells (run 21's, with margins of 0 ps, swapped 10): the
+two slew drivers and 13 cells on four setup paths, which took setup from
+-6.5 to +3.7 ps in the flow's timing. The views that it wrote are byte for
+byte those of run 21 eco1, since the swapped cells lie inside.
+
+Top N8 therefore read the same views as top N7, and its final database is
+byte for byte that of top N7 eco2: the same clock balance of four trunk
+buffers and 42 data cells of another Vt.
+
+Checks
+------
+
+Run one after another, the checks would have taken about two hours after
+the builds and ended after the session's time. The first make signoff was
+therefore stopped when it began the partition's sign-off, the clone was
+brought forward to commit 7207e5e (documents, signoff/pending without the
+top's hold rows, and make signoff's steps side by side; no file of either
+flow that had run), and ``make signoff TOP_CORES=8`` was started again with
+``SIGNOFF_STEPS`` naming only the check steps, four at a time, flat timing
+and the IR split after both sign-offs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Seconds
+     - Figures
+   * - ``signoff-run-ipg_port``
+     - OPEN
+     - 794
+     - 26 checks pass; setup +3.7 ps at SS, hold +4.0 ps at FF (+9.5 at TT, +19.6 at SS); IR 0.385% on VDD and VSS; open: the mutant bar (25 of 30, bar 26)
+   * - ``signoff-run-ipg_top``
+     - FAIL
+     - 1,527
+     - see below: started beside the partition's sign-off, it found no partition report
+   * - ``signoff-scan-shift``
+     - PASS
+     - 83
+     - 8 chains, 1,948 shift cycles
+   * - ``signoff-scan-shift-top``
+     - PASS
+     - 1,453
+     - 8 chains, 6,297 shift cycles, the partition netlist in all eight places
+   * - ``xreset``
+     - PASS
+     - 6
+     - 9 outputs known in cycles 8 to 207 after 8 reset cycles
+   * - ``signoff-floorplan``
+     - PASS
+     - 58
+     - 56.1% at the floorplan, datapath channel 17.992 um, no cell in a macro halo
+   * - ``signoff-floorplan-top``
+     - PASS
+     - 55
+     - channels 9.936 um
+   * - ``signoff-vt``
+     - PASS
+     - 15
+     - SLVT 12.4% of the partition's 42,366 cells and 12.8% of the top's 28,033
+   * - ``signoff-withdrawn``
+     - PASS
+     - 5
+     - 140 files read, no use of fakeregfile_128x64
+   * - ``flat-timing``
+     - FAIL
+     - 850
+     - setup -6.6 ps at SS (5 endpoints, xb_ready[3] into u_port3), hold -9.0 ps at FF (221 endpoints, scan_in into u_port0); listed
+   * - ``ir-split``
+     - FAIL
+     - 0
+     - read the failed top report; run again below
+   * - ``instances``
+     - PASS
+     - 15
+     - 366,961 cells (8 x 42,366 + 28,033), 72 macros, 1.97 times the planned 186,000
+   * - ``utilization``
+     - PASS
+     - 27
+     - top core 88.3% with the partitions as macros
+
+The top's sign-off had started beside the partition's, which empties its
+folder first, so it found no partition report: it counted each partition
+at 0 mW (8.4 mW in all, against 649.7 mW), read 2.92% on VDD at an output
+buffer and nothing over the limit on VSS, so that the pending VSS row
+failed, and its record failed on power. Since commit 77a2f73 make signoff
+starts the top's sign-off only after the partition's. The clone was
+brought forward to that commit, and ``make signoff TOP_CORES=8`` was run a
+third time with ``SIGNOFF_STEPS`` naming the top's sign-off and the IR
+split:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Seconds
+     - Figures
+   * - ``signoff-run-ipg_top``
+     - OPEN
+     - 1,542
+     - 27 checks pass; setup +7.3 ps at SS, hold +3.0 ps at FF (+17.3 at TT,
+       +29.3 at SS); open: IR drop (5.01% on VDD, 6.31% on VSS, limit 2.5%)
+       and the partition's level (its report says OPEN)
+   * - ``ir-split``
+     - FAIL
+     - 0
+     - partition 0.385%, top 6.312% on VSS, 6.697% in all; listed
+
+Every figure equals the runs that it repeats (port run 21 eco1 but for
+the setup slack of the round, and top N7 eco2). Every failed step is on
+signoff/pending. A whole ``signoff run --record`` of port run 22 eco1 in the
+clone then read SIGNOFF OPEN, with the mutant bar open, and wrote the
+partition's figures to runs/signoff.csv.
+
+What this run did not do: make signoff did not run through in one
+invocation, as above, and the steps that ran side by side (the partition's
+and the top's checks in the second invocation) ran so by hand-picked
+``SIGNOFF_STEPS``, not by the default list, whose order with the fix of
+77a2f73 has not run in one piece.
