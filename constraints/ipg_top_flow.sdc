@@ -11,3 +11,10 @@ unset_case_analysis [get_ports scan_en]
 # to all of its flops, which takes about 480 ps more.
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold 3 -from [get_ports scan_en]
+
+# inputs straight into a partition
+# Timed flat, with every register in the mean, u_port0 missed hold by 9.0 ps
+# from scan_in and u_port1 by 5.8 ps from rx_flit at the fast corner (port run
+# 22, top N8), while the top's timing on the partition's views met it. The
+# flow repairs these inputs against a minimum 15 ps earlier.
+set_input_delay {*}$outside -min -15 [get_ports {rx_valid[*] rx_vc[*] rx_flit[*] scan_in[*]}]

@@ -82,16 +82,23 @@ PORT_SUMMARY = test $(PORT_LOGS)/summary_$(1).log -nt $(PORT_RESULTS)/$(1).odb |
 # clock arrivals of a stage, one corner a session, once for each database
 # The second argument names a variant other than base.
 PORT_VARIANT_DIR = $(PORT_WORK)/$(1)/asap7/ipg_port/$(or $(2),base)
-PORT_CLOCK = for corner in slow fast; do \
+PORT_CLOCK = for corner in slow fast typical; do \
 	  test $(call PORT_VARIANT_DIR,logs,$(2))/clock_$(1)_$$corner.log -nt $(call PORT_VARIANT_DIR,results,$(2))/$(1).odb || \
 	  $(call PORT_OPENROAD,clock_$(1)_$$corner,clock_skew.tcl) CORNERS=$$corner CLOCK_STAGE=$(1) \
 	    $(if $(2),FLOW_VARIANT=$(2)) || exit 1; \
 	done
 
 # the signed-off database
-# It is that of the last scripted ECO round (flow/ipg_port/eco.mk), which
-# is run again whenever the routed database is newer than its result.
-PORT_FINAL_VARIANT ?= eco1
+# It is that of the last scripted ECO round (flow/ipg_port/eco.mk), each
+# round run again whenever the database before it is newer than its result.
+# Round eco1 swaps threshold voltages, eco2 splits the nets whose slew no
+# swap can mend (flow/lib/eco_split.tcl), and eco3 moves the clock of the
+# registers on setup paths that eco1 left short (flow/lib/eco_skew.tcl), while
+# eco4 replaces supply vias whose M4 pad breaks M4.W.3 (flow/lib/eco_vias.tcl).
+# The rounds run at a fixed thread count, since eco2 routes.
+PORT_ECO_ROUNDS = eco1:eco.tcl eco2:eco_split.tcl eco3:eco_skew.tcl eco4:eco_vias.tcl
+PORT_ECO_CORES = 4
+PORT_FINAL_VARIANT ?= $(firstword $(subst :, ,$(lastword $(PORT_ECO_ROUNDS))))
 PORT_FINAL_RESULTS = $(call PORT_VARIANT_DIR,results,$(PORT_FINAL_VARIANT))
 
 .PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-final port-abstract
@@ -132,8 +139,12 @@ port-final: port-route
 	$(call PORT_WRITE_STAMP,final)
 	$(call PORT_SUMMARY,6_final)
 	$(call PORT_CLOCK,6_final)
-	test $(PORT_FINAL_VARIANT) = base || test $(PORT_FINAL_RESULTS)/6_final.odb -nt $(PORT_RESULTS)/6_final.odb || \
-	  $(MAKE) --no-print-directory port-eco ECO_FROM=base ECO_TO=$(PORT_FINAL_VARIANT)
+	from=base; for round in $(PORT_ECO_ROUNDS); do \
+	  to=$${round%%:*}; \
+	  test $(PORT_WORK)/results/asap7/ipg_port/$$to/6_final.odb -nt $(PORT_WORK)/results/asap7/ipg_port/$$from/6_final.odb || \
+	    $(MAKE) --no-print-directory port-eco ECO_FROM=$$from ECO_TO=$$to ECO_SCRIPT=$${round#*:} FLOW_CORES=$(PORT_ECO_CORES) || exit 1; \
+	  from=$$to; \
+	done
 	$(call PORT_CLOCK,6_final,$(PORT_FINAL_VARIANT))
 	cp -p $(PORT_FINAL_RESULTS)/6_final.odb $(PORT_WORK)/final.odb
 	cp -p $(PORT_FINAL_RESULTS)/6_final.gds $(PORT_WORK)/final.gds

@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 set spef $::env(RESULTS_DIR)/$stage.spef
 if {[file exists $spef]} {
-  foreach corner {slow fast} {
+  foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 } elseif {[string match 5_* $stage]} {
@@ -20,7 +20,7 @@ if {[file exists $spef]} {
 # A partition's registers see the clock at its pin plus the insertion delay
 # of its view, midway between the view's shortest and longest clock paths.
 puts "stage $stage"
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   set arrivals [clock_arrivals $corner]
   set partitions [dict remove $arrivals top]
   set low [tcl::mathfunc::min {*}[dict values $partitions]]
@@ -35,7 +35,7 @@ foreach corner {slow fast} {
 }
 
 # spread at the top's registers
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   set times {}
   foreach pin [get_pins -hierarchical */CLK] {
     if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -54,7 +54,8 @@ foreach corner {slow fast} {
 }
 
 # trunk
+set corner [lindex $::env(CORNERS) 0]
 foreach inst [get_cells {clkbuf_trunk_* clkbuf_tap_* clkbuf_delay_*}] {
   set name [get_full_name $inst]
-  puts [format "slow: %s (%s) %.1f ps" $name [get_property $inst ref_name] [clock_pin_arrival $name/Y slow]]
+  puts [format "%s: %s (%s) %.1f ps" $corner $name [get_property $inst ref_name] [clock_pin_arrival $name/Y $corner]]
 }

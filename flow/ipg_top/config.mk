@@ -42,6 +42,7 @@ endif
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PORT_VIEWS)/ipg_port_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PORT_VIEWS)/ipg_port_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PORT_VIEWS)/ipg_port_typical.lib
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/rc.tcl
 
 # synthesis

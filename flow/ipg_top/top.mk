@@ -50,7 +50,9 @@ TOP_REPORT = test $(TOP_LOGS)/$(1)_$(2).log -nt $(TOP_RESULTS)/$(2).odb || \
 	    echo "$(1) report of $(2) failed, see $(TOP_LOGS)/$(1)_$(2).failed.log"; exit 1; }; }
 TOP_REPORTS = $(call TOP_REPORT,report,$(1),lib/stage_report.tcl) && \
 	$(call TOP_REPORT,regions,$(1),ipg_top/region_report.tcl)
-TOP_CLOCKS = $(call TOP_REPORT,clocks,$(1),ipg_top/clock_report.tcl)
+# The typical corner is read in a session of its own.
+TOP_CLOCKS = $(call TOP_REPORT,clocks,$(1),ipg_top/clock_report.tcl) && \
+	$(call TOP_REPORT,clocks_typical,$(1),ipg_top/clock_report.tcl CORNERS=typical)
 
 .PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final
 # The synthesized netlist alone, which needs no partition views (the early

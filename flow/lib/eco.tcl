@@ -10,10 +10,7 @@
 # guides took run 21 from -6.5 to -78.4 ps. With the untouched wires kept,
 # the router stopped with over half a million violations, and routing only
 # the touched nets stopped with DRT-1231 (port run 20).
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-set eco_results $::env(ECO_RESULTS_DIR)
-set eco_round $::env(ECO_ROUND)
+source $::env(FLOW_LIB_DIR)/eco_session.tcl
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 3.0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3.0}]
 # The margins are in ps, the user's unit, as find_timing_paths takes its
@@ -21,26 +18,6 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 # first, so that they selected only paths below zero.
 # SLVT share of all cells, below the limit of 32%
 set slvt_cap 30.0
-
-source $::env(LAYER_PARASITICS_FILE)
-set block [ord::get_db_block]
-set db [ord::get_db]
-
-# The extraction of the routed block, read into each corner, so that the
-# fast corner does not keep the slow delays. Extracting in this session
-# would take the router's patches off the wires before the database is
-# written (port run 21: 14,313 minimum-area markers on M2 at sign-off).
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-
-# The port budgets count from the registers' mean clock arrival, which the
-# constraints take as they are read, so they are read once the extraction
-# is in, as sign-off reads them. Read before it, they left the top 12.7 ps
-# optimistic on ahb_hready (top N6).
-set ::clock_tree_built 1
-read_sdc [expr {[info exists ::env(SDC_FLOW_FILE)] ? $::env(SDC_FLOW_FILE) : $::env(SDC_FILE)}]
-set_propagated_clock [all_clocks]
 
 proc eco_report {stage} {
   puts "eco $stage"
