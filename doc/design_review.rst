@@ -466,6 +466,36 @@ mutated netlists of the mutant check. None of them changed an output:
   whatever VC records the route, and for 34 the head is dropped in its
   first cycle in the skid entries.
 
+A differential harness then drove the buffer and two copies of the output
+stage, the original and one with the mutation applied by hand from the
+draw's description, with the same random conflict-heavy traffic and long
+refusals, and compared their outputs cycle by cycle (scratch runs, not
+part of the testbench). The draw itself was run again first and gave the
+same five survivors (25 of 30, 157 s), and the bench passed.
+
+- Mutant 34 needs a held-back head first in the skid entries, an empty
+  second entry and a third VC's flit refused seven times or more in the
+  output register. Over about 40 million cycles the first two occurred in
+  about 118,000 cycles behind a flit refused seven times or more, but that
+  flit was always the partner VC's, so the outputs never differed. Such a
+  head is read without the registered lock mask only directly after
+  another flit of its own VC, and that flit leaves through the output
+  register, which clears the refusal count.
+- Mutant 21 did change the outputs. A phase-1 head dropped from the third
+  skid entry gives its event to the partner VC, so the registered lock
+  mask takes over a cycle earlier, and a VC whose front is a body flit
+  after a shed is not held back. Over about 40 million cycles no lock,
+  order, re-offer, refusal or idle rule of Interface was broken, and no VC
+  ever waited longer than in the original (shorter in about 2,760
+  VC-cycles). The testbench's timing checks are upper bounds, so a mutant
+  that is only faster cannot fail them.
+- Mutant 25 needs a read to land with all three skid entries full. Over
+  5 million cycles none did, against 477,000 cycles with all three
+  entries and the output register full.
+- A bounded model check of a miter of the original and mutated output
+  stage reached only step 8 in two minutes and was stopped, so there is
+  no proof for any of them.
+
 These are arguments and runs, not proofs, so the port's mutant bar (26 of
 30) stays open with 25 caught. The random partner-conflict sequence also
 failed the bench's eight-refusal check on the unmutated RTL in about a

@@ -467,3 +467,129 @@ insertion delay of 279.6 ps at SS, none beyond the 30 ps target.
 Run 21's stamps were written again for the committed flow files. Its
 floorplan had read a copy of flow/ipg_port/pdn.tcl given on make's command
 line, which differs from the committed file in one comment line only.
+
+Run 23
+------
+
+Run 23 read commit c069adb with the partition's M5 straps widened from
+0.12 to 0.312 um (flow/ipg_port/pdn.tcl), so that the top's IR check finds
+four columns of cuts in each stack over them (runs/top_route.rst, IR drop
+at the partitions). The stacks from the straps down to the rails are held
+to three columns, which keeps their M3 pads 0.144 um wide. The strap width
+takes 9% of M5's routing resource and 1.2% of M3's:
+
+::
+
+  run 22 global route  M3 385511  205188  53.22%   M5 284048  40722  14.34%   0 overflow
+  run 23 global route  M3 380929  205169  53.86%   M5 257372  45051  17.50%   0 overflow
+
+Global routing needed 337 s against 48 s, and detailed routing 27 minutes
+with no violation left. Timing came out worse than in run 22 at every
+stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's report, SS)
+     - Run 22
+     - Run 23
+   * - placed
+     - -6.9 ps
+     - -1.6 ps
+   * - clock tree
+     - +8.0 ps
+     - -4.8 ps
+   * - global route
+     - -7.6 ps
+     - -16.2 ps
+   * - extracted, before the ECO rounds
+     - -6.5 ps, hold +4.0 ps at FF
+     - -14.0 ps, hold -1.7 ps at FF
+
+Three ECO rounds followed (flow/flow.mk, PORT_ECO_ROUNDS), each from the
+database of the one before:
+
+- eco1, the Vt round of flow/lib/eco.tcl, swapped 83 cells: setup -2.3 ps,
+  hold +3.1 ps. It left 55 slew violations up to 345 ps against 320 ps, all
+  on one net whose driver was SLVT already: a BUFx10 driving 99 loads over
+  about 100 um of M2 to M4 (M3 53 um, M2 32 um, M4 18 um). The driver's own
+  slew was 96 ps, and its load model gave 1.41 kohm between the driver and
+  most of the 85 fF, so no swap could mend it.
+- eco2 (flow/lib/eco_split.tcl) gave the farther 50 loads a second BUFx10
+  at their centre, fed from the first driver's input, placed it with the
+  fill taken out (3 cells moved in legalisation), and routed the 9 nets it
+  touched again with every other wire kept. The router ended with no
+  violation after three passes (about 22 minutes at 4 threads). The slew
+  violations were gone. Setup -2.4 ps, hold +3.1 ps.
+- eco3 (flow/lib/eco_skew.tcl) took the two endpoints still short, whose
+  every data cell was SLVT. The Vt round leaves registers and clock
+  buffers alone. Each pass tries the launching register one flavour
+  faster, and the clock buffers of the launching and the capturing
+  register, keeps the best move if it raises the worst setup slack with
+  hold at its margin, and stops when none does:
+
+::
+
+  pass 1: u_rx.wr_flit[87] to SDFHx1_ASAP7_75t_SL, worst setup -1.7 ps, worst hold 3.1 ps
+  pass 2: u_rx.wr_vc[1] to SDFHx1_ASAP7_75t_SL, worst setup -1.1 ps, worst hold 3.2 ps
+  pass 3: clkbuf_4_9__f_u_rx.g_stage[4].u_gate.gated_clk to BUFx12_ASAP7_75t_SL, worst setup -0.6 ps
+  pass 4: u_route.u_decide.rt_valid to SDFHx1_ASAP7_75t_SL, worst setup -0.5 ps
+  pass 5: clkbuf_leaf_311_clk_regs to BUFx12_ASAP7_75t_SL, worst setup -0.5 ps
+  pass 6: clkbuf_leaf_229_clk_regs to BUFx12_ASAP7_75t_SL, worst setup 1.2 ps, worst hold 3.2 ps
+
+The top's drc then found 1,998 markers of M4.W.3 (an M4 shape whose
+height is an even multiple of 24 nm) inside ``u_port3``, on the straps over
+the west flit column: with 0.312 um straps pdngen joins them to the macros'
+M4 bars with VIA45_1_5_58_58, whose M4 pad is 0.312 x 0.096 um, where run
+22's VIA45_1_2_58_58 had 0.104 x 0.024 um. The partition's own drc had not
+drawn a window there. A fourth round (flow/lib/eco_vias.tcl) replaced the
+1,218 vias of that kind by a copy whose M4 pad is 0.072 um high, inside the
+old one, so no wire moved and the timing stayed as in eco3.
+
+The top's drc on N9 with eco4's GDS then passed. The rounds eco1 and eco3
+were run again after their session setup moved to flow/lib/eco_session.tcl
+and gave the same databases byte for byte; eco2 was not run again. The
+whole ``signoff run`` of run 23 eco3 (with --record) and again of eco4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 22, eco1
+     - Run 23, eco3 and eco4
+   * - setup, worst of SS, TT, FF
+     - +3.7 ps at SS
+     - +1.2 ps at SS
+   * - hold, worst of SS, TT, FF
+     - +4.0 ps at FF
+     - +3.2 ps at FF
+   * - slew
+     - pass
+     - pass (worst 315.7 ps against 320 ps)
+   * - static IR drop, VDD / VSS
+     - 0.39% / 0.38%
+     - 0.388% / 0.330%
+   * - clocks, port skew (func)
+     - pass
+     - fail: 2 of 1,042 port registers 70.4 ps after the mean at SS
+       (61.6 ps at TT, 56.5 ps at FF), against 45.45 ps
+   * - drc, lvs, routing, equiv, gatesim, electrical, bench, coverage
+     - pass
+     - pass
+   * - mutants
+     - 25 of 30 (bar 26), open
+     - 25 of 30 (bar 26), open
+   * - verdict
+     - SIGNOFF OPEN, 26 checks pass
+     - eco3 SIGNOFF FAIL (clocks not yet listed as open); eco4 SIGNOFF
+       OPEN, 26 checks pass
+
+The two late registers (``u_out.slot_route[1][178]`` and another of the
+same leaf) hang under ``clkbuf_4_2_0_clk_regs``, whose branch reached them
+16.2 ps after the mean after the clock tree and 70.5 ps after it once
+routed, already in the base database before any ECO round. Its nets run
+mostly on M4 and M5. A probe on eco3 made the three clock buffers on that
+branch SLVT: the registers moved 25.5 ps earlier at SS but only 9.0 ps at
+FF, which is not enough at either corner, and the change was not made. The
+cause of the lost balance between the tree and the routed block has not
+been traced, and the row stands open in signoff/pending.

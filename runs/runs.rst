@@ -618,6 +618,24 @@ others are not written yet.
      - 0
      - signoff drc, routing and lvs pass; before the round equal to run 21
      - 42,366 cells
+   * - port run 23
+     - c069adb, M5 straps 0.312 um wide
+     - final, extracted
+     - -14.0
+     - -91.2
+     - +19.1 / -1.7
+     - 0
+     - 0 router violations
+     - 101.52 x 134.46 um, 59.9%
+   * - port run 23, eco1 to eco4
+     - c069adb, M5 straps 0.312 um wide
+     - signoff after four ECO rounds: Vt swaps, a split slew net, launching registers and clock buffers, supply vias (`Partition routing`_)
+     - +1.2
+     - 0
+     - +14.9 / +3.2
+     - 0
+     - 0 router violations after the split; port skew 70.4 ps at 2 port registers (open)
+     - 42,465 cells
    * - top P12
      - views of port run 9
      - placement (estimate)
@@ -761,6 +779,24 @@ others are not written yet.
      - +3.0 at FF
      - 0
      - final database byte for byte that of N7 eco2
+     - 937.01 x 138.78 um
+   * - top N9
+     - views of port run 23 eco1, M8 straps 1 um apart around the partitions' middle
+     - global route (estimate)
+     - -38.9
+     -
+     - +39.9 / +20.0
+     - 0
+     - not routed yet
+     - 937.01 x 138.78 um
+   * - top N9, eco1
+     - final views of port run 23 eco4 for the ECO round and sign-off (`Top global route`_)
+     - signoff
+     - +14.1
+     - 0
+     - +6.4
+     - 0
+     - 0 router violations; IR drop 2.13% VDD, 1.89% VSS
      - 937.01 x 138.78 um
 
 Port run 9 had its clock on M2 and M3 in routing, which widened the spread at

@@ -107,3 +107,50 @@ The estimate views have no insertion delay inside the partition, so T1
 says nothing about the final skew between the partitions' registers and
 the top's. T1 started from P6, before the ``scan_out`` buffering of P7.
 Routing and parasitics were not run.
+
+Arrivals at every corner
+------------------------
+
+The clock report of each stage (flow/ipg_top/clock_report.tcl) now also
+runs at the typical corner, in a session of its own. A partition's
+registers are taken at its clock pin plus the midpoint of its view's
+shortest and longest clock path. On the routed tops after their ECO
+rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, corner
+     - Top's registers, mean
+     - Partitions' registers against it
+     - Spread between the partitions
+   * - N7 eco2, SS
+     - 621.4 ps
+     - -3.2 to +17.3 ps
+     - 20.4 ps
+   * - N7 eco2, TT
+     - 470.5 ps
+     - -9.5 to +16.1 ps
+     - 25.6 ps
+   * - N7 eco2, FF
+     - 381.9 ps
+     - -12.2 to +23.2 ps
+     - 35.3 ps
+   * - N9 eco1, SS
+     - 598.3 ps
+     - +22.0 to +55.4 ps
+     - 33.3 ps
+   * - N9 eco1, TT
+     - 467.8 ps
+     - +7.8 to +40.6 ps
+     - 32.8 ps
+   * - N9 eco1, FF
+     - 395.0 ps
+     - -12.0 to +28.4 ps
+     - 40.5 ps
+
+The views of port run 23 have a longest clock path 70 ps past the
+registers' mean (runs/port_route.rst, Run 23), so their midpoint at SS is
+252.3 ps against 236.3 ps in the views of port run 22, and N9's
+partitions read later by that much. The top's ECO round balances on
+slack, not on these arrivals.

@@ -645,5 +645,148 @@ the strap's 4.6 mA, about 22 mV, and leave about 24 mV (3.4%) on VDD. Under this
 less current a strap or more cuts a stack, that is, more or wider M5
 straps in the partition (its pins), which takes a new partition run. The
 partition's own check, which spreads the current over its cells, reads
-0.39% on the same straps. Neither change has been made; the rows stay
-open.
+0.39% on the same straps. Both the partition's straps and the top's M8
+were changed for port run 23 and top N9, below.
+
+Wider partition straps and the M8 positions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before a new partition run, a probe put each change into the floorplan
+alone: the partition's floorplan with its grid, its abstract written from
+that, the top's floorplan with its grid on the abstract, and OpenROAD's
+analyze_power_grid on it with the layer and cut resistances of the top's
+sign-off and each partition drawing its 80.2 mW (the top's own cells, 8.4
+mW in all, left out). On the unchanged grids it read 5.01% and 6.31%, the
+sign-off's figures, so the top's cells add nothing that shows. M5 takes
+only the widths 0.024 + k x 0.096 um (PDN-0114), so 0.216 and 0.312 um
+were tried, and the deck asks 1 um between M8 edges longer than 1 um
+(M8.S.8), which sets how close the two nets' straps can come to the
+middle node.
+
+.. list-table:: Drop at the partitions, probe on floorplans
+   :header-rows: 1
+
+   * - Partition straps (cuts a level)
+     - Top M8 straps (width, spacing, offset)
+     - VDD
+     - VSS
+   * - 0.12 um (6)
+     - 1.6, 1.6, 2.0 um
+     - 5.01%
+     - 6.31%
+   * - 0.216 um (18)
+     - 1.6, 1.6, 2.0 um
+     - 2.33%
+     - 3.25%
+   * - 0.312 um (24)
+     - 1.6, 1.6, 2.0 um
+     - 2.06%
+     - 2.29%
+   * - 0.312 um (24)
+     - 1.6, 1.0, 2.75 um (nodes 1.3 um from each net)
+     - 2.13%
+     - 1.89%
+   * - 0.312 um (24)
+     - 1.0, 1.0, 3.05 um (1.0 um)
+     - 2.12%
+     - 1.86%
+
+The partition's straps are now 0.312 um wide, where the stacks of the
+top take four columns of six cuts on each via level, and the stacks down
+to the partition's rails are held to three columns (add_pdn_connect
+-max_columns 3), so that their M3 pads are 0.144 um wide as before
+rather than 0.30 um. The top's M8 straps keep their 1.6 um width and stand
+1 um apart, the VSS strap 1.3 um below and the VDD strap 1.3 um above the
+partitions' middle (flow/ipg_top/pdn.tcl).
+
+Top N9
+------
+
+Top N9 is N8's flow on the views of port run 23, with three changes: the
+M8 straps of the probe above (flow/ipg_top/pdn.tcl), a minimum input delay
+15 ps earlier in the flow's own constraints on the inputs that run straight
+into a partition (``rx_valid``, ``rx_vc``, ``rx_flit`` and ``scan_in``;
+constraints/ipg_top_flow.sdc), against the flat timing's hold misses of N8
+there, and the clock report of each stage at the typical corner as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's report, SS)
+     - N8 (as N7)
+     - N9
+   * - placed
+     - +43.7 ps
+     - +43.7 ps
+   * - clock trunk and tree
+     - +2.3 ps
+     - +1.5 ps
+   * - global route
+     - -11.4 ps
+     - -38.9 ps
+   * - extracted, before the ECO round
+     - +1.7 ps, hold -18.4 ps at FF
+     - -9.1 ps, hold +14.6 ps at FF
+   * - after the ECO round, flow's timing
+     - +7.3 ps, hold +2.5 ps
+     - +12.8 ps, hold +3.3 ps
+
+The global route's worst path was ``cfg_wdata[29]`` from ``u_ahb`` into
+``u_port0`` through its eight channel repeaters, about 110 ps a stage in
+the estimate, which the repair made SLVT. Detailed routing took 48 minutes
+at 8 threads and left no violation. The ECO round's clock balance made six
+moves (``clkbuf_trunk_4`` to ``clkbuf_trunk_7``, ``clkbuf_tap_top`` and a
+delay buffer of the top's tap to SLVT) and took the worst slack from -6.4
+to +1.9 ps, and its data pass swapped 9 cells on three setup paths.
+
+N9 was placed, given its tree and routed on the views of port run 23's
+first ECO round, because it started before the partition's later rounds.
+Its ECO round, its GDS and its sign-off read the views of the last round
+(eco4), whose timing differs from eco1's only on the paths that eco2 and
+eco3 touched. Writing the partition's views while N9 ran made its final
+stage start the top again from synthesis, since the partition's Liberty is
+a prerequisite of synthesis, floorplan and global placement in the stock
+flow. That second start was stopped in global placement. Its synthesis
+equalled N8's byte for byte, and the databases it had written again from
+the same inputs were dated back before the routed database, as were the
+views, so that the final stage and the ECO round ran on the routed
+database. A build from a clean checkout places the top on the last views
+throughout, so it will not give N9's database byte for byte.
+
+The whole ``signoff run`` of N9 eco1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - N7 eco2
+     - N9 eco1
+   * - setup, worst of SS, TT, FF
+     - +7.3 ps at SS
+     - +14.1 ps at SS (``ahb_hready``)
+   * - hold, SS / TT / FF
+     - +29.3 / +17.3 / +3.0 ps
+     - +8.2 / +6.4 / +9.7 ps (``xb_ready[0]`` into ``u_port0``)
+   * - static IR drop, VDD / VSS
+     - 5.01% / 6.31%
+     - 2.13% at ``u_port3`` / 1.89% at ``u_port7``, both at y = 69.39 um
+   * - drc
+     - pass
+     - 1,998 markers of M4.W.3 inside ``u_port3`` on the partition's eco3;
+       pass on its eco4 (runs/port_route.rst, Run 23)
+   * - levels
+     - open (the partition's mutant bar)
+     - open (the partition's mutant bar and port skew)
+   * - verdict
+     - SIGNOFF OPEN, 27 checks pass
+     - SIGNOFF OPEN, 29 checks pass
+
+The IR figures are those of the probe to the hundredth of a percent. The
+IR split reads 2.520% on VDD and 2.224% on VSS in all (limit 3%). Flat
+timing no longer misses hold from ``scan_in`` or ``rx_flit``, but misses
+setup by 9.3 ps at SS over 193 endpoints from ``xb_ready`` into
+``u_port3`` to ``u_port7``, and hold by 9.1 ps at FF over 7 endpoints from
+``xb_ready`` into ``u_port0`` and ``u_port7``. Those budgets count from the
+register nearest the mean of every register, and the partitions' registers
+lie 33 to 41 ps apart at each corner (runs/top_clock_tree.rst, Arrivals at
+every corner).

@@ -10,25 +10,26 @@ crossbar with output port and VC. The block is implemented on ASAP7 at 909 ps
 top `ipg_top` with the occupancy tracker, the AHB-Lite slave and the reset
 pipeline. The withdrawn `fakeregfile_128x64` is used nowhere.
 
-![Partition ipg_port after detailed routing, port run 21 (c069adb) and its ECO round: the two columns of flit macros on the west with the datapath channel between them, the route table macro on the east](runs/ipg_port_routed.png)
+![Partition ipg_port after detailed routing, port run 23 (c069adb) and its ECO rounds: the two columns of flit macros on the west with the datapath channel between them, the route table macro on the east, the M5 supply straps 0.312 um wide](runs/ipg_port_routed.png)
 
-![Top ipg_top after detailed routing, top N7: eight partitions in one row with 9.936 um channels, the top region at the east end](runs/ipg_top_routed.png)
+![Top ipg_top after detailed routing, top N9: eight partitions in one row with 9.936 um channels, the top region at the east end](runs/ipg_top_routed.png)
 
-The block is not signed off. `make signoff` has been run from a clean
-clone at commit 73f2c10 (runs/make_signoff.rst): it built both levels of
-the current RTL (commit c069adb) to GDS with no router violations, the
-partition as port run 22 with its ECO round and the top as top N8 with its
-round on the partition's final views (byte for byte the database of top
-N7 eco2), and ran the whole `signoff run` of both levels and the project's
-own checks. Its checks ran in a second and third invocation of make
-signoff with chosen steps, as the record says. The partition passes every
-check but its mutant bar (SIGNOFF OPEN, 26 checks pass). The top (SIGNOFF
-OPEN, 27 checks pass) meets setup and hold at every corner once its ECO
-round has balanced the routed clock trunk, and slew, routing, LVS, DRC and
-the rest; its IR drop limit is missed, at the partitions' supply straps.
-The project's flat timing and IR split fail. What stays open is listed
-below and in `signoff/pending`. The table gives each target against the
-latest measured figure and the run that measured it (runs/runs.rst and the
+The block is not signed off. Both levels of the current RTL (commit
+c069adb) are built to GDS with no router violations: the partition as
+port run 23 with its four ECO rounds (eco4), and the top as top N9 with
+its round on the partition's final views. Run 23 widened the partition's
+M5 supply straps from 0.12 to 0.312 um and N9 moved the top's M8 straps
+next to the partitions' middle, which brought the top's IR drop from 5.01%
+and 6.31% to 2.13% and 1.89% (limit 2.5%). The top's whole sign-off passes
+every check but the partition's level (SIGNOFF OPEN, 29 checks pass),
+with setup and hold met at every corner. The partition's (SIGNOFF OPEN, 26
+checks pass) is open on its mutant bar and on the clock skew at two port
+registers, which run 23 lost in routing. These runs were made in the
+working tree at the commit that records them, not from a clean clone; the
+last `make signoff` from a clean clone ran at commit 73f2c10 on port run
+22 and top N8 (runs/make_signoff.rst). What stays open is listed below and
+in `signoff/pending`. The table gives each target against the latest
+measured figure and the run that measured it (runs/runs.rst and the
 records beside it). Figures that rest on the partition's views, or on the
 macros' typical-only timing, are estimates. The RTL was frozen at commit
 01a2fe3 and changed three times since, each for a failing test or report
@@ -38,32 +39,32 @@ macros' typical-only timing, are estimates. The RTL was frozen at commit
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition setup at SS, placed (5% OCV, 27 ps uncertainty, scan flops, clock gates) | within about 45 ps of 909 ps | WNS -0.8 ps, TNS -0.8 ps; -7.6 ps at global route | port run 21 (RTL c069adb, flow 3236aec) |
-| Partition setup and hold, routed and extracted (signoff) | slack >= 0 | after ECO round eco1 (15 Vt swaps, 3 ps margins): setup +3.7 ps at SS, hold +4.0 ps at FF, pass; -6.5 ps and +4.0 ps before the round; 0 router violations (run 21 eco1, with margins of 0 ps: +2.0 and +4.0 ps) | port run 22 eco1 (make signoff, clean clone at 73f2c10; RTL c069adb) |
-| Top setup at SS, placed on the partition's views | within about 45 ps | WNS +43.7 ps, TNS 0 (estimate) | top N7 (flow a684218), final views of port run 21 eco1 |
-| Top after clock trunk and global route | no overflow | overflow 0, WNS +2.3 ps after the tree and -11.4 ps at global route (estimates) | top N7 |
-| Top setup and hold, routed and extracted (signoff) | slack >= 0 | setup +7.3 ps at SS; hold +3.0 ps at FF, +17.3 ps at TT, +29.3 ps at SS (pass), after the clock balance of round eco2 (four trunk buffers of another Vt); before it, hold -17.7 ps at FF over 329 endpoints into the west partitions (eco1); 0 router violations | top N8 eco1 (make signoff, clean clone at 73f2c10), byte for byte top N7 eco2 |
-| Scan shift through every chain, final netlists | every chain | partition: 8 chains, 1,948 shift cycles, pass; top with the partition netlist in all eight places: 8 chains, 48,314 flops, 6,297 shift cycles, pass | `signoff-scan-shift` and `signoff-scan-shift-top` steps on the hand-off netlists of port run 22 eco1 and top N8 eco1 (make signoff, clean clone at 73f2c10) |
-| Four-state reset simulation | no control output unknown after reset | 9 outputs known from cycle 8 after 8 reset cycles, pass | `xreset` step (make signoff, clean clone at 73f2c10), RTL c069adb |
+| Partition setup at SS, placed (5% OCV, 27 ps uncertainty, scan flops, clock gates) | within about 45 ps of 909 ps | WNS -1.6 ps; -4.8 ps after the tree and -16.2 ps at global route | port run 23 (RTL c069adb, flow e4eda63) |
+| Partition setup and hold, routed and extracted (signoff) | slack >= 0 | after ECO rounds eco1 to eco4 (83 Vt swaps; a second driver for a 99-load net whose slew reached 345 ps; three registers and three clock buffers on the last two paths to SLVT; 1,218 supply vias with a legal M4 pad): setup +1.2 ps at SS, hold +3.2 ps at FF, pass; -14.0 ps and -1.7 ps before the rounds; 0 router violations | port run 23 eco4 (flow e4eda63) |
+| Top setup at SS, placed on the partition's views | within about 45 ps | WNS +43.7 ps, TNS 0 (estimate) | top N9 (flow e4eda63), views of port run 23 eco1 |
+| Top after clock trunk and global route | no overflow | overflow 0, WNS +1.5 ps after the tree and -38.9 ps at global route (estimates) | top N9 |
+| Top setup and hold, routed and extracted (signoff) | slack >= 0 | setup +14.1 ps at SS; hold +8.2 ps at SS, +6.4 ps at TT, +9.7 ps at FF (pass), after the ECO round's clock balance (six clock cells to SLVT) and 9 data swaps; 0 router violations | top N9 eco1 on the final views of port run 23 eco4 |
+| Scan shift through every chain, final netlists | every chain | partition: 8 chains, 1,948 shift cycles, pass; top with the partition netlist in all eight places: 8 chains, 6,297 shift cycles, pass | `signoff-scan-shift` and `signoff-scan-shift-top` steps on the hand-off netlists of port run 23 and top N9 eco1 |
+| Four-state reset simulation | no control output unknown after reset | 9 outputs known from cycle 8 after 8 reset cycles, pass | `xreset` step, RTL c069adb |
 | Port throughput, sustained workload | 140.8 Gb/s | 140.81 Gb/s | bench `+test=workload`, c069adb |
 | Head latency without contention | at most 8 cycles | 8 cycles | bench `+test=latency`, c069adb |
 | Capacity per phase per port | 128 flits | 128 flits | bench `+test=capacity`, c069adb |
-| Bench runs passing | all | 12 of 12 at both levels, and on both netlists of each level (gatesim); `give_way`, `blocking` and `workload` seeds outside the sign-off's runs fail with idle cycles (Design review) | signoff bench and gatesim, port run 22 eco1 and top N8 eco1 (make signoff, clean clone at 73f2c10) |
+| Bench runs passing | all | 12 of 12 at both levels, and on both netlists of each level (gatesim); `give_way`, `blocking` and `workload` seeds outside the sign-off's runs fail with idle cycles (Design review) | signoff bench and gatesim, port run 23 eco4 and top N9 eco1 |
 | Coverage, lines and branches | 90% | partition 99.4% and 99.1%, top 99.5% and 99.2% (the shed's lock update is not reached) | signoff coverage, both levels, c069adb |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 16 (pass), partition 25 (fail) and 17 | signoff mutants, both levels, c069adb (in CI) |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.39% VDD, 0.38% VSS (pass); top 5.01% VDD, 6.31% VSS at the partitions' mid-height, where the check draws each partition's 80.2 mW through 1 to 2 um of its 0.12 um M5 strap and a six-cut stack (fail; runs/top_route.rst) | port run 22 eco1 and top N8 eco1 sign-offs (make signoff, clean clone at 73f2c10) |
-| IR split between the levels | 0.5%, 2.5% and 3% in all | partition 0.385%, top 6.312% on VSS, 6.697% in all (fail) | `ir-split` step on the same sign-offs |
-| Flat timing across the hierarchy | slack >= 0 | setup -6.6 ps at SS over 5 endpoints (`xb_ready[3]` into `u_port3`, whose port budget counts from the register nearest the mean of all registers, the partitions' included); hold -9.0 ps at FF over 221 endpoints (`scan_in` into `u_port0`) (fail); top N7 eco1 read -29.7 and -18.7 ps | `flat-timing` step on the same sign-offs |
-| Whole sign-off of the partition | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (drc, lvs, routing, equiv, slack, electrical, ir, clocks, gatesim, bench, coverage and the rest); the mutant bar is open | port run 22 eco1 (make signoff, clean clone at 73f2c10), and again with `signoff run --record` |
-| Whole sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; open are IR drop and the partition's level (its mutant bar) | top N8 eco1 (make signoff, clean clone at 73f2c10); top N7 eco2 with `signoff run --record` |
-| LVS, routing, equivalence, clocks, slew, power, gatesim, bench, coverage and mutants of the top | signoff | pass | top N8 eco1 (make signoff, clean clone at 73f2c10) |
-| DRC of the top | signoff | pass (the deck ran on 264 of the die's 1,316 windows, as the tool draws them) | top N8 eco1 (make signoff, clean clone at 73f2c10) |
-| Partition clock skew at port registers | within 45.45 ps (signoff) and 30 ps (own target) | signoff clocks pass at every corner and mode; own script: 1,043 port registers from -13.7 to +24.1 ps of the mean of 279.6 ps at SS, pass | port run 22 eco1 (make signoff, clean clone at 73f2c10) |
-| Withdrawn `fakeregfile_128x64` | in no netlist or macro list | none found (140 files) | `signoff-withdrawn` step (make signoff, clean clone at 73f2c10), CI |
-| SLVT share of cells | at most 32% each level | partition 12.4%, top 12.8% | `signoff-vt` step (make signoff, clean clone at 73f2c10) |
-| Partition starting utilization | 56% | 56.1% at the floorplan, 59.8% final | `utilization` and `signoff-floorplan` steps (make signoff, clean clone at 73f2c10) |
-| Channels between partitions | at most 10 um | 9.936 um | `signoff-floorplan-top` step (make signoff, clean clone at 73f2c10) |
-| Placed instances, whole block | about 186,000 planned | 366,961 cells (8 x 42,366 + 28,033) without taps and fill, 72 macros | `instances` step (make signoff, clean clone at 73f2c10) |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 16 (pass), partition 25 (fail) and 17; a differential harness of the output stage found no test for the five survivors (Design review) | signoff mutants, both levels, c069adb (in CI) |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.388% VDD, 0.330% VSS (pass); top 2.13% VDD at `u_port3`, 1.89% VSS at `u_port7`, at the partitions' mid-height with 0.312 um straps and the top's M8 1.3 um from there (pass; 5.01% and 6.31% with 0.12 um straps; runs/top_route.rst) | port run 23 eco4 and top N9 eco1 sign-offs |
+| IR split between the levels | 0.5%, 2.5% and 3% in all | VDD 0.388% + 2.132% = 2.520%, VSS 0.330% + 1.893% = 2.224% (pass) | `ir-split` step on the same sign-offs |
+| Flat timing across the hierarchy | slack >= 0 | setup -9.3 ps at SS over 193 endpoints (`xb_ready` into `u_port3` to `u_port7`, whose budget counts from the register nearest the mean of all registers, the partitions' included); hold -9.1 ps at FF over 7 endpoints (`xb_ready` into `u_port0` and `u_port7`) (fail); top N8 read -6.6 ps and -9.0 ps over 221 endpoints, most from `scan_in` and `rx_flit`, which the flow's earlier minimum on those inputs took away | `flat-timing` step on the same sign-offs |
+| Whole sign-off of the partition | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (drc, lvs, routing, equiv, slack, electrical, ir, gatesim, bench, coverage and the rest); open are the mutant bar and the port skew of two registers (clocks) | port run 23 eco4; eco3 with `signoff run --record` |
+| Whole sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass; open is the partition's level only | top N9 eco1 |
+| LVS, routing, equivalence, clocks, slew, power, IR, gatesim, bench, coverage and mutants of the top | signoff | pass | top N9 eco1 |
+| DRC of the top | signoff | pass (the deck ran on 264 of the die's 1,316 windows, as the tool draws them); before the supply via round eco4 of the partition it read 1,998 markers of M4.W.3 inside `u_port3` | top N9 eco1 |
+| Partition clock skew at port registers | within 45.45 ps (signoff) and 30 ps (own target) | signoff fails at SS, TT and FF: 2 of 1,042 port registers 70.4 ps after the mean at SS; own script: -12.7 to +70.4 ps of the mean of 284.1 ps at SS, 2 outside 30 ps (fail); +16.2 ps after the tree (runs/port_route.rst, Run 23) | port run 23 eco3 and eco4 |
+| Withdrawn `fakeregfile_128x64` | in no netlist or macro list | none found (140 files) | `signoff-withdrawn` step on the hand-off netlists of port run 23 and top N9, CI |
+| SLVT share of cells | at most 32% each level | partition 12.4%, top 12.5% | `signoff-vt` step, port run 23 eco4 and top N9 eco1 |
+| Partition starting utilization | 56% | 56.1% at the floorplan, 59.9% final | `utilization` and `signoff-floorplan` steps, port run 23 |
+| Channels between partitions | at most 10 um | 9.936 um | `signoff-floorplan-top` step, top N9 eco1 |
+| Placed instances, whole block | about 186,000 planned | 368,686 cells (8 x 42,465 + 28,966) without taps and fill, 72 macros | `instances` step, port run 23 eco4 and top N9 eco1 |
 
 The output stage's side store of every slot's type bits and route (2,304
 flops a port), which fixed the no-interleave stalls, raised the partition
@@ -86,7 +87,7 @@ partner-lock deadlock (Design review, R2-7) is open in the interface.
 | `make check-floorplan`, `make check-vt` | Floorplan and scan targets; SLVT share |
 | `make port-route`, `make port-final`, `make port-abstract` | The partition to GDS and its views for the top |
 | `make top-route`, `make top-final` | The top to GDS with its ECO round, merged with the partition's |
-| `make port-eco`, `make top-eco` | The scripted ECO round (threshold-voltage swaps) on the routed partition or top |
+| `make port-eco`, `make top-eco` | One scripted ECO round on the routed partition (`ECO_FROM`, `ECO_TO`, `ECO_SCRIPT`; `make port-final` runs the rounds of `PORT_ECO_ROUNDS` in turn: Vt swaps, slew split, register and clock Vt, supply vias) or the top's round (clock balance and Vt swaps) |
 | `make port-handoff`, `make top-handoff` | The hand-off views of each level: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC |
 | `make signoff` | Everything from a clean checkout, then the whole sign-off of both levels and the project's own checks, with one summary; each step starts once the steps it needs have ended, up to `SIGNOFF_JOBS` (4) at once, so the partition's checks run while the top is built |
 | `make port-picture`, `make top-picture` | The small layout pictures of runs/ |
