@@ -21,15 +21,15 @@ ipg_top,bench_phase_capacity_flits,128
 ipg_top,bench_port_gbps_min,140.81
 ipg_top,bench_window_end_ns,2105.9
 ipg_top,bench_window_start_ns,742.4
-ipg_top,cell_area_um2,4269.77
+ipg_top,cell_area_um2,4338.89
 ipg_top,core_area_um2,128877
 ipg_top,die_area_um2,130038
 ipg_top,excepted_endpoints,0
 ipg_top,exceptions,2
-ipg_top,hold_slack_ns,0.002966
+ipg_top,hold_slack_ns,0.006352
 ipg_top,period_ns,0.909
-ipg_top,power_mw,649.741
-ipg_top,setup_slack_ns,0.007334
+ipg_top,power_mw,649.726
+ipg_top,setup_slack_ns,0.014116
 ipg_top,synth_cells,12997
 ipg_top,timed_endpoints,23342
-ipg_top,wire_length_um,722337
+ipg_top,wire_length_um,723585

@@ -56,7 +56,7 @@ macros' typical-only timing, are estimates. The RTL was frozen at commit
 | IR split between the levels | 0.5%, 2.5% and 3% in all | VDD 0.388% + 2.132% = 2.520%, VSS 0.330% + 1.893% = 2.224% (pass) | `ir-split` step on the same sign-offs |
 | Flat timing across the hierarchy | slack >= 0 | setup -9.3 ps at SS over 193 endpoints (`xb_ready` into `u_port3` to `u_port7`, whose budget counts from the register nearest the mean of all registers, the partitions' included); hold -9.1 ps at FF over 7 endpoints (`xb_ready` into `u_port0` and `u_port7`) (fail); top N8 read -6.6 ps and -9.0 ps over 221 endpoints, most from `scan_in` and `rx_flit`, which the flow's earlier minimum on those inputs took away | `flat-timing` step on the same sign-offs |
 | Whole sign-off of the partition | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (drc, lvs, routing, equiv, slack, electrical, ir, gatesim, bench, coverage and the rest); open are the mutant bar and the port skew of two registers (clocks) | port run 23 eco4; eco3 with `signoff run --record` |
-| Whole sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass; open is the partition's level only | top N9 eco1 |
+| Whole sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass; open is the partition's level only | top N9 eco1, and again with `signoff run --record` (28 pass, the record written rather than compared) |
 | LVS, routing, equivalence, clocks, slew, power, IR, gatesim, bench, coverage and mutants of the top | signoff | pass | top N9 eco1 |
 | DRC of the top | signoff | pass (the deck ran on 264 of the die's 1,316 windows, as the tool draws them); before the supply via round eco4 of the partition it read 1,998 markers of M4.W.3 inside `u_port3` | top N9 eco1 |
 | Partition clock skew at port registers | within 45.45 ps (signoff) and 30 ps (own target) | signoff fails at SS, TT and FF: 2 of 1,042 port registers 70.4 ps after the mean at SS; own script: -12.7 to +70.4 ps of the mean of 284.1 ps at SS, 2 outside 30 ps (fail); +16.2 ps after the tree (runs/port_route.rst, Run 23) | port run 23 eco3 and eco4 |
