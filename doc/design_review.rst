@@ -496,6 +496,24 @@ same five survivors (25 of 30, 157 s), and the bench passed.
   stage reached only step 8 in two minutes and was stopped, so there is
   no proof for any of them.
 
+A later scratch run of the same harness (seed 370, 48,600 cycles, with a
+trace from cycle 48,438) reached the state in which mutant 21 differs, and
+there it is the unmutated RTL that breaks Interface, Crossbar protocol. VC 5
+held the tail of its open packet refused in the output register and three
+of its flits in the skid entries. The head in the third entry was dropped,
+since VC 1's packet on that route was open. When the offer moved off VC 5
+and VC 5 was rewound to its tail, the unmutated RTL kept VC 5 waiting until
+VC 1's tail was taken in cycle 48,520. The port was idle with ``xb_ready``
+high in cycles 48,470 to 48,475 and 48,477 to 48,480 while VC 5 held a flit
+that may be offered. Mutant 21 offers those flits. Over about 1,400 earlier
+seeds of the harness, mutant 21 never broke more of its checks than the
+unmutated RTL, and broke fewer in 8 seeds (seed 370: 3 against 30). A test
+that reaches this state therefore fails the unmutated RTL, and would stop
+the mutant check, so none was added to the sign-off's runs. This is a
+further cause of the idle-cycle misses listed above, and under
+Specification, RTL freeze, a failing case that would justify an RTL change.
+No such change has been made.
+
 These are arguments and runs, not proofs, so the port's mutant bar (26 of
 30) stays open with 25 caught. The random partner-conflict sequence also
 failed the bench's eight-refusal check on the unmutated RTL in about a

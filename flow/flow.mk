@@ -95,8 +95,11 @@ PORT_CLOCK = for corner in slow fast typical; do \
 # swap can mend (flow/lib/eco_split.tcl), and eco3 moves the clock of the
 # registers on setup paths that eco1 left short (flow/lib/eco_skew.tcl), while
 # eco4 replaces supply vias whose M4 pad breaks M4.W.3 (flow/lib/eco_vias.tcl).
-# The rounds run at a fixed thread count, since eco2 routes.
-PORT_ECO_ROUNDS = eco1:eco.tcl eco2:eco_split.tcl eco3:eco_skew.tcl eco4:eco_vias.tcl
+# Round eco5 routes again, through the channel between two macros, the clock
+# net that the global router had sent round a macro column
+# (flow/lib/eco_clock_route.tcl). The rounds run at a fixed thread count,
+# since eco2 and eco5 route.
+PORT_ECO_ROUNDS = eco1:eco.tcl eco2:eco_split.tcl eco3:eco_skew.tcl eco4:eco_vias.tcl eco5:eco_clock_route.tcl
 PORT_ECO_CORES = 4
 PORT_FINAL_VARIANT ?= $(firstword $(subst :, ,$(lastword $(PORT_ECO_ROUNDS))))
 PORT_FINAL_RESULTS = $(call PORT_VARIANT_DIR,results,$(PORT_FINAL_VARIANT))

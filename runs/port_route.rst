@@ -591,5 +591,50 @@ routed, already in the base database before any ECO round. Its nets run
 mostly on M4 and M5. A probe on eco3 made the three clock buffers on that
 branch SLVT: the registers moved 25.5 ps earlier at SS but only 9.0 ps at
 FF, which is not enough at either corner, and the change was not made. The
-cause of the lost balance between the tree and the routed block has not
-been traced, and the row stands open in signoff/pending.
+cause was traced afterwards (Round eco5 below).
+
+Round eco5
+~~~~~~~~~~
+
+The branch's level-4 buffer ``clkbuf_4_2_0_clk_regs`` stands at
+(36.45, 48.60) um, just east of the east column of flit macros (x 26.89 to
+35.25 um), while its six loads lie west of that column: the two level-5
+buffers of the logic between the columns and the clock buffers of four
+macros. The clock tree was built on placement parasitics, which do not see
+the macros. The global router then sent the net south along the column on
+M5 to y 7 um, west under bank 3 on M4 and back north on M3, rather than
+through the 2.24 um channel between banks 2 and 3, which it read as full.
+At SS the far end saw 132.6 ps of slew and 37.8 ps of wire delay, and the
+level-5 buffer after it took 51.4 ps. In the routed block only 42 nets
+cross that channel (18 on M2, 24 on M4), so M4 has tracks to spare.
+
+Sizing was tried first, on the timer only: a BUFx16f of SLVT for the
+level-4 buffer and SLVT for the level-5 and leaf buffers left the branch's
+port registers 48 to 52 ps after the mean at every corner, since the wire
+dominates.
+
+Round eco5 (flow/lib/eco_clock_route.tcl) keeps the net's guides at and
+above its lowest load, adds one M4 guide along the channel (y 37.05 to
+37.62 um) from the loads' M5 trunk to the driver's column, and routes the
+net again with every other wire kept. The router reached 0 violations in
+six passes (20.5 minutes at 4 threads, beside another run). The net went
+from 147.4 to 89.0 um (M3 from 26.4 to 0.7 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock arrivals (flow/lib/clock_skew.tcl)
+     - eco4
+     - eco5
+   * - latest port register from the mean, SS / TT / FF
+     - +70.4 / +61.6 / +56.5 ps
+     - +30.5 / +24.8 / +21.8 ps
+   * - spread of every register, SS / TT / FF
+     - 89.9 / 78.9 / 72.2 ps
+     - 54.1 / 44.8 / 40.2 ps
+   * - worst setup at SS, worst hold at FF (flow's report)
+     - +1.2 ps, +3.2 ps
+     - +1.2 ps, +3.5 ps
+
+The partition's abstract did not change, and its Liberty views were written
+again from eco5.

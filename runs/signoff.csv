@@ -9,13 +9,13 @@ ipg_port,core_area_um2,13396.7
 ipg_port,die_area_um2,13650.4
 ipg_port,excepted_endpoints,0
 ipg_port,exceptions,2
-ipg_port,hold_slack_ns,0.00321
+ipg_port,hold_slack_ns,0.003472
 ipg_port,period_ns,0.909
-ipg_port,power_mw,80.1361
-ipg_port,setup_slack_ns,0.001179
+ipg_port,power_mw,80.1233
+ipg_port,setup_slack_ns,0.001167
 ipg_port,synth_cells,37810
 ipg_port,timed_endpoints,24710
-ipg_port,wire_length_um,246524
+ipg_port,wire_length_um,246460
 ipg_top,bench_head_latency_max_cycles,8
 ipg_top,bench_phase_capacity_flits,128
 ipg_top,bench_port_gbps_min,140.81
