@@ -636,6 +636,15 @@ others are not written yet.
      - 0
      - 0 router violations after the split; port skew 70.4 ps at 2 port registers (open)
      - 42,465 cells
+   * - port run 23, eco5
+     - c069adb, the clock net of clkbuf_4_2_0 routed through the channel between banks 2 and 3
+     - signoff after the fifth ECO round (`Partition routing`_)
+     - +1.2
+     - 0
+     - +14.9 / +3.5
+     - 0
+     - 0 router violations; port registers +30.5 ps of the mean at SS (pass); open on the mutant bar alone
+     - 42,465 cells
    * - top P12
      - views of port run 9
      - placement (estimate)
@@ -797,6 +806,15 @@ others are not written yet.
      - +6.4
      - 0
      - 0 router violations; IR drop 2.13% VDD, 1.89% VSS
+     - 937.01 x 138.78 um
+   * - top N10
+     - N9's routed database; ECO round again on the final views of port run 23 eco5, with the partitions' spread in the clock balance (`Top global route`_)
+     - signoff
+     - +14.1
+     - 0
+     - +13.2
+     - 0
+     - 0 router violations; flat timing -5.7 ps setup, -7.2 ps hold (open)
      - 937.01 x 138.78 um
 
 Port run 9 had its clock on M2 and M3 in routing, which widened the spread at

@@ -26,9 +26,9 @@ ipg_top,core_area_um2,128877
 ipg_top,die_area_um2,130038
 ipg_top,excepted_endpoints,0
 ipg_top,exceptions,2
-ipg_top,hold_slack_ns,0.006352
+ipg_top,hold_slack_ns,0.013202
 ipg_top,period_ns,0.909
-ipg_top,power_mw,649.726
+ipg_top,power_mw,649.629
 ipg_top,setup_slack_ns,0.014116
 ipg_top,synth_cells,12997
 ipg_top,timed_endpoints,23342

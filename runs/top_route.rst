@@ -790,3 +790,73 @@ setup by 9.3 ps at SS over 193 endpoints from ``xb_ready`` into
 register nearest the mean of every register, and the partitions' registers
 lie 33 to 41 ps apart at each corner (runs/top_clock_tree.rst, Arrivals at
 every corner).
+
+Top N10
+-------
+
+Top N10 is N9's routed database with the ECO round run again, on the views
+of port run 23 eco5 (runs/port_route.rst, Round eco5), whose abstract is
+that of eco4, and with a second phase in the round's clock balance
+(flow/ipg_top/eco_clock.tcl). N9's balance had only the top's own slack to
+go by, and its six moves left the partitions' clock pins 33 ps apart at SS
+and 40 ps at FF. Flat timing counts the port budgets from the mean of every
+register, most of which are the partitions', so an early partition misses
+setup from ``xb_ready`` and a late one misses hold. The second phase takes,
+pass by pass, the Vt move of a trunk buffer or a partition's tap that
+narrows the spread of the pins at the worse corner the most, while the
+worst slack of setup and hold stays where the first phase left it. It made
+two moves (``clkbuf_trunk_2`` to SLVT, ``clkbuf_tap_3`` to RVT) and took
+the spread from 40.5 to 33.0 ps, then found no move that narrows it
+without a loss of slack. The data pass swapped 7 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - N9 eco1
+     - N10
+   * - setup, worst of SS, TT, FF
+     - +14.1 ps at SS
+     - +14.1 ps at SS (``ahb_hready``)
+   * - hold, SS / TT / FF
+     - +8.2 / +6.4 / +9.7 ps
+     - +20.2 / +14.2 / +13.2 ps (``xb_ready`` into ``u_port3``,
+       ``u_port0`` and ``u_port7``)
+   * - static IR drop, VDD / VSS
+     - 2.13% / 1.89%
+     - 2.132% / 1.893%
+   * - drc
+     - pass
+     - pass (264 of 1,316 windows)
+   * - levels
+     - open (the partition's mutant bar and port skew)
+     - open (the partition's mutant bar)
+   * - verdict
+     - SIGNOFF OPEN, 29 checks pass
+     - SIGNOFF OPEN, 28 checks pass and the record written (``--record``)
+   * - flat timing, setup at SS
+     - -9.3 ps over 193 endpoints
+     - -5.7 ps over 47 endpoints (``xb_ready`` into ``u_port4`` to
+       ``u_port7``)
+   * - flat timing, hold at FF
+     - -9.1 ps over 7 endpoints
+     - -7.2 ps over 4 endpoints (``xb_ready`` into ``u_port0`` and
+       ``u_port7``)
+
+The flat timing's mean arrival at each partition's registers, from the
+top's registers' mean:
+
+::
+
+  SS  u_port0 +26.6  u_port1 +21.6  u_port2 +20.4  u_port3 +31.8  u_port4 +10.4  u_port5 +8.7  u_port6 +8.9  u_port7 +3.6 ps
+  FF  u_port0  +2.1  u_port1 -11.2  u_port2 -22.1  u_port3 -29.6  u_port4 -22.1  u_port5 -17.4  u_port6 -10.7  u_port7 +3.4 ps
+
+At FF the partitions at the ends of the row come latest and ``u_port3``,
+next to the hub, earliest, since the trunk's long wires to the ends slow
+down less from FF to SS than the delay buffers in front of the nearer
+partitions. ``u_port7`` is therefore among the earliest at SS and the
+latest at FF, and a Vt move on its tap cannot help one corner without
+hurting the other. Closing flat timing needs a trunk whose paths to every
+partition have the same mix of wire and cells, for example repeaters on the
+long runs in place of delay buffers at the near partitions. That means a
+new clock trunk and routing of the top, which was not run.

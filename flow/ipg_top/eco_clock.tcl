@@ -128,6 +128,63 @@ for {set pass 1} {$pass <= 24 && $best < $clock_target} {incr pass} {
   set_propagated_clock [all_clocks]
   lassign [clock_score] best best_tns
 }
+
+# Partition balance. The views hide each partition's registers, but flat
+# timing counts the port budgets from the mean of every register, so a
+# partition clocked early misses setup from the inputs, and one clocked late
+# misses hold (top N9: 33 ps between the partitions at SS, 40 ps at FF, and
+# xb_ready 9 ps short both ways). The partitions are one block, so their
+# registers lie apart by exactly what their clock pins do. Each pass takes
+# the move that narrows the pins' spread at the worse corner the most while
+# the worst slack of setup and hold stays at least where it stands.
+proc partition_spread {} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    set times {}
+    foreach inst [get_cells -filter "ref_name == ipg_port" *] {
+      lappend times [clock_pin_arrival [get_full_name $inst]/clk $corner]
+    }
+    set worst [expr {max($worst, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]
+  }
+  return $worst
+}
+
+set spread_target [expr {[info exists ::env(ECO_PARTITION_SPREAD)] ? $::env(ECO_PARTITION_SPREAD) : 10.0}]
+set spread [partition_spread]
+set floor [expr {min([lindex [clock_score] 0], $clock_target)}]
+utl::info FLW 953 [format "Partition balance: spread %.1f ps, worst slack held at %.1f ps." $spread $floor]
+for {set pass 1} {$pass <= 24 && $spread > $spread_target} {incr pass} {
+  set choice {}
+  set best_spread [expr {$spread - 0.5}]
+  dict for {group insts} $clock_groups {
+    foreach step {-1 1} {
+      set moved [clock_move $insts $step]
+      if {![llength $moved]} {
+        continue
+      }
+      set trial [partition_spread]
+      set score [lindex [clock_score] 0]
+      lassign $moved inst before
+      $inst swapMaster $before
+      if {$trial < $best_spread && $score >= $floor} {
+        set best_spread $trial
+        set choice [list $group $step]
+      }
+    }
+  }
+  if {![llength $choice]} {
+    break
+  }
+  lassign $choice group step
+  lassign [clock_move [dict get $clock_groups $group] $step] inst before
+  incr clock_moves
+  read_sdc [expr {[info exists ::env(SDC_FLOW_FILE)] ? $::env(SDC_FLOW_FILE) : $::env(SDC_FILE)}]
+  set_propagated_clock [all_clocks]
+  set spread [partition_spread]
+  utl::info FLW 954 [format "Partition balance, pass %d: %s %s to %s, spread %.1f ps, worst slack %.1f ps." $pass $group \
+    [$inst getName] [[$inst getMaster] getName] $spread [lindex [clock_score] 0]]
+}
+
 lassign [clock_score] best best_tns hold setup
 utl::info FLW 952 [format "Clock balance: %d clock cells of another Vt, worst hold %.1f ps, worst setup %.1f ps, TNS %.1f ps." \
   $clock_moves $hold $setup $best_tns]

@@ -16,18 +16,21 @@ pipeline. The withdrawn `fakeregfile_128x64` is used nowhere.
 
 The block is not signed off. Both levels of the current RTL (commit
 c069adb) are built to GDS with no router violations: the partition as
-port run 23 with its four ECO rounds (eco4), and the top as top N9 with
-its round on the partition's final views. Run 23 widened the partition's
-M5 supply straps from 0.12 to 0.312 um and N9 moved the top's M8 straps
-next to the partitions' middle, which brought the top's IR drop from 5.01%
-and 6.31% to 2.13% and 1.89% (limit 2.5%). The top's whole sign-off passes
-every check but the partition's level (SIGNOFF OPEN, 29 checks pass),
-with setup and hold met at every corner. The partition's (SIGNOFF OPEN, 26
-checks pass) is open on its mutant bar and on the clock skew at two port
-registers, which run 23 lost in routing. These runs were made in the
-working tree at the commit that records them, not from a clean clone; the
-last `make signoff` from a clean clone ran at commit 73f2c10 on port run
-22 and top N8 (runs/make_signoff.rst). What stays open is listed below and
+port run 23 with its five ECO rounds (eco5), and the top as top N10, N9's
+routed database with its ECO round on the partition's final views. Run 23
+widened the partition's M5 supply straps from 0.12 to 0.312 um and N9
+moved the top's M8 straps next to the partitions' middle, which brought
+the top's IR drop from 5.01% and 6.31% to 2.13% and 1.89% (limit 2.5%).
+The partition's whole sign-off (SIGNOFF OPEN, 26 checks pass) is open on
+its mutant bar alone, since round eco5 routed again the clock net that had
+gone round a macro column and put two port registers 70 ps late. The
+top's (SIGNOFF OPEN, 28 checks pass and the record written) passes every
+check but the partition's level, with setup and hold met at every corner.
+The project's own flat timing across the hierarchy still misses setup and
+hold by a few ps on `xb_ready`. These runs were made in the
+working tree at the commit that records them, not from a clean clone
+(runs/make_signoff.rst gives the runs of `make signoff` from a clean
+clone). What stays open is listed below and
 in `signoff/pending`. The table gives each target against the latest
 measured figure and the run that measured it (runs/runs.rst and the
 records beside it). Figures that rest on the partition's views, or on the
@@ -40,31 +43,31 @@ macros' typical-only timing, are estimates. The RTL was frozen at commit
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition setup at SS, placed (5% OCV, 27 ps uncertainty, scan flops, clock gates) | within about 45 ps of 909 ps | WNS -1.6 ps; -4.8 ps after the tree and -16.2 ps at global route | port run 23 (RTL c069adb, flow e4eda63) |
-| Partition setup and hold, routed and extracted (signoff) | slack >= 0 | after ECO rounds eco1 to eco4 (83 Vt swaps; a second driver for a 99-load net whose slew reached 345 ps; three registers and three clock buffers on the last two paths to SLVT; 1,218 supply vias with a legal M4 pad): setup +1.2 ps at SS, hold +3.2 ps at FF, pass; -14.0 ps and -1.7 ps before the rounds; 0 router violations | port run 23 eco4 (flow e4eda63) |
+| Partition setup and hold, routed and extracted (signoff) | slack >= 0 | after ECO rounds eco1 to eco5 (83 Vt swaps; a second driver for a 99-load net whose slew reached 345 ps; three registers and three clock buffers on the last two paths to SLVT; 1,218 supply vias with a legal M4 pad; one clock net routed again through a macro channel): setup +1.2 ps at SS, hold +3.5 ps at FF, pass; -14.0 ps and -1.7 ps before the rounds; 0 router violations | port run 23 eco5 (flow 6567f32) |
 | Top setup at SS, placed on the partition's views | within about 45 ps | WNS +43.7 ps, TNS 0 (estimate) | top N9 (flow e4eda63), views of port run 23 eco1 |
 | Top after clock trunk and global route | no overflow | overflow 0, WNS +1.5 ps after the tree and -38.9 ps at global route (estimates) | top N9 |
-| Top setup and hold, routed and extracted (signoff) | slack >= 0 | setup +14.1 ps at SS; hold +8.2 ps at SS, +6.4 ps at TT, +9.7 ps at FF (pass), after the ECO round's clock balance (six clock cells to SLVT) and 9 data swaps; 0 router violations | top N9 eco1 on the final views of port run 23 eco4 |
-| Scan shift through every chain, final netlists | every chain | partition: 8 chains, 1,948 shift cycles, pass; top with the partition netlist in all eight places: 8 chains, 6,297 shift cycles, pass | `signoff-scan-shift` and `signoff-scan-shift-top` steps on the hand-off netlists of port run 23 and top N9 eco1 |
+| Top setup and hold, routed and extracted (signoff) | slack >= 0 | setup +14.1 ps at SS; hold +20.2 ps at SS, +14.2 ps at TT, +13.2 ps at FF (pass), after the ECO round's clock balance (six clock cells to SLVT, then two moves that narrow the partitions' spread) and 7 data swaps; 0 router violations | top N10 (N9's routed database) on the final views of port run 23 eco5 |
+| Scan shift through every chain, final netlists | every chain | partition: 8 chains, 1,948 shift cycles, pass; top with the partition netlist in all eight places: 8 chains, 6,297 shift cycles, pass | `signoff-scan-shift` and `signoff-scan-shift-top` steps on the hand-off netlists of port run 23 eco5 and top N10 |
 | Four-state reset simulation | no control output unknown after reset | 9 outputs known from cycle 8 after 8 reset cycles, pass | `xreset` step, RTL c069adb |
 | Port throughput, sustained workload | 140.8 Gb/s | 140.81 Gb/s | bench `+test=workload`, c069adb |
 | Head latency without contention | at most 8 cycles | 8 cycles | bench `+test=latency`, c069adb |
 | Capacity per phase per port | 128 flits | 128 flits | bench `+test=capacity`, c069adb |
-| Bench runs passing | all | 12 of 12 at both levels, and on both netlists of each level (gatesim); `give_way`, `blocking` and `workload` seeds outside the sign-off's runs fail with idle cycles (Design review) | signoff bench and gatesim, port run 23 eco4 and top N9 eco1 |
+| Bench runs passing | all | 12 of 12 at both levels, and on both netlists of each level (gatesim); `give_way`, `blocking` and `workload` seeds outside the sign-off's runs fail with idle cycles (Design review) | signoff bench and gatesim, port run 23 eco5 and top N10 |
 | Coverage, lines and branches | 90% | partition 99.4% and 99.1%, top 99.5% and 99.2% (the shed's lock update is not reached) | signoff coverage, both levels, c069adb |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 16 (pass), partition 25 (fail) and 17; a differential harness of the output stage found no test for the five survivors (Design review) | signoff mutants, both levels, c069adb (in CI) |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.388% VDD, 0.330% VSS (pass); top 2.13% VDD at `u_port3`, 1.89% VSS at `u_port7`, at the partitions' mid-height with 0.312 um straps and the top's M8 1.3 um from there (pass; 5.01% and 6.31% with 0.12 um straps; runs/top_route.rst) | port run 23 eco4 and top N9 eco1 sign-offs |
-| IR split between the levels | 0.5%, 2.5% and 3% in all | VDD 0.388% + 2.132% = 2.520%, VSS 0.330% + 1.893% = 2.224% (pass) | `ir-split` step on the same sign-offs |
-| Flat timing across the hierarchy | slack >= 0 | setup -9.3 ps at SS over 193 endpoints (`xb_ready` into `u_port3` to `u_port7`, whose budget counts from the register nearest the mean of all registers, the partitions' included); hold -9.1 ps at FF over 7 endpoints (`xb_ready` into `u_port0` and `u_port7`) (fail); top N8 read -6.6 ps and -9.0 ps over 221 endpoints, most from `scan_in` and `rx_flit`, which the flow's earlier minimum on those inputs took away | `flat-timing` step on the same sign-offs |
-| Whole sign-off of the partition | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (drc, lvs, routing, equiv, slack, electrical, ir, gatesim, bench, coverage and the rest); open are the mutant bar and the port skew of two registers (clocks) | port run 23 eco4; eco3 with `signoff run --record` |
-| Whole sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass; open is the partition's level only | top N9 eco1, and again with `signoff run --record` (28 pass, the record written rather than compared) |
-| LVS, routing, equivalence, clocks, slew, power, IR, gatesim, bench, coverage and mutants of the top | signoff | pass | top N9 eco1 |
-| DRC of the top | signoff | pass (the deck ran on 264 of the die's 1,316 windows, as the tool draws them); before the supply via round eco4 of the partition it read 1,998 markers of M4.W.3 inside `u_port3` | top N9 eco1 |
-| Partition clock skew at port registers | within 45.45 ps (signoff) and 30 ps (own target) | signoff fails at SS, TT and FF: 2 of 1,042 port registers 70.4 ps after the mean at SS; own script: -12.7 to +70.4 ps of the mean of 284.1 ps at SS, 2 outside 30 ps (fail); +16.2 ps after the tree (runs/port_route.rst, Run 23) | port run 23 eco3 and eco4 |
-| Withdrawn `fakeregfile_128x64` | in no netlist or macro list | none found (140 files) | `signoff-withdrawn` step on the hand-off netlists of port run 23 and top N9, CI |
-| SLVT share of cells | at most 32% each level | partition 12.4%, top 12.5% | `signoff-vt` step, port run 23 eco4 and top N9 eco1 |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.388% VDD, 0.330% VSS (pass); top 2.132% VDD at `u_port3`, 1.893% VSS at `u_port7`, at the partitions' mid-height with 0.312 um straps and the top's M8 1.3 um from there (pass; 5.01% and 6.31% with 0.12 um straps; runs/top_route.rst) | port run 23 eco5 and top N10 sign-offs |
+| IR split between the levels | 0.5%, 2.5% and 3% in all | VDD 0.388% + 2.132% = 2.520%, VSS 0.330% + 1.893% = 2.223% (pass) | `ir-split` step on the same sign-offs |
+| Flat timing across the hierarchy | slack >= 0 | setup -5.7 ps at SS over 47 endpoints (`xb_ready` into `u_port4` to `u_port7`, whose budget counts from the register nearest the mean of all registers, the partitions' included); hold -7.2 ps at FF over 4 endpoints (`xb_ready` into `u_port0` and `u_port7`) (fail); the partitions' registers lie 28 ps apart at SS and 33 ps at FF, the ends of the row latest at FF (runs/top_route.rst, Top N10); top N9 read -9.3 ps and -9.1 ps | `flat-timing` step on the same sign-offs |
+| Whole sign-off of the partition | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (drc, lvs, routing, equiv, slack, clocks, electrical, ir, gatesim, bench, coverage and the rest); open is the mutant bar alone | port run 23 eco5 with `signoff run --record` |
+| Whole sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass and the record written rather than compared (`--record`); open is the partition's level only | top N10 |
+| LVS, routing, equivalence, clocks, slew, power, IR, gatesim, bench, coverage and mutants of the top | signoff | pass | top N10 |
+| DRC of the top | signoff | pass (the deck ran on 264 of the die's 1,316 windows, as the tool draws them); before the supply via round eco4 of the partition it read 1,998 markers of M4.W.3 inside `u_port3` (top N9) | top N10 |
+| Partition clock skew at port registers | within 45.45 ps (signoff) and 30 ps (own target) | signoff passes: the latest port register +30.5 ps of the mean at SS, +24.8 ps at TT, +21.8 ps at FF; own script: -10.9 to +30.5 ps of the mean of 282.1 ps at SS, 1 register 0.5 ps outside the own 30 ps; eco4 read +70.4 ps, from a clock net routed round a macro column (runs/port_route.rst, Round eco5) | port run 23 eco5 |
+| Withdrawn `fakeregfile_128x64` | in no netlist or macro list | none found (140 files) | `signoff-withdrawn` step on the hand-off netlists of port run 23 eco5 and top N10, CI |
+| SLVT share of cells | at most 32% each level | partition 12.4%, top 12.5% | `signoff-vt` step, port run 23 eco5 and top N10 |
 | Partition starting utilization | 56% | 56.1% at the floorplan, 59.9% final | `utilization` and `signoff-floorplan` steps, port run 23 |
-| Channels between partitions | at most 10 um | 9.936 um | `signoff-floorplan-top` step, top N9 eco1 |
-| Placed instances, whole block | about 186,000 planned | 368,686 cells (8 x 42,465 + 28,966) without taps and fill, 72 macros | `instances` step, port run 23 eco4 and top N9 eco1 |
+| Channels between partitions | at most 10 um | 9.936 um | `signoff-floorplan-top` step, top N10 |
+| Placed instances, whole block | about 186,000 planned | 368,686 cells (8 x 42,465 + 28,966) without taps and fill, 72 macros | `instances` step, port run 23 eco5 and top N10 |
 
 The output stage's side store of every slot's type bits and route (2,304
 flops a port), which fixed the no-interleave stalls, raised the partition
