@@ -1,12 +1,106 @@
 make signoff from a clean clone
 ===============================
 
+Commit 7dd1202, in one invocation
+---------------------------------
+
+``make signoff TOP_CORES=8`` was run in a fresh clone of main at commit
+7dd1202, with an empty build folder, from 23:02 to 03:08 (4 hours 6
+minutes), with the default ``SIGNOFF_STEPS`` and ``SIGNOFF_JOBS``. This is
+the first run of make signoff that went through in one invocation. It
+ended with "signoff: 1 of 16 steps failed", the flat timing, which
+signoff/pending lists. Other runs shared the machine for most of the time
+(port run 23's round eco5, the top's sign-off of N10 and CI), so the times
+are longer than the builds need alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Seconds
+     - Figures
+   * - ``port-handoff``
+     - PASS
+     - 7,234
+     - port run 23 from synthesis, its four ECO rounds (83 Vt swaps, the
+       split slew net, 6 registers and clock buffers, the supply vias), the
+       views and the hand-off
+   * - ``top-handoff``
+     - PASS
+     - 5,078
+     - the top on those views from synthesis, placed, routed with no
+       violation, the ECO round (the same six clock moves as N9, 6 data
+       swaps), the hand-off
+   * - ``signoff-run-ipg_port``
+     - OPEN
+     - 614
+     - 25 checks pass; setup +1.2 ps at SS, hold +3.2 ps at FF; IR 0.388% /
+       0.330%; open: the mutant bar (25 of 30) and port skew (2 registers
+       70.4 ps after the mean at SS), both then in signoff/pending
+   * - ``signoff-run-ipg_top``
+     - OPEN
+     - 1,268
+     - 28 checks pass; setup +13.0 ps at SS; hold +5.8 / +5.9 / +9.3 ps at
+       SS / TT / FF; IR 2.132% / 1.893%; drc pass; open: the partition's
+       level
+   * - ``signoff-scan-shift``, ``signoff-scan-shift-top``
+     - PASS
+     - 34, 1,225
+     - 8 chains, 1,948 and 6,297 shift cycles
+   * - ``xreset``
+     - PASS
+     - 2
+     - 9 outputs known in cycles 8 to 207 after 8 reset cycles
+   * - ``signoff-floorplan``, ``signoff-floorplan-top``
+     - PASS
+     - 17, 34
+     - channels 9.936 um
+   * - ``signoff-vt``
+     - PASS
+     - 5
+     - SLVT 12.4% of the partition's 42,465 cells, 12.5% of the top's
+       28,963
+   * - ``signoff-withdrawn``
+     - PASS
+     - 2
+     - no use of fakeregfile_128x64
+   * - ``flat-timing``
+     - FAIL
+     - 894
+     - setup -8.6 ps at SS (150 endpoints, ``xb_ready`` into ``u_port5``
+       worst), hold -8.7 ps at FF (7 endpoints, ``xb_ready`` into
+       ``u_port0`` worst); listed
+   * - ``ir-split``
+     - PASS
+     - 0
+     - VDD 2.520%, VSS 2.223% in all
+   * - ``instances``, ``utilization``
+     - PASS
+     - 5, 7
+     - 368,683 cells, 72 macros; top core 88.3% with the partitions as
+       macros
+
+The partition's figures equal those of port run 23 eco4 in the working
+tree but for setup (+1.214 ps against +1.179 ps), since round eco2 was not
+run again in the working tree after its session setup changed. The top was
+placed on the final views throughout, where N9 was placed on the views of
+eco1, so it is not N9's database: its clock balance made the same six
+moves, and its setup and hold lie within 2.4 ps of N9's at every
+corner. The commits after 7dd1202 add the partition's round eco5 and the
+partitions' spread in the top's clock balance (runs/port_route.rst, Round
+eco5, and runs/top_route.rst, Top N10). Those were run in the working tree
+only, not from a clean clone.
+
+Commit 73f2c10
+--------------
+
 ``make signoff`` was run in a fresh clone of main at commit 73f2c10, with
 an empty build folder, as ``make signoff TOP_CORES=8`` (the partition at its
 default of 8 threads). Its steps then ran one after another.
 
 Builds
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +137,7 @@ byte for byte that of top N7 eco2: the same clock balance of four trunk
 buffers and 42 data cells of another Vt.
 
 Checks
-------
+~~~~~~
 
 Run one after another, the checks would have taken about two hours after
 the builds and ended after the session's time. The first make signoff was

@@ -807,6 +807,15 @@ others are not written yet.
      - 0
      - 0 router violations; IR drop 2.13% VDD, 1.89% VSS
      - 937.01 x 138.78 um
+   * - top, clean clone
+     - make signoff in a clean clone at 7dd1202, on the final views of port run 23 eco4 throughout (`make signoff from a clean clone`_)
+     - signoff
+     - +13.0
+     - 0
+     - +5.8
+     - 0
+     - 0 router violations; flat timing -8.6 ps setup, -8.7 ps hold (open)
+     - 937.01 x 138.78 um
    * - top N10
      - N9's routed database; ECO round again on the final views of port run 23 eco5, with the partitions' spread in the clock balance (`Top global route`_)
      - signoff

@@ -28,9 +28,13 @@ top's (SIGNOFF OPEN, 28 checks pass and the record written) passes every
 check but the partition's level, with setup and hold met at every corner.
 The project's own flat timing across the hierarchy still misses setup and
 hold by a few ps on `xb_ready`. These runs were made in the
-working tree at the commit that records them, not from a clean clone
-(runs/make_signoff.rst gives the runs of `make signoff` from a clean
-clone). What stays open is listed below and
+working tree at the commit that records them. `make signoff` ran from a
+clean clone of commit 7dd1202 in one invocation (4 hours 6 minutes): it
+built port run 23 to its round eco4 and the top on its views from
+synthesis to GDS, and both sign-offs read SIGNOFF OPEN, with flat timing
+the one failed step of 16 (runs/make_signoff.rst). Round eco5 and the
+partitions' spread in the top's clock balance came after that commit and
+have run in the working tree only. What stays open is listed below and
 in `signoff/pending`. The table gives each target against the latest
 measured figure and the run that measured it (runs/runs.rst and the
 records beside it). Figures that rest on the partition's views, or on the
