@@ -15,6 +15,14 @@ unset_case_analysis [get_ports scan_en]
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold 3 -from [get_ports scan_en]
 
+# fanout of the flow's repair
+# In top N14b the placement's repair left the scan enables of the top region
+# on nets of 60 to 103 loads, each behind one BUFx24 at the edge of its
+# cluster. Routed, the loads saw up to 437 ps of slew against 320 ps, while
+# the repair had estimated them within its margin. A limit of 32 loads makes
+# the repair build those trees in smaller nets.
+set_max_fanout 32 [current_design]
+
 # inputs straight into a partition
 # Timed flat, with every register in the mean, u_port0 missed hold by 9.0 ps
 # from scan_in and u_port1 by 5.8 ps from rx_flit at the fast corner (port run

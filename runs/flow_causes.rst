@@ -330,6 +330,73 @@ at +10.0 ps is the same difference. Padding on the database as the next
 stage reads it would settle both. Setup read -23.6 ps at SS on the stage's
 database.
 
+Hold pads on the routed database
+--------------------------------
+
+The global route's session and its database disagree on the scan hops
+because of the clock nets round the flit columns. A probe read port run
+25's global route database (the same as run 24's: setup -23.6 ps, hold
+-17.0 ps at FF read back) with one corner loaded and reported the worst
+scan hop with its whole clock path. ``u_out.slot_tail[1][60]`` launches
+through ``clkbuf_4_11_0_clk_regs`` and its capture ``u_out.slot_tail[1][7]``
+is clocked through ``clkbuf_4_10_0_clk_regs`` and
+``clkbuf_5_20__f_clk_regs``, the drivers of two of the four nets that the
+stage then gives guides through a channel. Estimated from those guides, an
+M1 to M5 stack over every pin and an M4 trunk across all pins,
+``clknet_5_20__leaf_clk_regs`` carries 55.9 fF, and its driver and the leaf
+behind it take 44.0 and 41.9 ps at FF, against about 22 ps for the other
+branches. The capture clock thus comes 62 ps after the launch. The routed
+wires of those nets follow the guides only where the router needs them, so
+the hops judged on the estimate are neither those that fail once routed
+nor mended by pads made before the guides.
+
+Hold pads therefore go in after routing, as ECO round eco4
+(``flow/lib/eco_hold.tcl``). The round reads the routed block with its
+extraction in each corner, takes every endpoint whose hold slack is below
+10 ps, and puts ``BUFx2_ASAP7_75t_R`` cells in front of its pin, one at a
+time, until the session reads it at the margin, at most three, and none
+where the endpoint's setup slack would fall below 40 ps. It takes the fill
+out, legalises only the new cells, routes again only the nets that they
+and the legaliser's moves touch, and puts the fill back, as round eco2
+does (the two now share ``eco_place_and_route`` in
+``flow/lib/eco_session.tcl``).
+
+Two trials of the round ran on port run 23 eco5, the last signed-off
+partition, at four threads in a scratch work area:
+
+.. list-table:: Hold pad round on port run 23 eco5 (trials), extracted
+   :header-rows: 1
+
+   * - Margin
+     - Endpoints padded
+     - Nets routed again
+     - Router violations
+     - Setup at SS
+     - Hold at FF
+   * - before
+     -
+     -
+     -
+     - +1.2 ps
+     - +3.5 ps
+   * - 8 ps
+     - 43 (one buffer each)
+     - 182
+     - 0
+     - +1.2 ps
+     - +6.4 ps
+   * - 10 ps
+     - 96 (one buffer each)
+     - 426
+     - 0
+     - +1.2 ps
+     - +9.4 ps
+
+With 8 ps the session read every padded endpoint at the margin and the
+extraction after it 6.4 ps at worst, so the round keeps 10 ps. Each round
+took about 30 minutes, most of it in the detailed router's passes over the
+whole block.
+
 Not run
 -------
 

@@ -1058,3 +1058,43 @@ the new trunk, not a result of a build that can be signed off.
 In the shift mode setup passes at SS (+4,022 ps) and hold fails at FF by
 the same -4.0 ps, from ``u_tracker`` into ``u_port7``'s ``occ`` register.
 The partition's budgets are not changed on this estimate.
+
+Top N14d, the scan enables' fanout
+----------------------------------
+
+In N14b the scan enables of the top region hung on 49 nets, the largest of
+106 loads, each behind one BUFx24 at the edge of its cluster of registers
+(read from N14b's routed database). The placement's repair had estimated
+their slew within its 20% margin, and routed they reached 437 ps. The
+flow's SDC (``constraints/ipg_top_flow.sdc``) now sets a fanout limit of 32,
+which the flow's repair keeps and sign-off's modes do not read.
+
+N14d ran the committed top flow with that limit, on the same views as N14b
+(port run 24's abstract, port run 23 eco5's timing views), to global route
+at three threads. The placement's repair found one fanout violation, on
+``scan_en``, and built its tree with 286 buffers in place of 59. The 2,515
+scan enables of the top now hang on 251 nets of at most 17 loads.
+
+.. list-table:: N14b and N14d, the same flow and views but the fanout limit
+   :header-rows: 1
+
+   * - Stage
+     - N14b
+     - N14d
+   * - placement, setup at SS / hold at FF
+     - +47.5 / -9.4 ps
+     - +48.1 / -9.0 ps
+   * - clock tree stage, hold buffers
+     - 4,671
+     - 4,421
+   * - global route, setup at SS / hold at FF
+     - +0.8 / +12.5 ps
+     - +0.0 / +11.5 ps
+   * - global route, partitions' registers apart at SS / FF
+     - 14.2 / 11.7 ps
+     - 4.5 / 3.3 ps
+
+The two differ only in the top region's buffers, so the partitions'
+narrower spread at global route in N14d is a different global route of the
+trunk's nets, not an effect of the limit. N14d was not routed; the routed
+slew of the scan enables is judged on the top built on port run 25.

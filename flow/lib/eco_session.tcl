@@ -22,3 +22,57 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc [expr {[info exists ::env(SDC_FLOW_FILE)] ? $::env(SDC_FLOW_FILE) : $::env(SDC_FILE)}]
 set_propagated_clock [all_clocks]
+
+# Rounds that add cells take the fill out first, so that the new cells find
+# room, and put it back once routed.
+proc eco_remove_fill {} {
+  set fillers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      lappend fillers $inst
+    }
+  }
+  foreach inst $fillers {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# Legal places for the new cells, then the touched nets, those of every
+# cell that the legaliser moved with them, are routed again; every other
+# wire stays. Called inside global_route -start_incremental, with the nets
+# that the round made or changed. Returns the number of nets routed again.
+proc eco_place_and_route {touched} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend touched $net
+        }
+      }
+    }
+  }
+  utl::info FLW 953 "ECO round $::env(ECO_ROUND): $moved placed cells moved in legalisation."
+  check_placement -verbose
+
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  utl::info FLW 954 "ECO round $::env(ECO_ROUND): [llength $touched] nets routed again."
+  filler_placement $::env(FILL_CELLS)
+  return [llength $touched]
+}

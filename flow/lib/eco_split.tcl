@@ -49,16 +49,7 @@ utl::info FLW 951 "ECO round $eco_round: [dict size $nets] nets to split."
 # router can stop on a pin without access point even where no net has
 # changed (DRT-1231).
 if {[dict size $nets]} {
-  # Fill comes out, so that the new cells find room, and goes back at the end.
-  set fillers {}
-  foreach inst [$block getInsts] {
-    if {[string match FILLER* [[$inst getMaster] getName]]} {
-      lappend fillers $inst
-    }
-  }
-  foreach inst $fillers {
-    odb::dbInst_destroy $inst
-  }
+  eco_remove_fill
 
   # Every routed wire stays, so the global router is told what changes.
   global_route -start_incremental
@@ -112,37 +103,7 @@ if {[dict size $nets]} {
     lappend touched [sta::sta_to_db_net $net] $input_net $new_net
   }
 
-  # legal places for the new cells alone
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
-  }
-  detailed_placement
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
-      incr moved
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $touched} {
-          lappend touched $net
-        }
-      }
-    }
-  }
-  utl::info FLW 953 "ECO round $eco_round: $moved placed cells moved in legalisation."
-  check_placement -verbose
-
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-  utl::info FLW 954 "ECO round $eco_round: [llength $touched] nets routed again."
-  filler_placement $::env(FILL_CELLS)
+  eco_place_and_route $touched
 }
 
 write_db $eco_results/6_1_fill.odb
