@@ -37,6 +37,41 @@ proc eco_remove_fill {} {
   }
 }
 
+# The detailed router stops with DRT-1231 where it finds no access point on
+# a pin of a net that keeps its wire, on a net the round did not touch (port
+# run 25 eco2, the scan enable of u_out.slot_route[0][240]).
+# The wire of that pin's net is taken off and the router runs again, up to
+# five times; any other error stops the round.
+proc eco_detailed_route {} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+      error $message
+    }
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "$message: no instance $inst_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "$message: $pin_name has no routed net"
+    }
+    utl::warn FLW 956 "ECO round $::env(ECO_ROUND): $pin_name has no access point; [$net getName] is routed again (attempt $attempt)."
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 # Legal places for the new cells, then the touched nets, those of every
 # cell that the legaliser moved with them, are routed again; every other
 # wire stays. Called inside global_route -start_incremental, with the nets
@@ -71,7 +106,7 @@ proc eco_place_and_route {touched} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  eco_detailed_route
   utl::info FLW 954 "ECO round $::env(ECO_ROUND): [llength $touched] nets routed again."
   filler_placement $::env(FILL_CELLS)
   return [llength $touched]
