@@ -37,38 +37,96 @@ proc eco_remove_fill {} {
   }
 }
 
-# The detailed router stops with DRT-1231 where it finds no access point on
-# a pin of a net that keeps its wire, on a net the round did not touch (port
-# run 25 eco2, the scan enable of u_out.slot_route[0][240]).
-# The wire of that pin's net is taken off and the router runs again, up to
-# five times; any other error stops the round.
-proc eco_detailed_route {} {
+# Takes the wires off the given nets, leaving their guides.
+proc eco_unroute {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Routes the nets without wires along their guides, the touched nets of the
+# round. Two cases route more nets:
+# - The router stops with DRT-1231 where it finds no access point on a pin
+#   of a net that keeps its wire, on a net the round did not touch (port run
+#   25 eco2, the scan enable of u_out.slot_route[0][240]). That net joins
+#   the touched ones, every one of them loses its wire again, and the router
+#   starts over. In port run 25's eco2, running again on what the stopped
+#   router had left instead ended with 102 violations that no pass changed.
+# - The router ends with violations. The nets that its report names lose
+#   their wires and are routed again.
+# The router runs at most five times; any other error stops the round, and
+# violations left after the fifth are reported (FLW-0957) for sign-off.
+proc eco_detailed_route {touched} {
   set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+  set redo $touched
   for {set attempt 1} {1} {incr attempt} {
+    eco_unroute $redo
+    file delete -force $report
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
     set output [utl::teeStringEnd]
-    if {!$failed} {
+    if {$failed} {
+      if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+        error $message
+      }
+      set slash [string last / $pin_name]
+      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "$message: no instance $inst_name"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      if {$net eq "NULL"} {
+        error "$message: $pin_name has no net"
+      }
+      utl::warn FLW 956 "ECO round $::env(ECO_ROUND): $pin_name has no access point; [$net getName] is routed again with the round's nets (attempt $attempt)."
+      lappend touched $net
+      set redo $touched
+      continue
+    }
+
+    # nets named by the router's violations
+    set nets {}
+    set count 0
+    if {![file exists $report]} {
       return
     }
-    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-      error $message
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr count
+      }
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source [split [string trim $sources]] {
+          if {[regexp {^net:(.+)$} $source -> name]} {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+              set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+              lappend nets $net
+            }
+          }
+        }
+      }
     }
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    close $file
+    if {!$count} {
+      return
     }
-    if {$inst eq "NULL"} {
-      error "$message: no instance $inst_name"
+    set nets [lsort -unique $nets]
+    if {$attempt >= 5 || ![llength $nets]} {
+      utl::warn FLW 957 "ECO round $::env(ECO_ROUND): the router left $count violations."
+      return
     }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "$message: $pin_name has no routed net"
-    }
-    utl::warn FLW 956 "ECO round $::env(ECO_ROUND): $pin_name has no access point; [$net getName] is routed again (attempt $attempt)."
-    odb::dbWire_destroy [$net getWire]
+    utl::warn FLW 958 "ECO round $::env(ECO_ROUND): the router left $count violations; their [llength $nets] nets are routed again (attempt $attempt)."
+    set redo $nets
   }
 }
 
@@ -100,13 +158,9 @@ proc eco_place_and_route {touched} {
   check_placement -verbose
 
   set touched [lsort -unique $touched]
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  eco_unroute $touched
   global_route -end_incremental
-  eco_detailed_route
+  eco_detailed_route $touched
   utl::info FLW 954 "ECO round $::env(ECO_ROUND): [llength $touched] nets routed again."
   filler_placement $::env(FILL_CELLS)
   return [llength $touched]
