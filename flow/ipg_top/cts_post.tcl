@@ -49,7 +49,12 @@ read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
 
 # timing repair
-repair_timing_helper
+# Hold at the top's input registers and scan inputs takes some 4,400 to
+# 6,500 buffers here, since the top's registers are clocked late enough to
+# meet the partitions' registers. On the views of port run 25 eco1 the
+# repair stopped at the default of 20% of the instances (RSZ-0060 at 6,490
+# buffers, top N15a), so it may add up to 30%.
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
