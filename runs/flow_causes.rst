@@ -397,6 +397,54 @@ extraction after it 6.4 ps at worst, so the round keeps 10 ps. Each round
 took about 30 minutes, most of it in the detailed router's passes over the
 whole block.
 
+Port run 25, routed
+-------------------
+
+Port run 25 ran the committed flow (RTL c069adb) from the clock tree
+database of run 24, whose keys still held, at eight threads. Its global
+route matched run 24's to the figure (setup -23.6 ps at SS, 16 scan pads,
+the four channel-guided clock nets, and -17.0 ps read back at FF). The
+detailed router ended with 0 violations after 26 minutes.
+
+.. list-table:: Port run 25, routed and extracted, before and after round eco1
+   :header-rows: 1
+
+   * - Database
+     - Setup at SS
+     - Hold at SS / FF
+     - Port registers from the mean at SS / TT / FF
+   * - routed (base)
+     - -11.5 ps, TNS -295.9 ps, on ``xb_ready`` into ``u_out.xb_flit``
+     - +5.0 / -7.0 ps
+     - -18.0 to +35.2 / -13.0 to +27.0 / -10.4 to +23.5 ps
+   * - eco1 (154 Vt swaps, SLVT 10.0%)
+     - -9.9 ps, TNS -210.2 ps, the same paths
+     - +16.9 / -1.1 ps, worst ``u_out.slot_tail[1][7]`` scan input
+     - not measured
+
+The ``xb_flit`` registers sit on the output stage's gated branch and are
+clocked 39.9 ps before the registers' mean, from which the ``xb_ready``
+budget counts (271.5 against 311.4 ps at SS on the worst path), while the
+path from the pin takes 290 ps through 13 cells. Sign-off's port skew limit
+(45.45 ps) holds at the routed database; the own target of 30 ps is missed
+by two registers at SS (+35.2 ps).
+
+Round eco2 did not finish. Its two splits (``net7182``, 34 loads, 378 ps
+of slew; ``net8777``, 59 loads, 323 ps) were legalised with ten placed cells
+moved, and the detailed router then stopped with DRT-1231 on the scan
+enable of ``u_out.slot_route[0][240]``, a register the round had not
+touched. Run again on what the stopped router had left, it ended with 102
+violations (26 shorts, 47 metal spacing, 24 end-of-line keep-outs and five
+others, on M2, M3 and M5 around the first split at (41.8, 39.8) um and
+elsewhere) that none of its later passes changed. The round now starts the
+router over from its own nets after DRT-1231 and routes the nets of any
+violation again (``eco_detailed_route`` in ``flow/lib/eco_session.tcl``).
+With the clean start the first pass again read 362 violations and the
+router again ended at 102; routing the 63 nets that its report named, twice,
+ended both times at the same 102. The violations therefore do not come
+from the wires of the nets that the router may change, and their cause has
+not been found; the run was stopped in eco2's fourth router run.
+
 Not run
 -------
 

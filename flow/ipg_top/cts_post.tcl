@@ -54,6 +54,9 @@ estimate_parasitics -placement
 # meet the partitions' registers. On the views of port run 25 eco1 the
 # repair stopped at the default of 20% of the instances (RSZ-0060 at 6,490
 # buffers, top N15a), so it may add up to 30%.
+source $::env(FLOW_LIB_DIR)/scan_pad.tcl
+scan_pad_inputs $::env(HOLD_SLACK_MARGIN) BUFx2_ASAP7_75t_R 4
+estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

@@ -43,7 +43,7 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endp
   }
   lappend ends [get_full_name $pin]
 }
-utl::info FLW 960 "ECO round $eco_round: [llength $ends] endpoints below $hold_margin ps of hold."
+utl::info FLW 980 "ECO round $eco_round: [llength $ends] endpoints below $hold_margin ps of hold."
 
 set padded 0
 set pads 0
@@ -58,7 +58,7 @@ if {[llength $ends]} {
     set hold [get_property $pin slack_min]
     set setup [get_property $pin slack_max]
     if {![string is double -strict $hold] || ![string is double -strict $setup]} {
-      utl::warn FLW 961 "ECO round $eco_round: $name has no slack to read; left alone."
+      utl::warn FLW 981 "ECO round $eco_round: $name has no slack to read; left alone."
       lappend left $name
       continue
     }
@@ -79,12 +79,12 @@ if {[llength $ends]} {
       set hold [get_property $pin slack_min]
       set setup [get_property $pin slack_max]
       if {$setup < $setup_guard && $setup < $before_setup} {
-        utl::warn FLW 962 [format "ECO round %s: %s's setup slack fell to %.1f ps with %d pads." \
+        utl::warn FLW 982 [format "ECO round %s: %s's setup slack fell to %.1f ps with %d pads." \
           $eco_round $name $setup $count]
         break
       }
     }
-    utl::info FLW 963 [format "ECO round %s: %s padded with %d buffers, hold now %.1f ps, setup %.1f ps in this session." \
+    utl::info FLW 983 [format "ECO round %s: %s padded with %d buffers, hold now %.1f ps, setup %.1f ps in this session." \
       $eco_round $name $count $hold $setup]
     incr padded
     if {$hold < $hold_margin} {
@@ -94,7 +94,7 @@ if {[llength $ends]} {
 
   eco_place_and_route $touched
 }
-utl::info FLW 966 "ECO round $eco_round: $padded endpoints padded with $pads buffers; [llength $left] still below $hold_margin ps in this session: $left"
+utl::info FLW 986 "ECO round $eco_round: $padded endpoints padded with $pads buffers; [llength $left] still below $hold_margin ps in this session: $left"
 
 write_db $eco_results/6_1_fill.odb
 write_sdc -no_timestamp $eco_results/6_1_fill.sdc

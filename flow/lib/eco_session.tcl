@@ -154,14 +154,14 @@ proc eco_place_and_route {touched} {
       }
     }
   }
-  utl::info FLW 953 "ECO round $::env(ECO_ROUND): $moved placed cells moved in legalisation."
+  utl::info FLW 987 "ECO round $::env(ECO_ROUND): $moved placed cells moved in legalisation."
   check_placement -verbose
 
   set touched [lsort -unique $touched]
   eco_unroute $touched
   global_route -end_incremental
   eco_detailed_route $touched
-  utl::info FLW 954 "ECO round $::env(ECO_ROUND): [llength $touched] nets routed again."
+  utl::info FLW 988 "ECO round $::env(ECO_ROUND): [llength $touched] nets routed again."
   filler_placement $::env(FILL_CELLS)
   return [llength $touched]
 }
