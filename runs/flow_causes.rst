@@ -445,6 +445,61 @@ ended both times at the same 102. The violations therefore do not come
 from the wires of the nets that the router may change, and their cause has
 not been found; the run was stopped in eco2's fourth router run.
 
+Two trial rounds then ran from eco1 with eco2 left out, at six threads, as
+variants x3 and x4 outside the keyed chain:
+
+- x3, the clock-skew round (``eco_skew.tcl``): five clock buffers of the
+  output stage's gated branch (``clkbuf_4_*__f_u_out.out_clk``) to RVT,
+  setup -9.9 to -6.1 ps at SS (TNS -52.8 ps), hold unchanged at -1.1 ps at
+  FF. No routing.
+- x4, the hold pad round (``eco_hold.tcl``): 143 endpoints below 10 ps,
+  142 of them with one buffer and ``u_out.slot_tail[1][7]`` with two, and
+  331 placed cells moved in legalisation. The router stopped with DRT-1231
+  on the same scan enable pin as eco2 (``u_out.slot_route[0][240]/SE``,
+  net ``net8836``), started over, and ended with 238 violations; routing
+  their 180 nets again ended at the same 238. The round was stopped in its
+  third router run.
+
+Both rounds that route therefore fail on port run 25's database in the same
+way, while on port run 23 eco5 the same hold round routed 96 pads with 0
+violations. Port run 25 differs from run 23 in the flow's scan input
+buffers, the clock pin in the middle of the east edge, the global route's
+scan pads and its channel guides for four clock nets; which of them the
+router trips on has not been found.
+
+``signoff run`` read trial x3 (copied to ``build/ipg_port/final.odb``) with
+its own ``--out``:
+
+.. code-block:: text
+
+   FAIL  structure    4 of 6 items passed
+           fail undriven: 8 undriven nets and pins ...: hold10406.A, hold11166.A, ...
+           fail drivers: 8 nets with drivers that can fight ...: scan_in[0], scan_in[1], ...
+   FAIL  electrical   7 of 14 items passed
+           fail slew/func/SS: 1 pins over; worst place7183/A 0.3781 ns (at most 0.32)
+   FAIL  slack        33 of 36 items passed
+           fail setup/func/SS: -0.005924 ns (at least 0), xb_ready to u_out.xb_flit[6]$_SDFFE_PP0P_/D
+           fail hold/func/FF: -0.00109 ns (at least 0), u_out.slot_tail[1][60]$_DFFE_PP_/QN to u_out.slot_tail[1][7]$_DFFE_PP_/SI
+   FAIL  clocks       8 of 10 items passed
+           fail slew/func/TT: 86.939 ps (at most 60), u_out.slot_route[0][856]$_DFFE_PP_/CLK; 2 of 5743 pins over
+   ERROR power / ir   the workload test fails on the final netlist
+   PASS  lvs, routing, drc, equiv, crossings, sdc, corners, constrained, exceptions, rtl, ...
+   SIGNOFF FAIL ipg_port (not signed off): 18 passed; failed: structure, power, ir, slack,
+     clocks, electrical, record; open: bench, coverage, mutants, gatesim
+
+The structure check found a fault of the scan port buffers that the flow
+added in port run 24. ``scan_buffer_ports`` moved each port to a new net
+and left the chain on the net that bears the port's name; the netlist names
+a port's net after the port, so the written netlist drove ``scan_in[i]``
+from both the port and the buffer and left the pin behind the buffer (a
+hold buffer of the chain) undriven. The database itself, and with it LVS,
+was right. ``flow/lib/scan.tcl`` now keeps the port on its net and moves the
+chain's pins to a new one; on port run 25's placement database the written
+netlist then reads ``scan_in_buffer_0 (.A(scan_in[0]), .Y(scan_in_chain_0))``.
+No partition has been built with the change, which reruns the flow from the
+floorplan. Power and IR need the activity of the workload run, which fails
+on RTL c069adb, so they are not measured on the new flow.
+
 Not run
 -------
 

@@ -1098,3 +1098,30 @@ The two differ only in the top region's buffers, so the partitions'
 narrower spread at global route in N14d is a different global route of the
 trunk's nets, not an effect of the limit. N14d was not routed; the routed
 slew of the scan enables is judged on the top built on port run 25.
+
+Top N15a and N15b, on port run 25's views
+-----------------------------------------
+
+N15a and N15b ran the committed top flow on views written, one corner a
+session, from port run 25 eco1 (``flow/lib/views.tcl``, into a scratch
+folder), the partition's first routed database of the new flow. They are
+trials: the partition's eco2 did not finish (runs/flow_causes.rst), so the
+views are not those of a signed-off partition.
+
+The new views put 30 ps more insertion delay inside the partition at FF
+(``max_clock_tree_path`` 204.5 against 174.6 ps), and the top balanced its
+registers to 609.6 ps at SS after the tree. The clock stage's hold repair
+then stopped at its default limit of 20% of the instances (RSZ-0060 at
+6,490 buffers); with a limit of 30% (``flow/ipg_top/cts_post.tcl``) it
+finished with 6,734 buffers. Routed and extracted, N15a missed setup by
+160.1 ps at SS on the occupancy broadcast from ``u_tracker`` into
+``u_port0``: the repair had padded the scan hop of the launching register
+with four buffers on the net that it shares with the broadcast, about 100
+ps, and the eight channel repeaters took 80 to 125 ps each. N14b had
+missed the same paths by 84.8 ps before its ECO round. The partitions'
+registers lay 44.8 ps apart at SS once routed (6.5 ps at global route).
+
+N15b pads each scan input below the 20 ps hold margin beside its pin before
+the repair (``flow/lib/scan_pad.tcl``): 1,769 scan inputs took 2,380
+buffers, and the repair then added 4,524. After the tree both read -9.4 ps
+setup at SS on ``xb_ready`` and +19.7 ps hold at FF.

@@ -174,13 +174,24 @@ proc scan_buffer_ports {pattern master_name} {
     if {![string match $pattern $name]} {
       continue
     }
-    set chain_net [$bterm getNet]
+    # The port keeps its net, whose name the netlist writes as the port's,
+    # and the chain's pins move to a new net behind the buffer. Moving the
+    # port to a new net instead left the written netlist's port net driven
+    # by the buffer and the chain's first pin undriven (port run 25's
+    # sign-off, structure: undriven and drivers).
+    set port_net [$bterm getNet]
     set index [regsub -all {\D} $name ""]
     set stem [regsub {\[.*} $name ""]
     set buffer [odb::dbInst_create $block $master "${stem}_buffer_$index"]
-    set port_net [odb::dbNet_create $block "${stem}_port_$index"]
-    $bterm disconnect
-    $bterm connect $port_net
+    set chain_net [odb::dbNet_create $block "${stem}_chain_$index"]
+    set moved {}
+    foreach iterm [$port_net getITerms] {
+      lappend moved $iterm
+    }
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $chain_net
+    }
     if {[$bterm getIoType] eq "INPUT"} {
       [$buffer findITerm A] connect $port_net
       [$buffer findITerm Y] connect $chain_net

@@ -22,12 +22,12 @@ and the project's flat timing misses by a few ps on `xb_ready`. Those
 figures fill the table below, with the run that made each.
 
 The latest commits change what is checked and how the block is built, and
-no build of both levels has run on them yet. The new flow ran the partition
-once to its last ECO round (runs/flow_causes.rst) and, as port run 24, to
-global route with its scan inputs buffered and padded for hold, where the
-pads do not yet hold once the database is read back (runs/flow_causes.rst). The top ran
-in three trials on the partition's old timing views (top N14a to N14c),
-which put its clock nets on M6 and M7. None of them is signed off.
+no build of both levels has been signed off on them yet. On the new flow the
+partition was routed as port run 25, with 0 router violations, its scan
+inputs buffered and their hold padded after routing (ECO round eco4,
+`flow/lib/eco_hold.tcl`). Its slew round eco2 left router violations that
+it could not clear, so the round is open (runs/flow_causes.rst). The top
+ran as trials N15a and N15b on views of that partition (runs/top_route.rst).
 
 The testbench checks the crossbar rules of Interface exactly, with every
 failing seed in its run list, and Interface ends a lock at the VC's next
@@ -49,7 +49,7 @@ estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition setup at SS, placed (5% OCV, 27 ps uncertainty, scan flops, clock gates) | within about 45 ps of 909 ps | WNS -1.6 ps; -4.8 ps after the tree and -16.2 ps at global route | port run 23 (RTL c069adb, flow e4eda63) |
-| Partition setup and hold, routed and extracted (signoff) | slack >= 0 | after ECO rounds eco1 to eco5 (83 Vt swaps; a second driver for a 99-load net whose slew reached 345 ps; three registers and three clock buffers on the last two paths to SLVT; 1,218 supply vias with a legal M4 pad; one clock net routed again through a macro channel): setup +1.2 ps at SS, hold +3.5 ps at FF, pass; -14.0 ps and -1.7 ps before the rounds; 0 router violations | port run 23 eco5 (flow 6567f32) |
+| Partition setup and hold, routed and extracted (signoff) | slack >= 0 | new flow, port run 25 trial x3 (rounds eco1 and eco3, eco2 left out): setup -5.9 ps at SS on `xb_ready` into `u_out.xb_flit`, hold -1.1 ps at FF on one scan input (fail); routed -11.5 ps and -7.0 ps before the rounds, 0 router violations; the hold pad round eco4 and the slew round eco2 left router violations they could not clear (runs/flow_causes.rst). Last pass: port run 23 eco5, setup +1.2 ps, hold +3.5 ps | port run 25 x3 (flow 2408d8d), port run 23 eco5 (flow 6567f32) |
 | Top setup at SS, placed on the partition's views | within about 45 ps | WNS +43.7 ps, TNS 0 (estimate) | top N9 (flow e4eda63), views of port run 23 eco1 |
 | Top after clock trunk and global route | no overflow | overflow 0; partitions' registers 1.2 ps apart after the tree, 14.2 ps at global route, 31.2 ps once routed and extracted and 11.5 ps after the ECO round's clock balance (estimates on the partition's old views); before clock nets were held to M6 and M7 the same flow read 46.7 ps at global route (N14a) | top N14b, the flow of commit dfd14b4 on port run 24's abstract with port run 23 eco5's timing views (runs/top_route.rst) |
 | Top setup and hold, routed and extracted (signoff) | slack >= 0 | setup +14.1 ps at SS; hold +20.2 ps at SS, +14.2 ps at TT, +13.2 ps at FF (pass), after the ECO round's clock balance (six clock cells to SLVT, then two moves that narrow the partitions' spread) and 7 data swaps; 0 router violations | top N10 (N9's routed database) on the final views of port run 23 eco5 |
@@ -64,11 +64,11 @@ estimates.
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.388% VDD, 0.330% VSS (pass); top 2.132% VDD at `u_port3`, 1.893% VSS at `u_port7`, at the partitions' mid-height with 0.312 um straps and the top's M8 1.3 um from there (pass; 5.01% and 6.31% with 0.12 um straps; runs/top_route.rst) | port run 23 eco5 and top N10 sign-offs |
 | IR split between the levels | 0.5%, 2.5% and 3% in all | VDD 0.388% + 2.132% = 2.520%, VSS 0.330% + 1.893% = 2.223% (pass) | `ir-split` step on the same sign-offs |
 | Flat timing across the hierarchy | slack >= 0 | setup -5.7 ps at SS over 47 endpoints (`xb_ready` into `u_port4` to `u_port7`); hold -7.2 ps at FF over 4 endpoints (`xb_ready` into `u_port0` and `u_port7`) (fail); N10's trunk clocked the partitions 28 ps apart at SS and 33 ps at FF; the committed trunk on M6 and M7 gives an estimate of -16.2 ps on `xb_ready` and -38.8 ps inside the top at SS and -4.0 ps hold at FF on a trial top (N14b) with port run 23 eco5's netlist, not signed off | `flat-timing` step on port run 23 eco5 and top N10; N14b (runs/top_route.rst) |
-| Whole sign-off of the partition | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (drc, lvs, routing, equiv, slack, clocks, electrical, ir, gatesim, bench, coverage and the rest), the mutant bar open, with the bench before it was made exact | port run 23 eco5 with `signoff run --record` |
+| Whole sign-off of the partition | SIGNOFF PASS | SIGNOFF FAIL on port run 25 trial x3: 18 checks pass (drc, lvs, routing, equiv, crossings, sdc, corners and the rest); fail structure (the scan_in port buffers' netlist, mended in `flow/lib/scan.tcl`, not rebuilt), slack, clocks (clock slew at TT on 2 pins), electrical (slew on 2 nets, round eco2), power and IR (no workload activity while the workload run fails) and record; bench, coverage, mutants and gatesim open. Port run 23 eco5 read SIGNOFF OPEN with the earlier bench | `signoff run` on port run 25 x3; port run 23 eco5 with `--record` |
 | Whole sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass and the record written rather than compared (`--record`); open is the partition's level only | top N10 |
 | LVS, routing, equivalence, clocks, slew, power, IR, gatesim, bench, coverage and mutants of the top | signoff | pass | top N10 |
 | DRC of the top | signoff | pass (the deck ran on 264 of the die's 1,316 windows, as the tool draws them); before the supply via round eco4 of the partition it read 1,998 markers of M4.W.3 inside `u_port3` (top N9) | top N10 |
-| Partition clock skew at port registers | within 45.45 ps (signoff) and 30 ps (own target) | signoff passes: the latest port register +30.5 ps of the mean at SS, +24.8 ps at TT, +21.8 ps at FF; own `clock-skew` step: 1 register 0.5 ps outside 30 ps at SS (fail) | port run 23 eco5 |
+| Partition clock skew at port registers | within 45.45 ps (signoff) and 30 ps (own target) | signoff passes; own `clock-skew` step: 2 registers at +35.3 ps of the mean at SS (fail), +27.1 ps at TT and +23.5 ps at FF pass | port run 25 x3 |
 | Hand-off Liberty against the routed block | within 2 ps | views written with the derates: setup and hold within 0.00 ps, clock-to-output within 1.18 ps at SS, FF and TT (pass); the views written before the change read up to 78.5 ps of setup and 43.2 ps of hold too little at SS (5,784 misses) | `make handoff-checks` on top N10, development copy; the whole `make handoff` not run |
 | Hand-off LEF pins against the GDS | every pin | top 2,644 pins, partition 891, on their layers and edges (pass) | `make handoff-checks`, top N10 and port run 23 eco5 |
 | Withdrawn `fakeregfile_128x64` | in no netlist or macro list | none found (140 files) | `signoff-withdrawn` step on the hand-off netlists of port run 23 eco5 and top N10, CI |
