@@ -1125,3 +1125,48 @@ N15b pads each scan input below the 20 ps hold margin beside its pin before
 the repair (``flow/lib/scan_pad.tcl``): 1,769 scan inputs took 2,380
 buffers, and the repair then added 4,524. After the tree both read -9.4 ps
 setup at SS on ``xb_ready`` and +19.7 ps hold at FF.
+
+Routed and extracted (the flow's own extraction, before the ECO round),
+N15b read:
+
+.. list-table:: N15a and N15b routed and extracted, SS setup and FF hold
+   :header-rows: 1
+
+   * - Figure
+     - N15a
+     - N15b
+   * - setup at SS, worst
+     - -160.1 ps (``u_tracker`` to ``u_port0/occ_level[451]``)
+     - -109.9 ps (the same path)
+   * - setup TNS at SS
+     - -594.6 ps
+     - -365.1 ps
+   * - hold at FF, worst
+     - -11.7 ps
+     - -11.4 ps
+   * - partitions' registers apart, SS / FF
+     - 44.8 / 37.9 ps
+     - 38.2 / 32.8 ps
+   * - router violations
+     - 0
+     - 0 (detailed route 55 minutes at eight threads beside other runs)
+
+On N15b's worst path one pad still stands on the shared net (32.1 ps), and
+the eight channel repeaters of the broadcast to ``u_port0``, at the row's
+far end, take 36 to 126 ps each. The pin is reached 891.1 ps after the
+launching register's clock, against the 750 ps that the partition's budget
+allows. The
+partitions' registers spread from 6.5 ps at global route to 38.2 ps once
+routed, ``u_port5`` and ``u_port6`` the latest: the trunk's nets on M6 and
+M7 routed otherwise than their global route, as in N14b (31.2 ps).
+
+Flat timing (``make flat-timing`` with N15b's base netlist and extraction
+and the netlist and extraction of port run 25 trial x3, in its own work
+folder) read setup -120.8 ps at SS over 666 endpoints, the same broadcast
+into ``u_port0``, with ``xb_ready`` from -19.6 ps (``u_port2``) to +6.5 ps
+(``u_port5``), and hold -16.2 ps on the scan hop from ``u_port4`` into
+``u_port5``. The check failed on the timer's warnings that the partition's
+extraction names ``scan_in`` nets the netlist does not hold (the netlist
+fault of the scan port buffers, runs/flow_causes.rst), so these figures are
+an estimate. The top's ECO round was not finished when these records were
+written.

@@ -22,12 +22,16 @@ and the project's flat timing misses by a few ps on `xb_ready`. Those
 figures fill the table below, with the run that made each.
 
 The latest commits change what is checked and how the block is built, and
-no build of both levels has been signed off on them yet. On the new flow the
-partition was routed as port run 25, with 0 router violations, its scan
-inputs buffered and their hold padded after routing (ECO round eco4,
-`flow/lib/eco_hold.tcl`). Its slew round eco2 left router violations that
-it could not clear, so the round is open (runs/flow_causes.rst). The top
-ran as trials N15a and N15b on views of that partition (runs/top_route.rst).
+no build of both levels has been signed off on them. On the new flow the
+partition was routed as port run 25 with 0 router violations. Its slew
+round (eco2) and its new hold pad round (eco4, `flow/lib/eco_hold.tcl`)
+left router violations that routing their nets again did not clear, so
+the partition was signed off as trial x3 without them: SIGNOFF FAIL, with
+setup -5.9 ps, hold -1.1 ps, two nets over the slew limit and a netlist
+fault of the new scan_in port buffers, now mended in `flow/lib/scan.tcl`
+but not rebuilt (runs/flow_causes.rst). The top ran as trials N15a and
+N15b on views of that partition; routed, N15b misses setup by 109.9 ps on
+the occupancy broadcast to the row's far end (runs/top_route.rst).
 
 The testbench checks the crossbar rules of Interface exactly, with every
 failing seed in its run list, and Interface ends a lock at the VC's next
@@ -51,8 +55,8 @@ estimates.
 | Partition setup at SS, placed (5% OCV, 27 ps uncertainty, scan flops, clock gates) | within about 45 ps of 909 ps | WNS -1.6 ps; -4.8 ps after the tree and -16.2 ps at global route | port run 23 (RTL c069adb, flow e4eda63) |
 | Partition setup and hold, routed and extracted (signoff) | slack >= 0 | new flow, port run 25 trial x3 (rounds eco1 and eco3, eco2 left out): setup -5.9 ps at SS on `xb_ready` into `u_out.xb_flit`, hold -1.1 ps at FF on one scan input (fail); routed -11.5 ps and -7.0 ps before the rounds, 0 router violations; the hold pad round eco4 and the slew round eco2 left router violations they could not clear (runs/flow_causes.rst). Last pass: port run 23 eco5, setup +1.2 ps, hold +3.5 ps | port run 25 x3 (flow 2408d8d), port run 23 eco5 (flow 6567f32) |
 | Top setup at SS, placed on the partition's views | within about 45 ps | WNS +43.7 ps, TNS 0 (estimate) | top N9 (flow e4eda63), views of port run 23 eco1 |
-| Top after clock trunk and global route | no overflow | overflow 0; partitions' registers 1.2 ps apart after the tree, 14.2 ps at global route, 31.2 ps once routed and extracted and 11.5 ps after the ECO round's clock balance (estimates on the partition's old views); before clock nets were held to M6 and M7 the same flow read 46.7 ps at global route (N14a) | top N14b, the flow of commit dfd14b4 on port run 24's abstract with port run 23 eco5's timing views (runs/top_route.rst) |
-| Top setup and hold, routed and extracted (signoff) | slack >= 0 | setup +14.1 ps at SS; hold +20.2 ps at SS, +14.2 ps at TT, +13.2 ps at FF (pass), after the ECO round's clock balance (six clock cells to SLVT, then two moves that narrow the partitions' spread) and 7 data swaps; 0 router violations | top N10 (N9's routed database) on the final views of port run 23 eco5 |
+| Top after clock trunk and global route | no overflow | overflow 0; on port run 25's views (trial N15b): partitions' registers 1.2 ps apart after the tree, 6.5 ps at global route and 38.2 ps once routed and extracted; on the older views N14b read 14.2 and 31.2 ps, and 11.5 ps after its ECO round's clock balance | top N15b on views of port run 25 eco1, N14b (runs/top_route.rst) |
+| Top setup and hold, routed and extracted (signoff) | slack >= 0 | trial N15b before its ECO round: setup -109.9 ps at SS on the occupancy broadcast into `u_port0` (eight channel repeaters, 891 ps to the pin against 750), hold -11.4 ps at FF, 0 router violations (not signed off). Last pass: top N10, setup +14.1 ps, hold +13.2 ps at FF | top N15b (flow 2408d8d), top N10 on port run 23 eco5 |
 | Scan shift through every chain, final netlists | every chain | partition: 8 chains, 1,958 shift cycles with one capture cycle, and `scan_en` held for four cycles at every edge, pass; top with the partition netlist in all eight places: 8 chains, 6,302 shift cycles, pass | `tests/scan/run.py` on the hand-off netlists of port run 23 eco5 and top N10, run directly at 9f3fff6 (`make scan-shift` runs the same) |
 | Four-state reset simulation | no control output unknown after reset | 9 outputs known from cycle 8 after 8 reset cycles, pass | `xreset` step, RTL c069adb |
 | Port throughput, sustained workload | 140.8 Gb/s | 140.81 Gb/s | bench `+test=workload`, c069adb |
@@ -63,7 +67,7 @@ estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | open while bench runs fail; with the earlier bench, top 29 and 16 (pass), partition 25 (fail) and 17 | signoff mutants, both levels, c069adb |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.388% VDD, 0.330% VSS (pass); top 2.132% VDD at `u_port3`, 1.893% VSS at `u_port7`, at the partitions' mid-height with 0.312 um straps and the top's M8 1.3 um from there (pass; 5.01% and 6.31% with 0.12 um straps; runs/top_route.rst) | port run 23 eco5 and top N10 sign-offs |
 | IR split between the levels | 0.5%, 2.5% and 3% in all | VDD 0.388% + 2.132% = 2.520%, VSS 0.330% + 1.893% = 2.223% (pass) | `ir-split` step on the same sign-offs |
-| Flat timing across the hierarchy | slack >= 0 | setup -5.7 ps at SS over 47 endpoints (`xb_ready` into `u_port4` to `u_port7`); hold -7.2 ps at FF over 4 endpoints (`xb_ready` into `u_port0` and `u_port7`) (fail); N10's trunk clocked the partitions 28 ps apart at SS and 33 ps at FF; the committed trunk on M6 and M7 gives an estimate of -16.2 ps on `xb_ready` and -38.8 ps inside the top at SS and -4.0 ps hold at FF on a trial top (N14b) with port run 23 eco5's netlist, not signed off | `flat-timing` step on port run 23 eco5 and top N10; N14b (runs/top_route.rst) |
+| Flat timing across the hierarchy | slack >= 0 | N15b with port run 25 x3 (estimate): setup -120.8 ps at SS (occupancy into `u_port0`), `xb_ready` -19.6 to +6.5 ps, hold -16.2 ps on a scan hop between partitions; the check fails, also on the partition's scan_in netlist fault. Top N10 with port run 23 eco5: setup -5.7 ps at SS and hold -7.2 ps at FF on `xb_ready` (fail) | `flat-timing` on N15b and port run 25 x3; on N10 and port run 23 eco5 |
 | Whole sign-off of the partition | SIGNOFF PASS | SIGNOFF FAIL on port run 25 trial x3: 18 checks pass (drc, lvs, routing, equiv, crossings, sdc, corners and the rest); fail structure (the scan_in port buffers' netlist, mended in `flow/lib/scan.tcl`, not rebuilt), slack, clocks (clock slew at TT on 2 pins), electrical (slew on 2 nets, round eco2), power and IR (no workload activity while the workload run fails) and record; bench, coverage, mutants and gatesim open. Port run 23 eco5 read SIGNOFF OPEN with the earlier bench | `signoff run` on port run 25 x3; port run 23 eco5 with `--record` |
 | Whole sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass and the record written rather than compared (`--record`); open is the partition's level only | top N10 |
 | LVS, routing, equivalence, clocks, slew, power, IR, gatesim, bench, coverage and mutants of the top | signoff | pass | top N10 |
