@@ -13,3 +13,8 @@ unset_case_analysis [get_ports scan_en]
 # launching edge.
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold 3 -from [get_ports scan_en]
+
+# The flow's repair keeps a net to 32 loads, as the top's flow does. In port
+# run 25 two placement buffers drove 34 and 59 loads and their nets reached
+# 378 and 323 ps of slew at sign-off once routed.
+set_max_fanout 32 [current_design]

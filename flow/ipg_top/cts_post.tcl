@@ -56,6 +56,8 @@ estimate_parasitics -placement
 # buffers, top N15a), so it may add up to 30%.
 source $::env(FLOW_LIB_DIR)/scan_pad.tcl
 scan_pad_inputs $::env(HOLD_SLACK_MARGIN) BUFx2_ASAP7_75t_R 4
+source $::env(TOP_FLOW_DIR)/trunk_hold.tcl
+keep_trunks_from_repair $::env(HOLD_SLACK_MARGIN) BUFx2_ASAP7_75t_R 4
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 30
 detailed_placement

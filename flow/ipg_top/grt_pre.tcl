@@ -50,14 +50,25 @@ if {![llength $partitions]} {
 lassign [lindex $partitions 0] -> first_y0 -> first_y1
 set last_x1 [lindex $partitions end 2]
 set margin_x1 [expr {($last_x1 + round(0.432 * $dbu)) / double($dbu)}]
-# The adjustment acts on whole gcells, so the boxes reach from the die's
-# edge to one gcell (0.57 um) over the partitions, where M2 and M4 are
-# blocked anyway. The router takes a region's edge gcells out of its
-# reduction and instead removes the tracks that the box covers there times
-# one minus the reduction, so a second pass at 0.0 closes the row at the
-# die's edge down to one track (top N4 had 160 nets along it).
-set over [expr {round(1.14 * $dbu)}]
-foreach {y0 y1} [list [$die yMin] [expr {$first_y0 + $over}] [expr {$first_y1 - $over}] [$die yMax]] {
+# The adjustment acts on whole gcells. The router takes a region's edge
+# gcells, those the box only partly covers, out of its reduction, and a
+# second pass at 0.0 closes the row at the die's edge down to one track (top
+# N4 had 160 nets along it). An edge gcell that lies inside a partition
+# then gets M2 tracks that the partition's obstruction had taken: with the
+# boxes 1.14 um over the partitions, the gcell row at 135.09 um, wholly
+# under the partitions' M2 obstruction, carried 9 to 13 nets of the channel
+# trunks (top trial t2 on port run 26's clock tree views), each on a detour
+# up the channel and along that row that read about 160 ps a span against
+# 50 to 80 on M6. The boxes therefore end on the gcell boundary at or past
+# the partitions' edge, so that every gcell they touch is closed and none
+# inside a partition is an edge gcell. A global route of t2's clock tree
+# database then put no net inside a partition (against 9), and 11 nets ran
+# more than 5 um along the margins' outermost gcells (against 7). The
+# router's gcell here is 0.57 um from the origin (0, 0), as its guides read.
+set gcell [expr {round(0.57 * $dbu)}]
+set low_edge [expr {(($first_y0 + $gcell - 1) / $gcell) * $gcell}]
+set high_edge [expr {($first_y1 / $gcell) * $gcell}]
+foreach {y0 y1} [list [$die yMin] $low_edge $high_edge [$die yMax]] {
   set box [list [expr {[$die xMin] / double($dbu)}] [expr {$y0 / double($dbu)}] $margin_x1 [expr {$y1 / double($dbu)}]]
   foreach layer {M2 M4} {
     set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0

@@ -7,6 +7,13 @@ source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Each cell's master as the round found it, so that legalisation can tell the
+# cells that the round added or resized from those it left alone.
+set ::eco_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # The extraction of the routed block, read into each corner, so that the
 # fast corner does not keep the slow delays. Extracting in this session
 # would take the router's patches off the wires before the database is
@@ -132,15 +139,34 @@ proc eco_detailed_route {touched} {
 
 # Legal places for the new cells, then the touched nets, those of every
 # cell that the legaliser moved with them, are routed again; every other
-# wire stays. Called inside global_route -start_incremental, with the nets
-# that the round made or changed. Returns the number of nets routed again.
+# wire stays. Only the cells that the round added or resized may move: the
+# others are locked while the legaliser runs. In port run 25's trial x4 the
+# legaliser also moved 331 of the routed cells, and since only their SIGNAL
+# nets were routed again, their scan enable and clock wires stayed at the old
+# pin places; detailed routing then stopped with DRT-1231 on such a pin
+# (u_out.slot_route[0][240]$_DFFE_PP_/SE) and left 102 violations. Every net
+# of a moved cell but its supplies is now routed again. Called inside
+# global_route -start_incremental, with the nets that the round made or
+# changed. Returns the number of nets routed again.
 proc eco_place_and_route {touched} {
   set block [ord::get_db_block]
   set before [dict create]
+  set locked {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
+    set name [$inst getName]
+    dict set before $name [$inst getLocation]
+    if {[dict exists $::eco_masters $name]
+        && [dict get $::eco_masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  utl::info FLW 990 "ECO round $::env(ECO_ROUND): [llength $locked] unchanged cells locked, [expr {[dict size $before] - [llength $locked]}] others free to legalise."
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -148,7 +174,7 @@ proc eco_place_and_route {touched} {
       incr moved
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
           lappend touched $net
         }
       }
