@@ -62,35 +62,35 @@ fill.
      - 21,000
      - 37,810 cells, of which 3,304 buffers, with 5,743 flops and 13 clock
        gates
-     - port run 23
+     - port run 26
    * - ``ipg_port``, placement
      -
-     - 38,844
-     - port run 23
+     - 38,999
+     - port run 26
    * - ``ipg_port``, clock tree and repair
      -
-     - 42,137
-     - port run 23
+     - 42,193
+     - port run 26
    * - ``ipg_port``, routed with its ECO rounds
      -
-     - 42,465
-     - port run 23 eco5
+     - 43,314 (run 27: 43,323)
+     - port run 26 eco4
    * - ``ipg_top``, own logic, synthesis
      - 18,000
      - 12,997 cells, with 2,370 flops and 145 clock gates
-     - top N9
+     - top N16
    * - ``ipg_top``, own logic, placement
      -
-     - 21,681, of which 9,607 buffers and repeaters
-     - top N9
+     - 21,906, of which 9,832 buffers and repeaters
+     - top N16
    * - ``ipg_top``, own logic, routed
      -
-     - 28,966
-     - top N10
+     - 30,231
+     - top N16 eco1
    * - Whole block, routed
      - 186,000
-     - 368,686 (8 x 42,465 + 28,966)
-     - port run 23 eco5, top N10
+     - 376,743 (8 x 43,314 + 30,231)
+     - port run 26 eco4, top N16 eco1
 
 A partition holds 8 ``fakeregfile_64x64`` and 1 ``fakeram7_256x34``, and the
 block 64 + 8 = 72.
@@ -103,8 +103,8 @@ head bit, tail bit and route of every buffer slot in flops (2,304 a port,
 with 32:1 multiplexers in front of the arbitration), which the no-interleave
 rule needed (Crossbar requests). A structure without that store was built
 and was larger (runs/output_stage.rst). The planned size is therefore about
-42,500 cells a partition and 370,000 for the block, measured on the routed
-design, and it is to be measured again on the next build of changed RTL. The
+43,300 cells a partition and 377,000 for the block, measured on the routed
+design (port run 26 and top N16), and it is to be measured again on the next build of changed RTL. The
 design is neither padded nor cut to reach a size.
 
 Port pipeline

@@ -500,22 +500,197 @@ No partition has been built with the change, which reruns the flow from the
 floorplan. Power and IR need the activity of the workload run, which fails
 on RTL c069adb, so they are not measured on the new flow.
 
+Port run 26, from synthesis
+---------------------------
+
+The machine's build folder was empty at the start of this run, so port run
+26 ran the whole partition flow of commit 55ba65a (RTL c069adb) from
+synthesis at eight threads, its ECO rounds at four, in about 1 hour 50 minutes.
+It is the first partition built with the scan_in port buffers of
+``flow/lib/scan.tcl`` as mended after run 25, and it brings two changes of
+its own:
+
+- ``flow/ipg_port/flow.sdc`` limits the flow's nets to 32 loads, as the
+  top's flow does. In run 25 two placement buffers drove 34 and 59 loads and
+  their nets reached 378 and 323 ps of slew once routed. In run 26 the slew
+  round eco2 found no net to split.
+- ``eco_place_and_route`` in ``flow/lib/eco_session.tcl`` locks every cell
+  that the round neither added nor resized while the legaliser runs, and
+  routes again every net of a moved cell but its supplies. In run 25's
+  trial x4 the legaliser had moved 331 routed cells whose clock and scan
+  enable wires stayed at the old pin places. In run 26's eco4, 43,188
+  cells were locked and the 126 cells that moved were all new.
+
+.. list-table:: Port run 26 by stage, flow's own figures (SS setup, SS and FF hold)
+   :header-rows: 1
+
+   * - Stage
+     - Setup, worst
+     - Setup TNS
+     - Hold SS / FF
+     - Notes
+   * - clock tree
+     - -13.8 ps
+     - -388.6 ps
+     - +10.0 / +7.3 ps
+     - 42,193 cells, utilization 59.5%
+   * - global route
+     - -35.6 ps (``u_route.u_decide.rt_valid`` to ``u_out.xb_flit``)
+     - -3,377.5 ps
+     - +4.6 / -14.5 ps
+     - three tree nets guided through macro channels, no scan pad needed
+   * - routed (base)
+     - -26.7 ps
+     - -2,085.0 ps
+     - +14.0 / -9.8 ps
+     - 0 router violations
+   * - eco1, Vt swaps
+     - -6.9 ps
+     - -144.3 ps
+     - +16.3 / -8.8 ps
+     - SLVT 12.2% of cells
+   * - eco2, slew splits
+     - -6.9 ps
+     - -144.3 ps
+     - +16.3 / -8.8 ps
+     - no net to split
+   * - eco3, register and clock Vt
+     - +0.3 ps
+     - 0
+     - +15.5 / -8.8 ps
+     - 8 registers and clock buffers of another Vt
+   * - eco4, hold pads
+     - +0.7 ps
+     - 0
+     - +18.9 / +9.7 ps
+     - 124 endpoints below 10 ps padded; 250 nets routed again, 0 violations
+
+Round eco4's router stopped once with DRT-1231 on
+``u_out.slot_route[1][221]/SE``, a cell that the round had not moved, whose
+net then joined the round's nets; the second router run ended with 0
+violations. The missing access point therefore does not come only from the
+stale wires of moved cells; a new cell placed beside the pin is the likely
+cause, and it was not examined further.
+
+``signoff run`` read round eco4 (``build/ipg_port/final.odb``) with its own
+``--out``:
+
+.. code-block:: text
+
+   FAIL  structure    6 of 8 items passed
+           fail pending/undriven: nothing fails under the pending row ipg_port:structure:undriven: remove the row
+           fail pending/drivers: nothing fails under the pending row ipg_port:structure:drivers: remove the row
+   FAIL  electrical   13 of 14 items passed
+           fail pending/slew/*: nothing fails under the pending row ipg_port:electrical:slew/*: remove the row
+   FAIL  slack        36 of 38 items passed
+           fail pending/hold/*/FF: nothing fails under the pending row ...: remove the row
+           fail pending/setup/func/SS: nothing fails under the pending row ...: remove the row
+   OPEN  clocks       8 of 10 items passed
+           fail slew/func/TT: 138.99 ps (at most 60), u_out.slot_tail[2][7]$_DFFE_PP_/CLK; 2 of 5743 pins over
+   OPEN  bench 6 of 15, coverage, mutants, gatesim 6 of 24, power, ir (the workload run fails on RTL c069adb)
+   OPEN  record       10 of 13 items passed
+   PASS  lock, placement, size, grid, design, crossings, macros, equiv, parasitics, corners,
+         lvs, routing, drc, rtl, exceptions, constrained, sdc, goals
+   figures: synth_cells=37810 die_area_um2=13650 cell_area_um2=5745.5 wire_length_um=2.5054e+05
+            setup_slack_ns=0.000691 hold_slack_ns=0.009737 timed_endpoints=30466 exceptions=1
+   SIGNOFF FAIL ipg_port (not signed off): 18 passed; failed: structure, slack, electrical; open: bench,
+     coverage, mutants, gatesim, power, ir, clocks, record
+
+Structure, slack and electrical failed only on pending rows under which
+nothing fails any more, and those rows are taken out of ``signoff/pending``:
+the scan_in netlist fault is gone, setup is +0.7 ps and hold +9.7 ps, and no
+pin is over the slew limit. Of the physical checks, only the clock slew at
+TT stays open.
+
+The two clock pins over the limit hang on ``clknet_leaf_22_clk_regs``. Its
+driver stands at (37, 44) um with seven of its loads, while
+``u_out.slot_tail[2][7]`` and ``[2][29]`` lie at (23, 49) and (23, 51) um,
+beyond a flit column. Its route leaves the pins' box by 38.9 um round the
+column's end, carries 22.6 fF of wire and reaches those pins with 139 ps of
+slew at TT, already on round eco3's database. The channel guides of
+``flow/ipg_port/grt_post.tcl`` left leaf nets out. A session on run 26's
+global route that applied the rule to leaf nets too gave guides to two of
+them, this one through the channel at y 37.62 um. The rule now takes leaf
+nets, and port run 27 reruns the flow from global routing with it (below,
+when it ends). The same two registers needed hold pads in eco4 (two buffers
+each), as their late clock would explain.
+
+The own ``clock-skew`` step read the port registers from the mean at +37.5
+ps at SS (two registers, ``u_out.slot_tail[1][58]`` the latest), +30.3 ps at
+TT (one) and +26.7 ps at FF, so it fails at SS and TT.
+
+Port run 27, from global route
+------------------------------
+
+Port run 27 ran the flow with the leaf-net rule from run 26's clock tree
+database (a copy of its work folder, ``PORT_WORK=build/port27``), at six
+threads beside the top's N16, in about 1 hour 40 minutes. The global route
+gave five clock nets channel guides, ``clknet_leaf_22_clk_regs`` among them
+(38.9 um outside its pins' box, now through the channel at y 37.62 um). Its
+global route read setup -35.6 ps at SS and hold -11.7 ps at FF, and its
+detailed route ended with 0 violations.
+
+.. list-table:: Port run 27 by stage, flow's own figures
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Setup TNS
+     - Hold SS / FF
+   * - routed (base)
+     - -18.5 ps
+     - -1,046.3 ps
+     - +12.9 / -1.4 ps
+   * - eco1, Vt swaps
+     - -3.5 ps
+     - -16.2 ps
+     - +16.6 / +3.8 ps
+   * - eco2, slew splits
+     - no net to split
+     -
+     -
+   * - eco3, register and clock Vt
+     - +0.3 ps
+     - 0
+     - +16.5 / +3.8 ps
+   * - eco4, hold pads
+     - +2.6 ps
+     - 0
+     - +18.5 / +9.2 ps
+
+Round eco4 padded 135 endpoints, moved only its 135 new cells, routed 270
+nets again and ended with 0 violations, without DRT-1231 this time.
+
+``signoff run`` on run 27 (``-D work=build/port27``, its own ``--out``):
+
+.. code-block:: text
+
+   FAIL  clocks       10 of 11 items passed
+           fail pending/slew/*/TT: nothing fails under the pending row ipg_port:clocks:slew/*/TT: remove the row
+   OPEN  bench 6 of 15, coverage, mutants, gatesim 6 of 24, power, ir (the workload run fails on RTL c069adb)
+   OPEN  record       10 of 13 items passed
+   PASS  lock, placement, size, structure, design, grid, equiv, crossings, macros, parasitics,
+         electrical, slack, corners, lvs, drc, routing, rtl, exceptions, constrained, sdc, goals
+   figures: synth_cells=37810 die_area_um2=13650 cell_area_um2=5746.2 wire_length_um=2.5044e+05
+            setup_slack_ns=0.002034 hold_slack_ns=0.009187 timed_endpoints=30466 exceptions=1
+   SIGNOFF FAIL ipg_port (not signed off): 21 passed; failed: clocks; open: bench, coverage,
+     mutants, gatesim, power, ir, record
+
+The clock slew row is taken out of ``signoff/pending``, so every check of
+the layout passes on run 27: setup +2.0 ps and hold +9.2 ps at sign-off,
+clock slew within its limits, DRC, LVS and routing clean. What stays open
+is what needs the workload run, which the RTL fails. The own
+``clock-skew`` step still fails: +38.9 ps at SS (four registers outside 30
+ps, ``u_out.slot_tail[1][58]`` the latest), +31.1 ps at TT and +27.3 ps at
+FF. The top N16 was built on run 26's views, not run 27's.
+
 Not run
 -------
 
-- The top flow was not run with the changed ``top.mk``, ``pdn.tcl`` and
-  ``grt_pre.tcl``. Its M8 grid was built on N9's tapcell database and gave
-  the straps of N9 (VSS at 67.29 to 68.89 um, VDD at 69.89 to 71.49 um), its
-  ``grt_pre.tcl`` drew N9's margin boxes, and ``make -n top-final`` ran the
-  stage keys.
-- Of the sign-off, only the four checks above ran. The IR drop with three
-  cuts on each macro bar via, DRC of the partition and of a top GDS, LVS
-  and routing are unchecked, and the via count comes from the database.
-- The guides that ``grt_post.tcl`` draws have not been through the detailed
-  router, since no net needed them in this run.
-- The hold misses at FF on the scan hops and the unbuffered ``scan_in[3]``
-  stand.
-- The margin boxes of the top's ``grt_pre.tcl`` underflow the router's
-  capacity on M2 and M4 (GRT-0113, ``cap, reducedCap: 0, 65524``), which
-  gives those gcells some 65,000 tracks. This was seen in the probes and
-  left as it is.
+- Power, IR drop and the gate-level and mutant checks of run 26 need the
+  workload run, which fails on RTL c069adb; they are not measured.
+- The cause of round eco4's DRT-1231 on a cell it did not move was not
+  examined.
+- No top has been built on run 27's views, and run 27 has no hand-off
+  views or scan shift run; run 26's hand-off netlist shifts all 8 chains
+  in 1,958 cycles (``make scan-shift`` on it, pass).

@@ -645,6 +645,24 @@ others are not written yet.
      - 0
      - 0 router violations; port registers +30.5 ps of the mean at SS (pass); open on the mutant bar alone
      - 42,465 cells
+   * - port run 25, trial x3
+     - c069adb, flow 2408d8d, rounds eco1 and eco3
+     - signoff (`Flow causes`_)
+     - -5.9
+     -
+     - / -1.1
+     - 0
+     - 0 router violations; the rounds that route (eco2, eco4) left router violations; scan_in netlist fault
+     -
+   * - port run 26, eco4
+     - c069adb, flow 55ba65a, from synthesis on an empty build folder
+     - signoff after four ECO rounds: Vt swaps, slew splits (none), register and clock Vt, hold pads (`Flow causes`_)
+     - +0.7
+     - 0
+     - +18.9 / +9.7
+     - 0
+     - 0 router violations; signoff drc, lvs and routing pass; clock slew 139 ps at TT on 2 pins (open)
+     - 43,314 cells
    * - top P12
      - views of port run 9
      - placement (estimate)
@@ -852,6 +870,24 @@ others are not written yet.
      - 0
      - not routed; partitions 19.3 ps apart at global route, 2.1 ps at the clock tree stage
      - 937.01 x 138.78 um
+   * - top t1
+     - clock tree views of port run 26, flow 129c1a8 (`Top global route`_)
+     - final, extracted (trial)
+     - -79.8
+     -
+     -
+     - 0
+     - 0 router violations; broadcast to u_port0 through two hold pads on its trunk
+     - 937.01 x 138.78 um
+   * - top t2
+     - clock tree views of port run 26, hold kept off the channel trunks (`Top global route`_)
+     - global route (estimate)
+     - +2.6
+     - 0
+     - / +0.6
+     - 0
+     - margin boxes on gcell boundaries, no GRT-0113; not routed
+     - 937.01 x 138.78 um
 
 Port run 9 had its clock on M2 and M3 in routing, which widened the spread at
 the port registers to -10.6 / +35.0 ps of the mean at SS. Port run 11 is the
@@ -866,3 +902,4 @@ to 16 and 18 are recorded in `Partition routing`_. Port run 17 read commit
 .. _Top global route: top_route.rst
 .. _make signoff from a clean clone: make_signoff.rst
 .. _Partition routing: port_route.rst
+.. _Flow causes: flow_causes.rst

@@ -15,7 +15,7 @@ source [file join [file dirname [info script]] spec_text.tcl]
 set spec [read_text $root/doc/specification.rst]
 set plan_port [spec_number {\* - ``ipg_port``, synthesis\s*\n\s*- ([0-9,]+)} "planned partition size"]
 set plan_top [spec_number {\* - ``ipg_top``, own logic, synthesis\s*\n\s*- ([0-9,]+)} "planned top size"]
-set plan_block [spec_number {\* - Whole block, placed\s*\n\s*- ([0-9,]+)} "planned block size"]
+set plan_block [spec_number {\* - Whole block, routed\s*\n\s*- ([0-9,]+)} "planned block size"]
 set plan_flit [spec_number {A partition holds (\d+) ``fakeregfile_64x64``} "flit macro count"]
 set plan_table [spec_number {and (\d+) ``fakeram7_256x34``, and the\s+block} "table macro count"]
 

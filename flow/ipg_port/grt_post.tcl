@@ -22,6 +22,11 @@ utl::info FLW 910 "Padded scan inputs with $padded buffers."
 # lies nearest its pins instead: an M4 trunk along one gcell row inside the
 # channel, an M5 riser from each pin's gcell to the trunk, and the stock
 # access stack over each pin. The detailed router then routes it there.
+# Leaf nets take the same rule: in port run 26 the leaf net
+# clknet_leaf_22_clk_regs, whose two registers u_out.slot_tail[2][7] and
+# [2][29] lie beyond a flit column from its driver, routed 38.9 um outside
+# its pins' box, carried 22.6 fF of wire and reached those clock pins with
+# 139 ps of slew at TT against the sign-off's 60 ps.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -66,16 +71,6 @@ proc gcell_of {value} {
   return [expr {($value / $::gcell) * $::gcell}]
 }
 
-proc is_leaf_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
-          && [regexp {^(S?DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # whether a macro stands between two points on the line from one to the other in x
 proc parted {x0 y0 x1 y1} {
   foreach macro $::macros {
@@ -95,7 +90,7 @@ proc add_guide {net layer via_layer x0 y0 x1 y1} {
 
 set rerouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || [is_leaf_net $net]} {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
     continue
   }
   lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y

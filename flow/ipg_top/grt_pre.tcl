@@ -53,8 +53,9 @@ set margin_x1 [expr {($last_x1 + round(0.432 * $dbu)) / double($dbu)}]
 # The adjustment acts on whole gcells. The router takes a region's edge
 # gcells, those the box only partly covers, out of its reduction, and a
 # second pass at 0.0 closes the row at the die's edge down to one track (top
-# N4 had 160 nets along it). An edge gcell that lies inside a partition
-# then gets M2 tracks that the partition's obstruction had taken: with the
+# N4 had 160 nets along it). An edge gcell that lies inside a partition,
+# where the obstruction has left no track, then underflows (GRT-0113,
+# "cap, reducedCap: 0, 65524", 1,001 times) and gets some 65,000: with the
 # boxes 1.14 um over the partitions, the gcell row at 135.09 um, wholly
 # under the partitions' M2 obstruction, carried 9 to 13 nets of the channel
 # trunks (top trial t2 on port run 26's clock tree views), each on a detour
@@ -62,9 +63,10 @@ set margin_x1 [expr {($last_x1 + round(0.432 * $dbu)) / double($dbu)}]
 # 50 to 80 on M6. The boxes therefore end on the gcell boundary at or past
 # the partitions' edge, so that every gcell they touch is closed and none
 # inside a partition is an edge gcell. A global route of t2's clock tree
-# database then put no net inside a partition (against 9), and 11 nets ran
-# more than 5 um along the margins' outermost gcells (against 7). The
-# router's gcell here is 0.57 um from the origin (0, 0), as its guides read.
+# database then logged no GRT-0113, put no net inside a partition (against
+# 9), and 11 nets ran more than 5 um along the margins' outermost gcells
+# (against 7). The router's gcell here is 0.57 um from the origin (0, 0),
+# as its guides read.
 set gcell [expr {round(0.57 * $dbu)}]
 set low_edge [expr {(($first_y0 + $gcell - 1) / $gcell) * $gcell}]
 set high_edge [expr {($first_y1 / $gcell) * $gcell}]

@@ -62,10 +62,27 @@ if {[llength $ends]} {
       lappend left $name
       continue
     }
+    # beside the pin: a cell's corner, or a hardened block's pin itself
     set inst [sta::sta_to_db_inst [$pin instance]]
-    set box [$inst getBBox]
-    set x [expr {[$box xMin] / double($dbu)}]
-    set y [expr {[$box yMin] / double($dbu)}]
+    if {[[$inst getMaster] isBlock]} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$pin_x / double($dbu)}]
+      set y [expr {$pin_y / double($dbu)}]
+    } else {
+      set box [$inst getBBox]
+      set x [expr {[$box xMin] / double($dbu)}]
+      set y [expr {[$box yMin] / double($dbu)}]
+    }
+    # A net kept from the repair (the top's channel trunks) is opened for
+    # the first pad only, which stands beside the load's pin and so delays
+    # that load alone; the trunk then drives the pad's input.
+    set kept [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {![$kept isDoNotTouch]} {
+      set kept ""
+    } else {
+      $kept setDoNotTouch 0
+      utl::info FLW 984 [format "ECO round %s: %s is on the kept net %s; padded beside its pin." $eco_round $name [$kept getName]]
+    }
     set count 0
     while {$hold < $hold_margin && $count < 3} {
       set before_setup $setup
@@ -76,6 +93,10 @@ if {[llength $ends]} {
         -buffer_name $buffer_name -net_name ${buffer_name}_net
       lappend touched $db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
       incr count
+      if {$kept ne ""} {
+        $kept setDoNotTouch 1
+        set kept ""
+      }
       set hold [get_property $pin slack_min]
       set setup [get_property $pin slack_max]
       if {$setup < $setup_guard && $setup < $before_setup} {

@@ -14,24 +14,21 @@ pipeline. The withdrawn `fakeregfile_128x64` is used nowhere.
 
 ![Top ipg_top after detailed routing, top N9: eight partitions in one row with 9.936 um channels, the top region at the east end](runs/ipg_top_routed.png)
 
-The block is not signed off. Both levels of RTL commit c069adb are built
-to GDS with no router violations: the partition as port run 23 with its ECO
-rounds (eco5), and the top as top N10. Their sign-offs read SIGNOFF OPEN,
-the partition's on its mutant bar and the top's on the partition's level,
-and the project's flat timing misses by a few ps on `xb_ready`. Those
-figures fill the table below, with the run that made each.
-
-The latest commits change what is checked and how the block is built, and
-no build of both levels has been signed off on them. On the new flow the
-partition was routed as port run 25 with 0 router violations. Its slew
-round (eco2) and its new hold pad round (eco4, `flow/lib/eco_hold.tcl`)
-left router violations that routing their nets again did not clear, so
-the partition was signed off as trial x3 without them: SIGNOFF FAIL, with
-setup -5.9 ps, hold -1.1 ps, two nets over the slew limit and a netlist
-fault of the new scan_in port buffers, now mended in `flow/lib/scan.tcl`
-but not rebuilt (runs/flow_causes.rst). The top ran as trials N15a and
-N15b on views of that partition; routed, N15b misses setup by 109.9 ps on
-the occupancy broadcast to the row's far end (runs/top_route.rst).
+The block is not signed off. Both levels of RTL commit c069adb were built
+from synthesis on an empty build folder with the flow of 55ba65a and
+signed off with `signoff run`: the partition as port run 26, and the top as
+top N16 on run 26's views. Port run 27 reran the partition from global
+route with the flow's leaf-net clock guides (`flow/ipg_port/grt_post.tcl`).
+On run 27 every check of the layout passes (setup +2.0 ps, hold +9.2 ps,
+clock and signal slew, DRC, LVS, routing, structure, equivalence); its
+sign-off reads FAIL only on a pending row that nothing fails under any
+more, now taken out, and stays open on what needs the workload run, which
+the RTL fails. Top N16 passes setup at every corner (+4.4 ps at SS after
+its ECO round; the occupancy broadcast that trial N15b missed by 109.9 ps
+is closed by keeping hold pads off the channel trunks and by margin boxes
+that no longer underflow the global router) and fails hold at FF by 23.0
+ps over 235 endpoints, the top's inputs into `u_port5` to `u_port7`
+(runs/top_route.rst, runs/flow_causes.rst).
 
 The testbench checks the crossbar rules of Interface exactly, with every
 failing seed in its run list, and Interface ends a lock at the VC's next
@@ -53,11 +50,11 @@ estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition setup at SS, placed (5% OCV, 27 ps uncertainty, scan flops, clock gates) | within about 45 ps of 909 ps | WNS -1.6 ps; -4.8 ps after the tree and -16.2 ps at global route | port run 23 (RTL c069adb, flow e4eda63) |
-| Partition setup and hold, routed and extracted (signoff) | slack >= 0 | new flow, port run 25 trial x3 (rounds eco1 and eco3, eco2 left out): setup -5.9 ps at SS on `xb_ready` into `u_out.xb_flit`, hold -1.1 ps at FF on one scan input (fail); routed -11.5 ps and -7.0 ps before the rounds, 0 router violations; the hold pad round eco4 and the slew round eco2 left router violations they could not clear (runs/flow_causes.rst). Last pass: port run 23 eco5, setup +1.2 ps, hold +3.5 ps | port run 25 x3 (flow 2408d8d), port run 23 eco5 (flow 6567f32) |
+| Partition setup and hold, routed and extracted (signoff) | slack >= 0 | port run 27: setup +2.0 ps at SS, hold +9.2 ps at FF (pass), after four ECO rounds (Vt swaps, slew splits of which none was needed, register and clock Vt, 135 hold pads); routed -18.5 ps and -1.4 ps before the rounds, 0 router violations. Port run 26, the views of top N16: setup +0.7 ps, hold +9.7 ps (pass) (runs/flow_causes.rst) | `signoff run` on port runs 27 (flow of this commit) and 26 (flow 55ba65a) |
 | Top setup at SS, placed on the partition's views | within about 45 ps | WNS +43.7 ps, TNS 0 (estimate) | top N9 (flow e4eda63), views of port run 23 eco1 |
-| Top after clock trunk and global route | no overflow | overflow 0; on port run 25's views (trial N15b): partitions' registers 1.2 ps apart after the tree, 6.5 ps at global route and 38.2 ps once routed and extracted; on the older views N14b read 14.2 and 31.2 ps, and 11.5 ps after its ECO round's clock balance | top N15b on views of port run 25 eco1, N14b (runs/top_route.rst) |
-| Top setup and hold, routed and extracted (signoff) | slack >= 0 | trial N15b before its ECO round: setup -109.9 ps at SS on the occupancy broadcast into `u_port0` (eight channel repeaters, 891 ps to the pin against 750), hold -11.4 ps at FF, 0 router violations (not signed off). Last pass: top N10, setup +14.1 ps, hold +13.2 ps at FF | top N15b (flow 2408d8d), top N10 on port run 23 eco5 |
-| Scan shift through every chain, final netlists | every chain | partition: 8 chains, 1,958 shift cycles with one capture cycle, and `scan_en` held for four cycles at every edge, pass; top with the partition netlist in all eight places: 8 chains, 6,302 shift cycles, pass | `tests/scan/run.py` on the hand-off netlists of port run 23 eco5 and top N10, run directly at 9f3fff6 (`make scan-shift` runs the same) |
+| Top after clock trunk and global route | no overflow | overflow 0 and no GRT-0113 underflow; N16 on port run 26's views: setup +0.7 ps, hold +7.5 ps at FF at global route; the partitions' registers 25.7 ps apart at SS after the ECO round's balance (43.7 ps once routed) | top N16 (flow 55ba65a, runs/top_route.rst) |
+| Top setup and hold, routed and extracted (signoff) | slack >= 0 | N16 after its ECO round: setup passes at every corner (+4.4 ps at SS in the round), hold -23.0 ps at FF over 235 endpoints and -9.3 ps at TT over 3, from the top's `xb_ready` and `rx_flit` inputs into `u_port5` to `u_port7` (fail); routed -70.8 ps setup and -25.8 ps hold before the round. Trial N15b had missed setup by 109.9 ps on the occupancy broadcast, through hold pads on its trunk. Last pass: top N10, setup +14.1 ps, hold +13.2 ps at FF | `signoff run` on top N16 (flow 55ba65a), top N10 on port run 23 eco5 |
+| Scan shift through every chain, final netlists | every chain | partition: 8 chains, 1,958 shift cycles with one capture cycle, and `scan_en` held for four cycles at every edge, pass (port run 26's hand-off netlist); top with the partition netlist in all eight places: 8 chains, 6,302 shift cycles, pass (top N10, not run on N16) | `make scan-shift` on port run 26's hand-off netlist; `tests/scan/run.py` on top N10's, at 9f3fff6 |
 | Four-state reset simulation | no control output unknown after reset | 9 outputs known from cycle 8 after 8 reset cycles, pass | `xreset` step, RTL c069adb |
 | Port throughput, sustained workload | 140.8 Gb/s | 140.81 Gb/s | bench `+test=workload`, c069adb |
 | Head latency without contention | at most 8 cycles | 8 cycles | bench `+test=latency`, c069adb |
@@ -68,23 +65,23 @@ estimates.
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.388% VDD, 0.330% VSS (pass); top 2.132% VDD at `u_port3`, 1.893% VSS at `u_port7`, at the partitions' mid-height with 0.312 um straps and the top's M8 1.3 um from there (pass; 5.01% and 6.31% with 0.12 um straps; runs/top_route.rst) | port run 23 eco5 and top N10 sign-offs |
 | IR split between the levels | 0.5%, 2.5% and 3% in all | VDD 0.388% + 2.132% = 2.520%, VSS 0.330% + 1.893% = 2.223% (pass) | `ir-split` step on the same sign-offs |
 | Flat timing across the hierarchy | slack >= 0 | N15b with port run 25 x3 (estimate): setup -120.8 ps at SS (occupancy into `u_port0`), `xb_ready` -19.6 to +6.5 ps, hold -16.2 ps on a scan hop between partitions; the check fails, also on the partition's scan_in netlist fault. Top N10 with port run 23 eco5: setup -5.7 ps at SS and hold -7.2 ps at FF on `xb_ready` (fail) | `flat-timing` on N15b and port run 25 x3; on N10 and port run 23 eco5 |
-| Whole sign-off of the partition | SIGNOFF PASS | SIGNOFF FAIL on port run 25 trial x3: 18 checks pass (drc, lvs, routing, equiv, crossings, sdc, corners and the rest); fail structure (the scan_in port buffers' netlist, mended in `flow/lib/scan.tcl`, not rebuilt), slack, clocks (clock slew at TT on 2 pins), electrical (slew on 2 nets, round eco2), power and IR (no workload activity while the workload run fails) and record; bench, coverage, mutants and gatesim open. Port run 23 eco5 read SIGNOFF OPEN with the earlier bench | `signoff run` on port run 25 x3; port run 23 eco5 with `--record` |
-| Whole sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass and the record written rather than compared (`--record`); open is the partition's level only | top N10 |
-| LVS, routing, equivalence, clocks, slew, power, IR, gatesim, bench, coverage and mutants of the top | signoff | pass | top N10 |
-| DRC of the top | signoff | pass (the deck ran on 264 of the die's 1,316 windows, as the tool draws them); before the supply via round eco4 of the partition it read 1,998 markers of M4.W.3 inside `u_port3` (top N9) | top N10 |
-| Partition clock skew at port registers | within 45.45 ps (signoff) and 30 ps (own target) | signoff passes; own `clock-skew` step: 2 registers at +35.3 ps of the mean at SS (fail), +27.1 ps at TT and +23.5 ps at FF pass | port run 25 x3 |
+| Whole sign-off of the partition | SIGNOFF PASS | port run 27: SIGNOFF FAIL on the clock slew row of `signoff/pending` alone, under which nothing fails any more (taken out); 21 checks pass (structure, slack, electrical, clocks' items, drc, lvs, routing, equiv, crossings, sdc, corners and the rest); open bench, coverage, mutants, gatesim, power, IR (the workload run fails on RTL c069adb) and record. Port run 26: also open on clock slew at TT (139 ps on 2 pins, the leaf net that run 27's guides mend) | `signoff run` on port runs 27 and 26 |
+| Whole sign-off of the top | SIGNOFF PASS | top N16: SIGNOFF FAIL; 20 checks pass (drc, lvs, routing, clocks, electrical, structure, equiv and the rest); fail slack (hold at FF and TT), goals (bench figures not measured) and record (runs/signoff.csv holds N10's); open bench, coverage, mutants, gatesim, power, IR and the partition's level. Top N10 read SIGNOFF OPEN with the earlier bench | `signoff run` on top N16 (flow 55ba65a); N10 with `--record` |
+| LVS, routing, equivalence, clocks, slew, power, IR, gatesim, bench, coverage and mutants of the top | signoff | N16: LVS, routing, equivalence, clocks and slew pass; power, IR, gatesim, bench, coverage and mutants open on the workload run. Top N10: all pass with the earlier bench | top N16, top N10 |
+| DRC of the top | signoff | pass on N16 (24 minutes) and on N10 | top N16, top N10 |
+| Partition clock skew at port registers | within 45.45 ps (signoff) and 30 ps (own target) | signoff passes; own `clock-skew` step: +38.9 ps at SS (4 registers, fail), +31.1 ps at TT (1, fail), +27.3 ps at FF (pass) | port run 27 (`make clock-skew`); run 26 +37.5, +30.3 and +26.7 ps |
 | Hand-off Liberty against the routed block | within 2 ps | views written with the derates: setup and hold within 0.00 ps, clock-to-output within 1.18 ps at SS, FF and TT (pass); the views written before the change read up to 78.5 ps of setup and 43.2 ps of hold too little at SS (5,784 misses) | `make handoff-checks` on top N10, development copy; the whole `make handoff` not run |
 | Hand-off LEF pins against the GDS | every pin | top 2,644 pins, partition 891, on their layers and edges (pass) | `make handoff-checks`, top N10 and port run 23 eco5 |
 | Withdrawn `fakeregfile_128x64` | in no netlist or macro list | none found (140 files) | `signoff-withdrawn` step on the hand-off netlists of port run 23 eco5 and top N10, CI |
-| SLVT share of cells | at most 32% each level | partition 12.4%, top 12.5% | `signoff-vt` step, port run 23 eco5 and top N10 |
-| Partition starting utilization | 56% | 56.1% at the floorplan, 59.9% final | `utilization` and `signoff-floorplan` steps, port run 23 |
-| Channels between partitions | at most 10 um | 9.936 um | `signoff-floorplan-top` step, top N10 |
-| Placed instances, whole block | about 186,000 planned | 368,686 cells (8 x 42,465 + 28,966) without taps and fill, 72 macros | `instances` step, port run 23 eco5 and top N10 |
+| SLVT share of cells | at most 32% each level | partition 12.2%, top 12.0% | `check-vt` step, port run 26 eco4 and top N16 eco1 |
+| Partition starting utilization | 56% | 56.1% at the floorplan, 60.2% final | `utilization` step, port run 26 |
+| Channels between partitions | at most 10 um | 9.936 um | `utilization` step, top N16 |
+| Placed instances, whole block | about 186,000 planned | 376,743 cells (8 x 43,314 + 30,231) without taps and fill, 72 macros | `instances` step, port run 26 eco4 and top N16 eco1 |
 
 The output stage's side store of every slot's type bits and route (2,304
 flops a port), which fixed the no-interleave stalls, raised the partition
-from about 22,000 to 42,500 cells and widened it to 101.5 um, so the block
-comes out near 370,000 instances against the planned 186,000.
+from about 22,000 to 43,300 cells and widened it to 101.5 um, so the block
+comes out near 377,000 instances against the planned 186,000.
 
 Open items stand in `signoff/pending` with their figures, and Design review,
 Findings of the implementation review, gives the state of each finding.
