@@ -869,7 +869,10 @@ implementation, its bench and its records.
        against budgets of 540 ps, 0 ps and 400 ps.
      - Open: the budgets of constraints/ and signoff/ipg_port.toml are to
        be set from these figures on the first top built with the new trunk
-       (IR-8), since N10's trunk set them.
+       (IR-8), since N10's trunk set them. Top N16, the first such top on
+       its own partition's views, reaches ``xb_ready`` at 557.0 to 577.8 ps
+       at SS against 540 ps (flat setup -24.9 ps), and the budgets are not
+       changed yet (runs/top_route.rst, Top N16).
    * - IR-8
      - Flat timing missed on ``xb_ready``, because the trunk's paths to the
        row's ends were mostly wire and to the middle mostly cells.
@@ -885,7 +888,10 @@ implementation, its bench and its records.
        the lower row was found on M3 (top N14a). Top N14b on the old
        views: 14.2 ps apart at global route, 31.2 ps once extracted and
        11.5 ps after the ECO round's clock balance (runs/top_route.rst,
-       Top N14a to N14c). Flat timing not run on a top of this flow. Open.
+       Top N14a to N14c). Top N16, on port run 26's views: 43.7 ps apart
+       once routed, 25.7 ps after the ECO round's balance; flat timing
+       misses by -24.9 ps setup at SS and -21.0 ps hold at FF
+       (runs/top_route.rst, Top N16). Open.
    * - IR-9
      - Flow patches named generated objects or typed numbers: the clock net
        rerouted by name after routing, supply vias added after routing, hand
@@ -906,7 +912,13 @@ implementation, its bench and its records.
        violations, 0 bad supply vias (1,218 before), port registers within
        30 ps of the mean at every corner, setup +5.3 ps; hold -9.4 ps at FF
        on scan hops and ``scan_in[3]`` without a buffer, both in
-       signoff/pending. The top flow was not run with its changes.
+       signoff/pending. Port runs 26 and 27 (runs/flow_causes.rst): the
+       guides route with 0 violations, and with leaf nets under the same
+       rule run 27 passes the sign-off's clock slew, which run 26 missed by
+       79 ps at TT on a leaf net round a flit column. The top's margin boxes
+       now end on gcell boundaries, which ends the router's GRT-0113
+       underflow and the trunk detours it caused; top N16 ran with them
+       (runs/top_route.rst).
    * - IR-10
      - ECO rounds were redone on file dates, and a script dated files.
      - medium

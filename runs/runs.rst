@@ -888,6 +888,15 @@ others are not written yet.
      - 0
      - margin boxes on gcell boundaries, no GRT-0113; not routed
      - 937.01 x 138.78 um
+   * - top N16, eco1
+     - final views of port run 26 eco4, flow 55ba65a from synthesis (`Top global route`_)
+     - signoff
+     - +4.4
+     - 0
+     - -23.0 at FF (235 endpoints)
+     - 0
+     - 0 router violations; signoff drc, lvs, routing and clocks pass; flat timing -24.9 ps setup, -21.0 ps hold
+     - 937.01 x 138.78 um
 
 Port run 9 had its clock on M2 and M3 in routing, which widened the spread at
 the port registers to -10.6 / +35.0 ps of the mean at SS. Port run 11 is the
