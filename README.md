@@ -10,9 +10,9 @@ crossbar with output port and VC. The block is implemented on ASAP7 at 909 ps
 top `ipg_top` with the occupancy tracker, the AHB-Lite slave and the reset
 pipeline. The withdrawn `fakeregfile_128x64` is used nowhere.
 
-![Partition ipg_port after detailed routing, port run 23 (c069adb) and its ECO rounds: the two columns of flit macros on the west with the datapath channel between them, the route table macro on the east, the M5 supply straps 0.312 um wide](runs/ipg_port_routed.png)
+![Partition ipg_port after detailed routing, port run 27 eco4 (RTL c069adb): the two columns of flit macros on the west with the datapath channel between them, the route table macro on the east, the M5 supply straps](runs/ipg_port_routed.png)
 
-![Top ipg_top after detailed routing, top N9: eight partitions in one row with 9.936 um channels, the top region at the east end](runs/ipg_top_routed.png)
+![Top ipg_top after detailed routing, top N16 eco1 merged with port run 26: eight partitions in one row with 9.936 um channels, the top region at the east end](runs/ipg_top_routed.png)
 
 The block is not signed off. Both levels of RTL commit c069adb were built
 from synthesis on an empty build folder with the flow of 55ba65a and
