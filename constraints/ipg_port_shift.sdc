@@ -23,53 +23,68 @@ set outside [at_mean_arrival clk]
 # The functional ports keep their functional budgets, because the logic around
 # the partition does not change with the mode.
 
+# Input budgets are derived from flat timing of the whole block (make
+# flat-timing, lines "budget"): the latest arrival at SS and the earliest at
+# SS or FF at each partition's pins, counted from that partition's own mean
+# register clock arrival, worst over the eight copies and the tops N16, t3 and
+# N17 eco1b, rounded outward to 5 ps. They hold the top's budget, its port
+# buffer and repeaters, the offset of the partitions' clock from the block's
+# mean and the OCV of the trunk that a partition does not share with that
+# mean. The output budgets are tighter than the flat figures and stay.
+# Specification, Port budgets, gives each figure and its top.
+
 # mac links, north
-# top's 360 ps, plus 40 ps for the top's port buffer and the offset between
-# the two levels' clock arrivals
+# in: latest 540.6 (N16), earliest -5.6 (N16, FF); out: the top's 360 ps plus
+# 40 ps, against a flat output delay of at most 362 ps (N17 eco1b)
 set rx_in [get_ports {rx_valid rx_vc[*] rx_flit[*]}]
 set rx_out [get_ports {rx_credit_valid rx_credit_vc[*] rx_link_up}]
-set_input_delay {*}$outside -max 400 $rx_in
-set_input_delay {*}$outside -min 0 $rx_in
+set_input_delay {*}$outside -max 545 $rx_in
+set_input_delay {*}$outside -min -10 $rx_in
 set_output_delay {*}$outside -max 400 $rx_out
 set_output_delay {*}$outside -min 0 $rx_out
 
 # crossbar, south
-# top's 500 ps plus the same 40 ps
+# in: latest 577.8 (N16), earliest -25.8 (N16, FF); out: the top's 500 ps plus
+# 40 ps, against a flat output delay of at most 508 ps (N10) and 502 (N17 eco1b)
 set xb_in [get_ports xb_ready]
 set xb_out [get_ports {xb_valid xb_port[*] xb_vc[*] xb_flit[*] xb_link_up}]
-set_input_delay {*}$outside -max 540 $xb_in
-set_input_delay {*}$outside -min 0 $xb_in
+set_input_delay {*}$outside -max 580 $xb_in
+set_input_delay {*}$outside -min -30 $xb_in
 set_output_delay {*}$outside -max 540 $xb_out
 set_output_delay {*}$outside -min 0 $xb_out
 
 # occupancy broadcast and configuration bus, east
 # These cross up to 650 um of repeated top wiring between a top register and a
-# partition register. Inputs get 750 ps of the 882 ps left after uncertainty.
-# Their earliest arrival is the top register's clock-to-output and its port
-# buffer, at least 60 ps at the fast corner, which the top's flat timing holds.
+# partition register. Inputs: latest 782.8 ps (N17 eco1b, u_port0). Their
+# earliest arrival stays at 60 ps, not the flat figure (-11.3 in N16, 17.5 in
+# N17 eco1b): with a window as wide as the cycle the partition's own clock
+# spread broke hold at its edge registers (port run 8). The top meets hold at
+# these pins against the partition's views, and flat timing checks it.
 # Outputs get 700 ps, which leaves the partition the scan flop's QN, its
 # inverter and the port buffer; the far return path to the top is no longer
 # than the broadcast, which needs about 700 ps including its launch.
 set top_in [get_ports {occ_level[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] rst_n}]
 set top_out [get_ports {cfg_rvalid cfg_rdata[*] cfg_busy}]
-set_input_delay {*}$outside -max 750 $top_in
+set_input_delay {*}$outside -max 785 $top_in
 set_input_delay {*}$outside -min 60 $top_in
 set_output_delay {*}$outside -max 700 $top_out
 set_output_delay {*}$outside -min 0 $top_out
 
 # scan chains, west and east
-# top's 4000 ps plus the 40 ps port allowance
+# in: the top's 4000 ps plus the 151.8 ps that the top's wiring adds in
+# functional mode (latest 561.8 ps against the top's 410, N16); earliest
+# -22.6 ps (N17 eco1b); out: the top's 4000 ps plus 40 ps
 set scan_in [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max 4040 $scan_in
-set_input_delay {*}$outside -min 0 $scan_in
+set_input_delay {*}$outside -max 4155 $scan_in
+set_input_delay {*}$outside -min -25 $scan_in
 set_output_delay {*}$outside -max 4040 $scan_out
 set_output_delay {*}$outside -min 0 $scan_out
 
 # scan enable, east
 # scan_en switches between shift and capture cycles, so it is left free here
 # and its paths to every SE and TE pin are timed against the 10 ns clock. It
-# crosses up to 650 um of top wiring from the east edge, taken as the
-# broadcast's 750 ps on top of the 4000 ps.
-set_input_delay {*}$outside -max 4750 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+# crosses up to 650 um of top wiring from the east edge: latest 4918.4 ps
+# (t3, SS, the latest of the scan group), earliest as the scan inputs.
+set_input_delay {*}$outside -max 4920 [get_ports scan_en]
+set_input_delay {*}$outside -min -25 [get_ports scan_en]
