@@ -477,9 +477,9 @@ The tracker and broadcast registers are behind clock gates that open on any
 event or on reset. The broadcast leaves a register in the top region and
 reaches the east edge of every partition. To ``u_port0`` this is about
 650 um of wire with one repeater in each channel. In flat timing of port run
-23 eco5 and top N10 it arrives at ``u_port0`` 750.3 ps after that partition's
-own registers' clock at SS (Port budgets), and the top's sign-off meets
-setup. Should routed timing miss at the far
+27 eco5 and top N17 eco1b it arrives at ``u_port0`` 772.7 ps after that
+partition's own registers' clock at SS (Port budgets), and the top's sign-off
+meets setup. Should routed timing miss at the far
 partitions, a register stage in the channel between ``u_port3`` and
 ``u_port4`` would serve the west half, and Interface would then have to give
 those four ports one cycle of extra age.
@@ -1015,12 +1015,34 @@ The top's budgets are those of the requirements. Every partition input is
 registered at the partition edge and every partition output leaves a register
 with no logic after it, except ``scan_en`` (static) and ``xb_ready`` (below).
 Every delay counts from the mean clock arrival at the registers of its own
-level. The partition's budget for an interface that crosses the top to a die
-pin is the top's budget plus 40 ps for the top's port buffer and the offset
-between the clock arrivals of the two levels. The ``occ_``, ``cfg_`` and
-``rst_n`` connections run between a top register and a partition register
-across up to about 650 um of repeated wire. The top is given 750 ps of the
-882 ps on the way in.
+level. The ``occ_``, ``cfg_`` and ``rst_n`` connections run between a top
+register and a partition register across up to about 650 um of repeated
+wire.
+
+A partition's budget comes from the top as it is built, not from an
+allowance. Flat timing of both levels gives, at each partition's pins, the
+latest and earliest arrival and the latest and earliest required time,
+counted from the mean clock arrival at that partition's own registers
+(``make flat-timing``, lines headed ``budget``). A figure holds the top's
+budget or its register's clock-to-output, the top's port buffer and
+repeaters, the offset of the partitions' clock from the block's mean (the
+top's registers are clocked 31 to 39 ps ahead of the partitions' at SS, 10
+to 19 ps at FF, top N17 eco1b), the spread of the partitions' clock pins (9
+to 19 ps), and the OCV of the trunk that a partition does not share with
+the register that the block's budgets count from. Each input budget is the
+worst figure over the eight partitions, SS and FF, and the two tops whose
+trunk has the spacing rule (t3 on N16's placement and port run 26's views,
+N17 eco1b on port run 27 eco5's), rounded outward to 5 ps. The latest
+arrival is taken less 9.5 ps. The partition's SDC adds an input delay to
+the late clock arrival of its reference register, which already holds part
+of the OCV that the flat figure counts, and the two levels' timing of the
+same paths differs by 9.5 ps (``cfg_wdata`` into ``u_port0``: the partition
+alone +13.4 ps at 750 ps, flat -9.9 ps at an arrival of 782.8 ps) and
+12.3 ps (``xb_ready`` into ``u_port1``: +3.2 ps at 540 ps, flat -11.5 ps at
+567.0 ps), port run 27 eco5 with top N17 eco1b; the smaller is used. The
+output budgets stand where they are tighter than the flat figure. Top N16,
+built before the spacing rule, reached ``xb_ready`` at up to 577.8 ps and
+the ``rx_`` inputs at 540.6 ps.
 
 .. list-table:: Partition port budgets, functional mode, ps
    :header-rows: 1
@@ -1028,100 +1050,83 @@ across up to about 650 um of repeated wire. The top is given 750 ps of the
    * - Partition ports
      - Dir
      - Top budget
+     - Flat figure, worst of t3 and N17 eco1b
      - Partition budget
      - Left in the partition
    * - ``rx_valid``, ``rx_vc``, ``rx_flit``
      - in
      - 360
-     - 400
-     - 482
+     - latest 527.1 (N17 eco1b, SS), earliest 4.7 (t3, FF)
+     - 520, earliest 0
+     - 362
    * - ``rx_credit_valid``, ``rx_credit_vc``, ``rx_link_up``
      - out
      - 360
+     - required at 519.7 (N17 eco1b, SS), an output delay of 362
      - 400
      - 482
    * - ``xb_valid``, ``xb_port``, ``xb_vc``, ``xb_flit``, ``xb_link_up``
      - out
      - 500
+     - required at 379.9 (N17 eco1b, SS), an output delay of 502
      - 540
      - 342
    * - ``xb_ready``
      - in
      - 500
-     - 540
-     - 342
+     - latest 569.4 (t3, SS), earliest -21.2 (N17 eco1b, SS)
+     - 560, earliest -25
+     - 322
    * - ``occ_level``, ``cfg_`` inputs, ``rst_n``
      - in
      - top register
-     - 750, earliest 60
-     - 132
+     - latest 782.8 (N17 eco1b, SS), earliest 11.4 (t3, FF)
+     - 775, earliest 60
+     - 107
    * - ``cfg_rvalid``, ``cfg_rdata``, ``cfg_busy``
      - out
      - top register
+     - required at 408.6 (N17 eco1b, SS), an output delay of 474
      - 700
      - 182
    * - ``scan_in``, ``scan_out``
      - both
      - 410
-     - 450
-     - 432
+     - ``scan_in`` latest 548.0 (N17 eco1b, SS), earliest -22.6 (N17 eco1b, SS)
+     - in 540, earliest -25; out 450
+     - 342; 432
 
-The ``occ_``, ``cfg_`` and ``rst_n`` inputs arrive no earlier than 60 ps
-after the clock, which is the top register's clock-to-output and its port
-buffer at FF, and which the top's flat timing must hold. With an earliest
+The earliest arrival of the ``occ_``, ``cfg_`` and ``rst_n`` inputs is the
+one budget that is not the flat figure. It stays at 60 ps: with an earliest
 arrival of 0 ps, hold repair in port run 8 left ``cfg_valid`` 35.4 ps short
 at its edge register, because the window between the earliest and latest
-arrival was narrower than the spread of the clock tree with OCV. The ``cfg_``
-outputs get 700 ps instead of 750 ps, which leaves the partition 182 ps for
-the clock-to-output, the inverter behind the scan flop's QN output and the
-port buffer. The return path to the top is no longer than the broadcast.
-Port run 23 and top N10 were built with both changes.
+arrival was narrower than the spread of the clock tree with OCV. The top
+meets hold at these pins against the partition's views, and flat timing
+checks it across both levels (hold +8.7 ps at FF on N17 eco1b with port
+run 27 eco5). The ``cfg_`` outputs get 700 ps, which leaves the partition
+182 ps for the clock-to-output, the inverter behind the scan flop's QN
+output and the port buffer.
 
-The allowance of 40 ps is typed in, not measured. Flat timing gives, at
-each partition's pins, the latest and earliest arrival and required time
-from that partition's own registers, which are the budgets that the
-partition must be built to (``make flat-timing``, lines headed ``pins``).
-On port run 23 eco5 and top N10 they differ from the budgets above:
+Before this derivation the partition's budgets were the top's plus a typed
+allowance of 40 ps (540 ps for ``xb_ready``, 400 ps for the ``rx_`` inputs,
+750 ps for the top's inputs, each with an earliest arrival of 0 ps or
+60 ps). Port run 27 eco5 was built to them, and flat timing of N17 eco1b
+on it missed setup by 11.5 ps on ``xb_ready`` and by 9.9 ps on
+``cfg_wdata`` into ``u_port0``. Timed alone at SS with the derived budgets,
+run 27 eco5 reads about -16.8 ps on ``xb_ready`` and -11.6 ps on the
+``cfg_`` inputs, which the partition rebuilt to these budgets has to find.
+A first set, taken without the 9.5 ps and over N16 too (``xb_ready``
+580 ps, the top's inputs 785 ps), left the rebuilt partition -37.2 ps on
+``xb_ready`` at global route, and its build was stopped there.
 
-.. list-table:: Times at the partition pins from the partition's own registers, top N10, ps
-   :header-rows: 1
-
-   * - Pins
-     - Latest arrival or required time, SS
-     - Earliest, FF
-     - Budget above
-   * - ``rx_`` inputs
-     - 532.4 (``u_port7``)
-     - -17.0 (``u_port0``)
-     - 400, earliest 0
-   * - ``xb_ready``
-     - 576.9 (``u_port5``)
-     - -28.5 (``u_port7``)
-     - 540, earliest 0
-   * - ``xb_`` outputs, required
-     - 374.0 (``u_port3``), an output delay of 508 ps
-     - -20.5 (``u_port3``)
-     - 540
-   * - ``occ_`` inputs
-     - 750.3 (``u_port0``)
-     - 17.5 (``u_port7``)
-     - 750, earliest 60
-
-The ``rx_`` inputs come late because the top pads them for hold, and
-``xb_ready`` because the partitions were clocked up to 31.8 ps apart by
-N10's trunk. The budgets are to be set from these figures on the first top
-built with the trunk of equal paths (Clocks and test), which removes most of
-that spread. The ``scan_en`` wiring of the top takes 1,255 ps to
-``u_port0``, more than the 750 ps that the partition's budget allows for
-it, so the partition's own check of ``scan_en`` is optimistic, while the
-top's check times the whole path and meets it.
-
-In shift mode the scan ports have 4,040 ps and ``scan_en`` 4,750 ps, the
-top's 4,000 ps plus the port allowance or the 750 ps of top wiring. The
-top's other budgets are ``cr_`` inputs 450 ps, ``ahb_`` inputs and outputs
-410 ps and ``rst_n`` 410 ps, all registered in the top region at the east
-pins. The 132 ps left for the ``occ_`` and ``cfg_`` inputs is why their
-input registers sit in the strip at the east edge.
+In shift mode the scan inputs have 4,130 ps, the top's 4,000 ps plus the
+138.0 ps that the top's wiring adds in functional mode less the 9.5 ps,
+the scan outputs 4,040 ps, and ``scan_en`` 4,910 ps, the latest flat
+arrival of the scan pins in shift mode (4,918.4 ps, t3) less the 9.5 ps,
+all with an earliest arrival of -25 ps. The top's other budgets are ``cr_`` inputs 450 ps, ``ahb_`` inputs
+and outputs 410 ps and ``rst_n`` 410 ps, all registered in the top region
+at the east pins. The 107 ps left for the ``occ_`` and ``cfg_`` inputs is
+why their input registers sit in the strip at the east edge.
 
 Timing by stage
 ~~~~~~~~~~~~~~~
@@ -1174,7 +1179,7 @@ xb_ready paths
 ~~~~~~~~~~~~~~
 
 ``xb_ready`` arrives 500 ps into the cycle at the die pin, which leaves
-342 ps within the partition's budget (909 - 27 - 540). The plan estimated
+322 ps within the partition's budget (909 - 27 - 560). The plan estimated
 about 200 ps of margin for a buffer tree and the last select of the output
 register. The output stage's clock gates are enabled from registered state
 only, because a gate samples its enable against its own clock pin, which the
