@@ -11,7 +11,7 @@ MEASURE_PORT_DB ?= $(MEASURE_ROOT)/build/ipg_port/final.odb
 MEASURE_PORT_FLOORPLAN_DB ?= $(MEASURE_ROOT)/build/ipg_port/results/asap7/ipg_port/base/2_floorplan.odb
 MEASURE_TOP_DB ?= $(MEASURE_ROOT)/build/ipg_top/final.odb
 
-.PHONY: flat-timing ir-split instances utilization clock-skew measure-selftest
+.PHONY: flat-timing ir-split instances utilization clock-skew read-path measure-selftest
 
 # flat timing
 # Both levels' final netlists, each partition copy with its own SPEF read
@@ -187,3 +187,15 @@ measure-selftest:
 	    MEASURE_TOP_DB=$(MEASURE_SELFTEST)/utilization_wide_channel.odb \
 	    $(MEASURE_OPENROAD) $(MEASURE_ROOT)/scripts/measure_utilization.tcl, \
 	  "FAIL channel u_port0 to u_port1")
+
+# read path of a flit from the flit macros to the output register, at SS,
+# from the partition's sign-off (doc/rebank.rst)
+READ_PATH_LOG = $(MEASURE_WORK)/read_path.log
+
+read-path: $(FLAT_SEQ_LIBS)
+	@mkdir -p $(MEASURE_WORK)
+	cd $(MEASURE_ROOT) && READ_LIBS='$(FLAT_LIBS_slow)' READ_NETLIST=$(FLAT_PORT_NETLIST) \
+	  READ_SPEF=$(FLAT_PORT_SPEF_slow) READ_SDC=$(MEASURE_ROOT)/constraints/ipg_port_func.sdc \
+	  $(MEASURE_STA) $(MEASURE_ROOT)/scripts/read_path.tcl > $(READ_PATH_LOG) 2>&1; \
+	status=$$?; grep '^read:' $(READ_PATH_LOG); \
+	test $$status -eq 0 && grep -q '^read: paths follow' $(READ_PATH_LOG) && ! grep -q '^read: error' $(READ_PATH_LOG)

@@ -103,7 +103,7 @@ Findings of the implementation review, gives the state of each finding.
 | `make port-handoff`, `make top-handoff` | The hand-off views of each level: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC |
 | `make signoff` | Everything from a clean checkout, then the whole sign-off of both levels and the project's own checks, with one summary; each step starts once the steps it needs have ended, up to `SIGNOFF_JOBS` (4) at once, so the partition's checks run while the top is built |
 | `make port-picture`, `make top-picture` | The small layout pictures of runs/ |
-| `make flat-timing`, `make ir-split`, `make instances`, `make utilization`, `make clock-skew` | Flat timing across the hierarchy with the times at the partitions' pins, the IR split between levels, the instance count, utilization, and the own 30 ps target of clock skew at the partition's port registers |
+| `make flat-timing`, `make ir-split`, `make instances`, `make utilization`, `make clock-skew`, `make read-path` | Flat timing across the hierarchy with the times at the partitions' pins, the IR split between levels, the instance count, utilization, the own 30 ps target of clock skew at the partition's port registers, and the flit read path from the macros to the output register at SS for the rebank note |
 | `make handoff` | The hand-off for the chip top in `build/handoff/release`: GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC of each mode of both levels, checked against the layout (`make handoff-checks`, `make handoff-selftest`), with a manifest of checksums |
 
 `build/` holds every generated file. It may be a link to a cache folder.
