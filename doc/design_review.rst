@@ -860,23 +860,29 @@ implementation, its bench and its records.
        at FF, and ``xb_ready`` kept an earliest arrival of 0 ps with
        ``u_port0`` and ``u_port7`` late at FF.
      - medium
-     - Flat timing now gives, at each partition's pins, the latest and
-       earliest arrival and required time from that partition's own
-       registers (``scripts/flat_timing.tcl``), which are the budgets that
-       the partition must be built to. On top N10, ``xb_ready`` reaches the
-       partitions up to 576.9 ps late at SS and 33.8 ps early at FF, and
-       ``rx_`` inputs up to 532.4 ps late, after the top's hold padding,
-       against budgets of 540 ps, 0 ps and 400 ps.
-     - Open: the budgets of constraints/ and signoff/ipg_port.toml are to
-       be set from these figures on the first top built with the new trunk
-       (IR-8), since N10's trunk set them. Top N16, the first such top on
-       its own partition's views, reaches ``xb_ready`` at 557.0 to 577.8 ps
-       at SS against 540 ps (flat setup -24.9 ps), and the budgets are not
-       changed yet (runs/top_route.rst, Top N16). Top N17 eco1b on port
-       run 27 eco5's views: ``xb_ready`` reached at 556.3 to 567.0 ps at SS
-       and 21.2 to 12.5 ps early at FF, flat setup -11.5 ps; the budgets are
-       still to be set from these figures and the partition rebuilt
-       (runs/top_route.rst, Top N17).
+     - Every input budget of the partition is now the worst flat arrival at
+       its pins, counted from that partition's own registers, over the eight
+       copies, SS and FF and the tops t3 and N17 eco1b, less the 9.5 ps by
+       which the two levels' timing of the same path was measured to differ,
+       rounded outward to 5 ps (Specification, Port budgets): ``xb_ready``
+       560 ps and -25 ps, the ``rx_`` inputs 520 ps and 0 ps, the top's
+       inputs 775 ps, the scan inputs 540 ps (4,130 ps in shift) and
+       ``scan_en`` 4,910 ps. The output budgets are tighter than the flat
+       figures and stay; the top's inputs keep their earliest arrival of
+       60 ps, which the partition's tree spread needs (port run 8), and
+       flat timing checks the top's side of it.
+     - Port run 28 (``make signoff`` at 6313b5b, from synthesis on the
+       derived budgets): setup -0.6 ps at SS on 2 endpoints from
+       ``xb_ready`` (+0.6 ps in the flow after round eco3, -0.07 ps after
+       the hold pads of eco4), hold +9.6 ps at FF, drc, lvs and clocks pass
+       (runs/make_signoff.rst). A first set of budgets that counted the
+       reference register's OCV twice (``xb_ready`` 580 ps) left the
+       rebuild -37.2 ps at global route, and was replaced. Flat timing of
+       top N18 on it: ``xb_ready`` passes into every partition (+3.4 to
+       +14.5 ps at SS; N17 on port run 27: -11.5 ps over 411 endpoints),
+       and the broadcast into ``u_port0`` misses by 8.0 ps, having arrived
+       at 809.7 ps against 772.7 ps in N17. Open on the 0.6 ps and on the
+       top's side of the broadcast.
    * - IR-8
      - Flat timing missed on ``xb_ready``, because the trunk's paths to the
        row's ends were mostly wire and to the middle mostly cells.
@@ -910,7 +916,14 @@ implementation, its bench and its records.
        took from hold (``clock_hold_balance``); sign-off passes (setup +4.0
        ps, hold +3.9 ps), flat hold passes and flat setup misses by 11.5 ps
        at SS on ``xb_ready``, with the top's registers 31 to 39 ps ahead of
-       the partitions' (runs/top_route.rst, Top N17). Open on flat setup.
+       the partitions' (runs/top_route.rst, Top N17). Top N18 (``make
+       signoff`` at 6313b5b) on port run 28's views: 21.3 ps apart once
+       routed, 14.1 ps after the balance; its round moved the top's
+       registers 28 to 40 ps ahead of the partitions' for the broadcast to
+       ``u_port0``, and the return of ``cfg_rdata`` from ``u_port0``
+       missed by 18.9 ps at sign-off and 25.6 ps in flat timing
+       (runs/make_signoff.rst). Open on flat setup, now the round trip to
+       ``u_port0`` alone.
    * - IR-9
      - Flow patches named generated objects or typed numbers: the clock net
        rerouted by name after routing, supply vias added after routing, hand
@@ -948,8 +961,9 @@ implementation, its bench and its records.
      - ``make -n`` on a full work folder: an edited ``eco_skew.tcl`` reruns
        eco3 alone, an edited ``eco_split.tcl`` eco2 and eco3, and a tree
        copied with new dates keeps every stage. The README's figures are
-       still those of runs made before this change (port run 23 eco5, top
-       N10); no clean ``make signoff`` has run on it.
+       from ``make signoff`` in a clean clone of 6313b5b (port run 28,
+       top N18, runs/make_signoff.rst), which ran through in one
+       invocation and ended with 4 of 17 steps failed.
    * - IR-11
      - Stale records: the Size section and the scan table, "estimate
        abstract" and "no run made", DR-2 and DR-12, pending rows that gave

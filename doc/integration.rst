@@ -7,13 +7,13 @@ one synchronous reset, eight MAC links on the north edge, eight crossbar
 ports on the south edge, and the credit events and AHB-Lite slave on the east
 edge. Ports, formats, protocols and registers are defined in Interface.
 
-The block is not signed off. The views come from the top's run N10 on the
-final views of port run 23 eco5, whose sign-offs read SIGNOFF OPEN, and the
-flat timing across the two levels misses by a few picoseconds on
-``xb_ready`` (Runs, Top N10). The clock's insertion delay comes from the
-later top N17 eco1b on port run 27 eco5, whose hand-off views have not been
-written yet. Every figure below names the run that measured it. Figures that rest on the macros' typical-only timing are
-estimates.
+The block is not signed off. The views come from ``make signoff`` in a
+clean clone of commit 6313b5b: top N18 on the final views of port run 28
+eco5, whose sign-offs read SIGNOFF FAIL on slack (the partition by 0.6 ps,
+the top by 18.9 ps on the configuration read returned from ``u_port0``),
+and the flat timing across the two levels misses by 25.6 ps on that return
+(runs/make_signoff.rst). Every figure below names the run that measured
+it. Figures that rest on the macros' typical-only timing are estimates.
 
 Views
 -----
@@ -157,30 +157,24 @@ with the partitions' own trees.
      - Latest
      - Spread
    * - SS
-     - 549.1
-     - 515.7
-     - 485.5 (top)
-     - 585.7 (``u_port2``)
-     - 100.2
-   * - TT
-     -
-     - 397.5
-     -
-     -
-     -
+     - 540.4
+     - 505.9
+     - 475.4 (top)
+     - 575.1 (``u_port5``)
+     - 99.7
    * - FF
-     - 344.6
-     - 330.2
-     - 311.7 (top)
-     - 374.6 (``u_port1``)
-     - 62.9
+     - 341.1
+     - 327.2
+     - 308.5 (top)
+     - 369.6 (``u_port1``)
+     - 61.1
 
-The figures come from the flat timing of top N17 eco1b with port run 27
-eco5 and from the top's sign-off of N17 eco1b (Runs, Top N17), with the
-partitions' macros left out. Only the sign-off ran at TT, so only the mean
-of the top's own registers is known there. The top's registers lie 31 to
-39 ps ahead of the partitions' at SS, where the ECO round's clock balance
-left them for the occupancy broadcast. The chip's clock tree must balance
+The figures come from the flat timing of top N18 with port run 28 eco5
+(``make signoff`` at 6313b5b, runs/make_signoff.rst), with the
+partitions' macros left out. Flat timing runs at SS and FF only, so TT is
+not given. The top's registers lie 28 to 40 ps ahead of the partitions' at
+SS and 6 to 20 ps at FF, where the ECO round's clock balance left them for
+the occupancy broadcast. The chip's clock tree must balance
 the ``clk`` pin against the mean of all registers. The Liberty views'
 clock tree figures stop short of the partitions' registers, so they do not
 serve for balancing. Top N10, which the rest of this note still describes,

@@ -67,42 +67,44 @@ output register ``xb_flit``, or into one of the three skid entries behind
 it. The same data give the head bit and route that set ``xb_valid``,
 ``xb_port`` and ``xb_vc`` for that cycle.
 
-.. list-table:: Read path at SS to ``xb_flit[99]``, port run 23 eco5 (estimate)
+.. list-table:: Read path at SS to ``xb_flit[116]``, port run 28 eco5 (estimate)
    :header-rows: 1
 
    * - Step
      - ps
      - Time (ps)
    * - Clock at the macro's ``rclk`` (bank 0, bits 127:64)
-     - 314.5
-     - 314.5
+     - 303.5
+     - 303.5
    * - Macro ``rclk`` to read data, with the 10% typical-view derate
      - 239.8
-     - 554.3
+     - 543.3
    * - Bank mux (AO22 and AO221) and the wire from the macro column
-     - 275.9
-     - 830.2
+     - 307.9
+     - 851.2
    * - Select between the macro data and the skid entries (OA211 and AO21)
-     - 130.5
-     - 960.7
-   * - Required at the register (clock 260.1 ps, 27 ps uncertainty, 24.1 ps setup)
+     - 120.6
+     - 971.8
+   * - Required at the register (clock 273.4 ps, 27 ps uncertainty, 24.0 ps setup)
      -
-     - 1,118.0
+     - 1,131.5
    * - Slack
      -
-     - +157.4
+     - +159.7
 
-The worst slack of any path that starts at a flit macro's read is +49.2 ps,
+The worst slack of any path that starts at a flit macro's read is +38.6 ps,
 at ``xb_valid``, where the head bit and route read through the bank mux
-decide the offer. A skid entry is reached with +161.2 ps
-(``g_slot[1].flit[60]``).
+decide the offer. A skid entry is reached with +168.4 ps
+(``g_slot[1].flit[116]``).
 
-The figures come from a timing session on the final netlist, the SS
-parasitics and the functional constraints of the partition's sign-off of
-port run 23 eco5, the latest one recorded (runs/signoff.csv, worst setup
-slack +1.2 ps). They rest on the macro's typical-only model and are
-estimates. The partition's worst setup path lies elsewhere in the output
-stage, so the bank mux leaves the read cycle with margin.
+The figures come from ``make read-path`` (``scripts/read_path.tcl``) on the
+final netlist, the SS parasitics and the functional constraints of the
+partition's sign-off of port run 28 eco5, the partition of ``make
+signoff`` at commit 6313b5b (runs/make_signoff.rst), whose worst setup
+slack is -0.6 ps, on two ``xb_ready`` paths. They rest on the macro's
+typical-only model and are estimates. The partition's worst setup path lies
+elsewhere in the output stage, so the bank mux leaves the read cycle with
+margin.
 
 Latency
 -------
@@ -123,4 +125,5 @@ The testbench's capacity run fills every VC through its credits with
 and on both levels' netlists. The withdrawn-shape check (``make withdrawn``)
 reads the installed kit, the flow configurations and design descriptions of
 both levels, the synthesized netlists and the hand-off netlists of port run
-23 eco5 and top N10, 140 files in all, and finds no ``fakeregfile_128x64``.
+28 eco5 and top N18 (``make signoff`` at 6313b5b), 140 files in all, and
+finds no ``fakeregfile_128x64``.

@@ -258,12 +258,14 @@ PORT_PYTHON = $(or $(PYTHON_EXE),python3)
 
 .PHONY: port-picture
 port-picture: port-final
+	mkdir -p $(FLOW_BUILD)/flow
 	$(PORT_PYTHON) $(FLOW_LIB)/layout_png.py --gds $(PORT_FINAL_RESULTS)/6_final.gds \
 	  --png $(FLOW_BUILD)/flow/ipg_port_route.png --width 360
 
 # and of the routed top
 .PHONY: top-picture
 top-picture: top-final
+	mkdir -p $(FLOW_BUILD)/flow
 	$(PORT_PYTHON) $(FLOW_LIB)/layout_png.py --gds $(TOP_FINAL_RESULTS)/6_final.gds \
 	  --png $(FLOW_BUILD)/flow/ipg_top_route.png --width 900
 

@@ -1,6 +1,156 @@
 make signoff from a clean clone
 ===============================
 
+Commit 6313b5b, the partition built to budgets from flat timing
+----------------------------------------------------------------
+
+``make signoff TOP_CORES=8`` was run in a fresh clone of main at commit
+6313b5b with an empty build folder, from 07:04 to 11:46 (4 hours 42 minutes), with the default
+``SIGNOFF_STEPS`` and ``SIGNOFF_JOBS``. The commit's only change to the
+flow's inputs is the partition's input budgets (Specification, Port
+budgets). A first clone, at 255beaa with budgets that counted the
+reference register's OCV twice (``xb_ready`` 580 ps, the top's inputs
+785 ps), was stopped at the partition's global route, where it read
+-43.2 ps (-37.2 ps on ``xb_ready`` into ``u_out.rp[4][2]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Seconds
+     - Figures
+   * - ``port-handoff``
+     - PASS
+     - 10,470
+     - port run 28 from synthesis: placed -0.4 ps, after the tree -11.5 ps
+       (one endpoint), global route -11.4 ps (TNS -73.0 ps), routed
+       -5.1 ps (TNS -5.6 ps) with hold +0.3 ps at FF and 0 router
+       violations; after the rounds, in the flow's timing, eco1 -6.0 ps,
+       eco3 +0.6 ps, eco4 (55 hold pads) -0.07 ps with hold +9.6 ps at FF,
+       eco5 no swap; the views and the hand-off
+   * - ``top-handoff``
+     - PASS
+     - 4,452
+     - top N18 on those views from synthesis: placed +47.9 ps, after the
+       trunk +8.0 ps, global route +2.2 ps with hold +20.0 ps at FF,
+       routed -127.4 ps (the broadcast to ``u_port0``) with 0 router
+       violations; the ECO round's clock balance (9 clock cells, -81.4 ps,
+       partitions 21.3 then 14.1 ps apart), 48 setup swaps, -18.9 ps left;
+       the hand-off
+   * - ``signoff-run-ipg_port``
+     - FAIL
+     - 736
+     - 20 checks pass (drc, lvs, routing, clocks with port skew 29.1 ps at
+       SS); slack fails: setup -0.6 ps at SS on 2 of 12,167 endpoints,
+       ``xb_ready`` into ``u_out.rp[4][2]`` and ``u_out.xb_flit[12]``;
+       hold +9.6 ps at FF, +15.2 ps at TT, +21.1 ps at SS; open bench,
+       coverage, mutants, gatesim, power, IR and record
+   * - ``signoff-run-ipg_top``
+     - FAIL
+     - 1,087
+     - 19 checks pass (drc, lvs, routing, clocks); slack fails: setup
+       -18.9 ps at SS on 1 of 10,477 endpoints, ``u_port0/cfg_rdata[2]``
+       into ``u_ahb.rdata_q[2]``; hold +14.2 ps at FF, +23.5 ps at TT,
+       +38.8 ps at SS; open bench, coverage, mutants, gatesim, power, IR,
+       the partition's level, goals and record
+   * - ``signoff-scan-shift``, ``signoff-scan-shift-top``
+     - PASS
+     - 58, 1,183
+     - 8 chains, 1,958 and 6,302 shift cycles, ``scan_en`` held 4 cycles
+   * - ``xreset``
+     - PASS
+     - 3
+     - 9 outputs known in cycles 8 to 207 after 8 reset cycles
+   * - ``signoff-floorplan``, ``signoff-floorplan-top``
+     - PASS
+     - 18, 34
+     - every scan flop in a chain, ``scan_en`` to every SE and TE pin
+       through buffers only
+   * - ``signoff-vt``
+     - PASS
+     - 6
+     - SLVT 12.5% of the partition's 42,468 cells, 11.4% of the top's
+       31,890
+   * - ``signoff-withdrawn``
+     - PASS
+     - 1
+     - 140 files, no use of fakeregfile_128x64
+   * - ``flat-timing``
+     - FAIL
+     - 884
+     - func at SS: setup -25.6 ps on 4 endpoints, ``u_port0``'s
+       ``cfg_rdata[2]`` into the top's ``u_ahb.rdata_q[2]`` and the
+       broadcast into ``u_port0`` (-8.0 ps); ``xb_ready`` into every
+       partition passes (+3.4 to +14.5 ps); hold +27.6 ps. func at FF: setup
+       +143.2 ps, hold +9.9 ps. shift at SS and FF: pass (hold +27.6 and
+       +9.9 ps)
+   * - ``ir-split``
+     - FAIL
+     - 0
+     - "ipg_port: unknown ir item run": neither level measured its drop,
+       since the IR check takes the workload run's activity, which fails on
+       RTL c069adb (signoff/pending)
+   * - ``instances``, ``utilization``
+     - PASS
+     - 5, 7
+     - 371,634 cells (8 x 42,468 + 31,890), 72 macros, 2.00 times the
+       plan; the partition at 56.1% at the floorplan, 59.8% final
+   * - ``clock-skew``
+     - PASS
+     - 0
+     - port registers -15.9 to +29.1 ps of the mean at SS, +22.2 ps at FF,
+       +24.5 ps at TT
+
+The partition came out of every stage better than port run 27 (global
+route -11.4 ps against -35.6 ps, routed -5.1 ps against -18.5 ps), and the
+rounds brought it to +0.6 ps in the flow's timing after eco3. Round eco4's
+detailed route stopped twice on a pin without an access point (DRT-1231,
+on the SI pin of ``u_out.slot_route[0][659]`` and the SE pin of
+``u_rx.g_stage[3].stage_flit[113]``), and the attempts after that ended
+with 280 violations of the router's own rules, 236 of their sources on
+clock nets against the rails on M1 and M2, which rerouting their 58 nets
+three times did not change. The round kept them (FLW-0957); the sign-off's
+deck and routing checks pass on the layout. Its 109 rerouted nets include
+``clknet_0_u_out.out_clk``, the root of the output stage's gated tree,
+and the round took the flow's setup from +0.6 ps to -0.07 ps, which
+sign-off reads as -0.6 ps. A Vt round after it (the eco1 script from eco5,
+tried in the clone) swapped one cell and left -0.07 ps, and the skew round
+made no move, so neither is in the flow.
+
+The top's round balanced its clock for the broadcast to ``u_port0`` as in
+N17 (-127.4 to -81.4 ps), which took the top's registers ahead of the
+partitions (u_port0 +32.6 ps at SS), and its setup swaps left the return
+path from ``u_port0``'s ``cfg_rdata[2]`` to the top's AHB register 18.9 ps
+short. N17's round ended at +4.0 ps on the views of port run 27 eco5.
+
+Flat timing shows what the derived budgets did: ``xb_ready``, which missed
+by 11.5 ps on N17 with port run 27 (411 endpoints), now passes into every
+partition, since the partition was built to 560 ps and the new top
+delivers it at 559.6 to 571.2 ps after the partitions' own clock at SS.
+What fails is the top's round trip to ``u_port0``: the broadcast reaches
+``u_port0`` at 809.7 ps (N17: 772.7 ps, budget 775 ps) and the
+configuration read returns 25.6 ps late, each side of the one clock
+offset between the top's registers and ``u_port0`` that the top's ECO
+round trades between them. The make signoff after this one has to start
+from there.
+
+What this run did not do: neither level is signed off (SIGNOFF FAIL on
+slack at both, the partition by 0.6 ps and the top by 18.9 ps), the IR
+split has no figures, and the checks that need the workload run stay open
+on RTL c069adb.
+
+The hand-off folder was then built in the same clone with ``make
+handoff-release`` from the views that make signoff wrote: 24 files, and a
+manifest naming commit 6313b5b. Its checks pass: the top's Liberty agrees
+with the block's own timing of the same ports within 0.00 ps for setup and
+hold and 1.24 ps (SS), 0.75 ps (FF) and 0.92 ps (TT) for clock-to-output,
+and the LEF pins of both levels match the GDS pin shapes (top 2,644 pins,
+partition 891). A first start of it, beside the picture targets, read the
+top's database while ``top-picture`` copied it again, and its fast-corner
+session stopped on the half-written file (ORD-0054); it was run again
+alone. The pictures in runs/ are of this clone's layouts.
+
 Commit c194ba7, stopped in the partition's round eco4
 -----------------------------------------------------
 

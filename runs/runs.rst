@@ -663,6 +663,15 @@ others are not written yet.
      - 0
      - 0 router violations; signoff drc, lvs and routing pass; clock slew 139 ps at TT on 2 pins (open)
      - 43,314 cells
+   * - port run 28, eco5
+     - c069adb, flow 6313b5b from synthesis in a clean clone (``make signoff``), the input budgets taken from flat timing (`make signoff from a clean clone`_)
+     - signoff after five ECO rounds
+     - -0.6 (2 endpoints, ``xb_ready``)
+     - -0.8
+     - +21.1 / +9.6
+     - 0
+     - 0 router violations before the rounds; round eco4 left 280 on clock nets against the rails after two DRT-1231 restarts; signoff drc, lvs, routing and clocks pass
+     - 42,468 cells
    * - top P12
      - views of port run 9
      - placement (estimate)
@@ -923,6 +932,15 @@ others are not written yet.
      - -5.9 at FF
      - 0
      - 0 router violations; not signed off
+     - 937.01 x 138.78 um
+   * - top N18, eco1
+     - final views of port run 28 eco5, flow 6313b5b from synthesis in a clean clone (``make signoff``, `make signoff from a clean clone`_)
+     - signoff
+     - -18.9 (1 endpoint, ``u_port0/cfg_rdata[2]`` into ``u_ahb``)
+     - -18.9
+     - +38.8 at SS / +14.2 at FF
+     - 0
+     - 0 router violations; drc, lvs, routing and clocks pass; flat timing -25.6 ps setup at SS on 4 endpoints (the round trip to ``u_port0``), ``xb_ready`` passes, hold passes
      - 937.01 x 138.78 um
 
 Port run 9 had its clock on M2 and M3 in routing, which widened the spread at

@@ -10,25 +10,28 @@ crossbar with output port and VC. The block is implemented on ASAP7 at 909 ps
 top `ipg_top` with the occupancy tracker, the AHB-Lite slave and the reset
 pipeline. The withdrawn `fakeregfile_128x64` is used nowhere.
 
-![Partition ipg_port after detailed routing, port run 27 eco4 (RTL c069adb): the two columns of flit macros on the west with the datapath channel between them, the route table macro on the east, the M5 supply straps](runs/ipg_port_routed.png)
+![Partition ipg_port after detailed routing, port run 28 eco5 (RTL c069adb, make signoff at 6313b5b): the two columns of flit macros on the west with the datapath channel between them, the route table macro on the east, the M5 supply straps](runs/ipg_port_routed.png)
 
-![Top ipg_top after detailed routing, top N17 eco1b merged with port run 27 eco5: eight partitions in one row with 9.936 um channels, the top region at the east end](runs/ipg_top_routed.png)
+![Top ipg_top after detailed routing, top N18 eco1 merged with port run 28 eco5 (make signoff at 6313b5b): eight partitions in one row with 9.936 um channels, the top region at the east end](runs/ipg_top_routed.png)
 
 The block is not signed off. RTL commit c069adb was built to GDS at both
-levels. The partition is port run 27 (the flow of c194ba7 from global
-route on run 26's clock tree database; a clean clone of c194ba7 repeated it
-from synthesis line for line through round eco3) with round eco5, which
-brings the port registers within the 30 ps skew target: every check of its
-layout passes at sign-off (setup +1.2 ps, hold +9.2 ps, DRC, LVS, clocks),
-and it reads SIGNOFF OPEN on what needs the workload run, which the RTL
-fails. The top N17 was built on run 27 eco5's views with the clock trunk
-under a spacing rule, which keeps the routed partitions within 18.6 ps
-where N16 had 43.7 ps; after its ECO round (eco1b, with the new balance for
-hold) every corner passes setup and hold at sign-off (+4.0 ps, +3.9 ps),
-with DRC and LVS clean. Flat timing of the two levels passes hold and
-misses setup by 11.5 ps at SS on `xb_ready`, whose partition budgets are
-not yet set from the measured arrivals (runs/top_route.rst,
-runs/flow_causes.rst).
+levels by one `make signoff` in a clean clone of commit 6313b5b (4 hours
+42 minutes, runs/make_signoff.rst), whose figures the table gives. The
+partition's input budgets now come from flat timing of the tops built
+before it (Specification, Port budgets), and with them `xb_ready`, which
+missed by 11.5 ps in flat timing of top N17 on port run 27, passes into
+every partition. The partition, port run 28, passes DRC, LVS, routing and
+clocks and misses setup by 0.6 ps at SS on two `xb_ready` paths (round
+eco4's reroute took the flow's +0.6 ps to -0.07 ps). The top, N18, passes
+DRC, LVS, routing, clocks and hold, and misses setup by 18.9 ps on the
+configuration read back from the far partition `u_port0`; flat timing
+misses by 25.6 ps on that return and by 8.0 ps on the broadcast into
+`u_port0`, the two sides of the one clock offset that the top's ECO round
+trades. Both levels read SIGNOFF FAIL on slack and are open on what needs
+the workload run, which the RTL fails. The previous builds, port run 27
+eco5 and top N17 eco1b, passed setup and hold at both levels (+1.2 ps and
++4.0 ps) on the budgets of the typed allowance, with flat timing 11.5 ps
+short on `xb_ready` (runs/top_route.rst).
 
 The testbench checks the crossbar rules of Interface exactly, with every
 failing seed in its run list, and Interface ends a lock at the VC's next
@@ -49,39 +52,39 @@ estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition setup at SS, placed (5% OCV, 27 ps uncertainty, scan flops, clock gates) | within about 45 ps of 909 ps | WNS -5.7 ps; -13.8 ps after the tree and -35.6 ps at global route | port run 26 (RTL c069adb, flow 55ba65a) |
-| Partition setup and hold, routed and extracted (signoff) | slack >= 0 | port run 27 eco5: setup +1.2 ps at SS, hold +9.2 ps at FF (pass), after five ECO rounds (Vt swaps, slew splits of which none was needed, register and clock Vt, 135 hold pads, Vt of three clock buffers for the skew target); routed -18.5 ps and -1.4 ps before the rounds, 0 router violations. Run 27 eco4: +2.0 ps and +9.2 ps. Port run 26, the views of top N16: setup +0.7 ps, hold +9.7 ps (pass) (runs/flow_causes.rst) | `signoff run` on port run 27 eco5 (flow of this commit), eco4 and run 26 (flow 55ba65a) |
-| Top setup at SS, placed on the partition's views | within about 45 ps | WNS +47.9 ps, TNS 0 (estimate) | top N17 (flow b4ab78a), views of port run 27 eco5 |
-| Top after clock trunk and global route | no overflow | overflow 0 and no GRT-0113 underflow; N17: setup +2.2 ps, hold +8.7 ps at FF at global route; the partitions' registers 18.6 ps apart at SS once routed and 8.8 ps after the ECO round's balance, with the trunk under its spacing rule (N16 without it: 43.7 and 25.7 ps) | top N17 (flow b4ab78a, runs/top_route.rst) |
-| Top setup and hold, routed and extracted (signoff) | slack >= 0 | N17 eco1b: setup +4.0 ps at SS, hold +3.9 ps at FF, +11.6 ps at TT, +15.3 ps at SS (pass); routed -122.3 ps setup (the broadcast to `u_port0`) and +11.8 ps hold before the round, which balanced the clocks, swapped 66 cells for setup and gave back 2 clock flavours for hold. Trial t3 on port run 26's views: +3.1 ps and +1.2 ps (pass). Top N16, before the trunk's spacing rule: hold -23.0 ps at FF over 235 endpoints (fail) | `signoff run` on top N17 eco1b (flow of this commit, runs/top_route.rst), t3 (flow b4ab78a), N16 (flow 55ba65a) |
-| Scan shift through every chain, final netlists | every chain | partition: 8 chains, 1,958 shift cycles with one capture cycle, and `scan_en` held for four cycles at every edge, pass (port run 26's hand-off netlist); top with the partition netlist in all eight places: 8 chains, 6,302 shift cycles, pass (top N10, not run on N16) | `make scan-shift` on port run 26's hand-off netlist; `tests/scan/run.py` on top N10's, at 9f3fff6 |
-| Four-state reset simulation | no control output unknown after reset | 9 outputs known from cycle 8 after 8 reset cycles, pass | `xreset` step, RTL c069adb |
+| Partition setup at SS, placed (5% OCV, 27 ps uncertainty, scan flops, clock gates) | within about 45 ps of 909 ps | WNS -0.4 ps; -11.5 ps after the tree (one endpoint) and -11.4 ps at global route (port run 26: -5.7, -13.8 and -35.6 ps) | port run 28, make signoff at 6313b5b |
+| Partition setup and hold, routed and extracted (signoff) | slack >= 0 | port run 28 eco5: setup -0.6 ps at SS on 2 of 12,167 endpoints, `xb_ready` into `u_out.rp[4][2]` and `u_out.xb_flit[12]` (fail), hold +9.6 ps at FF, +15.2 ps at TT, +21.1 ps at SS (pass); routed -5.1 ps and +0.3 ps before the rounds, 0 router violations; round eco4's 55 hold pads and its reroute after two DRT-1231 stops took the flow's +0.6 ps to -0.07 ps. Port run 27 eco5 on the earlier budgets: +1.2 ps and +9.2 ps (pass) | `signoff run` on port run 28 eco5 (make signoff at 6313b5b) and run 27 eco5 (flow 372318f) |
+| Top setup at SS, placed on the partition's views | within about 45 ps | WNS +47.9 ps, TNS 0 (estimate) | top N18, views of port run 28 eco5, make signoff at 6313b5b |
+| Top after clock trunk and global route | no overflow | overflow 0; N18: setup +8.0 ps after the trunk, +2.2 ps and hold +20.0 ps at FF at global route; the partitions 21.3 ps apart at SS once routed and 14.1 ps after the ECO round's balance (N17: 18.6 and 8.8 ps) | top N18, make signoff at 6313b5b (runs/make_signoff.rst) |
+| Top setup and hold, routed and extracted (signoff) | slack >= 0 | N18 eco1: setup -18.9 ps at SS on 1 of 10,477 endpoints, `u_port0/cfg_rdata[2]` into `u_ahb.rdata_q[2]` (fail); hold +14.2 ps at FF, +23.5 ps at TT, +38.8 ps at SS (pass); routed -127.4 ps before the round, whose clock balance for the broadcast to `u_port0` (9 clock cells, to -81.4 ps) and 48 setup swaps left the return path short. N17 eco1b on port run 27's views: +4.0 ps and +3.9 ps (pass) | `signoff run` on top N18 (make signoff at 6313b5b) and N17 eco1b (flow c3e419b) |
+| Scan shift through every chain, final netlists | every chain | partition: 8 chains, 1,958 shift cycles with one capture cycle, `scan_en` held for four cycles at every edge (pass); top with the partition netlist in all eight places: 8 chains, 6,302 shift cycles (pass) | `signoff-scan-shift` and `signoff-scan-shift-top` steps, make signoff at 6313b5b |
+| Four-state reset simulation | no control output unknown after reset | 9 outputs known from cycle 8 after 8 reset cycles, pass | `xreset` step, make signoff at 6313b5b (RTL c069adb) |
 | Port throughput, sustained workload | 140.8 Gb/s | 140.81 Gb/s | bench `+test=workload`, c069adb |
 | Head latency without contention | at most 8 cycles | 8 cycles | bench `+test=latency`, c069adb |
 | Capacity per phase per port | 128 flits | 128 flits | bench `+test=capacity`, c069adb |
 | Bench runs passing | all | RTL c069adb with the exact bench: 3 of 12 runs pass at both levels (`route_directed`, `table_load` with `registers`, `tracker`); the other 9 fail on the move after eight refusals, idle cycles and the R2-7 deadlock (`cut_lock`); with the bench before it was made exact, 12 of 12 passed, also on both netlists of each level; a third change of the output stage passed every run but missed 909 ps by about 380 ps (runs/output_stage.rst) | signoff bench, both levels, at the commit of this README |
 | Coverage, lines and branches | 90% | open while bench runs fail; with the earlier bench, partition 99.4% and 99.1%, top 99.5% and 99.2% | signoff coverage, both levels, c069adb |
 | Mutants caught | 26 of 30, 14 of 20 in control | open while bench runs fail; with the earlier bench, top 29 and 16 (pass), partition 25 (fail) and 17 | signoff mutants, both levels, c069adb |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.388% VDD, 0.330% VSS (pass); top 2.132% VDD at `u_port3`, 1.893% VSS at `u_port7`, at the partitions' mid-height with 0.312 um straps and the top's M8 1.3 um from there (pass; 5.01% and 6.31% with 0.12 um straps; runs/top_route.rst) | port run 23 eco5 and top N10 sign-offs |
-| IR split between the levels | 0.5%, 2.5% and 3% in all | VDD 0.388% + 2.132% = 2.520%, VSS 0.330% + 1.893% = 2.223% (pass) | `ir-split` step on the same sign-offs |
-| Flat timing across the hierarchy | slack >= 0 | top N17 eco1b with port run 27 eco5: setup -11.5 ps at SS in func on `xb_ready` into the partitions (411 endpoints, fail); hold +19.3 ps at SS and +8.7 ps at FF (pass); shift at SS passes. Top N16 with port run 26: setup -24.9 ps, hold -21.0 ps | `make flat-timing` on the sign-offs of top N17 eco1b and port run 27 eco5 |
-| Whole sign-off of the partition | SIGNOFF PASS | port run 27 eco5: SIGNOFF OPEN, not signed off; 22 checks pass (lock, placement, size, structure, grid, design, crossings, equiv, macros, electrical, parasitics, corners, slack, lvs, routing, drc, rtl, exceptions, clocks, constrained, sdc, goals); open bench, coverage, mutants, gatesim, power, IR (the workload run fails on RTL c069adb) and record. Run 27 eco4 read FAIL on a clock slew row of `signoff/pending` under which nothing failed any more (taken out). Port run 26: also open on clock slew at TT (139 ps on 2 pins, the leaf net that run 27's guides mend) | `signoff run` on port run 27 eco5 (flow of this commit), eco4 and run 26 |
-| Whole sign-off of the top | SIGNOFF PASS | top N17 eco1b: SIGNOFF FAIL on the two hold rows of `signoff/pending` alone, under which nothing fails any more (taken out); 20 checks pass (drc, lvs, routing, clocks, electrical, structure, equiv and the rest); open bench, coverage, mutants, gatesim, power, IR, the partition's level, goals (bench figures not measured) and record (runs/signoff.csv holds N10's). Top N10 read SIGNOFF OPEN with the earlier bench | `signoff run` on top N17 eco1b; N10 with `--record` |
-| LVS, routing, equivalence, clocks, slew, power, IR, gatesim, bench, coverage and mutants of the top | signoff | N17 eco1b: LVS, routing, equivalence, clocks and slew pass; power, IR, gatesim, bench, coverage and mutants open on the workload run. Top N10: all pass with the earlier bench | top N17 eco1b, top N10 |
-| DRC of the top | signoff | pass on N17 eco1b (20 minutes), t3 and N10 | top N17 eco1b, t3, N10 |
-| Partition clock skew at port registers | within 45.45 ps (signoff) and 30 ps (own target) | signoff passes; own `clock-skew` step after round eco5 (Vt swaps of three clock buffers above the latest registers): -20.0 to +26.8 ps at SS, +22.6 ps at TT, +21.4 ps at FF (pass); before it, eco4 read +38.9 ps at SS and +31.1 ps at TT (fail) | port run 27 eco5 (`make clock-skew`), flow of this commit |
-| Hand-off Liberty against the routed block | within 2 ps | views written with the derates: setup and hold within 0.00 ps, clock-to-output within 1.18 ps at SS, FF and TT (pass); the views written before the change read up to 78.5 ps of setup and 43.2 ps of hold too little at SS (5,784 misses) | `make handoff-checks` on top N10, development copy; the whole `make handoff` not run |
-| Hand-off LEF pins against the GDS | every pin | top 2,644 pins, partition 891, on their layers and edges (pass) | `make handoff-checks`, top N10 and port run 23 eco5 |
-| Withdrawn `fakeregfile_128x64` | in no netlist or macro list | none found (140 files) | `signoff-withdrawn` step on the hand-off netlists of port run 23 eco5 and top N10, CI |
-| SLVT share of cells | at most 32% each level | partition 12.2%, top 11.8% | `check-vt` step, port run 27 eco5 and top N17 eco1b |
-| Partition starting utilization | 56% | 56.1% at the floorplan, 60.2% final | `utilization` step, port run 26 |
-| Channels between partitions | at most 10 um | 9.936 um | `utilization` step, top N16 |
-| Placed instances, whole block | about 186,000 planned | 377,568 cells (8 x 43,323 + 30,984) without taps and fill, 72 macros, 2.03 times the plan | `instances` step, port run 27 eco5 and top N17 eco1b |
+| Static IR drop | 0.5% partition, 2.5% top | not measured on port run 28 and top N18: the IR check takes the workload run's activity, which fails on RTL c069adb (open). Last measured: partition 0.388% VDD, 0.330% VSS; top 2.132% VDD at `u_port3`, 1.893% VSS at `u_port7` (pass) | port run 23 eco5 and top N10 sign-offs |
+| IR split between the levels | 0.5%, 2.5% and 3% in all | `ir-split` step fails on make signoff at 6313b5b, since neither level measured its drop (listed in `signoff/pending`); last measured VDD 0.388% + 2.132% = 2.520%, VSS 0.330% + 1.893% = 2.223% | `ir-split` step, make signoff at 6313b5b; port run 23 eco5 and top N10 |
+| Flat timing across the hierarchy | slack >= 0 | top N18 with port run 28: func at SS setup -25.6 ps over 4 endpoints, the return of `cfg_rdata[2]` from `u_port0` and the broadcast into `u_port0` (-8.0 ps) (fail); `xb_ready` passes into every partition (+3.4 to +14.5 ps); hold +27.6 ps at SS and +9.9 ps at FF, func at FF and shift at SS and FF pass. N17 eco1b with port run 27: setup -11.5 ps on `xb_ready` (411 endpoints) | `flat-timing` step, make signoff at 6313b5b |
+| Whole sign-off of the partition | SIGNOFF PASS | port run 28 eco5: SIGNOFF FAIL on slack (-0.6 ps); 20 checks pass (design, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc, lvs, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, goals); open bench, coverage, mutants, gatesim, power, IR (the workload run fails on RTL c069adb) and record. Port run 27 eco5: SIGNOFF OPEN with 22 checks passing | `signoff-run-ipg_port` step, make signoff at 6313b5b; run 27 eco5 |
+| Whole sign-off of the top | SIGNOFF PASS | top N18 eco1: SIGNOFF FAIL on slack (-18.9 ps); 19 checks pass (drc, lvs, routing, clocks, electrical, equiv, structure and the rest); open bench, coverage, mutants, gatesim, power, IR, the partition's level, goals (bench figures not measured) and record (runs/signoff.csv holds N10's) | `signoff-run-ipg_top` step, make signoff at 6313b5b |
+| LVS, routing, equivalence, clocks, slew, power, IR, gatesim, bench, coverage and mutants of the top | signoff | N18: LVS, routing, equivalence, clocks and slew pass; power, IR, gatesim, bench, coverage and mutants open on the workload run. Top N10: all pass with the earlier bench | top N18 (make signoff at 6313b5b), top N10 |
+| DRC of the top | signoff | pass on N18 (18 minutes), N17 eco1b, t3 and N10 | top N18 (make signoff at 6313b5b), N17 eco1b, t3, N10 |
+| Partition clock skew at port registers | within 45.45 ps (signoff) and 30 ps (own target) | signoff: 29.1 ps at SS (pass); own `clock-skew` step: -15.9 to +29.1 ps at SS, +22.2 ps at FF, +24.5 ps at TT (pass), round eco5 needing no swap | port run 28 eco5, make signoff at 6313b5b |
+| Hand-off Liberty against the routed block | within 2 ps | setup and hold within 0.00 ps, clock-to-output within 1.24 ps at SS, 0.75 ps at FF and 0.92 ps at TT (pass) | `make handoff-release` in the clone of the make signoff at 6313b5b (top N18, port run 28 eco5): 24 files with their manifest |
+| Hand-off LEF pins against the GDS | every pin | top 2,644 pins, partition 891, on their layers and edges (pass) | `make handoff-release` on top N18 and port run 28 eco5, make signoff at 6313b5b |
+| Withdrawn `fakeregfile_128x64` | in no netlist or macro list | none found (140 files) | `signoff-withdrawn` step on the hand-off netlists of port run 28 eco5 and top N18, make signoff at 6313b5b; CI |
+| SLVT share of cells | at most 32% each level | partition 12.5%, top 11.4% | `signoff-vt` step, make signoff at 6313b5b |
+| Partition starting utilization | 56% | 56.1% at the floorplan, 59.8% final | `utilization` step, make signoff at 6313b5b |
+| Channels between partitions | at most 10 um | 9.936 um | `signoff-floorplan-top` step, make signoff at 6313b5b |
+| Placed instances, whole block | about 186,000 planned | 371,634 cells (8 x 42,468 + 31,890) without taps and fill, 72 macros, 2.00 times the plan | `instances` step, make signoff at 6313b5b |
 
 The output stage's side store of every slot's type bits and route (2,304
 flops a port), which fixed the no-interleave stalls, raised the partition
-from about 22,000 to 43,300 cells and widened it to 101.5 um, so the block
-comes out near 377,000 instances against the planned 186,000.
+from about 22,000 to 42,500 cells and widened it to 101.5 um, so the block
+comes out near 372,000 instances against the planned 186,000.
 
 Open items stand in `signoff/pending` with their figures, and Design review,
 Findings of the implementation review, gives the state of each finding.
