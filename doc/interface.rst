@@ -354,6 +354,9 @@ port that were routed to output ``o`` in phase ``ph`` and were on the
 receives while its link is up makes a claim, whether it was decided,
 ejected or routed by its state, and whether or not it is later stored.
 
+A head uses the ``WEIGHT`` of its cycle 2 and the ``BIAS`` of its cycle 3.
+Each claim keeps the weights of its own head's cycle 1.
+
 Occupancy tracker
 -----------------
 
@@ -365,7 +368,8 @@ The tracker holds one counter for each switch output ``o`` and phase ``ph``,
 - ``cr_send[o]`` adds one to the counter of phase ``cr_send_phase[o]``,
   and ``cr_return[o]`` subtracts one from the counter of phase
   ``cr_return_phase[o]``;
-- a send and a return on one counter in one cycle cancel;
+- a send and a return on one counter in one cycle cancel, also on a
+  counter at 0, where they set no ``UNDERFLOW``;
 - a count stays at 255 on a send and at 0 on a return; a return on a
   counter at 0 sets the sticky ``UNDERFLOW`` bit.
 
@@ -403,8 +407,10 @@ that, one credit falls due for every flit that the crossbar takes and for
 every flit that the port drops, except a flit on an unused VC index, which
 was sent without a credit. Credits that fall due in the same cycle are
 returned in later cycles, and none is lost. Owed credits are returned round
-robin over the VCs, so a VC that owes a credit gets one returned within
-eight cycles.
+robin over the VCs. A VC that owes no credit gets one returned within ten
+cycles of the take, or nine cycles of the drop (the flit's cycle 5), that
+makes one due. While it owes more, each further credit follows within
+eight cycles of the one before.
 
 A flit is dropped, and counted in ``DROPS``, when it is a body or tail flit
 on a VC that has no open packet, or when its VC has no free slot. A VC has
@@ -426,7 +432,6 @@ arrives.
 - Flits of one input VC leave in the order in which they were stored.
 - Requests are not sticky. A flit that is not taken stays at the front of
   its VC, and in the next cycle the port may offer a flit of another VC.
-  A blocked VC never holds back the others.
 - A head that is taken locks its ``xb_port`` and ``xb_vc`` from the cycle
   of its take. The lock ends in the cycle after its tail is taken, or in the
   first cycle in which the oldest flit of its input VC that has not been
@@ -441,17 +446,22 @@ arrives.
 - In the rules below, a flit on the ``rx_`` pins in cycle 0 counts as a
   flit that may be offered from cycle 9 on, once every flit stored ahead of
   it on its VC has been taken. A head that waited for another input VC's
-  lock counts as one from the fifth cycle after the lock ends.
+  lock counts as one from the fifth cycle after the lock ends. A head
+  waited when it was the oldest untaken flit of its VC while another input
+  VC's lock on its ``xb_port`` and ``xb_vc`` stood.
 - While only one VC holds flits, a refusal costs no cycle: the refused
   flit is offered again in the next cycle, and the flits behind it follow
   without a gap.
 - While any VC holds a flit that may be offered and ``xb_ready`` stays
   high, the port takes one flit per cycle. After a refusal in cycle r that
   moves the offer to another VC, this holds again from cycle r + 3.
-- After a first refusal the refused flit is offered again in the next
-  cycle. From the second refusal in a row on, the offer may move to another
-  VC. After eight refusals in a row, the next offer is of another VC
-  whenever another VC holds a flit that may be offered.
+- Refusals in a row are refusals of one flit in consecutive cycles. After
+  a first refusal the refused flit is offered again in the next cycle.
+  From the second refusal in a row on, the offer may move to another VC.
+  After eight refusals in a row, the next offer is of another VC whenever
+  another VC holds a flit that may be offered.
+- A blocked VC never holds back the others. Every VC that holds a flit that
+  may be offered gets an offer within 256 cycles.
 
 ``xb_vc`` is ``{output phase, index}`` with the index of the input VC.
 ``xb_port`` and ``xb_vc`` of body and tail flits repeat those of their
@@ -467,19 +477,35 @@ input whose ``xb_link_up`` falls.
 Reset
 -----
 
-``rst_n`` must be low for at least 8 cycles with ``clk`` running. It
-reaches the top's logic through two register stages and each port's logic
-through one more. The AHB front end (address-phase register,
-``ahb_hreadyout`` and ``ahb_hresp``) is reset by ``rst_n`` directly.
+``rst_n`` must be low for at least 8 cycles with ``clk`` running. The
+cycles of a reset are counted from cycle 0, the first cycle with ``rst_n``
+low, so a reset of L cycles has ``rst_n`` high again from cycle L.
+``rst_n`` reaches the top's logic through two register stages and each
+port's logic through one more. ``rx_link_up`` and ``xb_link_up`` of every
+port are low from cycle 4. After ``rst_n`` rises, every port stays
+disabled (``CTRL.enable`` is 0), with its link-up outputs low, until
+software enables it. The route tables keep their contents through a reset,
+and are undefined after power-up.
 
-While ``rst_n`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY,
-and every link is down. After ``rst_n`` rises:
+The AHB front end (address-phase register, ``ahb_hreadyout`` and
+``ahb_hresp``) is reset by ``rst_n`` directly and takes its reset state at
+the first rising edge of ``clk`` with ``rst_n`` low. It is therefore in
+reset from cycle 1, and a wait state of the cycle before can still show in
+cycle 0. From cycle 1 on, while ``rst_n`` is low, ``ahb_hreadyout`` is high
+and ``ahb_hresp`` is OKAY. The exceptions are a transfer whose address
+phase is in a cycle with ``rst_n`` low and a transfer whose data phase is
+still waiting in cycle 0. Each gets the two-cycle ERROR response, ERROR
+with ``ahb_hreadyout`` low in the next cycle and ERROR with
+``ahb_hreadyout`` high in the one after, and is not performed. A write
+whose request had already been sent to a port before ``rst_n`` fell may
+still have reached the port.
 
-- an AHB transfer is accepted from the first cycle, and its data phase is
-  extended with wait states until the logic behind it is out of reset;
-- every port stays disabled (``CTRL.enable`` is 0), with ``rx_link_up``
-  and ``xb_link_up`` low, until software enables it;
-- the route tables keep their contents, which are undefined after power-up.
+A transfer is accepted again from cycle L, and its data phase is extended
+with wait states until the logic behind it is out of reset. A transfer to a
+register in the top ends in cycle L+3 at the earliest. An access that
+reaches a port, with its address phase in cycle L, has one wait state more
+than given under AHB-Lite registers, because its request reaches the port
+one cycle later.
 
 Clearing ``CTRL.enable`` of a port resets its receive, route, buffer and
 output logic as ``rst_n`` does, and drops its links. Its configuration
@@ -489,12 +515,13 @@ starts the initial credit return.
 AHB-Lite registers
 ------------------
 
-The slave accepts single word transfers (``ahb_hsize`` = 2, address
-aligned to 4). A transfer of another size, to an unaligned address or to
-an address not listed below gets a two-cycle ERROR response. IDLE and BUSY
+The slave accepts word transfers, NONSEQ or SEQ alike (``ahb_hsize`` = 2,
+address aligned to 4). A transfer of another size, to an unaligned address
+or to an address not listed below gets a two-cycle ERROR response. IDLE and BUSY
 transfers get a zero-wait OKAY response. Registers in the top respond with
-no wait state. Accesses that reach a port take wait states until the port
-completes them.
+no wait state. An access that reaches a port has seven wait states, and a
+table access one more for each cycle in which it waits for a head (Table
+port sharing), at the port that waits longest.
 
 .. list-table::
    :header-rows: 1
@@ -576,20 +603,24 @@ completes them.
      - Table word i, bits ``[33:32]`` in ``[1:0]``
 
 Writes to read-only registers are ignored and get an OKAY response.
+``OWN``, ``SIZE`` and ``BASE`` may be written only while every port is
+disabled.
 ``DROPS[p]`` is cleared while port p is disabled or in reset.
 
-A write to ``TABLE_LO[i]`` is held in the top. A write to ``TABLE_HI[i]``
-writes ``{hwdata[1:0], held word}`` to entry i of all eight tables and
-completes when every port has written it. A read of either half reads
-entry i of the table of port ``TABLE_PORT``. Reserved bits read as 0.
+The top holds one word, that of the last ``TABLE_LO`` write, whatever its
+index. A write to ``TABLE_HI[i]`` writes ``{hwdata[1:0], held word}`` to
+entry i of all eight tables and completes when every port has written it.
+A read of either half reads entry i of the table of port ``TABLE_PORT``.
+Reserved bits read as 0.
 
 Table port sharing
 ~~~~~~~~~~~~~~~~~~
 
 Each table has one port. A head reads it in its cycle 1, and heads always
-have priority. A configuration access waits at the port, with its
-``BUSY`` bit set, until a cycle in which no head reads the table, and
-takes place in that cycle. A head that reads the table before that cycle
+have priority. A configuration access reaches the table port in the fourth
+cycle after its AHB address phase. It waits there, with its ``BUSY`` bit
+set, until a cycle in which no head reads the table, and takes place in
+that cycle. A head that reads the table before that cycle
 sees the old word, and a head that reads it in a later cycle sees the new
 one. No head is delayed or lost.
 
@@ -639,6 +670,11 @@ top's reset pipeline), ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``.
 Registers on the configuration bus: 0 ``OWN``, 1 ``SIZE``, 2 ``BASE``,
 3 ``WEIGHT``, 4 ``BIAS``, 8 ``CTRL``, 9 ``SEED``, 10 ``DROPS``, with the
 layouts of the AHB registers. The top sends at most one request at a time
-to a port and waits for its ``cfg_rvalid``. Every input of the partition is
+to a port and waits for its ``cfg_rvalid``. ``cfg_rvalid`` follows
+``cfg_valid`` by four cycles, and for a table request by one more for each
+cycle in which ``cfg_busy`` is high. A register holds the value of a write
+from the cycle of its ``cfg_rvalid``. The port's logic is still in reset in
+the first cycle after the partition's ``rst_n`` rises, so a request in that
+cycle is lost, and the top sends none then. Every input of the partition is
 registered at its edge, except ``scan_en`` and ``xb_ready``, and every
 output leaves a register.
