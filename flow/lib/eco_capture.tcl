@@ -36,15 +36,6 @@ proc capture_report {stage} {
 }
 capture_report "before"
 
-# the sum of the amounts by which endpoints fall short of the margin (ps)
-proc capture_shortfall {margin} {
-  set sum 0.0
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-    set sum [expr {$sum + [get_property $path_end slack] - $margin}]
-  }
-  return $sum
-}
-
 # the worst setup slack of the paths that a register launches, in ps, or
 # an empty string where it launches none
 proc capture_launch_slack {name} {
@@ -111,12 +102,12 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     if {$launch ne "" && $launch < 2 * $setup_margin} {
       continue
     }
-    set short [capture_shortfall $setup_margin]
+    set short [margin_tns $setup_margin]
     set buffer_name eco_capture_[expr {[llength $chosen] + 1}]
     lassign [capture_insert $name $buffer_name] leaf buffer iterm
     set trial_setup [sta::worst_slack -max]
     set trial_hold [sta::worst_slack -min]
-    set trial_short [capture_shortfall $setup_margin]
+    set trial_short [margin_tns $setup_margin]
     if {$trial_hold >= min($hold, $hold_margin)
         && ($trial_setup > $setup + 0.01 || ($trial_setup >= $setup && $trial_short > $short + 0.01))} {
       lappend chosen [list $name $leaf $buffer $iterm]

@@ -137,6 +137,16 @@ proc eco_detailed_route {touched} {
   }
 }
 
+# the sum of the amounts by which endpoints fall short of the margin, in ps
+# (zero or negative)
+proc margin_tns {margin} {
+  set sum 0.0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set sum [expr {$sum + [get_property $path_end slack] - $margin}]
+  }
+  return $sum
+}
+
 # Legal places for the new cells, then the touched nets, those of every
 # cell that the legaliser moved with them, are routed again; every other
 # wire stays. Only the cells that the round added or resized may move: the

@@ -44,16 +44,6 @@ proc clock_driver {register} {
   return [sta::sta_to_db_inst [$driver instance]]
 }
 
-# the sum of the amounts by which endpoints fall short of the margin, in ps
-# (zero or negative)
-proc margin_tns {margin} {
-  set sum 0.0
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-    set sum [expr {$sum + [get_property $path_end slack] - $margin}]
-  }
-  return $sum
-}
-
 # one flavour slower (-1) or faster (+1), or NULL where there is none
 
 set moves 0
