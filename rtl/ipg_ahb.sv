@@ -138,14 +138,19 @@ module ipg_ahb
     end
   end
 
-  // address-phase register and response, reset by rst_n directly
+  // Address-phase register and response, reset by rst_n directly. In reset
+  // a transfer that is presented, or whose data phase still waits, gets the
+  // two-cycle ERROR response and is not performed. A high bus HREADY means no
+  // data phase of this slave waits, which also clears the power-up state.
   assign data_end = data_valid & ahb_hreadyout;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data_valid <= 1'b0;
+      if (ahb_hready) begin
+        data_valid <= accept;
+      end
       data_write <= 1'b0;
-      data_error <= 1'b0;
+      data_error <= 1'b1;
       data_top <= 1'b0;
       data_port <= 1'b0;
     end else if (accept) begin
@@ -174,8 +179,16 @@ module ipg_ahb
   // top registers answer at once unless the logic behind is still in reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp <= 1'b0;
+      if (ahb_hready) begin
+        ahb_hreadyout <= ~accept;
+        ahb_hresp <= accept;
+      end else if (data_valid) begin
+        ahb_hreadyout <= ahb_hresp;
+        ahb_hresp <= 1'b1;
+      end else begin
+        ahb_hreadyout <= 1'b1;
+        ahb_hresp <= 1'b0;
+      end
     end else if (accept) begin
       ahb_hreadyout <= decode_top & live;
       ahb_hresp <= decode_error;
