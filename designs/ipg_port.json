@@ -63,7 +63,7 @@
       "+test=tracker +seed=7",
       "+test=give_way +seeds=1:64",
       "+test=conflict +seeds=1:24",
-      "+test=cut_lock",
+      "+test=cut_lock,partner_cut,starvation,move_after_eight,idle_cycles,ahb_reset",
       "+test=rewind +seeds=1:8"
     ],
     "timescale": "1ns/1ps"

@@ -15,6 +15,7 @@ module ipg_tb;
   localparam int STORED = 6;
   localparam int LOCK_REREAD = 5;
   localparam int GIVE_WAY_REFUSALS = 8;
+  localparam int OFFER_BOUND = 256;
 
   // A VC owing credits gets one within eight cycles of round robin. The
   // margin covers a dropped flit, whose credit falls due at its write in
@@ -248,6 +249,10 @@ module ipg_tb;
   int refusal_waiting [PORTS];
   int last_offer [PORTS];
   int idle_flagged [PORTS];
+  int idle_count [PORTS];
+  int waiting_since [PORTS][8];
+  logic [5:0] refuse_port [PORTS];
+  bit ready_plan [PORTS][$];
   logic [31:0] target_serial [PORTS];
   int target_refusals [PORTS];
   int window_end [PORTS];
@@ -285,6 +290,7 @@ module ipg_tb;
   // bus monitor
   bit ahb_data_phase;
   bit ahb_error_first;
+  int ahb_reset_error;
 
   // route vectors
   logic [31:0] vector_config [16];
@@ -300,6 +306,7 @@ module ipg_tb;
   logic [7:0] dest_pool [$];
   logic [5:0] conflict_ports [$];
   logic [31:0] topology [5];
+  logic [7:0] directed_dest [3];
 
   // bus master
   typedef struct {
@@ -312,6 +319,7 @@ module ipg_tb;
     logic [31:0] rdata;
     logic resp;
     logic expect_resp;
+    bit in_reset;
     bit check;
     bit check_table;
     logic [31:0] expect_data;
@@ -572,6 +580,7 @@ module ipg_tb;
         front_offered[p][v] = 1'b0;
         owned[p][v] = -1;
         lock_end[p][v] = -1;
+        waiting_since[p][v] = -1;
       end
       for (int o = 0; o < output_count; o++)
         for (int v = 0; v < vc_count; v++)
@@ -844,6 +853,18 @@ module ipg_tb;
         if (!valid)
           check_latency(p);
 
+        // an offer within the bound for every VC with a flit that may be offered
+        for (int v = 0; v < vc_count; v++)
+          if (v == offered || !offerable(p, v))
+            waiting_since[p][v] = -1;
+          else if (waiting_since[p][v] < 0)
+            waiting_since[p][v] = cycle;
+          else if (cycle - waiting_since[p][v] >= OFFER_BOUND - 1) begin
+            fail($sformatf("port %0d: vc %0d held a flit that may be offered for %0d cycles without an offer (Interface, Crossbar protocol)",
+                           p, v, OFFER_BOUND));
+            waiting_since[p][v] = cycle + 1;
+          end
+
         // refusal run and the other VCs' flits at this refusal
         if (offered >= 0 && !ready) begin
           refusal_run[p] = (refused_prev[p] == offered) ? refusal_run[p] + refusal_step : 1;
@@ -883,8 +904,10 @@ module ipg_tb;
           waiting = waiting_other(p, -1);
           if (waiting >= 0 && idle_flagged[p] != cycle - 1)
             fail($sformatf("port %0d idle with xb_ready high while vc %0d holds a flit to offer", p, waiting));
-          if (waiting >= 0)
+          if (waiting >= 0) begin
             idle_flagged[p] = cycle;
+            idle_count[p]++;
+          end
         end
 
         if (valid)
@@ -929,23 +952,47 @@ module ipg_tb;
       end
     endfunction
 
+    static function void bus_fail(string message);
+      if (checking)
+        fail(message);
+    endfunction
+
+    // The monitor follows the bus from the first cycle of every reset, and
+    // reports once outputs are judged. A transfer with its address phase in
+    // reset, or still waiting in cycle 0 of a reset, must end in the
+    // two-cycle ERROR response (ahb_reset_error 1, then 2). An ERROR whose
+    // first cycle falls in cycle 0 may end normally or start again (3).
     static function void sample_bus();
-      if (!rst_n) begin
-        if (!ahb_hreadyout || ahb_hresp)
-          fail("ahb_hreadyout low or ERROR while rst_n is low");
-        ahb_data_phase = 1'b0;
-        ahb_error_first = 1'b0;
-        return;
+      bit low;
+      int due;
+      low = !rst_n;
+      due = 0;
+      if (ahb_reset_error == 1 || (ahb_reset_error == 3 && !ahb_hreadyout)) begin
+        if (!ahb_hresp || ahb_hreadyout)
+          bus_fail("transfer presented while rst_n is low, or waiting in cycle 0 of the reset, without ERROR and ahb_hreadyout low in the first cycle of its response (Interface, Reset)");
+        due = 2;
+      end else if (ahb_reset_error >= 2) begin
+        if (!ahb_hresp || !ahb_hreadyout)
+          bus_fail("transfer presented while rst_n is low, or waiting in cycle 0 of the reset, without ERROR and ahb_hreadyout high in the second cycle of its response (Interface, Reset)");
+      end else begin
+        if (ahb_error_first && !(ahb_hresp && ahb_hreadyout))
+          bus_fail("ERROR response not completed in its second cycle");
+        if (ahb_hresp && ahb_hreadyout && !ahb_error_first)
+          bus_fail("ERROR response without its first cycle");
+        if (!ahb_data_phase && (!ahb_hreadyout || ahb_hresp))
+          bus_fail("wait state or ERROR without a transfer in its data phase");
+        else if (low && reset_low > 1 && (!ahb_hreadyout || ahb_hresp))
+          bus_fail("ahb_hreadyout low or ERROR while rst_n is low, after cycle 0 and with no transfer presented in reset (Interface, Reset)");
+        if (low && reset_low == 1 && ahb_data_phase && !ahb_hreadyout)
+          due = ahb_hresp ? 3 : 1;
       end
-      if (ahb_error_first && !(ahb_hresp && ahb_hreadyout))
-        fail("ERROR response not completed in its second cycle");
-      if (ahb_hresp && ahb_hreadyout && !ahb_error_first)
-        fail("ERROR response without its first cycle");
-      if (!ahb_data_phase && (!ahb_hreadyout || ahb_hresp))
-        fail("wait state or ERROR without a transfer in its data phase");
       ahb_error_first = ahb_hresp && !ahb_hreadyout;
-      if (ahb_hready)
+      if (ahb_hready) begin
         ahb_data_phase = ahb_hsel && ahb_htrans[1];
+        if (ahb_data_phase && low)
+          due = 1;
+      end
+      ahb_reset_error = due;
     endfunction
 
     // MAC models
@@ -992,6 +1039,9 @@ module ipg_tb;
           READY_DROPS: ready[p] = !ready_prev[p] || $urandom_range(99) >= drop_pct;
           READY_PATTERN: ready[p] = (cycle % ready_period) != 0;
           READY_REFUSE: ready[p] = !(xb_valid[p] && xb_vc[p * 3 +: 3] == refuse_vc[p]);
+          READY_PHASE: ready[p] = !(xb_valid[p] && !xb_vc[p * 3 + 2]);
+          READY_PORT: ready[p] = !(xb_valid[p] && xb_port[p * 6 +: 6] == refuse_port[p]);
+          READY_PLAN: ready[p] = (ready_plan[p].size() > 0) ? ready_plan[p].pop_front() : 1'b1;
           READY_TARGET: begin
             ready[p] = !(xb_valid[p] && xb_flit[p * 128 +: 32] == target_serial[p] && target_refusals[p] > 0);
             if (!ready[p])
@@ -1097,6 +1147,7 @@ module ipg_tb;
       t.rdata = '0;
       t.resp = 1'b0;
       t.expect_resp = expect_resp;
+      t.in_reset = 1'b0;
       t.check = check;
       t.check_table = 1'b0;
       t.expect_data = expect_data;
@@ -1177,6 +1228,12 @@ module ipg_tb;
       int p;
       logic [31:0] model;
       bit known;
+      if (t.in_reset) begin
+        if (!t.resp)
+          fail($sformatf("AHB %0s %04h presented while rst_n was low, or waiting in cycle 0 of the reset, ended OKAY (Interface, Reset)",
+                         t.write ? "write" : "read", t.addr));
+        return;
+      end
       if (!rst_n)
         return;
       if (t.resp != t.expect_resp)
@@ -1629,6 +1686,7 @@ module ipg_tb;
       ready_period = 4;
       ahb_data_phase = 1'b0;
       ahb_error_first = 1'b0;
+      ahb_reset_error = 0;
       table_low_held = '0;
       pending_index = '0;
       pending_word = '0;
@@ -1693,6 +1751,11 @@ module ipg_tb;
         refusal_waiting[p] = -1;
         last_offer[p] = -100;
         idle_flagged[p] = -100;
+        idle_count[p] = 0;
+        refuse_port[p] = '0;
+        ready_plan[p].delete();
+        for (int v = 0; v < vc_count; v++)
+          waiting_since[p][v] = -1;
         target_serial[p] = '0;
         target_refusals[p] = 0;
         window_end[p] = -1;
@@ -1735,6 +1798,11 @@ module ipg_tb;
         "conflict": test_conflict();
         "cut_lock": test_cut_lock();
         "rewind": test_rewind();
+        "starvation": test_starvation();
+        "partner_cut": test_partner_cut();
+        "move_after_eight": test_move_after_eight();
+        "idle_cycles": test_idle_cycles();
+        "ahb_reset": test_ahb_reset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -1787,11 +1855,12 @@ module ipg_tb;
                rx_link_up[trace_port], rx_credit_valid[trace_port], rx_credit_vc[trace_port * 3 +: 3],
                xb_valid[trace_port], xb_ready[trace_port], xb_port[trace_port * 6 +: 6], xb_vc[trace_port * 3 +: 3],
                xb_flit[trace_port * 128 +: 32], xb_link_up[trace_port]);
+    if (checking || reset_low > 0)
+      bench::sample_bus();
     if (checking) begin
       bench::sample_links();
       bench::sample_crossbar();
       bench::sample_tracker();
-      bench::sample_bus();
       if (reset_low >= 5 && (rx_link_up != 0 || xb_link_up != 0 || xb_valid != 0 || rx_credit_valid != 0))
         bench::fail("a port is active while rst_n is low");
     end
@@ -1889,6 +1958,10 @@ module ipg_tb;
             data = -1;
         end
         @(negedge clk);
+        // rst_n and reset_low still hold the values of the cycle just sampled
+        if (data >= 0 && !rst_n && bench::is_transfer(bus_list[data]) &&
+            (bus_list[data].accepted == cycle - 1 || reset_low == 1))
+          bus_list[data].in_reset = 1'b1;
         if (finished >= 0) begin
           bench::bus_complete(bus_list[finished]);
           bus_done.push_back(bus_list[finished]);

@@ -30,6 +30,9 @@ package ipg_tb_pkg;
     READY_REFUSE,
     READY_TARGET,
     READY_WINDOW,
+    READY_PHASE,
+    READY_PORT,
+    READY_PLAN,
     READY_RANDOM
   } ready_mode_t;
 

@@ -1377,3 +1377,396 @@
     mac_rate = '{default: 100};
     final_checks();
   endtask
+
+  // Sizes 4 x 4 x 4 with this switch at (1, 2, 1), and three far entries
+  // that leave on ports 8, 9 and 10 in x.
+  static task directed_setup(logic [7:0] ports);
+    logic [4:0] far_x [3];
+    reset_dut();
+    tick(2);
+    topology = '{32'h0001_0201, 32'h0004_0404, 32'h000E_0B08, 32'h0000_0101, 32'h0};
+    restore_topology();
+    far_x = '{5'd0, 5'd2, 5'd3};
+    dest_pool.delete();
+    for (int k = 0; k < 3; k++) begin
+      directed_dest[k] = 8'(40 + 30 * k);
+      dest_pool.push_back(directed_dest[k]);
+      add_table_write(directed_dest[k], table_word({far_x[k], 5'd2, 5'd1}, 1'b1));
+    end
+    bus_run();
+    enable_ports(ports);
+    wait_credits(ports);
+  endtask
+
+  static function logic [127:0] body_flit(int p, int v, bit tail);
+    return {tail, 1'b0, 42'({$urandom, $urandom}), payload(p, v)};
+  endfunction
+
+  static function logic [5:0] directed_port(int k);
+    return table_port(cfg_own, table_model[0][directed_dest[k]]);
+  endfunction
+
+  // Port 0 alone. Eight packets on VCs 0 and 1 toward an intermediate one
+  // hop away leave in phase 0, which the crossbar refuses for good, then
+  // eight phase-1 packets on VC 4, which it takes.
+  static task test_starvation();
+    logic [14:0] inter;
+    logic [127:0] flit;
+    int v;
+    int start;
+    int deadline;
+    int offers;
+    int first_offer;
+    directed_setup(8'h01);
+    credit_quiet();
+    inter = {5'd1, 5'd2, 5'd3};
+    set_ready(READY_PHASE);
+    mac_on[0] = 1'b1;
+
+    start = cycle;
+    for (int k = 0; k < 8; k++)
+      for (int f = 0; f < 4; f++) begin
+        v = k % 2;
+        if (f == 0)
+          flit = make_head(directed_dest[0], 6'd3, 2'd1, inter, 4, payload(0, v));
+        else
+          flit = body_flit(0, v, f == 3);
+        tx_queue[0][v].push_back(flit);
+        tick();
+      end
+    for (int k = 0; k < 8; k++)
+      for (int f = 0; f < 2; f++) begin
+        if (f == 0)
+          flit = make_head(directed_dest[1], 6'd3, 2'd2, inter, 2, payload(0, 4));
+        else
+          flit = body_flit(0, 4, 1'b1);
+        tx_queue[0][4].push_back(flit);
+        tick();
+      end
+
+    offers = 0;
+    first_offer = -1;
+    deadline = cycle + 16 * OFFER_BOUND;
+    while (expect_queue[0][4].size() > 0 && cycle < deadline) begin
+      tick();
+      if (xb_valid[0] && xb_vc[2:0] == 3'b100) begin
+        offers++;
+        if (first_offer < 0)
+          first_offer = cycle;
+      end
+    end
+    if (expect_queue[0][4].size() > 0)
+      fail($sformatf("starvation: %0d of the 16 flits of vc 4 not taken by cycle %0d (%0d offers) while vcs 0 and 1 were refused in phase 0: a blocked VC must not hold back the others (Interface, Crossbar protocol)",
+                     expect_queue[0][4].size(), cycle - start, offers));
+    else
+      note($sformatf("starvation: vc 4 first offered in cycle %0d, its last flit taken by cycle %0d", first_offer - start,
+                     cycle - start));
+    if (expect_queue[0][0].size() != 16 || expect_queue[0][1].size() != 16)
+      fail("bench: phase-0 flits were taken while the crossbar refused phase 0");
+    set_ready(READY_HIGH);
+    wait_drain();
+    final_checks();
+  endtask
+
+  // Partner VCs 0 and 4 each cut a packet toward the port that the other's
+  // next head needs, one flit a cycle, with xb_ready high.
+  static task test_partner_cut();
+    logic [14:0] own;
+    logic [127:0] flit;
+    int vcs [2];
+    int v;
+    int start;
+    int deadline;
+    directed_setup(8'hFF);
+    credit_quiet();
+    own = own_point(cfg_own);
+    vcs = '{0, 4};
+    set_ready(READY_HIGH);
+    mac_on = '{default: 1'b1};
+
+    start = cycle;
+    for (int step = 0; step < 6; step++) begin
+      for (int p = 0; p < port_count; p++) begin
+        v = vcs[step % 2];
+        case (step / 2)
+          0: flit = make_head(directed_dest[step % 2], 6'd5, 2'd2, own, 3, payload(p, v));
+          1: flit = body_flit(p, v, 1'b0);
+          default: flit = make_head(directed_dest[1 - step % 2], 6'd5, 2'd2, own, 1, payload(p, v));
+        endcase
+        tx_queue[p][v].push_back(flit);
+      end
+      tick();
+    end
+    deadline = cycle + 100;
+    while (!all_idle() && cycle < deadline)
+      tick();
+    for (int p = 0; p < port_count; p++)
+      for (int i = 0; i < 2; i++)
+        if (expect_queue[p][vcs[i]].size() > 0)
+          fail($sformatf("partner_cut: port %0d: the single-flit head of vc %0d to port %0d, on the rx_ pins in cycle %0d, not taken by cycle %0d, with xb_valid %b: each partner's lock ends once the oldest untaken flit of its VC is a stored head (Interface, Crossbar protocol)",
+                         p, vcs[i], directed_port(1 - i), 4 + i, cycle - start, xb_valid[p]), 1'b1);
+    wait_drain();
+    final_checks();
+  endtask
+
+  // A packet to port P, which the crossbar refuses for good, on VC 0, and
+  // from cycle 5 three single-flit heads on VC 5 to another port Q. After
+  // eight refusals in a row the next offer is of VC 5.
+  static task test_move_after_eight();
+    logic [127:0] flit;
+    logic [31:0] first_serial [PORTS];
+    int run [PORTS];
+    bit judged [PORTS];
+    int start;
+    int ready_from;
+    directed_setup(8'hFF);
+    credit_quiet();
+    for (int p = 0; p < port_count; p++) begin
+      refuse_port[p] = directed_port(0);
+      run[p] = 0;
+      judged[p] = 1'b0;
+    end
+    set_ready(READY_PORT);
+    mac_on = '{default: 1'b1};
+
+    start = cycle;
+    ready_from = start + 5 + SETTLE;
+    for (int step = 0; step < 48; step++) begin
+      for (int p = 0; p < port_count; p++) begin
+        if (step == 0)
+          tx_queue[p][0].push_back(make_head(directed_dest[0], 6'd7, 2'd2, own_point(cfg_own), 2, payload(p, 0)));
+        if (step == 1)
+          tx_queue[p][0].push_back(body_flit(p, 0, 1'b1));
+        if (step >= 5 && step <= 7) begin
+          flit = make_head(directed_dest[1], 6'd7, 2'd2, own_point(cfg_own), 1, payload(p, 5));
+          if (step == 5)
+            first_serial[p] = flit[31:0];
+          tx_queue[p][5].push_back(flit);
+        end
+
+        // the offer after eight refusals of port P, once vc 5 may offer
+        if (run[p] >= GIVE_WAY_REFUSALS && cycle >= ready_from && !judged[p]) begin
+          judged[p] = 1'b1;
+          if (!(xb_valid[p] && xb_flit[p * 128 +: 32] == first_serial[p]))
+            fail($sformatf("move_after_eight: port %0d: cycle %0d offers %s after %0d refusals in a row of vc 0, while the head of vc 5 may be offered from cycle %0d: the next offer must be of another VC (Interface, Crossbar protocol)",
+                           p, cycle - start, xb_valid[p] ? describe(xb_flit[p * 128 +: 128], xb_port[p * 6 +: 6], xb_vc[p * 3 +: 3]) : "nothing",
+                           run[p], ready_from - start));
+        end
+        if (xb_valid[p] && xb_port[p * 6 +: 6] == refuse_port[p])
+          run[p]++;
+        else
+          run[p] = 0;
+      end
+      tick();
+    end
+    for (int p = 0; p < port_count; p++)
+      if (expect_queue[p][5].size() > 0)
+        fail($sformatf("move_after_eight: port %0d: %0d heads of vc 5 still wait in cycle %0d while vc 0 is refused (Interface, Crossbar protocol)",
+                       p, expect_queue[p][5].size(), cycle - start));
+    set_ready(READY_HIGH);
+    wait_drain();
+    final_checks();
+  endtask
+
+  // Two cases of one flit a cycle with xb_ready high. First, backlogs of
+  // 1 to 8 flits on up to three VCs, stored 100 to 200 cycles before, then
+  // xb_ready high for 1 to 3 cycles and low for 2 to 16, so that the offer
+  // moves between the VCs. Second, body flits of an open packet one at a
+  // time, while single-flit heads of the partner VC wait on its lock: each
+  // body with every flit ahead of it taken is offered in its cycle 9.
+  static task test_idle_cycles();
+    logic [127:0] flit;
+    logic [31:0] body_serial [PORTS];
+    int body_sent [PORTS];
+    bit body_judged [PORTS];
+    int vcs [3];
+    int flits;
+    int held [PORTS];
+    int first_body [PORTS];
+    int gap [PORTS];
+    int late;
+    int idle;
+    int pushed;
+    logic [14:0] inter;
+    directed_setup(8'hFF);
+    inter = {5'd1, 5'd2, 5'd3};
+    credit_quiet();
+    mac_on = '{default: 1'b1};
+
+    // backlogs and refusal windows
+    for (int round = 0; round < 40; round++) begin
+      set_ready(READY_LOW);
+      for (int p = 0; p < port_count; p++) begin
+        vcs[0] = used_vc($urandom_range(2 * vcs_per_phase - 1));
+        vcs[1] = used_vc($urandom_range(2 * vcs_per_phase - 1));
+        vcs[2] = used_vc($urandom_range(2 * vcs_per_phase - 1));
+        for (int i = 0; i < 3; i++) begin
+          pushed = 0;
+          flits = $urandom_range(8, 1);
+          while (pushed < flits)
+            pushed += push_packet(p, vcs[i], 4, $urandom_range(2, 1), 40, int'(directed_dest[$urandom_range(2)]));
+          set_inter(p, vcs[i], inter);
+        end
+      end
+      tick($urandom_range(200, 100));
+      for (int p = 0; p < port_count; p++) begin
+        repeat ($urandom_range(3, 1))
+          ready_plan[p].push_back(1'b1);
+        repeat ($urandom_range(16, 2))
+          ready_plan[p].push_back(1'b0);
+      end
+      set_ready(READY_PLAN);
+      wait_drain();
+    end
+    idle = idle_count.sum();
+    if (idle > 0)
+      fail($sformatf("idle_cycles: %0d idle cycles with xb_ready high while a VC held a flit that may be offered, after refusal windows: the port takes one flit per cycle, from cycle r + 3 after a refusal in cycle r that moves the offer (Interface, Crossbar protocol)",
+                     idle), 1'b1);
+
+    // Bodies behind a lock that holds back the partner's heads. The
+    // partner's first head is refused until the offer moves to the packet's
+    // head, so that the partner's heads were read before the lock stood.
+    late = 0;
+    for (int round = 0; round < 32; round++) begin
+      for (int p = 0; p < port_count; p++) begin
+        held[p] = 1 + (round + p) % 4;
+        first_body[p] = held[p] + 2 + (3 * round + p) % 24;
+        gap[p] = 1 + (round + 3 * p) % 12;
+        body_sent[p] = -1;
+        body_judged[p] = 1'b0;
+        target_refusals[p] = GIVE_WAY_REFUSALS + 1 + round % 3;
+      end
+      set_ready(READY_TARGET);
+      for (int step = 0; step < 80; step++) begin
+        for (int p = 0; p < port_count; p++) begin
+          if (step < held[p]) begin
+            flit = make_head(directed_dest[round % 3], 6'd9, 2'd2, own_point(cfg_own), 1, payload(p, 4));
+            if (step == 0)
+              target_serial[p] = flit[31:0];
+            tx_queue[p][4].push_back(flit);
+          end
+          if (step == held[p])
+            tx_queue[p][0].push_back(make_head(directed_dest[round % 3], 6'd9, 2'd2, own_point(cfg_own), 6,
+                                               payload(p, 0)));
+          if (step >= first_body[p] && (step - first_body[p]) % gap[p] == 0 && (step - first_body[p]) / gap[p] <= 4) begin
+            flit = body_flit(p, 0, (step - first_body[p]) / gap[p] == 4);
+            tx_queue[p][0].push_back(flit);
+            body_serial[p] = flit[31:0];
+            body_sent[p] = cycle;
+            body_judged[p] = 1'b0;
+          end
+
+          // The first cycle in which the body may be offered, from its cycle
+          // 9 once every flit ahead of it is taken, and from the third cycle
+          // after a refusal that moved the offer. The only refusals are of
+          // the partner's first head.
+          if (body_sent[p] >= 0 && !body_judged[p] && cycle >= body_sent[p] + SETTLE && cycle > offer_moved[p] + 1 &&
+              expect_queue[p][0].size() > 0 && expect_queue[p][0][0].flit[31:0] == body_serial[p]) begin
+            body_judged[p] = 1'b1;
+            if (!xb_valid[p]) begin
+              late++;
+              fail($sformatf("idle_cycles: port %0d: flit %08h of vc 0, on the rx_ pins in cycle %0d, may be offered from cycle %0d, in which the port offers nothing with xb_ready high while heads of vc 4 wait on its lock: the port takes one flit per cycle (Interface, Crossbar protocol)",
+                             p, body_serial[p], body_sent[p], cycle - body_sent[p]), 1'b1);
+            end
+          end
+        end
+        tick();
+      end
+      set_ready(READY_HIGH);
+      wait_drain();
+    end
+    if (idle_count.sum() > idle)
+      fail($sformatf("idle_cycles: %0d idle cycles with xb_ready high while a VC held a flit that may be offered, with heads held back by a lock: the port takes one flit per cycle (Interface, Crossbar protocol)",
+                     idle_count.sum() - idle), 1'b1);
+    note($sformatf("idle_cycles: %0d idle cycles after refusal windows, %0d behind locks, %0d bodies offered late", idle,
+                   idle_count.sum() - idle, late));
+    final_checks();
+  endtask
+
+  // Transfers in a reset of 12 cycles: a read of ID with its address phase
+  // in cycle 3, then writes of TABLE_LO[230] and TABLE_HI[230]. Then a read
+  // of a port register whose data phase waits when rst_n falls.
+  static task test_ahb_reset();
+    logic [33:0] old_word;
+    logic [33:0] new_word;
+    logic [12:0] low_addr;
+    logic [12:0] high_addr;
+    string names [3];
+    transfer_t t;
+    int start;
+    setup(8'hFF, 12);
+    set_ready(READY_HIGH);
+    mac_on = '{default: 1'b1};
+    old_word = table_word(point_not_own(), 1'b1);
+    low_addr = 13'(13'h1000 + 8 * 230);
+    high_addr = 13'(13'h1004 + 8 * 230);
+    add_table_write(8'd230, old_word);
+    bus_run();
+    for (int p = 0; p < port_count; p++)
+      fill_random(p, 60, 4, 30);
+    wait_drain();
+
+    // transfers presented in reset
+    new_word = ~old_word;
+    reset_in = 1'b0;
+    reset_model();
+    start = cycle;
+    tick(3);
+    bus_add(ADDR_ID, 1'b0, '0, 1'b0, '0);
+    bus_add(low_addr, 1'b1, new_word[31:0], 1'b0, '0);
+    bus_add(high_addr, 1'b1, {30'b0, new_word[33:32]}, 1'b0, '0);
+    bus_run();
+    names = '{"read of ID", "write of TABLE_LO[230]", "write of TABLE_HI[230]"};
+    for (int k = 0; k < 3; k++) begin
+      t = bus_done[k];
+      if (t.accepted - start >= 12)
+        fail($sformatf("bench: the %s has its address phase in cycle %0d of the reset", names[k], t.accepted - start));
+      else if (!t.resp)
+        fail($sformatf("ahb_reset: the %s with its address phase in reset cycle %0d ended OKAY in cycle %0d%s: a transfer presented while rst_n is low gets the two-cycle ERROR response (Interface, Reset)",
+                       names[k], t.accepted - start, t.done - start, t.write ? "" : $sformatf(" with data %08h", t.rdata)));
+    end
+    if (cycle - start < 12)
+      tick(12 - (cycle - start));
+    reset_in = 1'b1;
+    tick(3);
+
+    // entry 230 keeps its word in every table
+    for (int p = 0; p < port_count; p++) begin
+      bus_add(ADDR_TABLE_PORT, 1'b1, 32'(p), 1'b0, '0);
+      bus_add(low_addr, 1'b0, '0, 1'b0, '0);
+      bus_add(high_addr, 1'b0, '0, 1'b0, '0);
+      bus_run();
+      if ({bus_done[2].rdata[1:0], bus_done[1].rdata} != old_word)
+        fail($sformatf("ahb_reset: port %0d: entry 230 reads %09h after the reset, not its old word %09h: writes presented while rst_n is low are not performed (Interface, Reset)",
+                       p, {bus_done[2].rdata[1:0], bus_done[1].rdata}, old_word));
+    end
+    check32(ADDR_ID, ID_VALUE);
+
+    // a port read waiting in cycle 0
+    write32(port_reg(2, 4), 32'h1357_9BDF);
+    tick(2);
+    bus_add(port_reg(2, 4), 1'b0, '0, 1'b0, '0);
+    fork
+      bus_run();
+      begin
+        tick();
+        reset_in = 1'b0;
+        reset_model();
+        start = cycle;
+      end
+    join
+    t = bus_done[0];
+    if (t.done < start + 1)
+      fail($sformatf("bench: the read of SEED[2] ended in cycle %0d of the reset, without waiting in cycle 0", t.done - start));
+    else if (!t.resp)
+      fail($sformatf("ahb_reset: the read of SEED[2], its data phase waiting in reset cycle 0, ended OKAY in cycle %0d with data %08h: a transfer still waiting in cycle 0 gets the two-cycle ERROR response (Interface, Reset)",
+                     t.done - start, t.rdata));
+    else if (t.done != start + 2)
+      fail($sformatf("ahb_reset: the read of SEED[2], its data phase waiting in reset cycle 0, ended in cycle %0d, not 2 (Interface, Reset)",
+                     t.done - start));
+    tick(RESET_CYCLES - (cycle - start));
+    reset_in = 1'b1;
+    tick(3);
+    check_model(port_reg(2, 4));
+    final_checks();
+  endtask
