@@ -362,105 +362,121 @@ a phase-0 flit blocked in the output register stop the phase-1 flits behind
 it. That joins the channel dependencies of the two phases and can deadlock
 Valiant routing.
 
-VC arbitration is round robin over the VCs that hold a flit that may be
-offered. Whether a head may be offered is judged on the no-interleave locks
-as they will stand in the cycle of the offer, from the flits already in
-flight. Because a read takes two cycles from the read address register to
-the output register, the port reads ahead of the grant: it issues reads on
-the assumption that each offered flit will be taken. Behind the output
-register are three skid entries. A read is issued only while at most three
-flits are held in the output register, the skid entries and the two read
-stages together, so the skid entries never overflow.
+The output stage reads ahead of the grant. A read address presented in one
+cycle gives data at the bank mux two cycles later, so the flits already read
+stand in a short queue: the output register, three skid entries, the landing
+read and the read at the macros, oldest first. Each skid entry names one of
+three slot registers that holds its flit, so a flit is written once and the
+entries are reordered by their names alone. Every queued flit carries its
+VC, buffer slot, head bit, tail bit and route. The flit macros hold the same
+bits, but the control never waits for the bank mux.
+
+.. list-table:: State of the output stage
+   :header-rows: 1
+
+   * - State
+     - Contents
+   * - Slot store
+     - Head bit, tail bit and route of every buffer slot (9 x 256 flops). A
+       body or tail flit stores the route of its packet, written from a
+       per-VC register of the last stored head's route.
+   * - Front register, per VC
+     - Head bit, tail bit and route of the flit at the read pointer, loaded
+       from the slot after it when the pointer steps, from a queued flit
+       when the pointer is rewound, or from the write. No slot multiplexer
+       stands in front of the arbitration.
+   * - Read pointer, per VC
+     - Next slot to read. It steps with each read and is rewound to the
+       oldest dropped flit when queued flits are dropped.
+   * - Lock, per VC
+     - Lock flag and route of the packet that the VC has open on its output
+       VC.
+   * - Output register
+     - Offered flit with its VC, slot, head bit, tail bit and route, and its
+       count of refusals in a row (up to 7).
+   * - Skid entries, reads in flight
+     - Three entries and two read stages with the same fields, and three
+       slot registers of 128 bits.
+
+Reads are round robin over the VCs whose next flit may be read. A read is
+issued while the queue keeps room for it once the output register is taken.
+Heads queued behind a partner head on their own route count as room, since
+the take of that head drops them. A read that then finds the offer refused
+and the queue full is dropped in the next cycle and read again later. That
+costs no flit, since a slot is freed, and its credit returned, only when the
+crossbar takes the flit. A head written to an empty VC is read in its write
+cycle, so with the port otherwise idle it is offered 8 cycles after the
+``rx_`` pins.
+
+Two packets must not interleave on one output VC (R2-1). Input VCs
+``{0, i}`` and ``{1, i}`` both map to output VC index ``i``, so only these
+partners can meet on one ``xb_port`` and ``xb_vc``. The take of a head that
+is not a tail sets its VC's lock with the head's route. The take of the tail
+clears it, and so does the VC's oldest untaken flit being a stored head,
+which is the oldest queued flit of the VC, or the flit at its read pointer
+when none is queued (R2-7, M-1). That end is seen from a register, so one
+cycle late, and not in the cycle after a take of the VC moved its head
+pointer. A head is not read while its partner's lock stands on its route,
+nor while the partner has a queued head that is not a tail on that route,
+unless the VC has one of its own queued on that route as well. When a take
+sets a lock, any head of the partner on that route in the queue, or being
+read in that cycle, is dropped with the partner's younger flits, and the
+partner reads it again once the lock ends. The output register therefore
+only ever holds a flit that the locks allow.
 
 ``xb_ready`` is used in the cycle in which it arrives and is never registered
 (DR-2). A register on it would leave the output stage unable to tell whether
 its flit was taken. It would then lose or repeat flits, or run at one flit
-every two cycles (70 Gb/s). ``xb_ready`` drives only the last select of the
-output register, the read pointers and the skid entries, with both outcomes
-prepared earlier in the cycle.
+every two cycles (70 Gb/s). The next state of the output register, the skid
+entries, the reads in flight, the read pointers, the front registers and the
+lock flags is formed from registers for a take and for a refusal, and
+``xb_ready`` selects between the two in front of those registers. The lock
+routes and the slot registers are written whatever ``xb_ready`` does. The
+clock gates open from registers alone (xb_ready paths).
 
-On a refusal the port does one of two things.
+On a refusal the refused flit stays in the output register and is offered
+again in the next cycle. The flits read behind it land in the skid entries
+and follow it without a gap once it is taken (R2-4), so while only one VC
+holds flits a refusal costs only the refused cycle. From the first refusal
+on, while no flit of another VC is queued, reads of other VCs go ahead of the
+refused VC, and a full queue drops the refused VC's youngest flit to make
+room for them. From the second refusal on, while it needs such a flit, the
+refused VC's own queued heads hold back no head of its partner, so that a
+partner head on the same route can be read and offered in its place.
 
-- The refused flit stays in the output register and is offered again in the
-  next cycle. The flits already read behind it go to the skid entries and
-  follow it without a gap (R2-4). Reads go on during the hold, so flits
-  written meanwhile follow without a gap too. This is the outcome of a first
-  refusal, and of every refusal while no other VC may offer.
-- From the second refusal in a row on, the VC gives way once at least three
-  flits of other VCs are queued in the read stages and the skid entries,
-  because they cover the cycles of the re-read. The refused flit and the
-  reads behind it from the same VC are discarded, the VC's read pointer goes
-  back to the refused flit, and arbitration moves on. A flit of another VC in
-  the first skid entry moves into the output register, unless it is a head
-  that the no-interleave lock holds back. The refused flit is read again
-  later.
+When the eighth offer in a row is refused and a flit of another VC is
+queued in a skid entry or landing, the first such flit in queue order moves
+into the output register. The refused flit is parked at the back of the skid
+entries in the slot register that the moving flit leaves, and its VC's
+younger flits are dropped. When no other VC takes the read of that cycle, the
+refused VC reads the flit after the refused one again, so that this flit
+follows the parked one. The refused flit is dropped as well, and read again
+later, when parking it would leave the queue full, so that every move lets a
+read of another VC in, and when it is a head and a partner head on its route,
+the moving flit included, is queued ahead of it. In a move that leaves the
+queue full the output register's head holds back no head of its partner, so
+that the partner can take that read, and after three moves without a take
+only a partner's lock holds a head back from it, so that every VC gets its
+turn while the crossbar refuses everything. With no flit of another VC queued the
+refused flit is held, and the offer moves at the first refusal that finds
+one.
 
-After eight refusals in a row the VC must give way without that cover, so
-that a blocked VC does not hold back the others for long. A discard without
-cover would leave the port idle while the refused VC is read again, so the
-forced move depends on the first skid entry.
+A take in the cycle of an armed move loads the moving flit as well, unless
+the take's lock drops it. The moving flit's slot register is then free after
+either outcome, so it is written from the output register whatever
+``xb_ready`` does, and its clock gate opens from registers.
 
-- Trade. If the first skid entry holds a flit of another VC that the
-  no-interleave lock does not hold back, and fewer than three flits of other
-  VCs are queued, the two flits change places. The other flit moves into the
-  output register and the refused flit is written into that skid entry. The
-  refused VC keeps its reads and its read pointer, and its flits follow the
-  other flit without a re-read.
-- Hold. If the first skid entry is empty or holds a flit of the refused VC,
-  the refused flit stays and the reads behind it are kept instead of
-  discarded, so they follow without a gap if the flit is taken next. This
-  does not apply while a head that the lock holds back is being dropped from
-  the skid entries.
-- Move up. If the first skid entry holds a flit of the refused VC and a flit
-  of another VC that may be offered lies behind it, in a later skid entry or
-  in the landing read, with no flit of its own VC ahead of it, that flit
-  moves up to the first skid entry. Only the skid entries' VC and slot
-  pointers rotate, so every VC keeps its order and no flit is written. The
-  trade follows in the next cycle. The move is decided from registers and
-  applied while ``xb_ready`` is low.
-- Shed. If the queue is full during a hold and no flit can move up, only the
-  youngest flit of the refused VC is dropped and read again later. This
-  makes room for a read of another VC, which can then reach the first skid
-  entry and be traded. The refused VC's lock and its partner's lock hit are
-  set as they stand without the dropped flit.
-
-In the other cases, for example with a held-back head first in the skid
-entries, the refused flit and its reads are discarded as above while any
-other VC has a flit to offer or in flight. The trade
-writes the skid entry's register and so opens its clock gate. It is
-therefore decided from registered state only, and the entry is written
-whether or not ``xb_ready`` takes the flit in that cycle, since the entry
-moves on either way (xb_ready paths).
-
-Before R2-4 every refused flit cost two idle cycles for the re-read, so a
-single VC facing a crossbar that refused every other offer fell to one flit
-in four cycles, 35 Gb/s. With the skid entries a refusal costs only the
-refused cycle. A refusal that moves the offer to another VC costs up to two
-cycles, because the refused VC's flits are read again. One flit a cycle is
-therefore required from the third cycle after such a refusal (M-3). A trade
-costs no cycle, because nothing is read again. Before the trade was added,
-the forced move discarded the refused VC's reads even when the other VC had
-a single flit queued, and the port idled for two cycles while the refused
-VC, by then the only one with flits, was read again (F4).
-
-Two packets must not interleave on one output VC (R2-1). Input VCs
-``{0, i}`` and ``{1, i}`` both map to output VC index ``i``, so two of them
-can be routed to the same ``xb_port`` and ``xb_vc``. From the cycle in which
-a head is taken until its tail is taken, or until its input VC offers its
-next head, the port offers no head of another input VC with the same
-``xb_port`` and ``xb_vc``. The lock ends at the offer of the next head, not
-at its take. When it ended at the take, a cut packet whose next head was
-refused by a blocked phase-0 output kept a phase-1 output VC locked, which is
-the dependency between phases that DR-9 excludes (M-1). A per-VC route
-register holds the route of the packet being sent, loaded as its head leaves,
-and gives ``xb_port`` and ``xb_vc`` of its body and tail flits. A tail still
-in flight takes its route from its head when the head is in flight too.
-
-Interface now ends a lock also when the oldest untaken flit of its VC is a
-stored head, which removes the partner deadlock of R2-7. The output stage
-described here keeps the earlier rule, so it deadlocks in the bench's
-``cut_lock`` run, and the change of the stage that meets the new rule within
-the frozen outline is still open (runs/output_stage.rst).
+A move needs no read before its next offer, and the read issued in its cycle
+lands in time for the third offer after the refusal, so the port offers a
+flit in every cycle with ``xb_ready`` high from the third cycle after a
+refusal that moves the offer, as Interface asks (M-3). Every move takes the
+oldest queued flit of another VC and sends the refused one to the back, and
+every move with a full queue admits a read, so the offers rotate over the
+VCs that hold a flit that may be offered. The testbench checks in every run
+that each of them is offered within the 256 cycles of Interface. A partner
+head held back by a refused head parked on its route waits until that head
+is offered again or needs cover, so two outputs that both refuse for longer
+than that bound can hold it back beyond it. No test drives that case.
 
 Occupancy tracker
 -----------------
