@@ -12,11 +12,9 @@ design descriptions list, and give the same results at both.
 
 The testbench results of the first three tables were taken at commit
 3b57d2a by the design and bench checks of the sign-off at both levels, with
-the bench before it was made exact (IR-2). With the exact bench, the runs
-``workload``, ``capacity``, ``ready``, ``blocking``, ``reset``, ``give_way``,
-``conflict``, ``cut_lock`` and ``rewind`` fail on commit c069adb, so a
-result of those runs given as passing in the first three tables is that of
-the earlier bench (Findings of the implementation review). On the
+the bench before it was made exact (IR-2). With the exact bench every run
+passes on the output stage of commit ece7bd9, whose faults outside the run
+list are IR-14 to IR-16 (Findings of the implementation review). On the
 frozen RTL of commit 01a2fe3 the ``give_way`` run (seed 9) failed with 45
 errors, the first of which was
 
@@ -370,14 +368,13 @@ the cases are listed here and not in the pending list.
      - A lock ends in the cycle after its tail is taken, or in the first
        cycle in which the oldest flit of its input VC that has not been
        taken is a stored head, whichever comes first (Interface, Crossbar
-       protocol). The output stage of RTL c069adb keeps the old rule, and
-       the change that met the new one outgrew the frozen outline (IR-4).
+       protocol), as the output stage does from RTL ece7bd9.
      - The Murphi pipeline model with partner VCs (16,139,356 states) and
        the link model with cut packets on two output VCs (4,694,968
        states): pass. With the old rule the pipeline model stops on "port
        stalled with flits stored" and the link model on a deadlock.
        ``+test=cut_lock``, the model's counterexample on every partner
-       index: fails on RTL c069adb. Open in the RTL.
+       index, and ``+test=partner_cut``: pass on RTL ece7bd9.
 
 .. list-table:: Findings of the protocol models that changed Interface
    :header-rows: 1
@@ -398,7 +395,7 @@ the cases are listed here and not in the pending list.
        lock ended when the input VC offered its next head, which R2-7 has
        since changed.
      - Both Murphi models with cut packets: pass. ``+test=blocking``, with
-       packets cut toward every port: fails on RTL c069adb (R2-7).
+       packets cut toward every port: passes on RTL ece7bd9 (R2-7).
    * - M-2
      - With a fixed-priority credit return, a VC streaming one flit a cycle
        won every return slot, and a credit owed on another VC was never
@@ -777,11 +774,8 @@ implementation, its bench and its records.
        between them (``+seeds=A:B``), and the whole bench runs in about 57 s.
      - The bench runs ``give_way`` seeds 1 to 64, ``blocking`` seeds 4 and
        6, ``workload`` seeds 1, 7 and 12, ``conflict`` seeds 1 to 24,
-       ``rewind`` seeds 1 to 8 and ``cut_lock``: fail on RTL c069adb and
-       stand in signoff/pending. The second round of fixes on the present
-       structure passed all but ``blocking`` seed 6, 5 seeds of ``give_way``
-       and 3 of ``conflict`` (runs/output_stage.rst), and is not in the RTL
-       (IR-4).
+       ``rewind`` seeds 1 to 8 and ``cut_lock``: pass on RTL ece7bd9 and
+       failed on c069adb. Seeds that fail on ece7bd9 are IR-14.
    * - IR-2
      - The bench was looser than Interface. It allowed a VC to be refused 12
        times in a row where Interface moved the offer after eight, excused
@@ -809,9 +803,9 @@ implementation, its bench and its records.
        stands until a later head is stored, which only follows a MAC error,
        and is left open.
      - The Murphi pipeline model with partner VCs that cut packets: passes
-       with the rule and fails with the old one (Models). ``cut_lock``: fails on RTL c069adb, which keeps the old rule, and
-       passed with the first round of fixes on the present structure
-       (runs/output_stage.rst), which is not in the RTL (IR-4). Open.
+       with the rule and fails with the old one (Models). ``cut_lock`` and
+       ``partner_cut``: pass on RTL ece7bd9 and fail on c069adb, which kept
+       the old rule. The lock after a dropped head or tail stays open.
    * - IR-4
      - Idle cycles from the output stage: the rewound VC not masked after a
        rotation, the held-back partner head counted as other work at the
@@ -827,13 +821,16 @@ implementation, its bench and its records.
        and adds 12.0% of cell area, which the frozen outline does not hold.
        A third round added a fourth skid entry for that case. It passed
        every bench run but added 16.2% of cell area and missed 909 ps by
-       about 380 ps at the floorplan, so none of the three rounds is in
-       the RTL. Open.
-     - The bench runs of IR-1, with their results on RTL c069adb and
-       on the three rounds (runs/output_stage.rst). Third round: all runs
-       pass at both levels, 3 of 259 seeds outside the run list fail with
-       one idle cycle each, and 24 of 30 mutants are caught in the
-       partition.
+       about 380 ps at the floorplan, so none of the three rounds went into
+       the RTL. A fourth structure, in the RTL from ece7bd9, takes the slot
+       multiplexer out of the arbitration with per-VC front registers and
+       moves the offer at the eighth refusal with the refused flit parked
+       or dropped, for 1.1% more cells and +15.7 ps at the floorplan
+       (runs/output_stage.rst, A fourth structure). Its faults outside
+       the run list are IR-14 to IR-16.
+     - The bench runs of IR-1: pass on RTL ece7bd9 at both levels, and
+       fail on c069adb. Third round: all runs passed, 3 of 259 seeds
+       outside the run list failed with one idle cycle each.
    * - IR-5
      - The side store of every slot in the output stage is 2,304 flops a
        port with 32:1 multiplexers, and the block stands at 368,686 cells
@@ -1025,3 +1022,42 @@ implementation, its bench and its records.
      - ``+test=reset`` seeds 1 to 24 on RTL c069adb: no first-credit error
        (each seed still fails on the move after eight refusals, IR-1). The
        check fails on every port when the MAC model waits one cycle more.
+   * - IR-14
+     - Seeds outside the run list on RTL ece7bd9: ``blocking`` seeds 156,
+       173 and 191 (of 1 to 300) and ``idle_cycles`` seeds 9 and 22 (of 1 to
+       40), each one idle cycle with ``xb_ready`` high while a VC holds a
+       flit that may be offered, where the read slots went to partner flits
+       that a take then drops. ``workload`` seed 5 (of 1 to 40) reads
+       140.72 Gb/s: its one idle cycle follows a head that waited for a lock
+       and is allowed by the fifth-cycle rule of Interface, so the 140.8 Gb/s
+       goal is a figure of the run list and not a bound that Interface
+       gives.
+     - medium
+     - Not fixed. Open.
+     - The seeds, run by hand on ece7bd9 (runs/output_stage.rst).
+   * - IR-15
+     - A partner head on a refused route is never offered. VC 0 holds a
+       4-flit packet to port P and VC 4 a single-flit head on the same
+       ``xb_port`` and ``xb_vc``, which no lock holds back, and VC 1 a
+       stream to port Q. With the crossbar refusing everything, or only port
+       P, VC 4 gets no offer in 700 cycles, against the 256 cycles of
+       Interface: the hold-back of a partner head behind a queued or offered
+       refused head on its route is lifted only on a move that leaves the
+       queue full, and then only in part.
+     - high
+     - Not fixed. Open.
+     - Directed stimulus of the review, and 2 of 220 seeds of a random
+       test that refuses whole ports in windows, on ece7bd9: fail.
+   * - IR-16
+     - Idle cycles after partner heads are dropped. A refused head-tail
+       taken at its eighth offer with a move armed loads the partner's head
+       ahead of the VC's own queued heads on that route, whose take then
+       drops them, and the port idles one cycle. During refusals, room
+       counted from a partner head that a take will drop is spent on a
+       read of that partner's next flit, which the take drops as well, and
+       the port idles while the VC reads again (the case "A take while the
+       partner's head is queued" of runs/output_stage.rst, in a new form).
+     - medium
+     - Not fixed. Open.
+     - Directed rounds of the review on ece7bd9: 32 idle cycles over 48
+       rounds on 8 ports.

@@ -312,9 +312,10 @@ to states that the model reaches without one.
 
 The model leaves out reset, drops, the bank mux, the LFSR draw and the
 levels, and has one phase-0 and one phase-1 VC instead of four each. A
-refusal is handled as in the table above, without the give-way rules of
-Specification, Crossbar requests (the hold on a first refusal, the cover of
-three flits, the trade, the move-up and the shed).
+refusal is handled as in the table above, without the refusal rules of
+Specification, Crossbar requests (the hold with the cover reads of other
+VCs, and the move at the eighth refusal with the refused flit parked or
+dropped).
 
 Results
 ~~~~~~~

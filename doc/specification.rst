@@ -474,9 +474,9 @@ oldest queued flit of another VC and sends the refused one to the back, and
 every move with a full queue admits a read, so the offers rotate over the
 VCs that hold a flit that may be offered. The testbench checks in every run
 that each of them is offered within the 256 cycles of Interface. A partner
-head held back by a refused head parked on its route waits until that head
-is offered again or needs cover, so two outputs that both refuse for longer
-than that bound can hold it back beyond it. No test drives that case.
+head held back by a refused head queued or offered on its route can still
+wait beyond that bound while the crossbar refuses that route, even with only
+that output refusing (Design review, IR-15).
 
 Occupancy tracker
 -----------------

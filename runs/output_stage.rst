@@ -1,5 +1,5 @@
-Output stage without the side store
-===================================
+Output stage structures
+=======================
 
 The output stage keeps a copy of the head bit, tail bit and route of every
 buffer slot (``slot_head``, ``slot_tail`` and ``slot_route`` in
@@ -184,8 +184,70 @@ read with the queue full adds the largest step.
 Three changes of the output stage have now been built: the prefetch entries
 (all runs passed, 57% more cells in ``ipg_out``), the second round (12 of 15
 runs, 12% more cell area) and the third (all runs, 16% more cell area and
-about 400 ps of setup). None meets the bench, the outline and 909 ps at
-once, so the RTL stays at commit c069adb and the bench runs that fail on it
-stay in ``signoff/pending``. The exact bench fails on c069adb as Design
-review, Findings of the implementation review, lists. The RTL of the three
-trials is not part of the repository. 
+about 400 ps of setup). None met the bench, the outline and 909 ps at
+once. The RTL of the three trials is not part of the repository.
+
+A fourth structure, in the RTL
+------------------------------
+
+The fourth structure, in the RTL from commit ece7bd9, keeps the side store
+and the queue of the output register, three skid entries and two reads in
+flight, and changes what decides the offer (Specification, Crossbar
+requests). A per-VC front register holds the stored bits of the flit at the
+read pointer, so the 32:1 slot multiplexer leaves the arbitration path. Every
+queued flit carries its route, and body and tail slots store their packet's
+route. A take that sets a lock drops the partner's heads on that route from
+the queue, so the output register only ever holds a flit that the locks
+allow, and a lock ends from a register when the VC's oldest untaken flit is
+a stored head (R2-7). At the eighth refusal the oldest queued flit of
+another VC moves into the output register and the refused flit is parked at
+the back, or dropped when parking would leave the queue full, so that every
+move admits a read of another VC. Every next state is formed from registers
+for a take and for a refusal, and ``xb_ready`` is the last select.
+
+.. list-table:: The fourth structure against commit c069adb
+   :header-rows: 1
+
+   * - Figure
+     - c069adb
+     - ece7bd9
+   * - Bench runs passing, both levels
+     - 3 of 12
+     - 12 of 12, with the directed tests ``partner_cut``, ``starvation``,
+       ``move_after_eight``, ``idle_cycles`` and ``ahb_reset``
+   * - Port rate, head latency, capacity
+     - not measured (the workload run fails)
+     - 140.81 Gb/s, 8 cycles, 128 flits a phase
+   * - Coverage, lines and branches
+     - not judged
+     - 100% (908), 100% (319)
+   * - Mutants caught, partition / top
+     - not judged
+     - 27 of 30 (pass) / 25 of 30 (bar 26)
+   * - Generic synthesis, ``ipg_out`` / ``ipg_port`` cells
+     - 18,062 / 31,909
+     - 18,530 / 32,250 (+1.1%)
+   * - Flow floorplan, cell area at the frozen outline
+     - 4,752.8 um2, 55.90%
+     - 4,790.1 um2, 56.16%
+   * - Flow floorplan, setup before repair
+     - -0.18 ps on 7 endpoints
+     - +15.7 ps (``u_out.rp[1][6]``)
+   * - Longest path through ``ipg_out``, generic (yosys ``ltp -noff``)
+     - 36 levels
+     - 37 levels, ``write_route`` to the front registers
+
+The figures of c069adb in the last three rows are of today's flow at commit
+0469f98, which reads -0.18 ps before repair where port run 24 read
++19.8 ps. The outline derived at 56% from the new netlist would be
+101.952 um wide, one 0.432 um step over the frozen 101.52 um.
+
+Seeds outside the run list were run on the same RTL: ``give_way`` and
+``conflict`` seeds 1 to 300, ``capacity`` 1 to 100, ``rewind`` 1 to 40,
+``ready`` and ``reset`` 1 to 30, ``tracker`` 1 to 20 and the four directed
+output-stage tests 1 to 20 pass. ``blocking`` seeds 156, 173 and 191 (of 1
+to 300) and ``idle_cycles`` seeds 9 and 22 (of 1 to 40) each show one idle
+cycle with ``xb_ready`` high while a VC holds a flit that may be offered,
+where the read slots went to partner flits that a take then drops, and
+``workload`` seed 5 (of 1 to 30) reads 140.72 Gb/s, one flit short, with no
+idle-cycle error. These stand as Design review, IR-14. 
