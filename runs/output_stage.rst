@@ -251,3 +251,76 @@ cycle with ``xb_ready`` high while a VC holds a flit that may be offered,
 where the read slots went to partner flits that a take then drops, and
 ``workload`` seed 5 (of 1 to 30) reads 140.72 Gb/s, one flit short, with no
 idle-cycle error. These stand as Design review, IR-14. 
+
+Port run 31: the fourth structure in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition of RTL ece7bd9 was built from synthesis in a clean clone
+(``make port-handoff FLOW_CORES=6``, the flow of commit da28970). The outline
+step derived a die width of 101.952 um from the netlist, one 0.432 um step
+over the 101.52 um of c069adb, so the die is 13,708 um2 against the goal of
+13,651 um2. After the clock tree the worst setup was -47.1 ps at SS (TNS
+-5,918.4 ps), all on paths from ``xb_ready`` into the output stage's
+registers, and global routing ended with 51 overflows and GRT-0116, so the
+run stopped there.
+
+.. list-table:: Port run 30 (c069adb, make signoff at 6031808) and port run 31 (ece7bd9), the same flow, base variant
+   :header-rows: 1
+
+   * - Figure
+     - Run 30
+     - Run 31
+   * - Cells after the tree
+     - 42,054, 5,634.5 um2
+     - 43,667, 5,808.3 um2
+   * - Utilization after the tree
+     - 59.4%
+     - 60.5% (wider die)
+   * - Setup after the tree, SS
+     - -11.5 ps
+     - -47.1 ps, TNS -5,918.4 ps
+   * - Global route overflow
+     - 0
+     - 51 (M2 2, M4 20, M5 29)
+   * - Global route wire length
+     - 312,089 um
+     - 343,683 um
+   * - M4 and M5 usage at global route
+     - 15.2% and 16.1%
+     - 18.6% and 22.1%
+
+The worst path after the tree, read on ``4_cts.odb`` with placement
+parasitics:
+
+.. code-block:: text
+
+   560.0  884.7 ^ input external delay
+    25.3  910.0 ^ xb_ready (in)
+    20.6  930.6 ^ input1212/Y (BUFx12f_ASAP7_75t_SL)
+    15.8  946.4 ^ rebuffer12108/Y (BUFx6f_ASAP7_75t_SL)
+    13.2  959.6 v _40968_/Y (NOR2x2_ASAP7_75t_SL)
+    27.1  986.7 v place10387/Y (BUFx6f_ASAP7_75t_SL)
+    33.5 1020.2 v rebuffer12127/Y (BUFx2_ASAP7_75t_SL)
+    21.9 1042.0 v place10386/Y (BUFx12f_ASAP7_75t_SL)
+    36.6 1078.6 v place10385/Y (BUFx12f_ASAP7_75t_SL)
+    39.0 1117.7 v place10383/Y (BUFx2_ASAP7_75t_SL)
+    48.5 1166.1 v _58982_/Y (OA211x2_ASAP7_75t_SL)
+    24.1 1190.2 v _58983_/Y (OA21x2_ASAP7_75t_SL)
+         1190.2 v u_out.rp[1][0]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
+   280.0 1189.0   clock network delay (propagated)
+         -47.1   slack (VIOLATED)
+
+After the take's gate, the buffer tree to the registers that ``xb_ready``
+selects takes about 158 ps (347 registers against 304 in c069adb, by a
+generic synthesis), and the capturing register's clock arrives 44.7 ps
+before the reference register of the port budgets. The ECO rounds of the
+flow take back part of such clock offsets at the port registers, as they
+did for port run 29 from -11.5 ps after the tree, but not 47 ps over thousands of
+endpoints. The overflow lies in the datapath channel between the macro
+columns (x of 26 to 35 um), at the rows between the macros and at the
+receive stage's end, where the queue's route, head and tail fields and the
+front registers add wires to the flit buses. What would serve, not built
+here: fewer registers behind ``xb_ready`` (the slot and route fields of the
+skid entries moved on registered selects, with only the valid bits and the
+output register on ``xb_ready``), and the front registers placed with the
+slot store away from the channel.

@@ -690,6 +690,24 @@ others are not written yet.
      - 0
      - 6 nets routed again without violations; drc and lvs not run
      - 42,475 cells
+   * - port run 30
+     - c069adb, flow 6031808 from synthesis in a clean clone (``make signoff``, `make signoff from a clean clone`_)
+     - stopped in round eco4 after its two DRT-1231 restarts, as in run 29
+     - -11.5 after the tree, -5.1 routed, +0.9 after round eco3
+     - -11.5 after the tree, 0 after round eco3
+     - +20.7 / +6.2 after round eco3
+     - 0
+     - not signed off
+     - 42,054 cells after the tree, 59.4%
+   * - port run 31
+     - ece7bd9 (the fourth output stage), flow of da28970, from synthesis in a clean clone with 6 threads (`Output stage structures`_)
+     - global route, stopped by GRT-0116
+     - -47.1 after the tree (``xb_ready`` into ``u_out.rp[1][0]``)
+     - -5,918.4 after the tree
+     - +21.9 / +9.0 after the tree
+     - 51 (M2 2, M4 20, M5 29) in the datapath channel
+     - not routed
+     - 43,667 cells, 5,808.3 um2, 60.5% at the derived width of 101.952 um
    * - top P12
      - views of port run 9
      - placement (estimate)
@@ -993,3 +1011,4 @@ to 16 and 18 are recorded in `Partition routing`_. Port run 17 read commit
 .. _make signoff from a clean clone: make_signoff.rst
 .. _Partition routing: port_route.rst
 .. _Flow causes: flow_causes.rst
+.. _Output stage structures: output_stage.rst
