@@ -55,7 +55,7 @@
     "plusargs": [
       "+test=workload +seeds=1,7,12",
       "+test=latency,capacity,route_vectors",
-      "+test=route_directed +seed=2",
+      "+test=route_directed,coordinates +seed=2",
       "+test=ready +seed=3",
       "+test=blocking +seeds=4,6",
       "+test=table_load,registers +seed=5",
@@ -63,7 +63,7 @@
       "+test=tracker +seed=7",
       "+test=give_way +seeds=1:64",
       "+test=conflict +seeds=1:24",
-      "+test=cut_lock,partner_cut,starvation,move_after_eight,idle_cycles,ahb_reset",
+      "+test=cut_lock,partner_cut,starvation,move_after_eight,idle_cycles,ahb_reset,move_on_read,partner_moves",
       "+test=rewind +seeds=1:8"
     ]
   },

@@ -1788,6 +1788,7 @@ module ipg_tb;
         "capacity": test_capacity();
         "route_vectors": test_route_vectors();
         "route_directed": test_route_directed();
+        "coordinates": test_coordinates();
         "ready": test_ready();
         "blocking": test_blocking();
         "table_load": test_table_load();
@@ -1802,6 +1803,9 @@ module ipg_tb;
         "partner_cut": test_partner_cut();
         "move_after_eight": test_move_after_eight();
         "idle_cycles": test_idle_cycles();
+        "move_on_read": test_move_on_read();
+        "partner_moves": test_partner_moves();
+        "partner_heads": test_partner_moves(4);
         "ahb_reset": test_ahb_reset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase

@@ -441,6 +441,43 @@
     final_checks();
   endtask
 
+  // Phase-0 heads toward every coordinate of one dimension, with sizes of
+  // 32 and the own coordinate in that dimension at 16 or more, so that the
+  // ports below and above it are compared on all five bits.
+  static task test_coordinates();
+    logic [4:0] own [3];
+    logic [14:0] inter;
+    logic [7:0] dest;
+    for (int d = 0; d < 3; d++) begin
+      reset_dut();
+      tick(2);
+      for (int k = 0; k < 3; k++)
+        own[k] = (k == d) ? 5'($urandom_range(31, 16)) : 5'($urandom);
+      topology = '{{11'b0, own[2], 3'b0, own[1], 3'b0, own[0]}, 32'h0020_2020,
+                   {10'b0, 6'($urandom), 2'b0, 6'($urandom), 2'b0, 6'($urandom)}, 32'h0000_0101, 32'h0};
+      restore_topology();
+      dest = fresh_dest();
+      add_table_write(dest, table_word(point_not_own(), 1'b1));
+      bus_run();
+      enable_ports(8'hFF);
+      wait_credits(8'hFF);
+      credit_quiet();
+      set_ready(READY_HIGH);
+      mac_on = '{default: 1'b1};
+      for (int c = 0; c < 32; c++)
+        if (c != int'(own[d]))
+          for (int p = 0; p < port_count; p++) begin
+            inter = own_point(cfg_own);
+            inter[14 - 5 * d -: 5] = 5'(c);
+            tx_queue[p][used_vc(c % (2 * vcs_per_phase))].push_back(
+                make_head(dest, 6'($urandom), 2'd1, inter, 1, payload(p, c)));
+          end
+      wait_drain();
+      note($sformatf("coordinates: dimension %0d, own %06h, base %06h", d, cfg_own, cfg_base));
+    end
+    final_checks();
+  endtask
+
   // xb_ready with single-cycle drops, then one VC at three cycles in four
   static task test_ready();
     int packets;
@@ -1565,6 +1602,108 @@
                        p, expect_queue[p][5].size(), cycle - start));
     set_ready(READY_HIGH);
     wait_drain();
+    final_checks();
+  endtask
+
+  // A single-flit head on VC 0 to port P, which the crossbar refuses, and
+  // after its eighth refusal a head on VC 1 to port Q, which moves into the
+  // offer as soon as it is read. A single-flit head takes no lock, so a head
+  // of the partner VC 5 on the same output VC follows it at once. The head
+  // of a longer packet locks the output VC until its tail, and the head of
+  // VC 5 waits.
+  static task test_move_on_read();
+    logic [14:0] own;
+    int flits;
+    directed_setup(8'hFF);
+    credit_quiet();
+    own = own_point(cfg_own);
+    for (int p = 0; p < port_count; p++)
+      refuse_port[p] = directed_port(0);
+    mac_on = '{default: 1'b1};
+    for (int round = 0; round < 8; round++) begin
+      flits = (round % 2 == 0) ? 1 : 3;
+      set_ready(READY_PORT);
+      for (int p = 0; p < port_count; p++)
+        tx_queue[p][0].push_back(make_head(directed_dest[0], 6'd13, 2'd2, own, 1, payload(p, 0)));
+      tick(20 + round);
+      for (int p = 0; p < port_count; p++) begin
+        tx_queue[p][1].push_back(make_head(directed_dest[1], 6'd13, 2'd2, own, flits, payload(p, 1)));
+        if (flits > 1)
+          tx_queue[p][1].push_back(body_flit(p, 1, 1'b0));
+      end
+      tick(14);
+      for (int p = 0; p < port_count; p++)
+        tx_queue[p][5].push_back(make_head(directed_dest[1], 6'd13, 2'd2, own, 1, payload(p, 5)));
+      tick(20);
+      if (flits > 1)
+        for (int p = 0; p < port_count; p++)
+          tx_queue[p][1].push_back(body_flit(p, 1, 1'b1));
+      tick(20);
+      set_ready(READY_HIGH);
+      wait_drain();
+    end
+    final_checks();
+  endtask
+
+  // Partners on one output VC behind refusals, with xb_ready high except
+  // for the first offers of one head. Each round and port draws a pair of
+  // partner VCs, the refusals of the first VC's head, 7 to 11, the length
+  // of the partner's packet and the gaps of its bodies, and a third VC with
+  // short packets to another output. The first VC sends one head in
+  // partner_moves and one to four in partner_heads.
+  static task test_partner_moves(int heads_max = 1);
+    logic [127:0] flit;
+    logic [14:0] own;
+    int first [PORTS];
+    int second [PORTS];
+    int third [PORTS];
+    int heads [PORTS];
+    int flits [PORTS];
+    int start [PORTS];
+    int gap [PORTS];
+    int extra [PORTS];
+    int route;
+    directed_setup(8'hFF);
+    credit_quiet();
+    own = own_point(cfg_own);
+    mac_on = '{default: 1'b1};
+    for (int round = 0; round < 40; round++) begin
+      route = round % 2;
+      for (int p = 0; p < port_count; p++) begin
+        first[p] = $urandom_range(7);
+        second[p] = first[p] ^ 4;
+        third[p] = (first[p] + $urandom_range(3, 1)) % 4 + 4 * $urandom_range(1);
+        heads[p] = $urandom_range(heads_max, 1);
+        flits[p] = $urandom_range(6, 2);
+        start[p] = heads[p] + $urandom_range(4);
+        gap[p] = $urandom_range(4);
+        extra[p] = $urandom_range(6);
+        target_refusals[p] = $urandom_range(GIVE_WAY_REFUSALS + 3, GIVE_WAY_REFUSALS - 1);
+      end
+      set_ready(READY_TARGET);
+      for (int step = 0; step < 60; step++) begin
+        for (int p = 0; p < port_count; p++) begin
+          if (step < heads[p]) begin
+            flit = make_head(directed_dest[route], 6'd15, 2'd2, own, $urandom_range(2, 1), payload(p, first[p]));
+            if (step == 0)
+              target_serial[p] = flit[31:0];
+            tx_queue[p][first[p]].push_back(flit);
+            if (!flit[TAIL_BIT])
+              tx_queue[p][first[p]].push_back(body_flit(p, first[p], 1'b1));
+          end
+          if (step == start[p])
+            tx_queue[p][second[p]].push_back(make_head(directed_dest[route], 6'd15, 2'd2, own, flits[p],
+                                                       payload(p, second[p])));
+          if (step > start[p] && (step - start[p]) % (gap[p] + 1) == 0 && (step - start[p]) / (gap[p] + 1) < flits[p])
+            tx_queue[p][second[p]].push_back(body_flit(p, second[p], (step - start[p]) / (gap[p] + 1) == flits[p] - 1));
+          if (step >= 2 && step < 2 + extra[p])
+            void'(push_packet(p, third[p], 2, 2, 50, int'(directed_dest[2])));
+        end
+        tick();
+      end
+      set_ready(READY_HIGH);
+      wait_drain();
+    end
     final_checks();
   endtask
 
