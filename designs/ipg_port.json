@@ -57,13 +57,13 @@
       "+test=latency,capacity,route_vectors",
       "+test=route_directed +seed=2",
       "+test=ready +seed=3",
-      "+test=blocking +seeds=4,6",
+      "+test=blocking +seeds=4,6,156,173,191",
       "+test=table_load,registers +seed=5",
       "+test=reset +seed=6",
       "+test=tracker +seed=7",
       "+test=give_way +seeds=1:64",
       "+test=conflict +seeds=1:24",
-      "+test=cut_lock,partner_cut,starvation,move_after_eight,idle_cycles,ahb_reset",
+      "+test=cut_lock,partner_cut,starvation,move_after_eight,idle_cycles,ahb_reset,partner_bound,take_drop +seeds=1,9,22",
       "+test=rewind +seeds=1:8"
     ],
     "timescale": "1ns/1ps"

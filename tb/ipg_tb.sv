@@ -1803,6 +1803,8 @@ module ipg_tb;
         "move_after_eight": test_move_after_eight();
         "idle_cycles": test_idle_cycles();
         "ahb_reset": test_ahb_reset();
+        "partner_bound": test_partner_bound();
+        "take_drop": test_take_drop();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask

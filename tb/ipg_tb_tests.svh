@@ -1770,3 +1770,136 @@
     check_model(port_reg(2, 4));
     final_checks();
   endtask
+
+  // Partners VC 0 and VC 4 on one output VC of port P. VC 0 holds a packet
+  // that is never taken, VC 4 then a single-flit head on the same route, and
+  // VC 1 a stream of single-flit heads to port Q. No lock stands on the
+  // route, so the head of VC 4 must get an offer within the bound, first
+  // with every offer refused and then with only port P refused.
+  static task test_partner_bound();
+    logic [127:0] flit;
+    logic [14:0] own;
+    logic [31:0] partner_serial [PORTS];
+    int partner_sent [PORTS];
+    int partner_offers [PORTS];
+    int taken_before [PORTS];
+    int start;
+    string refused;
+    directed_setup(8'hFF);
+    credit_quiet();
+    own = own_point(cfg_own);
+    mac_on = '{default: 1'b1};
+    for (int p = 0; p < port_count; p++)
+      refuse_port[p] = directed_port(0);
+
+    for (int round = 0; round < 2; round++) begin
+      set_ready((round == 0) ? READY_LOW : READY_PORT);
+      refused = (round == 0) ? "every offer refused" : "only port P refused and the heads of vc 1 to port Q taken";
+      start = cycle;
+      for (int p = 0; p < port_count; p++) begin
+        partner_sent[p] = -1;
+        partner_offers[p] = 0;
+        taken_before[p] = taken[p];
+      end
+      for (int step = 0; step < SETTLE + OFFER_BOUND + 24; step++) begin
+        for (int p = 0; p < port_count; p++) begin
+          if (step == 0) begin
+            tx_queue[p][0].push_back(make_head(directed_dest[0], 6'd7, 2'd2, own, 4, payload(p, 0)));
+            for (int f = 1; f < 4; f++)
+              tx_queue[p][0].push_back(body_flit(p, 0, f == 3));
+          end
+          if (step == 3) begin
+            flit = make_head(directed_dest[0], 6'd7, 2'd2, own, 1, payload(p, 4));
+            partner_serial[p] = flit[31:0];
+            tx_queue[p][4].push_back(flit);
+          end
+          if (step >= 6 && tx_queue[p][1].size() < 2)
+            tx_queue[p][1].push_back(make_head(directed_dest[1], 6'd7, 2'd2, own, 1, payload(p, 1)));
+
+          if (partner_sent[p] < 0 && expect_queue[p][4].size() > 0)
+            partner_sent[p] = expect_queue[p][4][0].sent;
+          if (xb_valid[p] && xb_flit[p * 128 +: 32] == partner_serial[p])
+            partner_offers[p]++;
+          if (partner_sent[p] >= 0 && cycle == partner_sent[p] + SETTLE + OFFER_BOUND - 1 && partner_offers[p] == 0)
+            fail($sformatf("partner_bound: port %0d: the head %08h of vc 4, on the rx_ pins in cycle %0d with no lock on its route, may be offered from cycle %0d and has no offer by cycle %0d, with %s (%0d flits taken): every VC that holds a flit that may be offered gets an offer within %0d cycles (Interface, Crossbar protocol)",
+                           p, partner_serial[p], partner_sent[p] - start, partner_sent[p] + SETTLE - start,
+                           cycle - start, refused, taken[p] - taken_before[p], OFFER_BOUND), 1'b1);
+        end
+        tick();
+      end
+
+      for (int p = 0; p < port_count; p++)
+        tx_queue[p][1].delete();
+      set_ready(READY_HIGH);
+      wait_drain();
+    end
+    final_checks();
+  endtask
+
+  // Partners VC 3 and VC 7 share port P. The head-tail of VC 3 to port Z is
+  // refused 2 to 9 times, while VC 3 holds head-tails and a two-flit packet
+  // to port P behind it and two head-tails to port Q. VC 7 gets a head to
+  // port P, of one or two flits, and a head-tail to port Q, and VC 0 a
+  // head-tail to port Q, 0 to 3 cycles after the start. The crossbar takes
+  // all other offers, so each take that locks port P drops the partner's
+  // heads read behind it.
+  static task test_take_drop();
+    logic [127:0] flit;
+    logic [14:0] own;
+    int refusals [PORTS];
+    int delay [PORTS];
+    int shape [PORTS];
+    int idle [PORTS];
+    int start;
+    int total;
+    string partner;
+    directed_setup(8'hFF);
+    credit_quiet();
+    own = own_point(cfg_own);
+    mac_on = '{default: 1'b1};
+    total = idle_count.sum();
+
+    for (int round = 0; round < 32; round++) begin
+      start = cycle;
+      for (int p = 0; p < port_count; p++) begin
+        refusals[p] = 2 + (round + p) % 8;
+        delay[p] = (round / 8 + p) % 4;
+        shape[p] = (round + 3 * p) % 3;
+        idle[p] = idle_count[p];
+        flit = make_head(directed_dest[2], 6'd9, 2'd2, own, 1, payload(p, 3));
+        target_serial[p] = flit[31:0];
+        target_refusals[p] = refusals[p];
+        tx_queue[p][3].push_back(flit);
+        tx_queue[p][3].push_back(make_head(directed_dest[0], 6'd9, 2'd2, own, 1, payload(p, 3)));
+        if (shape[p] == 0)
+          tx_queue[p][3].push_back(make_head(directed_dest[0], 6'd9, 2'd2, own, 1, payload(p, 3)));
+        tx_queue[p][3].push_back(make_head(directed_dest[0], 6'd9, 2'd2, own, 2, payload(p, 3)));
+        tx_queue[p][3].push_back(body_flit(p, 3, 1'b1));
+        tx_queue[p][3].push_back(make_head(directed_dest[1], 6'd9, 2'd2, own, 1, payload(p, 3)));
+        tx_queue[p][3].push_back(make_head(directed_dest[1], 6'd9, 2'd2, own, 1, payload(p, 3)));
+      end
+      set_ready(READY_TARGET);
+      for (int step = 0; step < 48; step++) begin
+        for (int p = 0; p < port_count; p++)
+          if (step == delay[p]) begin
+            tx_queue[p][7].push_back(make_head(directed_dest[0], 6'd9, 2'd2, own, (shape[p] == 2) ? 2 : 1, payload(p, 7)));
+            if (shape[p] == 2)
+              tx_queue[p][7].push_back(body_flit(p, 7, 1'b1));
+            tx_queue[p][7].push_back(make_head(directed_dest[1], 6'd9, 2'd2, own, 1, payload(p, 7)));
+            tx_queue[p][0].push_back(make_head(directed_dest[1], 6'd9, 2'd2, own, 1, payload(p, 0)));
+          end
+        tick();
+      end
+      set_ready(READY_HIGH);
+      wait_drain();
+
+      for (int p = 0; p < port_count; p++)
+        if (idle_count[p] > idle[p]) begin
+          partner = (shape[p] == 2) ? "two-flit" : "single-flit";
+          fail($sformatf("take_drop: port %0d: %0d idle cycles with xb_ready high while a VC held a flit that may be offered, the last in cycle %0d, in the round from cycle %0d, with the head-tail of vc 3 refused %0d times before its take, and a %s head of vc 7 to port P: the port takes one flit per cycle, from cycle r + 3 after a refusal in cycle r that moves the offer (Interface, Crossbar protocol)",
+                         p, idle_count[p] - idle[p], idle_flagged[p], start, refusals[p], partner), 1'b1);
+        end
+    end
+    note($sformatf("take_drop: %0d idle cycles", idle_count.sum() - total));
+    final_checks();
+  endtask
