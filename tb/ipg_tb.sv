@@ -1807,6 +1807,8 @@ module ipg_tb;
         "partner_moves": test_partner_moves();
         "partner_heads": test_partner_moves(4);
         "ahb_reset": test_ahb_reset();
+        "partner_bound": test_partner_bound();
+        "take_drop": test_take_drop();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
