@@ -1034,7 +1034,9 @@ implementation, its bench and its records.
        gives.
      - medium
      - Not fixed. Open.
-     - The seeds, run by hand on ece7bd9 (runs/output_stage.rst).
+     - ``+test=blocking`` with seeds 156, 173 and 191 and the directed run
+       with ``idle_cycles`` on seeds 9 and 22: fail on ece7bd9 and stand in
+       signoff/pending. ``workload`` seed 5 is not a run.
    * - IR-15
      - A partner head on a refused route is never offered. VC 0 holds a
        4-flit packet to port P and VC 4 a single-flit head on the same
@@ -1046,8 +1048,10 @@ implementation, its bench and its records.
        queue full, and then only in part.
      - high
      - Not fixed. Open.
-     - Directed stimulus of the review, and 2 of 220 seeds of a random
-       test that refuses whole ports in windows, on ece7bd9: fail.
+     - ``+test=partner_bound``, the review's stimulus with the whole
+       crossbar and with only port P refusing: fails on ece7bd9 on every
+       port. A random test of the review that refuses whole ports in
+       windows failed 2 of 220 seeds.
    * - IR-16
      - Idle cycles after partner heads are dropped. A refused head-tail
        taken at its eighth offer with a move armed loads the partner's head
@@ -1059,5 +1063,6 @@ implementation, its bench and its records.
        partner's head is queued" of runs/output_stage.rst, in a new form).
      - medium
      - Not fixed. Open.
-     - Directed rounds of the review on ece7bd9: 32 idle cycles over 48
-       rounds on 8 ports.
+     - ``+test=take_drop``, the review's rounds, and ``+test=partner_heads``
+       (a head refused seven times and then taken, with one to four
+       partner heads): fail on ece7bd9 with idle cycles on every seed.

@@ -14,72 +14,66 @@ pipeline. The withdrawn `fakeregfile_128x64` is used nowhere.
 
 ![Top ipg_top after detailed routing, top N20 eco1 merged with port run 29 eco7 (make signoff at 5158b1b in a work clone): eight partitions in one row with 9.936 um channels, the top region at the east end](runs/ipg_top_routed.png)
 
-The block is not signed off. RTL commit c069adb was built to GDS at both
-levels by one `make signoff` in a clean clone of commit 6313b5b (4 hours
-42 minutes, runs/make_signoff.rst), whose figures the table gives. The
-partition's input budgets now come from flat timing of the tops built
-before it (Specification, Port budgets), and with them `xb_ready`, which
-missed by 11.5 ps in flat timing of top N17 on port run 27, passes into
-every partition. The partition, port run 28, passes DRC, LVS, routing and
-clocks and misses setup by 0.6 ps at SS on two `xb_ready` paths (round
-eco4's reroute took the flow's +0.6 ps to -0.07 ps). The top, N18, passes
-DRC, LVS, routing, clocks and hold, and misses setup by 18.9 ps on the
-configuration read back from the far partition `u_port0`; flat timing
-misses by 25.6 ps on that return and by 8.0 ps on the broadcast into
-`u_port0`, the two sides of the one clock offset that the top's ECO round
-trades. Both levels read SIGNOFF FAIL on slack and are open on what needs
-the workload run, which the RTL fails. The previous builds, port run 27
-eco5 and top N17 eco1b, passed setup and hold at both levels (+1.2 ps and
-+4.0 ps) on the budgets of the typed allowance, with flat timing 11.5 ps
-short on `xb_ready` (runs/top_route.rst).
+The block is not signed off. The RTL holds a new output stage (commit
+ece7bd9) that meets the crossbar rules in 10 of the 12 testbench runs at
+both levels, among them directed tests of the partner deadlock of Design
+review R2-7, of a VC starved behind two refused VCs, of the move after
+eight refusals and of idle cycles, with 140.81 Gb/s a port, a head latency
+of 8 cycles and 128 flits a phase. The other two runs hold what a design
+review of that stage and further seeds found: a partner head that gets no
+offer within the 256 cycles of Interface, and single idle cycles after a
+take drops partner heads (Design review, IR-14 to IR-16). The AHB slave
+answers a transfer that meets its reset with ERROR (commit 6031808). The
+new output stage has not been laid out to sign-off. Built in the flow
+(port run 31, runs/output_stage.rst), it misses setup by 47.1 ps after
+the clock tree on paths from `xb_ready`, overflows global routing by 51 in
+the datapath channel, and derives a die 0.432 um wider than the die-area
+goal allows, so the run stopped at global route.
 
-After 6313b5b, commit 5158b1b changed the flow at both levels, and one
-`make signoff` ran it in a work clone whose keyed stages of the clean
-run were kept where their inputs had not changed (runs/make_signoff.rst,
-Commit 5158b1b); its figures are not those of a clean clone and stand
-beside the table's. The partition, port run 29, misses setup by 0.13 ps on
-two endpoints, which the capture round, at 6 ps since commit 6c00db4 and
-tried on that run's database, brings to +1.0 ps at sign-off. The top on
-run 28's views, trial N19, passes its sign-off timing (setup +9.8 ps, hold
-+5.0 ps); flat timing then passes every path across a partition's
-boundary at SS and misses by 36.2 ps on the top's own AHB inputs and by
-1.0 ps of hold at FF into `u_port7`: the ECO round moves the top's
-registers 44 ps ahead of the partitions' for the broadcast to `u_port0`,
-and the top's inputs count from the mean of all registers in flat timing
-(runs/top_route.rst, Top N19). The top of that make signoff, N20 on port run 29's views, reads SIGNOFF OPEN: setup +20.4 ps and hold +5.3 ps, DRC, LVS, routing and clocks pass, and what stays open needs the workload run. Flat timing of N20 with run 29 passes every path across a partition's boundary (+8.1 ps into `u_port0`) and misses by 22.9 ps on the top's own inputs at SS and by 0.7 ps of hold at FF into `u_port7`; that make signoff ended with 3 of 17 steps failed (the partition's slack, flat timing, the IR split).
+The layouts that reached sign-off are of the output stage of c069adb,
+which fails 9 of the 12 bench runs. One `make signoff` in a clean clone of
+commit 6313b5b (4 hours 42 minutes, runs/make_signoff.rst) built both
+levels to GDS, whose figures the table gives: the partition, port run 28,
+passes DRC, LVS, routing and clocks and misses setup by 0.6 ps at SS; the
+top, N18, passes DRC, LVS, routing, clocks and hold and misses setup by
+18.9 ps on the configuration read back from `u_port0`. A later `make
+signoff` at commit 5158b1b, in a work clone that kept the keyed stages of
+that run (not a clean clone), gave port run 29 (setup -0.13 ps on two
+endpoints, which the capture round at 6 ps brings to +1.0 ps at sign-off
+in a trial) and top N20 (SIGNOFF OPEN, setup +20.4 ps, hold +5.3 ps);
+flat timing of N20 with run 29 passes every path across a partition's
+boundary and misses by 22.9 ps on the top's own inputs at SS and by 0.7 ps
+of hold at FF into `u_port7`, because the top's ECO round moves the top's
+registers 44 ps ahead of the partitions' for the broadcast to `u_port0`
+(runs/top_route.rst, Top N19). A `make signoff` of commit 6031808 was
+stopped in the partition's round eco4 (port run 30), to give its threads
+to port run 31.
 
-The testbench checks the crossbar rules of Interface exactly, with every
-failing seed in its run list, and Interface ends a lock at the VC's next
-stored head, which removes the partner deadlock of Design review R2-7. The
-RTL of c069adb fails 9 of the 12 runs (`signoff/pending`). Three changes of
-the output stage were built and set aside (runs/output_stage.rst). Two
-outgrew the frozen partition outline, and the third, which passed every
-run, also missed 909 ps by about 380 ps at the floorplan. `scan_en` is
-timed in the shift mode, the flow's patches on generated objects are
-replaced at their causes, every stage and ECO round is redone on the
-content of its inputs, the top's clock trunk gives every partition the same
-path, and `make handoff` builds and checks the views for the chip top. What
-stays open is listed below and in `signoff/pending`. Figures that rest on
-the partition's views, or on the macros' typical-only timing, are
-estimates.
+`scan_en` is timed in the shift mode, every stage and ECO round is redone
+on the content of its inputs, the top's clock trunk gives every partition
+the same path, and `make handoff` builds and checks the views for the chip
+top. What stays open is listed below and in `signoff/pending`. Figures
+that rest on the partition's views, or on the macros' typical-only
+timing, are estimates.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition setup at SS, placed (5% OCV, 27 ps uncertainty, scan flops, clock gates) | within about 45 ps of 909 ps | WNS -0.4 ps; -11.5 ps after the tree (one endpoint) and -11.4 ps at global route (port run 26: -5.7, -13.8 and -35.6 ps) | port run 28, make signoff at 6313b5b |
+| Partition of the RTL of ece7bd9 in the flow | placed and routed without overflow, setup within about 45 ps | die 101.952 x 134.46 um (13,708 um2 against the goal of 13,651); setup -47.1 ps after the tree on `xb_ready` paths, TNS -5,918 ps; global route 51 overflows in the datapath channel, stopped at GRT-0116 (fail) | port run 31, flow da28970, clean clone (runs/output_stage.rst) |
 | Partition setup and hold, routed and extracted (signoff) | slack >= 0 | port run 28 eco5: setup -0.6 ps at SS on 2 of 12,167 endpoints, `xb_ready` into `u_out.rp[4][2]` and `u_out.xb_flit[12]` (fail), hold +9.6 ps at FF, +15.2 ps at TT, +21.1 ps at SS (pass); routed -5.1 ps and +0.3 ps before the rounds, 0 router violations; round eco4's 55 hold pads and its reroute after two DRT-1231 stops took the flow's +0.6 ps to -0.07 ps. Port run 27 eco5 on the earlier budgets: +1.2 ps and +9.2 ps (pass). Port run 29 eco7 (make signoff at 5158b1b in a work clone): setup -0.13 ps at SS on 2 endpoints (fail), hold +7.3 ps at FF; the capture round at 6 ps, tried on its database: +1.0 ps and +7.8 ps (sign-off timing only) | `signoff run` on port run 28 eco5 (make signoff at 6313b5b) and run 27 eco5 (flow 372318f) |
 | Top setup at SS, placed on the partition's views | within about 45 ps | WNS +47.9 ps, TNS 0 (estimate) | top N18, views of port run 28 eco5, make signoff at 6313b5b |
 | Top after clock trunk and global route | no overflow | overflow 0; N18: setup +8.0 ps after the trunk, +2.2 ps and hold +20.0 ps at FF at global route; the partitions 21.3 ps apart at SS once routed and 14.1 ps after the ECO round's balance (N17: 18.6 and 8.8 ps) | top N18, make signoff at 6313b5b (runs/make_signoff.rst) |
 | Top setup and hold, routed and extracted (signoff) | slack >= 0 | N18 eco1: setup -18.9 ps at SS on 1 of 10,477 endpoints, `u_port0/cfg_rdata[2]` into `u_ahb.rdata_q[2]` (fail); hold +14.2 ps at FF, +23.5 ps at TT, +38.8 ps at SS (pass); routed -127.4 ps before the round, whose clock balance for the broadcast to `u_port0` (9 clock cells, to -81.4 ps) and 48 setup swaps left the return path short. N17 eco1b on port run 27's views: +4.0 ps and +3.9 ps (pass). Top N20 eco1 on port run 29's views (make signoff at 5158b1b in a work clone): setup +20.4 ps at SS, hold +5.3 ps at FF (pass) | `signoff run` on top N18 (make signoff at 6313b5b) and N17 eco1b (flow c3e419b) |
 | Scan shift through every chain, final netlists | every chain | partition: 8 chains, 1,958 shift cycles with one capture cycle, `scan_en` held for four cycles at every edge (pass); top with the partition netlist in all eight places: 8 chains, 6,302 shift cycles (pass) | `signoff-scan-shift` and `signoff-scan-shift-top` steps, make signoff at 6313b5b |
 | Four-state reset simulation | no control output unknown after reset | 9 outputs known from cycle 8 after 8 reset cycles, pass | `xreset` step, make signoff at 6313b5b (RTL c069adb) |
-| Port throughput, sustained workload | 140.8 Gb/s | 140.81 Gb/s | bench `+test=workload`, c069adb |
-| Head latency without contention | at most 8 cycles | 8 cycles | bench `+test=latency`, c069adb |
-| Capacity per phase per port | 128 flits | 128 flits | bench `+test=capacity`, c069adb |
-| Bench runs passing | all | RTL c069adb with the exact bench: 3 of 12 runs pass at both levels (`route_directed`, `table_load` with `registers`, `tracker`); the other 9 fail on the move after eight refusals, idle cycles and the R2-7 deadlock (`cut_lock`); with the bench before it was made exact, 12 of 12 passed, also on both netlists of each level; a third change of the output stage passed every run but missed 909 ps by about 380 ps (runs/output_stage.rst) | signoff bench, both levels, at the commit of this README |
-| Coverage, lines and branches | 90% | open while bench runs fail; with the earlier bench, partition 99.4% and 99.1%, top 99.5% and 99.2% | signoff coverage, both levels, c069adb |
-| Mutants caught | 26 of 30, 14 of 20 in control | open while bench runs fail; with the earlier bench, top 29 and 16 (pass), partition 25 (fail) and 17 | signoff mutants, both levels, c069adb |
+| Port throughput, sustained workload | 140.8 Gb/s | 140.81 Gb/s (seeds 1, 7, 12); seed 5, outside the run list, 140.72 Gb/s (Design review, IR-14) | bench `+test=workload`, ece7bd9 |
+| Head latency without contention | at most 8 cycles | 8 cycles | bench `+test=latency`, ece7bd9 |
+| Capacity per phase per port | 128 flits | 128 flits | bench `+test=capacity`, ece7bd9 |
+| Bench runs passing | all | RTL ece7bd9: 10 of 12 runs pass at both levels; `blocking` (seeds 156, 173, 191) and the directed run (`partner_bound`, `take_drop`, `partner_heads`, `idle_cycles` seeds 9 and 22) fail (Design review, IR-14 to IR-16); before those tests and seeds joined, 12 of 12 passed. RTL c069adb: 3 of 12 | signoff bench, both levels, at the commit of this README |
+| Coverage, lines and branches | 90% | open while two bench runs fail; with the runs before the tests of IR-14 to IR-16 joined, partition 100% of 908 lines and 319 branches (ece7bd9) | signoff coverage, partition, ece7bd9 |
+| Mutants caught | 26 of 30, 14 of 20 in control | open while two bench runs fail; with the runs before the tests of IR-14 to IR-16 joined, partition 28 and 19, top 27 and 18 (ece7bd9, with the tests for the survivors) | signoff mutants, both levels, ece7bd9 |
 | Static IR drop | 0.5% partition, 2.5% top | not measured on port run 28 and top N18: the IR check takes the workload run's activity, which fails on RTL c069adb (open). Last measured: partition 0.388% VDD, 0.330% VSS; top 2.132% VDD at `u_port3`, 1.893% VSS at `u_port7` (pass) | port run 23 eco5 and top N10 sign-offs |
 | IR split between the levels | 0.5%, 2.5% and 3% in all | `ir-split` step fails on make signoff at 6313b5b, since neither level measured its drop (listed in `signoff/pending`); last measured VDD 0.388% + 2.132% = 2.520%, VSS 0.330% + 1.893% = 2.223% | `ir-split` step, make signoff at 6313b5b; port run 23 eco5 and top N10 |
 | Flat timing across the hierarchy | slack >= 0 | top N18 with port run 28: func at SS setup -25.6 ps over 4 endpoints, the return of `cfg_rdata[2]` from `u_port0` and the broadcast into `u_port0` (-8.0 ps) (fail); `xb_ready` passes into every partition (+3.4 to +14.5 ps); hold +27.6 ps at SS and +9.9 ps at FF, func at FF and shift at SS and FF pass. N17 eco1b with port run 27: setup -11.5 ps on `xb_ready` (411 endpoints). Top N20 with port run 29 (make signoff at 5158b1b in a work clone): func at SS setup -22.9 ps on 27 endpoints, the top's own inputs (fail), every boundary path passes (+8.1 ps into `u_port0`); hold -0.7 ps at FF on 3 endpoints into `u_port7` (fail) | `flat-timing` step, make signoff at 6313b5b |
