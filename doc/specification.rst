@@ -401,12 +401,14 @@ bits, but the control never waits for the bank mux.
 Reads are round robin over the VCs whose next flit may be read. A read is
 issued while the queue keeps room for it once the output register is taken.
 Heads queued behind a partner head on their own route count as room, since
-the take of that head drops them. A read that then finds the offer refused
-and the queue full is dropped in the next cycle and read again later. That
-costs no flit, since a slot is freed, and its credit returned, only when the
-crossbar takes the flit. A head written to an empty VC is read in its write
-cycle, so with the port otherwise idle it is offered 8 cycles after the
-``rx_`` pins.
+the take of that head drops them. While the queue is full without that room,
+the partner of the offered VC is not read if one of its heads is so queued,
+because the same take would drop the read as well. A read that then finds
+the offer refused and the queue full is dropped in the next cycle and read
+again later. That costs no flit, since a slot is freed, and its credit
+returned, only when the crossbar takes the flit. A head written to an empty
+VC is read in its write cycle, so with the port otherwise idle it is offered
+8 cycles after the ``rx_`` pins.
 
 Two packets must not interleave on one output VC (R2-1). Input VCs
 ``{0, i}`` and ``{1, i}`` both map to output VC index ``i``, so only these
@@ -453,18 +455,28 @@ refused VC reads the flit after the refused one again, so that this flit
 follows the parked one. The refused flit is dropped as well, and read again
 later, when parking it would leave the queue full, so that every move lets a
 read of another VC in, and when it is a head and a partner head on its route,
-the moving flit included, is queued ahead of it. In a move that leaves the
-queue full the output register's head holds back no head of its partner, so
-that the partner can take that read, and after three moves without a take
-only a partner's lock holds a head back from it, so that every VC gets its
-turn while the crossbar refuses everything. With no flit of another VC queued the
-refused flit is held, and the offer moves at the first refusal that finds
-one.
+the moving flit included, is queued ahead of it. It is also dropped when it
+is a head that is not a tail and the next flit of its partner is a head on
+its route that no lock holds back.
+
+In the cycle of a move the refused VC's heads hold back no head of its
+partner, and when the refused head is dropped for its partner the round
+robin of that cycle starts at the partner. The partner's head is then read
+and queued ahead of the refused one, so a head held back by a refused head
+on its route is read at that head's next move, whether the crossbar refuses
+everything or only that output. In a move that leaves the queue full after
+three moves without a take, no queued head of another VC holds back a
+partner head either. With no flit of another VC queued the refused flit is
+held, and the offer moves at the first refusal that finds one.
 
 A take in the cycle of an armed move loads the moving flit as well, unless
 the take's lock drops it. The moving flit's slot register is then free after
 either outcome, so it is written from the output register whatever
-``xb_ready`` does, and its clock gate opens from registers.
+``xb_ready`` does, and its clock gate opens from registers. When the moving
+flit is a partner head that is not a tail, its own take later drops the
+refused VC's heads queued on its route, and the port can then idle for one
+cycle with ``xb_ready`` high while they are read again. That breaks the rate
+rule of Interface, since the last refusal did not move the offer.
 
 A move needs no read before its next offer, and the read issued in its cycle
 lands in time for the third offer after the refusal, so the port offers a
@@ -473,10 +485,7 @@ refusal that moves the offer, as Interface asks (M-3). Every move takes the
 oldest queued flit of another VC and sends the refused one to the back, and
 every move with a full queue admits a read, so the offers rotate over the
 VCs that hold a flit that may be offered. The testbench checks in every run
-that each of them is offered within the 256 cycles of Interface. A partner
-head held back by a refused head queued or offered on its route can still
-wait beyond that bound while the crossbar refuses that route, even with only
-that output refusing (Design review, IR-15).
+that each of them is offered within the 256 cycles of Interface.
 
 Occupancy tracker
 -----------------

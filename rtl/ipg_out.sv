@@ -242,6 +242,7 @@ module ipg_out
   logic [VCS-1:0]     front_conflict;
   logic               doubt_at;
   logic               shadowed [ENTRIES];
+  logic               rival_shadowed;
   logic [VCS-1:0]     take_cancel;
   logic [VCS-1:0]     keep_cancel;
 
@@ -275,6 +276,10 @@ module ipg_out
       end
       shadowed[e] = q_valid[e] && q_head[e] && doubt_at;
       doubtful = doubtful + 3'(shadowed[e]);
+    end
+    rival_shadowed = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      rival_shadowed = rival_shadowed || (shadowed[e] && q_vc[e] == rival);
     end
     for (int v = 0; v < VCS; v++) begin
       front_conflict[v] = grab && VC_W'(v) == rival && front_head[v] && front_route[v] == out_route;
@@ -316,8 +321,13 @@ module ipg_out
   // when the entries would stay full, so that a read of another VC can
   // follow every move, and when it is a head behind a partner head that
   // would lock it out when taken, the moving flit among them, so that its
-  // slot leaves no gap at that take.
+  // slot leaves no gap at that take. A refused head is also dropped when the
+  // partner's next flit waits on its route, so that the partner is read
+  // ahead of it.
   logic               park_drop;
+  logic               partner_waits;
+  logic [VCS-1:0]     barred;
+  logic [VCS-1:0]     waiting;
   logic               crowded;
   logic               stuck;
   logic [1:0]         moves;
@@ -325,7 +335,7 @@ module ipg_out
   always_comb begin
     crowded = armed && 4'(count) > 4'd3 + 4'(refused_queued);
     stuck = moves == 2'd3;
-    park_drop = crowded;
+    park_drop = crowded || partner_waits;
     for (int e = 0; e <= LAND; e++) begin
       if ((e < LAND || move_at[e]) && q_valid[e] && q_vc[e] == rival && q_head[e] && !q_tail[e]
           && q_route[e] == out_route) begin
@@ -412,11 +422,12 @@ module ipg_out
   // A head is not read while its partner holds a lock on its route, or has
   // a head queued that would take that lock, unless a head of its own on
   // that route is queued as well. The refused VC's heads hold back none
-  // while it needs cover, so that a head on its own route can be offered in
-  // its place. In a move that leaves the entries full the output
-  // register's head holds back none, and after three moves without a take
-  // only the partner's lock holds a head back, so that every VC gets its
-  // turn while the crossbar refuses everything.
+  // while it needs cover or moves, so that a head on its own route can be
+  // offered in its place. In a move that leaves the entries full after
+  // three moves without a take only the partner's lock holds a head back.
+  // With the entries full but for shadowed heads, the offered VC's partner
+  // is not read while it has one, since the take that drops it drops the
+  // read as well.
   logic [VCS-1:0]     doubt;
   logic [VCS-1:0]     eligible;
   logic [VCS-1:0]     other;
@@ -426,13 +437,14 @@ module ipg_out
   logic               ahead_kept;
   logic               ahead_write;
   logic [VCS-1:0]     trailing;
-  logic [VCS-1:0]     barred;
   logic               lock_kept;
   logic               lock_write;
   logic [VCS-1:0]     crowded_eligible;
   logic [VCS-1:0]     crowded_other;
   logic               own_kept;
   logic               own_write;
+  logic [VCS-1:0]     waived;
+  logic               tight;
 
   // routes compared with a head written in this cycle
   logic               out_write;
@@ -450,10 +462,14 @@ module ipg_out
   end
 
   always_comb begin
+    tight = !armed && count > 3'd3;
+    for (int v = 0; v < VCS; v++) begin
+      waived[v] = out_vc == VC_W'(v) && (exempt || armed);
+    end
     for (int v = 0; v < VCS; v++) begin
       mate = partner(VC_W'(v));
-      ahead_kept = grab && out_vc == mate && out_route == kept_route[v] && !exempt;
-      ahead_write = grab && out_vc == mate && out_write && !exempt;
+      ahead_kept = grab && out_vc == mate && out_route == kept_route[v] && !waived[mate];
+      ahead_write = grab && out_vc == mate && out_write && !waived[mate];
       doubt_kept = 1'b0;
       doubt_write = 1'b0;
       own_kept = grab && out_vc == VC_W'(v) && out_route == kept_route[v];
@@ -466,24 +482,28 @@ module ipg_out
           own_write = own_write || (q_vc[e] == VC_W'(v) && q_write[e]);
         end
       end
-      doubt_kept = doubt_kept && !own_kept && !(exempt && mate == out_vc);
-      doubt_write = doubt_write && !own_write && !(exempt && mate == out_vc);
+      doubt_kept = doubt_kept && !own_kept && !waived[mate];
+      doubt_write = doubt_write && !own_write && !waived[mate];
       lock_kept = locked[mate] && held_route[mate] == kept_route[v];
       lock_write = locked[mate] && held_write[mate];
       doubt[v] = (rp[v] != wp[v]) ? kept_head[v] && doubt_kept : write_head && doubt_write;
       barred[v] = (rp[v] != wp[v]) ? kept_head[v] && lock_kept : write_head && lock_write;
       trailing[v] = (rp[v] != wp[v]) ? kept_head[v] && ahead_kept && !own_kept : write_head && ahead_write && !own_write;
+      waiting[v] = rp[v] != wp[v] && kept_head[v] && !lock_kept && grab && out_vc == mate && out_route == kept_route[v];
       crowded_eligible[v] = (unread[v] && !barred[v] && !(doubt[v] && !stuck)
                              && !(VC_W'(v) == rival && rival_evict && !rival_moves))
                             || (reread && VC_W'(v) == out_vc);
-      eligible[v] = crowded_eligible[v] && !doubt[v] && !trailing[v];
+      eligible[v] = crowded_eligible[v] && !doubt[v] && !trailing[v] && !(tight && rival_shadowed && VC_W'(v) == rival);
       other[v] = eligible[v] && !(out_valid && out_vc == VC_W'(v));
       crowded_other[v] = crowded_eligible[v] && !(out_valid && out_vc == VC_W'(v));
     end
+    partner_waits = armed && waiting != '0;
   end
 
-  // round robin from the VC after the last read
+  // Round robin from the VC after the last read. A move that drops a head
+  // for its partner starts from the partner.
   logic [VC_W-1:0]    arb_last;
+  logic [VC_W-1:0]    arb_base;
   logic [VCS-1:0]     ahead [VCS];
   logic [VCS-1:0]     grant_all;
   logic [VCS-1:0]     grant_other;
@@ -502,9 +522,10 @@ module ipg_out
   logic [VCS-1:0]     read_grant;
 
   always_comb begin
+    arb_base = partner_waits ? partner(out_vc) - 1'b1 : arb_last;
     for (int v = 0; v < VCS; v++) begin
       for (int u = 0; u < VCS; u++) begin
-        ahead[v][u] = VC_W'(u - arb_last - 1) < VC_W'(v - arb_last - 1);
+        ahead[v][u] = VC_W'(u - arb_base - 1) < VC_W'(v - arb_base - 1);
       end
       grant_all[v] = eligible[v] && (eligible & ahead[v]) == '0;
       grant_other[v] = other[v] && (other & ahead[v]) == '0;
