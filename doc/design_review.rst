@@ -12,9 +12,9 @@ design descriptions list, and give the same results at both.
 
 The testbench results of the first three tables were taken at commit
 3b57d2a by the design and bench checks of the sign-off at both levels, with
-the bench before it was made exact (IR-2). With the exact bench every run
-passes on the output stage of commit ece7bd9, whose faults outside the run
-list are IR-14 to IR-16 (Findings of the implementation review). On the
+the bench before it was made exact (IR-2). With the exact bench the output
+stage of commit a6872d7 fails three runs, which hold the cases of IR-14 and
+IR-16 (Findings of the implementation review). On the
 frozen RTL of commit 01a2fe3 the ``give_way`` run (seed 9) failed with 45
 errors, the first of which was
 
@@ -1023,46 +1023,60 @@ implementation, its bench and its records.
        (each seed still fails on the move after eight refusals, IR-1). The
        check fails on every port when the MAC model waits one cycle more.
    * - IR-14
-     - Seeds outside the run list on RTL ece7bd9: ``blocking`` seeds 156,
-       173 and 191 (of 1 to 300) and ``idle_cycles`` seeds 9 and 22 (of 1 to
-       40), each one idle cycle with ``xb_ready`` high while a VC holds a
-       flit that may be offered, where the read slots went to partner flits
-       that a take then drops. ``workload`` seed 5 (of 1 to 40) reads
-       140.72 Gb/s: its one idle cycle follows a head that waited for a lock
-       and is allowed by the fifth-cycle rule of Interface, so the 140.8 Gb/s
-       goal is a figure of the run list and not a bound that Interface
-       gives.
+     - Seeds outside the run list, each one idle cycle with ``xb_ready``
+       high while a VC holds a flit that may be offered: on RTL ece7bd9
+       ``blocking`` seeds 156, 173 and 191 (of 1 to 300) and
+       ``idle_cycles`` seeds 9 and 22 (of 1 to 40); on RTL a6872d7
+       ``blocking`` seeds 156 and 173 and ``conflict`` seeds 77 and 292 (of
+       1 to 300), the latter at a move with the read in flight occupied,
+       where the space rule allows no read. ``workload`` seed 5 (of 1 to 40)
+       reads 140.72 Gb/s: its one idle cycle follows a head that waited for
+       a lock and is allowed by the fifth-cycle rule of Interface, so the
+       140.8 Gb/s goal is a figure of the run list and not a bound that
+       Interface gives.
      - medium
-     - Not fixed. Open.
-     - ``+test=blocking`` with seeds 156, 173 and 191 and the directed run
-       with ``idle_cycles`` on seeds 9 and 22: fail on ece7bd9 and stand in
+     - ``idle_cycles`` seeds 9 and 22 and ``blocking`` seed 191 pass on
+       a6872d7. The rest is not fixed. Open.
+     - ``+test=blocking`` with seeds 156, 173 and 191, ``+test=conflict``
+       with seeds 77 and 292, and the directed run with ``idle_cycles`` on
+       seeds 9 and 22: the first two fail on a6872d7 and stand in
        signoff/pending. ``workload`` seed 5 is not a run.
    * - IR-15
      - A partner head on a refused route is never offered. VC 0 holds a
        4-flit packet to port P and VC 4 a single-flit head on the same
        ``xb_port`` and ``xb_vc``, which no lock holds back, and VC 1 a
        stream to port Q. With the crossbar refusing everything, or only port
-       P, VC 4 gets no offer in 700 cycles, against the 256 cycles of
-       Interface: the hold-back of a partner head behind a queued or offered
-       refused head on its route is lifted only on a move that leaves the
-       queue full, and then only in part.
+       P, VC 4 got no offer in 700 cycles on RTL ece7bd9, against the 256
+       cycles of Interface: the hold-back of a partner head behind a queued
+       or offered refused head on its route was lifted only on a move that
+       left the queue full, and then only in part.
      - high
-     - Not fixed. Open.
+     - In the cycle of a move the refused VC's heads hold back no partner
+       head, the refused head is dropped when the partner's next flit is a
+       head on its route that no lock bars, and the round robin of that
+       cycle starts at the partner (RTL a6872d7).
      - ``+test=partner_bound``, the review's stimulus with the whole
-       crossbar and with only port P refusing: fails on ece7bd9 on every
-       port. A random test of the review that refuses whole ports in
-       windows failed 2 of 220 seeds.
+       crossbar and with only port P refusing: passes on a6872d7 and fails
+       on ece7bd9 on every port. A random test of the review that refuses
+       whole ports in windows failed 2 of 220 seeds on ece7bd9 on the bound
+       and none on a6872d7.
    * - IR-16
      - Idle cycles after partner heads are dropped. A refused head-tail
        taken at its eighth offer with a move armed loads the partner's head
        ahead of the VC's own queued heads on that route, whose take then
        drops them, and the port idles one cycle. During refusals, room
-       counted from a partner head that a take will drop is spent on a
-       read of that partner's next flit, which the take drops as well, and
-       the port idles while the VC reads again (the case "A take while the
-       partner's head is queued" of runs/output_stage.rst, in a new form).
+       counted from a partner head that a take will drop was spent on a
+       read of that partner's next flit, which the take dropped as well,
+       and the port idled while the VC read again (the case "A take while
+       the partner's head is queued" of runs/output_stage.rst, in a new
+       form).
      - medium
-     - Not fixed. Open.
+     - The second case is fixed in RTL a6872d7: while the queue is full but
+       for that room, the offered VC's partner is not read. A fix of the
+       first (the take keeps queue order and drops the moving partner head)
+       cut the review's errors from 7 to 2 but added 2.4% of cells, and is
+       not in the RTL. Open.
      - ``+test=take_drop``, the review's rounds, and ``+test=partner_heads``
        (a head refused seven times and then taken, with one to four
-       partner heads): fail on ece7bd9 with idle cycles on every seed.
+       partner heads): fail on a6872d7 (52 errors over three seeds, 235 on
+       ece7bd9).

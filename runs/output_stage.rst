@@ -324,3 +324,52 @@ here: fewer registers behind ``xb_ready`` (the slot and route fields of the
 skid entries moved on registered selects, with only the valid bits and the
 output register on ``xb_ready``), and the front registers placed with the
 slot store away from the channel.
+
+Fixes of the design review's cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A design review of the fourth structure found a partner head that gets no
+offer within 256 cycles (Design review, IR-15) and idle cycles after a take
+drops partner heads (IR-16); its cases became the bench runs
+``partner_bound`` and ``take_drop``, and with the seeds of IR-14 they fail on
+ece7bd9. Commit a6872d7 changes the move: in its cycle the refused VC's
+heads hold back no partner head, the refused head is dropped when the
+partner's next flit is a head on its route, and the round robin starts at
+the partner. While the queue is full but for the room of a shadowed partner
+head, the offered VC's partner is not read.
+
+.. list-table:: The directed run and the seeds, ece7bd9 and a6872d7
+   :header-rows: 1
+
+   * - Test or figure
+     - ece7bd9
+     - a6872d7
+   * - ``partner_bound`` (IR-15)
+     - fails on every port
+     - passes
+   * - ``take_drop`` and ``partner_heads`` (IR-16)
+     - fail
+     - fail, 52 errors over seeds 1, 9 and 22 in the directed run (235)
+   * - ``idle_cycles`` seeds 9 and 22, ``blocking`` seed 191
+     - fail
+     - pass
+   * - ``blocking`` seeds 156 and 173
+     - fail
+     - fail
+   * - ``conflict`` seeds 1 to 300
+     - pass
+     - 77 and 292 fail
+   * - Generic synthesis, ``ipg_out`` / ``ipg_port`` cells
+     - 18,530 / 32,250
+     - 18,875 / 32,174
+   * - Flow floorplan, cell area / setup before repair
+     - 4,790.1 um2 / +15.7 ps
+     - 4,841.9 um2 / -8.5 ps on 171 endpoints (``xb_ready`` into
+       ``u_out.q_route[0][6]``), +20.2 ps after repair
+
+A fix of the first case of IR-16 (the take at an armed move keeps queue
+order and drops the moving partner head) cut the review's errors from 7 to
+2 and passed ``blocking`` seed 173, but took ``ipg_port`` to 33,012 cells
+(+2.4%), so it is not in the RTL. The partition of a6872d7 was not built
+past the floorplan.
+
