@@ -20,7 +20,9 @@ with the run that measured them, as recorded in Runs. The latest recorded
 runs are port run 29 with its rounds to eco7 and top N20 on that
 partition's views, both from one ``make signoff`` at commit 5158b1b in a
 work clone. Neither level has passed sign-off. The partition reads SIGNOFF
-FAIL on slack and the top SIGNOFF OPEN. Every timing figure is an estimate,
+FAIL on slack and the top SIGNOFF OPEN. Those runs hold the output stage
+of commit c069adb. The output stage that Crossbar requests describes was
+built to global routing only (port run 31). Every timing figure is an estimate,
 because the SRAM macros have a typical view only. Figures marked as
 estimates have no run behind them.
 
