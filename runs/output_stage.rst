@@ -370,6 +370,40 @@ head, the offered VC's partner is not read.
 A fix of the first case of IR-16 (the take at an armed move keeps queue
 order and drops the moving partner head) cut the review's errors from 7 to
 2 and passed ``blocking`` seed 173, but took ``ipg_port`` to 33,012 cells
-(+2.4%), so it is not in the RTL. The partition of a6872d7 was not built
-past the floorplan.
+(+2.4%), so it is not in the RTL.
+
+The partition of a6872d7 was built from synthesis through the clock tree in
+two clean clones, with the derived width (port run 32) and with the die held
+at the 101.52 um that meets the die-area goal (port run 32f). The derived
+width grew to 102.816 um, two steps over 101.52. Global routing was not
+reached in the session.
+
+.. list-table:: Port runs 31, 32 and 32f after the clock tree, SS
+   :header-rows: 1
+
+   * - Figure
+     - Run 31 (ece7bd9)
+     - Run 32 (a6872d7)
+     - Run 32f (a6872d7, 101.52 um)
+   * - Setup after placement
+     - -31.6 ps
+     - -21.3 ps
+     - -21.8 ps
+   * - Setup after the tree
+     - -47.1 ps, TNS -5,918.4 ps
+     - -49.2 ps, TNS -4,803.1 ps
+     - -32.3 ps, TNS -3,821.8 ps
+   * - Worst ``xb_ready`` path after the tree
+     - -47.1 ps
+     - -25.3 ps
+     - -31.5 ps
+   * - Cells, utilization after the tree
+     - 43,667, 60.5%
+     - 43,529, 59.9%
+     - 43,525, 60.7%
+
+The worst endpoints after the tree in runs 32 and 32f are the kept routes
+of the refused VC (``u_out.kept_route[1][*]``), then ``xb_ready`` into the
+read pointers, so the output stage still misses 909 ps by 30 to 50 ps
+before routing, against -11.5 ps for c069adb in the same flow.
 

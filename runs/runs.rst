@@ -708,6 +708,24 @@ others are not written yet.
      - 51 (M2 2, M4 20, M5 29) in the datapath channel
      - not routed
      - 43,667 cells, 5,808.3 um2, 60.5% at the derived width of 101.952 um
+   * - port run 32
+     - a6872d7, flow of 618de32, from synthesis in a clean clone with 6 threads (`Output stage structures`_)
+     - clock tree; global route not reached in the session
+     - -49.2 after the tree (``u_out.kept_route[1][1]``; ``xb_ready`` paths -25.3)
+     - -4,803.1 after the tree
+     - +17.9 / +9.5 after the tree
+     - not reached
+     - not routed
+     - 43,529 cells, 5,808.8 um2, 59.9% at the derived width of 102.816 um
+   * - port run 32f
+     - as run 32, with the die held at 101.52 um (``PORT_DIE_WIDTH``), the width that meets the die-area goal
+     - clock tree; global route not reached in the session
+     - -32.3 after the tree (``u_out.kept_route[1][1]``; ``xb_ready`` paths -31.5)
+     - -3,821.8 after the tree
+     - +17.3 / +9.8 after the tree
+     - not reached
+     - not routed
+     - 43,525 cells, 5,807.8 um2, 60.7%
    * - top P12
      - views of port run 9
      - placement (estimate)

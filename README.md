@@ -30,8 +30,10 @@ Built in the flow at ece7bd9 (port run 31, runs/output_stage.rst), it
 misses setup by 47.1 ps after the clock tree on paths from `xb_ready`,
 overflows global routing by 51 in the datapath channel, and derives a die
 0.432 um wider than the die-area goal allows, so the run stopped at global
-route; a6872d7 reads -8.5 ps before repair at the floorplan against
-ece7bd9's +15.7 ps.
+route. The RTL of a6872d7 reads -8.5 ps before repair at the floorplan
+(ece7bd9 +15.7 ps) and -49.2 ps after the clock tree, or -32.3 ps with the
+die held at the 101.52 um that meets the die-area goal (port runs 32 and
+32f), against -11.5 ps for c069adb in the same flow.
 
 The layouts that reached sign-off are of the output stage of c069adb,
 which fails 9 of the 12 bench runs. One `make signoff` in a clean clone of
@@ -65,6 +67,7 @@ timing, are estimates.
 |---|---|---|---|
 | Partition setup at SS, placed (5% OCV, 27 ps uncertainty, scan flops, clock gates) | within about 45 ps of 909 ps | WNS -0.4 ps; -11.5 ps after the tree (one endpoint) and -11.4 ps at global route (port run 26: -5.7, -13.8 and -35.6 ps) | port run 28, make signoff at 6313b5b |
 | Partition of the RTL of ece7bd9 in the flow | placed and routed without overflow, setup within about 45 ps | die 101.952 x 134.46 um (13,708 um2 against the goal of 13,651); setup -47.1 ps after the tree on `xb_ready` paths, TNS -5,918 ps; global route 51 overflows in the datapath channel, stopped at GRT-0116 (fail) | port run 31, flow da28970, clean clone (runs/output_stage.rst) |
+| Partition of the RTL of a6872d7 in the flow | as above | setup after the tree -49.2 ps at the derived width of 102.816 um, -32.3 ps with the die held at 101.52 um (fail); global route not reached | port runs 32 and 32f, clean clones (runs/output_stage.rst) |
 | Partition setup and hold, routed and extracted (signoff) | slack >= 0 | port run 28 eco5: setup -0.6 ps at SS on 2 of 12,167 endpoints, `xb_ready` into `u_out.rp[4][2]` and `u_out.xb_flit[12]` (fail), hold +9.6 ps at FF, +15.2 ps at TT, +21.1 ps at SS (pass); routed -5.1 ps and +0.3 ps before the rounds, 0 router violations; round eco4's 55 hold pads and its reroute after two DRT-1231 stops took the flow's +0.6 ps to -0.07 ps. Port run 27 eco5 on the earlier budgets: +1.2 ps and +9.2 ps (pass). Port run 29 eco7 (make signoff at 5158b1b in a work clone): setup -0.13 ps at SS on 2 endpoints (fail), hold +7.3 ps at FF; the capture round at 6 ps, tried on its database: +1.0 ps and +7.8 ps (sign-off timing only) | `signoff run` on port run 28 eco5 (make signoff at 6313b5b) and run 27 eco5 (flow 372318f) |
 | Top setup at SS, placed on the partition's views | within about 45 ps | WNS +47.9 ps, TNS 0 (estimate) | top N18, views of port run 28 eco5, make signoff at 6313b5b |
 | Top after clock trunk and global route | no overflow | overflow 0; N18: setup +8.0 ps after the trunk, +2.2 ps and hold +20.0 ps at FF at global route; the partitions 21.3 ps apart at SS once routed and 14.1 ps after the ECO round's balance (N17: 18.6 and 8.8 ps) | top N18, make signoff at 6313b5b (runs/make_signoff.rst) |
