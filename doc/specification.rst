@@ -178,6 +178,12 @@ A slot is read no earlier than the cycle after its write. The write in cycle 5
 is sampled by the macro at the edge that ends cycle 5, and the earliest read
 is sampled at the next edge.
 
+The output stage compares the route of each flit written in cycle 5 with the
+routes that it holds. It reads that route from a register of its own in
+``ipg_port``, loaded in cycle 4 from the decision or from the delay line's
+fourth stage, and not from the last stage, which also drives the macros' data
+pins and carries their hold buffers.
+
 Routing
 -------
 

@@ -62,6 +62,7 @@ module ipg_port
   logic                     rcv_valid;
   logic [2:0]               rcv_vc;
   logic [FLIT_W-1:0]        rcv_flit;
+  logic [FLIT_W-1:0]        next_flit;
   logic                     wr_valid;
   logic [2:0]               wr_vc;
   logic [FLIT_W-1:0]        wr_flit;
@@ -76,12 +77,16 @@ module ipg_port
     .rcv_valid (rcv_valid),
     .rcv_vc    (rcv_vc),
     .rcv_flit  (rcv_flit),
+    .next_flit (next_flit),
     .wr_valid  (wr_valid),
     .wr_vc     (wr_vc),
     .wr_flit   (wr_flit)
   );
 
   // route compute and configuration
+  logic                     next_valid;
+  logic [OUT_PORT_W-1:0]    next_port;
+  logic                     next_phase;
   logic                     rt_valid;
   logic [OUT_PORT_W-1:0]    rt_port;
   logic                     rt_phase;
@@ -103,6 +108,9 @@ module ipg_port
     .cfg_addr   (cfg_addr),
     .cfg_wdata  (cfg_wdata),
     .drops      (drops),
+    .next_valid (next_valid),
+    .next_port  (next_port),
+    .next_phase (next_phase),
     .rt_valid   (rt_valid),
     .rt_port    (rt_port),
     .rt_phase   (rt_phase),
@@ -153,11 +161,18 @@ module ipg_port
     .write_vc        (write_vc),
     .write_head      (write_head),
     .write_tail      (write_tail),
-    .write_route     (write_route),
     .drops           (drops),
     .rx_credit_valid (rx_credit_valid),
     .rx_credit_vc    (rx_credit_vc)
   );
+
+  // route of the flit written next, for the output stage
+  // The write register also drives the macros' data pins, whose hold buffers
+  // would sit on this path, so the route is registered here from the stage
+  // before it.
+  always_ff @(posedge clk) begin
+    write_route <= next_valid ? {next_port, next_phase} : next_flit[OUT_PHASE_BIT +: OUT_PORT_W + 1];
+  end
 
   // crossbar requests
   ipg_out #(

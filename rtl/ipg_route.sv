@@ -14,6 +14,9 @@ module ipg_route
   input  logic [CFG_ADDR_W-1:0] cfg_addr,
   input  logic [CFG_DATA_W-1:0] cfg_wdata,
   input  logic [15:0]           drops,
+  output logic                  next_valid,
+  output logic [OUT_PORT_W-1:0] next_port,
+  output logic                  next_phase,
   output logic                  rt_valid,
   output logic [OUT_PORT_W-1:0] rt_port,
   output logic                  rt_phase,
@@ -495,6 +498,8 @@ module ipg_route
   end
 
   // stage 4: decision, route register and claim window
+  assign next_valid = s4_valid;
+
   ipg_route_decide #(
     .ENTRIES (ENTRIES),
     .SUM_W   (SUM_W)
@@ -518,6 +523,8 @@ module ipg_route
     .level_row              (s4_level_row),
     .correction_fixed       (s4_correction_fixed),
     .correction_valiant     (s4_correction_valiant),
+    .next_port              (next_port),
+    .next_phase             (next_phase),
     .rt_valid               (rt_valid),
     .rt_port                (rt_port),
     .rt_phase               (rt_phase),

@@ -23,6 +23,8 @@ module ipg_route_decide
   input  logic [SUM_W-1:0]      level_row,
   input  logic [SUM_W-1:0]      correction_fixed,
   input  logic [SUM_W-1:0]      correction_valiant,
+  output logic [OUT_PORT_W-1:0] next_port,
+  output logic                  next_phase,
   output logic                  rt_valid,
   output logic [OUT_PORT_W-1:0] rt_port,
   output logic                  rt_phase,
@@ -101,6 +103,8 @@ module ipg_route_decide
   assign valiant_after_fixed = ~sign_of(fixed_reduced[0], fixed_reduced[1]);
   assign valiant_after_valiant = ~sign_of(valiant_reduced[0], valiant_reduced[1]);
   assign valiant = head_decide & (rt_valiant ? valiant_after_valiant : valiant_after_fixed);
+  assign next_port = valiant ? val_port : fixed_port;
+  assign next_phase = ~valiant & fixed_phase;
 
   // route register, loaded only by a head
   logic route_clk;
@@ -131,11 +135,11 @@ module ipg_route_decide
       rt_claim_triple <= '0;
     end else begin
       rt_valiant <= valiant;
-      rt_port <= valiant ? val_port : fixed_port;
-      rt_phase <= ~valiant & fixed_phase;
+      rt_port <= next_port;
+      rt_phase <= next_phase;
       rt_state <= valiant ? STATE_PHASE0 : fixed_state;
       rt_inter <= valiant ? draw : inter;
-      rt_claim <= (~valiant & fixed_phase) ? min_claim : val_claim;
+      rt_claim <= next_phase ? min_claim : val_claim;
       rt_claim_triple <= min_claim_triple;
     end
   end

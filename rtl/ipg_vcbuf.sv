@@ -31,7 +31,6 @@ module ipg_vcbuf
   output logic [VCS-1:0]           write_vc,
   output logic                     write_head,
   output logic                     write_tail,
-  output logic [OUT_PORT_W:0]      write_route,
 
   output logic [15:0]              drops,
   output logic                     rx_credit_valid,
@@ -175,7 +174,6 @@ module ipg_vcbuf
 
   assign write_head = in_head;
   assign write_tail = in_tail;
-  assign write_route = store_flit[OUT_PHASE_BIT +: OUT_PORT_W + 1];
 
   // drop counter
   always_ff @(posedge clk) begin
