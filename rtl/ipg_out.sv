@@ -161,7 +161,7 @@ module ipg_out
   logic [2:0]         count;
   logic [2:0]         refused_queued;
   logic [SKIDS-1:0]   slot_used;
-  logic [SLOT_W-1:0]  land_slot;
+  logic [SLOT_W-1:0]  free_slot;
 
   always_comb begin
     count = 3'(out_valid);
@@ -178,10 +178,10 @@ module ipg_out
         end
       end
     end
-    land_slot = '0;
+    free_slot = '0;
     for (int k = SKIDS - 1; k >= 0; k--) begin
       if (!slot_used[k]) begin
-        land_slot = SLOT_W'(k);
+        free_slot = SLOT_W'(k);
       end
     end
   end
@@ -237,35 +237,22 @@ module ipg_out
   logic               rival_evict;
   logic [PTR_W:0]     rival_ptr;
   logic               rival_tail;
+  logic [ROUTE_W-1:0] rival_route;
   logic [2:0]         evicted;
   logic [2:0]         doubtful;
   logic [VCS-1:0]     front_conflict;
   logic               doubt_at;
+  logic               doomed;
   logic               shadowed [ENTRIES];
   logic               rival_shadowed;
   logic [VCS-1:0]     take_cancel;
   logic [VCS-1:0]     keep_cancel;
 
+  // Heads behind a partner head on their route, and the younger flits of
+  // their VCs, are dropped at the take of that head.
   always_comb begin
     grab = out_valid && out_head && !out_tail;
     rival = partner(out_vc);
-    rival_evict = 1'b0;
-    rival_ptr = '0;
-    evicted = '0;
-    rival_tail = 1'b0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      conflict[e] = grab && q_valid[e] && q_vc[e] == rival && q_head[e] && q_route[e] == out_route;
-      if (conflict[e]) begin
-        rival_ptr = q_ptr[e];
-        rival_tail = q_tail[e];
-      end
-    end
-    for (int e = 0; e < ENTRIES; e++) begin
-      rival_evict = rival_evict || conflict[e];
-      evict[e] = rival_evict && q_valid[e] && q_vc[e] == rival;
-      evicted = evicted + 3'(evict[e]);
-    end
-    // heads behind a partner head on their route, dropped at its take
     doubtful = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       doubt_at = out_valid && q_vc[e] == rival && out_head && !out_tail && q_route[e] == out_route;
@@ -275,11 +262,39 @@ module ipg_out
         end
       end
       shadowed[e] = q_valid[e] && q_head[e] && doubt_at;
-      doubtful = doubtful + 3'(shadowed[e]);
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      doomed = 1'b0;
+      for (int j = 0; j <= e; j++) begin
+        doomed = doomed || (shadowed[j] && q_vc[j] == q_vc[e]);
+      end
+      doubtful = doubtful + 3'(q_valid[e] && doomed);
     end
     rival_shadowed = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       rival_shadowed = rival_shadowed || (shadowed[e] && q_vc[e] == rival);
+    end
+  end
+
+  always_comb begin
+    rival_evict = 1'b0;
+    rival_ptr = '0;
+    evicted = '0;
+    rival_tail = 1'b0;
+    rival_route = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      conflict[e] = (grab && q_valid[e] && q_vc[e] == rival && q_head[e] && q_route[e] == out_route)
+                    || (move_yields && move_at[e]);
+      if (conflict[e]) begin
+        rival_ptr = q_ptr[e];
+        rival_tail = q_tail[e];
+        rival_route = q_route[e];
+      end
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      rival_evict = rival_evict || conflict[e];
+      evict[e] = rival_evict && q_valid[e] && q_vc[e] == rival;
+      evicted = evicted + 3'(evict[e]);
     end
     for (int v = 0; v < VCS; v++) begin
       front_conflict[v] = grab && VC_W'(v) == rival && front_head[v] && front_route[v] == out_route;
@@ -297,6 +312,7 @@ module ipg_out
   logic               rival_moves;
   logic [SLOT_W-1:0]  move_slot;
   logic [SLOT_W-1:0]  park_slot;
+  logic               move_yields;
 
   always_comb begin
     movable = 1'b0;
@@ -314,7 +330,16 @@ module ipg_out
       move_vc = move_vc | ({VC_W{move_at[e]}} & q_vc[e]);
     end
     rival_moves = armed && move_vc == rival;
-    park_slot = move_at[LAND] ? land_slot : move_slot;
+    park_slot = move_at[LAND] ? free_slot : move_slot;
+
+    // A take in the cycle of the move drops the moving flit, and keeps queue
+    // order, when that is a partner head shadowed by a head of the refused
+    // VC on its route. The refused VC's flits then stay.
+    move_yields = 1'b0;
+    for (int e = 0; e <= LAND; e++) begin
+      move_yields = move_yields || (move_at[e] && shadowed[e] && !q_tail[e]);
+    end
+    move_yields = move_yields && rival_moves && take_moves;
   end
 
   // The refused flit is dropped instead of parked, and read again later,
@@ -323,7 +348,8 @@ module ipg_out
   // would lock it out when taken, the moving flit among them, so that its
   // slot leaves no gap at that take. A refused head is also dropped when the
   // partner's next flit waits on its route, so that the partner is read
-  // ahead of it.
+  // ahead of it. With the skid slots full and a read landing, the refused
+  // flit is dropped so that the read can take the moving flit's slot.
   logic               park_drop;
   logic               partner_waits;
   logic [VCS-1:0]     barred;
@@ -331,17 +357,46 @@ module ipg_out
   logic               crowded;
   logic               stuck;
   logic [1:0]         moves;
+  logic               slots_full;
+  logic [SLOT_W-1:0]  land_slot;
+  logic               take_moves;
+  logic               move_lock;
+  logic [ROUTE_W-1:0] move_route;
+  logic               move_blocks;
 
   always_comb begin
     crowded = armed && 4'(count) > 4'd3 + 4'(refused_queued);
     stuck = moves == 2'd3;
-    park_drop = crowded || partner_waits;
+    slots_full = &slot_used;
+    park_drop = crowded || partner_waits || (armed && slots_full && q_valid[LAND]);
     for (int e = 0; e <= LAND; e++) begin
       if ((e < LAND || move_at[e]) && q_valid[e] && q_vc[e] == rival && q_head[e] && !q_tail[e]
           && q_route[e] == out_route) begin
         park_drop = park_drop || (armed && out_head);
       end
     end
+
+    // A moving partner head whose take would drop the refused VC's queued
+    // heads on its route keeps its slot, so that a take keeps queue order
+    // and the moving head stays behind those heads.
+    move_lock = 1'b0;
+    move_route = '0;
+    for (int e = 0; e <= LAND; e++) begin
+      move_lock = move_lock || (move_at[e] && q_head[e] && !q_tail[e]);
+      move_route = move_route | ({ROUTE_W{move_at[e]}} & q_route[e]);
+    end
+    move_blocks = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      move_blocks = move_blocks || (q_valid[e] && q_vc[e] == out_vc && q_head[e] && q_route[e] == move_route);
+    end
+    park_drop = park_drop || (rival_moves && move_lock && move_blocks);
+
+    // a read kept at the seventh refusal lands in the slot of the moving flit
+    land_slot = (armed && park_drop && slots_full && !move_at[LAND]) ? move_slot : free_slot;
+
+    // A take with a move armed keeps queue order while the moving flit keeps
+    // its slot, and otherwise loads the moving flit or drops it.
+    take_moves = armed && (!park_drop || (slots_full && q_valid[LAND]));
   end
 
   // With a move armed the refused VC reads the flit after the refused one
@@ -397,7 +452,7 @@ module ipg_out
         read_route[v] = follower_route;
       end
       take_cancel[v] = front_conflict[v] || (VC_W'(v) == rival && rival_evict) || (VC_W'(v) == out_vc && reread);
-      keep_cancel[v] = park_drop && VC_W'(v) == out_vc;
+      keep_cancel[v] = (park_drop && VC_W'(v) == out_vc) || (squeeze && VC_W'(v) == q_vc[squeeze_at]);
     end
   end
 
@@ -489,13 +544,20 @@ module ipg_out
       doubt[v] = (rp[v] != wp[v]) ? kept_head[v] && doubt_kept : write_head && doubt_write;
       barred[v] = (rp[v] != wp[v]) ? kept_head[v] && lock_kept : write_head && lock_write;
       trailing[v] = (rp[v] != wp[v]) ? kept_head[v] && ahead_kept && !own_kept : write_head && ahead_write && !own_write;
-      waiting[v] = rp[v] != wp[v] && kept_head[v] && !lock_kept && grab && out_vc == mate && out_route == kept_route[v];
       crowded_eligible[v] = (unread[v] && !barred[v] && !(doubt[v] && !stuck)
                              && !(VC_W'(v) == rival && rival_evict && !rival_moves))
                             || (reread && VC_W'(v) == out_vc);
       eligible[v] = crowded_eligible[v] && !doubt[v] && !trailing[v] && !(tight && rival_shadowed && VC_W'(v) == rival);
       other[v] = eligible[v] && !(out_valid && out_vc == VC_W'(v));
       crowded_other[v] = crowded_eligible[v] && !(out_valid && out_vc == VC_W'(v));
+    end
+  end
+
+  // a refused head whose partner's next head waits on its route
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      waiting[v] = unread[v] && front_head[v] && grab && out_vc == partner(VC_W'(v)) && out_route == front_route[v]
+                   && !(locked[out_vc] && held_route[out_vc] == front_route[v]);
     end
     partner_waits = armed && waiting != '0;
   end
@@ -519,6 +581,8 @@ module ipg_out
   logic               room_parked;
   logic               room_dropped;
   logic               squeeze;
+  logic               spill;
+  int                 squeeze_at;
   logic [VCS-1:0]     read_grant;
 
   always_comb begin
@@ -533,9 +597,9 @@ module ipg_out
       crowded_first[v] = crowded_other[v] && (crowded_other & ahead[v]) == '0;
     end
     // A read is issued while the entries keep room for it once the output
-    // register is taken. Heads behind a partner head on their route count as
-    // room, and on a move so do the refused VC's flits. A read that then
-    // overflows a refusal is dropped in the next cycle and read again.
+    // register is taken. Flits that the take of a queued partner head drops
+    // count as room, and on a move so do the refused VC's flits. A read that
+    // then overflows a refusal is dropped in the next cycle and read again.
     room = 4'(count) <= 4'd3 + 4'(doubtful);
     room_parked = 4'(count) <= 4'd3 + 4'(refused_queued);
     room_dropped = 4'(count) <= 4'd4 + 4'(refused_queued);
@@ -547,9 +611,18 @@ module ipg_out
     end
     shed = covering && count >= 3'd4;
     overflow = count > 3'd4;
-    squeeze = armed ? 4'(count) > 4'd4 + 4'(refused_queued) + 4'(park_drop) : overflow;
-    space = armed ? (park_drop ? room_dropped : room_parked) && count - evicted <= 3'd4
-                  : (room || shed) && !overflow;
+    // The seventh refusal keeps an overflowing read when another VC's flit is
+    // queued, because the eighth offer is then either taken or moved, and
+    // either frees the entry that the read lands in.
+    squeeze = armed ? 4'(count) > 4'd4 + 4'(refused_queued) + 4'(park_drop)
+                    : overflow && !(out_offer && out_refused == MOVE_REFUSALS - 3'd1 && has_other);
+    // A refusal that overflows drops the landing flit in place of a read of
+    // a third VC at the macros, when the take of the refused head would drop
+    // the landing flit anyway.
+    spill = squeeze && !armed && evict[LAND] && !evict[ADDR] && q_vc[ADDR] != out_vc;
+    squeeze_at = spill ? LAND : ADDR;
+    space = armed ? (park_drop ? room_dropped : room_parked)
+                  : (room || shed) && (!overflow || squeeze);
     rd_en = space && grant != '0;
     read_grant = space ? grant : '0;
     rd_vc = '0;
@@ -587,8 +660,9 @@ module ipg_out
 
   // Next state for a take (or an empty output register) and for a refusal.
   // Both come from registers, and xb_ready selects between them last. With
-  // a move armed the take also loads the moving flit, unless the take drops
-  // it, so the parked flit's slot is free in either case.
+  // a move armed and a parked flit or a landing read bound for the moving
+  // flit's slot, the take also loads the moving flit, unless the take drops
+  // it, so that slot is free in either case.
   localparam int TAKE = 0;
   localparam int KEEP = 1;
 
@@ -641,7 +715,7 @@ module ipg_out
 
     first = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (armed && !move_evicted) begin
+      if (take_moves && !move_evicted) begin
         pick[TAKE][e] = move_at[e];
       end else begin
         pick[TAKE][e] = e <= LAND && !first && q_valid[e] && !evict[e];
@@ -652,7 +726,7 @@ module ipg_out
       pick[KEEP][e] = armed && move_at[e];
       drop[KEEP][e] = shed_at[e]
                       || (armed && q_valid[e] && q_vc[e] == out_vc)
-                      || (e == ADDR && squeeze);
+                      || (e == squeeze_at && squeeze);
     end
 
     for (int c = 0; c < 2; c++) begin
@@ -775,7 +849,7 @@ module ipg_out
         rewind_ptr[TAKE][v] = rival_ptr;
         rewind_head[TAKE][v] = 1'b1;
         rewind_tail[TAKE][v] = rival_tail;
-        rewind_route[TAKE][v] = out_route;
+        rewind_route[TAKE][v] = rival_route;
       end else if (front_conflict[v] || (VC_W'(v) == out_vc && reread)) begin
         rewind[TAKE][v] = 1'b1;
       end
@@ -804,12 +878,12 @@ module ipg_out
         rewind_head[KEEP][v] = shed_head;
         rewind_tail[KEEP][v] = shed_tail;
         rewind_route[KEEP][v] = shed_route;
-      end else if (squeeze && VC_W'(v) == q_vc[ADDR]) begin
+      end else if (squeeze && VC_W'(v) == q_vc[squeeze_at]) begin
         rewind[KEEP][v] = 1'b1;
-        rewind_ptr[KEEP][v] = q_ptr[ADDR];
-        rewind_head[KEEP][v] = q_head[ADDR];
-        rewind_tail[KEEP][v] = q_tail[ADDR];
-        rewind_route[KEEP][v] = q_route[ADDR];
+        rewind_ptr[KEEP][v] = q_ptr[squeeze_at];
+        rewind_head[KEEP][v] = q_head[squeeze_at];
+        rewind_tail[KEEP][v] = q_tail[squeeze_at];
+        rewind_route[KEEP][v] = q_route[squeeze_at];
       end
     end
   end
@@ -991,7 +1065,7 @@ module ipg_out
     logic              parked;
     logic [FLIT_W-1:0] flit;
 
-    assign parked = armed && park_slot == SLOT_W'(k);
+    assign parked = armed && !park_drop && park_slot == SLOT_W'(k);
 
     ipg_clock_gate u_gate (
       .clk         (clk),
