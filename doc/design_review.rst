@@ -1036,11 +1036,21 @@ implementation, its bench and its records.
        Interface gives.
      - medium
      - ``idle_cycles`` seeds 9 and 22 and ``blocking`` seed 191 pass on
-       a6872d7. The rest is not fixed. Open.
+       a6872d7. RTL e02c181 mends the rest at three causes. At the seventh
+       refusal with another VC's flit queued no read is dropped, since the
+       eighth offer is taken or moved (blocking 156, with the take of
+       IR-16). A refusal with the queue full may read in place of the read
+       that it drops, and the younger flits of a shadowed head's VC count as
+       room as well as the head (conflict 292 and the idle cycles after a
+       take drops partner heads).
+       A move no longer holds back its read for lack of room after a take,
+       since a take at a move frees an entry as well (conflict 77).
      - ``+test=blocking`` with seeds 156, 173 and 191, ``+test=conflict``
        with seeds 77 and 292, and the directed run with ``idle_cycles`` on
-       seeds 9 and 22: the first two fail on a6872d7 and stand in
-       signoff/pending. ``workload`` seed 5 is not a run.
+       seeds 9 and 22: pass on RTL e02c181 at both levels. Outside the run
+       list ``blocking`` and ``conflict`` seeds 1 to 300, ``give_way`` 1 to
+       300, ``workload`` 1 to 30 (seed 5 now 140.81 Gb/s) and
+       ``idle_cycles`` 1 to 40 pass.
    * - IR-15
      - A partner head on a refused route is never offered. VC 0 holds a
        4-flit packet to port P and VC 4 a single-flit head on the same
@@ -1072,11 +1082,19 @@ implementation, its bench and its records.
        form).
      - medium
      - The second case is fixed in RTL a6872d7: while the queue is full but
-       for that room, the offered VC's partner is not read. A fix of the
-       first (the take keeps queue order and drops the moving partner head)
-       cut the review's errors from 7 to 2 but added 2.4% of cells, and is
-       not in the RTL. Open.
+       for that room, the offered VC's partner is not read. RTL e02c181
+       fixes the first. A moving partner head that is not a tail, and whose
+       route a queued head of the refused VC shares, makes the refused flit
+       drop, so that the moving head keeps its slot and a take keeps queue
+       order with the moving head in its place. Where the slot must be
+       written (a parked flit, or all skid slots in use with a read
+       landing), a take drops a moving head shadowed by a refused head on
+       its route and keeps queue order. A partner head written in the move's
+       cycle counts as the partner's next head. Generic synthesis of
+       ``ipg_port``: 38,871 cells against 38,442 on a6872d7 (+1.1%).
      - ``+test=take_drop``, the review's rounds, and ``+test=partner_heads``
        (a head refused seven times and then taken, with one to four
-       partner heads): fail on a6872d7 (52 errors over three seeds, 235 on
-       ece7bd9).
+       partner heads): pass on RTL e02c181 at both levels (52 errors over
+       three seeds on a6872d7). Seeds 1 to 40 of ``take_drop``,
+       ``partner_heads``, ``partner_moves`` and ``partner_bound`` pass
+       (339 ``partner_heads`` errors on a6872d7).

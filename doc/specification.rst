@@ -408,15 +408,19 @@ bits, but the control never waits for the bank mux.
 
 Reads are round robin over the VCs whose next flit may be read. A read is
 issued while the queue keeps room for it once the output register is taken.
-Heads queued behind a partner head on their own route count as room, since
-the take of that head drops them. While the queue is full without that room,
-the partner of the offered VC is not read if one of its heads is so queued,
-because the same take would drop the read as well. A read that then finds
-the offer refused and the queue full is dropped in the next cycle and read
-again later. That costs no flit, since a slot is freed, and its credit
-returned, only when the crossbar takes the flit. A head written to an empty
-VC is read in its write cycle, so with the port otherwise idle it is offered
-8 cycles after the ``rx_`` pins.
+A head queued behind a partner head on its own route, and every younger
+queued flit of its VC, count as room, since the take of that partner head
+drops them. While the queue is full without that room, the partner of the
+offered VC is not read if one of its heads is so queued, because the same
+take would drop the read as well. A refusal that finds the queue full drops
+the read at the macros, and a read issued in that cycle takes its place, so
+that it is ready should the next offer be taken. When the landing flit is
+one that the take of the refused head would drop and the read at the macros
+belongs to a third VC, the refusal drops the landing flit instead. A dropped
+flit is read again later. That costs no flit, since a slot is freed, and its
+credit returned, only when the crossbar takes the flit. A head written to an
+empty VC is read in its write cycle, so with the port otherwise idle it is
+offered 8 cycles after the ``rx_`` pins.
 
 Two packets must not interleave on one output VC (R2-1). Input VCs
 ``{0, i}`` and ``{1, i}`` both map to output VC index ``i``, so only these
@@ -464,8 +468,17 @@ follows the parked one. The refused flit is dropped as well, and read again
 later, when parking it would leave the queue full, so that every move lets a
 read of another VC in, and when it is a head and a partner head on its route,
 the moving flit included, is queued ahead of it. It is also dropped when it
-is a head that is not a tail and the next flit of its partner is a head on
-its route that no lock holds back.
+is a head that is not a tail and the next flit of its partner, or a head
+written to the partner in that cycle, is a head on its route that no lock
+holds back. Two further cases drop it. The moving flit can be a partner head
+that is not a tail whose route a queued head of the refused VC shares, and
+the moving flit then keeps its slot register. The skid slots can all be in
+use with a read landing, and the landing read then takes the moving flit's
+slot register.
+
+A refusal that is the seventh in a row, with a flit of another VC queued,
+drops no read. The eighth offer is then either taken or moved, and either
+frees the entry in which that read lands.
 
 In the cycle of a move the refused VC's heads hold back no head of its
 partner, and when the refused head is dropped for its partner the round
@@ -477,14 +490,16 @@ three moves without a take, no queued head of another VC holds back a
 partner head either. With no flit of another VC queued the refused flit is
 held, and the offer moves at the first refusal that finds one.
 
-A take in the cycle of an armed move loads the moving flit as well, unless
-the take's lock drops it. The moving flit's slot register is then free after
-either outcome, so it is written from the output register whatever
-``xb_ready`` does, and its clock gate opens from registers. When the moving
-flit is a partner head that is not a tail, its own take later drops the
-refused VC's heads queued on its route, and the port can then idle for one
-cycle with ``xb_ready`` high while they are read again. That breaks the rate
-rule of Interface, since the last refusal did not move the offer.
+A take in the cycle of an armed move keeps queue order when the refused flit
+is dropped and no landing read is bound for the moving flit's slot register,
+since the moving flit then keeps its place and its slot. Otherwise that slot
+register is written whatever ``xb_ready`` does, from the output register or
+from the landing read, and its clock gate opens from registers. The take
+then loads the moving flit as well, unless the take's lock drops it. When
+the moving flit is a partner head that is not a tail and stands behind a
+head of the refused VC on its route that is not a tail, the take drops the
+moving flit with its VC's younger flits instead, keeps queue order, and the
+partner reads the head again.
 
 A move needs no read before its next offer, and the read issued in its cycle
 lands in time for the third offer after the refusal, so the port offers a
