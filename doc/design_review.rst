@@ -1036,7 +1036,7 @@ implementation, its bench and its records.
        Interface gives.
      - medium
      - ``idle_cycles`` seeds 9 and 22 and ``blocking`` seed 191 pass on
-       a6872d7. RTL e02c181 mends the rest at three causes. At the seventh
+       a6872d7. RTL c96ccb5 mends the rest at three causes. At the seventh
        refusal with another VC's flit queued no read is dropped, since the
        eighth offer is taken or moved (blocking 156, with the take of
        IR-16). A refusal with the queue full may read in place of the read
@@ -1047,7 +1047,7 @@ implementation, its bench and its records.
        since a take at a move frees an entry as well (conflict 77).
      - ``+test=blocking`` with seeds 156, 173 and 191, ``+test=conflict``
        with seeds 77 and 292, and the directed run with ``idle_cycles`` on
-       seeds 9 and 22: pass on RTL e02c181 at both levels. Outside the run
+       seeds 9 and 22: pass on RTL c96ccb5 at both levels. Outside the run
        list ``blocking`` and ``conflict`` seeds 1 to 300, ``give_way`` 1 to
        300, ``workload`` 1 to 30 (seed 5 now 140.81 Gb/s) and
        ``idle_cycles`` 1 to 40 pass.
@@ -1082,7 +1082,7 @@ implementation, its bench and its records.
        form).
      - medium
      - The second case is fixed in RTL a6872d7: while the queue is full but
-       for that room, the offered VC's partner is not read. RTL e02c181
+       for that room, the offered VC's partner is not read. RTL c96ccb5
        fixes the first. A moving partner head that is not a tail, and whose
        route a queued head of the refused VC shares, makes the refused flit
        drop, so that the moving head keeps its slot and a take keeps queue
@@ -1094,7 +1094,7 @@ implementation, its bench and its records.
        ``ipg_port``: 38,871 cells against 38,442 on a6872d7 (+1.1%).
      - ``+test=take_drop``, the review's rounds, and ``+test=partner_heads``
        (a head refused seven times and then taken, with one to four
-       partner heads): pass on RTL e02c181 at both levels (52 errors over
+       partner heads): pass on RTL c96ccb5 at both levels (52 errors over
        three seeds on a6872d7). Seeds 1 to 40 of ``take_drop``,
        ``partner_heads``, ``partner_moves`` and ``partner_bound`` pass
        (339 ``partner_heads`` errors on a6872d7).
