@@ -276,6 +276,13 @@ module ipg_out
     end
   end
 
+  // move state, also read by the evictions
+  logic [ENTRIES-1:0] move_at;
+  logic               move_yields;
+  logic               take_moves;
+  logic               squeeze;
+  int                 squeeze_at;
+
   always_comb begin
     rival_evict = 1'b0;
     rival_ptr = '0;
@@ -305,14 +312,12 @@ module ipg_out
   // output register, and the refused flit is parked at the back of the skid
   // entries in the slot that the moving flit leaves. The refused VC's
   // younger flits are dropped and read again.
-  logic [ENTRIES-1:0] move_at;
   logic               movable;
   logic               armed;
   logic [VC_W-1:0]    move_vc;
   logic               rival_moves;
   logic [SLOT_W-1:0]  move_slot;
   logic [SLOT_W-1:0]  park_slot;
-  logic               move_yields;
 
   always_comb begin
     movable = 1'b0;
@@ -359,7 +364,6 @@ module ipg_out
   logic [1:0]         moves;
   logic               slots_full;
   logic [SLOT_W-1:0]  land_slot;
-  logic               take_moves;
   logic               move_lock;
   logic [ROUTE_W-1:0] move_route;
   logic               move_blocks;
@@ -580,9 +584,7 @@ module ipg_out
   logic               room;
   logic               room_parked;
   logic               room_dropped;
-  logic               squeeze;
   logic               spill;
-  int                 squeeze_at;
   logic [VCS-1:0]     read_grant;
 
   always_comb begin
