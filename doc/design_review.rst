@@ -13,8 +13,9 @@ design descriptions list, and give the same results at both.
 The testbench results of the first three tables were taken at commit
 3b57d2a by the design and bench checks of the sign-off at both levels, with
 the bench before it was made exact (IR-2). With the exact bench the output
-stage of commit a6872d7 fails three runs, which hold the cases of IR-14 and
-IR-16 (Findings of the implementation review). On the
+stage of commit a6872d7 failed three runs, which hold the cases of IR-14
+and IR-16 (Findings of the implementation review), and that of commit
+c96ccb5 passes them. On the
 frozen RTL of commit 01a2fe3 the ``give_way`` run (seed 9) failed with 45
 errors, the first of which was
 
@@ -1090,11 +1091,15 @@ implementation, its bench and its records.
        written (a parked flit, or all skid slots in use with a read
        landing), a take drops a moving head shadowed by a refused head on
        its route and keeps queue order. A partner head written in the move's
-       cycle counts as the partner's next head. Generic synthesis of
-       ``ipg_port``: 38,871 cells against 38,442 on a6872d7 (+1.1%).
+       cycle counts as the partner's next head. Synthesis of ``ipg_port``
+       in the flow: 38,871 cells against 38,442 on a6872d7 (+1.1%).
      - ``+test=take_drop``, the review's rounds, and ``+test=partner_heads``
        (a head refused seven times and then taken, with one to four
        partner heads): pass on RTL c96ccb5 at both levels (52 errors over
        three seeds on a6872d7). Seeds 1 to 40 of ``take_drop``,
        ``partner_heads``, ``partner_moves`` and ``partner_bound`` pass
-       (339 ``partner_heads`` errors on a6872d7).
+       (339 ``partner_heads`` errors on a6872d7). The directed run holds
+       seed 32 as well. The mutant that holds the route compare of the
+       refused head's lock-out (``move_blocks``) at 0 survives the run
+       list with it, as do three mutants of the new move logic at the top
+       (``move_yields``, ``park_drop``, ``shadowed``).

@@ -744,22 +744,20 @@ module ipg_out
     end
   end
 
-  // The two outcomes are kept as wires, so that synthesis does not merge
-  // the xb_ready select into the logic ahead of it.
-  (* keep *) logic               next_out_valid [2];
-  (* keep *) logic [2:0]         next_out_refused [2];
-  (* keep *) logic [VC_W-1:0]    next_out_vc [2];
-  (* keep *) logic [PTR_W:0]     next_out_ptr [2];
-  (* keep *) logic               next_out_head [2];
-  (* keep *) logic               next_out_tail [2];
-  (* keep *) logic [ROUTE_W-1:0] next_out_route [2];
-  (* keep *) logic               next_q_valid [2][ENTRIES];
-  (* keep *) logic [VC_W-1:0]    next_q_vc [2][ENTRIES];
-  (* keep *) logic [PTR_W:0]     next_q_ptr [2][ENTRIES];
-  (* keep *) logic               next_q_head [2][ENTRIES];
-  (* keep *) logic               next_q_tail [2][ENTRIES];
-  (* keep *) logic [ROUTE_W-1:0] next_q_route [2][ENTRIES];
-  (* keep *) logic [SLOT_W-1:0]  next_q_slot [2][SKIDS];
+  logic               next_out_valid [2];
+  logic [2:0]         next_out_refused [2];
+  logic [VC_W-1:0]    next_out_vc [2];
+  logic [PTR_W:0]     next_out_ptr [2];
+  logic               next_out_head [2];
+  logic               next_out_tail [2];
+  logic [ROUTE_W-1:0] next_out_route [2];
+  logic               next_q_valid [2][ENTRIES];
+  logic [VC_W-1:0]    next_q_vc [2][ENTRIES];
+  logic [PTR_W:0]     next_q_ptr [2][ENTRIES];
+  logic               next_q_head [2][ENTRIES];
+  logic               next_q_tail [2][ENTRIES];
+  logic [ROUTE_W-1:0] next_q_route [2][ENTRIES];
+  logic [SLOT_W-1:0]  next_q_slot [2][SKIDS];
   logic               stepped [VCS];
   logic               rewind [2][VCS];
   logic [PTR_W:0]     rewind_ptr [2][VCS];
@@ -893,11 +891,11 @@ module ipg_out
   end
 
   // per-VC pointers, stored bits and locks for each outcome
-  (* keep *) logic [PTR_W:0]     rp_out [2][VCS];
-  (* keep *) logic               kept_head_out [2][VCS];
-  (* keep *) logic               kept_tail_out [2][VCS];
-  (* keep *) logic [ROUTE_W-1:0] kept_route_out [2][VCS];
-  (* keep *) logic               held_out [2][VCS];
+  logic [PTR_W:0]     rp_out [2][VCS];
+  logic               kept_head_out [2][VCS];
+  logic               kept_tail_out [2][VCS];
+  logic [ROUTE_W-1:0] kept_route_out [2][VCS];
+  logic               held_out [2][VCS];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -1030,8 +1028,8 @@ module ipg_out
   // Wide registers behind clock gates, forced open by reset. The gates
   // open from registers alone, since xb_ready arrives too late for them.
   logic              out_clk;
-  (* keep *) logic [FLIT_W-1:0] take_flit;
-  (* keep *) logic [FLIT_W-1:0] keep_flit;
+  logic [FLIT_W-1:0] take_flit;
+  logic [FLIT_W-1:0] keep_flit;
   logic [FLIT_W-1:0] low_flit;
   logic [SLOT_W-1:0] take_slot;
 
