@@ -407,3 +407,165 @@ of the refused VC (``u_out.kept_route[1][*]``), then ``xb_ready`` into the
 read pointers, so the output stage still misses 909 ps by 30 to 50 ps
 before routing, against -11.5 ps for c069adb in the same flow.
 
+
+The write route and the kept outcomes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 290 endpoints that miss after the tree in run 32f, 89 are internal
+and every one starts at ``u_rx.wr_flit``. The write register drives the
+flit macros' data pins, whose hold buffers (45 ps) sit on its route bits,
+and from there the ``rt_valid`` mux of ``ipg_vcbuf`` forms the write route,
+which the output stage compares with the routes it holds, on through the
+eligibility, the grant and ``rd_vc`` into ``kept_route``, the queue and the
+read address. The other 196 start at ``xb_ready``: about 157 ps of buffer
+tree to loads spread from y 10 to 80 um, and four gates, since synthesis
+merged the select of the two outcomes into the next-state logic and turned
+the read pointers into enable flops. After the tree the capture registers
+of ``xb_ready`` lose 30 to 50 ps to the OCV derate of their insertion delay
+against an input delay that counts from the mean arrival.
+
+Two changes were tried in clean clones of a6872d7 with the die at
+101.52 um. Run 32a registers the write route in ``ipg_port`` from the
+decision and the delay line's fourth stage (commit c74cfb1 on main). Run
+32b adds ``keep`` attributes to the two outcomes of the next state
+(``next_out_*``, ``next_q_*``, ``rp_out``, ``kept_*_out``, ``held_out``,
+``take_flit`` and ``keep_flit``), so that ``xb_ready`` selects last. The
+bench gave the same results for run 32a's RTL as for a6872d7. The session
+ended during run 32b's repair after the tree, and run 33 built the same RTL
+again from synthesis in a clean clone of f7e7c73 with the attributes, on 8
+threads, through global routing.
+
+.. list-table:: Port runs 32f, 32a and 32b, SS
+   :header-rows: 1
+
+   * - Figure
+     - Run 32f
+     - Run 32a
+     - Run 32b
+     - Run 33
+   * - Cells after synthesis
+     - 38,433
+     - 38,304
+     - 39,053
+     - 38,944
+   * - Setup at the floorplan, before repair
+     - -8.5 ps
+     - +2.4 ps
+     - no endpoint below the 20 ps margin
+     - not read
+   * - Setup after placement
+     - -21.8 ps, TNS -233.8 ps
+     - -6.3 ps, TNS -41.8 ps
+     - -2.9 ps, TNS -3.7 ps (``xb_ready`` +3.3 ps)
+     - -4.4 ps, TNS -61.0 ps (``u_out.out_vc`` into ``xb_flit``)
+   * - Setup after the tree, before repair
+     - not read
+     - -47.9 ps
+     - -46.7 ps (``xb_ready`` into ``rp``)
+     - -50.3 ps, 884 endpoints below the margin
+   * - Setup after the tree
+     - -32.3 ps
+     - repair diverged (-62 ps at iteration 1,057), stopped
+     - -25.4 ps, TNS -2,520 ps at iteration 350 of the repair, when the
+       session ended
+     - -26.6 ps, TNS -2,330.6 ps after 1,000 iterations
+   * - Global route
+     - not reached
+     - not reached
+     - not reached
+     - overflow 0; repair at -38.7 ps (TNS -4,826 ps) after 2,010
+       iterations, stopped
+
+Read on run 33's tree (``4_cts.odb``, placement parasitics), the misses
+split into two groups of about equal depth. ``xb_ready`` into the read
+pointers (``u_out.rp``, -26.6 ps) and the queue, where the port budget
+counts from the late mean arrival (308.2 ps) and the read pointers are
+clocked at 255.4 ps, early derate, 19 ps before the mean at SS. Their
+select is ``xb_ready`` or a take chosen in the cycle before, which
+synthesis joins in one NOR2 and still folds into the enable logic of the
+read pointers (NAND2, AND4, AO32 after the buffer tree). And internal
+paths from the output register's route and VC (``u_out.out_route``,
+``out_vc``) through the route compares and the move's conditions into the
+queue, the kept bits and the read pointers, about 20 gates (-24.7 ps into
+``u_out.q_head[0][4]``).
+
+::
+
+   GROUP    14    -26.6  xb_ready -> u_out.rp
+   GROUP     1    -24.7  u_out.out_route -> u_out.q_head
+   GROUP     4    -23.1  u_out.out_route -> u_out.q_route
+   GROUP     5    -21.7  xb_ready -> u_out.q_vc
+   GROUP    17    -20.8  u_out.out_route -> u_out.kept_route
+   GROUP    81    -17.7  xb_ready -> u_out.xb_flit
+
+Run 33 was stopped once the RTL of c96ccb5 mended the output stage's
+remaining idle cycles (Design review, IR-14 and IR-16), since its layout
+held the output stage that fails three bench runs. The flow was not
+changed for either group.
+
+The mended output stage in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit c96ccb5 mends the idle cycles of IR-14 and IR-16, and every bench
+run passes at both levels. ``make signoff TOP_CORES=8`` was started in a
+clean clone of 929481d (that output stage, the registered write route and
+the kept outcomes) as port run 34, and stopped at the clock tree once
+placement read -132.7 ps. Port run 35 built the same RTL without the
+``keep`` attributes (commit cffabbe) to placement, and port run 36 added
+copies of the write register's head, tail and VC bits for the write
+control, apart from the register that drives the macros' pins.
+
+.. list-table:: Placement of the mended output stage, SS, ideal clocks
+   :header-rows: 1
+
+   * - Figure
+     - Run 33 (a6872d7)
+     - Run 34 (929481d)
+     - Run 35 (cffabbe)
+     - Run 36 (trial)
+   * - Cells after synthesis
+     - 38,944
+     - 40,621
+     - 38,800
+     - 38,793
+   * - Utilization at the floorplan, from the derived width (FLW-0905)
+     - 57.0% (derived width 103.680 um)
+     - 58.0% (105.408 um)
+     - 56.8% (103.248 um)
+     - 56.7% (103.248 um)
+   * - Setup after placement
+     - -4.4 ps, TNS -61.0 ps
+     - -132.7 ps, TNS -64,229.7 ps
+     - -89.2 ps, TNS -26,989.5 ps
+     - -113.7 ps, TNS -26,970.2 ps
+   * - Worst group
+     - ``u_out.out_vc`` into ``xb_flit``
+     - ``u_out.free_vc`` into ``q_tail``
+     - ``u_rx.wr_flit`` into ``q_route``
+     - ``u_rx.wr_head`` (the copy) into ``q_head``
+
+With the kept outcomes, synthesis keeps two copies of the new move logic,
+which costs 1,821 cells and 43 ps, so they were removed (cffabbe). The
+worst paths of runs 35 and 36 start at the written flit's head bit and run
+through about 25 gates: the written flit's eligibility and the doubt, lock
+and room terms of the mended move, the arbitration and the read VC, and the
+next state of the queue. In run 35 the head bit reaches its first gate
+after 174 ps of wire and buffers from the write register, which also drives
+the macros' data pins. In run 36 the copy of the bit still spends 204 ps
+in four fanout buffers, and placement is no better, so the copy was not
+kept and the cause is the depth and fanout of the write-side terms
+themselves.
+
+::
+
+   GROUP    28    -89.2  u_rx.wr_flit -> u_out.q_route       (run 35)
+   GROUP    40    -88.2  u_rx.wr_flit -> u_out.rp
+   GROUP     8    -86.6  u_vcbuf.wp -> u_out.rp
+   GROUP    46    -86.0  u_rx.wr_flit -> u_out.kept_route
+   GROUP     4   -113.7  u_rx.wr_head -> u_out.q_head        (run 36)
+   GROUP     4   -112.0  u_out.rp -> u_out.kept_route
+   GROUP     7   -107.4  u_out.q_route -> u_out.kept_route
+
+The mended output stage is therefore not laid out: placement misses
+909 ps by about 90 ps, where a6872d7 missed by 4 ps and lost about 25 ps
+more after the tree. The layouts of record stay those of c069adb.

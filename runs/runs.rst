@@ -726,6 +726,60 @@ others are not written yet.
      - not reached
      - not routed
      - 43,525 cells, 5,807.8 um2, 60.7%
+   * - port run 32a
+     - a6872d7 with the write route registered in ``ipg_port`` (c74cfb1), die at 101.52 um, clean clone (`Output stage structures`_)
+     - clock tree, repair stopped
+     - -6.3 placed; -62 at iteration 1,057 of the repair after the tree (diverged)
+     - -41.8 placed
+     - not read
+     - not reached
+     - not routed
+     - 38,304 cells after synthesis
+   * - port run 32b
+     - as run 32a, with the two outcomes of the output stage kept as wires
+     - clock tree; the session ended in the repair
+     - -2.9 placed; -25.4 at iteration 350 of the repair after the tree
+     - -3.7 placed; -2,520 after the tree
+     - not read
+     - not reached
+     - not routed
+     - 39,053 cells after synthesis
+   * - port run 33
+     - as run 32b, from f7e7c73 in a clean clone with 8 threads (`Output stage structures`_)
+     - global route, stopped in its repair
+     - -4.4 placed, -26.6 after the tree (``xb_ready`` into ``u_out.rp``), -38.7 in the repair after global route
+     - -61.0 placed, -2,330.6 after the tree
+     - +24.7 / +9.9 after the tree
+     - 0
+     - not routed
+     - 38,944 cells after synthesis, 44,067 after the tree, 61.1%
+   * - port run 34
+     - 929481d, the mended output stage with the kept outcomes, ``make signoff`` in a clean clone (`Output stage structures`_)
+     - placement; stopped in the clock tree's repair
+     - -132.7 placed (``u_out.free_vc`` into ``q_tail``)
+     - -64,229.7 placed
+     - not read
+     - not reached
+     - not routed
+     - 40,621 cells after synthesis, 43,001 placed, 59.7%
+   * - port run 35
+     - cffabbe (run 34 without the ``keep`` attributes), clean clone, 6 threads
+     - placement; stopped in the clock tree
+     - -89.2 placed (``u_rx.wr_flit`` into ``u_out.q_route``)
+     - -26,989.5 placed
+     - not read
+     - not reached
+     - not routed
+     - 38,800 cells after synthesis, 41,514 placed, 58.7%
+   * - port run 36
+     - as run 35 with copies of the write register's head, tail and VC for the write control (trial, not kept)
+     - placement
+     - -113.7 placed (``u_rx.wr_head`` into ``u_out.q_head``)
+     - -26,970.2 placed
+     - not read
+     - not reached
+     - not routed
+     - 38,793 cells after synthesis, 41,679 placed, 58.8%
    * - top P12
      - views of port run 9
      - placement (estimate)
