@@ -55,11 +55,8 @@ export SYNTH_HIERARCHICAL = 0
 
 # floorplan
 # The height holds four flit macros and the receive and output rows. The
-# width is derived from the synthesized area before the floorplan is made,
-# and held at 101.52 um, the widest die within the sign-off's die-area limit
-# of 13,651 um2 at this height, on which the top is built.
+# width is derived from the synthesized area before the floorplan is made.
 export PORT_DIE_HEIGHT = 134.46
-export PORT_DIE_WIDTH ?= 101.52
 export PORT_UTILIZATION = 56
 export PRE_FLOORPLAN_TCL = $(PORT_FLOW_DIR)/outline.tcl
 export MAX_ROUTING_LAYER = M5

@@ -77,8 +77,8 @@ timing, are estimates.
 | Head latency without contention | at most 8 cycles | 8 cycles | bench `+test=latency`, cffabbe |
 | Capacity per phase per port | 128 flits | 128 flits | bench `+test=capacity`, cffabbe |
 | Bench runs passing | all | 12 of 12 runs at both levels on RTL cffabbe, with the cases of Design review IR-14 and IR-16. RTL a6872d7: 9 of 12; RTL c069adb, which the layouts of record hold: 3 of 12 | signoff bench, both levels, at the commit of this README |
-| Coverage, lines and branches | 90% | partition 100% of lines and branches (pass) | signoff coverage, partition, 929481d |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30, 17 of 20 in control; top 27 of 30, 16 of 20 (pass). Survivors in the mended move logic: the lock-out route compare of `move_blocks` (partition), `move_yields`, `park_drop` and `shadowed` (top) | signoff mutants, both levels, 929481d |
+| Coverage, lines and branches | 90% | 100% of lines and branches at both levels (pass) | signoff coverage, both levels, cffabbe (CI of f70c2c6) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30, 17 of 20 in control; top 27 of 30, 16 of 20 (pass). Survivors in the output stage's move logic: the lock-out route compare of `move_blocks` and `stuck`, `armed` (partition); `stuck`, `doubt`, `shadowed` (two), `move_yields` and `park_drop` (top) | signoff mutants, both levels, cffabbe (CI of f70c2c6) |
 | Static IR drop | 0.5% partition, 2.5% top | not measured on port run 28 and top N18: the IR check takes the workload run's activity, which fails on RTL c069adb (open). Last measured: partition 0.388% VDD, 0.330% VSS; top 2.132% VDD at `u_port3`, 1.893% VSS at `u_port7` (pass) | port run 23 eco5 and top N10 sign-offs |
 | IR split between the levels | 0.5%, 2.5% and 3% in all | `ir-split` step fails on make signoff at 6313b5b, since neither level measured its drop (listed in `signoff/pending`); last measured VDD 0.388% + 2.132% = 2.520%, VSS 0.330% + 1.893% = 2.223% | `ir-split` step, make signoff at 6313b5b; port run 23 eco5 and top N10 |
 | Flat timing across the hierarchy | slack >= 0 | top N18 with port run 28: func at SS setup -25.6 ps over 4 endpoints, the return of `cfg_rdata[2]` from `u_port0` and the broadcast into `u_port0` (-8.0 ps) (fail); `xb_ready` passes into every partition (+3.4 to +14.5 ps); hold +27.6 ps at SS and +9.9 ps at FF, func at FF and shift at SS and FF pass. N17 eco1b with port run 27: setup -11.5 ps on `xb_ready` (411 endpoints). Top N20 with port run 29 (make signoff at 5158b1b in a work clone): func at SS setup -22.9 ps on 27 endpoints, the top's own inputs (fail), every boundary path passes (+8.1 ps into `u_port0`); hold -0.7 ps at FF on 3 endpoints into `u_port7` (fail) | `flat-timing` step, make signoff at 6313b5b |
