@@ -569,3 +569,9 @@ themselves.
 The mended output stage is therefore not laid out: placement misses
 909 ps by about 90 ps, where a6872d7 missed by 4 ps and lost about 25 ps
 more after the tree. The layouts of record stay those of c069adb.
+
+Held at 101.52 um, the mended partition starts placement at 57.0% (the
+floorplan check of CI at f70c2c6: "utilization 57.0% at the floorplan
+(target 56% +- 1.0)", FAIL), so from commit cc87a6e the flow derives the
+width again, 103.248 um for cffabbe, and the die-area goal of 13,651 um2
+is missed by that width (13,883 um2) until the output stage shrinks.

@@ -31,7 +31,10 @@ run 35, commit cffabbe, runs/output_stage.rst), where the output stage of
 a6872d7 missed by 4.4 ps placed, by 26.6 ps after the clock tree and by
 38.7 ps in the repair after global route (port run 33, with the write
 route registered in `ipg_port`, commit c74cfb1). The output stage of
-c069adb read -11.5 ps after the tree in the same flow.
+c069adb read -11.5 ps after the tree in the same flow. Held at
+101.52 um, the mended partition starts placement at 57.0% utilization
+against the 56% +- 1 target, so the flow derives the width again
+(103.248 um, 13,883 um2 against the die-area goal of 13,651 um2).
 
 The layouts that reached sign-off are of the output stage of c069adb,
 which fails 9 of the 12 bench runs. One `make signoff` in a clean clone of
