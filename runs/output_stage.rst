@@ -575,3 +575,35 @@ floorplan check of CI at f70c2c6: "utilization 57.0% at the floorplan
 (target 56% +- 1.0)", FAIL), so from commit cc87a6e the flow derives the
 width again, 103.248 um for cffabbe, and the die-area goal of 13,651 um2
 is missed by that width (13,883 um2) until the output stage shrinks.
+
+Shorter paths in the mended output stage (trial)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A series of changes to cffabbe, each passing the bench at both levels, was
+placed at the derived width in a work clone, not landed. The store decision
+is registered a cycle early from the delay line's fourth stage, with only
+the full flag left for the write cycle. The arbitration reads registered
+copies of the write head and tail. Whether each read pointer differs from
+its write pointer, the incremented pointers and each entry's compare with
+its VC's write pointer are kept in registers. Coverage, mutants, gate-level
+simulation and the clock tree were not run on them.
+
+.. list-table:: Placement of the trial, SS, ideal clocks
+   :header-rows: 1
+
+   * - Step
+     - Cells after synthesis
+     - Setup after placement
+   * - cffabbe (port run 35)
+     - 38,800
+     - -89.2 ps, TNS -26,989.5 ps
+   * - store decision a cycle early, head and tail copies
+     - 39,415
+     - -80.2 ps, TNS -21,701 ps
+   * - pointer compares and increments in registers
+     - 40,944
+     - -36.9 ps, TNS -9,058 ps
+   * - each entry's pointer compare carried with it
+     - 40,878
+     - -20.8 ps, TNS -1,255 ps (``u_out.q_vc`` into ``follows``;
+       ``xb_ready`` -18.0 ps)
