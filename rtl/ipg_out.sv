@@ -15,6 +15,8 @@ module ipg_out
   input  logic [VCS-1:0]           write_vc,
   input  logic                     write_head,
   input  logic                     write_tail,
+  input  logic                     store_head,
+  input  logic                     store_tail,
   input  logic [OUT_PORT_W:0]      write_route,
   output logic [VCS*(PTR_W+1)-1:0] free_ptr,
   output logic                     rd_en,
@@ -76,20 +78,24 @@ module ipg_out
   logic [ROUTE_W-1:0] slot_route [VCS][SLOTS];
   logic [ROUTE_W-1:0] packet_route [VCS];
   logic [ROUTE_W-1:0] write_packet_route [VCS];
+  logic [ROUTE_W-1:0] store_packet_route [VCS];
 
+  // The stored bits come from the write register and the arbitration from
+  // its copy, which carries no fanout to the slots.
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
       write_packet_route[v] = write_head ? write_route : packet_route[v];
+      store_packet_route[v] = store_head ? write_route : packet_route[v];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
       if (write_vc[v]) begin
-        slot_head[v][wp[v][PTR_W-1:0]] <= write_head;
-        slot_tail[v][wp[v][PTR_W-1:0]] <= write_tail;
-        slot_route[v][wp[v][PTR_W-1:0]] <= write_packet_route[v];
-        packet_route[v] <= write_packet_route[v];
+        slot_head[v][wp[v][PTR_W-1:0]] <= store_head;
+        slot_tail[v][wp[v][PTR_W-1:0]] <= store_tail;
+        slot_route[v][wp[v][PTR_W-1:0]] <= store_packet_route[v];
+        packet_route[v] <= store_packet_route[v];
       end
     end
   end
@@ -159,16 +165,16 @@ module ipg_out
   logic [FLIT_W-1:0]  slot_flit [SKIDS];
 
   logic [2:0]         count;
-  logic [2:0]         refused_queued;
+  logic [2:0]         unrefused;
   logic [SKIDS-1:0]   slot_used;
   logic [SLOT_W-1:0]  free_slot;
 
   always_comb begin
     count = 3'(out_valid);
-    refused_queued = '0;
+    unrefused = 3'(out_valid);
     for (int e = 0; e < ENTRIES; e++) begin
       count = count + 3'(q_valid[e]);
-      refused_queued = refused_queued + 3'(q_valid[e] && q_vc[e] == out_vc);
+      unrefused = unrefused + 3'(q_valid[e] && q_vc[e] != out_vc);
     end
     for (int k = 0; k < SKIDS; k++) begin
       slot_used[k] = 1'b0;
@@ -239,7 +245,7 @@ module ipg_out
   logic               rival_tail;
   logic [ROUTE_W-1:0] rival_route;
   logic [2:0]         evicted;
-  logic [2:0]         doubtful;
+  logic [2:0]         undoubted;
   logic [VCS-1:0]     front_conflict;
   logic               doubt_at;
   logic               doomed;
@@ -253,7 +259,7 @@ module ipg_out
   always_comb begin
     grab = out_valid && out_head && !out_tail;
     rival = partner(out_vc);
-    doubtful = '0;
+    undoubted = 3'(out_valid);
     for (int e = 0; e < ENTRIES; e++) begin
       doubt_at = out_valid && q_vc[e] == rival && out_head && !out_tail && q_route[e] == out_route;
       for (int j = 0; j < e; j++) begin
@@ -268,7 +274,7 @@ module ipg_out
       for (int j = 0; j <= e; j++) begin
         doomed = doomed || (shadowed[j] && q_vc[j] == q_vc[e]);
       end
-      doubtful = doubtful + 3'(q_valid[e] && doomed);
+      undoubted = undoubted + 3'(q_valid[e] && !doomed);
     end
     rival_shadowed = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
@@ -369,7 +375,7 @@ module ipg_out
   logic               move_blocks;
 
   always_comb begin
-    crowded = armed && 4'(count) > 4'd3 + 4'(refused_queued);
+    crowded = armed && unrefused > 3'd3;
     stuck = moves == 2'd3;
     slots_full = &slot_used;
     park_drop = crowded || partner_waits || (armed && slots_full && q_valid[LAND]);
@@ -569,13 +575,19 @@ module ipg_out
   // Round robin from the VC after the last read. A move that drops a head
   // for its partner starts from the partner.
   logic [VC_W-1:0]    arb_last;
-  logic [VC_W-1:0]    arb_base;
+  logic [VC_W-1:0]    arb_base [2];
   logic [VCS-1:0]     ahead [VCS];
   logic [VCS-1:0]     grant_all;
   logic [VCS-1:0]     grant_other;
   logic [VCS-1:0]     crowded_all;
   logic [VCS-1:0]     crowded_first;
+  logic [VCS-1:0]     base_grant [2];
   logic [VCS-1:0]     grant;
+  logic [VCS-1:0]     read_pick;
+  logic [PTR_W:0]     pick_ptr;
+  logic               pick_head;
+  logic               pick_tail;
+  logic [ROUTE_W-1:0] pick_route;
   logic               covering;
   logic               other_seen;
   logic               shed;
@@ -588,35 +600,42 @@ module ipg_out
   logic [VCS-1:0]     read_grant;
 
   always_comb begin
-    arb_base = partner_waits ? partner(out_vc) - 1'b1 : arb_last;
-    for (int v = 0; v < VCS; v++) begin
-      for (int u = 0; u < VCS; u++) begin
-        ahead[v][u] = VC_W'(u - arb_base - 1) < VC_W'(v - arb_base - 1);
+    covering = need_cover && other_seen;
+
+    // Both bases are arbitrated, and the late partner_waits picks one.
+    arb_base[0] = arb_last;
+    arb_base[1] = partner(out_vc) - 1'b1;
+    for (int b = 0; b < 2; b++) begin
+      for (int v = 0; v < VCS; v++) begin
+        for (int u = 0; u < VCS; u++) begin
+          ahead[v][u] = VC_W'(u - arb_base[b] - 1) < VC_W'(v - arb_base[b] - 1);
+        end
+        grant_all[v] = eligible[v] && (eligible & ahead[v]) == '0;
+        grant_other[v] = other[v] && (other & ahead[v]) == '0;
+        crowded_all[v] = crowded_eligible[v] && (crowded_eligible & ahead[v]) == '0;
+        crowded_first[v] = crowded_other[v] && (crowded_other & ahead[v]) == '0;
       end
-      grant_all[v] = eligible[v] && (eligible & ahead[v]) == '0;
-      grant_other[v] = other[v] && (other & ahead[v]) == '0;
-      crowded_all[v] = crowded_eligible[v] && (crowded_eligible & ahead[v]) == '0;
-      crowded_first[v] = crowded_other[v] && (crowded_other & ahead[v]) == '0;
+      if (crowded) begin
+        base_grant[b] = crowded_other != '0 ? crowded_first : crowded_all;
+      end else begin
+        base_grant[b] = (covering || (armed && other != '0)) ? grant_other : grant_all;
+      end
     end
+    grant = partner_waits ? base_grant[1] : base_grant[0];
+
     // A read is issued while the entries keep room for it once the output
     // register is taken. Flits that the take of a queued partner head drops
     // count as room, and on a move so do the refused VC's flits. A read that
     // then overflows a refusal is dropped in the next cycle and read again.
-    room = 4'(count) <= 4'd3 + 4'(doubtful);
-    room_parked = 4'(count) <= 4'd3 + 4'(refused_queued);
-    room_dropped = 4'(count) <= 4'd4 + 4'(refused_queued);
-    covering = need_cover && other_seen;
-    if (crowded) begin
-      grant = crowded_other != '0 ? crowded_first : crowded_all;
-    end else begin
-      grant = (covering || (armed && other != '0)) ? grant_other : grant_all;
-    end
+    room = undoubted <= 3'd3;
+    room_parked = unrefused <= 3'd3;
+    room_dropped = unrefused <= 3'd4;
     shed = covering && count >= 3'd4;
     overflow = count > 3'd4;
     // The seventh refusal keeps an overflowing read when another VC's flit is
     // queued, because the eighth offer is then either taken or moved, and
     // either frees the entry that the read lands in.
-    squeeze = armed ? 4'(count) > 4'd4 + 4'(refused_queued) + 4'(park_drop)
+    squeeze = armed ? (park_drop ? unrefused > 3'd5 : unrefused > 3'd4)
                     : overflow && !(out_offer && out_refused == MOVE_REFUSALS - 3'd1 && has_other);
     // A refusal that overflows drops the landing flit in place of a read of
     // a third VC at the macros, when the take of the refused head would drop
@@ -627,11 +646,24 @@ module ipg_out
                   : (room || shed) && (!overflow || squeeze);
     rd_en = space && grant != '0;
     read_grant = space ? grant : '0;
+
+    // The read is selected by the one-hot grant, VC 0 without one, as the
+    // encoded VC would select it.
+    read_pick = grant;
+    read_pick[0] = grant[0] || grant == '0;
     rd_vc = '0;
+    pick_ptr = '0;
+    pick_head = 1'b0;
+    pick_tail = 1'b0;
+    pick_route = '0;
     for (int v = 0; v < VCS; v++) begin
       rd_vc = rd_vc | ({VC_W{grant[v]}} & VC_W'(v));
+      pick_ptr = pick_ptr | ({(PTR_W+1){read_pick[v]}} & read_ptr[v]);
+      pick_head = pick_head | (read_pick[v] & read_head[v]);
+      pick_tail = pick_tail | (read_pick[v] & read_tail[v]);
+      pick_route = pick_route | ({ROUTE_W{read_pick[v]}} & read_route[v]);
     end
-    rd_ptr = read_ptr[rd_vc][PTR_W-1:0];
+    rd_ptr = pick_ptr[PTR_W-1:0];
   end
 
   // youngest flit of the refused VC, dropped to make room for cover
@@ -827,10 +859,10 @@ module ipg_out
       next_q_route[c][LAND] = q_route[ADDR];
       next_q_valid[c][ADDR] = (read_grant & ((c == TAKE) ? ~take_cancel : ~keep_cancel)) != '0;
       next_q_vc[c][ADDR] = rd_vc;
-      next_q_ptr[c][ADDR] = read_ptr[rd_vc];
-      next_q_head[c][ADDR] = read_head[rd_vc];
-      next_q_tail[c][ADDR] = read_tail[rd_vc];
-      next_q_route[c][ADDR] = read_route[rd_vc];
+      next_q_ptr[c][ADDR] = pick_ptr;
+      next_q_head[c][ADDR] = pick_head;
+      next_q_tail[c][ADDR] = pick_tail;
+      next_q_route[c][ADDR] = pick_route;
     end
 
     // Read pointers, rewound to the oldest flit that is dropped, and the
@@ -900,16 +932,21 @@ module ipg_out
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       for (int v = 0; v < VCS; v++) begin
-        if (stepped[v] && !rewind[c][v]) begin
+        if (rewind[c][v]) begin
+          rp_out[c][v] = rewind_ptr[c][v];
+          kept_head_out[c][v] = rewind_head[c][v];
+          kept_tail_out[c][v] = rewind_tail[c][v];
+          kept_route_out[c][v] = rewind_route[c][v];
+        end else if (stepped[v]) begin
           rp_out[c][v] = after_ptr[v];
           kept_head_out[c][v] = after_head[v];
           kept_tail_out[c][v] = after_tail[v];
           kept_route_out[c][v] = after_route[v];
         end else begin
-          rp_out[c][v] = rewind[c][v] ? rewind_ptr[c][v] : rp[v];
-          kept_head_out[c][v] = rewind[c][v] ? rewind_head[c][v] : front_head[v];
-          kept_tail_out[c][v] = rewind[c][v] ? rewind_tail[c][v] : front_tail[v];
-          kept_route_out[c][v] = rewind[c][v] ? rewind_route[c][v] : front_route[v];
+          rp_out[c][v] = rp[v];
+          kept_head_out[c][v] = front_head[v];
+          kept_tail_out[c][v] = front_tail[v];
+          kept_route_out[c][v] = front_route[v];
         end
         held_out[c][v] = held[v] && !cut[v];
         if (c == TAKE && out_offer && out_vc == VC_W'(v)) begin

@@ -62,6 +62,8 @@ module ipg_port
   logic                     rcv_valid;
   logic [2:0]               rcv_vc;
   logic [FLIT_W-1:0]        rcv_flit;
+  logic                     rx_next_valid;
+  logic [2:0]               rx_next_vc;
   logic [FLIT_W-1:0]        next_flit;
   logic                     wr_valid;
   logic [2:0]               wr_vc;
@@ -77,6 +79,8 @@ module ipg_port
     .rcv_valid (rcv_valid),
     .rcv_vc    (rcv_vc),
     .rcv_flit  (rcv_flit),
+    .next_valid (rx_next_valid),
+    .next_vc   (rx_next_vc),
     .next_flit (next_flit),
     .wr_valid  (wr_valid),
     .wr_vc     (wr_vc),
@@ -145,6 +149,9 @@ module ipg_port
     .wr_valid        (wr_valid),
     .wr_vc           (wr_vc),
     .wr_flit         (wr_flit),
+    .next_valid      (rx_next_valid),
+    .next_vc         (rx_next_vc),
+    .next_head       (next_flit[FLIT_HEAD]),
     .rt_valid        (rt_valid),
     .rt_port         (rt_port),
     .rt_phase        (rt_phase),
@@ -159,8 +166,6 @@ module ipg_port
     .free_ptr        (free_ptr),
     .write_ptr       (write_ptr),
     .write_vc        (write_vc),
-    .write_head      (write_head),
-    .write_tail      (write_tail),
     .drops           (drops),
     .rx_credit_valid (rx_credit_valid),
     .rx_credit_vc    (rx_credit_vc)
@@ -170,8 +175,17 @@ module ipg_port
   // The write register also drives the macros' data pins, whose hold buffers
   // would sit on this path, so the route is registered here from the stage
   // before it.
+  // The head and tail bits are copied the same way, so that the arbitration
+  // sees them without the macros' hold buffers.
   always_ff @(posedge clk) begin
     write_route <= next_valid ? {next_port, next_phase} : next_flit[OUT_PHASE_BIT +: OUT_PORT_W + 1];
+    if (dp_rst) begin
+      write_head <= 1'b0;
+      write_tail <= 1'b0;
+    end else begin
+      write_head <= next_flit[FLIT_HEAD];
+      write_tail <= next_flit[FLIT_TAIL];
+    end
   end
 
   // crossbar requests
@@ -186,6 +200,8 @@ module ipg_port
     .write_vc   (write_vc),
     .write_head (write_head),
     .write_tail (write_tail),
+    .store_head (wr_flit[FLIT_HEAD]),
+    .store_tail (wr_flit[FLIT_TAIL]),
     .write_route (write_route),
     .free_ptr   (free_ptr),
     .rd_en      (rd_en),

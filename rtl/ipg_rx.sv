@@ -10,6 +10,8 @@ module ipg_rx
   output logic              rcv_valid,
   output logic [2:0]        rcv_vc,
   output logic [FLIT_W-1:0] rcv_flit,
+  output logic              next_valid,
+  output logic [2:0]        next_vc,
   output logic [FLIT_W-1:0] next_flit,
   output logic              wr_valid,
   output logic [2:0]        wr_vc,
@@ -77,6 +79,8 @@ module ipg_rx
   assign rcv_vc = vc[0];
   assign rcv_flit = flit[0];
 
+  assign next_valid = valid[STAGES-2];
+  assign next_vc = vc[STAGES-2];
   assign next_flit = flit[STAGES-2];
 
   assign wr_valid = valid[STAGES-1];

@@ -13,6 +13,9 @@ module ipg_vcbuf
   input  logic                     wr_valid,
   input  logic [2:0]               wr_vc,
   input  logic [FLIT_W-1:0]        wr_flit,
+  input  logic                     next_valid,
+  input  logic [2:0]               next_vc,
+  input  logic                     next_head,
   input  logic                     rt_valid,
   input  logic [OUT_PORT_W-1:0]    rt_port,
   input  logic                     rt_phase,
@@ -29,8 +32,6 @@ module ipg_vcbuf
   input  logic [VCS*(PTR_W+1)-1:0] free_ptr,
   output logic [VCS*(PTR_W+1)-1:0] write_ptr,
   output logic [VCS-1:0]           write_vc,
-  output logic                     write_head,
-  output logic                     write_tail,
 
   output logic [15:0]              drops,
   output logic                     rx_credit_valid,
@@ -54,6 +55,8 @@ module ipg_vcbuf
   // write side, cycle 5
   logic           in_used;
   logic [VC_W-1:0] in_vc;
+  logic           next_used;
+  logic [VC_W-1:0] next_in_vc;
   logic           in_head;
   logic           in_tail;
   logic           full [VCS];
@@ -74,6 +77,8 @@ module ipg_vcbuf
   if (VCS_PER_PHASE == 4) begin : g_map4
     assign in_used = 1'b1;
     assign in_vc = wr_vc;
+    assign next_used = 1'b1;
+    assign next_in_vc = next_vc;
     assign store_bank = in_vc[2:1];
     assign store_address = {in_vc[0], wp[in_vc][4:0]};
     assign read_bank = rd_vc[2:1];
@@ -82,6 +87,8 @@ module ipg_vcbuf
   end else begin : g_map2
     assign in_used = ~wr_vc[1];
     assign in_vc = {wr_vc[2], wr_vc[0]};
+    assign next_used = ~next_vc[1];
+    assign next_in_vc = {next_vc[2], next_vc[0]};
     assign store_bank = in_vc;
     assign store_address = wp[in_vc][5:0];
     assign read_bank = rd_vc;
@@ -94,17 +101,36 @@ module ipg_vcbuf
 
   // The slot of a take is freed one cycle after it, so a VC that was full
   // counts its freed slot from the registered take.
+  logic           open_next [VCS];
+  logic           accepted [VCS];
+
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
       hp[v] = free_ptr[v*(PTR_W+1) +: PTR_W+1];
       freed[v] = free_valid && free_vc == VC_W'(v);
       full[v] = full_q[v] && !freed[v];
-      stored[v] = wr_valid && in_used && in_vc == VC_W'(v) && (in_head || open_packet[v]) && !full[v];
+      stored[v] = accepted[v] && !full[v];
+    end
+    store = 1'b0;
+    for (int v = 0; v < VCS; v++) begin
+      store = store | stored[v];
     end
   end
 
-  assign store = wr_valid & in_used & (in_head | open_packet[in_vc]) & ~full[in_vc];
   assign drop = wr_valid & ~store;
+
+  // The output stage sees the write early in the cycle, so everything but
+  // the full flag is decided a cycle ahead from the delay stage before the
+  // write register, which that register always follows.
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VCS; v++) begin
+      if (rst) begin
+        accepted[v] <= 1'b0;
+      end else begin
+        accepted[v] <= next_valid && next_used && next_in_vc == VC_W'(v) && (next_head || open_next[v]);
+      end
+    end
+  end
 
   // route fields into the head
   always_comb begin
@@ -119,16 +145,25 @@ module ipg_vcbuf
 
   // A head dropped on a full VC opens no packet, so the rest of its packet is
   // dropped as well and no headless body reaches the crossbar.
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      open_next[v] = open_packet[v];
+      if (wr_valid && in_used && in_vc == VC_W'(v)) begin
+        if (in_head) begin
+          open_next[v] = ~in_tail & ~full[v];
+        end else if (in_tail) begin
+          open_next[v] = 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
       if (rst) begin
         open_packet[v] <= 1'b0;
-      end else if (wr_valid && in_used && in_vc == VC_W'(v)) begin
-        if (in_head) begin
-          open_packet[v] <= ~in_tail & ~full[v];
-        end else if (in_tail) begin
-          open_packet[v] <= 1'b0;
-        end
+      end else begin
+        open_packet[v] <= open_next[v];
       end
     end
   end
@@ -171,9 +206,6 @@ module ipg_vcbuf
       write_vc[v] = stored[v];
     end
   end
-
-  assign write_head = in_head;
-  assign write_tail = in_tail;
 
   // drop counter
   always_ff @(posedge clk) begin
