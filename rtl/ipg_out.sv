@@ -55,8 +55,15 @@ module ipg_out
     partner = vc ^ VC_W'(1 << PHASE_BIT);
   endfunction
 
+  // pointer apart from the write pointer after this cycle's write
+  function automatic logic apart(input logic [PTR_W:0] ptr, input logic [PTR_W:0] write,
+                                 input logic [PTR_W:0] write_after, input logic writes);
+    apart = writes ? ptr != write_after : ptr != write;
+  endfunction
+
   // pointers, the head pointers counting the registered takes
   logic [PTR_W:0]     wp [VCS];
+  logic [PTR_W:0]     wp_after [VCS];
   logic [PTR_W:0]     rp [VCS];
   logic [PTR_W:0]     hp_q [VCS];
   logic [PTR_W:0]     hp [VCS];
@@ -65,6 +72,7 @@ module ipg_out
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
       wp[v] = write_ptr[v*(PTR_W+1) +: PTR_W+1];
+      wp_after[v] = wp[v] + 1'b1;
       freed[v] = free_valid && free_vc == VC_W'(v);
       hp[v] = freed[v] ? hp_q[v] + 1'b1 : hp_q[v];
       free_ptr[v*(PTR_W+1) +: PTR_W+1] = hp[v];
@@ -104,6 +112,7 @@ module ipg_out
   // stored bits of the flit at the read pointer are kept in a register, set
   // from the slot after it, from a queued flit on a rewind, or from the
   // write, so no slot multiplexer stands in front of the arbitration.
+  logic               pending [VCS];
   logic               unread [VCS];
   logic               front_head [VCS];
   logic               front_tail [VCS];
@@ -118,8 +127,8 @@ module ipg_out
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      unread[v] = rp[v] != wp[v] || write_vc[v];
-      if (rp[v] != wp[v]) begin
+      unread[v] = pending[v] || write_vc[v];
+      if (pending[v]) begin
         front_head[v] = kept_head[v];
         front_tail[v] = kept_tail[v];
         front_route[v] = kept_route[v];
@@ -216,7 +225,7 @@ module ipg_out
         end
       end
       if (!oldest[v]) begin
-        cut_now[v] = rp[v] != wp[v] && kept_head[v];
+        cut_now[v] = pending[v] && kept_head[v];
       end
       cut[v] = cut_q[v] && !freed[v];
       locked[v] = held[v] && !cut[v];
@@ -551,9 +560,9 @@ module ipg_out
       doubt_write = doubt_write && !own_write && !waived[mate];
       lock_kept = locked[mate] && held_route[mate] == kept_route[v];
       lock_write = locked[mate] && held_write[mate];
-      doubt[v] = (rp[v] != wp[v]) ? kept_head[v] && doubt_kept : write_head && doubt_write;
-      barred[v] = (rp[v] != wp[v]) ? kept_head[v] && lock_kept : write_head && lock_write;
-      trailing[v] = (rp[v] != wp[v]) ? kept_head[v] && ahead_kept && !own_kept : write_head && ahead_write && !own_write;
+      doubt[v] = pending[v] ? kept_head[v] && doubt_kept : write_head && doubt_write;
+      barred[v] = pending[v] ? kept_head[v] && lock_kept : write_head && lock_write;
+      trailing[v] = pending[v] ? kept_head[v] && ahead_kept && !own_kept : write_head && ahead_write && !own_write;
       crowded_eligible[v] = (unread[v] && !barred[v] && !(doubt[v] && !stuck)
                              && !(VC_W'(v) == rival && rival_evict && !rival_moves))
                             || (reread && VC_W'(v) == out_vc);
@@ -793,6 +802,7 @@ module ipg_out
   logic               stepped [VCS];
   logic               rewind [2][VCS];
   logic [PTR_W:0]     rewind_ptr [2][VCS];
+  logic               rewind_pending [2][VCS];
   logic               rewind_head [2][VCS];
   logic               rewind_tail [2][VCS];
   logic [ROUTE_W-1:0] rewind_route [2][VCS];
@@ -873,6 +883,7 @@ module ipg_out
       for (int c = 0; c < 2; c++) begin
         rewind[c][v] = 1'b0;
         rewind_ptr[c][v] = rp[v];
+        rewind_pending[c][v] = apart(rp[v], wp[v], wp_after[v], write_vc[v]);
         rewind_head[c][v] = front_head[v];
         rewind_tail[c][v] = front_tail[v];
         rewind_route[c][v] = front_route[v];
@@ -881,6 +892,7 @@ module ipg_out
       if (VC_W'(v) == rival && rival_evict) begin
         rewind[TAKE][v] = 1'b1;
         rewind_ptr[TAKE][v] = rival_ptr;
+        rewind_pending[TAKE][v] = apart(rival_ptr, wp[v], wp_after[v], write_vc[v]);
         rewind_head[TAKE][v] = 1'b1;
         rewind_tail[TAKE][v] = rival_tail;
         rewind_route[TAKE][v] = rival_route;
@@ -891,12 +903,15 @@ module ipg_out
       if (armed && VC_W'(v) == out_vc && park_drop) begin
         rewind[KEEP][v] = 1'b1;
         rewind_ptr[KEEP][v] = out_ptr;
+        rewind_pending[KEEP][v] = apart(out_ptr, wp[v], wp_after[v], write_vc[v]);
         rewind_head[KEEP][v] = out_head;
         rewind_tail[KEEP][v] = out_tail;
         rewind_route[KEEP][v] = out_route;
       end else if (armed && VC_W'(v) == out_vc) begin
         rewind[KEEP][v] = 1'b1;
         rewind_ptr[KEEP][v] = read_grant[v] ? out_ptr + 2'd2 : out_ptr + 1'b1;
+        rewind_pending[KEEP][v] = read_grant[v] ? apart(out_ptr + 2'd2, wp[v], wp_after[v], write_vc[v])
+                                                : apart(out_ptr + 1'b1, wp[v], wp_after[v], write_vc[v]);
         if (read_grant[v]) begin
           rewind_head[KEEP][v] = second ? second_head : follower ? front_head[v] : after_head[v];
           rewind_tail[KEEP][v] = second ? second_tail : follower ? front_tail[v] : after_tail[v];
@@ -909,12 +924,14 @@ module ipg_out
       end else if (shed && VC_W'(v) == out_vc) begin
         rewind[KEEP][v] = 1'b1;
         rewind_ptr[KEEP][v] = shed_ptr;
+        rewind_pending[KEEP][v] = apart(shed_ptr, wp[v], wp_after[v], write_vc[v]);
         rewind_head[KEEP][v] = shed_head;
         rewind_tail[KEEP][v] = shed_tail;
         rewind_route[KEEP][v] = shed_route;
       end else if (squeeze && VC_W'(v) == q_vc[squeeze_at]) begin
         rewind[KEEP][v] = 1'b1;
         rewind_ptr[KEEP][v] = q_ptr[squeeze_at];
+        rewind_pending[KEEP][v] = apart(q_ptr[squeeze_at], wp[v], wp_after[v], write_vc[v]);
         rewind_head[KEEP][v] = q_head[squeeze_at];
         rewind_tail[KEEP][v] = q_tail[squeeze_at];
         rewind_route[KEEP][v] = q_route[squeeze_at];
@@ -924,6 +941,7 @@ module ipg_out
 
   // per-VC pointers, stored bits and locks for each outcome
   logic [PTR_W:0]     rp_out [2][VCS];
+  logic               pending_out [2][VCS];
   logic               kept_head_out [2][VCS];
   logic               kept_tail_out [2][VCS];
   logic [ROUTE_W-1:0] kept_route_out [2][VCS];
@@ -934,16 +952,19 @@ module ipg_out
       for (int v = 0; v < VCS; v++) begin
         if (rewind[c][v]) begin
           rp_out[c][v] = rewind_ptr[c][v];
+          pending_out[c][v] = rewind_pending[c][v];
           kept_head_out[c][v] = rewind_head[c][v];
           kept_tail_out[c][v] = rewind_tail[c][v];
           kept_route_out[c][v] = rewind_route[c][v];
         end else if (stepped[v]) begin
           rp_out[c][v] = after_ptr[v];
+          pending_out[c][v] = apart(after_ptr[v], wp[v], wp_after[v], write_vc[v]);
           kept_head_out[c][v] = after_head[v];
           kept_tail_out[c][v] = after_tail[v];
           kept_route_out[c][v] = after_route[v];
         end else begin
           rp_out[c][v] = rp[v];
+          pending_out[c][v] = apart(rp[v], wp[v], wp_after[v], write_vc[v]);
           kept_head_out[c][v] = front_head[v];
           kept_tail_out[c][v] = front_tail[v];
           kept_route_out[c][v] = front_route[v];
@@ -1028,11 +1049,13 @@ module ipg_out
     for (int v = 0; v < VCS; v++) begin
       if (rst) begin
         rp[v] <= '0;
+        pending[v] <= 1'b0;
         hp_q[v] <= '0;
         held[v] <= 1'b0;
         held_route[v] <= '0;
       end else begin
         rp[v] <= xb_ready ? rp_out[TAKE][v] : rp_out[low][v];
+        pending[v] <= xb_ready ? pending_out[TAKE][v] : pending_out[low][v];
         hp_q[v] <= hp[v];
         held[v] <= xb_ready ? held_out[TAKE][v] : held_out[low][v];
         if (out_valid && out_vc == VC_W'(v) && out_head) begin
