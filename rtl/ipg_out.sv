@@ -113,6 +113,7 @@ module ipg_out
   // from the slot after it, from a queued flit on a rewind, or from the
   // write, so no slot multiplexer stands in front of the arbitration.
   logic               pending [VCS];
+  logic               follows [VCS];
   logic               unread [VCS];
   logic               front_head [VCS];
   logic               front_tail [VCS];
@@ -137,8 +138,7 @@ module ipg_out
         front_tail[v] = write_vc[v] & write_tail;
         front_route[v] = write_packet_route[v];
       end
-      after_ptr[v] = rp[v] + 1'b1;
-      if (after_ptr[v] != wp[v]) begin
+      if (follows[v]) begin
         after_head[v] = slot_head[v][after_ptr[v][PTR_W-1:0]];
         after_tail[v] = slot_tail[v][after_ptr[v][PTR_W-1:0]];
         after_route[v] = slot_route[v][after_ptr[v][PTR_W-1:0]];
@@ -242,6 +242,21 @@ module ipg_out
     end
   end
 
+  // routes compared with a head written in this cycle
+  logic               out_write;
+  logic               q_write [ENTRIES];
+  logic               held_write [VCS];
+
+  always_comb begin
+    out_write = out_route == write_route;
+    for (int e = 0; e < ENTRIES; e++) begin
+      q_write[e] = q_route[e] == write_route;
+    end
+    for (int v = 0; v < VCS; v++) begin
+      held_write[v] = held_route[v] == write_route;
+    end
+  end
+
   // A take of a head that is not a tail locks its route for the VC. Any
   // head of the partner VC on that route behind it is then dropped with
   // the partner's younger flits, and read again once the lock ends.
@@ -319,7 +334,8 @@ module ipg_out
       evicted = evicted + 3'(evict[e]);
     end
     for (int v = 0; v < VCS; v++) begin
-      front_conflict[v] = grab && VC_W'(v) == rival && front_head[v] && front_route[v] == out_route;
+      front_conflict[v] = grab && VC_W'(v) == rival && front_head[v]
+                          && (pending[v] ? kept_route[v] == out_route : out_write);
     end
   end
 
@@ -520,21 +536,6 @@ module ipg_out
   logic [VCS-1:0]     waived;
   logic               tight;
 
-  // routes compared with a head written in this cycle
-  logic               out_write;
-  logic               q_write [ENTRIES];
-  logic               held_write [VCS];
-
-  always_comb begin
-    out_write = out_route == write_route;
-    for (int e = 0; e < ENTRIES; e++) begin
-      q_write[e] = q_route[e] == write_route;
-    end
-    for (int v = 0; v < VCS; v++) begin
-      held_write[v] = held_route[v] == write_route;
-    end
-  end
-
   always_comb begin
     tight = !armed && count > 3'd3;
     for (int v = 0; v < VCS; v++) begin
@@ -563,6 +564,8 @@ module ipg_out
       doubt[v] = pending[v] ? kept_head[v] && doubt_kept : write_head && doubt_write;
       barred[v] = pending[v] ? kept_head[v] && lock_kept : write_head && lock_write;
       trailing[v] = pending[v] ? kept_head[v] && ahead_kept && !own_kept : write_head && ahead_write && !own_write;
+      waiting[v] = front_head[v] && grab && out_vc == mate
+                   && (pending[v] ? out_route == kept_route[v] && !lock_kept : out_write && !lock_write);
       crowded_eligible[v] = (unread[v] && !barred[v] && !(doubt[v] && !stuck)
                              && !(VC_W'(v) == rival && rival_evict && !rival_moves))
                             || (reread && VC_W'(v) == out_vc);
@@ -574,10 +577,6 @@ module ipg_out
 
   // a refused head whose partner's next head waits on its route
   always_comb begin
-    for (int v = 0; v < VCS; v++) begin
-      waiting[v] = unread[v] && front_head[v] && grab && out_vc == partner(VC_W'(v)) && out_route == front_route[v]
-                   && !(locked[out_vc] && held_route[out_vc] == front_route[v]);
-    end
     partner_waits = armed && waiting != '0;
   end
 
@@ -803,6 +802,8 @@ module ipg_out
   logic               rewind [2][VCS];
   logic [PTR_W:0]     rewind_ptr [2][VCS];
   logic               rewind_pending [2][VCS];
+  logic [PTR_W:0]     rewind_after [2][VCS];
+  logic               rewind_follows [2][VCS];
   logic               rewind_head [2][VCS];
   logic               rewind_tail [2][VCS];
   logic [ROUTE_W-1:0] rewind_route [2][VCS];
@@ -883,6 +884,8 @@ module ipg_out
       for (int c = 0; c < 2; c++) begin
         rewind[c][v] = 1'b0;
         rewind_ptr[c][v] = rp[v];
+        rewind_after[c][v] = after_ptr[v];
+        rewind_follows[c][v] = apart(after_ptr[v], wp[v], wp_after[v], write_vc[v]);
         rewind_pending[c][v] = apart(rp[v], wp[v], wp_after[v], write_vc[v]);
         rewind_head[c][v] = front_head[v];
         rewind_tail[c][v] = front_tail[v];
@@ -892,6 +895,8 @@ module ipg_out
       if (VC_W'(v) == rival && rival_evict) begin
         rewind[TAKE][v] = 1'b1;
         rewind_ptr[TAKE][v] = rival_ptr;
+        rewind_after[TAKE][v] = rival_ptr + 1'b1;
+        rewind_follows[TAKE][v] = apart(rival_ptr + 1'b1, wp[v], wp_after[v], write_vc[v]);
         rewind_pending[TAKE][v] = apart(rival_ptr, wp[v], wp_after[v], write_vc[v]);
         rewind_head[TAKE][v] = 1'b1;
         rewind_tail[TAKE][v] = rival_tail;
@@ -903,6 +908,8 @@ module ipg_out
       if (armed && VC_W'(v) == out_vc && park_drop) begin
         rewind[KEEP][v] = 1'b1;
         rewind_ptr[KEEP][v] = out_ptr;
+        rewind_after[KEEP][v] = out_ptr + 1'b1;
+        rewind_follows[KEEP][v] = apart(out_ptr + 1'b1, wp[v], wp_after[v], write_vc[v]);
         rewind_pending[KEEP][v] = apart(out_ptr, wp[v], wp_after[v], write_vc[v]);
         rewind_head[KEEP][v] = out_head;
         rewind_tail[KEEP][v] = out_tail;
@@ -910,6 +917,9 @@ module ipg_out
       end else if (armed && VC_W'(v) == out_vc) begin
         rewind[KEEP][v] = 1'b1;
         rewind_ptr[KEEP][v] = read_grant[v] ? out_ptr + 2'd2 : out_ptr + 1'b1;
+        rewind_after[KEEP][v] = read_grant[v] ? out_ptr + 2'd3 : out_ptr + 2'd2;
+        rewind_follows[KEEP][v] = read_grant[v] ? apart(out_ptr + 2'd3, wp[v], wp_after[v], write_vc[v])
+                                                : apart(out_ptr + 2'd2, wp[v], wp_after[v], write_vc[v]);
         rewind_pending[KEEP][v] = read_grant[v] ? apart(out_ptr + 2'd2, wp[v], wp_after[v], write_vc[v])
                                                 : apart(out_ptr + 1'b1, wp[v], wp_after[v], write_vc[v]);
         if (read_grant[v]) begin
@@ -924,6 +934,8 @@ module ipg_out
       end else if (shed && VC_W'(v) == out_vc) begin
         rewind[KEEP][v] = 1'b1;
         rewind_ptr[KEEP][v] = shed_ptr;
+        rewind_after[KEEP][v] = shed_ptr + 1'b1;
+        rewind_follows[KEEP][v] = apart(shed_ptr + 1'b1, wp[v], wp_after[v], write_vc[v]);
         rewind_pending[KEEP][v] = apart(shed_ptr, wp[v], wp_after[v], write_vc[v]);
         rewind_head[KEEP][v] = shed_head;
         rewind_tail[KEEP][v] = shed_tail;
@@ -931,6 +943,8 @@ module ipg_out
       end else if (squeeze && VC_W'(v) == q_vc[squeeze_at]) begin
         rewind[KEEP][v] = 1'b1;
         rewind_ptr[KEEP][v] = q_ptr[squeeze_at];
+        rewind_after[KEEP][v] = q_ptr[squeeze_at] + 1'b1;
+        rewind_follows[KEEP][v] = apart(q_ptr[squeeze_at] + 1'b1, wp[v], wp_after[v], write_vc[v]);
         rewind_pending[KEEP][v] = apart(q_ptr[squeeze_at], wp[v], wp_after[v], write_vc[v]);
         rewind_head[KEEP][v] = q_head[squeeze_at];
         rewind_tail[KEEP][v] = q_tail[squeeze_at];
@@ -942,6 +956,8 @@ module ipg_out
   // per-VC pointers, stored bits and locks for each outcome
   logic [PTR_W:0]     rp_out [2][VCS];
   logic               pending_out [2][VCS];
+  logic [PTR_W:0]     after_out [2][VCS];
+  logic               follows_out [2][VCS];
   logic               kept_head_out [2][VCS];
   logic               kept_tail_out [2][VCS];
   logic [ROUTE_W-1:0] kept_route_out [2][VCS];
@@ -953,18 +969,24 @@ module ipg_out
         if (rewind[c][v]) begin
           rp_out[c][v] = rewind_ptr[c][v];
           pending_out[c][v] = rewind_pending[c][v];
+          after_out[c][v] = rewind_after[c][v];
+          follows_out[c][v] = rewind_follows[c][v];
           kept_head_out[c][v] = rewind_head[c][v];
           kept_tail_out[c][v] = rewind_tail[c][v];
           kept_route_out[c][v] = rewind_route[c][v];
         end else if (stepped[v]) begin
           rp_out[c][v] = after_ptr[v];
           pending_out[c][v] = apart(after_ptr[v], wp[v], wp_after[v], write_vc[v]);
+          after_out[c][v] = after_ptr[v] + 1'b1;
+          follows_out[c][v] = apart(after_ptr[v] + 1'b1, wp[v], wp_after[v], write_vc[v]);
           kept_head_out[c][v] = after_head[v];
           kept_tail_out[c][v] = after_tail[v];
           kept_route_out[c][v] = after_route[v];
         end else begin
           rp_out[c][v] = rp[v];
           pending_out[c][v] = apart(rp[v], wp[v], wp_after[v], write_vc[v]);
+          after_out[c][v] = after_ptr[v];
+          follows_out[c][v] = apart(after_ptr[v], wp[v], wp_after[v], write_vc[v]);
           kept_head_out[c][v] = front_head[v];
           kept_tail_out[c][v] = front_tail[v];
           kept_route_out[c][v] = front_route[v];
@@ -1050,12 +1072,16 @@ module ipg_out
       if (rst) begin
         rp[v] <= '0;
         pending[v] <= 1'b0;
+        after_ptr[v] <= (PTR_W+1)'(1);
+        follows[v] <= 1'b1;
         hp_q[v] <= '0;
         held[v] <= 1'b0;
         held_route[v] <= '0;
       end else begin
         rp[v] <= xb_ready ? rp_out[TAKE][v] : rp_out[low][v];
         pending[v] <= xb_ready ? pending_out[TAKE][v] : pending_out[low][v];
+        after_ptr[v] <= xb_ready ? after_out[TAKE][v] : after_out[low][v];
+        follows[v] <= xb_ready ? follows_out[TAKE][v] : follows_out[low][v];
         hp_q[v] <= hp[v];
         held[v] <= xb_ready ? held_out[TAKE][v] : held_out[low][v];
         if (out_valid && out_vc == VC_W'(v) && out_head) begin
