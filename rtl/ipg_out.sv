@@ -242,6 +242,21 @@ module ipg_out
     end
   end
 
+  // Pointer terms of each entry against its own VC's write pointer. A
+  // rewind to an entry always rewinds that entry's VC, so these are
+  // selected with the entry instead of compared after the select.
+  logic [PTR_W:0]     q_after [ENTRIES];
+  logic               q_pending [ENTRIES];
+  logic               q_follows [ENTRIES];
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      q_after[e] = q_ptr[e] + 1'b1;
+      q_pending[e] = apart(q_ptr[e], wp[q_vc[e]], wp_after[q_vc[e]], write_vc[q_vc[e]]);
+      q_follows[e] = apart(q_after[e], wp[q_vc[e]], wp_after[q_vc[e]], write_vc[q_vc[e]]);
+    end
+  end
+
   // routes compared with a head written in this cycle
   logic               out_write;
   logic               q_write [ENTRIES];
@@ -266,6 +281,9 @@ module ipg_out
   logic               evict [ENTRIES];
   logic               rival_evict;
   logic [PTR_W:0]     rival_ptr;
+  logic [PTR_W:0]     rival_after;
+  logic               rival_pending;
+  logic               rival_follows;
   logic               rival_tail;
   logic [ROUTE_W-1:0] rival_route;
   logic [2:0]         evicted;
@@ -316,6 +334,9 @@ module ipg_out
   always_comb begin
     rival_evict = 1'b0;
     rival_ptr = '0;
+    rival_after = '0;
+    rival_pending = 1'b0;
+    rival_follows = 1'b0;
     evicted = '0;
     rival_tail = 1'b0;
     rival_route = '0;
@@ -324,6 +345,9 @@ module ipg_out
                     || (move_yields && move_at[e]);
       if (conflict[e]) begin
         rival_ptr = q_ptr[e];
+        rival_after = q_after[e];
+        rival_pending = q_pending[e];
+        rival_follows = q_follows[e];
         rival_tail = q_tail[e];
         rival_route = q_route[e];
       end
@@ -677,6 +701,9 @@ module ipg_out
   // youngest flit of the refused VC, dropped to make room for cover
   logic               shed_at [ENTRIES];
   logic [PTR_W:0]     shed_ptr;
+  logic [PTR_W:0]     shed_after;
+  logic               shed_pending;
+  logic               shed_follows;
   logic               shed_head;
   logic               shed_tail;
   logic [ROUTE_W-1:0] shed_route;
@@ -685,6 +712,9 @@ module ipg_out
   always_comb begin
     younger = 1'b0;
     shed_ptr = '0;
+    shed_after = '0;
+    shed_pending = 1'b0;
+    shed_follows = 1'b0;
     shed_head = 1'b0;
     shed_tail = 1'b0;
     shed_route = '0;
@@ -692,6 +722,9 @@ module ipg_out
       shed_at[e] = shed && !younger && q_valid[e] && q_vc[e] == out_vc;
       if (shed_at[e]) begin
         shed_ptr = q_ptr[e];
+        shed_after = q_after[e];
+        shed_pending = q_pending[e];
+        shed_follows = q_follows[e];
         shed_head = q_head[e];
         shed_tail = q_tail[e];
         shed_route = q_route[e];
@@ -895,9 +928,9 @@ module ipg_out
       if (VC_W'(v) == rival && rival_evict) begin
         rewind[TAKE][v] = 1'b1;
         rewind_ptr[TAKE][v] = rival_ptr;
-        rewind_after[TAKE][v] = rival_ptr + 1'b1;
-        rewind_follows[TAKE][v] = apart(rival_ptr + 1'b1, wp[v], wp_after[v], write_vc[v]);
-        rewind_pending[TAKE][v] = apart(rival_ptr, wp[v], wp_after[v], write_vc[v]);
+        rewind_after[TAKE][v] = rival_after;
+        rewind_follows[TAKE][v] = rival_follows;
+        rewind_pending[TAKE][v] = rival_pending;
         rewind_head[TAKE][v] = 1'b1;
         rewind_tail[TAKE][v] = rival_tail;
         rewind_route[TAKE][v] = rival_route;
@@ -934,18 +967,18 @@ module ipg_out
       end else if (shed && VC_W'(v) == out_vc) begin
         rewind[KEEP][v] = 1'b1;
         rewind_ptr[KEEP][v] = shed_ptr;
-        rewind_after[KEEP][v] = shed_ptr + 1'b1;
-        rewind_follows[KEEP][v] = apart(shed_ptr + 1'b1, wp[v], wp_after[v], write_vc[v]);
-        rewind_pending[KEEP][v] = apart(shed_ptr, wp[v], wp_after[v], write_vc[v]);
+        rewind_after[KEEP][v] = shed_after;
+        rewind_follows[KEEP][v] = shed_follows;
+        rewind_pending[KEEP][v] = shed_pending;
         rewind_head[KEEP][v] = shed_head;
         rewind_tail[KEEP][v] = shed_tail;
         rewind_route[KEEP][v] = shed_route;
       end else if (squeeze && VC_W'(v) == q_vc[squeeze_at]) begin
         rewind[KEEP][v] = 1'b1;
         rewind_ptr[KEEP][v] = q_ptr[squeeze_at];
-        rewind_after[KEEP][v] = q_ptr[squeeze_at] + 1'b1;
-        rewind_follows[KEEP][v] = apart(q_ptr[squeeze_at] + 1'b1, wp[v], wp_after[v], write_vc[v]);
-        rewind_pending[KEEP][v] = apart(q_ptr[squeeze_at], wp[v], wp_after[v], write_vc[v]);
+        rewind_after[KEEP][v] = q_after[squeeze_at];
+        rewind_follows[KEEP][v] = q_follows[squeeze_at];
+        rewind_pending[KEEP][v] = q_pending[squeeze_at];
         rewind_head[KEEP][v] = q_head[squeeze_at];
         rewind_tail[KEEP][v] = q_tail[squeeze_at];
         rewind_route[KEEP][v] = q_route[squeeze_at];
