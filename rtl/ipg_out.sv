@@ -61,6 +61,14 @@ module ipg_out
     apart = writes ? ptr != write_after : ptr != write;
   endfunction
 
+  // Pointer selected by a late signal, written as gates so that synthesis
+  // keeps the increments ahead of the select instead of sharing one adder
+  // behind it.
+  function automatic logic [PTR_W:0] choose(input logic select, input logic [PTR_W:0] chosen,
+                                            input logic [PTR_W:0] other);
+    choose = ({(PTR_W+1){select}} & chosen) | ({(PTR_W+1){!select}} & other);
+  endfunction
+
   // pointers, the head pointers counting the registered takes
   logic [PTR_W:0]     wp [VCS];
   logic [PTR_W:0]     wp_after [VCS];
@@ -160,6 +168,19 @@ module ipg_out
   logic               out_tail;
   logic [ROUTE_W-1:0] out_route;
   logic [FLIT_W-1:0]  out_flit;
+
+  // pointer increments, formed ahead of their selects
+  logic [PTR_W:0]     out_step [1:3];
+  logic [PTR_W:0]     after_step [VCS];
+
+  always_comb begin
+    for (int k = 1; k <= 3; k++) begin
+      out_step[k] = out_ptr + (PTR_W+1)'(k);
+    end
+    for (int v = 0; v < VCS; v++) begin
+      after_step[v] = after_ptr[v] + 1'b1;
+    end
+  end
 
   // Flits behind the output register, oldest first: three skid entries,
   // then the landing read and the read at the macros. A skid entry names
@@ -503,7 +524,7 @@ module ipg_out
       read_tail[v] = front_tail[v];
       read_route[v] = front_route[v];
       if (armed && out_vc == VC_W'(v)) begin
-        read_ptr[v] = out_ptr + 1'b1;
+        read_ptr[v] = out_step[1];
       end
       if (reread && out_vc == VC_W'(v)) begin
         read_head[v] = follower_head;
@@ -941,20 +962,20 @@ module ipg_out
       if (armed && VC_W'(v) == out_vc && park_drop) begin
         rewind[KEEP][v] = 1'b1;
         rewind_ptr[KEEP][v] = out_ptr;
-        rewind_after[KEEP][v] = out_ptr + 1'b1;
-        rewind_follows[KEEP][v] = apart(out_ptr + 1'b1, wp[v], wp_after[v], write_vc[v]);
+        rewind_after[KEEP][v] = out_step[1];
+        rewind_follows[KEEP][v] = apart(out_step[1], wp[v], wp_after[v], write_vc[v]);
         rewind_pending[KEEP][v] = apart(out_ptr, wp[v], wp_after[v], write_vc[v]);
         rewind_head[KEEP][v] = out_head;
         rewind_tail[KEEP][v] = out_tail;
         rewind_route[KEEP][v] = out_route;
       end else if (armed && VC_W'(v) == out_vc) begin
         rewind[KEEP][v] = 1'b1;
-        rewind_ptr[KEEP][v] = read_grant[v] ? out_ptr + 2'd2 : out_ptr + 1'b1;
-        rewind_after[KEEP][v] = read_grant[v] ? out_ptr + 2'd3 : out_ptr + 2'd2;
-        rewind_follows[KEEP][v] = read_grant[v] ? apart(out_ptr + 2'd3, wp[v], wp_after[v], write_vc[v])
-                                                : apart(out_ptr + 2'd2, wp[v], wp_after[v], write_vc[v]);
-        rewind_pending[KEEP][v] = read_grant[v] ? apart(out_ptr + 2'd2, wp[v], wp_after[v], write_vc[v])
-                                                : apart(out_ptr + 1'b1, wp[v], wp_after[v], write_vc[v]);
+        rewind_ptr[KEEP][v] = choose(read_grant[v], out_step[2], out_step[1]);
+        rewind_after[KEEP][v] = choose(read_grant[v], out_step[3], out_step[2]);
+        rewind_follows[KEEP][v] = read_grant[v] ? apart(out_step[3], wp[v], wp_after[v], write_vc[v])
+                                                : apart(out_step[2], wp[v], wp_after[v], write_vc[v]);
+        rewind_pending[KEEP][v] = read_grant[v] ? apart(out_step[2], wp[v], wp_after[v], write_vc[v])
+                                                : apart(out_step[1], wp[v], wp_after[v], write_vc[v]);
         if (read_grant[v]) begin
           rewind_head[KEEP][v] = second ? second_head : follower ? front_head[v] : after_head[v];
           rewind_tail[KEEP][v] = second ? second_tail : follower ? front_tail[v] : after_tail[v];
@@ -1002,7 +1023,6 @@ module ipg_out
         if (rewind[c][v]) begin
           rp_out[c][v] = rewind_ptr[c][v];
           pending_out[c][v] = rewind_pending[c][v];
-          after_out[c][v] = rewind_after[c][v];
           follows_out[c][v] = rewind_follows[c][v];
           kept_head_out[c][v] = rewind_head[c][v];
           kept_tail_out[c][v] = rewind_tail[c][v];
@@ -1010,20 +1030,19 @@ module ipg_out
         end else if (stepped[v]) begin
           rp_out[c][v] = after_ptr[v];
           pending_out[c][v] = apart(after_ptr[v], wp[v], wp_after[v], write_vc[v]);
-          after_out[c][v] = after_ptr[v] + 1'b1;
-          follows_out[c][v] = apart(after_ptr[v] + 1'b1, wp[v], wp_after[v], write_vc[v]);
+          follows_out[c][v] = apart(after_step[v], wp[v], wp_after[v], write_vc[v]);
           kept_head_out[c][v] = after_head[v];
           kept_tail_out[c][v] = after_tail[v];
           kept_route_out[c][v] = after_route[v];
         end else begin
           rp_out[c][v] = rp[v];
           pending_out[c][v] = apart(rp[v], wp[v], wp_after[v], write_vc[v]);
-          after_out[c][v] = after_ptr[v];
           follows_out[c][v] = apart(after_ptr[v], wp[v], wp_after[v], write_vc[v]);
           kept_head_out[c][v] = front_head[v];
           kept_tail_out[c][v] = front_tail[v];
           kept_route_out[c][v] = front_route[v];
         end
+        after_out[c][v] = rewind[c][v] ? rewind_after[c][v] : choose(stepped[v], after_step[v], after_ptr[v]);
         held_out[c][v] = held[v] && !cut[v];
         if (c == TAKE && out_offer && out_vc == VC_W'(v)) begin
           if (out_head) begin
