@@ -1052,6 +1052,12 @@ implementation, its bench and its records.
        list ``blocking`` and ``conflict`` seeds 1 to 300, ``give_way`` 1 to
        300, ``workload`` 1 to 30 (seed 5 now 140.81 Gb/s) and
        ``idle_cycles`` 1 to 40 pass.
+       ``+test=crowded_moves`` (partner packets to port P among packets to
+       ports Q and Z behind 119 cycles of refusals, then one take and six
+       refusals) catches the port's mutant 19 (``!stuck`` stuck at 1 in
+       ``crowded_eligible``) and the top's mutant 19 (``moves[1]`` inverted
+       in ``stuck``), and passes on RTL f130928 at both levels and on seeds
+       1 to 60.
    * - IR-15
      - A partner head on a refused route is never offered. VC 0 holds a
        4-flit packet to port P and VC 4 a single-flit head on the same
@@ -1103,3 +1109,9 @@ implementation, its bench and its records.
        refused head's lock-out (``move_blocks``) at 0 survives the run
        list with it, as do three mutants of the new move logic at the top
        (``move_yields``, ``park_drop``, ``shadowed``).
+       ``+test=take_order`` (every VC refused seven times and taken at its
+       eighth offer, with its own head and its partner's head to port P
+       queued one or two steps apart) catches the top's mutants 92
+       (``q_tail[e]`` inverted in ``move_yields``) and 28 (bit 2 of
+       ``q_vc[e]`` stuck at 1 in ``shadowed``), and passes on RTL f130928 at
+       both levels and on seeds 1 to 60.

@@ -1809,6 +1809,8 @@ module ipg_tb;
         "ahb_reset": test_ahb_reset();
         "partner_bound": test_partner_bound();
         "take_drop": test_take_drop();
+        "take_order": test_take_order();
+        "crowded_moves": test_crowded_moves();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask

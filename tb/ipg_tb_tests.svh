@@ -2042,3 +2042,132 @@
     note($sformatf("take_drop: %0d idle cycles", idle_count.sum() - total));
     final_checks();
   endtask
+
+  // flits handed to the MACs at set steps of a round
+  static int staged_step [PORTS][$];
+  static int staged_vc [PORTS][$];
+  static logic [127:0] staged_flit [PORTS][$];
+
+  // A packet of phase 1 toward directed_dest[k], one flit every gap + 1
+  // steps from start. Returns the step of its last flit.
+  static function int stage_packet(int p, int v, int k, int flits, int start, int gap);
+    int step;
+    step = start;
+    staged_step[p].push_back(step);
+    staged_vc[p].push_back(v);
+    staged_flit[p].push_back(make_head(directed_dest[k], 6'd11, 2'd2, own_point(cfg_own), flits, payload(p, v)));
+    for (int f = 1; f < flits; f++) begin
+      step += gap + 1;
+      staged_step[p].push_back(step);
+      staged_vc[p].push_back(v);
+      staged_flit[p].push_back(body_flit(p, v, f == flits - 1));
+    end
+    return step;
+  endfunction
+
+  static task release_staged(int steps);
+    for (int step = 0; step < steps; step++) begin
+      for (int p = 0; p < port_count; p++)
+        foreach (staged_step[p][i])
+          if (staged_step[p][i] == step)
+            tx_queue[p][staged_vc[p][i]].push_back(staged_flit[p][i]);
+      tick();
+    end
+    for (int p = 0; p < port_count; p++) begin
+      staged_step[p].delete();
+      staged_vc[p].delete();
+      staged_flit[p].delete();
+    end
+  endtask
+
+  // Partners A and B (every VC as A) on port P around a take at the eighth
+  // offer. A sends a packet to port Z, of one flit or two, and then three
+  // flits to port P, and B three flits to P one or two steps after A's head
+  // to P. The crossbar refuses A's first flit seven times and takes every
+  // other offer, so that at the take the queue holds A's head to P ahead of
+  // B's. Short packets of A, B and a third VC follow.
+  static task test_take_order();
+    int a;
+    int b;
+    int c;
+    int shape;
+    int head_step;
+    int last;
+    int idle [PORTS];
+    int start;
+    directed_setup(8'hFF);
+    credit_quiet();
+    mac_on = '{default: 1'b1};
+    for (int round = 0; round < 24; round++) begin
+      a = round % 8;
+      b = a ^ 4;
+      c = (a + 2) % 4 + 4 * (1 - a / 4);
+      shape = round / 8;
+      start = cycle;
+      for (int p = 0; p < port_count; p++) begin
+        idle[p] = idle_count[p];
+        last = stage_packet(p, a, 2, (shape == 2) ? 2 : 1, 0, 2);
+        target_serial[p] = staged_flit[p][0][31:0];
+        target_refusals[p] = GIVE_WAY_REFUSALS - 1;
+        head_step = last + ((shape == 2) ? 3 : 2);
+        void'(stage_packet(p, a, 0, 3, head_step, 2));
+        void'(stage_packet(p, b, 0, 3, head_step + ((shape == 1) ? 2 : 1), 2));
+        void'(stage_packet(p, c, 1, 1, head_step + 12, 0));
+        void'(stage_packet(p, c, 1, 1, head_step + 15, 0));
+        void'(stage_packet(p, b, 0, 2, head_step + 13, 2));
+        void'(stage_packet(p, a, 0, 2, head_step + 14, 2));
+      end
+      set_ready(READY_TARGET);
+      release_staged(40);
+      set_ready(READY_HIGH);
+      wait_drain();
+      for (int p = 0; p < port_count; p++)
+        if (idle_count[p] > idle[p])
+          fail($sformatf("take_order: port %0d: %0d idle cycles with xb_ready high while a VC held a flit that may be offered, the last in cycle %0d, in the round from cycle %0d, with vc %0d refused seven times and taken at its eighth offer while its head to port P and the head of vc %0d to P were queued: the port takes one flit per cycle (Interface, Crossbar protocol)",
+                         p, idle_count[p] - idle[p], idle_flagged[p], start, a, b), 1'b1);
+    end
+    final_checks();
+  endtask
+
+  // A six-flit packet of VC F and a five-flit packet of its partner to port
+  // P, with packets of VC F + 1 to port Q and of VC F + 6 (modulo 8) to port
+  // Z among them, while the crossbar refuses every offer for 119 cycles. The
+  // offer moves between the VCs with the queue full, then one offer is
+  // taken, six are refused, and xb_ready stays high. F runs over all VCs,
+  // twice. The MAC interleaves flits handed over in one step at random, so
+  // the rounds and ports differ in order.
+  static task test_crowded_moves();
+    int first;
+    int idle [PORTS];
+    int start;
+    directed_setup(8'hFF);
+    credit_quiet();
+    mac_on = '{default: 1'b1};
+    for (int round = 0; round < 16; round++) begin
+      start = cycle;
+      first = round % 8;
+      for (int p = 0; p < port_count; p++) begin
+        idle[p] = idle_count[p];
+        void'(stage_packet(p, first, 0, 6, 0, 0));
+        void'(stage_packet(p, first ^ 4, 0, 5, 6, 1));
+        void'(stage_packet(p, (first + 1) % 8, 1, 1, 1, 0));
+        void'(stage_packet(p, (first + 1) % 8, 1, 2, 3, 0));
+        void'(stage_packet(p, (first + 1) % 8, 1, 1, 7, 0));
+        void'(stage_packet(p, (first + 6) % 8, 2, 3, 3, 0));
+      end
+      set_ready(READY_LOW);
+      release_staged(119);
+      for (int p = 0; p < port_count; p++) begin
+        ready_plan[p].push_back(1'b1);
+        repeat (6)
+          ready_plan[p].push_back(1'b0);
+      end
+      set_ready(READY_PLAN);
+      wait_drain();
+      for (int p = 0; p < port_count; p++)
+        if (idle_count[p] > idle[p])
+          fail($sformatf("crowded_moves: port %0d: %0d idle cycles with xb_ready high while a VC held a flit that may be offered, the last in cycle %0d, in the round from cycle %0d, after 119 cycles of refusals with partner VCs %0d and %0d on port P: the port takes one flit per cycle, from cycle r + 3 after a refusal in cycle r that moves the offer (Interface, Crossbar protocol)",
+                         p, idle_count[p] - idle[p], idle_flagged[p], start, first, first ^ 4), 1'b1);
+    end
+    final_checks();
+  endtask
