@@ -447,8 +447,8 @@ arrives.
   flit that may be offered from cycle 9 on, once every flit stored ahead of
   it on its VC has been taken. A head that waited for another input VC's
   lock counts as one from the fifth cycle after the lock ends. A head
-  waited when it was the oldest untaken flit of its VC while another input
-  VC's lock on its ``xb_port`` and ``xb_vc`` stood.
+  waited when another input VC's lock on its ``xb_port`` and ``xb_vc``
+  stood in any cycle from its cycle 5 until its offer.
 - While only one VC holds flits, a refusal costs no cycle: the refused
   flit is offered again in the next cycle, and the flits behind it follow
   without a gap.
@@ -602,7 +602,8 @@ port sharing), at the port that waits longest.
      - undefined
      - Table word i, bits ``[33:32]`` in ``[1:0]``
 
-Writes to read-only registers are ignored and get an OKAY response.
+Writes to read-only registers are ignored and get an OKAY response with
+no wait state.
 ``OWN``, ``SIZE`` and ``BASE`` may be written only while every port is
 disabled.
 ``DROPS[p]`` is cleared while port p is disabled or in reset.
