@@ -1114,4 +1114,11 @@ implementation, its bench and its records.
        queued one or two steps apart) catches the top's mutants 92
        (``q_tail[e]`` inverted in ``move_yields``) and 28 (bit 2 of
        ``q_vc[e]`` stuck at 1 in ``shadowed``), and passes on RTL f130928 at
-       both levels and on seeds 1 to 60.
+       both levels and on seeds 1 to 60. On RTL 9744b7a, whose output
+       stage was restructured for timing, the run list passes at both levels
+       and these mutants of the output stage survive it: at the partition
+       28 (``out_offer`` stuck at 1 in ``armed``), 98 (the route compare of
+       ``move_blocks`` stuck at 0), 102 and 105 (``rd_en`` stuck at 1 as
+       the load of ``read_address_q`` and ``arb_last``), at the top 25
+       (``doubt``), 95 (``q_valid[e]`` stuck at 0 in ``park_drop``) and 99
+       (``q_head[j]`` stuck at 1 in ``shadowed``).
