@@ -58,13 +58,13 @@
       "+test=route_directed,coordinates +seed=2",
       "+test=ready +seed=3",
       "+test=blocking +seeds=4,6,156,173,191",
-      "+test=table_load,registers +seed=5",
+      "+test=table_load,registers,tracker +seeds=5,7",
       "+test=reset +seed=6",
-      "+test=tracker +seed=7",
       "+test=give_way +seeds=1:64",
       "+test=conflict +seeds=1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16,17,18,19,20,21,22,23,24,77,292",
       "+test=cut_lock,partner_cut,starvation,move_after_eight,idle_cycles,ahb_reset,move_on_read,partner_moves,partner_heads,partner_bound,take_drop,take_order,crowded_moves +seeds=1,9,22,32",
-      "+test=rewind +seeds=1:8"
+      "+test=rewind +seeds=1:8",
+      "+test=take_near,idle_cycles +seeds=42,84,91,112,115,145"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1122,3 +1122,29 @@ implementation, its bench and its records.
        the load of ``read_address_q`` and ``arb_last``), at the top 25
        (``doubt``), 95 (``q_valid[e]`` stuck at 0 in ``park_drop``) and 99
        (``q_head[j]`` stuck at 1 in ``shadowed``).
+   * - IR-17
+     - Idle cycles after a take that locks out a partner's cover flits. A
+       packet of VC A to port Z is refused seven or eight times and then
+       taken, A's head to port P is queued behind it, and the head of the
+       partner VC B to port P follows one step later. B's head is read into
+       the skid entries as cover for the refused flit, and B's next flit is
+       read while A's head to P is queued ahead of B's. The take of A's head
+       locks P and drops both, and the read cycles spent on them leave the
+       port one cycle idle with ``xb_ready`` high while A's next flit may be
+       offered (port 0 of ``take_near``, cycle 489, traced on RTL 9744b7a).
+       On that RTL ``idle_cycles`` seeds 42, 84, 91, 112, 115 and 145 (of 1
+       to 150) idle one cycle each after refusal windows.
+     - medium
+     - Not yet made.
+     - ``+test=take_near``, with every VC as A in four shapes (a Z packet
+       of two flits, A's head to P four steps after its tail, B's head one
+       step after A's and seven refusals; the same with eight refusals; one
+       flit, seven steps, one step and eight refusals; one flit, three
+       steps, no step and six refusals), runs with ``idle_cycles`` on seeds
+       42, 84, 91, 112, 115 and 145. On RTL 9744b7a the run fails at both
+       levels: 1,261 of the 1,536 port rounds of ``take_near`` idle one
+       cycle (every round of the first three shapes and 109 of 384 of the
+       fourth), and each ``idle_cycles`` seed idles one cycle. The other
+       eleven runs pass. Since the bench holds at most twelve runs,
+       ``table_load`` with ``registers`` (seed 5) and ``tracker`` (seed 7)
+       now share one run on seeds 5 and 7.

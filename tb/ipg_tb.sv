@@ -1810,6 +1810,7 @@ module ipg_tb;
         "partner_bound": test_partner_bound();
         "take_drop": test_take_drop();
         "take_order": test_take_order();
+        "take_near": test_take_near();
         "crowded_moves": test_crowded_moves();
         default: fail($sformatf("unknown test %s", test_name));
       endcase

@@ -2129,6 +2129,63 @@
     final_checks();
   endtask
 
+  // Partners A and B (every VC as A) on port P just behind a packet of A to
+  // port Z that the crossbar refuses r times and then takes. A's head to P
+  // follows the Z packet's tail by d steps and B's head to P follows A's by
+  // e steps, so B's head can be read while A's is queued. Every other offer
+  // is taken. Four shapes of Z flits, d, e and r: 2, 4, 1, 7 and 2, 4, 1, 8
+  // and 1, 7, 1, 8 and 1, 3, 0, 6.
+  static task test_take_near();
+    int a;
+    int b;
+    int c;
+    int z_flits;
+    int head_gap;
+    int partner_gap;
+    int refusals;
+    int head_step;
+    int last;
+    int idle [PORTS];
+    int start;
+    directed_setup(8'hFF);
+    credit_quiet();
+    mac_on = '{default: 1'b1};
+    for (int round = 0; round < 32; round++) begin
+      a = round % 8;
+      b = a ^ 4;
+      c = (a + 2) % 4 + 4 * (1 - a / 4);
+      case (round / 8)
+        0: begin z_flits = 2; head_gap = 4; partner_gap = 1; refusals = GIVE_WAY_REFUSALS - 1; end
+        1: begin z_flits = 2; head_gap = 4; partner_gap = 1; refusals = GIVE_WAY_REFUSALS; end
+        2: begin z_flits = 1; head_gap = 7; partner_gap = 1; refusals = GIVE_WAY_REFUSALS; end
+        default: begin z_flits = 1; head_gap = 3; partner_gap = 0; refusals = GIVE_WAY_REFUSALS - 2; end
+      endcase
+      start = cycle;
+      for (int p = 0; p < port_count; p++) begin
+        idle[p] = idle_count[p];
+        last = stage_packet(p, a, 2, z_flits, 0, 2);
+        target_serial[p] = staged_flit[p][0][31:0];
+        target_refusals[p] = refusals;
+        head_step = last + head_gap;
+        void'(stage_packet(p, a, 0, 3, head_step, 2));
+        void'(stage_packet(p, b, 0, 3, head_step + partner_gap, 2));
+        void'(stage_packet(p, c, 1, 1, head_step + 12, 0));
+        void'(stage_packet(p, c, 1, 1, head_step + 15, 0));
+        void'(stage_packet(p, b, 0, 2, head_step + 13, 2));
+        void'(stage_packet(p, a, 0, 2, head_step + 14, 2));
+      end
+      set_ready(READY_TARGET);
+      release_staged(40);
+      set_ready(READY_HIGH);
+      wait_drain();
+      for (int p = 0; p < port_count; p++)
+        if (idle_count[p] > idle[p])
+          fail($sformatf("take_near: port %0d: %0d idle cycles with xb_ready high while a VC held a flit that may be offered, the last in cycle %0d, in the round from cycle %0d, with a %0d-flit packet of vc %0d to port Z refused %0d times, its head to port P %0d steps after that and the head of vc %0d to P %0d steps later: the port takes one flit per cycle, from cycle r + 3 after a refusal in cycle r that moves the offer (Interface, Crossbar protocol)",
+                         p, idle_count[p] - idle[p], idle_flagged[p], start, z_flits, a, refusals, head_gap, b, partner_gap), 1'b1);
+    end
+    final_checks();
+  endtask
+
   // A six-flit packet of VC F and a five-flit packet of its partner to port
   // P, with packets of VC F + 1 to port Q and of VC F + 6 (modulo 8) to port
   // Z among them, while the crossbar refuses every offer for 119 cycles. The
