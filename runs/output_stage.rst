@@ -576,17 +576,22 @@ floorplan check of CI at f70c2c6: "utilization 57.0% at the floorplan
 width again, 103.248 um for cffabbe, and the die-area goal of 13,651 um2
 is missed by that width (13,883 um2) until the output stage shrinks.
 
-Shorter paths in the mended output stage (trial)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Shorter paths in the mended output stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A series of changes to cffabbe, each passing the bench at both levels, was
-placed at the derived width in a work clone, not landed. The store decision
+placed at the derived width in a work clone and landed as commits 257b222
+to 46fdd8d. The store decision
 is registered a cycle early from the delay line's fourth stage, with only
 the full flag left for the write cycle. The arbitration reads registered
 copies of the write head and tail. Whether each read pointer differs from
 its write pointer, the incremented pointers and each entry's compare with
-its VC's write pointer are kept in registers. Coverage, mutants, gate-level
-simulation and the clock tree were not run on them.
+its VC's write pointer are kept in registers. The last step forms the
+pointer increments ahead of the read-grant and step selects. Coverage and
+mutants of 46fdd8d pass at both levels (partition 28 of 30 and 17 of 20,
+top 29 of 30 and 17 of 20). The last row is placement in ``make signoff``
+at 46fdd8d (port run 37, below), the rows above it are placement runs of
+the work clone.
 
 .. list-table:: Placement of the trial, SS, ideal clocks
    :header-rows: 1
@@ -607,3 +612,55 @@ simulation and the clock tree were not run on them.
      - 40,878
      - -20.8 ps, TNS -1,255 ps (``u_out.q_vc`` into ``follows``;
        ``xb_ready`` -18.0 ps)
+   * - increments ahead of the late selects (46fdd8d, port run 37)
+     - 41,502
+     - -28.5 ps, TNS -4,602 ps (``write_route`` into ``after_ptr``;
+       ``xb_ready`` -20.6 ps), at the derived width of 106.704 um
+
+The restructured output stage in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff FLOW_CORES=8 TOP_CORES=8`` was started in a work clone at
+46fdd8d (port run 37) and stopped in the repair after global route, since
+timing moved away from closure at each stage. Global route itself ended
+without overflow.
+
+.. list-table:: Port run 37, SS
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Worst group
+   * - Placement, ideal clocks
+     - -28.5 ps, TNS -4,602 ps
+     - ``write_route`` into ``u_out.after_ptr``
+   * - Clock tree, after its repair
+     - -54.8 ps, TNS -8,633 ps
+     - ``xb_ready`` into ``u_out.rp``
+   * - Repair after global route, iteration 230
+     - -67.6 ps, TNS -12,828 ps
+     - ``u_out.rp``, ``u_out.after_ptr``
+
+The clock tree stage's setup repair started at -213.6 ps (the enable of a
+slot's clock gate), reached -33.4 ps by iteration 850 and ended at
+-54.8 ps after iteration 1,580. After the tree every one of the worst
+groups starts at ``xb_ready``::
+
+   GROUP    23    -54.8  xb_ready -> u_out.rp
+   GROUP     6    -51.0  xb_ready -> u_out.kept_tail
+   GROUP     7    -47.3  xb_ready -> u_out.kept_head
+   GROUP    21    -43.9  xb_ready -> u_out.kept_route
+   GROUP     5    -39.7  write_route -> u_vcbuf.read_address_q
+   GROUP    27    -39.3  xb_ready -> u_out.after_ptr
+
+The RTL forms both outcomes of a cycle from registers and lets
+``xb_ready`` select between them last, but synthesis merges that select
+into the next-state logic and the flops' enables. The worst path runs
+290 ps from the pin to ``u_out.rp[0][9]``: an input buffer, a NOR2, three
+fanout buffers with 26 ps of wire, then NAND2, NOR2, AND2, AO32 and AO221.
+The register is clocked at about 282 ps, 15 ps before the tree's mean of
+297 ps (spread 46.2 ps, every port register within 30 ps of the mean), so
+the 5% OCV on either side of the input budget costs about 30 ps more. A
+two-input select behind the fanout buffers would take about 100 to 120 ps,
+which is what the next change to the output stage's register stage aims
+at.

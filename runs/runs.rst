@@ -780,6 +780,15 @@ others are not written yet.
      - not reached
      - not routed
      - 38,793 cells after synthesis, 41,679 placed, 58.8%
+   * - port run 37
+     - 46fdd8d (the output stage restructured for timing), ``make signoff`` in a work clone with 8 threads (`Output stage structures`_)
+     - global route; stopped in its repair at iteration 230
+     - -28.5 placed (``write_route`` into ``u_out.after_ptr``), -54.8 after the tree (``xb_ready`` into ``u_out.rp``), -67.6 in the repair after global route
+     - -4,602 placed, -8,633 after the tree
+     - +24.9 / +10.0 after the tree
+     - 0
+     - not routed
+     - 41,502 cells after synthesis, 46,936 at global route, 56% at the derived width of 106.704 um
    * - top P12
      - views of port run 9
      - placement (estimate)

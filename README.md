@@ -15,29 +15,32 @@ pipeline. The withdrawn `fakeregfile_128x64` is used nowhere.
 ![Top ipg_top after detailed routing, top N20 eco1 merged with port run 29 eco7 (make signoff at 5158b1b in a work clone): eight partitions in one row with 9.936 um channels, the top region at the east end](runs/ipg_top_routed.png)
 
 The block is not signed off. The RTL holds a new output stage (commit
-ece7bd9, with the fixes of a6872d7 and c96ccb5) that meets the crossbar
-rules in all 12 testbench runs at both levels, among them directed tests of
-the partner deadlock of Design review R2-7, of a VC starved behind two
-refused VCs, of the move after eight refusals, of a partner head that gets
-no offer within the 256 cycles of Interface and of the idle cycles after a
-take at the eighth offer (Design review, IR-14 and IR-16), with
-140.81 Gb/s a port, a head latency of 8 cycles and 128 flits a phase. The
-AHB slave answers a transfer that meets its reset with ERROR (commit
-6031808). The new output stage has not been laid out. Its mended move
-logic is too deep for 909 ps: placed at the 101.52 um die that meets the
-die-area goal, the partition misses setup by 89.2 ps on paths from the
-written flit's head bit through the move's conditions into the queue (port
-run 35, commit cffabbe, runs/output_stage.rst), where the output stage of
-a6872d7 missed by 4.4 ps placed, by 26.6 ps after the clock tree and by
-38.7 ps in the repair after global route (port run 33, with the write
-route registered in `ipg_port`, commit c74cfb1). The output stage of
-c069adb read -11.5 ps after the tree in the same flow. Held at
-101.52 um, the mended partition starts placement at 57.0% utilization
-against the 56% +- 1 target, so the flow derives the width again
-(103.248 um, 13,883 um2 against the die-area goal of 13,651 um2).
+ece7bd9, mended in a6872d7 and c96ccb5 and restructured for timing in
+257b222 to 46fdd8d) that meets the crossbar rules in 11 of the 12 testbench
+runs at both levels, among them directed tests of the partner deadlock of
+Design review R2-7, of a VC starved behind two refused VCs, of the move
+after eight refusals, of a partner head that gets no offer within the 256
+cycles of Interface and of the idle cycles after a take at the eighth offer
+(Design review, IR-14 and IR-16), with 140.81 Gb/s a port, a head latency
+of 8 cycles and 128 flits a phase. The twelfth run, `take_near` with six
+seeds of `idle_cycles`, fails at both levels: after a refused packet is
+taken, the take of its VC's head drops the partner's head and next flit
+that were read ahead as cover, and the port idles one cycle with
+`xb_ready` high (Design review, IR-17). While it fails, coverage and
+mutants cannot run and are open. The AHB slave answers a transfer that
+meets its reset with ERROR (commit 6031808).
+
+The new output stage has not been laid out. `make signoff` at 46fdd8d
+(port run 37, runs/output_stage.rst) placed the partition at its derived
+width of 106.704 um (14,347 um2 against the die-area goal of 13,651 um2)
+with setup -28.5 ps, reached -54.8 ps after the clock tree and -67.6 ps
+in the repair after global route, and was stopped there. The worst paths
+after the tree start at `xb_ready`, whose select between the two outcomes
+of a cycle synthesis merges into the next-state logic (290 ps from the pin
+to `u_out.rp`).
 
 The layouts that reached sign-off are of the output stage of c069adb,
-which fails 9 of the 12 bench runs. One `make signoff` in a clean clone of
+which fails 9 of the 12 bench runs as they stood at cffabbe. One `make signoff` in a clean clone of
 commit 6313b5b (4 hours 42 minutes, runs/make_signoff.rst) built both
 levels to GDS, whose figures the table gives: the partition, port run 28,
 passes DRC, LVS, routing and clocks and misses setup by 0.6 ps at SS; the
@@ -70,18 +73,19 @@ timing, are estimates.
 | Partition of the RTL of ece7bd9 in the flow | placed and routed without overflow, setup within about 45 ps | die 101.952 x 134.46 um (13,708 um2 against the goal of 13,651); setup -47.1 ps after the tree on `xb_ready` paths, TNS -5,918 ps; global route 51 overflows in the datapath channel, stopped at GRT-0116 (fail) | port run 31, flow da28970, clean clone (runs/output_stage.rst) |
 | Partition of the RTL of a6872d7 in the flow | as above | setup after the tree -49.2 ps at the derived width of 102.816 um, -32.3 ps with the die held at 101.52 um (fail). With the write route registered in `ipg_port` and the two outcomes kept: placed -4.4 ps, -26.6 ps after the tree, overflow 0 at global route and -38.7 ps in its repair, stopped (fail) | port runs 32, 32f and 33, clean clones (runs/output_stage.rst) |
 | Partition of the mended output stage in the flow | as above | placed at 101.52 um: -89.2 ps, TNS -26,990 ps, from the written flit's head bit into the queue (fail); with the two outcomes kept -132.7 ps; not laid out | port runs 35 (cffabbe) and 34 (929481d), clean clones (runs/output_stage.rst) |
+| Partition of the output stage restructured for timing in the flow | as above | 41,502 cells after synthesis, derived width 106.704 um (14,347 um2 against the goal of 13,651); setup -28.5 ps placed (TNS -4,602 ps), -54.8 ps after the tree (TNS -8,633 ps, `xb_ready` into `u_out.rp`), overflow 0 at global route, -67.6 ps at iteration 230 of its repair, stopped (fail) | port run 37, make signoff at 46fdd8d in a work clone (runs/output_stage.rst) |
 | Partition setup and hold, routed and extracted (signoff) | slack >= 0 | port run 28 eco5: setup -0.6 ps at SS on 2 of 12,167 endpoints, `xb_ready` into `u_out.rp[4][2]` and `u_out.xb_flit[12]` (fail), hold +9.6 ps at FF, +15.2 ps at TT, +21.1 ps at SS (pass); routed -5.1 ps and +0.3 ps before the rounds, 0 router violations; round eco4's 55 hold pads and its reroute after two DRT-1231 stops took the flow's +0.6 ps to -0.07 ps. Port run 27 eco5 on the earlier budgets: +1.2 ps and +9.2 ps (pass). Port run 29 eco7 (make signoff at 5158b1b in a work clone): setup -0.13 ps at SS on 2 endpoints (fail), hold +7.3 ps at FF; the capture round at 6 ps, tried on its database: +1.0 ps and +7.8 ps (sign-off timing only) | `signoff run` on port run 28 eco5 (make signoff at 6313b5b) and run 27 eco5 (flow 372318f) |
 | Top setup at SS, placed on the partition's views | within about 45 ps | WNS +47.9 ps, TNS 0 (estimate) | top N18, views of port run 28 eco5, make signoff at 6313b5b |
 | Top after clock trunk and global route | no overflow | overflow 0; N18: setup +8.0 ps after the trunk, +2.2 ps and hold +20.0 ps at FF at global route; the partitions 21.3 ps apart at SS once routed and 14.1 ps after the ECO round's balance (N17: 18.6 and 8.8 ps) | top N18, make signoff at 6313b5b (runs/make_signoff.rst) |
 | Top setup and hold, routed and extracted (signoff) | slack >= 0 | N18 eco1: setup -18.9 ps at SS on 1 of 10,477 endpoints, `u_port0/cfg_rdata[2]` into `u_ahb.rdata_q[2]` (fail); hold +14.2 ps at FF, +23.5 ps at TT, +38.8 ps at SS (pass); routed -127.4 ps before the round, whose clock balance for the broadcast to `u_port0` (9 clock cells, to -81.4 ps) and 48 setup swaps left the return path short. N17 eco1b on port run 27's views: +4.0 ps and +3.9 ps (pass). Top N20 eco1 on port run 29's views (make signoff at 5158b1b in a work clone): setup +20.4 ps at SS, hold +5.3 ps at FF (pass) | `signoff run` on top N18 (make signoff at 6313b5b) and N17 eco1b (flow c3e419b) |
 | Scan shift through every chain, final netlists | every chain | partition: 8 chains, 1,958 shift cycles with one capture cycle, `scan_en` held for four cycles at every edge (pass); top with the partition netlist in all eight places: 8 chains, 6,302 shift cycles (pass) | `signoff-scan-shift` and `signoff-scan-shift-top` steps, make signoff at 6313b5b |
-| Four-state reset simulation | no control output unknown after reset | 9 outputs known from cycle 8 after 8 reset cycles, pass | `make xreset` on RTL f130928; `xreset` step of make signoff at 6313b5b (RTL c069adb) |
-| Port throughput, sustained workload | 140.8 Gb/s | 140.81 Gb/s (seeds 1, 7, 12) | bench `+test=workload`, cffabbe |
-| Head latency without contention | at most 8 cycles | 8 cycles | bench `+test=latency`, cffabbe |
-| Capacity per phase per port | 128 flits | 128 flits | bench `+test=capacity`, cffabbe |
-| Bench runs passing | all | 12 of 12 runs at both levels on RTL cffabbe, with the cases of Design review IR-14 and IR-16. RTL a6872d7: 9 of 12; RTL c069adb, which the layouts of record hold: 3 of 12 | signoff bench, both levels, at the commit of this README |
-| Coverage, lines and branches | 90% | 100% of lines and branches at both levels (pass) | signoff coverage, both levels, cffabbe (CI of f70c2c6) |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30, 17 of 20 in control; top 27 of 30, 16 of 20 (pass). Survivors in the output stage's move logic: the lock-out route compare of `move_blocks` and `stuck`, `armed` (partition); `stuck`, `doubt`, `shadowed` (two), `move_yields` and `park_drop` (top) | signoff mutants, both levels, cffabbe (CI of f70c2c6) |
+| Four-state reset simulation | no control output unknown after reset | 9 outputs known from cycle 8 after 8 reset cycles, pass | `xreset` step of make signoff at 46fdd8d in a work clone; make signoff at 6313b5b (RTL c069adb) |
+| Port throughput, sustained workload | 140.8 Gb/s | 140.81 Gb/s (seeds 1, 7, 12) | bench `+test=workload`, 9744b7a |
+| Head latency without contention | at most 8 cycles | 8 cycles | bench `+test=latency`, 9744b7a |
+| Capacity per phase per port | 128 flits | 128 flits | bench `+test=capacity`, 9744b7a |
+| Bench runs passing | all | 11 of 12 runs at both levels on RTL 9744b7a; `take_near` with `idle_cycles` seeds 42, 84, 91, 112, 115 and 145 fails (2,534 errors, Design review IR-17, open). RTL cffabbe passed the 12 runs of its list; RTL c069adb, which the layouts of record hold, 3 of 12 of that list | signoff bench, both levels, CI run on a clean clone of 5e5058a |
+| Coverage, lines and branches | 90% | not measured while `take_near` fails (open); 100% of lines and branches at both levels on RTL 9744b7a before that run joined the list | signoff coverage, both levels, in a work clone at 9744b7a |
+| Mutants caught | 26 of 30, 14 of 20 in control | not measured while `take_near` fails (open). On RTL 9744b7a before that run joined the list: partition 28 of 30, 17 of 20 in control; top 29 of 30, 17 of 20. Survivors in the output stage: `armed`, the lock-out route compare of `move_blocks`, the loads of `read_address_q` and `arb_last` (partition); `doubt`, `park_drop` and `shadowed` (top) | signoff mutants, both levels, in a work clone at 9744b7a |
 | Static IR drop | 0.5% partition, 2.5% top | not measured on port run 28 and top N18: the IR check takes the workload run's activity, which fails on RTL c069adb (open). Last measured: partition 0.388% VDD, 0.330% VSS; top 2.132% VDD at `u_port3`, 1.893% VSS at `u_port7` (pass) | port run 23 eco5 and top N10 sign-offs |
 | IR split between the levels | 0.5%, 2.5% and 3% in all | `ir-split` step fails on make signoff at 6313b5b, since neither level measured its drop (listed in `signoff/pending`); last measured VDD 0.388% + 2.132% = 2.520%, VSS 0.330% + 1.893% = 2.223% | `ir-split` step, make signoff at 6313b5b; port run 23 eco5 and top N10 |
 | Flat timing across the hierarchy | slack >= 0 | top N18 with port run 28: func at SS setup -25.6 ps over 4 endpoints, the return of `cfg_rdata[2]` from `u_port0` and the broadcast into `u_port0` (-8.0 ps) (fail); `xb_ready` passes into every partition (+3.4 to +14.5 ps); hold +27.6 ps at SS and +9.9 ps at FF, func at FF and shift at SS and FF pass. N17 eco1b with port run 27: setup -11.5 ps on `xb_ready` (411 endpoints). Top N20 with port run 29 (make signoff at 5158b1b in a work clone): func at SS setup -22.9 ps on 27 endpoints, the top's own inputs (fail), every boundary path passes (+8.1 ps into `u_port0`); hold -0.7 ps at FF on 3 endpoints into `u_port7` (fail) | `flat-timing` step, make signoff at 6313b5b |
