@@ -664,3 +664,41 @@ the 5% OCV on either side of the input budget costs about 30 ps more. A
 two-input select behind the fanout buffers would take about 100 to 120 ps,
 which is what the next change to the output stage's register stage aims
 at.
+
+The xb_ready select behind a kept boundary (trial)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To keep synthesis from merging the ``xb_ready`` select into the logic,
+every register that ``xb_ready`` chooses was loaded from a small select
+module marked ``keep_hierarchy`` (16 instances), with the reset folded
+into both outcomes and the ``moves`` and ``free_valid`` updates written as
+two outcomes. The bench gave the same results at both levels. This was
+placed in a work clone on the RTL of 5e5058a and not landed.
+
+.. list-table:: Placement with the kept select, SS, ideal clocks
+   :header-rows: 1
+
+   * - Figure
+     - 46fdd8d (port run 37)
+     - Kept select (trial)
+   * - Cells after synthesis
+     - 41,502
+     - 42,977
+   * - Derived width
+     - 106.704 um
+     - 108.864 um
+   * - Setup after placement
+     - -28.5 ps, TNS -4,602 ps
+     - -66.1 ps, TNS -17,050 ps
+   * - Worst ``xb_ready`` group
+     - -20.6 ps into ``xb_flit``
+     - +15.7 ps
+
+Each selected bit maps to an AND2 and an AO21 (about 49 ps), with a NOR2
+for the reset in front, and the register-to-register paths that reach
+the select late now miss by more: ``u_out.out_vc`` into the queue's next
+pointer -64.4 ps and into ``xb_flit`` -53.8 ps on 128 endpoints. With
+positive slack the resizer left ``xb_ready``'s own fanout weak (a BUFx2
+driving 21 loads), so the pin still takes about 280 ps to the registers'
+D pins. The clock tree was not run. The select belongs only on registers
+whose two outcomes differ, without the reset in its legs.
