@@ -1135,16 +1135,40 @@ implementation, its bench and its records.
        On that RTL ``idle_cycles`` seeds 42, 84, 91, 112, 115 and 145 (of 1
        to 150) idle one cycle each after refusal windows.
      - medium
-     - Not yet made.
-     - ``+test=take_near``, with every VC as A in four shapes (a Z packet
-       of two flits, A's head to P four steps after its tail, B's head one
-       step after A's and seven refusals; the same with eight refusals; one
-       flit, seven steps, one step and eight refusals; one flit, three
-       steps, no step and six refusals), runs with ``idle_cycles`` on seeds
-       42, 84, 91, 112, 115 and 145. On RTL 9744b7a the run fails at both
-       levels: 1,261 of the 1,536 port rounds of ``take_near`` idle one
-       cycle (every round of the first three shapes and 109 of 384 of the
-       fourth), and each ``idle_cycles`` seed idles one cycle. The other
-       eleven runs pass. Since the bench holds at most twelve runs,
-       ``table_load`` with ``registers`` (seed 5) and ``tracker`` (seed 7)
-       now share one run on seeds 5 and 7.
+     - A VC is not read while one of its queued heads stands behind a
+       partner head on its route that will lock it out when taken, the
+       offered head or a queued head that is not a tail and is itself
+       shadowed by none. The refused VC keeps its read in a cycle with a
+       move armed, and in a full-queue move the rule holds until three
+       moves without a take, as the lock-out of partner heads does. When a
+       move drops the refused flit, its VC reads that flit again in the
+       move's cycle instead of the flit after it, which the move drops as
+       well, and a take cancels the read (Specification, Crossbar requests).
+       Synthesis of ``ipg_port`` in the flow: 41,440 cells against 41,502
+       on 9744b7a (cell area 5,148.4 against 5,136.4 um2).
+     - ``+test=take_near``, with every VC as A in four shapes (a Z packet of
+       two flits, A's head to P four steps after its tail, B's head one step
+       after A's and seven refusals; the same with eight refusals; one flit,
+       seven steps, one step and eight refusals; one flit, three steps, no
+       step and six refusals), runs with ``idle_cycles`` on seeds 42, 84, 91,
+       112, 115 and 145. On RTL 9744b7a the run fails at both levels: 1,261 of
+       the 1,536 port rounds of ``take_near`` idle one cycle (every round of
+       the first three shapes and 109 of 384 of the fourth), and each
+       ``idle_cycles`` seed idles one cycle. The other eleven runs pass. Since
+       the bench holds at most twelve runs, ``table_load`` with ``registers``
+       (seed 5) and ``tracker`` (seed 7) now share one run on seeds 5 and 7.
+       With the fix all twelve runs pass at both levels. Outside the run list
+       ``idle_cycles`` seeds 1 to 300, ``take_near`` seeds 1 to 8, seeds 1 to
+       30 of ``partner_bound``, ``partner_heads``, ``partner_moves``,
+       ``take_drop``, ``take_order``, ``crowded_moves``, ``starvation``,
+       ``move_after_eight`` and ``move_on_read``, ``give_way`` seeds 65 to 160
+       and ``conflict`` and ``blocking`` seeds 25 to 70 pass. Coverage of the
+       partition: 100% of lines and branches. Mutants of the partition: 26 of
+       30 and 17 of 20 in control. The survivors are 11 (the reset term of the
+       decision stage's clock gate enable), 19 (a VC bit in the room count of
+       shadowed heads), 21 (``stuck`` stuck at 1 in ``!stuck`` in
+       ``crowded_eligible``; on 9744b7a the same change to the lock-out term
+       fails ``crowded_moves``, and on the fix neither of its two terms does),
+       28 (``out_offer`` stuck at 1 in ``armed``), 98 (the route compare of
+       ``move_blocks``), and 102 and 105 (``rd_en`` stuck at 1 on the read
+       address and round-robin registers).

@@ -410,17 +410,21 @@ Reads are round robin over the VCs whose next flit may be read. A read is
 issued while the queue keeps room for it once the output register is taken.
 A head queued behind a partner head on its own route, and every younger
 queued flit of its VC, count as room, since the take of that partner head
-drops them. While the queue is full without that room, the partner of the
-offered VC is not read if one of its heads is so queued, because the same
-take would drop the read as well. A refusal that finds the queue full drops
-the read at the macros, and a read issued in that cycle takes its place, so
-that it is ready should the next offer be taken. When the landing flit is
-one that the take of the refused head would drop and the read at the macros
-belongs to a third VC, the refusal drops the landing flit instead. A dropped
-flit is read again later. That costs no flit, since a slot is freed, and its
-credit returned, only when the crossbar takes the flit. A head written to an
-empty VC is read in its write cycle, so with the port otherwise idle it is
-offered 8 cycles after the ``rx_`` pins.
+drops them. A VC is not read while one of its queued heads stands behind
+such a partner head, because the take of that head would drop the read as
+well, and the read goes to another VC. The partner head counts when it is
+the offered head and not a tail, or a queued head that is not a tail and
+stands behind no head of its own partner on its route. In a cycle with a
+move armed neither the refused flit nor the refused VC's queued flits count,
+and the refused VC's own read is kept. A refusal that finds the queue full
+drops the read at the macros, and a read issued in that cycle takes its
+place, so that it is ready should the next offer be taken. When the landing
+flit is one that the take of the refused head would drop and the read at the
+macros belongs to a third VC, the refusal drops the landing flit instead. A
+dropped flit is read again later. That costs no flit, since a slot is freed,
+and its credit returned, only when the crossbar takes the flit. A head
+written to an empty VC is read in its write cycle, so with the port
+otherwise idle it is offered 8 cycles after the ``rx_`` pins.
 
 Two packets must not interleave on one output VC (R2-1). Input VCs
 ``{0, i}`` and ``{1, i}`` both map to output VC index ``i``, so only these
@@ -474,7 +478,9 @@ holds back. Two further cases drop it. The moving flit can be a partner head
 that is not a tail whose route a queued head of the refused VC shares, and
 the moving flit then keeps its slot register. The skid slots can all be in
 use with a read landing, and the landing read then takes the moving flit's
-slot register.
+slot register. When the refused flit is dropped, the read that its VC gets
+in the move's cycle is of the refused flit itself, so that it lands in time
+to be offered again, and a take in that cycle cancels that read.
 
 A refusal that is the seventh in a row, with a flit of another VC queued,
 drops no read. The eighth offer is then either taken or moved, and either
@@ -487,8 +493,9 @@ and queued ahead of the refused one, so a head held back by a refused head
 on its route is read at that head's next move, whether the crossbar refuses
 everything or only that output. In a move that leaves the queue full after
 three moves without a take, no queued head of another VC holds back a
-partner head either. With no flit of another VC queued the refused flit is
-held, and the offer moves at the first refusal that finds one.
+partner head either, nor keeps a VC from being read. With no flit of another
+VC queued the refused flit is held, and the offer moves at the first refusal
+that finds one.
 
 A take in the cycle of an armed move keeps queue order when the refused flit
 is dropped and no landing read is bound for the moving flit's slot register,

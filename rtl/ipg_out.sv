@@ -313,7 +313,6 @@ module ipg_out
   logic               doubt_at;
   logic               doomed;
   logic               shadowed [ENTRIES];
-  logic               rival_shadowed;
   logic [VCS-1:0]     take_cancel;
   logic [VCS-1:0]     keep_cancel;
 
@@ -338,10 +337,6 @@ module ipg_out
         doomed = doomed || (shadowed[j] && q_vc[j] == q_vc[e]);
       end
       undoubted = undoubted + 3'(q_valid[e] && !doomed);
-    end
-    rival_shadowed = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      rival_shadowed = rival_shadowed || (shadowed[e] && q_vc[e] == rival);
     end
   end
 
@@ -481,7 +476,9 @@ module ipg_out
 
   // With a move armed the refused VC reads the flit after the refused one
   // again, which follows the parked flit after a move. A take drops that
-  // read when the flit is already queued.
+  // read when the flit is already queued. When the move drops the refused
+  // flit, that flit is read instead, so that no read of the move is lost,
+  // and a take drops the read.
   logic               reread;
   logic               follower;
   logic               follower_head;
@@ -524,15 +521,21 @@ module ipg_out
       read_tail[v] = front_tail[v];
       read_route[v] = front_route[v];
       if (armed && out_vc == VC_W'(v)) begin
-        read_ptr[v] = out_step[1];
+        read_ptr[v] = park_drop ? out_ptr : out_step[1];
       end
       if (reread && out_vc == VC_W'(v)) begin
         read_head[v] = follower_head;
         read_tail[v] = follower_tail;
         read_route[v] = follower_route;
       end
-      take_cancel[v] = front_conflict[v] || (VC_W'(v) == rival && rival_evict) || (VC_W'(v) == out_vc && reread);
-      keep_cancel[v] = (park_drop && VC_W'(v) == out_vc) || (squeeze && VC_W'(v) == q_vc[squeeze_at]);
+      if (armed && park_drop && out_vc == VC_W'(v)) begin
+        read_head[v] = out_head;
+        read_tail[v] = out_tail;
+        read_route[v] = out_route;
+      end
+      take_cancel[v] = front_conflict[v] || (VC_W'(v) == rival && rival_evict)
+                       || (VC_W'(v) == out_vc && (reread || (armed && park_drop)));
+      keep_cancel[v] = squeeze && VC_W'(v) == q_vc[squeeze_at];
     end
   end
 
@@ -554,15 +557,41 @@ module ipg_out
     exempt = need_cover && out_refused >= 3'd2;
   end
 
+  // Heads that the take of a partner head ahead of them will drop. A
+  // shadowed partner head is dropped first and locks nothing, and in a move
+  // neither the refused flit nor its VC's queued flits stay ahead.
+  logic               lost_at;
+  logic               lost [ENTRIES];
+  logic [VCS-1:0]     doomed_vc;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      lost_at = grab && !armed && q_vc[e] == rival && q_route[e] == out_route;
+      for (int j = 0; j < e; j++) begin
+        if (q_valid[j] && q_vc[j] == partner(q_vc[e]) && q_head[j] && !q_tail[j] && !shadowed[j]
+            && !(armed && q_vc[j] == out_vc) && q_route[j] == q_route[e]) begin
+          lost_at = 1'b1;
+        end
+      end
+      lost[e] = q_valid[e] && q_head[e] && lost_at;
+    end
+    for (int v = 0; v < VCS; v++) begin
+      doomed_vc[v] = 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        doomed_vc[v] = doomed_vc[v] || (lost[e] && q_vc[e] == VC_W'(v));
+      end
+    end
+  end
+
   // A head is not read while its partner holds a lock on its route, or has
   // a head queued that would take that lock, unless a head of its own on
   // that route is queued as well. The refused VC's heads hold back none
   // while it needs cover or moves, so that a head on its own route can be
   // offered in its place. In a move that leaves the entries full after
   // three moves without a take only the partner's lock holds a head back.
-  // With the entries full but for shadowed heads, the offered VC's partner
-  // is not read while it has one, since the take that drops it drops the
-  // read as well.
+  // A VC is not read while the take of a partner head ahead of its queued
+  // head would drop that head, since the take drops the read as well, so
+  // the read goes to another VC. The refused VC still reads in its move.
   logic [VCS-1:0]     doubt;
   logic [VCS-1:0]     eligible;
   logic [VCS-1:0]     other;
@@ -579,10 +608,8 @@ module ipg_out
   logic               own_kept;
   logic               own_write;
   logic [VCS-1:0]     waived;
-  logic               tight;
 
   always_comb begin
-    tight = !armed && count > 3'd3;
     for (int v = 0; v < VCS; v++) begin
       waived[v] = out_vc == VC_W'(v) && (exempt || armed);
     end
@@ -611,10 +638,10 @@ module ipg_out
       trailing[v] = pending[v] ? kept_head[v] && ahead_kept && !own_kept : write_head && ahead_write && !own_write;
       waiting[v] = front_head[v] && grab && out_vc == mate
                    && (pending[v] ? out_route == kept_route[v] && !lock_kept : out_write && !lock_write);
-      crowded_eligible[v] = (unread[v] && !barred[v] && !(doubt[v] && !stuck)
+      crowded_eligible[v] = (unread[v] && !barred[v] && !(doubt[v] && !stuck) && !(doomed_vc[v] && !stuck)
                              && !(VC_W'(v) == rival && rival_evict && !rival_moves))
                             || (reread && VC_W'(v) == out_vc);
-      eligible[v] = crowded_eligible[v] && !doubt[v] && !trailing[v] && !(tight && rival_shadowed && VC_W'(v) == rival);
+      eligible[v] = crowded_eligible[v] && !doubt[v] && !trailing[v] && !(doomed_vc[v] && !(armed && VC_W'(v) == out_vc));
       other[v] = eligible[v] && !(out_valid && out_vc == VC_W'(v));
       crowded_other[v] = crowded_eligible[v] && !(out_valid && out_vc == VC_W'(v));
     end
@@ -861,6 +888,16 @@ module ipg_out
   logic               rewind_head [2][VCS];
   logic               rewind_tail [2][VCS];
   logic [ROUTE_W-1:0] rewind_route [2][VCS];
+  logic               behind_head;
+  logic               behind_tail;
+  logic [ROUTE_W-1:0] behind_route;
+  logic [PTR_W:0]     resume_ptr [2];
+  logic [PTR_W:0]     resume_after [2];
+  logic               resume_pending [2];
+  logic               resume_follows [2];
+  logic               resume_head [2];
+  logic               resume_tail [2];
+  logic [ROUTE_W-1:0] resume_route [2];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -955,36 +992,42 @@ module ipg_out
         rewind_head[TAKE][v] = 1'b1;
         rewind_tail[TAKE][v] = rival_tail;
         rewind_route[TAKE][v] = rival_route;
-      end else if (front_conflict[v] || (VC_W'(v) == out_vc && reread)) begin
+      end else if (front_conflict[v] || (VC_W'(v) == out_vc && (reread || (armed && park_drop)))) begin
         rewind[TAKE][v] = 1'b1;
       end
 
-      if (armed && VC_W'(v) == out_vc && park_drop) begin
+      // The refused VC resumes after the refused flit, or at it when
+      // park_drop drops it, and one flit later when it reads in this cycle.
+      resume_ptr[0] = park_drop ? out_ptr : out_step[1];
+      resume_ptr[1] = park_drop ? out_step[1] : out_step[2];
+      resume_after[0] = park_drop ? out_step[1] : out_step[2];
+      resume_after[1] = park_drop ? out_step[2] : out_step[3];
+      resume_pending[0] = park_drop ? apart(out_ptr, wp[v], wp_after[v], write_vc[v])
+                                    : apart(out_step[1], wp[v], wp_after[v], write_vc[v]);
+      resume_pending[1] = park_drop ? apart(out_step[1], wp[v], wp_after[v], write_vc[v])
+                                    : apart(out_step[2], wp[v], wp_after[v], write_vc[v]);
+      resume_follows[0] = resume_pending[1];
+      resume_follows[1] = park_drop ? apart(out_step[2], wp[v], wp_after[v], write_vc[v])
+                                    : apart(out_step[3], wp[v], wp_after[v], write_vc[v]);
+      behind_head = follower ? follower_head : front_head[v];
+      behind_tail = follower ? follower_tail : front_tail[v];
+      behind_route = follower ? follower_route : front_route[v];
+      resume_head[0] = park_drop ? out_head : behind_head;
+      resume_tail[0] = park_drop ? out_tail : behind_tail;
+      resume_route[0] = park_drop ? out_route : behind_route;
+      resume_head[1] = park_drop ? behind_head : second ? second_head : follower ? front_head[v] : after_head[v];
+      resume_tail[1] = park_drop ? behind_tail : second ? second_tail : follower ? front_tail[v] : after_tail[v];
+      resume_route[1] = park_drop ? behind_route : second ? second_route : follower ? front_route[v] : after_route[v];
+
+      if (armed && VC_W'(v) == out_vc) begin
         rewind[KEEP][v] = 1'b1;
-        rewind_ptr[KEEP][v] = out_ptr;
-        rewind_after[KEEP][v] = out_step[1];
-        rewind_follows[KEEP][v] = apart(out_step[1], wp[v], wp_after[v], write_vc[v]);
-        rewind_pending[KEEP][v] = apart(out_ptr, wp[v], wp_after[v], write_vc[v]);
-        rewind_head[KEEP][v] = out_head;
-        rewind_tail[KEEP][v] = out_tail;
-        rewind_route[KEEP][v] = out_route;
-      end else if (armed && VC_W'(v) == out_vc) begin
-        rewind[KEEP][v] = 1'b1;
-        rewind_ptr[KEEP][v] = choose(read_grant[v], out_step[2], out_step[1]);
-        rewind_after[KEEP][v] = choose(read_grant[v], out_step[3], out_step[2]);
-        rewind_follows[KEEP][v] = read_grant[v] ? apart(out_step[3], wp[v], wp_after[v], write_vc[v])
-                                                : apart(out_step[2], wp[v], wp_after[v], write_vc[v]);
-        rewind_pending[KEEP][v] = read_grant[v] ? apart(out_step[2], wp[v], wp_after[v], write_vc[v])
-                                                : apart(out_step[1], wp[v], wp_after[v], write_vc[v]);
-        if (read_grant[v]) begin
-          rewind_head[KEEP][v] = second ? second_head : follower ? front_head[v] : after_head[v];
-          rewind_tail[KEEP][v] = second ? second_tail : follower ? front_tail[v] : after_tail[v];
-          rewind_route[KEEP][v] = second ? second_route : follower ? front_route[v] : after_route[v];
-        end else if (follower) begin
-          rewind_head[KEEP][v] = follower_head;
-          rewind_tail[KEEP][v] = follower_tail;
-          rewind_route[KEEP][v] = follower_route;
-        end
+        rewind_ptr[KEEP][v] = choose(read_grant[v], resume_ptr[1], resume_ptr[0]);
+        rewind_after[KEEP][v] = choose(read_grant[v], resume_after[1], resume_after[0]);
+        rewind_follows[KEEP][v] = read_grant[v] ? resume_follows[1] : resume_follows[0];
+        rewind_pending[KEEP][v] = read_grant[v] ? resume_pending[1] : resume_pending[0];
+        rewind_head[KEEP][v] = read_grant[v] ? resume_head[1] : resume_head[0];
+        rewind_tail[KEEP][v] = read_grant[v] ? resume_tail[1] : resume_tail[0];
+        rewind_route[KEEP][v] = read_grant[v] ? resume_route[1] : resume_route[0];
       end else if (shed && VC_W'(v) == out_vc) begin
         rewind[KEEP][v] = 1'b1;
         rewind_ptr[KEEP][v] = shed_ptr;
