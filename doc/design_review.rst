@@ -1145,7 +1145,10 @@ implementation, its bench and its records.
        move's cycle instead of the flit after it, which the move drops as
        well, and a take cancels the read (Specification, Crossbar requests).
        Synthesis of ``ipg_port`` in the flow: 41,440 cells against 41,502
-       on 9744b7a (cell area 5,148.4 against 5,136.4 um2).
+       on 9744b7a (cell area 5,148.4 against 5,136.4 um2). Generic
+       synthesis of ``ipg_out`` (yosys ``ltp -noff``): 22,817 cells and a
+       longest path of 54 levels against 22,975 and 56. The partition is
+       not placed, so its timing is not measured.
      - ``+test=take_near``, with every VC as A in four shapes (a Z packet of
        two flits, A's head to P four steps after its tail, B's head one step
        after A's and seven refusals; the same with eight refusals; one flit,
@@ -1162,13 +1165,21 @@ implementation, its bench and its records.
        30 of ``partner_bound``, ``partner_heads``, ``partner_moves``,
        ``take_drop``, ``take_order``, ``crowded_moves``, ``starvation``,
        ``move_after_eight`` and ``move_on_read``, ``give_way`` seeds 65 to 160
-       and ``conflict`` and ``blocking`` seeds 25 to 70 pass. Coverage of the
-       partition: 100% of lines and branches. Mutants of the partition: 26 of
-       30 and 17 of 20 in control. The survivors are 11 (the reset term of the
-       decision stage's clock gate enable), 19 (a VC bit in the room count of
-       shadowed heads), 21 (``stuck`` stuck at 1 in ``!stuck`` in
-       ``crowded_eligible``; on 9744b7a the same change to the lock-out term
-       fails ``crowded_moves``, and on the fix neither of its two terms does),
-       28 (``out_offer`` stuck at 1 in ``armed``), 98 (the route compare of
-       ``move_blocks``), and 102 and 105 (``rd_en`` stuck at 1 on the read
-       address and round-robin registers).
+       and ``conflict`` and ``blocking`` seeds 25 to 70 pass. Coverage on RTL
+       90330c7: 100% of lines and branches at both levels. Mutants on RTL
+       90330c7: the partition catches 26 of 30 and 17 of 20 in control, the
+       top 28 of 30 and 17 of 20. A first run at the top stopped when Yosys
+       crashed while reading the RTL (a segmentation fault in ``opt_clean``),
+       and the same reading passed on its own and in the next run. The
+       partition's survivors are 11 (the reset term of the decision stage's
+       clock gate enable), 19 (a VC bit in the room count of shadowed heads),
+       21 (``stuck`` stuck at 1 in ``!stuck`` in ``crowded_eligible``; on
+       9744b7a the same change to the lock-out term fails ``crowded_moves``,
+       and on the fix neither of its two terms does), 28 (``out_offer`` stuck
+       at 1 in ``armed``), 98 (the route compare of ``move_blocks``), and 102
+       and 105 (``rd_en`` stuck at 1 on the read address and round-robin
+       registers). The top's survivors are 21 (``moves[1]`` inverted in
+       ``stuck``), 26 (the written-route term of ``doubt`` stuck at 1), 95
+       (``q_valid[e]`` stuck at 0 in ``park_drop``), 96 (``table_done`` stuck
+       at 1 on ``cfg_rdata``) and 99 (``q_head[j]`` stuck at 1 in
+       ``shadowed``).
