@@ -15,20 +15,16 @@ pipeline. The withdrawn `fakeregfile_128x64` is used nowhere.
 ![Top ipg_top after detailed routing, top N20 eco1 merged with port run 29 eco7 (make signoff at 5158b1b in a work clone): eight partitions in one row with 9.936 um channels, the top region at the east end](runs/ipg_top_routed.png)
 
 The block is not signed off. The RTL holds a new output stage (commit
-ece7bd9, mended in a6872d7 and c96ccb5 and restructured for timing in
-257b222 to 46fdd8d) that meets the crossbar rules in 11 of the 12 testbench
-runs at both levels, among them directed tests of the partner deadlock of
-Design review R2-7, of a VC starved behind two refused VCs, of the move
-after eight refusals, of a partner head that gets no offer within the 256
-cycles of Interface and of the idle cycles after a take at the eighth offer
-(Design review, IR-14 and IR-16), with 140.81 Gb/s a port, a head latency
-of 8 cycles and 128 flits a phase. The twelfth run, `take_near` with six
-seeds of `idle_cycles`, fails at both levels: after a refused packet is
-taken, the take of its VC's head drops the partner's head and next flit
-that were read ahead as cover, and the port idles one cycle with
-`xb_ready` high (Design review, IR-17). While it fails, coverage and
-mutants cannot run and are open. The AHB slave answers a transfer that
-meets its reset with ERROR (commit 6031808).
+ece7bd9, mended in a6872d7, c96ccb5 and 90330c7 and restructured for
+timing in 257b222 to 46fdd8d) that meets the crossbar rules in all 12
+testbench runs at both levels, among them directed tests of the partner
+deadlock of Design review R2-7, of a VC starved behind two refused VCs, of
+the move after eight refusals, of a partner head that gets no offer within
+the 256 cycles of Interface and of the idle cycles after a take at the
+eighth offer or after a take that locks out a partner's flits read ahead
+as cover (Design review, IR-14, IR-16 and IR-17), with 140.81 Gb/s a port,
+a head latency of 8 cycles and 128 flits a phase. The AHB slave answers a
+transfer that meets its reset with ERROR (commit 6031808).
 
 The new output stage has not been laid out. `make signoff` at 46fdd8d
 (port run 37, runs/output_stage.rst) placed the partition at its derived
@@ -37,7 +33,8 @@ with setup -28.5 ps, reached -54.8 ps after the clock tree and -67.6 ps
 in the repair after global route, and was stopped there. The worst paths
 after the tree start at `xb_ready`, whose select between the two outcomes
 of a cycle synthesis merges into the next-state logic (290 ps from the pin
-to `u_out.rp`).
+to `u_out.rp`). The mend of IR-17 (90330c7) places at -48.3 ps at the
+same width (port run 38).
 
 The layouts that reached sign-off are of the output stage of c069adb,
 which fails 9 of the 12 bench runs as they stood at cffabbe. One `make signoff` in a clean clone of
@@ -83,9 +80,9 @@ timing, are estimates.
 | Port throughput, sustained workload | 140.8 Gb/s | 140.81 Gb/s (seeds 1, 7, 12) | bench `+test=workload`, 9744b7a |
 | Head latency without contention | at most 8 cycles | 8 cycles | bench `+test=latency`, 9744b7a |
 | Capacity per phase per port | 128 flits | 128 flits | bench `+test=capacity`, 9744b7a |
-| Bench runs passing | all | 11 of 12 runs at both levels on RTL 9744b7a; `take_near` with `idle_cycles` seeds 42, 84, 91, 112, 115 and 145 fails (2,534 errors, Design review IR-17, open). RTL cffabbe passed the 12 runs of its list; RTL c069adb, which the layouts of record hold, 3 of 12 of that list | signoff bench, both levels, CI run on a clean clone of 5e5058a |
-| Coverage, lines and branches | 90% | not measured while `take_near` fails (open); 100% of lines and branches at both levels on RTL 9744b7a before that run joined the list | signoff coverage, both levels, in a work clone at 9744b7a |
-| Mutants caught | 26 of 30, 14 of 20 in control | not measured while `take_near` fails (open). On RTL 9744b7a before that run joined the list: partition 28 of 30, 17 of 20 in control; top 29 of 30, 17 of 20. Survivors in the output stage: `armed`, the lock-out route compare of `move_blocks`, the loads of `read_address_q` and `arb_last` (partition); `doubt`, `park_drop` and `shadowed` (top) | signoff mutants, both levels, in a work clone at 9744b7a |
+| Bench runs passing | all | 12 of 12 runs at both levels on RTL 90330c7, with the cases of Design review IR-14, IR-16 and IR-17. RTL 9744b7a: 11 of 12 (`take_near` with six `idle_cycles` seeds, 2,534 errors); RTL c069adb, which the layouts of record hold, 3 of the 12 runs as they stood at cffabbe | signoff bench, both levels, in a work clone at 90330c7's RTL and CI run on a clean clone of 5e5058a |
+| Coverage, lines and branches | 90% | 100% of lines and branches at both levels (pass) | signoff coverage, both levels, in a work clone at 90330c7's RTL |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 of 30, 17 of 20 in control; top 28 of 30, 17 of 20 (pass). Survivors in the output stage: the room count of shadowed heads, `stuck` in `crowded_eligible`, `armed`, the lock-out route compare of `move_blocks`, the loads of `read_address_q` and `arb_last` (partition); `stuck`, `doubt`, `park_drop` and `shadowed` (top) | signoff mutants, both levels, in a work clone at 90330c7's RTL |
 | Static IR drop | 0.5% partition, 2.5% top | not measured on port run 28 and top N18: the IR check takes the workload run's activity, which fails on RTL c069adb (open). Last measured: partition 0.388% VDD, 0.330% VSS; top 2.132% VDD at `u_port3`, 1.893% VSS at `u_port7` (pass) | port run 23 eco5 and top N10 sign-offs |
 | IR split between the levels | 0.5%, 2.5% and 3% in all | `ir-split` step fails on make signoff at 6313b5b, since neither level measured its drop (listed in `signoff/pending`); last measured VDD 0.388% + 2.132% = 2.520%, VSS 0.330% + 1.893% = 2.223% | `ir-split` step, make signoff at 6313b5b; port run 23 eco5 and top N10 |
 | Flat timing across the hierarchy | slack >= 0 | top N18 with port run 28: func at SS setup -25.6 ps over 4 endpoints, the return of `cfg_rdata[2]` from `u_port0` and the broadcast into `u_port0` (-8.0 ps) (fail); `xb_ready` passes into every partition (+3.4 to +14.5 ps); hold +27.6 ps at SS and +9.9 ps at FF, func at FF and shift at SS and FF pass. N17 eco1b with port run 27: setup -11.5 ps on `xb_ready` (411 endpoints). Top N20 with port run 29 (make signoff at 5158b1b in a work clone): func at SS setup -22.9 ps on 27 endpoints, the top's own inputs (fail), every boundary path passes (+8.1 ps into `u_port0`); hold -0.7 ps at FF on 3 endpoints into `u_port7` (fail) | `flat-timing` step, make signoff at 6313b5b |
