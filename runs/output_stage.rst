@@ -702,3 +702,14 @@ positive slack the resizer left ``xb_ready``'s own fanout weak (a BUFx2
 driving 21 loads), so the pin still takes about 280 ps to the registers'
 D pins. The clock tree was not run. The select belongs only on registers
 whose two outcomes differ, without the reset in its legs.
+
+The area script of ABC (trial)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``ABC_AREA = 1`` the flow maps with ABC's ``map`` under the clock
+period in place of the speed script. On RTL 90330c7 in a work clone with
+4 threads, synthesis gave 41,599 cells and 5,055.0 um2 of cell area
+(41,440 and 5,148.4 um2 with the speed script) and a derived width of
+105.840 um, but placement read -185.3 ps (TNS -74,170 ps), with the route
+decision loop at -104.4 ps, against -48.3 ps with the speed script (port
+run 38). The speed script stays.
