@@ -703,6 +703,44 @@ driving 21 loads), so the pin still takes about 280 ps to the registers'
 D pins. The clock tree was not run. The select belongs only on registers
 whose two outcomes differ, without the reset in its legs.
 
+The mend of IR-17 in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 90330c7 keeps a VC from being read while one of its queued heads
+stands behind a partner head that locks it out when taken, and lets the
+refused VC read the refused flit again when a move drops it (Design
+review, IR-17). It was placed and given its clock tree in a work clone
+with 8 threads (port run 38), at the same derived width as port run 37.
+
+.. list-table:: Port runs 37 and 38, SS
+   :header-rows: 1
+
+   * - Stage
+     - Run 37 (46fdd8d)
+     - Run 38 (90330c7)
+   * - Cells after synthesis
+     - 41,502
+     - 41,440
+   * - Placement
+     - -28.5 ps, TNS -4,602 ps
+     - -48.3 ps, TNS -11,716 ps
+   * - Clock tree, after its repair
+     - -54.8 ps, TNS -8,633 ps
+     - -107.3 ps, TNS -29,390 ps
+   * - Worst group after the tree
+     - ``xb_ready`` into ``u_out.rp``
+     - ``write_route`` into ``u_out.kept_route``
+
+The refused VC's read pointer now depends on ``park_drop``, which compares
+the queue entries' routes with the route written in the same cycle, so the
+three worst paths after the tree start at ``write_route[1]`` and end in
+``kept_route``, ``arb_last`` and ``after_ptr`` (-107.3, -106.3 and
+-105.5 ps). The tree's repair read -64.4 ps at iteration 770 and -104.2 ps at
+iteration 1,182, and ended at -106.2 ps, -107.3 ps in the stage's
+report. Insertion delay was 306.0 ps on
+average with a spread of 49.9 ps, and every port register lay within
+30 ps of the mean.
+
 The area script of ABC (trial)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

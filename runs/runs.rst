@@ -789,6 +789,15 @@ others are not written yet.
      - 0
      - not routed
      - 41,502 cells after synthesis, 46,936 at global route, 56% at the derived width of 106.704 um
+   * - port run 38
+     - 90330c7 (the mend of Design review IR-17), ``make port-place port-cts`` in a work clone with 8 threads (`Output stage structures`_)
+     - clock tree
+     - -48.3 placed (``u_out.out_route`` into ``after_ptr``), -107.3 after the tree (``write_route`` into ``u_out.kept_route``)
+     - -11,716 placed, -29,390 after the tree
+     - +19.4 / +9.9 after the tree
+     - not reached
+     - not routed
+     - 41,440 cells after synthesis, 56% at the derived width of 106.704 um
    * - top P12
      - views of port run 9
      - placement (estimate)

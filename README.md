@@ -34,7 +34,9 @@ in the repair after global route, and was stopped there. The worst paths
 after the tree start at `xb_ready`, whose select between the two outcomes
 of a cycle synthesis merges into the next-state logic (290 ps from the pin
 to `u_out.rp`). The mend of IR-17 (90330c7) places at -48.3 ps at the
-same width (port run 38).
+same width and reads -107.3 ps after the tree, on paths from the written
+route through the move's drop of the refused flit into the read pointers
+(port run 38).
 
 The layouts that reached sign-off are of the output stage of c069adb,
 which fails 9 of the 12 bench runs as they stood at cffabbe. One `make signoff` in a clean clone of
@@ -71,6 +73,7 @@ timing, are estimates.
 | Partition of the RTL of a6872d7 in the flow | as above | setup after the tree -49.2 ps at the derived width of 102.816 um, -32.3 ps with the die held at 101.52 um (fail). With the write route registered in `ipg_port` and the two outcomes kept: placed -4.4 ps, -26.6 ps after the tree, overflow 0 at global route and -38.7 ps in its repair, stopped (fail) | port runs 32, 32f and 33, clean clones (runs/output_stage.rst) |
 | Partition of the mended output stage in the flow | as above | placed at 101.52 um: -89.2 ps, TNS -26,990 ps, from the written flit's head bit into the queue (fail); with the two outcomes kept -132.7 ps; not laid out | port runs 35 (cffabbe) and 34 (929481d), clean clones (runs/output_stage.rst) |
 | Partition of the output stage restructured for timing in the flow | as above | 41,502 cells after synthesis, derived width 106.704 um (14,347 um2 against the goal of 13,651); setup -28.5 ps placed (TNS -4,602 ps), -54.8 ps after the tree (TNS -8,633 ps, `xb_ready` into `u_out.rp`), overflow 0 at global route, -67.6 ps at iteration 230 of its repair, stopped (fail) | port run 37, make signoff at 46fdd8d in a work clone (runs/output_stage.rst) |
+| Partition of the mend of IR-17 in the flow | as above | 41,440 cells after synthesis, derived width 106.704 um; setup -48.3 ps placed (TNS -11,716 ps), -107.3 ps after the tree (TNS -29,390 ps, `write_route` into `u_out.kept_route` through the move's drop of the refused flit) (fail) | port run 38, 90330c7 in a work clone (runs/output_stage.rst) |
 | Partition setup and hold, routed and extracted (signoff) | slack >= 0 | port run 28 eco5: setup -0.6 ps at SS on 2 of 12,167 endpoints, `xb_ready` into `u_out.rp[4][2]` and `u_out.xb_flit[12]` (fail), hold +9.6 ps at FF, +15.2 ps at TT, +21.1 ps at SS (pass); routed -5.1 ps and +0.3 ps before the rounds, 0 router violations; round eco4's 55 hold pads and its reroute after two DRT-1231 stops took the flow's +0.6 ps to -0.07 ps. Port run 27 eco5 on the earlier budgets: +1.2 ps and +9.2 ps (pass). Port run 29 eco7 (make signoff at 5158b1b in a work clone): setup -0.13 ps at SS on 2 endpoints (fail), hold +7.3 ps at FF; the capture round at 6 ps, tried on its database: +1.0 ps and +7.8 ps (sign-off timing only) | `signoff run` on port run 28 eco5 (make signoff at 6313b5b) and run 27 eco5 (flow 372318f) |
 | Top setup at SS, placed on the partition's views | within about 45 ps | WNS +47.9 ps, TNS 0 (estimate) | top N18, views of port run 28 eco5, make signoff at 6313b5b |
 | Top after clock trunk and global route | no overflow | overflow 0; N18: setup +8.0 ps after the trunk, +2.2 ps and hold +20.0 ps at FF at global route; the partitions 21.3 ps apart at SS once routed and 14.1 ps after the ECO round's balance (N17: 18.6 and 8.8 ps) | top N18, make signoff at 6313b5b (runs/make_signoff.rst) |
