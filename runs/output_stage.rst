@@ -751,3 +751,15 @@ period in place of the speed script. On RTL 90330c7 in a work clone with
 105.840 um, but placement read -185.3 ps (TNS -74,170 ps), with the route
 decision loop at -104.4 ps, against -48.3 ps with the speed script (port
 run 38). The speed script stays.
+
+A second try on RTL 90330c7 (work clone, 4 threads) put only ``rp``,
+``pending``, ``after_ptr``, ``follows``, ``held`` and ``kept_*`` behind
+the kept select, with the reset applied after it as the flops' synchronous
+reset. A SAT proof from any register state found every one of the 192 bits
+able to differ between the two outcomes, so all stayed on the select.
+Synthesis gave 42,026 cells and a width of 107.568 um. The ``xb_ready``
+groups met at placement (+8.5 to +15.5 ps), but setup fell from -48.3 ps
+(port run 38) to -85.7 ps, TNS -26,312 ps: the late paths from
+``u_out.out_route`` and ``out_vc`` now end in an AO21 (24.0 ps) and the
+reset's AND2 (18.5 ps) that synthesis can no longer fold into the logic
+before them. The clock tree was not run, and neither try was kept.
