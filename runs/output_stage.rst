@@ -741,6 +741,47 @@ report. Insertion delay was 306.0 ps on
 average with a spread of 49.9 ps, and every port register lay within
 30 ps of the mean.
 
+The write route's compares in registers (trial)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change to 90330c7 in a work clone keeps the compares of the output route, the queued routes
+and the held routes with ``write_route`` in registers (``out_write``,
+``q_write``, ``held_write``). Each is formed a cycle early against both
+routes that the decision can load into ``write_route``, the fixed and the
+Valiant one, and ``next_valiant`` selects between them last, so the
+decision loop gains one 2:1 select and no compare. The bench passes at
+both levels and ``make xreset`` passes. It was placed in the work clone
+with 4 threads (port run 39).
+
+.. list-table:: Port runs 38 and 39, SS
+   :header-rows: 1
+
+   * - Figure
+     - Run 38 (90330c7)
+     - Run 39 (trial)
+   * - Cells after synthesis
+     - 41,440
+     - 42,284
+   * - Derived die width
+     - 106.704 um
+     - 108.000 um (14,522 um2)
+   * - Placement
+     - -48.3 ps, TNS -11,716 ps
+     - -36.4 ps, TNS -4,958 ps
+
+No group starts at ``write_route`` after placement. The worst run from
+``u_out.out_vc`` and ``out_route`` into ``arb_last`` (-36.4 ps),
+``pending`` (-33.3 ps) and ``u_vcbuf.read_address_q`` (-33.2 ps). New
+groups end in ``write_route`` (-23.6 ps) and in ``q_write`` and
+``held_write`` (-13.8 ps), all from ``u_route.s4_level_row`` through the
+decision.
+
+Coverage passes at both levels, but the partition's mutants fall to 25 of
+30 against the bar of 26 (CI run on a clean clone of the change, stopped
+after the check): the draw on the new RTL adds a survivor, a candidate's
+load into a skid slot stuck at 1 in ``next_q_load``, to those of 90330c7.
+The change stays out of main until a test catches one more mutant.
+
 The area script of ABC (trial)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -798,6 +798,15 @@ others are not written yet.
      - not reached
      - not routed
      - 41,440 cells after synthesis, 56% at the derived width of 106.704 um
+   * - port run 39
+     - 90330c7 with the write route's compares in registers (trial, work clone, 4 threads; `Output stage structures`_)
+     - placement; clock tree started
+     - -36.4 placed (``u_out.out_vc`` into ``arb_last``)
+     - -4,958 placed
+     - not read
+     - not reached
+     - not routed
+     - 42,284 cells after synthesis, 56% at the derived width of 108.000 um
    * - top P12
      - views of port run 9
      - placement (estimate)
