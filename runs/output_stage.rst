@@ -780,7 +780,10 @@ Coverage passes at both levels, but the partition's mutants fall to 25 of
 30 against the bar of 26 (CI run on a clean clone of the change, stopped
 after the check): the draw on the new RTL adds a survivor, a candidate's
 load into a skid slot stuck at 1 in ``next_q_load``, to those of 90330c7.
-The change stays out of main until a test catches one more mutant.
+The clock tree stage started its repair at -147.7 ps and was stopped at
+iteration 920 at -58.7 ps (best -57.7 ps at iteration 910), where port run
+38 ended at -107.3 ps. The change stays out of main until a test catches
+one more mutant.
 
 The area script of ABC (trial)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -800,9 +800,9 @@ others are not written yet.
      - 41,440 cells after synthesis, 56% at the derived width of 106.704 um
    * - port run 39
      - 90330c7 with the write route's compares in registers (trial, work clone, 4 threads; `Output stage structures`_)
-     - placement; clock tree started
-     - -36.4 placed (``u_out.out_vc`` into ``arb_last``)
-     - -4,958 placed
+     - clock tree, stopped in its repair at iteration 920
+     - -36.4 placed (``u_out.out_vc`` into ``arb_last``), -58.7 in the tree's repair
+     - -4,958 placed, -8,837 in the tree's repair
      - not read
      - not reached
      - not routed
