@@ -782,8 +782,13 @@ after the check): the draw on the new RTL adds a survivor, a candidate's
 load into a skid slot stuck at 1 in ``next_q_load``, to those of 90330c7.
 The clock tree stage started its repair at -147.7 ps and was stopped at
 iteration 920 at -58.7 ps (best -57.7 ps at iteration 910), where port run
-38 ended at -107.3 ps. The change stays out of main until a test catches
-one more mutant.
+38 ended at -107.3 ps. The new survivor holds the compare of a landing
+read's minimal route with the written route at 1, which holds a written
+head back one cycle or lets it be read beside a partner head on its route.
+A directed test of Valiant heads near a take (the shapes of ``take_near``
+with every head sent through one intermediate port) passed on the mutant
+as on the RTL, so no rule at the ports is yet shown to break, and the
+change stays out of main until a test catches one more mutant.
 
 The area script of ABC (trial)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
