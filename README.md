@@ -83,9 +83,9 @@ timing, are estimates.
 | Port throughput, sustained workload | 140.8 Gb/s | 140.81 Gb/s (seeds 1, 7, 12) | bench `+test=workload`, 9744b7a |
 | Head latency without contention | at most 8 cycles | 8 cycles | bench `+test=latency`, 9744b7a |
 | Capacity per phase per port | 128 flits | 128 flits | bench `+test=capacity`, 9744b7a |
-| Bench runs passing | all | 12 of 12 runs at both levels on RTL 90330c7, with the cases of Design review IR-14, IR-16 and IR-17. RTL 9744b7a: 11 of 12 (`take_near` with six `idle_cycles` seeds, 2,534 errors); RTL c069adb, which the layouts of record hold, 3 of the 12 runs as they stood at cffabbe | signoff bench, both levels, in a work clone at 90330c7's RTL and CI run on a clean clone of 5e5058a |
-| Coverage, lines and branches | 90% | 100% of lines and branches at both levels (pass) | signoff coverage, both levels, in a work clone at 90330c7's RTL |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 of 30, 17 of 20 in control; top 28 of 30, 17 of 20 (pass). Survivors in the output stage: the room count of shadowed heads, `stuck` in `crowded_eligible`, `armed`, the lock-out route compare of `move_blocks`, the loads of `read_address_q` and `arb_last` (partition); `stuck`, `doubt`, `park_drop` and `shadowed` (top) | signoff mutants, both levels, in a work clone at 90330c7's RTL |
+| Bench runs passing | all | 12 of 12 runs at both levels on RTL 90330c7, with the cases of Design review IR-14, IR-16 and IR-17. RTL 9744b7a: 11 of 12 (`take_near` with six `idle_cycles` seeds, 2,534 errors); RTL c069adb, which the layouts of record hold, 3 of the 12 runs as they stood at cffabbe | signoff bench, both levels, CI run on a clean clone of b98fe54 (RTL 90330c7) and of 5e5058a (RTL 9744b7a) |
+| Coverage, lines and branches | 90% | 100% of lines and branches at both levels (pass) | signoff coverage, both levels, CI run on a clean clone of b98fe54 (RTL 90330c7) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 of 30, 17 of 20 in control; top 28 of 30, 17 of 20 (pass). Survivors in the output stage: the room count of shadowed heads, `stuck` in `crowded_eligible`, `armed`, the lock-out route compare of `move_blocks`, the loads of `read_address_q` and `arb_last` (partition); `stuck`, `doubt`, `park_drop` and `shadowed` (top) | signoff mutants, both levels, CI run on a clean clone of b98fe54 (RTL 90330c7) |
 | Static IR drop | 0.5% partition, 2.5% top | not measured on port run 28 and top N18: the IR check takes the workload run's activity, which fails on RTL c069adb (open). Last measured: partition 0.388% VDD, 0.330% VSS; top 2.132% VDD at `u_port3`, 1.893% VSS at `u_port7` (pass) | port run 23 eco5 and top N10 sign-offs |
 | IR split between the levels | 0.5%, 2.5% and 3% in all | `ir-split` step fails on make signoff at 6313b5b, since neither level measured its drop (listed in `signoff/pending`); last measured VDD 0.388% + 2.132% = 2.520%, VSS 0.330% + 1.893% = 2.223% | `ir-split` step, make signoff at 6313b5b; port run 23 eco5 and top N10 |
 | Flat timing across the hierarchy | slack >= 0 | top N18 with port run 28: func at SS setup -25.6 ps over 4 endpoints, the return of `cfg_rdata[2]` from `u_port0` and the broadcast into `u_port0` (-8.0 ps) (fail); `xb_ready` passes into every partition (+3.4 to +14.5 ps); hold +27.6 ps at SS and +9.9 ps at FF, func at FF and shift at SS and FF pass. N17 eco1b with port run 27: setup -11.5 ps on `xb_ready` (411 endpoints). Top N20 with port run 29 (make signoff at 5158b1b in a work clone): func at SS setup -22.9 ps on 27 endpoints, the top's own inputs (fail), every boundary path passes (+8.1 ps into `u_port0`); hold -0.7 ps at FF on 3 endpoints into `u_port7` (fail) | `flat-timing` step, make signoff at 6313b5b |
