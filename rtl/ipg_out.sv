@@ -18,6 +18,9 @@ module ipg_out
   input  logic                     store_head,
   input  logic                     store_tail,
   input  logic [OUT_PORT_W:0]      write_route,
+  input  logic [OUT_PORT_W:0]      load_fixed_route,
+  input  logic [OUT_PORT_W:0]      load_valiant_route,
+  input  logic                     load_valiant,
   output logic [VCS*(PTR_W+1)-1:0] free_ptr,
   output logic                     rd_en,
   output logic [VC_W-1:0]          rd_vc,
@@ -278,18 +281,34 @@ module ipg_out
     end
   end
 
-  // routes compared with a head written in this cycle
+  // Routes compared with a head written in this cycle. The compares are
+  // registered, since write_route reached the read pointers through them.
+  // Each is formed a cycle early from the register's next route and both
+  // routes that write_route can load.
+  localparam int FIXED = 0;
+  localparam int VALIANT = 1;
+
+  logic [ROUTE_W-1:0] load_route [2];
+  logic               out_load [2];
+  logic               q_load [2][ENTRIES];
+  logic               held_load [2][VCS];
+  logic               front_load [2][VCS];
   logic               out_write;
   logic               q_write [ENTRIES];
   logic               held_write [VCS];
 
   always_comb begin
-    out_write = out_route == write_route;
-    for (int e = 0; e < ENTRIES; e++) begin
-      q_write[e] = q_route[e] == write_route;
-    end
-    for (int v = 0; v < VCS; v++) begin
-      held_write[v] = held_route[v] == write_route;
+    load_route[FIXED] = load_fixed_route;
+    load_route[VALIANT] = load_valiant_route;
+    for (int r = 0; r < 2; r++) begin
+      out_load[r] = out_route == load_route[r];
+      for (int e = 0; e < ENTRIES; e++) begin
+        q_load[r][e] = q_route[e] == load_route[r];
+      end
+      for (int v = 0; v < VCS; v++) begin
+        held_load[r][v] = held_route[v] == load_route[r];
+        front_load[r][v] = front_route[v] == load_route[r];
+      end
     end
   end
 
@@ -492,9 +511,13 @@ module ipg_out
   logic               read_head [VCS];
   logic               read_tail [VCS];
   logic [ROUTE_W-1:0] read_route [VCS];
+  logic               follower_load [2];
+  logic               read_load [2][VCS];
 
   always_comb begin
     follower = 1'b0;
+    follower_load[FIXED] = 1'b0;
+    follower_load[VALIANT] = 1'b0;
     follower_head = 1'b0;
     follower_tail = 1'b0;
     follower_route = '0;
@@ -512,6 +535,8 @@ module ipg_out
         follower_head = q_head[e];
         follower_tail = q_tail[e];
         follower_route = q_route[e];
+        follower_load[FIXED] = q_load[FIXED][e];
+        follower_load[VALIANT] = q_load[VALIANT][e];
       end
     end
     reread = armed && follower;
@@ -520,6 +545,8 @@ module ipg_out
       read_head[v] = front_head[v];
       read_tail[v] = front_tail[v];
       read_route[v] = front_route[v];
+      read_load[FIXED][v] = front_load[FIXED][v];
+      read_load[VALIANT][v] = front_load[VALIANT][v];
       if (armed && out_vc == VC_W'(v)) begin
         read_ptr[v] = park_drop ? out_ptr : out_step[1];
       end
@@ -527,11 +554,15 @@ module ipg_out
         read_head[v] = follower_head;
         read_tail[v] = follower_tail;
         read_route[v] = follower_route;
+        read_load[FIXED][v] = follower_load[FIXED];
+        read_load[VALIANT][v] = follower_load[VALIANT];
       end
       if (armed && park_drop && out_vc == VC_W'(v)) begin
         read_head[v] = out_head;
         read_tail[v] = out_tail;
         read_route[v] = out_route;
+        read_load[FIXED][v] = out_load[FIXED];
+        read_load[VALIANT][v] = out_load[VALIANT];
       end
       take_cancel[v] = front_conflict[v] || (VC_W'(v) == rival && rival_evict)
                        || (VC_W'(v) == out_vc && (reread || (armed && park_drop)));
@@ -668,6 +699,7 @@ module ipg_out
   logic               pick_head;
   logic               pick_tail;
   logic [ROUTE_W-1:0] pick_route;
+  logic               pick_load [2];
   logic               covering;
   logic               other_seen;
   logic               shed;
@@ -736,12 +768,17 @@ module ipg_out
     pick_head = 1'b0;
     pick_tail = 1'b0;
     pick_route = '0;
+    pick_load[FIXED] = 1'b0;
+    pick_load[VALIANT] = 1'b0;
     for (int v = 0; v < VCS; v++) begin
       rd_vc = rd_vc | ({VC_W{grant[v]}} & VC_W'(v));
       pick_ptr = pick_ptr | ({(PTR_W+1){read_pick[v]}} & read_ptr[v]);
       pick_head = pick_head | (read_pick[v] & read_head[v]);
       pick_tail = pick_tail | (read_pick[v] & read_tail[v]);
       pick_route = pick_route | ({ROUTE_W{read_pick[v]}} & read_route[v]);
+      for (int r = 0; r < 2; r++) begin
+        pick_load[r] = pick_load[r] | (read_pick[v] & read_load[r][v]);
+      end
     end
     rd_ptr = pick_ptr[PTR_W-1:0];
   end
@@ -803,6 +840,7 @@ module ipg_out
   logic               cand_tail [CANDS];
   logic [ROUTE_W-1:0] cand_route [CANDS];
   logic [SLOT_W-1:0]  cand_slot [CANDS];
+  logic               cand_load [2][CANDS];
 
   always_comb begin
     for (int s = 0; s < SKIDS; s++) begin
@@ -828,6 +866,13 @@ module ipg_out
     cand_tail[PARK+1] = q_tail[LAND];
     cand_route[PARK+1] = q_route[LAND];
     cand_slot[PARK+1] = land_slot;
+    for (int r = 0; r < 2; r++) begin
+      for (int s = 0; s < SKIDS; s++) begin
+        cand_load[r][s] = q_load[r][s];
+      end
+      cand_load[r][PARK] = out_load[r];
+      cand_load[r][PARK+1] = q_load[r][LAND];
+    end
   end
 
   always_comb begin
@@ -879,6 +924,8 @@ module ipg_out
   logic               next_q_tail [2][ENTRIES];
   logic [ROUTE_W-1:0] next_q_route [2][ENTRIES];
   logic [SLOT_W-1:0]  next_q_slot [2][SKIDS];
+  logic               next_out_load [2][2];
+  logic               next_q_load [2][2][ENTRIES];
   logic               stepped [VCS];
   logic               rewind [2][VCS];
   logic [PTR_W:0]     rewind_ptr [2][VCS];
@@ -910,6 +957,8 @@ module ipg_out
         next_out_head[c] = out_head;
         next_out_tail[c] = out_tail;
         next_out_route[c] = out_route;
+        next_out_load[c][FIXED] = out_load[FIXED];
+        next_out_load[c][VALIANT] = out_load[VALIANT];
       end else begin
         next_out_valid[c] = 1'b0;
         next_out_refused[c] = '0;
@@ -918,6 +967,8 @@ module ipg_out
         next_out_head[c] = out_head;
         next_out_tail[c] = out_tail;
         next_out_route[c] = out_route;
+        next_out_load[c][FIXED] = out_load[FIXED];
+        next_out_load[c][VALIANT] = out_load[VALIANT];
         for (int e = 0; e <= LAND; e++) begin
           if (pick[c][e]) begin
             next_out_valid[c] = 1'b1;
@@ -926,6 +977,8 @@ module ipg_out
             next_out_head[c] = q_head[e];
             next_out_tail[c] = q_tail[e];
             next_out_route[c] = q_route[e];
+            next_out_load[c][FIXED] = q_load[FIXED][e];
+            next_out_load[c][VALIANT] = q_load[VALIANT][e];
           end
         end
       end
@@ -939,6 +992,8 @@ module ipg_out
         next_q_tail[c][s] = q_tail[s];
         next_q_route[c][s] = q_route[s];
         next_q_slot[c][s] = q_slot[s];
+        next_q_load[c][FIXED][s] = q_load[FIXED][s];
+        next_q_load[c][VALIANT][s] = q_load[VALIANT][s];
         for (int i = s; i < CANDS; i++) begin
           if (keep[c][i] && dest[c][i] == 3'(s)) begin
             next_q_valid[c][s] = 1'b1;
@@ -948,6 +1003,8 @@ module ipg_out
             next_q_tail[c][s] = cand_tail[i];
             next_q_route[c][s] = cand_route[i];
             next_q_slot[c][s] = cand_slot[i];
+            next_q_load[c][FIXED][s] = cand_load[FIXED][i];
+            next_q_load[c][VALIANT][s] = cand_load[VALIANT][i];
           end
         end
       end
@@ -965,6 +1022,10 @@ module ipg_out
       next_q_head[c][ADDR] = pick_head;
       next_q_tail[c][ADDR] = pick_tail;
       next_q_route[c][ADDR] = pick_route;
+      for (int r = 0; r < 2; r++) begin
+        next_q_load[c][r][LAND] = q_load[r][ADDR];
+        next_q_load[c][r][ADDR] = pick_load[r];
+      end
     end
 
     // Read pointers, rewound to the oldest flit that is dropped, and the
@@ -1191,6 +1252,49 @@ module ipg_out
       kept_head[v] <= xb_ready ? kept_head_out[TAKE][v] : kept_head_out[low][v];
       kept_tail[v] <= xb_ready ? kept_tail_out[TAKE][v] : kept_tail_out[low][v];
       kept_route[v] <= xb_ready ? kept_route_out[TAKE][v] : kept_route_out[low][v];
+    end
+  end
+
+  // Compares for the next cycle. Reset clears the routes, which then match
+  // a loaded route of zero.
+  logic               out_write_next [2];
+  logic               q_write_next [2][ENTRIES];
+  logic               held_write_next [2][VCS];
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      if (rst) begin
+        out_write_next[r] = load_route[r] == '0;
+      end else begin
+        out_write_next[r] = xb_ready ? next_out_load[TAKE][r] : next_out_load[low][r];
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (rst) begin
+          q_write_next[r][e] = load_route[r] == '0;
+        end else begin
+          q_write_next[r][e] = xb_ready ? next_q_load[TAKE][r][e] : next_q_load[low][r][e];
+        end
+      end
+      for (int v = 0; v < VCS; v++) begin
+        if (rst) begin
+          held_write_next[r][v] = load_route[r] == '0;
+        end else if (out_valid && out_vc == VC_W'(v) && out_head) begin
+          held_write_next[r][v] = out_load[r];
+        end else begin
+          held_write_next[r][v] = held_load[r][v];
+        end
+      end
+    end
+  end
+
+  // load_valiant ends the route decision late in the cycle, so it selects last
+  always_ff @(posedge clk) begin
+    out_write <= load_valiant ? out_write_next[VALIANT] : out_write_next[FIXED];
+    for (int e = 0; e < ENTRIES; e++) begin
+      q_write[e] <= load_valiant ? q_write_next[VALIANT][e] : q_write_next[FIXED][e];
+    end
+    for (int v = 0; v < VCS; v++) begin
+      held_write[v] <= load_valiant ? held_write_next[VALIANT][v] : held_write_next[FIXED][v];
     end
   end
 

@@ -91,6 +91,10 @@ module ipg_port
   logic                     next_valid;
   logic [OUT_PORT_W-1:0]    next_port;
   logic                     next_phase;
+  logic                     next_valiant;
+  logic [OUT_PORT_W-1:0]    next_valiant_port;
+  logic [OUT_PORT_W-1:0]    next_fixed_port;
+  logic                     next_fixed_phase;
   logic                     rt_valid;
   logic [OUT_PORT_W-1:0]    rt_port;
   logic                     rt_phase;
@@ -115,6 +119,10 @@ module ipg_port
     .next_valid (next_valid),
     .next_port  (next_port),
     .next_phase (next_phase),
+    .next_valiant (next_valiant),
+    .next_valiant_port (next_valiant_port),
+    .next_fixed_port (next_fixed_port),
+    .next_fixed_phase (next_fixed_phase),
     .rt_valid   (rt_valid),
     .rt_port    (rt_port),
     .rt_phase   (rt_phase),
@@ -177,6 +185,17 @@ module ipg_port
   // before it.
   // The head and tail bits are copied the same way, so that the arbitration
   // sees them without the macros' hold buffers.
+  // The two routes that the decision chooses between are also passed on, so
+  // that the output stage compares with both and selects with next_valiant
+  // last. The decision ends late in the cycle.
+  logic [OUT_PORT_W:0]      load_fixed_route;
+  logic [OUT_PORT_W:0]      load_valiant_route;
+
+  assign load_fixed_route = next_valid ? {next_fixed_port, next_fixed_phase}
+                                       : next_flit[OUT_PHASE_BIT +: OUT_PORT_W + 1];
+  assign load_valiant_route = next_valid ? {next_valiant_port, 1'b0}
+                                         : next_flit[OUT_PHASE_BIT +: OUT_PORT_W + 1];
+
   always_ff @(posedge clk) begin
     write_route <= next_valid ? {next_port, next_phase} : next_flit[OUT_PHASE_BIT +: OUT_PORT_W + 1];
     if (dp_rst) begin
@@ -203,6 +222,9 @@ module ipg_port
     .store_head (wr_flit[FLIT_HEAD]),
     .store_tail (wr_flit[FLIT_TAIL]),
     .write_route (write_route),
+    .load_fixed_route (load_fixed_route),
+    .load_valiant_route (load_valiant_route),
+    .load_valiant (next_valiant),
     .free_ptr   (free_ptr),
     .rd_en      (rd_en),
     .rd_vc      (rd_vc),

@@ -17,6 +17,10 @@ module ipg_route
   output logic                  next_valid,
   output logic [OUT_PORT_W-1:0] next_port,
   output logic                  next_phase,
+  output logic                  next_valiant,
+  output logic [OUT_PORT_W-1:0] next_valiant_port,
+  output logic [OUT_PORT_W-1:0] next_fixed_port,
+  output logic                  next_fixed_phase,
   output logic                  rt_valid,
   output logic [OUT_PORT_W-1:0] rt_port,
   output logic                  rt_phase,
@@ -499,6 +503,9 @@ module ipg_route
 
   // stage 4: decision, route register and claim window
   assign next_valid = s4_valid;
+  assign next_valiant_port = s4_val_port;
+  assign next_fixed_port = s4_fixed_port;
+  assign next_fixed_phase = s4_fixed_phase;
 
   ipg_route_decide #(
     .ENTRIES (ENTRIES),
@@ -525,6 +532,7 @@ module ipg_route
     .correction_valiant     (s4_correction_valiant),
     .next_port              (next_port),
     .next_phase             (next_phase),
+    .next_valiant           (next_valiant),
     .rt_valid               (rt_valid),
     .rt_port                (rt_port),
     .rt_phase               (rt_phase),

@@ -25,6 +25,7 @@ module ipg_route_decide
   input  logic [SUM_W-1:0]      correction_valiant,
   output logic [OUT_PORT_W-1:0] next_port,
   output logic                  next_phase,
+  output logic                  next_valiant,
   output logic                  rt_valid,
   output logic [OUT_PORT_W-1:0] rt_port,
   output logic                  rt_phase,
@@ -105,6 +106,7 @@ module ipg_route_decide
   assign valiant = head_decide & (rt_valiant ? valiant_after_valiant : valiant_after_fixed);
   assign next_port = valiant ? val_port : fixed_port;
   assign next_phase = ~valiant & fixed_phase;
+  assign next_valiant = valiant;
 
   // route register, loaded only by a head
   logic route_clk;
