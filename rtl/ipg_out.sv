@@ -622,7 +622,9 @@ module ipg_out
   // three moves without a take only the partner's lock holds a head back.
   // A VC is not read while the take of a partner head ahead of its queued
   // head would drop that head, since the take drops the read as well, so
-  // the read goes to another VC. The refused VC still reads in its move.
+  // the read goes to another VC. The refused VC still reads in its move,
+  // since that read is of a flit that was queued, the refused one or the
+  // one after it, not of the flit at its read pointer that doubt judges.
   logic [VCS-1:0]     doubt;
   logic [VCS-1:0]     eligible;
   logic [VCS-1:0]     other;
@@ -672,7 +674,8 @@ module ipg_out
       crowded_eligible[v] = (unread[v] && !barred[v] && !(doubt[v] && !stuck) && !(doomed_vc[v] && !stuck)
                              && !(VC_W'(v) == rival && rival_evict && !rival_moves))
                             || (reread && VC_W'(v) == out_vc);
-      eligible[v] = crowded_eligible[v] && !doubt[v] && !trailing[v] && !(doomed_vc[v] && !(armed && VC_W'(v) == out_vc));
+      eligible[v] = (crowded_eligible[v] && !doubt[v] && !trailing[v] && !(doomed_vc[v] && !(armed && VC_W'(v) == out_vc)))
+                    || (reread && VC_W'(v) == out_vc);
       other[v] = eligible[v] && !(out_valid && out_vc == VC_W'(v));
       crowded_other[v] = crowded_eligible[v] && !(out_valid && out_vc == VC_W'(v));
     end
