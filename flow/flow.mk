@@ -70,7 +70,7 @@ PORT_FLOORPLAN_INPUTS = $(addprefix $(PORT_SCRIPT_DIR)/,outline.tcl pins.tcl flo
 PORT_GP_INPUTS = $(PORT_SCRIPT_DIR)/place.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/asap7_rc.tcl
 PORT_PLACE_INPUTS = $(PORT_SCRIPT_DIR)/repair.tcl
 PORT_CTS_INPUTS = $(PORT_SCRIPT_DIR)/cts_pre.tcl $(PORT_SCRIPT_DIR)/cts_post.tcl $(FLOW_LIB)/clock.tcl $(FLOW_LIB)/scan.tcl
-PORT_GRT_INPUTS = $(PORT_SCRIPT_DIR)/grt_post.tcl $(FLOW_LIB)/scan_hold.tcl
+PORT_GRT_INPUTS = $(PORT_SCRIPT_DIR)/grt_pre.tcl $(PORT_SCRIPT_DIR)/grt_post.tcl $(FLOW_LIB)/scan_hold.tcl
 
 # ECO rounds on the routed partition (flow/ipg_port/eco.mk), each from the
 # database of the one before. Round eco1 swaps threshold voltages, eco2

@@ -87,7 +87,11 @@ export SETUP_SLACK_MARGIN = 20
 # The stock 30 congestion iterations left 66 gcells over (run 10), 100
 # left none.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(PORT_FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PORT_FLOW_DIR)/grt_post.tcl
+# bounds of the setup repair after the tree and after global route
+export PORT_CTS_REPAIR_ITERATIONS ?= 300
+export PORT_GRT_REPAIR_ITERATIONS ?= 200
 
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -41,9 +41,11 @@ estimate_parasitics -placement
 # design and timing repair
 # Slew is repaired with a 10% margin, because 30 pins ended 2% over the
 # 320 ps limit in port run 11. Setup repair is bounded, since paths that
-# only the RTL can fix would keep it going for a long time.
+# only the RTL can fix would keep it going for a long time: on the RTL of
+# port run 39 its worst slack stayed within 1 ps of -58 ps from iteration
+# 220 to 920, one iteration taking about 4 s (PORT_CTS_REPAIR_ITERATIONS).
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing_helper -setup -max_iterations 1000
+repair_timing_helper -setup -max_iterations $::env(PORT_CTS_REPAIR_ITERATIONS)
 repair_timing_helper -hold
 global_connect
 detailed_placement
