@@ -1183,3 +1183,39 @@ implementation, its bench and its records.
        (``q_valid[e]`` stuck at 0 in ``park_drop``), 96 (``table_done`` stuck
        at 1 on ``cfg_rdata``) and 99 (``q_head[j]`` stuck at 1 in
        ``shadowed``).
+   * - IR-18
+     - An idle cycle in a move. VC A is refused eight times in a row with
+       its next flit queued, a head of its partner B that is not a tail is
+       queued, and the flit at A's read pointer is a head on B's route. The
+       move drops A's refused flit and its queued flit and reads the refused
+       flit again, but ``doubt``, which judges the head at A's read pointer,
+       kept A from being read in the move's cycle, so with only two flits of
+       the VC moved in queued the port idled in the third cycle after the
+       refusal that moved the offer (``idle_cycles`` seed 531, port 1, cycle
+       3698, traced on RTL 90330c7). Seeds 851 and 1602 fail the same way;
+       seeds 1 to 300 pass.
+     - medium
+     - In a move the refused VC's read is of a flit that was queued, the
+       refused one or the one after it, so ``doubt`` no longer holds that
+       read back (commit fe562d4, on the write route's compares in
+       registers, cfc2ddf). The Specification, Crossbar requests, says so.
+     - ``idle_cycles`` seeds 531, 851 and 1602 run with ``take_near``; they
+       fail on RTL 90330c7 and on cfc2ddf (two errors each) and pass on
+       fe562d4, where seeds 1 to 1,800 of ``idle_cycles`` pass as well. All
+       twelve runs pass at both levels. Coverage on RTL fe562d4: 100% of
+       lines and branches at both levels. Mutants on RTL fe562d4: the top
+       catches 28 of 30 and 17 of 20 in control; the partition catches 25
+       of 30, under its bar of 26 (85%), and 17 of 20 in control. The
+       partition's survivors are 11 (the reset term of the decision stage's
+       clock gate enable), 19 (a VC bit in the room count of shadowed
+       heads), 21 (``stuck`` stuck at 1 in ``crowded_eligible``), 24 (a
+       candidate's registered compare with the written route stuck at 1 as
+       it moves into a skid entry), 29 (``out_offer`` stuck at 1 in
+       ``armed``), 98 (the route compare of ``move_blocks``), and 102 and
+       105 (``rd_en`` stuck at 1 on the read address and round-robin
+       registers); the top's are 21, 26, 95, 96 and 99 of the IR-17 row. A
+       random test of partner heads read as cover behind a refused head on
+       their route (four VCs, two to nine refusals, 400 seeds) passed on the
+       RTL and on each of the partition's eight survivors, and is not in the
+       run list. The partition's mutant score is a listed miss
+       (signoff/pending).

@@ -480,7 +480,10 @@ the moving flit then keeps its slot register. The skid slots can all be in
 use with a read landing, and the landing read then takes the moving flit's
 slot register. When the refused flit is dropped, the read that its VC gets
 in the move's cycle is of the refused flit itself, so that it lands in time
-to be offered again, and a take in that cycle cancels that read.
+to be offered again, and a take in that cycle cancels that read. That read,
+of the refused flit or of the flit after it, is of a flit that was queued,
+so a partner head queued on the route of the head at the VC's read pointer
+does not hold it back.
 
 A refusal that is the seventh in a row, with a flit of another VC queued,
 drops no read. The eighth offer is then either taken or moved, and either

@@ -790,6 +790,44 @@ with every head sent through one intermediate port) passed on the mutant
 as on the RTL, so no rule at the ports is yet shown to break, and the
 change stays out of main until a test catches one more mutant.
 
+The move's read and the registered compares, landed (port runs 40 and 41)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seeds 301 to 1,820 of ``idle_cycles``, run against the partition's mutant
+24 of the trial above, failed on seeds 531, 851 and 1602 on the mutant, on
+the trial's RTL and on 90330c7 alike: a new defect (Design review, IR-18),
+not the mutant. Its mend makes the refused VC eligible in its move whatever
+``doubt`` says of the head at its read pointer. The registered compares
+(cfc2ddf) and the mend (fe562d4) land together, with the partition's
+mutant score under its bar as a listed miss.
+
+The mend was first written as a mask of ``doubt`` inside ``eligible``. In
+``make signoff`` at 10 threads (port run 40, work clone) that RTL placed at
+-120.0 ps (TNS -38,226 ps, ``u_out.out_vc`` into ``u_out.q_ptr[4]``), the
+route decision at -110.1 ps, and its bounded repair after the tree ended
+at -135.8 ps (TNS -22,184 ps); the run was stopped in global routing.
+Three placements in work clones with 4 or 6 threads, from the same flow,
+then read:
+
+.. list-table:: Placement, SS
+   :header-rows: 1
+
+   * - RTL
+     - Setup, TNS
+   * - the trial alone (cfc2ddf), 6 threads
+     - -36.4 ps, -4,958 ps, the same figures as port run 39 at 4 threads
+   * - the mend as one OR after the other terms of ``eligible`` (fe562d4)
+     - -40.9 ps, -8,311 ps
+   * - the mend as a mask inside ``doubt``
+     - -46.5 ps, -13,617 ps
+
+The three forms of the mend are the same function (the refused VC's move
+read already makes it ``crowded_eligible``, its ``trailing`` is 0 and its
+doomed term is waived while a move is armed), so the spread is synthesis's.
+Placement repeats exactly at 4 and 6 threads. Port run 41 is ``make
+signoff FLOW_CORES=12 TOP_CORES=12 PORT_ECO_CORES=8`` in a work clone of
+fe562d4's flow, from the clock tree on, on the placement of the second row.
+
 The area script of ABC (trial)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
