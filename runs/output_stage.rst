@@ -828,6 +828,47 @@ Placement repeats exactly at 4 and 6 threads. Port run 41 is ``make
 signoff FLOW_CORES=12 TOP_CORES=12 PORT_ECO_CORES=8`` in a work clone of
 fe562d4's flow, from the clock tree on, on the placement of the second row.
 
+Port run 41 in the flow's timing, SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, TNS
+     - Notes
+   * - placement
+     - -40.9 ps, -8,311 ps
+     - 41,931 cells after synthesis, width 107.568 um
+   * - clock tree
+     - -65.8 ps, -15,814 ps
+     - the repair, bounded at 300 iterations, took 21 minutes from -120.7 ps
+       (clock gate enables of the slot registers, whose gates are clocked
+       about 110 ps before their registers); hold at FF +9.3 ps
+   * - global route
+     - -119.0 ps, -31,560 ps
+     - overflow 0; the repair, bounded at 200 iterations, took 22 minutes
+       and ended at -119.1 ps on ``xb_ready`` into ``u_out.xb_flit``
+   * - detailed route
+     - -102.6 ps, -24,867 ps
+     - 24 minutes at 12 threads, 0 router violations; hold at FF +4.5 ps
+   * - round eco1
+     - -105.9 ps, -20,053 ps
+     - Vt swaps
+   * - round eco7
+     - -96.8 ps, -17,390 ps
+     - one clock buffer of another Vt brings every port register within
+       30 ps of the mean (27.9 ps); hold +14.1 ps at SS, +4.6 ps at FF
+
+The worst path runs from ``xb_ready`` (560 ps after the mean clock) through
+four cells to a BUFx16f that drives 18 of ``u_out.xb_flit``'s selects over
+56.6 fF; its far load is reached 220.8 ps later, almost all of it wire.
+Round eco2 split that net (a second BUFx16f for 9 of its 18 loads), but its
+detailed route left 108 violations on 35 nets and did not converge in four
+attempts over an hour, so it was stopped, and the run was taken on from
+eco1 with the rounds eco1 and eco7 alone (``PORT_ECO_ROUNDS`` on the command
+line). Rounds eco3 to eco6 were not run: they mend a few ps of setup or
+hold, and the run misses setup by about 100 ps.
+
 The area script of ABC (trial)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

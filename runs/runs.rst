@@ -807,6 +807,24 @@ others are not written yet.
      - not reached
      - not routed
      - 42,284 cells after synthesis, 56% at the derived width of 108.000 um
+   * - port run 40
+     - 12c5858 (the mend of Design review IR-18 as a mask of ``doubt``, on cfc2ddf), ``make signoff`` in a work clone with 10 threads (`Output stage structures`_)
+     - global route; stopped in its repair
+     - -120.0 placed (``u_out.out_vc`` into ``u_out.q_ptr[4]``), -135.8 after the tree's bounded repair
+     - -38,226 placed, -22,184 after the tree
+     - not read
+     - not read
+     - not routed
+     - 42,328 cells after synthesis, 56% at the derived width of 108.000 um
+   * - port run 41
+     - fe562d4 (the mend of IR-18 as one OR in ``eligible``, on cfc2ddf), ``make signoff FLOW_CORES=12 TOP_CORES=12 PORT_ECO_CORES=8`` in a work clone from the placement of 4 threads, then with ``PORT_ECO_ROUNDS`` = eco1 and eco7 (`Output stage structures`_)
+     - final, round eco7 (flow's timing)
+     - -40.9 placed, -65.8 after the tree, -119.0 at global route, -102.6 routed (``xb_ready`` into ``u_out.xb_flit[48]``), -105.9 after eco1, -96.8 after eco7
+     - -8,311 placed, -15,814 after the tree, -31,560 at global route, -24,867 routed, -17,390 after eco7
+     - +14.1 / +4.6 after eco7
+     - 0
+     - 0 router violations
+     - 41,931 cells after synthesis, 48,630 routed, 6,335.5 um2, 61.0% at the derived width of 107.568 um
    * - top P12
      - views of port run 9
      - placement (estimate)
