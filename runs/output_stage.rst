@@ -869,6 +869,28 @@ eco1 with the rounds eco1 and eco7 alone (``PORT_ECO_ROUNDS`` on the command
 line). Rounds eco3 to eco6 were not run: they mend a few ps of setup or
 hold, and the run misses setup by about 100 ps.
 
+The steps of the ``make signoff`` that ended: ``kit``, ``xreset``,
+``port-handoff``, ``signoff-floorplan``, ``clock-skew`` (-17.0 to +27.9 ps
+at SS, 0 port registers outside 30 ps) and ``signoff-scan-shift`` (8
+chains, 1,974 shift cycles) pass. ``signoff-run-ipg_port`` ends SIGNOFF
+FAIL with 19 checks passing: drc (36 of 154 windows, 0 violations), lvs,
+routing, equiv, rtl, structure, crossings, placement, macros, grid,
+corners, parasitics, sdc, constrained, exceptions, size, design, bench,
+coverage, and gatesim (all twelve runs on the synthesized and the final
+netlist), power (81.26 mW at TT, 61.95 mW of it in the macros) and ir
+(0.450% VDD, 0.361% VSS), whose pending rows for the partition then go.
+It fails slack (-103.7 ps at SS, 435 of 12,293 endpoints, TNS -19.79 ns;
+-42.0 ps at TT, -17.4 ps at FF), clocks (slew 70.6 ps at TT against 60 ps
+on 14 clock pins of ``u_rx.wr_flit``), electrical (slew of 327 to 363 ps
+against 320 ps on 6 to 8 inputs of cloned cells) and goals (die area
+14,464 um2 against 13,651 um2); with the pending rows of those items the
+same checks read OPEN. The top N21, built on the run's views, placed at
++21.9 ps, read -59.6 ps after the trunk and -66.4 ps at global route with
+overflow 0 (``xb_ready[4]`` into ``u_port4`` on the partition's view),
+and was stopped in the first optimization iteration of its detailed
+route, with 10,296 router violations after the first pass and 1,848 at
+90% of that iteration, since it could not reach sign-off in the session.
+
 The area script of ABC (trial)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1113,6 +1113,15 @@ others are not written yet.
      - 0
      - 0 router violations; SIGNOFF OPEN: drc, lvs, routing, clocks and slack pass; flat timing -22.9 ps setup at SS on the top's own inputs, every boundary path passes, hold -0.7 ps at FF into ``u_port7``
      - 937.01 x 138.78 um
+   * - top N21
+     - final views of port run 41 eco7, RTL fe562d4, from synthesis in port run 41's ``make signoff`` (work clone, 12 threads)
+     - detailed route, stopped in its first optimization iteration (it could not reach sign-off in the session)
+     - +21.9 placed, -59.6 after the trunk, -66.4 at global route (``xb_ready[4]`` into ``u_port4`` on the partition's view)
+     - 0 placed, -593 after the trunk, -523 at global route
+     - +35.0 at SS / +20.0 at FF at global route
+     - 0
+     - 10,296 router violations after the first pass, 1,848 at 90% of the first optimization iteration; not signed off
+     - 985.392 x 138.78 um, 32,332 cells at global route
 
 Port run 9 had its clock on M2 and M3 in routing, which widened the spread at
 the port registers to -10.6 / +35.0 ps of the mean at SS. Port run 11 is the

@@ -45,6 +45,14 @@ stopped. The earlier structures are in runs/output_stage.rst: 46fdd8d
 (port run 37) placed at -28.5 ps, the mend of IR-17 (90330c7) at -48.3 ps
 and -107.3 ps after the tree (port run 38).
 
+The top of RTL fe562d4, top N21 in the same `make signoff` on port run
+41's views, placed at +21.9 ps, read -59.6 ps after the clock trunk and
+-66.4 ps at global route with overflow 0, on `xb_ready[4]` into `u_port4`
+through the partition's view, and was stopped in the first optimization iteration of its detailed
+route (10,296 router violations after the first pass, 1,848 at 90% of
+that iteration), since it could not reach sign-off in the session. The top, with the AHB slave's answer to
+a transfer in reset, is not signed off on this RTL.
+
 The earlier layouts that reached sign-off are of the output stage of c069adb,
 which fails 9 of the 12 bench runs as they stood at cffabbe. One `make signoff` in a clean clone of
 commit 6313b5b (4 hours 42 minutes, runs/make_signoff.rst) built both
@@ -84,7 +92,7 @@ timing, are estimates.
 | Partition of the mend of IR-18 in the flow | as above | 41,931 cells after synthesis, derived width 107.568 um; setup -40.9 ps placed (TNS -8,311 ps), -65.8 ps after the tree (TNS -15,814 ps), -119.0 ps at global route with overflow 0, -102.6 ps routed with 0 router violations, -96.8 ps after round eco7 (fail). The same function written as a mask of `doubt` placed at -120.0 ps (port run 40) | port run 41, make signoff in a work clone, flow of 4e79c62, rounds eco1 and eco7 (runs/output_stage.rst) |
 | Partition setup and hold, routed and extracted (signoff) | slack >= 0 | port run 41 eco7 (RTL fe562d4): setup -103.7 ps at SS on 435 of 12,293 endpoints, `xb_ready` into `u_out.xb_flit[48]`, -42.0 ps at TT, -17.4 ps at FF (fail); hold +4.6 ps at FF, +7.9 ps at TT, +14.1 ps at SS (pass). RTL c069adb: port run 28 eco5: setup -0.6 ps at SS on 2 of 12,167 endpoints, `xb_ready` into `u_out.rp[4][2]` and `u_out.xb_flit[12]` (fail), hold +9.6 ps at FF, +15.2 ps at TT, +21.1 ps at SS (pass); routed -5.1 ps and +0.3 ps before the rounds, 0 router violations; round eco4's 55 hold pads and its reroute after two DRT-1231 stops took the flow's +0.6 ps to -0.07 ps. Port run 27 eco5 on the earlier budgets: +1.2 ps and +9.2 ps (pass). Port run 29 eco7 (make signoff at 5158b1b in a work clone): setup -0.13 ps at SS on 2 endpoints (fail), hold +7.3 ps at FF; the capture round at 6 ps, tried on its database: +1.0 ps and +7.8 ps (sign-off timing only) | `signoff run` on port run 41 eco7 (make signoff in a work clone, flow of 4e79c62); `signoff run` on port run 28 eco5 (make signoff at 6313b5b) and run 27 eco5 (flow 372318f) |
 | Top setup at SS, placed on the partition's views | within about 45 ps | WNS +47.9 ps, TNS 0 (estimate) | top N18, views of port run 28 eco5, make signoff at 6313b5b |
-| Top after clock trunk and global route | no overflow | overflow 0; N18: setup +8.0 ps after the trunk, +2.2 ps and hold +20.0 ps at FF at global route; the partitions 21.3 ps apart at SS once routed and 14.1 ps after the ECO round's balance (N17: 18.6 and 8.8 ps) | top N18, make signoff at 6313b5b (runs/make_signoff.rst) |
+| Top after clock trunk and global route | no overflow | N21 (RTL fe562d4, port run 41's views): setup -59.6 ps after the trunk, -66.4 ps at global route (`xb_ready[4]` into `u_port4`), overflow 0, hold +20.0 ps at FF (fail). overflow 0; N18: setup +8.0 ps after the trunk, +2.2 ps and hold +20.0 ps at FF at global route; the partitions 21.3 ps apart at SS once routed and 14.1 ps after the ECO round's balance (N17: 18.6 and 8.8 ps) | top N21, port run 41's make signoff; top N18, make signoff at 6313b5b (runs/make_signoff.rst) |
 | Top setup and hold, routed and extracted (signoff) | slack >= 0 | N18 eco1: setup -18.9 ps at SS on 1 of 10,477 endpoints, `u_port0/cfg_rdata[2]` into `u_ahb.rdata_q[2]` (fail); hold +14.2 ps at FF, +23.5 ps at TT, +38.8 ps at SS (pass); routed -127.4 ps before the round, whose clock balance for the broadcast to `u_port0` (9 clock cells, to -81.4 ps) and 48 setup swaps left the return path short. N17 eco1b on port run 27's views: +4.0 ps and +3.9 ps (pass). Top N20 eco1 on port run 29's views (make signoff at 5158b1b in a work clone): setup +20.4 ps at SS, hold +5.3 ps at FF (pass) | `signoff run` on top N18 (make signoff at 6313b5b) and N17 eco1b (flow c3e419b) |
 | Scan shift through every chain, final netlists | every chain | port run 41 eco7: 8 chains, 1,974 shift cycles (pass). Earlier: partition: 8 chains, 1,958 shift cycles with one capture cycle, `scan_en` held for four cycles at every edge (pass); top with the partition netlist in all eight places: 8 chains, 6,302 shift cycles (pass) | `signoff-scan-shift` of port run 41's make signoff; `signoff-scan-shift` and `signoff-scan-shift-top` steps, make signoff at 6313b5b |
 | Four-state reset simulation | no control output unknown after reset | 9 outputs known from cycle 8 after 8 reset cycles, pass | `xreset` step of make signoff at 46fdd8d in a work clone; make signoff at 6313b5b (RTL c069adb) |
