@@ -730,10 +730,13 @@ module ipg_out
         crowded_all[v] = crowded_eligible[v] && (crowded_eligible & ahead[v]) == '0;
         crowded_first[v] = crowded_other[v] && (crowded_other & ahead[v]) == '0;
       end
+      // While the refused VC needs cover, and in a move, reads go to other
+      // VCs. With none of them eligible the refused VC reads its next flit,
+      // unless its youngest flit is shed in that cycle.
       if (crowded) begin
         base_grant[b] = crowded_other != '0 ? crowded_first : crowded_all;
       end else begin
-        base_grant[b] = (covering || (armed && other != '0)) ? grant_other : grant_all;
+        base_grant[b] = ((covering || armed) && other != '0) ? grant_other : (covering && shed) ? '0 : grant_all;
       end
     end
     grant = partner_waits ? base_grant[1] : base_grant[0];
@@ -752,10 +755,12 @@ module ipg_out
     // either frees the entry that the read lands in.
     squeeze = armed ? (park_drop ? unrefused > 3'd5 : unrefused > 3'd4)
                     : overflow && !(out_offer && out_refused == MOVE_REFUSALS - 3'd1 && has_other);
-    // A refusal that overflows drops the landing flit in place of a read of
-    // a third VC at the macros, when the take of the refused head would drop
-    // the landing flit anyway.
-    spill = squeeze && !armed && evict[LAND] && !evict[ADDR] && q_vc[ADDR] != out_vc;
+    // A refusal that overflows drops the landing flit in place of the read
+    // at the macros, when the take of the refused head would drop the
+    // landing flit anyway and the read is of a third VC, or of the refused
+    // VC while a flit of another VC stays queued ahead of the landing flit
+    // to be offered in a move.
+    spill = squeeze && !armed && evict[LAND] && !evict[ADDR] && (q_vc[ADDR] != out_vc || !move_at[LAND]);
     squeeze_at = spill ? LAND : ADDR;
     space = armed ? (park_drop ? room_dropped : room_parked)
                   : (room || shed) && (!overflow || squeeze);

@@ -1812,6 +1812,8 @@ module ipg_tb;
         "take_order": test_take_order();
         "take_near": test_take_near();
         "crowded_moves": test_crowded_moves();
+        "refused_cover": test_kept_offer(0);
+        "eighth_take": test_kept_offer(1);
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask

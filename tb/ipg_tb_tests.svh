@@ -2228,3 +2228,63 @@
     end
     final_checks();
   endtask
+
+  // Refusals that keep the offer on its flit, with a head of the refused
+  // VC queued on the output VC that its partner's flits share. P and Q are
+  // phase-1 outputs, so VC 0 and its partner VC 4 both leave on output VC
+  // 4 there. Cycle 0 is the first flit on the rx_ pins; every head has
+  // state 2.
+  //  refused_cover (head-tail refused twice): VC 4 sends head W to P and
+  //   its tail (cycles 0, 1), a three-flit packet X to P (3 to 5), the
+  //   head-tail A to P (6) and a three-flit packet B to P (17 to 19), VC 0
+  //   a head-tail to P (2). xb_ready is low in cycles 9 to 14, 16 to 18
+  //   and 22 to 23. B's body may be offered from cycle 27 and is offered
+  //   then.
+  //  eighth_take (take at the eighth offer): VC 4 sends head W to P and its
+  //   tail (0, 1), head-tails R to Q (4) and F to P (5), a two-flit packet
+  //   H to P (6, 7) and a head-tail G to Q (8), VC 0 a two-flit packet to P
+  //   (2, 3). xb_ready is low in cycles 9 to 14, 16 to 22 and 25. G may be
+  //   offered from cycle 28 and is offered then.
+  // Every refusal keeps the offer on its flit, so no cycle with xb_ready
+  // high may pass without an offer while a flit may be offered.
+  static task test_kept_offer(int shape);
+    int lows [$];
+    int idle [PORTS];
+    int start;
+    string name;
+    name = (shape == 0) ? "refused_cover" : "eighth_take";
+    directed_setup(8'hFF);
+    credit_quiet();
+    mac_on = '{default: 1'b1};
+    start = cycle;
+    for (int p = 0; p < port_count; p++) begin
+      idle[p] = idle_count[p];
+      if (shape == 0) begin
+        void'(stage_packet(p, 4, 0, 2, 0, 0));
+        void'(stage_packet(p, 0, 0, 1, 2, 0));
+        void'(stage_packet(p, 4, 0, 3, 3, 0));
+        void'(stage_packet(p, 4, 0, 1, 6, 0));
+        void'(stage_packet(p, 4, 0, 3, 17, 0));
+      end else begin
+        void'(stage_packet(p, 4, 0, 2, 0, 0));
+        void'(stage_packet(p, 0, 0, 2, 2, 0));
+        void'(stage_packet(p, 4, 1, 1, 4, 0));
+        void'(stage_packet(p, 4, 0, 1, 5, 0));
+        void'(stage_packet(p, 4, 0, 2, 6, 0));
+        void'(stage_packet(p, 4, 1, 1, 8, 0));
+      end
+      for (int c = 0; c < 40; c++)
+        ready_plan[p].push_back(!((c >= 9 && c <= 14) ||
+                                  (shape == 0 && ((c >= 16 && c <= 18) || c == 22 || c == 23)) ||
+                                  (shape == 1 && ((c >= 16 && c <= 22) || c == 25))));
+    end
+    set_ready(READY_PLAN);
+    release_staged(40);
+    set_ready(READY_HIGH);
+    wait_drain();
+    for (int p = 0; p < port_count; p++)
+      if (idle_count[p] > idle[p])
+        fail($sformatf("%s: port %0d: %0d idle cycles with xb_ready high while a VC held a flit that may be offered, the last in cycle %0d, in the case from cycle %0d, in which every refusal keeps the offer on its flit: the port takes one flit per cycle (Interface, Crossbar protocol)",
+                       name, p, idle_count[p] - idle[p], idle_flagged[p] - start, start), 1'b1);
+    final_checks();
+  endtask
