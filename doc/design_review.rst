@@ -1219,3 +1219,41 @@ implementation, its bench and its records.
        RTL and on each of the partition's eight survivors, and is not in the
        run list. The partition's mutant score is a listed miss
        (signoff/pending).
+   * - IR-19
+     - A cycle lost after refusals that keep the offer, with the refused
+       VC's head queued on the output VC that its partner shares. In
+       ``refused_cover`` a head-tail refused once found no flit of another
+       VC queued, so reads were limited to other VCs, and the only other VC
+       was held back by the refused VC's queued head on its route: no read
+       went anywhere, and the refused VC's next flit, a body written in that
+       cycle, was offered a cycle late. In ``eighth_take`` a partner head
+       and tail read as cover behind the refused VC's queued head filled the
+       queue, and the next refusal dropped the refused VC's read at the
+       macros instead of the partner's landing tail, which the take of the
+       queued head would drop; the refused VC's flit was read again and
+       offered a cycle late. Both on RTL fe562d4 (port 0 traced).
+     - medium
+     - While the refused VC needs cover and no other VC may be read, it
+       reads its next flit, unless its youngest flit is dropped in that
+       cycle; a refusal that overflows drops a landing partner flit that the
+       refused head's take would drop in place of the refused VC's read,
+       while a flit of another VC stays queued ahead of it for a move. The
+       cover read itself stays: the partner head may be offered, and after
+       eight refusals it must be, so it is read from the second refusal on.
+       The Specification, Crossbar requests, says so.
+     - ``+test=refused_cover`` and ``+test=eighth_take`` (the two cases, on
+       every port) run with ``cut_lock`` and the other directed tests on
+       seeds 1, 9, 22 and 32; both fail on RTL fe562d4 (an idle cycle on each
+       port) and pass with the mend. All twelve runs pass at both levels.
+       Outside the run list ``idle_cycles`` seeds 1 to 600, seeds 100 to 160
+       of ``take_near``, ``take_drop`` and ``take_order``, ``give_way`` seeds
+       65 to 300, ``conflict`` seeds 25 to 120 and seeds 40 to 90 of
+       ``partner_moves``, ``partner_heads``, ``partner_bound``,
+       ``crowded_moves`` and ``move_after_eight`` pass. The refusal's drop
+       first written without the condition on the flit ahead broke the move
+       after eight refusals in ``give_way``, ``workload`` and three other
+       runs. ``workload`` seed 40 reads 140.72 Gb/s against 140.8 on one port
+       with and without the mend, and is not in the run list (a listed
+       miss). Coverage: 100% of lines and branches at both levels. Mutants:
+       the same draw and survivors as on RTL fe562d4 (partition 25 of 30,
+       top 28 of 30, 17 of 20 in control at both).

@@ -419,8 +419,10 @@ move armed neither the refused flit nor the refused VC's queued flits count,
 and the refused VC's own read is kept. A refusal that finds the queue full
 drops the read at the macros, and a read issued in that cycle takes its
 place, so that it is ready should the next offer be taken. When the landing
-flit is one that the take of the refused head would drop and the read at the
-macros belongs to a third VC, the refusal drops the landing flit instead. A
+flit is one that the take of the refused head would drop, and the read at
+the macros belongs to a third VC, or to the refused VC while a flit of
+another VC stays queued ahead of the landing flit to be offered in a move,
+the refusal drops the landing flit instead. A
 dropped flit is read again later. That costs no flit, since a slot is freed,
 and its credit returned, only when the crossbar takes the flit. A head
 written to an empty VC is read in its write cycle, so with the port
@@ -458,7 +460,8 @@ and follow it without a gap once it is taken (R2-4), so while only one VC
 holds flits a refusal costs only the refused cycle. From the first refusal
 on, while no flit of another VC is queued, reads of other VCs go ahead of the
 refused VC, and a full queue drops the refused VC's youngest flit to make
-room for them. From the second refusal on, while it needs such a flit, the
+room for them. While no other VC may be read, the refused VC reads its next
+flit, except in a cycle in which its youngest flit is dropped. From the second refusal on, while it needs such a flit, the
 refused VC's own queued heads hold back no head of its partner, so that a
 partner head on the same route can be read and offered in its place.
 
