@@ -15,7 +15,7 @@ pipeline. The withdrawn `fakeregfile_128x64` is used nowhere.
 ![Top ipg_top after detailed routing, top N20 eco1 merged with port run 29 eco7 (make signoff at 5158b1b in a work clone): eight partitions in one row with 9.936 um channels, the top region at the east end](runs/ipg_top_routed.png)
 
 The block is not signed off. The RTL holds a new output stage (commit
-ece7bd9, mended in a6872d7, c96ccb5, 90330c7 and fe562d4 and
+ece7bd9, mended in a6872d7, c96ccb5, 90330c7, fe562d4 and 5a30764 and
 restructured for timing in 257b222 to 46fdd8d and cfc2ddf) that meets the
 crossbar rules in all 12
 testbench runs at both levels, among them directed tests of the partner
@@ -23,12 +23,14 @@ deadlock of Design review R2-7, of a VC starved behind two refused VCs, of
 the move after eight refusals, of a partner head that gets no offer within
 the 256 cycles of Interface and of the idle cycles after a take at the
 eighth offer, after a take that locks out a partner's flits read ahead
-as cover or in a move (Design review, IR-14, IR-16, IR-17 and IR-18), with
+as cover or in a move, and after refusals that keep the offer while the
+refused VC's head is queued on its partner's output VC (Design review,
+IR-14, IR-16, IR-17, IR-18 and IR-19), with
 140.81 Gb/s a port,
 a head latency of 8 cycles and 128 flits a phase. The AHB slave answers a
 transfer that meets its reset with ERROR (commit 6031808).
 
-The partition of RTL fe562d4 is laid out and not signed off. `make
+The layouts below are of RTL fe562d4, ahead of the mend of IR-19 (RTL 5a30764), of which no layout has reached sign-off. The partition of RTL fe562d4 is laid out and not signed off. `make
 signoff` in a work clone (port run 41, flow of 4e79c62 with the rounds
 eco1 and eco7 alone, runs/output_stage.rst) placed it at its derived width
 of 107.568 um (14,464 um2 against the die-area goal of 13,651 um2) with
@@ -99,9 +101,9 @@ timing, are estimates.
 | Port throughput, sustained workload | 140.8 Gb/s | 140.81 Gb/s (seeds 1, 7, 12) | bench `+test=workload`, 9744b7a |
 | Head latency without contention | at most 8 cycles | 8 cycles | bench `+test=latency`, 9744b7a |
 | Capacity per phase per port | 128 flits | 128 flits | bench `+test=capacity`, 9744b7a |
-| Bench runs passing | all | 12 of 12 runs at both levels on RTL fe562d4, with the cases of Design review IR-14, IR-16, IR-17 and IR-18 (`idle_cycles` seeds 531, 851 and 1602 fail on RTL 90330c7, two errors each). RTL 9744b7a: 11 of 12 (`take_near` with six `idle_cycles` seeds, 2,534 errors); RTL c069adb, which the layouts of record hold, 3 of the 12 runs as they stood at cffabbe | signoff bench, both levels, CI run on a clean clone of 06d0ce3 (RTL fe562d4) and of 5e5058a (RTL 9744b7a); the seeds on 90330c7 with the bench build of the CI run on b98fe54 |
-| Coverage, lines and branches | 90% | 100% of lines and branches at both levels (pass) | signoff coverage, both levels, CI run on a clean clone of 06d0ce3 (RTL fe562d4) |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 25 of 30 (fail, listed in `signoff/pending`), 17 of 20 in control; top 28 of 30, 17 of 20 (pass). The partition's survivors: the decision stage's clock gate enable, the room count of shadowed heads, `stuck` in `crowded_eligible`, a candidate's registered compare with the written route (new with cfc2ddf), `armed`, the lock-out route compare of `move_blocks`, the loads of `read_address_q` and `arb_last`; the top's: `stuck`, `doubt`, `park_drop`, `table_done` and `shadowed`. RTL 90330c7: partition 26 of 30 | signoff mutants, both levels, CI run on a clean clone of 06d0ce3 (RTL fe562d4); b98fe54 (RTL 90330c7) |
+| Bench runs passing | all | 12 of 12 runs at both levels on RTL 5a30764, with the cases of Design review IR-14, IR-16, IR-17, IR-18 and IR-19 (`refused_cover` and `eighth_take` fail on RTL fe562d4, an idle cycle on every port; `idle_cycles` seeds 531, 851 and 1602 fail on RTL 90330c7, two errors each). `workload` seed 40, outside the run list, reads 140.72 Gb/s on one port on RTL fe562d4 and 5a30764 alike (a listed miss). RTL 9744b7a: 11 of 12 (`take_near` with six `idle_cycles` seeds, 2,534 errors); RTL c069adb, which the layouts of record hold, 3 of the 12 runs as they stood at cffabbe | signoff bench, both levels, CI run on a clean clone of 92d5eba (RTL 5a30764, 34.7 minutes); the two cases and seed 40 on fe562d4 in a Verilator build of the bench outside CI |
+| Coverage, lines and branches | 90% | 100% of lines and branches at both levels (pass) | signoff coverage, both levels, CI run on a clean clone of 92d5eba (RTL 5a30764) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 25 of 30 (fail, listed in `signoff/pending`), 17 of 20 in control; top 28 of 30, 17 of 20 (pass). The partition's survivors: the decision stage's clock gate enable, the room count of shadowed heads, `stuck` in `crowded_eligible`, a candidate's registered compare with the written route (new with cfc2ddf), `armed`, the lock-out route compare of `move_blocks`, the loads of `read_address_q` and `arb_last`; the top's: `stuck`, `doubt`, `park_drop`, `table_done` and `shadowed`. RTL 90330c7: partition 26 of 30 | signoff mutants, both levels, CI run on a clean clone of 92d5eba (RTL 5a30764, the same draw and survivors as on RTL fe562d4, CI run on 06d0ce3); b98fe54 (RTL 90330c7) |
 | Static IR drop | 0.5% partition, 2.5% top | partition of port run 41 eco7: 0.450% VDD, 0.361% VSS (pass); the top not yet measured on RTL fe562d4. Earlier: not measured on port run 28 and top N18: the IR check takes the workload run's activity, which fails on RTL c069adb (open). Last measured: partition 0.388% VDD, 0.330% VSS; top 2.132% VDD at `u_port3`, 1.893% VSS at `u_port7` (pass) | `signoff run` on port run 41 eco7; port run 23 eco5 and top N10 sign-offs |
 | IR split between the levels | 0.5%, 2.5% and 3% in all | `ir-split` step fails on make signoff at 6313b5b, since neither level measured its drop (listed in `signoff/pending`); last measured VDD 0.388% + 2.132% = 2.520%, VSS 0.330% + 1.893% = 2.223% | `ir-split` step, make signoff at 6313b5b; port run 23 eco5 and top N10 |
 | Flat timing across the hierarchy | slack >= 0 | top N18 with port run 28: func at SS setup -25.6 ps over 4 endpoints, the return of `cfg_rdata[2]` from `u_port0` and the broadcast into `u_port0` (-8.0 ps) (fail); `xb_ready` passes into every partition (+3.4 to +14.5 ps); hold +27.6 ps at SS and +9.9 ps at FF, func at FF and shift at SS and FF pass. N17 eco1b with port run 27: setup -11.5 ps on `xb_ready` (411 endpoints). Top N20 with port run 29 (make signoff at 5158b1b in a work clone): func at SS setup -22.9 ps on 27 endpoints, the top's own inputs (fail), every boundary path passes (+8.1 ps into `u_port0`); hold -0.7 ps at FF on 3 endpoints into `u_port7` (fail) | `flat-timing` step, make signoff at 6313b5b |
