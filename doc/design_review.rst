@@ -1251,7 +1251,7 @@ implementation, its bench and its records.
        ``partner_moves``, ``partner_heads``, ``partner_bound``,
        ``crowded_moves`` and ``move_after_eight`` pass. The refusal's drop
        first written without the condition on the flit ahead broke the move
-       after eight refusals in ``give_way``, ``workload`` and three other
+       after eight refusals in ``give_way``, ``workload`` and two other
        runs. ``workload`` seed 40 reads 140.72 Gb/s against 140.8 on one port
        with and without the mend, and is not in the run list (a listed
        miss). Coverage: 100% of lines and branches at both levels. Mutants:

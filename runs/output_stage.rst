@@ -891,6 +891,68 @@ and was stopped in the first optimization iteration of its detailed
 route, with 10,296 router violations after the first pass and 1,848 at
 90% of that iteration, since it could not reach sign-off in the session.
 
+The read with no cover to read (port run 42, top N22)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two cases of a cycle lost after refusals that keep the offer (Design
+review, IR-19) became the directed tests ``refused_cover`` and
+``eighth_take``. On RTL fe562d4 each idles one cycle on every port (port
+0 traced). The first mend tried, a refusal that drops the landing partner
+flit in place of any read of the refused VC, broke the move after eight
+refusals in ``give_way``, ``workload`` and two other runs, since that
+landing flit was the only cover for a move; with the condition that a flit
+of another VC stays queued ahead of it, and with the refused VC's read
+when no other VC may be read, all twelve runs pass (commit 5a30764). CI on
+a clean clone of 92d5eba passed in 34.7 minutes: bench 15 of 15 items at
+both levels, coverage 100%, mutants the same draw and survivors as on
+fe562d4 (partition 25 of 30, top 28 of 30).
+
+Port run 42 is ``make signoff FLOW_CORES=10 TOP_CORES=10 PORT_ECO_CORES=8
+SIGNOFF_JOBS=3`` with ``PORT_ECO_ROUNDS`` = eco1 and eco7, in a work clone
+of 5a30764 on a new machine (no stage kept from earlier runs). The flow of
+4e79c62 on RTL fe562d4, run in another work clone on the same machine,
+repeated port run 41 exactly to global route (-40.9, -65.8 and -119.0 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, TNS
+     - Notes
+   * - synthesis
+     - no timing report
+     - 42,611 cells (41,931 in port run 41), derived width 108.432 um
+   * - placement
+     - -55.3 ps, -11,131 ps
+     - worst ``u_out.pending[1][2]``, register to register through the read
+       grant; ``xb_ready`` groups at -27.7 ps
+   * - clock tree
+     - -81.0 ps, -19,160 ps
+     - repair bounded at 300 iterations, 33 minutes at 10 threads
+   * - global route
+     - stopped
+     - GRT-0116 after 49 minutes: 151 gcells over capacity (93 on M2, 47 on
+       M4, 11 on M5)
+
+The overflow lies at the east flit column (x 26.8 to 35.3 um): in the rows
+south of it, where the read data meets the ``xb_flit`` registers, in the
+rows north of it, where the write data comes down from the receive stage,
+and over its banks, where four single nets cross M2 or M4 gcells that the
+macros leave without capacity, since the corridors between the banks are
+full. A probe of the same database with 20 congestion iterations left 106
+gcells. A trial that gives M2 and M4 an adjustment of 0.10 in place of 0.25
+over the column's ends and corridors was still removing overflow after 55
+minutes and was stopped; it is not in the flow. The partition of 5a30764 is
+therefore not routed or signed off, and synthesis of this RTL placed 14 ps
+worse than that of fe562d4 for the two changed selects.
+
+Top N22 was built in a second work clone on provisional views written
+from port run 42's clock tree database (``make port-views
+VIEW_STAGE=4_cts``), with ``make top-route TOP_CORES=4``: placed +38.8 ps,
+-33.1 ps after the trunk, -40.5 ps at global route with overflow 0 (TNS
+-311.7 ps, hold +20.0 ps at FF), and routed with 0 router violations.
+Without the partition's final views it is neither finished nor signed off.
+
 The area script of ABC (trial)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -825,6 +825,15 @@ others are not written yet.
      - 0
      - 0 router violations
      - 41,931 cells after synthesis, 48,630 routed, 6,335.5 um2, 61.0% at the derived width of 107.568 um
+   * - port run 42
+     - 5a30764 (the refused VC's read with no cover to read, and the refusal's drop of a doomed landing flit), ``make signoff FLOW_CORES=10 TOP_CORES=10 PORT_ECO_CORES=8`` in a work clone, flow of 4e79c62 (`Output stage structures`_)
+     - global route, stopped at GRT-0116 (fail)
+     - -55.3 placed, -81.0 after the tree (``xb_ready`` into ``u_out.follows[1][2]`` at -61.9)
+     - -11,131 placed, -19,160 after the tree
+     - -34.3 at FF placed, before hold repair
+     - 151 gcells at global route (93 on M2, 47 on M4, 11 on M5), at the east flit column's ends and over its banks
+     - not routed
+     - 42,611 cells after synthesis, 45,964 placed, 6,033.3 um2, 58.4% at the derived width of 108.432 um
    * - top P12
      - views of port run 9
      - placement (estimate)
@@ -1122,6 +1131,15 @@ others are not written yet.
      - 0
      - 10,296 router violations after the first pass, 1,848 at 90% of the first optimization iteration; not signed off
      - 985.392 x 138.78 um, 32,332 cells at global route
+   * - top N22
+     - provisional views of port run 42's clock tree database (``make port-views VIEW_STAGE=4_cts``), RTL 5a30764, ``make top-route TOP_CORES=4`` in a work clone
+     - detailed route, 0 router violations; no final views, so not finished or signed off
+     - +38.8 placed, -33.1 after the trunk, -40.5 at global route
+     - -311.7 at global route
+     - +16.5 at SS placed; +38.6 at SS / +20.0 at FF at global route
+     - 0
+     - 0 router violations
+     - 992.30 x 138.78 um, 31,385 cells
 
 Port run 9 had its clock on M2 and M3 in routing, which widened the spread at
 the port registers to -10.6 / +35.0 ps of the mean at SS. Port run 11 is the

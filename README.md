@@ -30,7 +30,7 @@ IR-14, IR-16, IR-17, IR-18 and IR-19), with
 a head latency of 8 cycles and 128 flits a phase. The AHB slave answers a
 transfer that meets its reset with ERROR (commit 6031808).
 
-The layouts below are of RTL fe562d4, ahead of the mend of IR-19 (RTL 5a30764), of which no layout has reached sign-off. The partition of RTL fe562d4 is laid out and not signed off. `make
+The layouts below are of RTL fe562d4, ahead of the mend of IR-19 (RTL 5a30764). The partition of RTL 5a30764 (port run 42, `make signoff` in a work clone, flow of 4e79c62, runs/output_stage.rst) placed at -55.3 ps at its derived width of 108.432 um, read -81.0 ps after the clock tree and stopped in global routing with 151 gcells over capacity at the east flit column; the top on provisional views of that run's clock tree (top N22) routed with 0 router violations but is neither finished nor signed off. No layout of RTL 5a30764 has reached sign-off. The partition of RTL fe562d4 is laid out and not signed off. `make
 signoff` in a work clone (port run 41, flow of 4e79c62 with the rounds
 eco1 and eco7 alone, runs/output_stage.rst) placed it at its derived width
 of 107.568 um (14,464 um2 against the die-area goal of 13,651 um2) with
@@ -92,6 +92,7 @@ timing, are estimates.
 | Partition of the output stage restructured for timing in the flow | as above | 41,502 cells after synthesis, derived width 106.704 um (14,347 um2 against the goal of 13,651); setup -28.5 ps placed (TNS -4,602 ps), -54.8 ps after the tree (TNS -8,633 ps, `xb_ready` into `u_out.rp`), overflow 0 at global route, -67.6 ps at iteration 230 of its repair, stopped (fail) | port run 37, make signoff at 46fdd8d in a work clone (runs/output_stage.rst) |
 | Partition of the mend of IR-17 in the flow | as above | 41,440 cells after synthesis, derived width 106.704 um; setup -48.3 ps placed (TNS -11,716 ps), -107.3 ps after the tree (TNS -29,390 ps, `write_route` into `u_out.kept_route` through the move's drop of the refused flit) (fail) | port run 38, 90330c7 in a work clone (runs/output_stage.rst) |
 | Partition of the mend of IR-18 in the flow | as above | 41,931 cells after synthesis, derived width 107.568 um; setup -40.9 ps placed (TNS -8,311 ps), -65.8 ps after the tree (TNS -15,814 ps), -119.0 ps at global route with overflow 0, -102.6 ps routed with 0 router violations, -96.8 ps after round eco7 (fail). The same function written as a mask of `doubt` placed at -120.0 ps (port run 40) | port run 41, make signoff in a work clone, flow of 4e79c62, rounds eco1 and eco7 (runs/output_stage.rst) |
+| Partition of the mend of IR-19 in the flow | as above | 42,611 cells after synthesis, derived width 108.432 um; setup -55.3 ps placed (TNS -11,131 ps), -81.0 ps after the tree (TNS -19,160 ps); global route stopped at GRT-0116 with 151 gcells over capacity on M2, M4 and M5 at the east flit column's ends and over its banks (fail). Top N22 on provisional views of its clock tree: +38.8 ps placed, -40.5 ps at global route, overflow 0, 0 router violations, not finished | port run 42 and top N22, make signoff and make top-route in work clones of 5a30764, flow of 4e79c62 (runs/output_stage.rst) |
 | Partition setup and hold, routed and extracted (signoff) | slack >= 0 | port run 41 eco7 (RTL fe562d4): setup -103.7 ps at SS on 435 of 12,293 endpoints, `xb_ready` into `u_out.xb_flit[48]`, -42.0 ps at TT, -17.4 ps at FF (fail); hold +4.6 ps at FF, +7.9 ps at TT, +14.1 ps at SS (pass). RTL c069adb: port run 28 eco5: setup -0.6 ps at SS on 2 of 12,167 endpoints, `xb_ready` into `u_out.rp[4][2]` and `u_out.xb_flit[12]` (fail), hold +9.6 ps at FF, +15.2 ps at TT, +21.1 ps at SS (pass); routed -5.1 ps and +0.3 ps before the rounds, 0 router violations; round eco4's 55 hold pads and its reroute after two DRT-1231 stops took the flow's +0.6 ps to -0.07 ps. Port run 27 eco5 on the earlier budgets: +1.2 ps and +9.2 ps (pass). Port run 29 eco7 (make signoff at 5158b1b in a work clone): setup -0.13 ps at SS on 2 endpoints (fail), hold +7.3 ps at FF; the capture round at 6 ps, tried on its database: +1.0 ps and +7.8 ps (sign-off timing only) | `signoff run` on port run 41 eco7 (make signoff in a work clone, flow of 4e79c62); `signoff run` on port run 28 eco5 (make signoff at 6313b5b) and run 27 eco5 (flow 372318f) |
 | Top setup at SS, placed on the partition's views | within about 45 ps | WNS +47.9 ps, TNS 0 (estimate) | top N18, views of port run 28 eco5, make signoff at 6313b5b |
 | Top after clock trunk and global route | no overflow | N21 (RTL fe562d4, port run 41's views): setup -59.6 ps after the trunk, -66.4 ps at global route (`xb_ready[4]` into `u_port4`), overflow 0, hold +20.0 ps at FF (fail). overflow 0; N18: setup +8.0 ps after the trunk, +2.2 ps and hold +20.0 ps at FF at global route; the partitions 21.3 ps apart at SS once routed and 14.1 ps after the ECO round's balance (N17: 18.6 and 8.8 ps) | top N21, port run 41's make signoff; top N18, make signoff at 6313b5b (runs/make_signoff.rst) |
