@@ -90,12 +90,35 @@ scan_swap_flops scan_en
 # Below the south bank the read data of both columns meets the xb_flit
 # registers at the south pins. Global routing overflowed at the foot of the
 # east column's pin edge (port run 15, 14 gcells on M2 to M4), so placement
-# fills the rows below each column's pin corner to half.
+# fills the rows below the west column's pin corner to half. The east
+# column's foot is thinned below.
 set south_rows_top [expr {$column_y0 - 1.08}]
-foreach {x0 x1} [list [expr {$west_x + $flit_width - 4.32}] [expr {$west_x + $flit_width + 2.16}] \
-                      [expr {$east_x - 2.16}] [expr {$east_x + 4.32}]] {
+foreach {x0 x1} [list [expr {$west_x + $flit_width - 4.32}] [expr {$west_x + $flit_width + 2.16}]] {
   set corner [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($south_rows_top * $dbu)}]]
   $corner setMaxDensity 50
   utl::info FLW 907 [format "Partial blockage of 50%% at (%.3f %.3f) (%.3f %.3f)." $x0 $core_y0 $x1 $south_rows_top]
+}
+
+# ends and corridor mouths of the east column
+# Global routing overflowed at the east flit column (port run 42, 151 gcells
+# on M2, M4 and M5): south of it, where the read data meets the xb_flit
+# registers; north of it, where the write data comes down; and at the east
+# mouths of the corridors between its banks. Placement fills to 40% the
+# rows across both ends of the column and 4.32 um beyond its sides, and
+# 4.32 um east of each corridor's mouth, 3.24 um either side of it.
+set east_x1 [expr {$east_x + $flit_width}]
+set column_y1 [expr {$column_y0 + $column_height}]
+set thinned [list [expr {$east_x - 4.32}] $core_y0 [expr {$east_x1 + 4.32}] $south_rows_top \
+                  [expr {$east_x - 4.32}] [expr {$column_y1 + 1.08}] [expr {$east_x1 + 4.32}] $core_y1]
+for {set gap 0} {$gap < 3} {incr gap} {
+  set gap_y0 [expr {$column_y0 + $gap * $flit_pitch + $flit_height}]
+  set gap_y1 [expr {$column_y0 + ($gap + 1) * $flit_pitch}]
+  lappend thinned $east_x1 [expr {$gap_y0 - 3.24}] [expr {$east_x1 + 4.32}] [expr {$gap_y1 + 3.24}]
+}
+foreach {x0 y0 x1 y1} $thinned {
+  set area [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $area setMaxDensity 40
+  utl::info FLW 920 [format "Partial blockage of 40%% at (%.3f %.3f) (%.3f %.3f)." $x0 $y0 $x1 $y1]
 }
