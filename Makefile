@@ -52,3 +52,18 @@ ci-floorplan: ci-place
 	$(MAKE) check-floorplan PORT_CHECK_STAGE=place PORT_CHECK_DB=$(PORT_RESULTS)/3_place.odb
 
 ci: bench port-ci ci-place early withdrawn ci-floorplan
+
+# the listed miss of the bench (signoff/pending, workload-seed-40), run
+# from copies of the design descriptions that hold that run alone;
+# outside CI. It exits non-zero while the miss stands.
+MISS_RUNS = +test=workload +seed=40
+
+.PHONY: bench-misses
+bench-misses:
+	@mkdir -p build/misses
+	@status=0; for level in $(LEVELS); do \
+	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = sys.argv[3].split("|"); json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+	    designs/$$level.json build/misses/$$level.json '$(MISS_RUNS)'; \
+	  sed 's#designs/'$$level'.json#build/misses/'$$level'.json#' signoff/$$level.toml > build/misses/$$level.toml; \
+	  $(SIGNOFF) run build/misses/$$level.toml --only design,bench --out build/misses/$$level.out || status=1; \
+	done; exit $$status

@@ -62,7 +62,7 @@
       "+test=reset +seed=6",
       "+test=give_way +seeds=1:64",
       "+test=conflict +seeds=1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16,17,18,19,20,21,22,23,24,77,292",
-      "+test=cut_lock,partner_cut,starvation,move_after_eight,idle_cycles,ahb_reset,move_on_read,partner_moves,partner_heads,partner_bound,take_drop,take_order,crowded_moves,refused_cover,eighth_take +seeds=1,9,22,32",
+      "+test=cut_lock,partner_cut,starvation,move_after_eight,idle_cycles,ahb_reset,move_on_read,partner_moves,partner_heads,partner_bound,take_drop,take_order,crowded_moves,refused_cover,eighth_take,third_take +seeds=1,9,22,32",
       "+test=rewind +seeds=1:8",
       "+test=take_near,idle_cycles +seeds=42,84,91,112,115,145,531,851,1602"
     ],

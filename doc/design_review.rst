@@ -1257,3 +1257,24 @@ implementation, its bench and its records.
        miss). Coverage: 100% of lines and branches at both levels. Mutants:
        the same draw and survivors as on RTL fe562d4 (partition 25 of 30,
        top 28 of 30, 17 of 20 in control at both).
+   * - IR-20
+     - A cycle lost after a take at the third offer. VC 0 sends a two-flit
+       packet A to Q and later a two-flit packet Z to Q, VC 4 a head-tail X
+       to P and a four-flit packet Y to Q, P and Q phase-1 outputs, so both
+       VCs leave on output VC 4. The crossbar refuses X's first two offers.
+       At X's third offer ``exempt`` is set (two refusals, no flit of
+       another VC queued), so ``waived`` takes Y's queued head out of
+       ``doubt`` and Z's head becomes eligible; ``covering`` is low and the
+       plain round robin read Z ahead of Y's second body. X was taken, Y's
+       head was taken next, its lock dropped the read of Z, and Y's second
+       body, which may be offered in cycle 15, was offered in cycle 16. On
+       RTL 5a30764 (port 0 traced).
+     - low
+     - While ``exempt`` is set and ``covering`` is low, the round robin
+       starts at the refused VC, so its next flit is read ahead of the
+       partner head that the waiver lets in. The Specification, Crossbar
+       requests, says so.
+     - ``+test=third_take`` (``test_kept_offer`` shape 2, on every port)
+       runs with ``cut_lock`` and the other directed tests on seeds 1, 9, 22
+       and 32. It fails on RTL 5a30764 at both levels, an idle cycle in
+       cycle 15 of the case on each port, and passes with the mend.

@@ -463,7 +463,10 @@ refused VC, and a full queue drops the refused VC's youngest flit to make
 room for them. While no other VC may be read, the refused VC reads its next
 flit, except in a cycle in which its youngest flit is dropped. From the second refusal on, while it needs such a flit, the
 refused VC's own queued heads hold back no head of its partner, so that a
-partner head on the same route can be read and offered in its place.
+partner head on the same route can be read and offered in its place. In
+those cycles, after a cycle in which no other VC could be read, the round
+robin starts at the refused VC, so that its next flit is read ahead of such
+a partner head, which the take of the refused VC's queued head would drop.
 
 When the eighth offer in a row is refused and a flit of another VC is
 queued in a skid entry or landing, the first such flit in queue order moves

@@ -717,8 +717,11 @@ module ipg_out
   always_comb begin
     covering = need_cover && other_seen;
 
-    // Both bases are arbitrated, and the late partner_waits picks one.
-    arb_base[0] = arb_last;
+    // Both bases are arbitrated, and the late partner_waits picks one. From
+    // the second refusal on, while the refused VC needs cover and no other
+    // VC may be read, the round robin starts at the refused VC, so that its
+    // next flit is read ahead of a partner head that the waiver lets in.
+    arb_base[0] = (exempt && !covering) ? out_vc - 1'b1 : arb_last;
     arb_base[1] = partner(out_vc) - 1'b1;
     for (int b = 0; b < 2; b++) begin
       for (int v = 0; v < VCS; v++) begin

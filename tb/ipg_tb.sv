@@ -1814,6 +1814,7 @@ module ipg_tb;
         "crowded_moves": test_crowded_moves();
         "refused_cover": test_kept_offer(0);
         "eighth_take": test_kept_offer(1);
+        "third_take": test_kept_offer(2);
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask

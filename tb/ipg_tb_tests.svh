@@ -2245,6 +2245,12 @@
   //   H to P (6, 7) and a head-tail G to Q (8), VC 0 a two-flit packet to P
   //   (2, 3). xb_ready is low in cycles 9 to 14, 16 to 22 and 25. G may be
   //   offered from cycle 28 and is offered then.
+  //  third_take (take at the third offer): VC 0 sends head A to Q and its
+  //   tail (0, 1) and head Z to Q and its tail (7, 8), VC 4 the head-tail X
+  //   to P (2) and a four-flit packet Y to Q (3 to 6). xb_ready is low in
+  //   cycles 10 and 11, X's first two offers. A is taken in 8 and 9, X in
+  //   12, Y's head and first body in 13 and 14, and its second body may be
+  //   offered in 15 and is offered then.
   // Every refusal keeps the offer on its flit, so no cycle with xb_ready
   // high may pass without an offer while a flit may be offered.
   static task test_kept_offer(int shape);
@@ -2252,7 +2258,7 @@
     int idle [PORTS];
     int start;
     string name;
-    name = (shape == 0) ? "refused_cover" : "eighth_take";
+    name = (shape == 0) ? "refused_cover" : (shape == 1) ? "eighth_take" : "third_take";
     directed_setup(8'hFF);
     credit_quiet();
     mac_on = '{default: 1'b1};
@@ -2265,18 +2271,24 @@
         void'(stage_packet(p, 4, 0, 3, 3, 0));
         void'(stage_packet(p, 4, 0, 1, 6, 0));
         void'(stage_packet(p, 4, 0, 3, 17, 0));
-      end else begin
+      end else if (shape == 1) begin
         void'(stage_packet(p, 4, 0, 2, 0, 0));
         void'(stage_packet(p, 0, 0, 2, 2, 0));
         void'(stage_packet(p, 4, 1, 1, 4, 0));
         void'(stage_packet(p, 4, 0, 1, 5, 0));
         void'(stage_packet(p, 4, 0, 2, 6, 0));
         void'(stage_packet(p, 4, 1, 1, 8, 0));
+      end else begin
+        void'(stage_packet(p, 0, 1, 2, 0, 0));
+        void'(stage_packet(p, 4, 0, 1, 2, 0));
+        void'(stage_packet(p, 4, 1, 4, 3, 0));
+        void'(stage_packet(p, 0, 1, 2, 7, 0));
       end
       for (int c = 0; c < 40; c++)
-        ready_plan[p].push_back(!((c >= 9 && c <= 14) ||
+        ready_plan[p].push_back(!((shape < 2 && c >= 9 && c <= 14) ||
                                   (shape == 0 && ((c >= 16 && c <= 18) || c == 22 || c == 23)) ||
-                                  (shape == 1 && ((c >= 16 && c <= 22) || c == 25))));
+                                  (shape == 1 && ((c >= 16 && c <= 22) || c == 25)) ||
+                                  (shape == 2 && (c == 10 || c == 11))));
     end
     set_ready(READY_PLAN);
     release_staged(40);
