@@ -85,9 +85,13 @@ PORT_GRT_INPUTS = $(PORT_SCRIPT_DIR)/grt_pre.tcl $(PORT_SCRIPT_DIR)/grt_post.tcl
 # Round eco7 brings the registers on port paths within the project's 30 ps
 # of the mean clock arrival by Vt swaps of the clock buffers above them
 # (flow/lib/eco_clock_skew.tcl). The rounds run at a fixed thread count,
-# since eco2, eco4 and eco6 route.
-PORT_ECO_ROUNDS = eco1:eco.tcl eco2:eco_split.tcl eco3:eco_skew.tcl eco4:eco_hold.tcl eco5:eco_skew.tcl \
-	eco6:eco_capture.tcl eco7:eco_clock_skew.tcl
+# since eco2, eco4 and eco6 route. The layout runs eco1 and eco7 alone; the
+# rounds eco2 to eco6 stay in the tree for a database that needs them, and
+# all seven last ran in the make signoff at commit 5158b1b (port run 29):
+# PORT_ECO_ROUNDS='eco1:eco.tcl eco2:eco_split.tcl eco3:eco_skew.tcl
+# eco4:eco_hold.tcl eco5:eco_skew.tcl eco6:eco_capture.tcl
+# eco7:eco_clock_skew.tcl'.
+PORT_ECO_ROUNDS = eco1:eco.tcl eco7:eco_clock_skew.tcl
 PORT_ECO_CORES = 4
 PORT_ECO_INPUTS = $(FLOW_LIB)/eco_session.tcl $(FLOW_LIB)/clock_lib.tcl $(PORT_SCRIPT_DIR)/eco.mk
 PORT_ECO_SETTINGS = cores $(PORT_ECO_CORES) $(foreach margin,ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PAD_MARGIN,$(if $($(margin)),$(margin)=$($(margin))))
