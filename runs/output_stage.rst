@@ -975,3 +975,78 @@ groups met at placement (+8.5 to +15.5 ps), but setup fell from -48.3 ps
 ``u_out.out_route`` and ``out_vc`` now end in an AO21 (24.0 ps) and the
 reset's AND2 (18.5 ps) that synthesis can no longer fold into the logic
 before them. The clock tree was not run, and neither try was kept.
+
+The read after a take at the third offer (port runs 43 and 44)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan of 881eb65 thins the rows at both ends of the east flit
+column and at its corridors' east mouths to 40%, against the 151 gcells
+over capacity of port run 42. Port run 43, ``make port-handoff
+FLOW_CORES=11 PORT_ECO_CORES=8`` in a work clone of 5a30764 with that
+floorplan on a new machine, placed at -59.2 ps (TNS -12,896 ps, 46,082
+cells, 58.4% at the derived width of 108.432 um). A probe global route of
+that placement (no clock nets, 40 congestion iterations) reached overflow 0
+in about 2 minutes, where the same probe on port run 42's floorplan left 2
+gcells on M4 after about 7 minutes. Port run 43 was stopped as its clock
+tree began, to lay out the mend of Design review IR-20 in its place.
+
+The mend (fc3593d) starts the round robin at the refused VC while it is
+exempt and no other VC could be read. The new case ``third_take`` fails on
+RTL 5a30764 at both levels (an idle cycle in cycle 15 of the case on every
+port) and passes with the mend; all twelve runs pass at both levels, and
+CI on a clean clone of eeadf76 passed in 49.8 minutes (bench 15 of 15
+items and coverage 100% at both levels; mutants: partition 25 of 30 and
+17 of 20 in control, the same draw and survivors as on 5a30764; top 28 of
+30 and 16 of 20, mutant 92, ``q_tail[e]`` inverted in ``move_yields``,
+now a survivor at the top).
+
+Port run 44 is the same flow on RTL fc3593d in the same work clone (the
+content of eeadf76), 11 threads, rounds eco1 and eco7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, TNS
+     - Notes
+   * - synthesis
+     - no timing report
+     - 42,270 cells, derived width 108.000 um
+   * - placement
+     - -73.1 ps, -17,446 ps
+     - 45,315 cells, 58.1%; worst ``u_out.q_write[0][4]``; before the
+       repair ``u_out.out_route`` through the partner route compare, the
+       eligibility and the read grant into ``u_out.follows[0][0]`` read
+       -131.1 ps over 24 cells; ``xb_ready`` groups -31.9 ps
+   * - clock tree
+     - -91.0 ps, -25,568 ps
+     - 53 minutes; hold +9.8 ps at FF
+   * - global route
+     - -129.3 ps, -39,768 ps
+     - overflow 0 after 7 congestion iterations, 31 minutes; 371,417 um;
+       hold -1.0 ps at FF before the final repair; ``xb_ready`` groups
+       -64.4 ps
+   * - detailed route
+     - -123.5 ps
+     - 0 router violations after 50 minutes; hold +1.3 ps at FF; 49,298
+       cells, 61.3%, SLVT 19.5%
+   * - rounds eco1 and eco7
+     - -84.9 ps (flow's timing)
+     - eco1: 1,110 cells of another Vt in six setup passes, 2 slew
+       drivers swapped; eco7: no clock buffer swapped
+   * - sign-off
+     - -84.9 ps at SS, TNS -20.22 ns
+     - 433 of 12,293 endpoints, worst ``u_out.q_route[4][2]`` into
+       ``u_out.q_ptr[4][2]``; +28.2 ps at TT, +45.5 ps at FF; hold +3.6 ps
+       at FF. SIGNOFF FAIL only on the pending rows of clocks and
+       electrical, under which nothing failed (clock slew 59.7 ps against
+       60 ps; they are removed); open on slack, goals (die 14,522 um2
+       against 13,651 um2), mutants (25 of 30) and record. 22 checks pass,
+       DRC, LVS, routing, equivalence, gate-level simulation (twelve runs
+       on both netlists), power (81.59 mW at TT) and IR drop (0.350%)
+       among them. Port skew 27.6 ps; own skew step -20.0 to +26.3 ps at
+       SS over 1,153 port registers; scan shift 8 chains, 1,974 cycles.
+
+Top N23 on port run 44's views followed in the same ``make signoff``. It
+was in its detailed route (12,611 router violations after the first pass)
+when this record was written, and is neither finished nor signed off here.

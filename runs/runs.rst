@@ -834,6 +834,24 @@ others are not written yet.
      - 151 gcells at global route (93 on M2, 47 on M4, 11 on M5), at the east flit column's ends and over its banks
      - not routed
      - 42,611 cells after synthesis, 45,964 placed, 6,033.3 um2, 58.4% at the derived width of 108.432 um
+   * - port run 43
+     - 5a30764 with the floorplan of 881eb65 (the east flit column's ends and corridor mouths thinned to 40%), ``make port-handoff FLOW_CORES=11 PORT_ECO_CORES=8`` in a work clone on a new machine (`Output stage structures`_)
+     - placement; stopped as the clock tree began, to lay out fc3593d
+     - -59.2 placed (worst ``u_out.q_ptr[4][0]``)
+     - -12,896 placed
+     - -34.2 at FF placed, before hold repair
+     - a probe global route of the same placement without clock nets: 0 after 40 congestion iterations (port run 42's floorplan: 2 on M4)
+     - not routed
+     - 42,611 cells after synthesis, 46,082 placed, 58.4% at the derived width of 108.432 um
+   * - port run 44
+     - fc3593d (the round robin at the refused VC while it is exempt, Design review IR-20), floorplan of 881eb65, ``make port-handoff FLOW_CORES=11 PORT_ECO_CORES=8`` then ``make signoff FLOW_CORES=11 TOP_CORES=10 PORT_ECO_CORES=8 SIGNOFF_JOBS=4`` in the same work clone (content of eeadf76), rounds eco1 and eco7 (`Output stage structures`_)
+     - final, round eco7; sign-off SIGNOFF FAIL on two stale pending rows (clocks, electrical), open on slack, goals, mutants and record, 22 checks pass
+     - -73.1 placed, -91.0 after the tree, -129.3 at global route, -123.5 routed, -84.9 after eco1 and eco7 (flow's timing); sign-off -84.9 at SS (``u_out.q_route[4][2]`` into ``u_out.q_ptr[4][2]``, 433 endpoints), +28.2 at TT, +45.5 at FF
+     - -17,446 placed, -25,568 after the tree, -39,768 at global route
+     - +17.7 / +3.6 after eco7 (flow's timing)
+     - 0 after 7 congestion iterations
+     - 0 router violations; drc passes
+     - 42,270 cells after synthesis, 45,315 placed, 49,298 routed, 6,409.2 um2, 61.3% at the derived width of 108.000 um
    * - top P12
      - views of port run 9
      - placement (estimate)
