@@ -1047,6 +1047,13 @@ content of eeadf76), 11 threads, rounds eco1 and eco7.
        among them. Port skew 27.6 ps; own skew step -20.0 to +26.3 ps at
        SS over 1,153 port registers; scan shift 8 chains, 1,974 cycles.
 
-Top N23 on port run 44's views followed in the same ``make signoff``. It
-was in its detailed route (12,611 router violations after the first pass)
-when this record was written, and is neither finished nor signed off here.
+Top N23 on port run 44's final views followed in the same ``make
+signoff`` (10 threads): placed at +43.3 ps, -2.5 ps after the clock trunk,
+-3.7 ps at global route with overflow 0 (hold +6.9 ps at FF), and routed
+with 0 router violations after 2 hours 8 minutes (12,611 after the first
+pass, 626 after the second iteration). Routed, the flow's timing read
+-124.8 ps at SS and hold -0.8 ps at FF before the top's ECO round (top N18
+read -127.4 ps there, and -18.9 ps at sign-off after its round). The run
+was stopped in round eco1 when the session ended, so the top is neither
+finished nor signed off, and no top view, flat timing or top netlist
+simulation of RTL fc3593d exists.

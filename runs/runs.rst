@@ -1158,6 +1158,15 @@ others are not written yet.
      - 0
      - 0 router violations
      - 992.30 x 138.78 um, 31,385 cells
+   * - top N23
+     - final views of port run 44 eco7, RTL fc3593d, in port run 44's ``make signoff`` (work clone of eeadf76's content, 10 threads)
+     - detailed route, 0 router violations; stopped in its ECO round eco1 at the end of the session, not signed off
+     - +43.3 placed, -2.5 after the trunk, -3.7 at global route, -124.8 routed before the round
+     - 0 placed and after the trunk
+     - +15.9 at SS placed; +41.8 at SS / +6.9 at FF at global route; -0.8 at FF routed
+     - 0
+     - 0 router violations after 2 hours 8 minutes of detailed routing (12,611 after the first pass, 626 after the second iteration)
+     - 988.85 x 138.78 um, 32,754 cells at global route
 
 Port run 9 had its clock on M2 and M3 in routing, which widened the spread at
 the port registers to -10.6 / +35.0 ps of the mean at SS. Port run 11 is the

@@ -37,9 +37,11 @@ against the bar of 26, and the record is not rewritten. 22 checks pass,
 among them DRC, LVS, routing, equivalence, gate-level simulation of all
 twelve runs on both netlists, power and IR drop, and every item of clocks
 and electrical but the stale row meets its bound (clock slew 59.7 ps). The top
-N23 on port run 44's views was in detailed routing when this was written;
-it is not finished or signed off, so no top view, top figure or flat
-timing of this RTL exists yet. The last top that finished is N20 (RTL
+N23 on port run 44's views placed at +43.3 ps, read -3.7 ps at global
+route with overflow 0 and routed with 0 router violations (-124.8 ps at SS
+in the flow's timing before its ECO round), and was stopped in that round
+when the session ended; it is not finished or signed off, so no top view,
+sign-off figure or flat timing of this RTL exists yet. The last top that finished is N20 (RTL
 c069adb, make signoff at 5158b1b in a work clone), and the hand-off views
 of record are still those of `make handoff-release` on top N18 and port
 run 28 eco5 (make signoff at 6313b5b), of RTL c069adb, which fails 9 of
@@ -74,7 +76,7 @@ estimates. Earlier layouts, of earlier RTL, are recorded in runs/
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 25 of 30 (fail, listed in `signoff/pending`), 17 of 20 in control; top 28 of 30, 16 of 20 (pass). The partition's survivors: the decision stage's clock gate enable, the room count of shadowed heads, `stuck` in `crowded_eligible`, a candidate's registered compare with the written route, `armed`, the lock-out route compare of `move_blocks`, the loads of `read_address_q` and `arb_last`; the top's: `stuck`, `doubt`, `move_yields` (mutant 92, `q_tail[e]` inverted, caught on RTL 5a30764 and not on fc3593d; no better test yet), `park_drop`, `table_done` and `shadowed` | signoff mutants, both levels, CI run on a clean clone of eeadf76 |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.350% (pass); top of RTL fc3593d not measured yet | `signoff-run-ipg_port` step, port run 44 eco7, make signoff in a work clone of eeadf76's content |
 | SLVT share of cells | at most 32% each level | partition 21.3% of cells after eco7 (flow summary); the `signoff-vt` step waits on the top | port run 44 eco7 |
-| Top of RTL fc3593d (N23) on port run 44's views | routed, signed off | in detailed routing when this was written: not finished, not signed off | make signoff in the work clone of eeadf76's content |
+| Top of RTL fc3593d (N23) on port run 44's views | routed, signed off | placed +43.3 ps, -2.5 ps after the trunk, -3.7 ps at global route with overflow 0, routed with 0 router violations, -124.8 ps at SS and hold -0.8 ps at FF before its ECO round (flow's timing); stopped in round eco1, not finished, not signed off (fail) | top N23, make signoff in the work clone of eeadf76's content |
 | Top setup and hold, routed and extracted (signoff) | slack >= 0 | not measured on RTL fc3593d. Last: top N20 eco1 on port run 29's views (RTL c069adb): setup +20.4 ps at SS, hold +5.3 ps at FF (pass) | make signoff at 5158b1b in a work clone |
 | Flat timing across the hierarchy | slack >= 0 | not measured on RTL fc3593d. Last: top N20 with port run 29: every boundary path passes (+8.1 ps into `u_port0`), -22.9 ps at SS on the top's own inputs, hold -0.7 ps at FF into `u_port7` (fail) | `flat-timing` step, make signoff at 5158b1b in a work clone |
 | Hand-off views | from the layout of record | of top N18 and port run 28 eco5 (RTL c069adb): Liberty within 2 ps of the routed block, LEF pins on their layers (pass); not yet rebuilt from port run 44 and top N23 | `make handoff-release`, make signoff at 6313b5b |
